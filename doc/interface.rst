@@ -1,0 +1,381 @@
+Mudminnow-SMAP interface
+========================
+
+This page gives everything that is seen at the ports of ``smap`` and of its
+chain partition ``smap_chain``: port lists, word formats, the register map, the
+packet and slot timeline, and the outcome wherever two requests meet on one
+address or resource. The arithmetic that turns points into samples is in the
+plan (:doc:`plan`, section "Arithmetic"). Cycle numbers count rising edges of
+``clk``. A transfer "at cycle t" means that valid and ready are both high in
+cycle t.
+
+Top level ``smap``
+------------------
+
+Ports
+~~~~~
+
+========================== ====== ===== ===========================================
+port                       dir    width meaning
+========================== ====== ===== ===========================================
+``clk``                    in     1     core clock, 137.5 MHz
+``rst_n``                  in     1     core reset, active low, asserted asynchronously
+``pclk``                   in     1     APB clock, 50 MHz, asynchronous to ``clk``
+``presetn``                in     1     APB reset, active low, asserted asynchronously
+``pt_valid``               in     1     point port valid
+``pt_ready``               out    1     point port ready (registered)
+``pt_data``                in     32    point or start word
+``mat_valid``              in     1     matrix port valid
+``mat_ready``              out    1     matrix port ready (registered)
+``mat_data``               in     64    matrix word
+``apb_paddr``              in     12    APB address, byte address, bits 1:0 ignored
+``apb_psel``               in     1     APB select
+``apb_penable``            in     1     APB enable
+``apb_pwrite``             in     1     APB write
+``apb_pwdata``             in     32    APB write data
+``apb_prdata``             out    32    APB read data
+``apb_pready``             out    1     APB ready
+``apb_pslverr``            out    1     APB error
+``smp0_valid`` .. ``smp3_valid`` out 1  sample strobe of chain 0 to 3
+``smp0_data`` .. ``smp3_data``   out 24 sample of chain 0 to 3, Q in 23:12, I in 11:0
+``rxf_in``                 in     104   receive feedthrough, west edge
+``rxf_out``                out    104   receive feedthrough, east edge
+``scan_en``                in     1     scan shift enable
+``test_mode``              in     1     test mode, bypasses the reset synchronizers
+``scan_in``                in     5     scan chain inputs, chain 4 on ``pclk``
+``scan_out``               out    5     scan chain outputs
+========================== ====== ===== ===========================================
+
+In the RTL the scan outputs are tied low. The chains are stitched after
+placement (see :doc:`plan`, section "Test").
+
+Point word
+~~~~~~~~~~
+
+===== ========= =====================================================
+bits  field     meaning
+===== ========= =====================================================
+31:30 kind      ``00`` point, ``01`` start word, ``10`` and ``11`` reserved
+29:27 reserved  written as 0, ignored
+26    first     1 on the first point of a field, else 0
+25:24 stream    spatial stream of the point, 0 to 3
+23:12 q         quadrature part, two's complement
+11:0  i         in-phase part, two's complement
+===== ========= =====================================================
+
+A start word has kind ``01`` and carries the number of data symbols of the
+packet in bits 11:0 (0 to 4095). Its other bits are ignored. A packet with 0
+data symbols ends after its last preamble or signal field.
+
+Matrix word
+~~~~~~~~~~~
+
+===== ========= =====================================================
+bits  field     meaning
+===== ========= =====================================================
+63:59 reserved  written as 0, ignored
+58    last      1 on the last word of a set
+57:56 chain     transmit chain 0 to 3
+55    half      0: coefficients of streams 0 and 1, 1: of streams 2 and 3
+54:48 bin       FFT bin of the tone, 0 to 127 (tone k is bin k mod 128 at 40 MHz
+                and k mod 64 at 20 MHz)
+47:24 coef_b    coefficient of stream 1 (half 0) or 3 (half 1): Q in 47:36, I in 35:24
+23:0  coef_a    coefficient of stream 0 (half 0) or 2 (half 1): Q in 23:12, I in 11:0
+===== ========= =====================================================
+
+A coefficient has 12-bit two's complement parts with 10 fraction bits, so
+1.0 is 1024. The coefficient for chain c, stream s and tone k is element
+``Q_k[c][s]`` of the spatial mapping matrix.
+
+Registers
+~~~~~~~~~
+
+The registers sit in the core clock domain and are reset by ``rst_n``. Every
+APB access is carried to the core domain by a four-phase handshake and is
+performed there in one core cycle. Accesses to bits 1:0 of the address are
+taken as word accesses.
+
+======= ============ ==== ============ ===============================================
+address name         type reset        fields
+======= ============ ==== ============ ===============================================
+0x000   ID           RO   0x534D0001   identification
+0x004   CTRL         RW   0x00000000   0: greenfield (0 mixed mode), 1: 40 MHz,
+                                       2: short guard interval, 5:4: streams minus one
+0x008   HT_CSD       RW   0x18081000   HT cyclic shift of stream 0 to 3 in 6:0, 14:8,
+                                       22:16, 30:24, in units of -25 ns
+0x00C   LEG_CSD      RW   0x00003210   legacy cyclic shift of chain 0 to 3 in 3:0, 7:4,
+                                       11:8, 15:12, in units of -50 ns
+0x010   MAT_SIZE     RW   0x00000390   9:0: words in a complete matrix set (912)
+0x014   STATUS       RO   0x00000000   0: packet open, 1: matrix valid, 2: swap pending,
+                                       3: active copy
+0x018   DROP_CNT     RO   0            15:0: point-port words dropped
+0x01C   UNDER_CNT    RO   0            15:0: broadcast reads that found no point
+0x020   SHORT_CNT    RO   0            15:0: matrix sets dropped
+0x024   NOMAT_CNT    RO   0            15:0: HT fields mapped with no valid matrix
+0x028   PKT_CNT      RO   0            15:0: packets completed
+0x02C   CNT_CLEAR    WO   0            bit n clears counter n (0 DROP .. 4 PKT); reads 0
+======= ============ ==== ============ ===============================================
+
+Unused bits read 0 and ignore writes. A read of an unmapped address returns 0
+with ``apb_pslverr`` high. A write to a read-only or unmapped address changes
+nothing and ends with ``apb_pslverr`` high. A write to CNT_CLEAR ends without
+error. The counters saturate at 0xFFFF. A clear and an increment of one counter
+in the same cycle leave it at 0.
+
+CTRL, HT_CSD and LEG_CSD are copied into the packet's parameters when its start
+word is taken, and are not read again during the packet, so software may set up
+the next packet while one is on air. MAT_SIZE is copied when the first word of
+a matrix set is taken.
+
+The default HT shifts (0, -400, -200 and -600 ns) and legacy shifts (0, -50,
+-100 and -150 ns) are those of four streams on four transmit chains.
+
+APB transfers
+~~~~~~~~~~~~~
+
+The slave follows the APB protocol with wait states. In the access phase
+``apb_pready`` stays low until the core has performed the access, which takes
+about four ``pclk`` cycles and three ``clk`` cycles. ``apb_prdata`` and
+``apb_pslverr`` are valid in the cycle in which ``apb_pready`` is high.
+``apb_prdata`` is 0 outside that cycle.
+
+Packet timeline
+~~~~~~~~~~~~~~~
+
+A packet is a list of fields. Each field is sent in one or two slots of the
+output grid. Slot 0 is the first slot of the packet and ``T(s)`` is the cycle
+in which the first sample of slot ``s`` is on ``smpN_valid``. ``T(0) = t0 +
+1100``, where ``t0`` is the cycle in which the start word was taken. ``T(s+1) =
+T(s) + P(s)`` with a slot length ``P`` of 550 cycles (4 us), or 495 cycles
+(3.6 us) for data symbols with the short guard interval.
+
+Mixed mode:
+
+=============== ===== =========== ======= ======= ===========
+field           slots source      streams mapped  legacy shift
+=============== ===== =========== ======= ======= ===========
+L-STF           2     generated   1       no      yes
+L-LTF           2     generated   1       no      yes
+L-SIG           1     52 points   1       no      yes
+HT-SIG1         1     52 points   1       no      yes
+HT-SIG2         1     52 points   1       no      yes
+HT-STF          1     generated   N       yes     no
+HT-LTF1 .. L    1     generated   N       yes     no
+data 1 .. D     1     N x T points N      yes     no
+=============== ===== =========== ======= ======= ===========
+
+Greenfield:
+
+=============== ===== =========== ======= ======= ===========
+field           slots source      streams mapped  legacy shift
+=============== ===== =========== ======= ======= ===========
+HT-GF-STF       2     generated   N       yes     no
+HT-LTF1         2     generated   N       yes     no
+HT-SIG1         1     52 points   N       yes     no
+HT-SIG2         1     52 points   N       yes     no
+HT-LTF2 .. L    1     generated   N       yes     no
+data 1 .. D     1     N x T points N      yes     no
+=============== ===== =========== ======= ======= ===========
+
+N is the number of streams (CTRL 5:4 plus one). L, the number of HT-LTFs, is 1,
+2, 4 and 4 for N of 1, 2, 3 and 4. D is the start word's count. T is 56 tones
+at 20 MHz and 114 at 40 MHz. The fields marked "points" are the point fields
+of the packet, taken from the point port in the order listed.
+
+Point port
+~~~~~~~~~~
+
+A point field has ``K`` points: 52 for a signal field, ``N x T`` for a data
+symbol. Points arrive stream by stream, in ascending tone order within a stream
+(tone -28 to 28 without 0 at 20 MHz, -58 to 58 without -1 to 1 at 40 MHz; -26
+to 26 without 0 for a signal field), with ``first`` set on the first point of
+the field and the stream number in ``stream``.
+
+``pt_ready`` is registered. It is low while the core is in reset and in the
+first cycle after. After that:
+
+* While no packet is open, ``pt_ready`` is high. A start word opens a packet;
+  every other word is dropped and counted in DROP_CNT.
+* While a packet is open, ``pt_ready`` is high only while the admission window
+  of the packet's next point field is open, and low before it and after the
+  last point field. A start word offered while a packet is open therefore
+  waits until the packet closes, unless a window is open, in which case it is
+  dropped and counted.
+* A word taken in a window is written as the field's next point only if it is
+  a point, its ``stream`` is the stream expected next, and ``first`` is 1
+  exactly for the field's first point. Any other word is dropped and counted.
+  A point beyond the field's count is therefore dropped.
+
+The window of a point field whose first slot is ``s`` opens at cycle
+``W = T(s) - A - (K - 1)`` and stays open until the field has ``K`` points or
+until its broadcast ends (``E`` below), whichever comes first. If the field is
+still short at ``E``, the port moves to the next point field, whose window
+usually is already open.
+
+``A`` is the admission lead, ``A = max(980, P(s-1) + 42 + B - K)``, where
+``B`` is the field's broadcast length below. A source that is always ready
+therefore delivers the last point of a field ``A`` cycles before its first
+sample: 980 cycles for every field except greenfield HT-SIG at 40 MHz, where
+``A`` is 768, 882 and 996 for 2, 3 and 4 streams (and 980 for 1 stream).
+
+The broadcast of a field reads it from the stream banks at cycles ``R + j`` for
+``j = 0 .. B - 1``, with ``R = T(s) - 18 - P(s-1) - 20 - B`` and ``E = R + B``.
+``P(s-1)`` of slot 0 is 550. ``B`` is the number of tones (56 or 114) times the
+number of broadcast streams of the field (1 or N). Index ``j`` is tone-major:
+tone ``j / n`` in ascending order, stream ``j mod n``, for ``n`` broadcast
+streams. A point that was taken at cycle ``r - 3`` or earlier is used by a read
+at cycle ``r``. A read whose point was not there reads zero and is counted in
+UNDER_CNT, once for each read.
+
+Which point a read uses:
+
+* data field: tone k of stream s is the point of stream s with that tone.
+* signal field at 20 MHz: tone k is point index ``k + 26`` for ``k < 0`` and
+  ``k + 25`` for ``k > 0``; tones 27 and 28 on either side are zero.
+* signal field at 40 MHz: the 20 MHz field is sent twice, with tone ``k`` of the
+  lower copy at ``k - 32`` and of the upper copy at ``k + 32``; the upper copy
+  is multiplied by j.
+* greenfield HT-SIG: the same point for every stream s, multiplied by the first
+  column of the HT-LTF sign matrix, ``P[s][0]``.
+
+Packet close
+~~~~~~~~~~~~
+
+A packet is open from the cycle after its start word is taken until the cycle
+after its last sample. In the cycle after the last sample PKT_CNT counts up and
+``pt_ready`` rises again.
+
+Matrix port
+~~~~~~~~~~~
+
+``mat_ready`` is registered and low during reset and in the first cycle after.
+It is then high unless a complete set is waiting for its swap.
+
+Every word taken is forwarded to the shadow copy of the chain that it names,
+at ``{bin, half}``. A set ends with a word whose ``last`` is 1. The set is
+complete if its word count, last word included, equals MAT_SIZE as copied at
+its first word; otherwise it is dropped and counted in SHORT_CNT, and the next
+word starts a new set. Note that a dropped set has already written the shadow
+copy, which a complete set later overwrites.
+
+From the cycle after the last word of a complete set, ``mat_ready`` is low
+until the swap, and STATUS shows the swap as pending. The swap exchanges active
+and shadow copies on all four chains at once:
+
+* while no packet is open, 8 cycles after the last word, or 8 cycles after the
+  packet closes if the set completed during a packet;
+* during a packet, at the broadcast start ``R`` of the packet's first mapped
+  field (HT-STF in mixed mode, HT-GF-STF in greenfield), if the last word was
+  taken at ``R - 8`` or earlier;
+* never at any other time during a packet. A set completed after that point
+  waits for the packet to close.
+
+``mat_ready`` rises in the cycle after the swap. After ``rst_n`` the matrix is
+invalid. A field that should be mapped while the matrix is invalid is sent as
+zeros on every chain, and NOMAT_CNT counts it.
+
+Samples
+~~~~~~~
+
+A field's samples ``n = 0 .. M - 1`` are its IFFT output read circularly (see
+:doc:`plan`). A slot carries 80 samples at 20 MHz and 160 at 40 MHz (72 and
+144 with the short guard interval). Sample ``m`` of slot ``s`` is on
+``smpN_data`` with ``smpN_valid`` high in cycle ``T(s) + floor(m * 55 / 8)`` at
+20 MHz and ``T(s) + floor(m * 55 / 16)`` at 40 MHz. ``smpN_data`` is 0 while
+``smpN_valid`` is low. All four chains send each sample in the same cycle.
+
+Receive feedthrough
+~~~~~~~~~~~~~~~~~~~
+
+``rxf_out`` is ``rxf_in`` delayed by six cycles: one register at the west
+edge, one in each chain, one at the east edge. It is not reset.
+
+Resets
+~~~~~~
+
+``rst_n`` must be low for at least 4 ``clk`` cycles, and ``presetn`` for at
+least 4 ``pclk`` cycles. Both clocks run during a reset.
+
+``rst_n`` alone clears the whole core: registers to their reset values,
+counters, the open packet, the point and matrix ports, the matrix (invalid,
+active copy 0) and every chain. The core leaves reset on the second or third
+``clk`` edge after ``rst_n`` rises; all five reset trees (the top's and each
+chain's) leave it on the same edge. ``pt_ready`` and ``mat_ready`` rise one
+cycle later. Samples already on their way are lost. An APB access that meets a
+core reset waits with ``apb_pready`` low and is performed after the reset ends;
+a write that the core performed just before the reset is undone by it.
+Because every register access is idempotent, the slave may perform an access
+that meets a core reset twice, with the same outcome.
+
+``presetn`` alone clears the APB side of the handshake and nothing in the core.
+An access in flight is either performed whole or not at all: the address and
+write data registers of the crossing are not reset and change only while no
+request is pending. After ``presetn`` rises, the slave answers new accesses once
+the core side has finished the old handshake.
+
+Partition ``smap_chain``
+------------------------
+
+All inputs come from the top's branch registers and all outputs from the
+chain's own registers. Its commands are timed from the cycle in which they are
+high at its ports.
+
+=============== === ===== =====================================================
+port            dir width meaning
+=============== === ===== =====================================================
+``clk``         in  1     core clock
+``rst_n``       in  1     reset, already synchronized, active low
+``scan_en``     in  1     scan shift enable
+``test_mode``   in  1     test mode
+``scan_in``     in  4     scan chain inputs
+``scan_out``    out 4     scan chain outputs, tied low in the RTL
+``bc_valid``    in  1     broadcast point valid
+``bc_point``    in  24    point, Q in 23:12, I in 11:0
+``bc_bin``      in  7     FFT bin of the point's tone
+``bc_stream``   in  2     stream of the point
+``bc_last``     in  1     last stream of this tone
+``bc_map_start`` in 1     map command
+``bc_map_half`` in  2     half-buffer written by the map
+``bc_map_mode`` in  2     0 zero, 1 legacy (pass-through), 2 matrix
+``bc_xf_start`` in  1     transform command
+``bc_xf_half``  in  2     half-buffer transformed
+``bc_xf_size``  in  1     0: 64 points, 1: 128 points
+``bc_rd_start`` in  1     readout command
+``bc_rd_half``  in  2     half-buffer read out
+``bc_rd_size``  in  1     0: 64 points at 20 MHz, 1: 128 points at 40 MHz
+``bc_rd_count`` in  8     samples in this slot (72, 80, 144 or 160)
+``bc_rd_offset`` in 7     time index of the slot's first sample, modulo the size
+``bc_rd_legacy`` in 1     add the chain's legacy shift
+``mw_valid``    in  1     matrix write to this chain's shadow copy
+``mw_addr``     in  8     shadow word address, bin in 7:1, half in 0
+``mw_data``     in  48    two coefficients, stream 1 or 3 in 47:24
+``mw_swap``     in  1     exchange active and shadow copies
+``cfg_lcs``     in  4     the chain's legacy shift, in 20 MHz samples
+``smp_valid``   out 1     sample strobe
+``smp_data``    out 24    sample, Q in 23:12, I in 11:0
+``ft_in``       in  104   receive feedthrough, west edge
+``ft_out``      out 104   receive feedthrough, east edge
+=============== === ===== =====================================================
+
+Behaviour at the chain's ports:
+
+* A map command clears the accumulator. Every point with ``bc_valid`` is
+  multiplied by its coefficient (mode 2), passed through (mode 1) or replaced by
+  zero (mode 0), and summed over the streams of its tone. With ``bc_last`` the
+  sum is written to ``bin`` of the half-buffer at most 10 cycles later. Mode 1
+  uses the point of stream 0 alone.
+* ``mw_swap`` in the same cycle as ``bc_map_start`` applies to that map.
+* A transform command finishes its last write at most 490 cycles later (128
+  points) or 250 cycles later (64 points). Bins outside the size's used tones
+  are read as zero by the first pass.
+* A readout command puts sample ``m`` of the slot out at 16 +
+  ``floor(m * 55 / R)`` cycles after it, with R = 8 (size 0) or 16 (size 1),
+  reading time index ``(offset + m + shift) mod size`` in bit-reversed order,
+  where shift is ``cfg_lcs * size / 64`` if ``bc_rd_legacy`` is set and 0
+  otherwise.
+* ``ft_out`` is ``ft_in`` one cycle later.
+
+The top sends every command and point through two register stages (its own
+command register and the branch register above each chain), so the chain sees
+it two cycles after the top's sequencer issues it. A readout command that the
+sequencer issues at ``T(s) - 18`` puts the slot's first sample out at ``T(s)``.

@@ -1,0 +1,283 @@
+Mudminnow-SMAP plan
+===================
+
+Mudminnow-SMAP is the transmit spatial mapper of a four-stream 802.11n access
+point baseband, built on IHP SG13G2 at 137.5 MHz. It takes constellation
+points one stream at a time, holds them in four stream banks, and broadcasts
+them tone by tone to four identical chain partitions. Each chain multiplies the
+points by its row of the steering matrix, runs a 64- or 128-point IFFT and
+reads out the cyclic prefix and samples at the transmit sample rate. The top
+level also generates the legacy and HT preambles, applies the per-stream HT
+cyclic shifts, takes new matrices from the beamforming unit, and carries the
+receive front end's 104-bit bus through all four partitions.
+
+The ports, registers and timeline are in :doc:`interface`. This page gives the
+structure, the arithmetic, the floorplan, the clocks and the test plan.
+
+Levels and names
+----------------
+
+============== ================================================================
+item           value
+============== ================================================================
+top level      ``smap``
+partition      ``smap_chain``, instances ``u_chain0`` to ``u_chain3`` west to east,
+               one netlist and one layout database
+core clock     ``clk``, 7.27 ns in mode ``func``, 40 ns in mode ``shift``
+APB clock      ``pclk``, 20 ns in ``func``, asynchronous; 40 ns in ``shift``
+modes          ``func`` and ``shift``; scan capture is timed as ``func``
+resets         ``rst_n`` (core), ``presetn`` (APB)
+sizing         ``LANES`` of ``smap_chain``, 1 or 2, set in its RTL after the
+               first synthesis and never overridden
+============== ================================================================
+
+Pipeline
+--------
+
+The output is a grid of slots (:doc:`interface`, "Packet timeline"). At slot
+``s`` the sequencer in the top issues up to three commands, all keyed to slot
+time: read out the field on air, transform the field whose first slot is
+``s+1``, and broadcast and map the field whose first slot is ``s+2``. The
+broadcast of a field is placed at the end of its slot rather than at the start,
+so that a short field (52 points in a 550-cycle slot) does not need its points
+earlier than a long one. All four chains receive the same commands through
+equal register stages and stay in lockstep.
+
+Each chain splits its two working banks into four half-buffers, taken in the
+order bank 0 low, bank 1 low, bank 0 high, bank 1 high, one per field. In one
+slot a bank serves either one transform (port A reads, port B writes) or one
+map (port A writes) plus one readout (port B reads). The transform of a field
+never shares a bank with the field on air.
+
+Example, mixed mode at 40 MHz with two streams: L-STF takes half 0 and slots 0
+and 1, L-LTF half 1 and slots 2 and 3, L-SIG half 2 and slot 4. In slot 3 the
+chain reads L-LTF from bank 1 port B, transforms L-SIG in bank 0, and maps
+HT-SIG1 into bank 1 high through port A.
+
+Cycle budgets at 40 MHz with the short guard interval and four streams:
+
+=================================================== ====== ======
+budget                                              cycles limit
+=================================================== ====== ======
+broadcast of one symbol (4 x 114) plus mapper tail  456+10 495
+transform, ``LANES=1`` (3 passes of 8, 4, 4 points) 448+42 492
+transform, ``LANES=2`` (2 passes of 16, 8 points)   256+42 492
+readout (144 samples, 16 every 55 cycles)           495    495
+latency, source always ready                        980    1,000
+=================================================== ====== ======
+
+The transform engine reads and writes one point per cycle. A pass loads a
+group of points into registers, runs its stages there and writes the group
+back, so with one lane the butterfly, not the memory, sets the time: 7 stages
+of 64 butterflies take 448 cycles.
+
+Latency. With slots of 495 cycles a point field is broadcast in slot ``s-2``,
+which ends at ``T(s) - 495 - 38``. A source that is always ready finishes its
+field 980 cycles before the first sample, so the last stream's tone 0 is in
+the bank 107 cycles before its broadcast read (:doc:`interface`, "Point
+port"). The exception is greenfield HT-SIG at 40 MHz, where one signal point
+feeds four streams and two copies, so 456 reads start from a 52-point field:
+its first point must be in 3 cycles before the broadcast start, which gives a
+latency of 996 cycles at four streams.
+
+Memories
+--------
+
+========================== ================================ ===== ==================
+use                        macro                            count size (um)
+========================== ================================ ===== ==================
+stream banks (top)         RM_IHPSG13_2P_256x32_c2_bm_bist  4     702.83 x 136.97
+matrix copies (chain)      RM_IHPSG13_1P_256x48_c2_bm_bist  8     596.48 x 118.78
+working banks (chain)      RM_IHPSG13_2P_256x32_c2_bm_bist  8     702.83 x 136.97
+========================== ================================ ===== ==================
+
+Each macro is behind a wrapper (``smap_sram_2p``, ``smap_sram_1p``). BIST
+inputs are tied off, ``A_DLY`` and ``B_DLY`` and the bit masks are tied high,
+and every write is a whole word. The macro's clock-to-output is about 5.3 ns
+at the slow corner, so every macro output goes straight into a register with no
+logic in that cycle. The inputs need about 0.85 ns (address) and 1.0 ns (data)
+of hold at the slow corner, which the flow meets with delay cells.
+
+A stream bank holds two point fields of one stream, 128 words each, at
+``{half, index}``; bits 23:0 hold the point and bits 31:24 are written as 0.
+A matrix word holds the two coefficients of one half of a tone, at ``{bin,
+half}``. A working-bank word holds a complex value with 16-bit parts, Q in
+31:16 and I in 15:0; a half-buffer holds 128 words and a 64-point transform
+uses its first 64.
+
+Arithmetic
+----------
+
+All values are two's complement. ``sat_n(x)`` clips to n bits, ``x >> n`` is
+an arithmetic shift (rounding toward minus infinity), and ``bitrev_b(m)``
+reverses the b low bits of m.
+
+Sine table. For phase ``p = 0 .. 127``, ``C(p) = round(2048 cos(2 pi p / 128))``
+and ``S(p) = round(2048 sin(2 pi p / 128))``, rounded half away from zero, as
+13-bit values. The same table serves the HT cyclic shift and the twiddles.
+
+HT cyclic shift. A point ``(i, q)`` of stream ``s`` on tone ``k`` (signed tone
+index) is rotated by phase ``p = (k * c_s) mod 128``, where ``c_s`` is the
+stream's HT_CSD field:
+``i' = sat_12((i*C(p) - q*S(p) + 1024) >> 11)``,
+``q' = sat_12((i*S(p) + q*C(p) + 1024) >> 11)``.
+This is the phase ``exp(j 2 pi k 312.5 kHz * 25 ns * c_s)`` of a cyclic shift of
+``-25 c_s`` ns. It applies to every stream of every mapped field, including the
+generated ones. Legacy-format fields are not rotated.
+
+Signs and copies. ``neg(x) = sat_12(-x)`` per part. Multiplication by j gives
+``(neg(q), i)``. The HT-LTF sign matrix is, row per stream,
+``P = [[1,-1,1,1], [1,1,-1,1], [1,1,1,-1], [-1,1,1,1]]``. HT-LTF ``n`` (1 to L)
+of stream s is multiplied by ``P[s][n-1]``. Greenfield HT-SIG of stream s is the
+signal point multiplied by ``P[s][0]``. The order is: copy (with j for the
+upper 40 MHz copy), sign, then HT cyclic shift.
+
+Generated fields. The tone values, before sign and shift, are:
+
+* L-STF, 20 MHz, tones -26 to 26: ``a (1+j)`` times
+  ``0,0,1,0,0,0,-1,0,0,0,1,0,0,0,-1,0,0,0,-1,0,0,0,1,0,0,0,0,0,0,0,-1,0,0,0,-1,0,0,0,1,0,0,0,1,0,0,0,1,0,0,0,1,0,0``.
+* L-LTF, 20 MHz, tones -26 to 26: ``b`` times
+  ``1,1,-1,-1,1,1,-1,1,-1,1,1,1,1,1,1,-1,-1,1,1,-1,1,-1,1,1,1,1,0,1,-1,-1,1,1,-1,1,-1,1,-1,-1,-1,-1,-1,1,1,-1,-1,1,-1,1,-1,1,1,1,1``.
+* At 40 MHz, L-STF and L-LTF are the 20 MHz field sent twice, at ``k - 32`` and
+  ``k + 32``, the upper copy multiplied by j.
+* HT-STF and HT-GF-STF: the L-STF values on tones -28 to 28 (zero at 27 and
+  28) at 20 MHz; at 40 MHz the L-STF at ``k - 32`` and ``k + 32`` without the j.
+* HT-LTF, 20 MHz, tones -28 to 28: ``1, 1``, the L-LTF values, then ``-1, -1``.
+* HT-LTF, 40 MHz, tones -58 to 58: the L-LTF values of tones -26 to -1, then 1,
+  then those of tones 1 to 26 (tones -58 to -6); then ``-1,-1,-1,1`` (-5 to -2),
+  ``0,0,0`` (-1 to 1), ``-1,1,1,-1`` (2 to 5); then the same 53 values as on
+  tones -58 to -6 (tones 6 to 58).
+
+Amplitudes, chosen so that every chain sends about the same power whatever the
+stream count: legacy fields use ``a = 754`` and ``b = 512`` on every chain; HT
+fields use ``a = 1507, 1066, 870, 754`` and ``b = 1024, 724, 591, 512`` for 1,
+2, 3 and 4 streams. The 40 MHz field is the 20 MHz one with the same values.
+
+Signal fields at 40 MHz are sent twice in the same way, the upper copy
+multiplied by j, in both modes.
+
+Mapper. Per tone, over the streams ``s`` of the field, with point ``x_s`` and
+coefficient ``w_s``: ``acc = sum_s x_s * w_s`` (complex, exact), and the word is
+``sat_16((acc + 32) >> 6)`` per part. In legacy mode the word is ``16 x_0``.
+In zero mode it is 0.
+
+IFFT. A decimation-in-frequency radix-2 transform of ``N = 2^b`` points (64 or
+128) in place, natural order in, bit-reversed order out. Stage ``t = 0 .. b-1``
+has span ``h = N >> (t+1)``; for every block start ``j`` (a multiple of ``2h``)
+and ``i = 0 .. h-1`` it takes ``a = x[j+i]``, ``c = x[j+i+h]`` and the twiddle
+phase ``p = i * 2^t * 128 / N``, and writes
+
+* ``x[j+i] = ((a + c + 1) >> 1)`` per part,
+* ``d = a - c`` (17 bits), ``x[j+i+h] = sat_16((d_i*C(p) - d_q*S(p) + 2048) >> 12)``
+  and ``sat_16((d_i*S(p) + d_q*C(p) + 2048) >> 12)``.
+
+Before stage 0, bins outside the used tones are taken as zero: at 64 points
+the bins of tone 0 and of ``|k| > 28``, at 128 points those of ``|k| < 2`` and
+``|k| > 58``. The result ``y`` is the IFFT scaled by ``1/N``; time sample ``m``
+lies at ``x[bitrev_b(m)]``.
+
+Readout. A field of ``M`` samples (one or two slots) with prefix ``G`` sends
+sample ``n`` as time index ``m = (n - G + shift) mod N``, where ``shift`` is the
+chain's LEG_CSD field times ``N/64`` for legacy-format fields and 0 otherwise.
+``G`` is 16 at 20 MHz and 32 at 40 MHz (8 and 16 for data with the short guard
+interval), twice that for L-LTF and greenfield HT-LTF1, and 0 for L-STF and
+HT-GF-STF, which are periodic. The sample is ``sat_12((y + 2) >> 2)`` per part.
+
+Example. A 20 MHz L-LTF with legacy shift 1 on chain 1 has ``M = 160`` and
+``G = 32``, so its first sample is time index ``(0 - 32 + 1) mod 64 = 33``,
+read from word ``bitrev_6(33) = 33``.
+
+Matrix swap
+-----------
+
+The active copy is read by the mapper and the shadow copy is written by the
+matrix port, so each single-port macro has one user at a time. The swap is
+decided at the broadcast start of a packet's first mapped field, since mapping
+runs two slots ahead of the output, and never later in the packet; while no
+packet is open it happens at once. The exact rule is in :doc:`interface`.
+
+Clocks and resets
+-----------------
+
+``clk`` enters at the north edge and runs along the top strip to the four
+partition clock pins. The partitions' insertion delay, from their timing views,
+is balanced against the top's registers. Port budgets count from the mean clock
+arrival at the port registers, so the insertion delay does not enter them.
+
+``rst_n`` is synchronized once in the top (two registers) and reaches each of
+the five core reset trees (the top's and each chain's) through one branch
+register of its own, so all leave reset on the same edge. ``presetn`` has its
+own synchronizer on ``pclk``. In test mode a multiplexer at each reset root
+selects the reset pin, because a scan register driving a reset tree would
+otherwise clear the chains during shift. The synchronizers and multiplexers are
+in ``smap_reset_sync``; single-bit crossings use ``smap_sync``; clock gates use
+``smap_clock_gate``, whose test enable is driven high in shift.
+
+The APB crossing is a four-phase handshake. The request and acknowledge
+registers are reset by their own domain's reset; the address, write data and
+read data registers are not reset and change only while the handshake is idle.
+
+Floorplan
+---------
+
+=============== ============================================================== ====================
+level           content                                                        outline (um)
+=============== ============================================================== ====================
+``smap_chain``  about 240,000 um2 of cells and 334,000 um2 of macros at 53%    about 915 x 1,190
+``smap``        four partitions in a row with 20 um channels, a 300 um strip   about 3,800 x 1,510
+                above, 40 um columns at west and east
+=============== ============================================================== ====================
+
+The cell areas assume 16 um2 a cell and are replaced by the first synthesis.
+
+In each partition the data flows north to south. The broadcast and matrix
+registers sit under the north pins. The two matrix macros stack below them, the
+upper in R0 and the lower in MX, so that both pin edges face the mapper band
+between them. The two working banks stack further south the same way, with the
+transform engine and readout between them, and the sample registers under the
+south pins. The feedthrough runs west to east on Metal5 in a band where the
+partition's Metal5 straps leave room for 104 wires, with its registers at
+mid-width; each bit has the same height on the west and east edges.
+
+The top strip holds the four stream banks in a row near its north edge, pins
+facing south, with 60 um channels between them for the point and matrix ports.
+Control, the preamble generator, the rotator and the matrix router sit in the
+band below the banks. One branch register set for ``bc_*``, ``mw_*``, ``cfg_*``
+and ``rst_n`` is placed directly above each partition's north pins. The outer
+feedthrough registers stand in the west and east columns at the height of the
+partitions' feedthrough pins, and the sample port buffers in a short row under
+each partition.
+
+Partitions route on Metal1 to TopMetal1 and carry their grid on Metal5
+(horizontal straps, also over the macros' Metal4 supply pins) and TopMetal1
+(vertical straps, the partition's supply pins). The top routes signals up to
+TopMetal1 and adds TopMetal2 for power only. Static IR drop is shared as 1.5%
+to the partition and 1.5% to the top.
+
+Partition port budgets
+----------------------
+
+Version 1, written before the first layout from the floorplan above. Delays
+count from the mean clock arrival at the port registers.
+
+============ ========= ====== =====================================================
+group        direction budget reason
+============ ========= ====== =====================================================
+``bc_*``     input     1.5 ns from a branch register directly above the north pins
+``mw_*``     input     1.5 ns as ``bc_*``
+``cfg_*``    input     1.5 ns as ``bc_*``
+``rst_n``    input     1.5 ns as ``bc_*``
+``smp_*``    output    3.7 ns the top's 2.9 ns plus 0.8 ns for the buffer row and wire
+``ft_in``    input     3.5 ns half the cycle, less uncertainty, to each side of
+                              the 20 um channel
+``ft_out``   output    3.5 ns as ``ft_in``
+============ ========= ====== =====================================================
+
+Test
+----
+
+Every register is a scan register. Each partition has four chains; the top has
+five, four on ``clk`` through its own registers and then through all four
+partitions in order, and one on ``pclk``. The scan ports stand in the RTL with
+outputs tied low and are stitched after the first placement. No chain ends on a
+synchronizer's first stage.
