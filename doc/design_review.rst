@@ -1,0 +1,140 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. Each worked concrete cases
+through it and reported the faults that they could show. A second reading of
+the plan and the requirements added cases 9 to 12, and case 8 was found while
+the admission window was derived for the specification. The table gives each
+case, the fix now in the specification, and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 1
+     - The two-slot fields break "read n, transform n+1, map n+2" when half-buffers
+       follow the field index: in a 40 MHz mixed-mode packet, L-LTF would be
+       transformed in bank 0 while L-STF is still read from it. Counting one
+       symbol per field instead pushes L-SIG's latency past 1,100 cycles. HT-SIG1
+       and HT-SIG2 are two symbols, not one field read twice.
+     - high
+     - Commands are keyed to slot time (read the field on air, transform the
+       field starting at ``s+1``, map the one starting at ``s+2``). Half-buffers
+       advance once per field. Only L-STF, L-LTF, HT-GF-STF and greenfield
+       HT-LTF1 take two slots.
+     - bench runs gf20, mixed40, small (full packets in both modes at 20 and
+       40 MHz, every sample); the chain's assertion that no working-bank port has
+       two users in a cycle; latency of every point field in the workload run.
+   * - 2
+     - A swap judged on the symbol on air, while mapping runs two slots ahead,
+       maps HT-STF with the old matrix and HT-LTF1 with the new one; in greenfield
+       HT-GF-STF and HT-LTF1 can be split the same way.
+     - high
+     - The swap is decided at the broadcast start of the packet's first mapped
+       field, or at once while no packet is open, never later in a packet, and
+       only after the last word has passed the ``mw_*`` stages.
+     - bench run swap (a set completing at each slot from before T(-2) to T(8);
+       each packet's mapped fields all match one matrix).
+   * - 3
+     - Scan shift clears the partitions: the partition reset comes from a scan
+       register in the top, so the first 0 shifted through it resets the chain
+       and its scan segments. The top's synchronizers do the same.
+     - high
+     - A test-mode multiplexer at every reset root (core synchronizer, each
+       branch register, ``pclk`` synchronizer) selects the reset pin.
+     - scan shift simulation through every chain of both levels (not yet
+       written); crossings entries for the test modes.
+   * - 4
+     - After a core reset in mid-symbol, or a source that sends a point too many,
+       the point port hangs: no packet is open, points are admitted only in a
+       window, and the start word is stuck behind the held point.
+     - medium
+     - While no packet is open ``pt_ready`` is high and every word other than a
+       start word is dropped and counted; a point that does not fit the field
+       (stream, first flag, count) is dropped and counted.
+     - bench runs rst_core (reset while the source holds a point, start word in
+       the first cycle after) and errors (one point too many).
+   * - 5
+     - The active matrix mixes two sets: a core reset after 500 of 912 words,
+       then the rest with the last flag, leaves the shadow with halves of two
+       sets; an early last flag does the same.
+     - medium
+     - A set swaps only when its word count equals MAT_SIZE; a short or long set
+       is dropped and counted; after ``rst_n`` the matrix is invalid until a
+       complete set swaps in, and mapped fields are sent as zeros meanwhile.
+     - bench runs rst_core (reset in mid-set), errors (short and long sets),
+       nomatrix (mapping before any complete set).
+   * - 6
+     - SRAM input hold is not budgeted: about 0.85 ns (address) and 1.0 ns (data)
+       at the slow corner against a register clock-to-output of 0.3 ns.
+     - low
+     - Bit masks tied high; one or two delay cells per SRAM input counted in the
+       cell and area estimates.
+     - hold slack at both corners in the placed and routed runs (not yet run).
+   * - 7
+     - Port registers balanced to the partitions' insertion delay of about
+       1.85 ns would need about 600 hold delay cells at 0 ns minimum input delay
+       and leave 0.5 ns of setup margin on the feedthrough output.
+     - none
+     - Not a fault: port budgets count from the mean clock arrival at the port
+       registers, so the insertion delay cancels. An early clock tap for port
+       registers would break the rule that port registers lie near the mean
+       arrival.
+     - sign-off timing (sdc, clocks, slack) at the top (not yet run).
+   * - 8
+     - With each field broadcast from the start of slot ``s-2``, a 52-point
+       signal field in 550-cycle slots must be complete about 1,050 cycles before
+       its first sample, over the 1,000-cycle latency limit. In greenfield at
+       40 MHz one signal point feeds four streams and two copies, so the first
+       point is needed 456 reads before the broadcast ends.
+     - high
+     - The broadcast of a field ends 20 cycles before the transform command of
+       the field, whatever its length, and each point field has its own
+       admission lead ``A = max(980, P + 42 + B - K)``. The worst field
+       (greenfield HT-SIG, 40 MHz, four streams) has 996 cycles.
+     - latency figure of the workload run; bench runs jit (source at its due
+       cycle, no underrun) and mixed40 (greenfield 40 MHz, four streams).
+   * - 9
+     - Greenfield HT-SIG sent on stream 0 only, as legacy or as an HT symbol,
+       reaches the receiver over a different channel from the HT-LTF1 used to
+       decode it.
+     - high
+     - In greenfield each HT-SIG point is copied to every stream, multiplied by
+       the first column of the HT-LTF sign matrix, rotated by the HT cyclic
+       shifts and mapped by the active matrix, with no legacy readout offset.
+     - bench runs gf20, mixed40, small (greenfield packets, every sample
+       against the model, which follows the same rule).
+   * - 10
+     - If a packet closes at its last point, a set completing just after it
+       swaps while the last symbol is still being mapped, and most of its tones
+       use the new matrix.
+     - high
+     - A packet is open from its start word until its last sample has left; no
+       immediate swap happens while it is open; the next start word waits for the
+       close with ``pt_ready`` low.
+     - bench runs swap and errors (start word offered during a packet).
+   * - 11
+     - A reset of one domain alone corrupts a transfer that the other domain is
+       capturing: ``presetn`` clears the address and data registers just before
+       the core samples them, so a wrong value or register is written.
+     - medium
+     - Only the request, acknowledge and control registers are reset. The
+       address, write data and read data registers have no reset and change only
+       while the handshake is idle.
+     - bench runs rst_apb and rst_min (each reset alone in every cycle of a
+       transfer; the register reads back the old or the new value, never a mix).
+   * - 12
+     - Setting up the next packet over APB while one is on air changes the
+       transform size and sample rate of the packet on air; capturing everything
+       at the start word instead leaves a stale matrix set size.
+     - medium
+     - Packet parameters are captured at the start word and held until the last
+       sample; MAT_SIZE is sampled at the first word of each set.
+     - bench run gf20 (the second packet's registers written while the first is
+       on air).

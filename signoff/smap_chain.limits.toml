@@ -1,0 +1,29 @@
+# Mudminnow-SMAP chain partition: the specification's limits
+kind = "block"
+kit = "ihp-sg13g2"
+
+# planned size, twice the partition's estimate of 15,000 cells
+cells = 30000
+
+# static IR drop, the partition's share of 3% per rail
+[limits]
+ir_drop_pct = 1.5
+
+# Metal1 to TopMetal1, grid on Metal5 and TopMetal1
+[routing]
+top_layer = "TopMetal1"
+top_supply_layer = "TopMetal1"
+
+# core clock, functional mode
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 7.27
+uncertainty_ns = [0.05, 0.22]
+
+# scan shift at 25 MHz
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.22]

@@ -1,0 +1,67 @@
+# Chain partition: implementation part of the sign-off configuration
+include = "signoff/smap_chain.limits.toml"
+design = "designs/smap_chain.json"
+
+[files]
+synth = "build/smap_chain/synth/smap_chain.v"
+def = "build/smap_chain/final/smap_chain.def"
+gds = "build/smap_chain/final/smap_chain.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/smap_chain.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/smap_chain.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.v"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_256x48_c2_bm_bist.v"]
+
+# drivers and loads of every port, the same at both levels
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# partition port budgets, version 1 (plan, "Partition port budgets")
+[[timing.port]]
+name = "bc_*"
+modes = ["func"]
+input_ns = [0.0, 1.5]
+
+[[timing.port]]
+name = "mw_*"
+modes = ["func"]
+input_ns = [0.0, 1.5]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.0, 1.5]
+
+[[timing.port]]
+name = "smp_*"
+modes = ["func"]
+output_ns = [0.0, 3.7]
+
+[[timing.port]]
+name = "ft_in*"
+modes = ["func"]
+input_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = "ft_out*"
+modes = ["func"]
+output_ns = [0.0, 3.5]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after the first placement"
