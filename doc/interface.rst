@@ -189,7 +189,8 @@ A point field has ``K`` points: 52 for a signal field, ``N x T`` for a data
 symbol. Points arrive stream by stream, in ascending tone order within a stream
 (tone -28 to 28 without 0 at 20 MHz, -58 to 58 without -1 to 1 at 40 MHz; -26
 to 26 without 0 for a signal field), with ``first`` set on the first point of
-the field and the stream number in ``stream``.
+the field and the stream number in ``stream``. Signal-field points are stream
+0, in both modes.
 
 ``pt_ready`` is registered. It is low while the core is in reset and in the
 first cycle after. After that:
@@ -215,8 +216,8 @@ usually is already open.
 ``A`` is the admission lead, ``A = max(980, P(s-1) + 42 + B - K)``, where
 ``B`` is the field's broadcast length below. A source that is always ready
 therefore delivers the last point of a field ``A`` cycles before its first
-sample: 980 cycles for every field except greenfield HT-SIG at 40 MHz, where
-``A`` is 768, 882 and 996 for 2, 3 and 4 streams (and 980 for 1 stream).
+sample: 980 cycles for every field except greenfield HT-SIG at 40 MHz with
+four streams, where ``A`` is 996.
 
 The broadcast of a field reads it from the stream banks at cycles ``R + j`` for
 ``j = 0 .. B - 1``, with ``R = T(s) - 18 - P(s-1) - 20 - B`` and ``E = R + B``.

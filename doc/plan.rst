@@ -151,7 +151,10 @@ Generated fields. The tone values, before sign and shift, are:
 Amplitudes, chosen so that every chain sends about the same power whatever the
 stream count: legacy fields use ``a = 754`` and ``b = 512`` on every chain; HT
 fields use ``a = 1507, 1066, 870, 754`` and ``b = 1024, 724, 591, 512`` for 1,
-2, 3 and 4 streams. The 40 MHz field is the 20 MHz one with the same values.
+2, 3 and 4 streams. The 40 MHz field is the 20 MHz one with the same values. Note that the
+one-stream HT-STF, ``1507 (1+j)``, has a magnitude of 2131 and is clipped by
+the HT cyclic shift whenever stream 0 has a non-zero shift; the standard
+shift of stream 0 is 0.
 
 Signal fields at 40 MHz are sent twice in the same way, the upper copy
 multiplied by j, in both modes.

@@ -1,0 +1,754 @@
+#!/usr/bin/env python3
+"""Bit-exact reference model of the smap transmit spatial mapper."""
+
+import argparse
+import math
+import sys
+from dataclasses import dataclass, field
+
+# Slot grid
+FIRST_SLOT_DELAY = 1100
+SLOT_CYCLES = 550
+SLOT_CYCLES_SHORT_GI = 495
+READOUT_LEAD = 18
+TRANSFORM_GAP = 20
+POINT_SETUP = 3
+ADMISSION_FLOOR = 980
+ADMISSION_MARGIN = 42
+
+# Preamble tables, tones -26 to 26
+L_STF = (0, 0, 1, 0, 0, 0, -1, 0, 0, 0, 1, 0, 0, 0, -1, 0, 0, 0, -1, 0, 0, 0, 1,
+         0, 0, 0, 0, 0, 0, 0, -1, 0, 0, 0, -1, 0, 0, 0, 1, 0, 0, 0, 1, 0, 0, 0,
+         1, 0, 0, 0, 1, 0, 0)
+L_LTF = (1, 1, -1, -1, 1, 1, -1, 1, -1, 1, 1, 1, 1, 1, 1, -1, -1, 1, 1, -1, 1,
+         -1, 1, 1, 1, 1, 0, 1, -1, -1, 1, 1, -1, 1, -1, 1, -1, -1, -1, -1, -1,
+         1, 1, -1, -1, 1, -1, 1, -1, 1, 1, 1, 1)
+
+# HT-LTF, tones -28 to 28 and -58 to 58
+HT_LTF_20 = (1, 1) + L_LTF + (-1, -1)
+_HT_LTF_40_SIDE = L_LTF[:26] + (1,) + L_LTF[27:]
+HT_LTF_40 = (_HT_LTF_40_SIDE + (-1, -1, -1, 1) + (0, 0, 0) + (-1, 1, 1, -1)
+             + _HT_LTF_40_SIDE)
+
+P_MATRIX = ((1, -1, 1, 1),
+            (1, 1, -1, 1),
+            (1, 1, 1, -1),
+            (-1, 1, 1, 1))
+
+# Amplitudes per stream count
+LEGACY_STF_AMPLITUDE = 754
+LEGACY_LTF_AMPLITUDE = 512
+HT_STF_AMPLITUDE = {1: 1507, 2: 1066, 3: 870, 4: 754}
+HT_LTF_AMPLITUDE = {1: 1024, 2: 724, 3: 591, 4: 512}
+HT_LTF_COUNT = {1: 1, 2: 2, 3: 4, 4: 4}
+
+SIGNAL_POINTS = 52
+CHAINS = 4
+
+ZERO = (0, 0)
+
+# Clip events per stage, for coverage reports
+clip_counts = {"rotator": 0, "sign": 0, "mapper": 0, "ifft": 0, "readout": 0}
+
+
+# Integer helpers
+
+def sat(value, bits, stage=None):
+    top = (1 << (bits - 1)) - 1
+    if -top - 1 <= value <= top:
+        return value
+    if stage:
+        clip_counts[stage] += 1
+    return -top - 1 if value < 0 else top
+
+
+def to_signed(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def pack(point, bits=12):
+    mask = (1 << bits) - 1
+    return ((point[1] & mask) << bits) | (point[0] & mask)
+
+
+def unpack(word, bits=12):
+    return (to_signed(word, bits), to_signed(word >> bits, bits))
+
+
+def bitrev(value, bits):
+    result = 0
+    for _ in range(bits):
+        result = (result << 1) | (value & 1)
+        value >>= 1
+    return result
+
+
+def round_away(value):
+    return int(math.floor(abs(value) + 0.5)) * (1 if value >= 0 else -1)
+
+
+# Sine table
+
+COS_TABLE = tuple(round_away(2048 * math.cos(2 * math.pi * p / 128)) for p in range(128))
+SIN_TABLE = tuple(round_away(2048 * math.sin(2 * math.pi * p / 128)) for p in range(128))
+
+
+# Signs, copies and the HT cyclic shift
+
+def neg(point):
+    return (sat(-point[0], 12, "sign"), sat(-point[1], 12, "sign"))
+
+
+def mul_j(point):
+    return (sat(-point[1], 12, "sign"), point[0])
+
+
+def apply_sign(point, sign):
+    return neg(point) if sign < 0 else point
+
+
+def rotate(point, tone, shift):
+    p = (tone * shift) % 128
+    c, s = COS_TABLE[p], SIN_TABLE[p]
+    i, q = point
+    return (sat((i * c - q * s + 1024) >> 11, 12, "rotator"),
+            sat((i * s + q * c + 1024) >> 11, 12, "rotator"))
+
+
+# Packet parameters
+
+@dataclass
+class Config:
+    greenfield: bool
+    wide: bool
+    short_gi: bool
+    streams: int
+    ht_shift: tuple
+    legacy_shift: tuple
+    data_symbols: int
+
+    @classmethod
+    def from_registers(cls, ctrl, ht_csd, leg_csd, start_word):
+        return cls(greenfield=bool(ctrl & 1),
+                   wide=bool(ctrl >> 1 & 1),
+                   short_gi=bool(ctrl >> 2 & 1),
+                   streams=(ctrl >> 4 & 3) + 1,
+                   ht_shift=tuple(ht_csd >> (8 * s) & 0x7F for s in range(4)),
+                   legacy_shift=tuple(leg_csd >> (4 * c) & 0xF for c in range(4)),
+                   data_symbols=start_word & 0xFFF)
+
+    @property
+    def ctrl(self):
+        return (int(self.greenfield) | int(self.wide) << 1 | int(self.short_gi) << 2
+                | (self.streams - 1) << 4)
+
+    @property
+    def ht_csd(self):
+        return sum(v << (8 * s) for s, v in enumerate(self.ht_shift))
+
+    @property
+    def leg_csd(self):
+        return sum(v << (4 * c) for c, v in enumerate(self.legacy_shift))
+
+    @property
+    def start_word(self):
+        return 0x40000000 | self.data_symbols
+
+    @property
+    def size(self):
+        return 128 if self.wide else 64
+
+    @property
+    def size_bits(self):
+        return 7 if self.wide else 6
+
+    @property
+    def tones(self):
+        if self.wide:
+            return list(range(-58, -1)) + list(range(2, 59))
+        return list(range(-28, 0)) + list(range(1, 29))
+
+    @property
+    def tone_count(self):
+        return 114 if self.wide else 56
+
+    @property
+    def ltf_count(self):
+        return HT_LTF_COUNT[self.streams]
+
+
+# Field list
+
+@dataclass
+class Field:
+    name: str
+    kind: str               # stf, ltf, sig or data
+    slots: int
+    legacy: bool
+    index: int = 0          # HT-LTF number, signal number or data symbol number
+    first_slot: int = 0
+    prefix: int = 0
+    samples: list = field(default_factory=list)
+    points: int = 0         # K, 0 for generated fields
+    broadcast_streams: int = 1
+
+    @property
+    def mapped(self):
+        return not self.legacy
+
+
+def field_list(config):
+    n = config.streams
+    if config.greenfield:
+        fields = [Field("HT-GF-STF", "stf", 2, False),
+                  Field("HT-LTF1", "ltf", 2, False, 1),
+                  Field("HT-SIG1", "sig", 1, False, 1),
+                  Field("HT-SIG2", "sig", 1, False, 2)]
+        fields += [Field(f"HT-LTF{m}", "ltf", 1, False, m) for m in range(2, config.ltf_count + 1)]
+    else:
+        fields = [Field("L-STF", "stf", 2, True),
+                  Field("L-LTF", "ltf", 2, True),
+                  Field("L-SIG", "sig", 1, True, 0),
+                  Field("HT-SIG1", "sig", 1, True, 1),
+                  Field("HT-SIG2", "sig", 1, True, 2),
+                  Field("HT-STF", "stf", 1, False)]
+        fields += [Field(f"HT-LTF{m}", "ltf", 1, False, m) for m in range(1, config.ltf_count + 1)]
+    fields += [Field(f"data{d}", "data", 1, False, d) for d in range(1, config.data_symbols + 1)]
+
+    base_prefix = 32 if config.wide else 16
+    slot_samples = 160 if config.wide else 80
+    slot = 0
+    for f in fields:
+        f.first_slot = slot
+        slot += f.slots
+        f.broadcast_streams = 1 if f.legacy else n
+
+        per_slot = slot_samples
+        if f.kind == "data" and config.short_gi:
+            per_slot = slot_samples * 9 // 10
+        f.samples = [per_slot] * f.slots
+
+        if f.kind == "stf" and f.slots == 2:
+            f.prefix = 0
+        elif f.kind == "ltf" and f.slots == 2:
+            f.prefix = 2 * base_prefix
+        elif f.kind == "data" and config.short_gi:
+            f.prefix = base_prefix // 2
+        else:
+            f.prefix = base_prefix
+
+        if f.kind == "sig":
+            f.points = SIGNAL_POINTS
+        elif f.kind == "data":
+            f.points = n * config.tone_count
+    return fields
+
+
+def point_fields(fields):
+    return [f for f in fields if f.points]
+
+
+# Slot timing
+
+def slot_lengths(config, fields):
+    lengths = []
+    for f in fields:
+        short = f.kind == "data" and config.short_gi
+        lengths += [SLOT_CYCLES_SHORT_GI if short else SLOT_CYCLES] * f.slots
+    return lengths
+
+
+def slot_starts(lengths):
+    starts = []
+    t = FIRST_SLOT_DELAY
+    for length in lengths:
+        starts.append(t)
+        t += length
+    return starts
+
+
+def sample_delay(config, m):
+    return m * 55 // (16 if config.wide else 8)
+
+
+# Tone values before sign and shift
+
+def _legacy_20(table, amplitude, tone, both_parts):
+    if abs(tone) > 26:
+        return ZERO
+    value = amplitude * table[tone + 26]
+    return (value, value if both_parts else 0)
+
+
+def _signal_20(points, tone):
+    if -26 <= tone <= -1:
+        return points[tone + 26]
+    if 1 <= tone <= 26:
+        return points[tone + 25]
+    return ZERO
+
+
+def _signal_index_20(tone):
+    if -26 <= tone <= -1:
+        return tone + 26
+    if 1 <= tone <= 26:
+        return tone + 25
+    return None
+
+
+def duplicate_40(value_20, tone, upper_j=True):
+    """Lower copy of a 20 MHz field at k - 32, upper at k + 32."""
+    if tone < 0:
+        return value_20(tone + 32)
+    upper = value_20(tone - 32)
+    return mul_j(upper) if upper_j else upper
+
+
+def signal_point_index(config, tone):
+    """Index of the signal point read on a tone, or None for a zero tone."""
+    if config.wide:
+        return _signal_index_20(tone + 32 if tone < 0 else tone - 32)
+    return _signal_index_20(tone)
+
+
+def stf_value(config, amplitude, legacy, tone):
+    def base(k):
+        return _legacy_20(L_STF, amplitude, k, True)
+    if config.wide:
+        return duplicate_40(base, tone, upper_j=legacy)
+    return base(tone)
+
+
+def ltf_value(config, amplitude, legacy, tone):
+    if legacy:
+        def base(k):
+            return _legacy_20(L_LTF, amplitude, k, False)
+        return duplicate_40(base, tone) if config.wide else base(tone)
+    table, offset = (HT_LTF_40, 58) if config.wide else (HT_LTF_20, 28)
+    return (amplitude * table[tone + offset], 0)
+
+
+def signal_value(config, points, tone):
+    def base(k):
+        return _signal_20(points, k)
+    return duplicate_40(base, tone) if config.wide else base(tone)
+
+
+# Broadcast: values seen by the chains, per stream and tone
+
+def broadcast(config, fld, points=None):
+    """Returns one list of tone values per broadcast stream, in tone order."""
+    tones = config.tones
+    n = config.streams
+    if fld.legacy:
+        if fld.kind == "stf":
+            values = [stf_value(config, LEGACY_STF_AMPLITUDE, True, k) for k in tones]
+        elif fld.kind == "ltf":
+            values = [ltf_value(config, LEGACY_LTF_AMPLITUDE, True, k) for k in tones]
+        else:
+            values = [signal_value(config, points, k) for k in tones]
+        return [values]
+
+    result = []
+    for s in range(n):
+        shift = config.ht_shift[s]
+        row = []
+        for t, k in enumerate(tones):
+            if fld.kind == "stf":
+                value = stf_value(config, HT_STF_AMPLITUDE[n], False, k)
+            elif fld.kind == "ltf":
+                value = ltf_value(config, HT_LTF_AMPLITUDE[n], False, k)
+                value = apply_sign(value, P_MATRIX[s][fld.index - 1])
+            elif fld.kind == "sig":
+                value = apply_sign(signal_value(config, points, k), P_MATRIX[s][0])
+            else:
+                value = points[s][t]
+            row.append(rotate(value, k, shift))
+        result.append(row)
+    return result
+
+
+# Spatial mapping matrix
+
+class Matrix:
+    """Coefficients Q_k[c][s] as (i, q) pairs, indexed [chain][stream][bin]."""
+
+    def __init__(self):
+        self.coef = [[[ZERO] * 128 for _ in range(4)] for _ in range(CHAINS)]
+
+    @classmethod
+    def identity(cls):
+        matrix = cls()
+        for c in range(CHAINS):
+            matrix.coef[c][c] = [(1024, 0)] * 128
+        return matrix
+
+    def words(self, config):
+        """The 64-bit words of one complete set, chain-major, last flag on the final word."""
+        words = []
+        for c in range(CHAINS):
+            for k in config.tones:
+                b = k % config.size
+                for half in range(2):
+                    coef_a = self.coef[c][2 * half][b]
+                    coef_b = self.coef[c][2 * half + 1][b]
+                    words.append(c << 56 | half << 55 | b << 48
+                                 | pack(coef_b) << 24 | pack(coef_a))
+        words[-1] |= 1 << 58
+        return words
+
+
+# Mapper
+
+def map_tones(config, fld, streams, matrix, chain):
+    """Working-bank words of one chain, by bin; unused bins are left None."""
+    words = [None] * config.size
+    for t, k in enumerate(config.tones):
+        b = k % config.size
+        if fld.legacy:
+            i, q = streams[0][t]
+            words[b] = (16 * i, 16 * q)
+        elif matrix is None:
+            words[b] = ZERO
+        else:
+            acc_i = acc_q = 0
+            for s, row in enumerate(streams):
+                xi, xq = row[t]
+                wi, wq = matrix.coef[chain][s][b]
+                acc_i += xi * wi - xq * wq
+                acc_q += xi * wq + xq * wi
+            words[b] = (sat((acc_i + 32) >> 6, 16, "mapper"), sat((acc_q + 32) >> 6, 16, "mapper"))
+    return words
+
+
+# IFFT
+
+def used_bin(size, b):
+    k = b if b < size // 2 else b - size
+    if size == 64:
+        return k != 0 and abs(k) <= 28
+    return 2 <= abs(k) <= 58
+
+
+def ifft_fixed(words):
+    """Radix-2 decimation in frequency, natural order in, bit-reversed out, scaled by 1/N."""
+    size = len(words)
+    x = [w if (w is not None and used_bin(size, b)) else ZERO for b, w in enumerate(words)]
+    stages = size.bit_length() - 1
+    for t in range(stages):
+        span = size >> (t + 1)
+        for j in range(0, size, 2 * span):
+            for i in range(span):
+                a_i, a_q = x[j + i]
+                c_i, c_q = x[j + i + span]
+                p = i * (1 << t) * 128 // size
+                d_i, d_q = a_i - c_i, a_q - c_q
+                x[j + i] = ((a_i + c_i + 1) >> 1, (a_q + c_q + 1) >> 1)
+                x[j + i + span] = (
+                    sat((d_i * COS_TABLE[p] - d_q * SIN_TABLE[p] + 2048) >> 12, 16, "ifft"),
+                    sat((d_i * SIN_TABLE[p] + d_q * COS_TABLE[p] + 2048) >> 12, 16, "ifft"))
+    return x
+
+
+# Readout
+
+def readout(config, fld, transformed, chain):
+    """All samples of the field on one chain, as 24-bit words."""
+    size = config.size
+    shift = config.legacy_shift[chain] * size // 64 if fld.legacy else 0
+    result = []
+    for n in range(sum(fld.samples)):
+        m = (n - fld.prefix + shift) % size
+        i, q = transformed[bitrev(m, config.size_bits)]
+        result.append(pack((sat((i + 2) >> 2, 12, "readout"), sat((q + 2) >> 2, 12, "readout"))))
+    return result
+
+
+# Point port schedule
+
+def point_word(kind, first, stream, point):
+    return kind << 30 | int(first) << 26 | stream << 24 | pack(point)
+
+
+def port_order(config, fld, points):
+    """(stream, point index or tone index, point) in the order the port takes them."""
+    if fld.kind == "sig":
+        return [(0, p, points[p]) for p in range(SIGNAL_POINTS)]
+    return [(s, t, points[s][t]) for s in range(config.streams)
+            for t in range(config.tone_count)]
+
+
+def first_reads(config, fld):
+    """Broadcast index j of the first read of every point, keyed by (stream, index)."""
+    n = fld.broadcast_streams
+    reads = {}
+    for t, k in enumerate(config.tones):
+        for s in range(n):
+            j = t * n + s
+            if fld.kind == "sig":
+                p = signal_point_index(config, k)
+                if p is not None:
+                    reads.setdefault((0, p), j)
+            else:
+                reads.setdefault((s, t), j)
+    return reads
+
+
+@dataclass
+class Schedule:
+    open: int
+    broadcast_start: int
+    broadcast_length: int
+    admission_lead: int
+
+
+def broadcast_start(config, fld, lengths, starts):
+    s = fld.first_slot
+    previous = lengths[s - 1] if s > 0 else SLOT_CYCLES
+    b = config.tone_count * fld.broadcast_streams
+    return starts[s] - READOUT_LEAD - previous - TRANSFORM_GAP - b
+
+
+def field_schedule(config, fld, lengths, starts, admission_floor=ADMISSION_FLOOR):
+    s = fld.first_slot
+    previous = lengths[s - 1] if s > 0 else SLOT_CYCLES
+    b = config.tone_count * fld.broadcast_streams
+    k = fld.points
+    lead = max(admission_floor, previous + ADMISSION_MARGIN + b - k)
+    window = starts[s] - lead - (k - 1)
+    return Schedule(window, broadcast_start(config, fld, lengths, starts), b, lead)
+
+
+# Packet
+
+@dataclass
+class PacketResult:
+    config: Config
+    fields: list
+    point_words: list        # (word, open, due), offsets from t0
+    samples: list            # (offset, (chain 0 .. 3 words))
+    schedules: dict
+    broadcast_starts: dict   # field name to R - t0
+
+
+def simulate_packet(config, points, matrix, admission_floor=ADMISSION_FLOOR):
+    """points: one entry per point field in port order; a signal field is a list of 52
+    (i, q) pairs, a data symbol a list of per-stream lists of T pairs in tone order.
+    matrix: a Matrix, or None when no valid matrix is active."""
+    fields = field_list(config)
+    with_points = point_fields(fields)
+    if len(points) != len(with_points):
+        raise ValueError(f"expected {len(with_points)} point fields, got {len(points)}")
+    field_points = {f.name: p for f, p in zip(with_points, points)}
+
+    lengths = slot_lengths(config, fields)
+    starts = slot_starts(lengths)
+
+    # point words
+    point_words = []
+    schedules = {}
+    for fld in with_points:
+        sched = field_schedule(config, fld, lengths, starts, admission_floor)
+        schedules[fld.name] = sched
+        reads = first_reads(config, fld)
+        for number, (stream, index, point) in enumerate(port_order(config, fld, field_points[fld.name])):
+            due = sched.broadcast_start + reads[(stream, index)] - POINT_SETUP
+            point_words.append((point_word(0, number == 0, stream, point), sched.open, due))
+
+    # samples
+    per_chain = [[] for _ in range(CHAINS)]
+    for fld in fields:
+        streams = broadcast(config, fld, field_points.get(fld.name))
+        for c in range(CHAINS):
+            transformed = ifft_fixed(map_tones(config, fld, streams, matrix, c))
+            per_chain[c].extend(readout(config, fld, transformed, c))
+
+    samples = []
+    n = 0
+    for fld in fields:
+        for slot_offset, count in enumerate(fld.samples):
+            t_slot = starts[fld.first_slot + slot_offset]
+            for m in range(count):
+                samples.append((t_slot + sample_delay(config, m),
+                                tuple(per_chain[c][n] for c in range(CHAINS))))
+                n += 1
+
+    broadcast_starts = {f.name: broadcast_start(config, f, lengths, starts) for f in fields}
+    return PacketResult(config, fields, point_words, samples, schedules, broadcast_starts)
+
+
+# Self-test
+
+def _check(results, name, ok, detail=""):
+    results.append(ok)
+    print(f"{'PASS' if ok else 'FAIL'}  {name}{'  ' + detail if detail else ''}")
+
+
+def _complex_samples(words):
+    import numpy as np
+    values = [unpack(w) for w in words]
+    return np.array([complex(i, q) for i, q in values])
+
+
+def selftest():
+    import random
+    import numpy as np
+
+    results = []
+    rng = random.Random(1)
+
+    # sine table
+    fractions = [abs(abs(2048 * math.cos(2 * math.pi * p / 128)) % 1 - 0.5) for p in range(128)]
+    _check(results, "sine table", COS_TABLE[0] == 2048 and SIN_TABLE[32] == 2048
+           and COS_TABLE[64] == -2048 and min(fractions) > 1e-6,
+           f"C(16)={COS_TABLE[16]} S(1)={SIN_TABLE[1]}, closest to a half {min(fractions):.4f}")
+
+    # table lengths
+    _check(results, "tone tables", len(L_STF) == 53 and len(L_LTF) == 53
+           and len(HT_LTF_20) == 57 and len(HT_LTF_40) == 117)
+
+    # fixed-point IFFT against numpy
+    for size in (64, 128):
+        worst = 0.0
+        worst_sum = 0.0
+        for _ in range(200):
+            amplitude = rng.choice((2000, 8000, 20000))
+            words = [(rng.randint(-amplitude, amplitude), rng.randint(-amplitude, amplitude))
+                     for _ in range(size)]
+            fixed = ifft_fixed(words)
+            bits = size.bit_length() - 1
+            got = np.array([complex(*fixed[bitrev(m, bits)]) for m in range(size)])
+            spectrum = np.array([complex(*w) if used_bin(size, b) else 0
+                                 for b, w in enumerate(words)])
+            expected = np.fft.ifft(spectrum)
+            error = np.abs(got - expected)
+            worst = max(worst, float(np.max(np.abs(got.real - expected.real))),
+                        float(np.max(np.abs(got.imag - expected.imag))))
+            worst_sum = max(worst_sum, float(np.sqrt(np.mean(error ** 2))))
+        _check(results, f"IFFT {size} against numpy", worst < 4.0,
+               f"max part error {worst:.2f} LSB, rms {worst_sum:.2f} LSB")
+
+    # rotation against floating point
+    worst = 0.0
+    for _ in range(2000):
+        point = (rng.randint(-1400, 1400), rng.randint(-1400, 1400))
+        tone, shift = rng.randint(-58, 58), rng.randint(0, 127)
+        got = complex(*rotate(point, tone, shift))
+        expected = complex(*point) * np.exp(2j * np.pi * tone * shift / 128)
+        worst = max(worst, abs(got.real - expected.real), abs(got.imag - expected.imag))
+    _check(results, "HT cyclic shift against numpy", worst < 1.5, f"max part error {worst:.2f} LSB")
+
+    # L-LTF shape, 20 and 40 MHz
+    for ctrl, label in ((0x00, "20"), (0x02, "40")):
+        config = Config.from_registers(ctrl, 0x18081000, 0x00003210, 0x40000000)
+        fields = field_list(config)
+        lltf = next(f for f in fields if f.name == "L-LTF")
+        streams = broadcast(config, lltf)
+        size = config.size
+        for chain in range(CHAINS):
+            words = readout(config, lltf, ifft_fixed(map_tones(config, lltf, streams, None, chain)), chain)
+            x = _complex_samples(words)
+            g = lltf.prefix
+            halves = np.array_equal(x[g:g + size], x[g + size:g + 2 * size])
+            prefix = np.array_equal(x[:g], x[size:size + g])
+            if chain == 0:
+                spectrum = np.zeros(size, complex)
+                for t, k in enumerate(config.tones):
+                    spectrum[k % size] = complex(*streams[0][t]) * 16
+                reference = np.fft.ifft(spectrum) / 4
+                reference = np.concatenate([reference[-g:], reference, reference])
+                error = float(np.max(np.abs(x - reference)))
+                _check(results, f"L-LTF {label} MHz against numpy", error < 2.0,
+                       f"max error {error:.2f} LSB, peak {np.max(np.abs(x)):.0f}")
+            shifted = _complex_samples(readout(
+                config, lltf, ifft_fixed(map_tones(config, lltf, streams, None, 0)), 0))
+            lcs = config.legacy_shift[chain] * size // 64
+            cyclic = np.array_equal(x[g:g + size], np.roll(shifted[g:g + size], -lcs))
+            _check(results, f"L-LTF {label} MHz chain {chain} halves, prefix, shift",
+                   halves and prefix and cyclic)
+
+    # L-STF period of 0.8 us
+    config = Config.from_registers(0x00, 0x18081000, 0, 0x40000000)
+    lstf = field_list(config)[0]
+    x = _complex_samples(readout(config, lstf, ifft_fixed(
+        map_tones(config, lstf, broadcast(config, lstf), None, 0)), 0))
+    _check(results, "L-STF 16-sample period", np.array_equal(x[:144], x[16:160]))
+
+    # slot timeline and sample counts
+    config = Config.from_registers(0x36, 0x18081000, 0x3210, 0x40000000 | 12)
+    fields = field_list(config)
+    lengths = slot_lengths(config, fields)
+    starts = slot_starts(lengths)
+    _check(results, "workload slot grid", len(lengths) == 24 and starts[0] == 1100
+           and starts[-1] == 1100 + 12 * 550 + 11 * 495
+           and sum(sum(f.samples) for f in fields) == 3648,
+           f"{len(lengths)} slots, last slot at t0+{starts[-1]}")
+
+    # admission leads
+    leads = []
+    for n in range(1, 5):
+        config = Config.from_registers(0x03 | (n - 1) << 4, 0x18081000, 0x3210, 0x40000001)
+        fields = field_list(config)
+        lengths = slot_lengths(config, fields)
+        sig = next(f for f in fields if f.kind == "sig")
+        leads.append(field_schedule(config, sig, lengths, slot_starts(lengths)).admission_lead)
+    _check(results, "greenfield 40 MHz HT-SIG leads", leads == [980, 980, 980, 996], str(leads))
+
+    # identity matrix equals pass-through on chain 0
+    config = Config.from_registers(0x03, 0, 0, 0x40000001)
+    fields = field_list(config)
+    data = next(f for f in fields if f.kind == "data")
+    pts = [[(rng.randint(-1500, 1500), rng.randint(-1500, 1500)) for _ in config.tones]]
+    streams = broadcast(config, data, pts)
+    mapped = map_tones(config, data, streams, Matrix.identity(), 0)
+    _check(results, "identity matrix is 16 x point",
+           all(mapped[k % 128] == (16 * p[0], 16 * p[1]) for k, p in zip(config.tones, pts[0])))
+
+    # data symbol end to end against floating point
+    for ctrl in (0x27, 0x14):
+        config = Config.from_registers(ctrl, 0x18081000, 0x3210, 0x40000001)
+        matrix = Matrix()
+        for c in range(CHAINS):
+            for s in range(4):
+                matrix.coef[c][s] = [(rng.randint(-500, 500), rng.randint(-500, 500))
+                                     for _ in range(128)]
+        fields = field_list(config)
+        pts = [[[(rng.randint(-1000, 1000), rng.randint(-1000, 1000)) for _ in config.tones]
+                for _ in range(config.streams)] if f.kind == "data" else
+               [(rng.choice((-1024, 1024)), 0)] * SIGNAL_POINTS for f in point_fields(fields)]
+        result = simulate_packet(config, pts, matrix)
+        data = fields[-1]
+        count = sum(data.samples)
+        got = np.array([[complex(*unpack(chains[c])) for _, chains in result.samples[-count:]]
+                        for c in range(CHAINS)])
+        size = config.size
+        worst = 0.0
+        for c in range(CHAINS):
+            spectrum = np.zeros(size, complex)
+            for t, k in enumerate(config.tones):
+                for s in range(config.streams):
+                    x = complex(*pts[-1][s][t]) * np.exp(2j * np.pi * k * config.ht_shift[s] / 128)
+                    spectrum[k % size] += x * complex(*matrix.coef[c][s][k % size]) / 1024 * 16
+            y = np.fft.ifft(spectrum) / 4
+            expected = np.concatenate([y[-data.prefix:], y])
+            worst = max(worst, float(np.max(np.abs(got[c] - expected))))
+        _check(results, f"data symbol, CTRL {ctrl:#04x}, against numpy", worst < 3.0,
+               f"max error {worst:.2f} LSB, {count} samples x 4 chains")
+
+    passed = sum(results)
+    print(f"{passed} of {len(results)} checks passed")
+    return passed == len(results)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--selftest", action="store_true", help="run the built-in checks")
+    args = parser.parse_args()
+    if args.selftest:
+        sys.exit(0 if selftest() else 1)
+    parser.print_help()
+
+
+if __name__ == "__main__":
+    main()
