@@ -337,7 +337,7 @@ port            dir width meaning
 ``bc_last``     in  1     last stream of this tone
 ``bc_map_start`` in 1     map command
 ``bc_map_half`` in  2     half-buffer written by the map
-``bc_map_mode`` in  2     0 zero, 1 legacy (pass-through), 2 matrix
+``bc_map_mode`` in  2     0 zero, 1 legacy (pass-through), 2 matrix, 3 as 0
 ``bc_xf_start`` in  1     transform command
 ``bc_xf_half``  in  2     half-buffer transformed
 ``bc_xf_size``  in  1     0: 64 points, 1: 128 points
@@ -365,7 +365,11 @@ Behaviour at the chain's ports:
   zero (mode 0), and summed over the streams of its tone. With ``bc_last`` the
   sum is written to ``bin`` of the half-buffer at most 10 cycles later. Mode 1
   uses the point of stream 0 alone.
-* ``mw_swap`` in the same cycle as ``bc_map_start`` applies to that map.
+* ``mw_swap`` in the same cycle as ``bc_map_start`` applies to that map. The
+  top sends ``bc_map_start`` at least one cycle before the map's first point,
+  and a new map command at least 8 cycles after the previous map's last point.
+* A command's parameters are taken in the cycle of its start bit and held; the
+  readout takes ``cfg_lcs`` with ``bc_rd_start``.
 * A transform command finishes its last write at most 490 cycles later (128
   points) or 250 cycles later (64 points). Bins outside the size's used tones
   are read as zero by the first pass.

@@ -1,0 +1,264 @@
+// One transmit chain: it maps broadcast points with its row of the matrix,
+// transforms each field in place and reads the samples out at the transmit
+// rate. Two dual-port working banks hold four half-buffers. The mapper writes
+// on port A, the readout reads on port B, and the transform takes both ports
+// of the other bank, so no bank port ever has two users.
+module smap_chain #(
+  parameter int LANES = 1
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic         scan_en,
+  input  logic         test_mode,
+  input  logic [3:0]   scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [3:0]   scan_out,
+  input  logic         bc_valid,
+  input  logic [23:0]  bc_point,
+  input  logic [6:0]   bc_bin,
+  input  logic [1:0]   bc_stream,
+  input  logic         bc_last,
+  input  logic         bc_map_start,
+  input  logic [1:0]   bc_map_half,
+  input  logic [1:0]   bc_map_mode,
+  input  logic         bc_xf_start,
+  input  logic [1:0]   bc_xf_half,
+  input  logic         bc_xf_size,
+  input  logic         bc_rd_start,
+  input  logic [1:0]   bc_rd_half,
+  input  logic         bc_rd_size,
+  input  logic [7:0]   bc_rd_count,
+  input  logic [6:0]   bc_rd_offset,
+  input  logic         bc_rd_legacy,
+  input  logic         mw_valid,
+  input  logic [7:0]   mw_addr,
+  input  logic [47:0]  mw_data,
+  input  logic         mw_swap,
+  input  logic [3:0]   cfg_lcs,
+  output logic         smp_valid,
+  output logic [23:0]  smp_data,
+  input  logic [103:0] ft_in,
+  output logic [103:0] ft_out
+);
+
+  logic         valid_q;
+  logic [23:0]  point_q;
+  logic [6:0]   bin_q;
+  logic [1:0]   stream_q;
+  logic         last_q;
+  logic         map_start_q;
+  logic [1:0]   map_half_q;
+  logic [1:0]   map_mode_q;
+  logic         xf_start_q;
+  logic [1:0]   xf_half_q;
+  logic         xf_size_q;
+  logic         rd_start_q;
+  logic [1:0]   rd_half_q;
+  logic         rd_size_q;
+  logic [7:0]   rd_count_q;
+  logic [6:0]   rd_offset_q;
+  logic         rd_legacy_q;
+  logic [3:0]   lcs_q;
+  logic         mw_valid_q;
+  logic [7:0]   mw_addr_q;
+  logic [47:0]  mw_data_q;
+  logic         mw_swap_q;
+  logic [103:0] ft_q;
+
+  logic         coef_rd_en;
+  logic [7:0]   coef_rd_addr;
+  logic [47:0]  coef_rd_data;
+  logic         map_wr_en;
+  logic         map_wr_bank;
+  logic [7:0]   map_wr_addr;
+  logic [31:0]  map_wr_data;
+  logic         xf_rd_en;
+  logic [7:0]   xf_rd_addr;
+  logic [31:0]  xf_rd_data;
+  logic         xf_wr_en;
+  logic [7:0]   xf_wr_addr;
+  logic [31:0]  xf_wr_data;
+  logic         out_rd_en;
+  logic         out_rd_bank;
+  logic [7:0]   out_rd_addr;
+  logic [31:0]  port_a_q [2];
+  logic [31:0]  port_b_q [2];
+
+  assign scan_out = 4'd0;
+
+  // input registers, command fields held until the next command
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_q <= 1'b0;
+      map_start_q <= 1'b0;
+      xf_start_q <= 1'b0;
+      rd_start_q <= 1'b0;
+      mw_valid_q <= 1'b0;
+      mw_swap_q <= 1'b0;
+      map_half_q <= 2'd0;
+      map_mode_q <= 2'd0;
+      xf_half_q <= 2'd0;
+      xf_size_q <= 1'b0;
+      rd_half_q <= 2'd0;
+      rd_size_q <= 1'b0;
+      rd_count_q <= 8'd0;
+      rd_offset_q <= 7'd0;
+      rd_legacy_q <= 1'b0;
+      lcs_q <= 4'd0;
+    end else begin
+      valid_q <= bc_valid;
+      map_start_q <= bc_map_start;
+      xf_start_q <= bc_xf_start;
+      rd_start_q <= bc_rd_start;
+      mw_valid_q <= mw_valid;
+      mw_swap_q <= mw_swap;
+      if (bc_map_start) begin
+        map_half_q <= bc_map_half;
+        map_mode_q <= bc_map_mode;
+      end
+      if (bc_xf_start) begin
+        xf_half_q <= bc_xf_half;
+        xf_size_q <= bc_xf_size;
+      end
+      if (bc_rd_start) begin
+        rd_half_q <= bc_rd_half;
+        rd_size_q <= bc_rd_size;
+        rd_count_q <= bc_rd_count;
+        rd_offset_q <= bc_rd_offset;
+        rd_legacy_q <= bc_rd_legacy;
+        lcs_q <= cfg_lcs;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    point_q <= bc_point;
+    bin_q <= bc_bin;
+    stream_q <= bc_stream;
+    last_q <= bc_last;
+    mw_addr_q <= mw_addr;
+    mw_data_q <= mw_data;
+  end
+
+  // receive feedthrough
+  always_ff @(posedge clk) begin
+    ft_q <= ft_in;
+  end
+
+  assign ft_out = ft_q;
+
+  smap_matrix_store u_matrix (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .mw_valid (mw_valid_q),
+    .mw_addr  (mw_addr_q),
+    .mw_data  (mw_data_q),
+    .mw_swap  (mw_swap_q),
+    .rd_en    (coef_rd_en),
+    .rd_addr  (coef_rd_addr),
+    .rd_data  (coef_rd_data)
+  );
+
+  smap_mapper u_mapper (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .map_start    (map_start_q),
+    .map_half     (map_half_q),
+    .map_mode     (map_mode_q),
+    .pt_valid     (valid_q),
+    .pt_data      (point_q),
+    .pt_bin       (bin_q),
+    .pt_stream    (stream_q),
+    .pt_last      (last_q),
+    .coef_rd_en   (coef_rd_en),
+    .coef_rd_addr (coef_rd_addr),
+    .coef_rd_data (coef_rd_data),
+    .wr_en        (map_wr_en),
+    .wr_bank      (map_wr_bank),
+    .wr_addr      (map_wr_addr),
+    .wr_data      (map_wr_data)
+  );
+
+  smap_xform #(
+    .LANES (LANES)
+  ) u_xform (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .start   (xf_start_q),
+    .half    (xf_half_q),
+    .size    (xf_size_q),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .busy    (),
+    /* verilator lint_on PINCONNECTEMPTY */
+    .rd_en   (xf_rd_en),
+    .rd_addr (xf_rd_addr),
+    .rd_data (xf_rd_data),
+    .wr_en   (xf_wr_en),
+    .wr_addr (xf_wr_addr),
+    .wr_data (xf_wr_data)
+  );
+
+  assign xf_rd_data = port_a_q[xf_half_q[0]];
+
+  smap_readout u_readout (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .rd_start     (rd_start_q),
+    .rd_half      (rd_half_q),
+    .rd_size      (rd_size_q),
+    .rd_count     (rd_count_q),
+    .rd_offset    (rd_offset_q),
+    .rd_legacy    (rd_legacy_q),
+    .lcs          (lcs_q),
+    .bank_rd_en   (out_rd_en),
+    .bank_rd_bank (out_rd_bank),
+    .bank_rd_addr (out_rd_addr),
+    .bank0_data   (port_b_q[0]),
+    .bank1_data   (port_b_q[1]),
+    .smp_valid    (smp_valid),
+    .smp_data     (smp_data)
+  );
+
+  // working banks
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    logic        map_use;
+    logic        xf_read_use;
+    logic        out_use;
+    logic        xf_write_use;
+    logic [31:0] a_rdata;
+    logic [31:0] b_rdata;
+
+    assign map_use = map_wr_en && (map_wr_bank == b[0]);
+    assign xf_read_use = xf_rd_en && (xf_half_q[0] == b[0]);
+    assign out_use = out_rd_en && (out_rd_bank == b[0]);
+    assign xf_write_use = xf_wr_en && (xf_half_q[0] == b[0]);
+
+    smap_sram_2p u_sram (
+      .clk     (clk),
+      .a_en    (map_use || xf_read_use),
+      .a_write (map_use),
+      .a_addr  (xf_read_use ? xf_rd_addr : map_wr_addr),
+      .a_wdata (map_wr_data),
+      .a_rdata (a_rdata),
+      .b_en    (out_use || xf_write_use),
+      .b_write (xf_write_use),
+      .b_addr  (xf_write_use ? xf_wr_addr : out_rd_addr),
+      .b_wdata (xf_wr_data),
+      .b_rdata (b_rdata)
+    );
+
+    // port output registers
+    always_ff @(posedge clk) begin
+      port_a_q[b] <= a_rdata;
+      port_b_q[b] <= b_rdata;
+    end
+
+    // one user per port
+    always_ff @(posedge clk) begin
+      assert (!(map_use && xf_read_use));
+      assert (!(out_use && xf_write_use));
+    end
+  end
+
+endmodule
