@@ -135,7 +135,10 @@ APB transfers
 
 The slave follows the APB protocol with wait states. In the access phase
 ``apb_pready`` stays low until the core has performed the access, which takes
-about four ``pclk`` cycles and three ``clk`` cycles. ``apb_prdata`` and
+five to six ``pclk`` cycles from the setup phase (up to eight when accesses
+follow each other without a gap) and three ``clk`` cycles. The access starts
+in the setup phase; ``apb_penable`` is not needed by the slave. A write ends
+with ``apb_prdata`` 0. Address bits 11:2 are decoded in full. ``apb_prdata`` and
 ``apb_pslverr`` are valid in the cycle in which ``apb_pready`` is high.
 ``apb_prdata`` is 0 outside that cycle.
 
@@ -299,7 +302,7 @@ least 4 ``pclk`` cycles. Both clocks run during a reset.
 
 ``rst_n`` alone clears the whole core: registers to their reset values,
 counters, the open packet, the point and matrix ports, the matrix (invalid,
-active copy 0) and every chain. The core leaves reset on the second or third
+active copy 0) and every chain. The core leaves reset on the third or fourth
 ``clk`` edge after ``rst_n`` rises; all five reset trees (the top's and each
 chain's) leave it on the same edge. ``pt_ready`` and ``mat_ready`` rise one
 cycle later. Samples already on their way are lost. An APB access that meets a

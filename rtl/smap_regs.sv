@@ -1,0 +1,162 @@
+// Control and status registers in the core clock domain. An access from the
+// APB crossing is performed in the cycle of acc_valid, and its read data and
+// error flag are loaded into registers that hold until the next access. The
+// five event counters saturate at 0xFFFF and are cleared through CNT_CLEAR.
+module smap_regs (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        acc_valid,
+  input  logic        acc_write,
+  input  logic [9:0]  acc_addr,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0] acc_wdata,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [31:0] acc_rdata,
+  output logic        acc_err,
+
+  output logic        ctrl_gf,
+  output logic        ctrl_bw40,
+  output logic        ctrl_sgi,
+  output logic [1:0]  ctrl_nsts_m1,
+  output logic [27:0] ht_csd,
+  output logic [15:0] leg_csd,
+  output logic [9:0]  mat_size,
+
+  input  logic        st_packet_open,
+  input  logic        st_matrix_valid,
+  input  logic        st_swap_pending,
+  input  logic        st_active_copy,
+
+  input  logic        inc_drop,
+  input  logic        inc_under,
+  input  logic        inc_short,
+  input  logic        inc_nomat,
+  input  logic        inc_pkt
+);
+
+  localparam logic [9:0] ADDR_ID = 10'h000;
+  localparam logic [9:0] ADDR_CTRL = 10'h001;
+  localparam logic [9:0] ADDR_HT_CSD = 10'h002;
+  localparam logic [9:0] ADDR_LEG_CSD = 10'h003;
+  localparam logic [9:0] ADDR_MAT_SIZE = 10'h004;
+  localparam logic [9:0] ADDR_STATUS = 10'h005;
+  localparam logic [9:0] ADDR_DROP_CNT = 10'h006;
+  localparam logic [9:0] ADDR_UNDER_CNT = 10'h007;
+  localparam logic [9:0] ADDR_SHORT_CNT = 10'h008;
+  localparam logic [9:0] ADDR_NOMAT_CNT = 10'h009;
+  localparam logic [9:0] ADDR_PKT_CNT = 10'h00A;
+  localparam logic [9:0] ADDR_CNT_CLEAR = 10'h00B;
+
+  localparam logic [31:0] ID_VALUE = 32'h534D_0001;
+
+  localparam int COUNTERS = 5;
+
+  logic [4:0]  ctrl;
+  logic [31:0] read_value;
+  logic        read_error;
+  logic        write_ctrl;
+  logic        write_ht_csd;
+  logic        write_leg_csd;
+  logic        write_mat_size;
+  logic        write_error;
+  logic [COUNTERS-1:0] count_clear;
+  logic [COUNTERS-1:0] count_up;
+  logic [15:0] count [COUNTERS];
+
+  // write decode
+  always_comb begin
+    write_ctrl = 1'b0;
+    write_ht_csd = 1'b0;
+    write_leg_csd = 1'b0;
+    write_mat_size = 1'b0;
+    write_error = 1'b0;
+    count_clear = '0;
+    case (acc_addr)
+      ADDR_CTRL: write_ctrl = acc_valid && acc_write;
+      ADDR_HT_CSD: write_ht_csd = acc_valid && acc_write;
+      ADDR_LEG_CSD: write_leg_csd = acc_valid && acc_write;
+      ADDR_MAT_SIZE: write_mat_size = acc_valid && acc_write;
+      ADDR_CNT_CLEAR: begin
+        if (acc_valid && acc_write) begin
+          count_clear = acc_wdata[COUNTERS-1:0];
+        end
+      end
+      default: write_error = 1'b1;
+    endcase
+  end
+
+  // configuration
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ctrl <= 5'd0;
+      ht_csd <= {7'd24, 7'd8, 7'd16, 7'd0};
+      leg_csd <= 16'h3210;
+      mat_size <= 10'd912;
+    end else begin
+      if (write_ctrl) begin
+        ctrl <= {acc_wdata[5:4], acc_wdata[2:0]};
+      end
+      if (write_ht_csd) begin
+        ht_csd <= {acc_wdata[30:24], acc_wdata[22:16], acc_wdata[14:8], acc_wdata[6:0]};
+      end
+      if (write_leg_csd) begin
+        leg_csd <= acc_wdata[15:0];
+      end
+      if (write_mat_size) begin
+        mat_size <= acc_wdata[9:0];
+      end
+    end
+  end
+
+  assign ctrl_gf = ctrl[0];
+  assign ctrl_bw40 = ctrl[1];
+  assign ctrl_sgi = ctrl[2];
+  assign ctrl_nsts_m1 = ctrl[4:3];
+
+  // event counters, saturating
+  assign count_up = {inc_pkt, inc_nomat, inc_short, inc_under, inc_drop};
+
+  for (genvar n = 0; n < COUNTERS; n++) begin : g_count
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        count[n] <= 16'd0;
+      end else if (count_clear[n]) begin
+        count[n] <= 16'd0;
+      end else if (count_up[n] && count[n] != 16'hFFFF) begin
+        count[n] <= count[n] + 16'd1;
+      end
+    end
+  end
+
+  // read mux
+  always_comb begin
+    read_value = 32'd0;
+    read_error = 1'b0;
+    case (acc_addr)
+      ADDR_ID: read_value = ID_VALUE;
+      ADDR_CTRL: read_value = {26'd0, ctrl[4:3], 1'b0, ctrl[2:0]};
+      ADDR_HT_CSD: read_value = {1'b0, ht_csd[27:21], 1'b0, ht_csd[20:14], 1'b0, ht_csd[13:7], 1'b0, ht_csd[6:0]};
+      ADDR_LEG_CSD: read_value = {16'd0, leg_csd};
+      ADDR_MAT_SIZE: read_value = {22'd0, mat_size};
+      ADDR_STATUS: read_value = {28'd0, st_active_copy, st_swap_pending, st_matrix_valid, st_packet_open};
+      ADDR_DROP_CNT: read_value = {16'd0, count[0]};
+      ADDR_UNDER_CNT: read_value = {16'd0, count[1]};
+      ADDR_SHORT_CNT: read_value = {16'd0, count[2]};
+      ADDR_NOMAT_CNT: read_value = {16'd0, count[3]};
+      ADDR_PKT_CNT: read_value = {16'd0, count[4]};
+      ADDR_CNT_CLEAR: read_value = 32'd0;
+      default: read_error = 1'b1;
+    endcase
+  end
+
+  // Not reset and loaded only by an access, because the APB crossing samples
+  // them on pclk once its acknowledge has passed the synchronizer.
+  always_ff @(posedge clk) begin
+    if (acc_valid) begin
+      acc_rdata <= acc_write ? 32'd0 : read_value;
+      acc_err <= acc_write ? write_error : read_error;
+    end
+  end
+
+endmodule
