@@ -1,0 +1,92 @@
+// Radix-2 butterfly lane: rounded half sum at once, twiddled difference three cycles later
+module smap_butterfly (
+  input  logic        clk,
+  input  logic [31:0] a_word,
+  input  logic [31:0] c_word,
+  input  logic [6:0]  phase,
+  output logic [31:0] sum_word,
+  output logic [31:0] diff_word
+);
+
+  logic signed [15:0] a_i;
+  logic signed [15:0] a_q;
+  logic signed [15:0] c_i;
+  logic signed [15:0] c_q;
+  logic signed [15:0] sum_i;
+  logic signed [15:0] sum_q;
+  logic signed [12:0] rom_cos;
+  logic signed [12:0] rom_sin;
+
+  logic signed [16:0] diff_i;
+  logic signed [16:0] diff_q;
+  logic signed [12:0] twiddle_cos;
+  logic signed [12:0] twiddle_sin;
+
+  logic signed [29:0] prod_ic;
+  logic signed [29:0] prod_qs;
+  logic signed [29:0] prod_is;
+  logic signed [29:0] prod_qc;
+
+  logic signed [30:0] acc_i;
+  logic signed [30:0] acc_q;
+  logic signed [18:0] scaled_i;
+  logic signed [18:0] scaled_q;
+  logic signed [15:0] out_i;
+  logic signed [15:0] out_q;
+
+  assign a_i = a_word[15:0];
+  assign a_q = a_word[31:16];
+  assign c_i = c_word[15:0];
+  assign c_q = c_word[31:16];
+
+  // half sum
+  assign sum_i = 16'((17'(a_i) + 17'(c_i) + 17'sd1) >>> 1);
+  assign sum_q = 16'((17'(a_q) + 17'(c_q) + 17'sd1) >>> 1);
+  assign sum_word = {sum_q, sum_i};
+
+  smap_sine_rom u_rom (
+    .phase     (phase),
+    .cos_value (rom_cos),
+    .sin_value (rom_sin)
+  );
+
+  // multiplier inputs
+  always_ff @(posedge clk) begin
+    diff_i <= 17'(a_i) - 17'(c_i);
+    diff_q <= 17'(a_q) - 17'(c_q);
+    twiddle_cos <= rom_cos;
+    twiddle_sin <= rom_sin;
+  end
+
+  // products
+  always_ff @(posedge clk) begin
+    prod_ic <= diff_i * twiddle_cos;
+    prod_qs <= diff_q * twiddle_sin;
+    prod_is <= diff_i * twiddle_sin;
+    prod_qc <= diff_q * twiddle_cos;
+  end
+
+  // round and saturate
+  assign acc_i = 31'(prod_ic) - 31'(prod_qs) + 31'sd2048;
+  assign acc_q = 31'(prod_is) + 31'(prod_qc) + 31'sd2048;
+  assign scaled_i = 19'(acc_i >>> 12);
+  assign scaled_q = 19'(acc_q >>> 12);
+
+  always_comb begin
+    out_i = scaled_i[15:0];
+    if (scaled_i > 19'sd32767)
+      out_i = 16'sh7fff;
+    if (scaled_i < -19'sd32768)
+      out_i = 16'sh8000;
+    out_q = scaled_q[15:0];
+    if (scaled_q > 19'sd32767)
+      out_q = 16'sh7fff;
+    if (scaled_q < -19'sd32768)
+      out_q = 16'sh8000;
+  end
+
+  always_ff @(posedge clk) begin
+    diff_word <= {out_q, out_i};
+  end
+
+endmodule
