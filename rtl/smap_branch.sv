@@ -1,0 +1,93 @@
+// Branch register set placed directly above the north pins of one chain
+module smap_branch (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        in_bc_valid,
+  input  logic [23:0] in_bc_point,
+  input  logic [6:0]  in_bc_bin,
+  input  logic [1:0]  in_bc_stream,
+  input  logic        in_bc_last,
+  input  logic        in_bc_map_start,
+  input  logic [1:0]  in_bc_map_half,
+  input  logic [1:0]  in_bc_map_mode,
+  input  logic        in_bc_xf_start,
+  input  logic [1:0]  in_bc_xf_half,
+  input  logic        in_bc_xf_size,
+  input  logic        in_bc_rd_start,
+  input  logic [1:0]  in_bc_rd_half,
+  input  logic        in_bc_rd_size,
+  input  logic [7:0]  in_bc_rd_count,
+  input  logic [6:0]  in_bc_rd_offset,
+  input  logic        in_bc_rd_legacy,
+  input  logic        in_mw_valid,
+  input  logic [7:0]  in_mw_addr,
+  input  logic [47:0] in_mw_data,
+  input  logic        in_mw_swap,
+  input  logic [3:0]  in_cfg_lcs,
+
+  output logic        bc_valid,
+  output logic [23:0] bc_point,
+  output logic [6:0]  bc_bin,
+  output logic [1:0]  bc_stream,
+  output logic        bc_last,
+  output logic        bc_map_start,
+  output logic [1:0]  bc_map_half,
+  output logic [1:0]  bc_map_mode,
+  output logic        bc_xf_start,
+  output logic [1:0]  bc_xf_half,
+  output logic        bc_xf_size,
+  output logic        bc_rd_start,
+  output logic [1:0]  bc_rd_half,
+  output logic        bc_rd_size,
+  output logic [7:0]  bc_rd_count,
+  output logic [6:0]  bc_rd_offset,
+  output logic        bc_rd_legacy,
+  output logic        mw_valid,
+  output logic [7:0]  mw_addr,
+  output logic [47:0] mw_data,
+  output logic        mw_swap,
+  output logic [3:0]  cfg_lcs
+);
+
+  // strobes
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bc_valid <= 1'b0;
+      bc_map_start <= 1'b0;
+      bc_xf_start <= 1'b0;
+      bc_rd_start <= 1'b0;
+      mw_valid <= 1'b0;
+      mw_swap <= 1'b0;
+      cfg_lcs <= 4'd0;
+    end else begin
+      bc_valid <= in_bc_valid;
+      bc_map_start <= in_bc_map_start;
+      bc_xf_start <= in_bc_xf_start;
+      bc_rd_start <= in_bc_rd_start;
+      mw_valid <= in_mw_valid;
+      mw_swap <= in_mw_swap;
+      cfg_lcs <= in_cfg_lcs;
+    end
+  end
+
+  // data qualified by the strobes
+  always_ff @(posedge clk) begin
+    bc_point <= in_bc_point;
+    bc_bin <= in_bc_bin;
+    bc_stream <= in_bc_stream;
+    bc_last <= in_bc_last;
+    bc_map_half <= in_bc_map_half;
+    bc_map_mode <= in_bc_map_mode;
+    bc_xf_half <= in_bc_xf_half;
+    bc_xf_size <= in_bc_xf_size;
+    bc_rd_half <= in_bc_rd_half;
+    bc_rd_size <= in_bc_rd_size;
+    bc_rd_count <= in_bc_rd_count;
+    bc_rd_offset <= in_bc_rd_offset;
+    bc_rd_legacy <= in_bc_rd_legacy;
+    mw_addr <= in_mw_addr;
+    mw_data <= in_mw_data;
+  end
+
+endmodule
