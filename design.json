@@ -6,6 +6,7 @@
   "rtl/smap_sram_1p.sv",
   "rtl/smap_matrix_store.sv",
   "rtl/smap_mapper.sv",
+  "rtl/smap_butterfly.sv",
   "rtl/smap_xform.sv",
   "rtl/smap_readout.sv",
   "rtl/smap_chain.sv",
@@ -81,7 +82,8 @@
  "model": "model/smap_model.py",
  "macros": [
   "RM_IHPSG13_2P_256x32_c2_bm_bist",
-  "RM_IHPSG13_1P_256x48_c2_bm_bist"
+  "RM_IHPSG13_1P_256x48_c2_bm_bist",
+  "smap_chain"
  ],
  "platform": "ihp-sg13g2",
  "flow": {

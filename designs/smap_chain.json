@@ -6,6 +6,7 @@
   "rtl/smap_sram_1p.sv",
   "rtl/smap_matrix_store.sv",
   "rtl/smap_mapper.sv",
+  "rtl/smap_butterfly.sv",
   "rtl/smap_xform.sv",
   "rtl/smap_readout.sv",
   "rtl/smap_chain.sv"

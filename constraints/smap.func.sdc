@@ -1,0 +1,83 @@
+# Top level, functional mode
+
+# core clock
+create_clock -name clk -period 7.27 [get_ports clk]
+set_clock_uncertainty -setup 0.22 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# APB clock
+create_clock -name pclk -period 20.0 [get_ports pclk]
+set_clock_uncertainty -setup 0.22 [get_clocks pclk]
+set_clock_uncertainty -hold 0.05 [get_clocks pclk]
+
+# Scan is off in functional mode. Capture is timed here as well, since it
+# runs at the functional clocks with the enable low.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+source constraints/ports.sdc
+source /opt/signoff/sdc.tcl
+
+# point port
+set core_outside [at_mean_arrival clk]
+set_input_delay {*}$core_outside -max 3.3 [get_ports {pt_valid pt_data*}]
+set_input_delay {*}$core_outside -min 0.0 [get_ports {pt_valid pt_data*}]
+set_output_delay {*}$core_outside -max 3.3 [get_ports pt_ready]
+set_output_delay {*}$core_outside -min 0.0 [get_ports pt_ready]
+
+# matrix port
+set_input_delay {*}$core_outside -max 3.6 [get_ports {mat_valid mat_data*}]
+set_input_delay {*}$core_outside -min 0.0 [get_ports {mat_valid mat_data*}]
+set_output_delay {*}$core_outside -max 3.6 [get_ports mat_ready]
+set_output_delay {*}$core_outside -min 0.0 [get_ports mat_ready]
+
+# samples
+set_output_delay {*}$core_outside -max 2.9 [get_ports smp*]
+set_output_delay {*}$core_outside -min 0.0 [get_ports smp*]
+
+# receive feedthrough
+set_input_delay {*}$core_outside -max 4.0 [get_ports rxf_in*]
+set_input_delay {*}$core_outside -min 0.0 [get_ports rxf_in*]
+set_output_delay {*}$core_outside -max 4.0 [get_ports rxf_out*]
+set_output_delay {*}$core_outside -min 0.0 [get_ports rxf_out*]
+
+# APB
+set apb_outside [at_mean_arrival pclk]
+set apb_inputs [get_ports {apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata*}]
+set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr}]
+set_input_delay {*}$apb_outside -max 10.0 $apb_inputs
+set_input_delay {*}$apb_outside -min 0.0 $apb_inputs
+set_output_delay {*}$apb_outside -max 10.0 $apb_outputs
+set_output_delay {*}$apb_outside -min 0.0 $apb_outputs
+
+# scan chains, four on clk and the last on pclk, with the shift budgets
+set_input_delay {*}$core_outside -max 10.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set_output_delay {*}$core_outside -max 10.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+set_input_delay {*}$apb_outside -max 10.0 [get_ports {scan_in[4]}]
+set_input_delay {*}$apb_outside -min 0.0 [get_ports {scan_in[4]}]
+set_output_delay {*}$apb_outside -max 10.0 [get_ports {scan_out[4]}]
+set_output_delay {*}$apb_outside -min 0.0 [get_ports {scan_out[4]}]
+
+# Scan ports carry data only while scan_en is high, which shift mode times.
+# The path from the last chain to scan_out would otherwise stack the
+# partition's own 3.5 ns output budget on a wire across the die.
+set_false_path -from [get_ports scan_in*]
+set_false_path -to [get_ports scan_out*]
+
+# resets
+# Both reset pins are asserted asynchronously and reach only their
+# synchronizers here. The bound keeps each pin's wire within one core cycle.
+set_max_delay 7.27 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_false_path -hold -from [get_ports {rst_n presetn}]
+
+# APB handshake between pclk and clk
+# The crossing is bounded rather than cut. Address, write data and read data
+# hold still while a request or acknowledge is pending, so a skew of one core
+# cycle keeps them settled before the two-register synchronizer on the far
+# side lets the request or acknowledge through.
+set_max_delay 7.27 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay 7.27 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

@@ -1,0 +1,25 @@
+# Chain partition, functional mode
+
+# core clock
+create_clock -name clk -period 7.27 [get_ports clk]
+set_clock_uncertainty -setup 0.22 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# Scan is off in functional mode, so the enable and test mode are held low.
+# Capture is timed here as well, since it runs at the functional clock with
+# the enable low.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+source constraints/ports.sdc
+source /opt/signoff/sdc.tcl
+
+# ports
+source constraints/smap_chain.budgets_v1.sdc
+
+# scan ports, budgeted like a neighbour's port across the channel
+set scan_outside [at_mean_arrival clk]
+set_input_delay {*}$scan_outside -max 3.5 [get_ports scan_in*]
+set_input_delay {*}$scan_outside -min 0.0 [get_ports scan_in*]
+set_output_delay {*}$scan_outside -max 3.5 [get_ports scan_out*]
+set_output_delay {*}$scan_outside -min 0.0 [get_ports scan_out*]

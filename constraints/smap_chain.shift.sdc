@@ -1,0 +1,23 @@
+# Chain partition, scan shift
+
+# core clock at the shift rate
+create_clock -name clk -period 40.0 [get_ports clk]
+set_clock_uncertainty -setup 0.22 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# Shift holds the scan enable and test mode high for the whole pattern load.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+source constraints/ports.sdc
+source /opt/signoff/sdc.tcl
+
+# ports, with the functional budgets
+source constraints/smap_chain.budgets_v1.sdc
+
+# scan chains, budgeted like a neighbour's port across the channel
+set scan_outside [at_mean_arrival clk]
+set_input_delay {*}$scan_outside -max 3.5 [get_ports scan_in*]
+set_input_delay {*}$scan_outside -min 0.0 [get_ports scan_in*]
+set_output_delay {*}$scan_outside -max 3.5 [get_ports scan_out*]
+set_output_delay {*}$scan_outside -min 0.0 [get_ports scan_out*]

@@ -1,0 +1,34 @@
+export DESIGN_NAME = smap
+export DESIGN_NICKNAME = smap
+export PLATFORM = ihp-sg13g2
+
+export SDC_FILE = constraints/smap.func.sdc
+
+# partitions and stream banks
+CHAIN_VIEWS ?= build/smap_chain/views
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+BANK = RM_IHPSG13_2P_256x32_c2_bm_bist
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(BANK).lef $(CHAIN_VIEWS)/smap_chain.lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(BANK).gds
+
+# corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(SRAM_DIR)/lib/$(BANK)_slow_1p08V_125C.lib $(CHAIN_VIEWS)/smap_chain_slow.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(SRAM_DIR)/lib/$(BANK)_fast_1p32V_m55C.lib $(CHAIN_VIEWS)/smap_chain_fast.lib
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                       $(SRAM_DIR)/lib/$(BANK)_typ_1p20V_25C.lib $(CHAIN_VIEWS)/smap_chain_typ.lib
+
+# Floorplan. Four partitions of 915 x 1,190 um with 20 um channels and 40 um
+# columns make the width, and the partitions, a 20 um sample row below them
+# and the 300 um strip above make the height.
+export DIE_AREA = 0 0 3800 1510
+export CORE_AREA = 4 4 3796 1506
+export POST_FLOORPLAN_TCL = flow/smap/floorplan.tcl
+export PDN_TCL = flow/smap/pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.55
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
