@@ -274,7 +274,11 @@ group        direction budget reason
 ``ft_in``    input     3.5 ns half the cycle, less uncertainty, to each side of
                               the 20 um channel
 ``ft_out``   output    3.5 ns as ``ft_in``
+``scan_in``  input     3.5 ns as ``ft_in``, from the neighbour's last scan register
+``scan_out`` output    3.5 ns as ``ft_out``
 ============ ========= ====== =====================================================
+
+The same budgets apply in both modes.
 
 Test
 ----

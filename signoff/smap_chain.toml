@@ -29,35 +29,42 @@ name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 10
 
-# partition port budgets, version 1 (plan, "Partition port budgets")
+# partition port budgets, version 1 (plan, "Partition port budgets"), the
+# same in both modes
 [[timing.port]]
 name = "bc_*"
-modes = ["func"]
 input_ns = [0.0, 1.5]
 
 [[timing.port]]
 name = "mw_*"
-modes = ["func"]
 input_ns = [0.0, 1.5]
 
 [[timing.port]]
 name = "cfg_*"
-modes = ["func"]
 input_ns = [0.0, 1.5]
 
 [[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 1.5]
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
 name = "smp_*"
-modes = ["func"]
 output_ns = [0.0, 3.7]
 
 [[timing.port]]
 name = "ft_in*"
-modes = ["func"]
 input_ns = [0.0, 3.5]
 
 [[timing.port]]
 name = "ft_out*"
-modes = ["func"]
 output_ns = [0.0, 3.5]
 
 [[inserted]]
