@@ -256,8 +256,10 @@ module smap_chain #(
 
     // one user per port
     always_ff @(posedge clk) begin
-      assert (!(map_use && xf_read_use));
-      assert (!(out_use && xf_write_use));
+      if (rst_n) begin
+        assert (!(map_use && xf_read_use));
+        assert (!(out_use && xf_write_use));
+      end
     end
   end
 

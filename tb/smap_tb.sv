@@ -1,0 +1,1747 @@
+`timescale 1ns/1ps
+
+// Top-level testbench of smap, checked against the case files
+module smap_tb;
+
+  // Design ports
+  logic         clk = 1'b0;
+  logic         pclk = 1'b0;
+  logic         rst_n = 1'b1;
+  logic         presetn = 1'b1;
+  logic         pt_valid = 1'b0;
+  logic         pt_ready;
+  logic [31:0]  pt_data = '0;
+  logic         mat_valid = 1'b0;
+  logic         mat_ready;
+  logic [63:0]  mat_data = '0;
+  logic [11:0]  apb_paddr = '0;
+  logic         apb_psel = 1'b0;
+  logic         apb_penable = 1'b0;
+  logic         apb_pwrite = 1'b0;
+  logic [31:0]  apb_pwdata = '0;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic         smp0_valid, smp1_valid, smp2_valid, smp3_valid;
+  logic [23:0]  smp0_data, smp1_data, smp2_data, smp3_data;
+  logic [103:0] rxf_in = '0;
+  logic [103:0] rxf_out;
+  logic         scan_en = 1'b0;
+  logic         test_mode = 1'b0;
+  logic [4:0]   scan_in = '0;
+  logic [4:0]   scan_out;
+
+  smap dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .pclk        (pclk),
+    .presetn     (presetn),
+    .pt_valid    (pt_valid),
+    .pt_ready    (pt_ready),
+    .pt_data     (pt_data),
+    .mat_valid   (mat_valid),
+    .mat_ready   (mat_ready),
+    .mat_data    (mat_data),
+    .apb_paddr   (apb_paddr),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .smp0_valid  (smp0_valid),
+    .smp1_valid  (smp1_valid),
+    .smp2_valid  (smp2_valid),
+    .smp3_valid  (smp3_valid),
+    .smp0_data   (smp0_data),
+    .smp1_data   (smp1_data),
+    .smp2_data   (smp2_data),
+    .smp3_data   (smp3_data),
+    .rxf_in      (rxf_in),
+    .rxf_out     (rxf_out),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // Register map
+  localparam bit [11:0] ADDR_ID        = 12'h000;
+  localparam bit [11:0] ADDR_CTRL      = 12'h004;
+  localparam bit [11:0] ADDR_HT_CSD    = 12'h008;
+  localparam bit [11:0] ADDR_LEG_CSD   = 12'h00C;
+  localparam bit [11:0] ADDR_MAT_SIZE  = 12'h010;
+  localparam bit [11:0] ADDR_STATUS    = 12'h014;
+  localparam bit [11:0] ADDR_DROP      = 12'h018;
+  localparam bit [11:0] ADDR_UNDER     = 12'h01C;
+  localparam bit [11:0] ADDR_SHORT     = 12'h020;
+  localparam bit [11:0] ADDR_NOMAT     = 12'h024;
+  localparam bit [11:0] ADDR_PKT       = 12'h028;
+  localparam bit [11:0] ADDR_CNT_CLEAR = 12'h02C;
+
+  localparam bit [31:0] RESET_ID       = 32'h534D_0001;
+  localparam bit [31:0] RESET_HT_CSD   = 32'h1808_1000;
+  localparam bit [31:0] RESET_LEG_CSD  = 32'h0000_3210;
+  localparam bit [31:0] RESET_MAT_SIZE = 32'h0000_0390;
+
+  // Point sources
+  localparam int SRC_GREEDY = 0;
+  localparam int SRC_DUE    = 1;
+  localparam int SRC_LATE   = 2;
+  localparam int SRC_ERRORS = 3;
+  localparam int SRC_STARVE = 4;
+
+  // A complete set waiting for a packet to close swaps this many cycles after the last sample
+  localparam int SWAP_AFTER_LAST_SAMPLE = 9;
+
+  localparam int MAX_ERRORS = 12;
+
+  // Run settings
+  string  test_name = "workload";
+  int     seed = 1;
+  real    clk_period = 7.27;
+  real    pclk_phase = 0.0;
+  longint watchdog_cycles = 60000;
+
+  longint cycle = 0;
+
+  int     errors = 0;
+  bit     finished = 1'b0;
+  int     notes = 0;
+
+  function automatic void finish_run();
+    if (finished) return;
+    finished = 1'b1;
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  endfunction
+
+  function automatic void fail(string text);
+    if (finished) return;
+    errors++;
+    $display("ERROR [cycle %0d] %s", cycle, text);
+    if (errors >= MAX_ERRORS) begin
+      $display("stopping after %0d errors", errors);
+      finish_run();
+    end
+  endfunction
+
+  function automatic void note(string text);
+    if (finished || notes >= 20) return;
+    notes++;
+    $display("NOTE [cycle %0d] %s", cycle, text);
+  endfunction
+
+  // Random numbers, the same in every simulator
+  int unsigned random_state = 32'h2545_F491;
+
+  function automatic int unsigned random32();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Case files
+
+  // per packet
+  string       pk_case[$];
+  int          pk_number[$];
+  bit   [31:0] pk_ctrl[$];
+  bit   [31:0] pk_start[$];
+  int          pk_reg_first[$];
+  int          pk_reg_count[$];
+  int          pk_mat_first[$];
+  int          pk_mat_count[$];
+  int          pk_pt_first[$];
+  int          pk_pt_count[$];
+  int          pk_smp_first[$];
+  int          pk_smp_count[$];
+  int          pk_field_first[$];
+  int          pk_field_count[$];
+  bit          pk_timeline_only[$];
+
+  // flat lists
+  bit   [11:0] reg_addr[$];
+  bit   [31:0] reg_data[$];
+  bit   [63:0] mat_word[$];
+  bit   [31:0] pt_word[$];
+  int          pt_open[$];
+  int          pt_due[$];
+  longint      pt_taken[$];
+  int          smp_off[$];
+  bit   [95:0] smp_val[$];
+  bit   [95:0] alt_val[$];
+  int          field_pt_first[$];
+  int          field_size[$];
+  int          field_open[$];
+
+  task automatic load_case(input string name);
+    int fd, n, p, number, offset, open_cycle, due;
+    string line, word, path;
+    bit [31:0] ctrl, data32, address;
+    bit [63:0] data64;
+    bit [23:0] c0, c1, c2, c3;
+    int alt_off[$];
+    bit [95:0] alt_tmp[$];
+    bit in_packet;
+
+    path = {"tests/cases/", name, ".txt"};
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      fail({"cannot open ", path});
+      finish_run();
+      return;
+    end
+    ctrl = 32'h0;
+    in_packet = 1'b0;
+    p = -1;
+    while (!$feof(fd)) begin
+      line = "";
+      n = $fgets(line, fd);
+      if (n == 0) break;
+      n = $sscanf(line, "%s", word);
+      if (n < 1 || word.len() == 0 || word.getc(0) == "#") continue;
+
+      if (word == "packet") begin
+        n = $sscanf(line, "packet %d", number);
+        p = pk_case.size();
+        pk_case.push_back(name);
+        pk_number.push_back(number);
+        pk_ctrl.push_back(ctrl);
+        pk_start.push_back(32'h0);
+        pk_reg_first.push_back(reg_addr.size());
+        pk_reg_count.push_back(0);
+        pk_mat_first.push_back(mat_word.size());
+        pk_mat_count.push_back(0);
+        pk_pt_first.push_back(pt_word.size());
+        pk_pt_count.push_back(0);
+        pk_smp_first.push_back(smp_off.size());
+        pk_smp_count.push_back(0);
+        pk_field_first.push_back(field_size.size());
+        pk_field_count.push_back(0);
+        pk_timeline_only.push_back(1'b0);
+        alt_off.delete();
+        alt_tmp.delete();
+        in_packet = 1'b1;
+      end else if (!in_packet) begin
+        if (word != "end") fail($sformatf("case %s: line outside a packet: %s", name, line));
+      end else if (word == "reg") begin
+        n = $sscanf(line, "reg %h %h", address, data32);
+        reg_addr.push_back(address[11:0]);
+        reg_data.push_back(data32);
+        pk_reg_count[p]++;
+        if (address[11:0] == ADDR_CTRL) begin
+          ctrl = data32;
+          pk_ctrl[p] = data32;
+        end
+      end else if (word == "mat") begin
+        n = $sscanf(line, "mat %h", data64);
+        mat_word.push_back(data64);
+        pk_mat_count[p]++;
+      end else if (word == "start") begin
+        n = $sscanf(line, "start %h", data32);
+        pk_start[p] = data32;
+      end else if (word == "pt") begin
+        n = $sscanf(line, "pt %h %d %d", data32, open_cycle, due);
+        if (data32[26]) begin
+          field_pt_first.push_back(pt_word.size());
+          field_size.push_back(0);
+          field_open.push_back(open_cycle);
+          pk_field_count[p]++;
+        end
+        if (field_size.size() > pk_field_first[p]) field_size[field_size.size() - 1]++;
+        pt_word.push_back(data32);
+        pt_open.push_back(open_cycle);
+        pt_due.push_back(due);
+        pt_taken.push_back(-1);
+        pk_pt_count[p]++;
+      end else if (word == "smp") begin
+        n = $sscanf(line, "smp %d %h %h %h %h", offset, c0, c1, c2, c3);
+        smp_off.push_back(offset);
+        smp_val.push_back({c3, c2, c1, c0});
+        alt_val.push_back({c3, c2, c1, c0});
+        pk_smp_count[p]++;
+      end else if (word == "alt") begin
+        n = $sscanf(line, "alt %d %h %h %h %h", offset, c0, c1, c2, c3);
+        alt_off.push_back(offset);
+        alt_tmp.push_back({c3, c2, c1, c0});
+      end else if (word == "endpacket") begin
+        int j;
+        j = 0;
+        for (int i = pk_smp_first[p]; i < pk_smp_first[p] + pk_smp_count[p] && j < alt_off.size(); i++) begin
+          if (smp_off[i] == alt_off[j]) begin
+            alt_val[i] = alt_tmp[j];
+            j++;
+          end
+        end
+        if (j != alt_off.size())
+          fail($sformatf("case %s packet %0d: %0d alt lines match no smp line", name, number, alt_off.size() - j));
+        in_packet = 1'b0;
+      end else if (word == "end") begin
+        break;
+      end else begin
+        fail($sformatf("case %s: unknown line: %s", name, line));
+      end
+    end
+    $fclose(fd);
+    if (pk_case.size() == 0) fail($sformatf("case %s holds no packet", name));
+    for (int q = 0; q < pk_case.size(); q++) check_case_timeline(q);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Packet timeline
+
+  function automatic int stream_count(bit [31:0] ctrl);
+    return int'(ctrl[5:4]) + 1;
+  endfunction
+
+  function automatic int ltf_count(bit [31:0] ctrl);
+    int n;
+    n = stream_count(ctrl);
+    return (n == 1) ? 1 : (n == 2) ? 2 : 4;
+  endfunction
+
+  function automatic int tone_count(bit [31:0] ctrl);
+    return ctrl[1] ? 114 : 56;
+  endfunction
+
+  function automatic int first_data_slot(bit [31:0] ctrl);
+    return ctrl[0] ? 5 + ltf_count(ctrl) : 8 + ltf_count(ctrl);
+  endfunction
+
+  function automatic int slot_length(bit [31:0] ctrl, int s);
+    return (s >= first_data_slot(ctrl) && ctrl[2]) ? 495 : 550;
+  endfunction
+
+  function automatic longint slot_start(bit [31:0] ctrl, int s);
+    int first;
+    first = first_data_slot(ctrl);
+    if (s <= first) return 1100 + 550 * s;
+    return 1100 + 550 * first + slot_length(ctrl, first) * (s - first);
+  endfunction
+
+  function automatic int slot_samples(bit [31:0] ctrl, int s);
+    bit short_slot;
+    short_slot = s >= first_data_slot(ctrl) && ctrl[2];
+    if (ctrl[1]) return short_slot ? 144 : 160;
+    return short_slot ? 72 : 80;
+  endfunction
+
+  function automatic int sample_delay(bit [31:0] ctrl, int m);
+    return ctrl[1] ? (m * 55) / 16 : (m * 55) / 8;
+  endfunction
+
+  function automatic int signal_fields(bit [31:0] ctrl);
+    return ctrl[0] ? 2 : 3;
+  endfunction
+
+  // first slot of point field f
+  function automatic int field_slot(bit [31:0] ctrl, int f);
+    if (f < signal_fields(ctrl)) return 4 + f;
+    return first_data_slot(ctrl) + f - signal_fields(ctrl);
+  endfunction
+
+  // broadcast start R of the first mapped field, from t0
+  function automatic longint first_mapped_read(bit [31:0] ctrl);
+    int s;
+    s = ctrl[0] ? 0 : 7;
+    return slot_start(ctrl, s) - 18 - 550 - 20 - tone_count(ctrl) * stream_count(ctrl);
+  endfunction
+
+  // B of point field f
+  function automatic int broadcast_length(bit [31:0] ctrl, int f);
+    return (ctrl[0] || f >= signal_fields(ctrl)) ? tone_count(ctrl) * stream_count(ctrl) : tone_count(ctrl);
+  endfunction
+
+  // reads of one point of a signal field
+  function automatic int signal_reads(bit [31:0] ctrl);
+    return (ctrl[1] ? 2 : 1) * (ctrl[0] ? stream_count(ctrl) : 1);
+  endfunction
+
+  function automatic int mapped_fields(bit [31:0] ctrl, int symbols);
+    return ctrl[0] ? 3 + ltf_count(ctrl) + symbols : 1 + ltf_count(ctrl) + symbols;
+  endfunction
+
+  // The case's sample cycles and point fields against the timeline
+  function automatic void check_case_timeline(int p);
+    bit [31:0] ctrl;
+    int symbols, i, slots, expected_fields;
+    ctrl = pk_ctrl[p];
+    symbols = int'(pk_start[p][11:0]);
+    slots = first_data_slot(ctrl) + symbols;
+    i = pk_smp_first[p];
+    for (int s = 0; s < slots; s++) begin
+      for (int m = 0; m < slot_samples(ctrl, s); m++) begin
+        if (i >= pk_smp_first[p] + pk_smp_count[p] || smp_off[i] != slot_start(ctrl, s) + sample_delay(ctrl, m)) begin
+          note($sformatf("case %s packet %0d: sample %0d of slot %0d is not at offset %0d of the timeline",
+                         pk_case[p], pk_number[p], m, s, slot_start(ctrl, s) + sample_delay(ctrl, m)));
+          return;
+        end
+        i++;
+      end
+    end
+    if (i != pk_smp_first[p] + pk_smp_count[p])
+      note($sformatf("case %s packet %0d: %0d samples beyond the timeline", pk_case[p], pk_number[p],
+                     pk_smp_first[p] + pk_smp_count[p] - i));
+    expected_fields = signal_fields(ctrl) + symbols;
+    if (pk_field_count[p] != expected_fields)
+      note($sformatf("case %s packet %0d: %0d point fields, the timeline has %0d", pk_case[p], pk_number[p],
+                     pk_field_count[p], expected_fields));
+  endfunction
+
+  // A packet of the bench's own, with sample cycles from the timeline and no expected values
+  function automatic int add_timeline_packet(bit [31:0] ctrl, int symbols);
+    int p;
+    p = pk_case.size();
+    pk_case.push_back("timeline");
+    pk_number.push_back(p);
+    pk_ctrl.push_back(ctrl);
+    pk_start.push_back({2'b01, 18'h0, 12'(symbols)});
+    pk_reg_first.push_back(reg_addr.size());
+    pk_reg_count.push_back(0);
+    pk_mat_first.push_back(mat_word.size());
+    pk_mat_count.push_back(0);
+    pk_pt_first.push_back(pt_word.size());
+    pk_pt_count.push_back(0);
+    pk_smp_first.push_back(smp_off.size());
+    pk_field_first.push_back(field_size.size());
+    pk_field_count.push_back(0);
+    pk_timeline_only.push_back(1'b1);
+    for (int s = 0; s < first_data_slot(ctrl) + symbols; s++)
+      for (int m = 0; m < slot_samples(ctrl, s); m++) begin
+        smp_off.push_back(int'(slot_start(ctrl, s)) + sample_delay(ctrl, m));
+        smp_val.push_back('0);
+        alt_val.push_back('0);
+      end
+    pk_smp_count.push_back(smp_off.size() - pk_smp_first[p]);
+    return p;
+  endfunction
+
+  // Random points in port order for a packet of the bench's own, with no window or due cycle
+  function automatic void add_timeline_points(int p);
+    bit [31:0] ctrl;
+    int size;
+    ctrl = pk_ctrl[p];
+    for (int f = 0; f < signal_fields(ctrl) + int'(pk_start[p][11:0]); f++) begin
+      size = (f < signal_fields(ctrl)) ? 52 : tone_count(ctrl) * stream_count(ctrl);
+      field_pt_first.push_back(pt_word.size());
+      field_size.push_back(size);
+      field_open.push_back(0);
+      pk_field_count[p]++;
+      for (int i = 0; i < size; i++) begin
+        pt_word.push_back({5'b0, i == 0, 2'(i / tone_count(ctrl)), 24'(random32())} & 32'h07FF_FFFF);
+        pt_open.push_back(0);
+        pt_due.push_back(32'h7FFF_FFFF);
+        pt_taken.push_back(-1);
+        pk_pt_count[p]++;
+      end
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Clocks, feedthrough stimulus
+
+  task automatic run_clocks();
+    fork
+      forever begin
+        #(clk_period / 2.0) clk = ~clk;
+      end
+      begin
+        #(pclk_phase);
+        forever #10.0 pclk = ~pclk;
+      end
+      forever begin
+        @(negedge clk);
+        rxf_in = {random32(), random32(), random32(), random32()};
+      end
+    join_none
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Monitor on clk
+
+  int     since_reset = 0;
+  bit     outputs_live = 1'b0;
+  int     rxf_seen = 0;
+  logic [103:0] rxf_history [0:6];
+
+  // transfers of the last cycle, for the sources
+  bit     pt_took = 1'b0;
+  longint pt_took_cycle = -1;
+  bit     pt_junk = 1'b0;
+  bit     mat_took = 1'b0;
+  longint mat_took_cycle = -1;
+  int     mat_tag = 0;
+
+  // sample checks, one entry per packet in flight
+  int     ck_packet[$];
+  longint ck_t0[$];
+  longint ck_read[$];
+  bit     ck_data[$];
+  bit     ck_alt[$];
+  bit     ck_ready_model[$];
+  longint ck_skip_from[$];
+  longint ck_skip_to[$];
+  int     ck_index = 0;
+  longint last_sample_cycle = -1;
+  int     packets_done = 0;
+  int     packets_alt = 0;
+  int     samples_checked = 0;
+
+  // point port model of the packet being filled
+  int     fill_field = 0;
+  int     fill_count = 0;
+
+  // matrix port model
+  int     model_mat_size = 912;
+  int     mat_count = 0;
+  int     mat_size_taken = 912;
+  bit     mat_pending = 1'b0;
+  int     mat_pending_tag = 0;
+  longint mat_swap_cycle = -1;
+  bit     mat_wait_close = 1'b0;
+  longint mat_last_word = -1;
+  int     active_tag = -1;
+  int     swaps = 0;
+  int     sets_short = 0;
+
+  function automatic bit packet_open(longint c);
+    return ck_packet.size() > 0 && c > ck_t0[0];
+  endfunction
+
+  function automatic void core_reset_models();
+    ck_packet.delete();
+    ck_t0.delete();
+    ck_read.delete();
+    ck_data.delete();
+    ck_alt.delete();
+    ck_ready_model.delete();
+    ck_skip_from.delete();
+    ck_skip_to.delete();
+    ck_index = 0;
+    fill_field = 0;
+    fill_count = 0;
+    model_mat_size = 912;
+    mat_count = 0;
+    mat_pending = 1'b0;
+    mat_swap_cycle = -1;
+    mat_wait_close = 1'b0;
+    active_tag = -1;
+    swaps = 0;
+    reset_register_model();
+  endfunction
+
+  function automatic void arm_check(int p, longint t0, bit data, bit ready_model);
+    if (ck_packet.size() == 0) begin
+      ck_index = 0;
+    end
+    ck_packet.push_back(p);
+    ck_t0.push_back(t0);
+    ck_read.push_back(t0 + first_mapped_read(pk_ctrl[p]));
+    ck_data.push_back(data);
+    ck_alt.push_back(1'b0);
+    ck_ready_model.push_back(ready_model);
+    ck_skip_from.push_back(-1);
+    ck_skip_to.push_back(-1);
+    fill_field = 0;
+    fill_count = 0;
+  endfunction
+
+  function automatic void close_head(longint c);
+    last_sample_cycle = c;
+    packets_done++;
+    if (mat_wait_close) begin
+      mat_wait_close = 1'b0;
+      mat_swap_cycle = c + SWAP_AFTER_LAST_SAMPLE;
+    end
+    void'(ck_packet.pop_front());
+    void'(ck_t0.pop_front());
+    void'(ck_read.pop_front());
+    void'(ck_data.pop_front());
+    void'(ck_alt.pop_front());
+    void'(ck_ready_model.pop_front());
+    void'(ck_skip_from.pop_front());
+    void'(ck_skip_to.pop_front());
+    ck_index = 0;
+  endfunction
+
+  function automatic string hex24(bit [95:0] v, int chain);
+    return $sformatf("%06h", v[chain * 24 +: 24]);
+  endfunction
+
+  function automatic void check_samples(longint c, bit [3:0] valid, bit [95:0] data);
+    int p, i, last;
+    longint offset;
+    bit expected_here, use_alt;
+    bit [95:0] want, other;
+    string source, remark;
+
+    if (ck_packet.size() == 0) begin
+      if (valid != 4'h0) fail($sformatf("sample outside any packet: %06h %06h %06h %06h",
+                                        data[23:0], data[47:24], data[71:48], data[95:72]));
+      return;
+    end
+    p = ck_packet[0];
+    i = pk_smp_first[p] + ck_index;
+    last = pk_smp_first[p] + pk_smp_count[p];
+    offset = c - ck_t0[0];
+    expected_here = i < last && smp_off[i] == offset;
+    if (!expected_here) begin
+      if (valid != 4'h0)
+        fail($sformatf("case %s packet %0d: unexpected sample at offset %0d (next expected at %0d)",
+                       pk_case[p], pk_number[p], offset, (i < last) ? smp_off[i] : -1));
+      return;
+    end
+    if (valid == 4'h0) begin
+      fail($sformatf("case %s packet %0d: missing sample at offset %0d", pk_case[p], pk_number[p], offset));
+    end else if (ck_data[0] && !(c >= ck_skip_from[0] && c < ck_skip_to[0])) begin
+      use_alt = ck_alt[0];
+      want = use_alt ? alt_val[i] : smp_val[i];
+      other = use_alt ? smp_val[i] : alt_val[i];
+      if (data != want) begin
+        source = use_alt ? "alt" : "smp";
+        remark = (data == other && want != other) ? ", which the other matrix gives" : "";
+        for (int chain = 0; chain < 4; chain++)
+          if (data[chain * 24 +: 24] != want[chain * 24 +: 24]) begin
+            fail($sformatf("case %s packet %0d offset %0d chain %0d: expected %s (%s) got %s%s",
+                           pk_case[p], pk_number[p], offset, chain, hex24(want, chain),
+                           source, hex24(data, chain), remark));
+            break;
+          end
+      end
+      samples_checked++;
+    end
+    ck_index++;
+    if (i + 1 == last) close_head(c);
+  endfunction
+
+  function automatic void check_point_port(longint c);
+    int p, f;
+    bit expected;
+    if (since_reset <= 3) begin
+      if (pt_ready !== 1'b0 && c >= 2 && (since_reset == 0 || !test_mode))
+        fail("pt_ready high during reset or in the cycle after");
+      return;
+    end
+    if (since_reset == 4) return;
+    if (!packet_open(c)) begin
+      if (pt_ready !== 1'b1) fail("pt_ready low while no packet is open");
+      return;
+    end
+    if (!ck_ready_model[0]) return;
+    p = ck_packet[0];
+    f = fill_field;
+    expected = f < pk_field_count[p] && c - ck_t0[0] >= field_open[pk_field_first[p] + f];
+    if (pt_ready !== expected)
+      fail($sformatf("case %s packet %0d: pt_ready is %b at offset %0d, expected %b (point field %0d, %0d points taken)",
+                     pk_case[p], pk_number[p], pt_ready, c - ck_t0[0], expected, f, fill_count));
+  endfunction
+
+  function automatic void count_point(longint c);
+    int p;
+    if (!packet_open(c) || pt_junk) return;
+    p = ck_packet[0];
+    if (fill_field >= pk_field_count[p]) return;
+    fill_count++;
+    if (fill_count == field_size[pk_field_first[p] + fill_field]) begin
+      fill_field++;
+      fill_count = 0;
+    end
+  endfunction
+
+  function automatic void check_matrix_port(longint c);
+    bit expected;
+    if (since_reset <= 3) begin
+      if (mat_ready !== 1'b0 && c >= 2 && (since_reset == 0 || !test_mode))
+        fail("mat_ready high during reset or in the cycle after");
+      return;
+    end
+    if (since_reset >= 5) begin
+      expected = !mat_pending;
+      if (mat_ready !== expected)
+        fail($sformatf("mat_ready is %b, expected %b (last word of the set at cycle %0d, swap expected at %0d)",
+                       mat_ready, expected, mat_last_word, mat_swap_cycle));
+    end
+
+    if (mat_valid === 1'b1 && mat_ready === 1'b1) begin
+      if (mat_count == 0) mat_size_taken = model_mat_size;
+      mat_count++;
+      if (mat_data[58]) begin
+        mat_last_word = c;
+        if (mat_count == mat_size_taken) begin
+          mat_pending = 1'b1;
+          mat_pending_tag = mat_tag;
+          mat_wait_close = 1'b0;
+          if (!packet_open(c)) mat_swap_cycle = c + 8;
+          else if (c <= ck_read[0] - 8) mat_swap_cycle = ck_read[0];
+          else begin
+            mat_swap_cycle = -1;
+            mat_wait_close = 1'b1;
+          end
+        end else begin
+          sets_short++;
+        end
+        mat_count = 0;
+      end
+    end
+
+    if (mat_pending && c == mat_swap_cycle) begin
+      mat_pending = 1'b0;
+      active_tag = mat_pending_tag;
+      swaps++;
+    end
+  endfunction
+
+  always @(posedge clk) begin : monitor
+    longint c;
+    bit [3:0] valid;
+    bit [95:0] data;
+    c = cycle;
+
+    if (rst_n !== 1'b1) begin
+      since_reset = 0;
+      core_reset_models();
+    end else if (since_reset < 1000) begin
+      since_reset++;
+    end
+
+    valid = {smp3_valid === 1'b1, smp2_valid === 1'b1, smp1_valid === 1'b1, smp0_valid === 1'b1};
+    data = {smp3_data, smp2_data, smp1_data, smp0_data};
+
+    if (outputs_live) begin
+      if ($isunknown({pt_ready, mat_ready, smp0_valid, smp1_valid, smp2_valid, smp3_valid,
+                      smp0_data, smp1_data, smp2_data, smp3_data, scan_out}))
+        fail("unknown value on an output of the core");
+      if (scan_out !== 5'h0) fail("scan_out is not tied low");
+      if (valid != 4'h0 && valid != 4'hF) fail($sformatf("chains disagree on smp_valid: %b", valid));
+      for (int chain = 0; chain < 4; chain++)
+        if (!valid[chain] && data[chain * 24 +: 24] !== 24'h0)
+          fail($sformatf("smp%0d_data is %h while smp%0d_valid is low", chain, data[chain * 24 +: 24], chain));
+    end
+
+    for (int k = 6; k > 0; k--) rxf_history[k] = rxf_history[k - 1];
+    rxf_history[0] = rxf_in;
+    if (rxf_seen < 7) rxf_seen++;
+    else if (rxf_out !== rxf_history[6]) fail("rxf_out is not rxf_in of six cycles before");
+
+    if (since_reset <= 3 && valid != 4'h0 && c >= 2 && (since_reset == 0 || !test_mode)) fail("smp_valid high during reset or in the cycle after");
+
+    check_matrix_port(c);
+
+    if (ck_packet.size() > 0 && c == ck_read[0]) begin
+      ck_alt[0] = active_tag == 1;
+      if (active_tag == 1) packets_alt++;
+    end
+
+    check_point_port(c);
+    pt_took = pt_valid === 1'b1 && pt_ready === 1'b1;
+    if (pt_took) begin
+      pt_took_cycle = c;
+      count_point(c);
+    end
+    mat_took = mat_valid === 1'b1 && mat_ready === 1'b1;
+    if (mat_took) mat_took_cycle = c;
+
+    if (outputs_live) check_samples(c, valid, data);
+
+    if (c > watchdog_cycles) begin
+      fail($sformatf("watchdog: run still going after %0d cycles", c));
+      finish_run();
+    end
+    cycle = c + 1;
+  end
+
+  // ---------------------------------------------------------------------------
+  // APB
+
+  bit          apb_live = 1'b0;
+  bit          apb_done = 1'b0;
+  bit   [31:0] apb_read_data = '0;
+  bit          apb_read_error = 1'b0;
+  longint      apb_done_cycle = -1;
+
+  // register model
+  bit   [31:0] reg_ctrl = 32'h0;
+  bit   [31:0] reg_ht_csd = RESET_HT_CSD;
+  bit   [31:0] reg_leg_csd = RESET_LEG_CSD;
+  bit   [31:0] reg_mat_size = RESET_MAT_SIZE;
+
+  function automatic void reset_register_model();
+    reg_ctrl = 32'h0;
+    reg_ht_csd = RESET_HT_CSD;
+    reg_leg_csd = RESET_LEG_CSD;
+    reg_mat_size = RESET_MAT_SIZE;
+    model_mat_size = int'(RESET_MAT_SIZE);
+  endfunction
+
+  function automatic void register_written(bit [11:0] addr, bit [31:0] data);
+    case ({addr[11:2], 2'b00})
+      ADDR_CTRL:     reg_ctrl = data & 32'h0000_0037;
+      ADDR_HT_CSD:   reg_ht_csd = data & 32'h7F7F_7F7F;
+      ADDR_LEG_CSD:  reg_leg_csd = data & 32'h0000_FFFF;
+      ADDR_MAT_SIZE: begin
+        reg_mat_size = data & 32'h0000_03FF;
+        model_mat_size = int'(reg_mat_size);
+      end
+      default: ;
+    endcase
+  endfunction
+
+  always @(posedge pclk) begin : apb_monitor
+    apb_done = apb_psel === 1'b1 && apb_penable === 1'b1 && apb_pready === 1'b1;
+    if (apb_done) begin
+      apb_read_data = apb_prdata;
+      apb_read_error = apb_pslverr === 1'b1;
+      apb_done_cycle = cycle;
+    end
+    if (apb_live) begin
+      if ($isunknown({apb_pready, apb_prdata, apb_pslverr})) fail("unknown value on an APB output");
+      if (apb_pready !== 1'b1 && apb_prdata !== 32'h0)
+        fail($sformatf("apb_prdata is %h outside the ready cycle", apb_prdata));
+    end
+  end
+
+  // One transfer from a falling edge of pclk. done stays low when presetn cuts it short.
+  task automatic apb_transfer(input bit write, input bit [11:0] addr, input bit [31:0] wdata,
+                              output bit [31:0] rdata, output bit error, output bit done);
+    int waited;
+    done = 1'b0;
+    rdata = '0;
+    error = 1'b0;
+    apb_paddr = addr;
+    apb_pwrite = write;
+    apb_pwdata = wdata;
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    @(negedge pclk);
+    if (presetn === 1'b1) begin
+      apb_penable = 1'b1;
+      waited = 0;
+      forever begin
+        @(negedge pclk);
+        if (apb_done) begin
+          done = 1'b1;
+          break;
+        end
+        if (presetn !== 1'b1) break;
+        waited++;
+        if (waited > 400) begin
+          fail($sformatf("APB %s of %03h: no apb_pready after 400 pclk cycles", write ? "write" : "read", addr));
+          break;
+        end
+      end
+    end
+    if (done) begin
+      rdata = apb_read_data;
+      error = apb_read_error;
+      if (write && !error) register_written(addr, wdata);
+    end
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_pwdata = '0;
+  endtask
+
+  task automatic apb_write(input bit [11:0] addr, input bit [31:0] data, input bit expect_error = 1'b0);
+    bit [31:0] unused;
+    bit error, done;
+    @(negedge pclk);
+    apb_transfer(1'b1, addr, data, unused, error, done);
+    if (done && error != expect_error)
+      fail($sformatf("APB write of %08h to %03h: pslverr %b, expected %b", data, addr, error, expect_error));
+  endtask
+
+  task automatic apb_read(input bit [11:0] addr, output bit [31:0] data, output bit error);
+    bit done;
+    @(negedge pclk);
+    apb_transfer(1'b0, addr, 32'h0, data, error, done);
+  endtask
+
+  task automatic apb_expect(input bit [11:0] addr, input bit [31:0] expected, input bit expect_error = 1'b0);
+    bit [31:0] data;
+    bit error;
+    apb_read(addr, data, error);
+    if (data !== expected || error != expect_error)
+      fail($sformatf("APB read of %03h: %08h with pslverr %b, expected %08h with pslverr %b",
+                     addr, data, error, expected, expect_error));
+  endtask
+
+  task automatic write_packet_registers(input int p);
+    for (int i = pk_reg_first[p]; i < pk_reg_first[p] + pk_reg_count[p]; i++)
+      apb_write(reg_addr[i], reg_data[i]);
+  endtask
+
+  task automatic check_registers();
+    apb_expect(ADDR_ID, RESET_ID);
+    apb_expect(ADDR_CTRL, reg_ctrl);
+    apb_expect(ADDR_HT_CSD, reg_ht_csd);
+    apb_expect(ADDR_LEG_CSD, reg_leg_csd);
+    apb_expect(ADDR_MAT_SIZE, reg_mat_size);
+    apb_expect(ADDR_CNT_CLEAR, 32'h0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Counters
+
+  int expect_drop = 0;
+  int expect_under = 0;
+  int expect_nomat = 0;
+  int packets_since_reset = 0;
+  bit under_unknown = 1'b0;
+
+  function automatic void reset_expected_counters();
+    expect_drop = 0;
+    expect_under = 0;
+    expect_nomat = 0;
+    packets_since_reset = packets_done;
+    sets_short = 0;
+    under_unknown = 1'b0;
+  endfunction
+
+  // DROP, UNDER, SHORT, NOMAT and PKT against the bench's count
+  task automatic check_counters();
+    bit [31:0] data;
+    bit error;
+    apb_expect(ADDR_DROP, 32'(expect_drop));
+    apb_read(ADDR_UNDER, data, error);
+    if (under_unknown) begin
+      if (data == 0 || error) fail($sformatf("UNDER_CNT reads %08h, expected a count", data));
+      expect_under = int'(data);
+      under_unknown = 1'b0;
+    end else if (data != 32'(expect_under) || error) begin
+      fail($sformatf("UNDER_CNT reads %08h, expected %08h", data, expect_under));
+    end
+    apb_expect(ADDR_SHORT, 32'(sets_short));
+    apb_expect(ADDR_NOMAT, 32'(expect_nomat));
+    apb_expect(ADDR_PKT, 32'(packets_done - packets_since_reset));
+  endtask
+
+  task automatic check_status(input bit open_packet);
+    bit [31:0] expected;
+    expected = {28'h0, 1'(swaps % 2), mat_pending, active_tag >= 0, open_packet};
+    apb_expect(ADDR_STATUS, expected);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Resets
+
+  task automatic assert_core_reset();
+    rst_n = 1'b0;
+    core_reset_models();
+    reset_expected_counters();
+  endtask
+
+  task automatic assert_apb_reset();
+    presetn = 1'b0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
+  // Both resets fall after time 0, so that asynchronous resets see an edge
+  task automatic power_on();
+    #1.0;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    core_reset_models();
+    reset_expected_counters();
+    repeat (6) @(negedge clk);
+    @(negedge pclk);
+    presetn = 1'b1;
+    @(negedge clk);
+    #(clk_period * 0.2);
+    rst_n = 1'b1;
+    repeat (2) @(negedge pclk);
+    apb_live = 1'b1;
+    wait_core_ready();
+    outputs_live = 1'b1;
+  endtask
+
+  task automatic wait_core_ready();
+    int waited;
+    waited = 0;
+    do begin
+      @(negedge clk);
+      waited++;
+    end while (since_reset < 6 && waited < 100);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Sources
+
+  bit src_abort = 1'b0;
+  localparam int STARVED_POINTS = 12;
+  int late_points = 0;
+
+  // Hold a word on the point port until it is taken
+  task automatic offer_word(input bit [31:0] word, input bit junk);
+    int waited;
+    waited = 0;
+    pt_data = word;
+    pt_junk = junk;
+    pt_valid = 1'b1;
+    do begin
+      @(negedge clk);
+      waited++;
+      if (waited > 60000) begin
+        fail($sformatf("point port took no word in 60000 cycles (word %08h)", word));
+        break;
+      end
+    end while (!pt_took);
+    pt_valid = 1'b0;
+    pt_data = '0;
+    pt_junk = 1'b0;
+  endtask
+
+  task automatic wait_cycle(input longint target);
+    while (cycle < target) @(negedge clk);
+  endtask
+
+  longint pk_t0[$];
+
+  // Offer the start word, then check the packet from the cycle it is taken
+  task automatic start_packet(input int p, input bit data, input bit ready_model, output longint t0);
+    bit behind;
+    @(negedge clk);
+    behind = ck_packet.size() > 0;
+    if (active_tag < 0 && !mat_pending) expect_nomat += mapped_fields(pk_ctrl[p], int'(pk_start[p][11:0]));
+    offer_word(pk_start[p], 1'b1);
+    t0 = pt_took_cycle;
+    while (pk_t0.size() <= p) pk_t0.push_back(-1);
+    pk_t0[p] = t0;
+    arm_check(p, t0, data && !pk_timeline_only[p], ready_model && !pk_timeline_only[p]);
+    if (behind && t0 != last_sample_cycle + 1)
+      fail($sformatf("case %s packet %0d: start word taken at cycle %0d, the packet before closed at %0d",
+                     pk_case[p], pk_number[p], t0, last_sample_cycle + 1));
+  endtask
+
+  // Point words of packet p in order, on the source's own schedule
+  task automatic send_points(input int p, input longint t0, input int kind, input int special = -1);
+    int first, count, f, g, in_field, field_first, hold_index;
+    longint plan[$];
+    longint latest;
+    bit [31:0] ctrl;
+    ctrl = pk_ctrl[p];
+    first = pk_pt_first[p];
+    count = pk_pt_count[p];
+    plan.delete();
+    for (int i = 0; i < count; i++) plan.push_back(-1);
+
+    // latest cycles that keep every point in time, then no earlier than the window
+    if (kind == SRC_DUE) begin
+      for (int i = count - 1; i >= 0; i--) begin
+        latest = t0 + pt_due[first + i];
+        if (i < count - 1) begin
+          f = field_of_point(p, i + 1);
+          latest = (plan[i + 1] - ((f % 2 == 1 && i % 20 == 19) ? 2 : 1) < latest)
+                   ? plan[i + 1] - ((f % 2 == 1 && i % 20 == 19) ? 2 : 1) : latest;
+        end
+        plan[i] = latest;
+      end
+      for (int i = 0; i < count; i++) begin
+        if (plan[i] < t0 + pt_open[first + i]) plan[i] = t0 + pt_open[first + i];
+        if (i > 0 && plan[i] <= plan[i - 1]) plan[i] = plan[i - 1] + 1;
+        if (plan[i] > t0 + pt_due[first + i]) late_points++;
+      end
+    end
+
+    // one late run near the end of a data field
+    hold_index = -1;
+    if (kind == SRC_LATE) begin
+      field_first = field_pt_first[pk_field_first[p] + special] - first;
+      hold_index = field_first + field_size[pk_field_first[p] + special] - 6;
+    end
+
+    @(negedge clk);
+    for (int i = 0; i < count; i++) begin
+      g = first + i;
+      f = field_of_point(p, i);
+      in_field = g - field_pt_first[pk_field_first[p] + f];
+      if (kind == SRC_STARVE && f == special && in_field >= field_size[pk_field_first[p] + f] - STARVED_POINTS) continue;
+      if (kind == SRC_STARVE && f == special + 1 && in_field == 0)
+        wait_cycle(t0 + pt_due[field_pt_first[pk_field_first[p] + special]] + 3 + broadcast_length(ctrl, special) + 10);
+      if (kind == SRC_ERRORS && f == 1 && in_field == 0) offer_word({2'b01, 30'h3}, 1'b1);
+      if (plan[i] >= 0) wait_cycle(plan[i]);
+      if (i == hold_index) wait_cycle(t0 + pt_due[g] + 2);
+      offer_word(pt_word[g], 1'b0);
+      pt_taken[g] = pt_took_cycle;
+      if (src_abort) return;
+      if (kind == SRC_ERRORS && f == 0 && in_field == field_size[pk_field_first[p]] - 1)
+        offer_word(pt_word[g] & ~32'h0400_0000, 1'b1);
+    end
+  endtask
+
+  function automatic int field_of_point(int p, int i);
+    int g;
+    g = pk_pt_first[p] + i;
+    for (int f = pk_field_count[p] - 1; f >= 0; f--)
+      if (g >= field_pt_first[pk_field_first[p] + f]) return f;
+    return 0;
+  endfunction
+
+  bit [63:0] mat_out[$];
+
+  // Words of mat_out in order, the last one not before cycle last_not_before
+  task automatic send_matrix(input int tag, input longint last_not_before, output longint last_cycle);
+    int waited;
+    @(negedge clk);
+    for (int i = 0; i < mat_out.size(); i++) begin
+      if (i == mat_out.size() - 1) wait_cycle(last_not_before);
+      mat_data = mat_out[i];
+      mat_tag = tag;
+      mat_valid = 1'b1;
+      waited = 0;
+      do begin
+        @(negedge clk);
+        waited++;
+        if (waited > 60000) begin
+          fail("matrix port took no word in 60000 cycles");
+          break;
+        end
+      end while (!mat_took);
+      mat_valid = 1'b0;
+      mat_data = '0;
+    end
+    last_cycle = mat_took_cycle;
+  endtask
+
+  task automatic matrix_of_packet(input int p, input int from, input int words);
+    mat_out.delete();
+    for (int i = from; i < from + words && i < pk_mat_count[p]; i++) mat_out.push_back(mat_word[pk_mat_first[p] + i]);
+  endtask
+
+  task automatic wait_swap();
+    int waited;
+    waited = 0;
+    while (mat_pending && waited < 40000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (mat_pending) fail("matrix swap never came");
+  endtask
+
+  // A complete set while idle, then its swap
+  task automatic load_matrix(input int p, input int tag);
+    longint last;
+    matrix_of_packet(p, 0, pk_mat_count[p]);
+    send_matrix(tag, 0, last);
+    wait_swap();
+  endtask
+
+  task automatic wait_packets_done();
+    int waited;
+    waited = 0;
+    while (ck_packet.size() > 0 && waited < 200000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (ck_packet.size() > 0) fail("packet never ended");
+    @(negedge clk);
+  endtask
+
+  // Packets of the case in order. A packet that brings no matrix is set up while the one before is
+  // on air and its start word waits for that packet to close.
+  task automatic play_packets(input int from, input int to);
+    longint t0, t0_previous;
+    int previous;
+    previous = -1;
+    for (int p = from; p <= to; p++) begin
+      if (previous >= 0 && pk_mat_count[p] == 0) begin
+        write_packet_registers(p);
+        if (pk_reg_count[p] > 0 && cycle >= t0_previous + smp_off[pk_smp_first[previous] + pk_smp_count[previous] - 1])
+          fail($sformatf("registers of packet %0d were not written while packet %0d was on air", p, previous));
+      end else begin
+        wait_packets_done();
+        write_packet_registers(p);
+        if (pk_mat_count[p] > 0) load_matrix(p, 0);
+      end
+      start_packet(p, 1'b1, 1'b1, t0);
+      send_points(p, t0, SRC_GREEDY);
+      t0_previous = t0;
+      previous = p;
+    end
+    wait_packets_done();
+  endtask
+
+  task automatic print_figures(input int p);
+    bit [31:0] ctrl;
+    int symbols, first, last, f_slot;
+    longint t0, latency, gap;
+    real symbol_cycles;
+    ctrl = pk_ctrl[p];
+    symbols = int'(pk_start[p][11:0]);
+    t0 = pk_t0[p];
+    first = first_data_slot(ctrl);
+    latency = 0;
+    for (int f = 0; f < pk_field_count[p]; f++) begin
+      f_slot = field_slot(ctrl, f);
+      last = field_pt_first[pk_field_first[p] + f] + field_size[pk_field_first[p] + f] - 1;
+      gap = t0 + slot_start(ctrl, f_slot) - pt_taken[last];
+      if (gap > latency) latency = gap;
+    end
+    if (symbols > 0) begin
+      symbol_cycles = real'(slot_start(ctrl, first + symbols) - slot_start(ctrl, first)) / real'(symbols);
+      if (symbol_cycles == real'(longint'(symbol_cycles))) $display("FIGURE symbol_cycles %0d", longint'(symbol_cycles));
+      else $display("FIGURE symbol_cycles %0.3f", symbol_cycles);
+    end
+    $display("FIGURE latency_cycles %0d", latency);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Runs
+
+  task automatic run_case(input string name);
+    load_case(name);
+    play_packets(0, pk_case.size() - 1);
+    check_counters();
+    check_registers();
+    check_status(1'b0);
+  endtask
+
+  // A packet longer than 2^15 cycles, all mapped fields zero with no matrix
+  task automatic run_long_packet();
+    int p;
+    longint t0;
+    bit [31:0] ctrl;
+    ctrl = 32'h0000_0006;
+    p = add_timeline_packet(ctrl, 64);
+    add_timeline_points(p);
+    apb_write(ADDR_CTRL, ctrl);
+    start_packet(p, 1'b0, 1'b0, t0);
+    ck_data[ck_data.size() - 1] = 1'b1;
+    ck_skip_from[ck_skip_from.size() - 1] = t0;
+    ck_skip_to[ck_skip_to.size() - 1] = t0 + slot_start(ctrl, 7);
+    send_points(p, t0, SRC_GREEDY);
+    wait_packets_done();
+    check_counters();
+  endtask
+
+  task automatic run_swap();
+    int size, tries;
+    longint targets[$];
+    longint t0, last;
+    bit before_start;
+    bit [31:0] status;
+    bit error;
+
+    load_case("swap");
+    size = pk_mat_count[0];
+    if (pk_case.size() < 2 || pk_mat_count[1] != size) begin
+      fail("case swap needs matrix B with packet 1");
+      return;
+    end
+    write_packet_registers(0);
+    load_matrix(0, 0);
+
+    // completion slot by slot from the start word to T(8), and both sides of R - 8
+    for (int k = 0; k <= 10; k++) targets.push_back(1 + 550 * k);
+    targets.push_back(first_mapped_read(pk_ctrl[0]) - 8);
+    targets.push_back(first_mapped_read(pk_ctrl[0]) - 7);
+
+    foreach (targets[r]) begin
+      if (r > 0) begin
+        wait_packets_done();
+        wait_swap();
+        if (active_tag != 0) load_matrix(0, 0);
+      end
+      before_start = targets[r] < size + 40;
+      if (before_start) begin
+        matrix_of_packet(1, 0, size - 1);
+        send_matrix(1, 0, last);
+      end
+      start_packet(0, 1'b1, 1'b1, t0);
+      fork
+        send_points(0, t0, SRC_GREEDY);
+        begin
+          if (!before_start) begin
+            wait_cycle(t0 + targets[r] - size - 20);
+            matrix_of_packet(1, 0, size - 1);
+            send_matrix(1, 0, last);
+          end
+          matrix_of_packet(1, size - 1, 1);
+          send_matrix(1, t0 + targets[r], last);
+          if (!mat_pending) fail("the last word of matrix B completed no set");
+          if (mat_swap_cycle < 0 || mat_swap_cycle - cycle > 60) begin
+            apb_read(ADDR_STATUS, status, error);
+            if (mat_swap_cycle < 0 || apb_done_cycle < mat_swap_cycle) begin
+              if (status[2:0] !== 3'b111 || error)
+                fail($sformatf("STATUS reads %08h while matrix B waits for its swap", status));
+            end
+          end
+        end
+      join
+    end
+
+    // matrix B active for packet 1
+    wait_packets_done();
+    wait_swap();
+    if (active_tag != 1) begin
+      matrix_of_packet(1, 0, size);
+      send_matrix(1, 0, last);
+      wait_swap();
+    end
+    $display("%0d of %0d repeats mapped with matrix B", packets_alt, targets.size());
+    write_packet_registers(1);
+    start_packet(1, 1'b1, 1'b1, t0);
+    send_points(1, t0, SRC_GREEDY);
+    wait_packets_done();
+    check_counters();
+    check_status(1'b0);
+  endtask
+
+  task automatic run_jit();
+    longint t0;
+    int under_before;
+    load_case("small");
+
+    // every point at its due cycle, and every other field no faster than 1.05 cycles a point
+    write_packet_registers(0);
+    load_matrix(0, 0);
+    start_packet(0, 1'b1, 1'b1, t0);
+    send_points(0, t0, SRC_DUE);
+    wait_packets_done();
+    write_packet_registers(2);
+    load_matrix(2, 0);
+    start_packet(2, 1'b1, 1'b1, t0);
+    send_points(2, t0, SRC_DUE);
+    wait_packets_done();
+    if (late_points > 0) note($sformatf("%0d points could not be sent by their due cycle", late_points));
+    check_counters();
+
+    // the second signal field left short at the end of its broadcast
+    start_packet(2, 1'b1, 1'b0, t0);
+    ck_skip_from[ck_skip_from.size() - 1] = t0 + slot_start(pk_ctrl[2], field_slot(pk_ctrl[2], 1));
+    ck_skip_to[ck_skip_to.size() - 1] = t0 + slot_start(pk_ctrl[2], field_slot(pk_ctrl[2], 1) + 1);
+    send_points(2, t0, SRC_STARVE, 1);
+    expect_under += STARVED_POINTS * signal_reads(pk_ctrl[2]);
+    wait_packets_done();
+    check_counters();
+
+    // a late run at the end of the first data symbol
+    start_packet(2, 1'b1, 1'b1, t0);
+    ck_skip_from[ck_skip_from.size() - 1] = t0 + slot_start(pk_ctrl[2], field_slot(pk_ctrl[2], signal_fields(pk_ctrl[2])));
+    ck_skip_to[ck_skip_to.size() - 1] = t0 + slot_start(pk_ctrl[2], field_slot(pk_ctrl[2], signal_fields(pk_ctrl[2])) + 1);
+    send_points(2, t0, SRC_LATE, signal_fields(pk_ctrl[2]));
+    under_before = expect_under;
+    for (int g = pk_pt_first[2]; g < pk_pt_first[2] + pk_pt_count[2]; g++)
+      if (pt_taken[g] > t0 + pt_due[g]) expect_under++;
+    if (expect_under == under_before) fail("bench: the late source was in time");
+
+    // recovered
+    start_packet(2, 1'b1, 1'b1, t0);
+    send_points(2, t0, SRC_GREEDY);
+    wait_packets_done();
+    check_counters();
+  endtask
+
+  task automatic run_errors();
+    longint t0, last;
+    int size, timeline;
+
+    load_case("small");
+
+    // reset values, decoding and errors
+    apb_expect(ADDR_ID, RESET_ID);
+    apb_expect(ADDR_CTRL, 32'h0);
+    apb_expect(ADDR_HT_CSD, RESET_HT_CSD);
+    apb_expect(ADDR_LEG_CSD, RESET_LEG_CSD);
+    apb_expect(ADDR_MAT_SIZE, RESET_MAT_SIZE);
+    apb_expect(ADDR_STATUS, 32'h0);
+    apb_expect(ADDR_DROP, 32'h0);
+    apb_expect(ADDR_UNDER, 32'h0);
+    apb_expect(ADDR_SHORT, 32'h0);
+    apb_expect(ADDR_NOMAT, 32'h0);
+    apb_expect(ADDR_PKT, 32'h0);
+    apb_expect(ADDR_CNT_CLEAR, 32'h0);
+    apb_expect(12'h003, RESET_ID);
+    apb_expect(12'h00E, RESET_LEG_CSD);
+    apb_expect(12'h030, 32'h0, 1'b1);
+    apb_expect(12'h800, 32'h0, 1'b1);
+    apb_expect(12'hFFC, 32'h0, 1'b1);
+    apb_write(ADDR_ID, 32'hFFFF_FFFF, 1'b1);
+    apb_write(ADDR_STATUS, 32'hFFFF_FFFF, 1'b1);
+    apb_write(ADDR_DROP, 32'hFFFF_FFFF, 1'b1);
+    apb_write(ADDR_PKT, 32'hFFFF_FFFF, 1'b1);
+    apb_write(12'h030, 32'hFFFF_FFFF, 1'b1);
+    apb_write(12'hFFC, 32'hFFFF_FFFF, 1'b1);
+    apb_write(ADDR_CNT_CLEAR, 32'h0);
+    apb_expect(ADDR_ID, RESET_ID);
+    apb_expect(ADDR_STATUS, 32'h0);
+    apb_write(ADDR_CTRL, 32'hFFFF_FFFF);
+    apb_write(ADDR_HT_CSD, 32'hFFFF_FFFF);
+    apb_write(ADDR_LEG_CSD, 32'hFFFF_FFFF);
+    apb_write(ADDR_MAT_SIZE, 32'hFFFF_FFFF);
+    check_registers();
+    apb_write(12'h007, 32'h0000_0000);
+    apb_write(ADDR_HT_CSD, RESET_HT_CSD);
+    apb_write(ADDR_LEG_CSD, RESET_LEG_CSD);
+    apb_write(ADDR_MAT_SIZE, RESET_MAT_SIZE);
+    check_registers();
+
+    // words while no packet is open
+    @(negedge clk);
+    offer_word(32'h0400_0123, 1'b1);
+    offer_word(32'h8000_0000, 1'b1);
+    offer_word(32'hC400_0001, 1'b1);
+    expect_drop += 3;
+    repeat (2) @(negedge clk);
+    apb_expect(ADDR_DROP, 32'h3);
+
+    // a packet with no points and no matrix
+    timeline = add_timeline_packet(32'h0, 0);
+    start_packet(timeline, 1'b0, 1'b0, t0);
+    under_unknown = 1'b1;
+    wait_packets_done();
+    check_counters();
+
+    // short and long matrix sets are dropped
+    write_packet_registers(0);
+    size = pk_mat_count[0];
+    matrix_of_packet(0, 0, size - 1);
+    mat_out[size - 2][58] = 1'b1;
+    send_matrix(0, 0, last);
+    matrix_of_packet(0, 0, size);
+    mat_out[size - 1][58] = 1'b0;
+    mat_out.push_back(mat_word[pk_mat_first[0]] | 64'h0400_0000_0000_0000);
+    send_matrix(0, 0, last);
+    repeat (20) @(negedge clk);
+    if (sets_short != 2) fail("bench: the short and long sets were not both short");
+    check_status(1'b0);
+    check_counters();
+
+    // counters clear one by one
+    for (int n = 0; n < 5; n++) begin
+      apb_write(ADDR_CNT_CLEAR, 32'h1 << n);
+      case (n)
+        0: expect_drop = 0;
+        1: expect_under = 0;
+        2: sets_short = 0;
+        3: expect_nomat = 0;
+        4: packets_since_reset = packets_done;
+      endcase
+      check_counters();
+    end
+
+    // a point too many after the first field, and a start word inside a window
+    load_matrix(0, 0);
+    check_status(1'b0);
+    start_packet(0, 1'b1, 1'b1, t0);
+    fork
+      send_points(0, t0, SRC_ERRORS);
+      begin
+        repeat (20) @(negedge clk);
+        check_status(1'b1);
+      end
+    join
+    expect_drop += 2;
+
+    // the next start word waits for the packet to close
+    start_packet(0, 1'b1, 1'b1, t0);
+    send_points(0, t0, SRC_GREEDY);
+    wait_packets_done();
+    check_counters();
+    check_registers();
+    apb_write(ADDR_CNT_CLEAR, 32'h1F);
+    reset_expected_counters();
+    check_counters();
+  endtask
+
+  task automatic run_rst_core();
+    longint t0, last, release_cycle;
+    int target, timeline;
+
+    load_case("small");
+    write_packet_registers(0);
+    load_matrix(0, 0);
+
+    // in the middle of the first data symbol, with the source holding its word
+    target = field_pt_first[pk_field_first[0] + signal_fields(pk_ctrl[0])] + field_size[pk_field_first[0] + signal_fields(pk_ctrl[0])] / 2;
+    start_packet(0, 1'b1, 1'b1, t0);
+    src_abort = 1'b0;
+    fork
+      send_points(0, t0, SRC_GREEDY);
+      begin
+        while (pt_taken[target] < 0) @(negedge clk);
+        @(negedge clk);
+        #(clk_period * 0.3);
+        if (pt_valid !== 1'b1) fail("bench: the source holds no word");
+        src_abort = 1'b1;
+        assert_core_reset();
+        expect_drop = 1;
+        #(clk_period * 6.0);
+        rst_n = 1'b1;
+      end
+    join
+    src_abort = 1'b0;
+    wait_core_ready();
+    apb_expect(ADDR_CTRL, 32'h0);
+    check_status(1'b0);
+    check_counters();
+
+    // in the middle of a matrix set, then a start word in the first cycle after the reset
+    write_packet_registers(0);
+    timeline = add_timeline_packet(32'h0, 0);
+    matrix_of_packet(0, 0, pk_mat_count[0]);
+    fork
+      send_matrix(0, 0, last);
+      begin
+        while (mat_count < pk_mat_count[0] / 2) @(negedge clk);
+        #(clk_period * 0.1);
+        assert_core_reset();
+        #(clk_period * 5.0 + 1.3);
+        rst_n = 1'b1;
+        release_cycle = cycle;
+        start_packet(timeline, 1'b0, 1'b0, t0);
+        if (t0 - release_cycle > 5) fail($sformatf("start word taken %0d cycles after the reset", t0 - release_cycle));
+        under_unknown = 1'b1;
+      end
+    join
+    if (sets_short != 1) fail("bench: the tail of the set was not short");
+    wait_packets_done();
+    check_status(1'b0);
+    check_counters();
+
+    // in the middle of a broadcast that finds no points
+    start_packet(timeline, 1'b0, 1'b0, t0);
+    wait_cycle(t0 + slot_start(32'h0, 4) - 18 - 550 - 20 - broadcast_length(32'h0, 0) + 28);
+    #(clk_period * 0.3);
+    assert_core_reset();
+    #(clk_period * 4.5);
+    rst_n = 1'b1;
+    wait_core_ready();
+    check_counters();
+
+    // a full set, then a whole packet
+    write_packet_registers(0);
+    load_matrix(0, 0);
+    check_status(1'b0);
+    start_packet(0, 1'b1, 1'b1, t0);
+    send_points(0, t0, SRC_GREEDY);
+    wait_packets_done();
+    check_counters();
+  endtask
+
+  task automatic run_rst_apb();
+    longint t0;
+    bit [31:0] old_value, new_value, data, unused;
+    bit error, done, write_done;
+
+    load_case("small");
+    write_packet_registers(0);
+    load_matrix(0, 0);
+    start_packet(0, 1'b1, 1'b1, t0);
+    fork
+      send_points(0, t0, SRC_GREEDY);
+      begin
+        // presetn during a write, then an access in the first pclk cycle after it
+        for (int k = 0; k < 6; k++) begin
+          old_value = reg_ht_csd;
+          new_value = (32'h0B16_2C58 * (k + 3)) & 32'h7F7F_7F7F;
+          write_done = 1'b0;
+          fork
+            begin
+              @(negedge pclk);
+              apb_transfer(1'b1, ADDR_HT_CSD, new_value, unused, error, write_done);
+            end
+            begin
+              @(negedge pclk);
+              repeat (k) @(negedge pclk);
+              #(2.0 + 1.7 * k);
+              assert_apb_reset();
+              repeat (5) @(negedge pclk);
+              presetn = 1'b1;
+              apb_transfer(1'b0, ADDR_HT_CSD, 32'h0, data, error, done);
+              if (!done) fail("read after presetn not answered");
+            end
+          join
+          if (write_done ? data !== new_value : (data !== old_value && data !== new_value))
+            fail($sformatf("HT_CSD reads %08h after presetn met its write (old %08h, new %08h, write %s)",
+                           data, old_value, new_value, write_done ? "answered" : "cut"));
+          reg_ht_csd = data;
+        end
+
+        // presetn during a read
+        for (int k = 0; k < 4; k++) begin
+          fork
+            begin
+              @(negedge pclk);
+              apb_transfer(1'b0, ADDR_ID, 32'h0, data, error, done);
+              if (done && data !== RESET_ID) fail($sformatf("ID reads %08h", data));
+            end
+            begin
+              @(negedge pclk);
+              repeat (k) @(negedge pclk);
+              #(4.1 + 1.3 * k);
+              assert_apb_reset();
+              repeat (4) @(negedge pclk);
+              #(3.3);
+              presetn = 1'b1;
+            end
+          join
+          apb_expect(ADDR_ID, RESET_ID);
+          apb_expect(ADDR_CTRL, reg_ctrl);
+        end
+      end
+    join
+    wait_packets_done();
+    check_registers();
+    check_counters();
+
+    // the next packet with the registers of the case
+    write_packet_registers(0);
+    start_packet(0, 1'b1, 1'b1, t0);
+    send_points(0, t0, SRC_GREEDY);
+    wait_packets_done();
+    check_counters();
+  endtask
+
+  task automatic run_rst_min();
+    longint t0, start_cycle, length, reset_cycle, done_cycle;
+    bit [31:0] old_value, new_value, data, unused;
+    bit error, done, write_done, started;
+    int trial;
+
+    load_case("small");
+    write_packet_registers(0);
+
+    // length of one CTRL write in clk cycles
+    start_cycle = cycle;
+    apb_write(ADDR_CTRL, 32'h0000_0025);
+    length = cycle - start_cycle;
+    trial = 0;
+
+    // core, APB and both resets at their shortest, starting in each cycle of the write
+    for (int variant = 0; variant < 3; variant++) begin
+      for (longint k = 0; k <= length + 2; k++) begin
+        old_value = reg_ctrl;
+        new_value = 32'h0000_0037 & (32'h11 + 32'h9 * trial);
+        if (new_value == old_value || new_value == 0) new_value = old_value ^ 32'h0000_0032;
+        trial++;
+        started = 1'b0;
+        write_done = 1'b0;
+        done_cycle = -1;
+        reset_cycle = -1;
+        fork
+          begin
+            @(negedge pclk);
+            start_cycle = cycle;
+            started = 1'b1;
+            apb_transfer(1'b1, ADDR_CTRL, new_value, unused, error, write_done);
+            if (write_done) done_cycle = apb_done_cycle;
+          end
+          begin
+            while (!started) @(negedge clk);
+            wait_cycle(start_cycle + k);
+            #(clk_period * 0.37);
+            reset_cycle = cycle;
+            if (variant != 1) assert_core_reset();
+            if (variant != 0) assert_apb_reset();
+            fork
+              if (variant != 1) begin
+                #(clk_period * 4.0);
+                rst_n = 1'b1;
+              end
+              if (variant != 0) begin
+                #(80.0);
+                presetn = 1'b1;
+              end
+            join
+          end
+        join
+        wait_core_ready();
+        apb_read(ADDR_CTRL, data, error);
+        case (variant)
+          0: if (write_done && done_cycle < reset_cycle ? data !== 32'h0 : (data !== 32'h0 && data !== new_value))
+               fail($sformatf("CTRL reads %08h after rst_n %0d cycles into its write of %08h", data, k, new_value));
+          1: if (write_done ? data !== new_value : (data !== old_value && data !== new_value))
+               fail($sformatf("CTRL reads %08h after presetn %0d cycles into its write of %08h (old %08h)",
+                              data, k, new_value, old_value));
+          default: if (data !== 32'h0 && data !== new_value)
+               fail($sformatf("CTRL reads %08h after both resets %0d cycles into its write of %08h", data, k, new_value));
+        endcase
+        reg_ctrl = data;
+      end
+    end
+
+    check_registers();
+    check_status(1'b0);
+    check_counters();
+    write_packet_registers(0);
+    load_matrix(0, 0);
+    start_packet(0, 1'b1, 1'b1, t0);
+    send_points(0, t0, SRC_GREEDY);
+    wait_packets_done();
+    check_counters();
+
+    // test mode, where the reset pins drive the reset trees
+    test_mode = 1'b1;
+    @(negedge clk);
+    #(clk_period * 0.3);
+    assert_core_reset();
+    assert_apb_reset();
+    #(80.0);
+    presetn = 1'b1;
+    #(clk_period * 1.3);
+    rst_n = 1'b1;
+    wait_core_ready();
+    check_registers();
+    check_status(1'b0);
+    check_counters();
+    write_packet_registers(2);
+    load_matrix(2, 0);
+    start_packet(2, 1'b1, 1'b1, t0);
+    send_points(2, t0, SRC_GREEDY);
+    wait_packets_done();
+    check_counters();
+    test_mode = 1'b0;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Main
+
+  initial begin : main
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", clk_period));
+    random_state = random_state ^ (32'(seed) * 32'h9E37_79B9);
+    if (random_state == 0) random_state = 32'h1;
+    pclk_phase = real'((seed * 7919) % 20000) / 1000.0;
+    for (int k = 0; k < 7; k++) rxf_history[k] = '0;
+    $display("run %s, seed %0d, clk %0.3f ns, pclk phase %0.3f ns", test_name, seed, clk_period, pclk_phase);
+
+    run_clocks();
+    power_on();
+    case (test_name)
+      "workload": begin
+        watchdog_cycles = 60000;
+        run_case("workload");
+        if (errors == 0) print_figures(0);
+      end
+      "gf20":      run_case("gf20");
+      "mixed40":   run_case("mixed40");
+      "nomatrix": begin
+        watchdog_cycles = 90000;
+        run_case("nomatrix");
+        run_long_packet();
+      end
+      "fullscale": run_case("fullscale");
+      "swap": begin
+        watchdog_cycles = 250000;
+        run_swap();
+      end
+      "jit":       run_jit();
+      "errors":    run_errors();
+      "rst_core":  run_rst_core();
+      "rst_apb":   run_rst_apb();
+      "rst_min":   run_rst_min();
+      default:     fail({"unknown test ", test_name});
+    endcase
+    repeat (4) @(negedge clk);
+    $display("%0d packets, %0d samples checked on four chains, %0d cycles", packets_done, samples_checked, cycle);
+    finish_run();
+  end
+
+endmodule
