@@ -1,0 +1,63 @@
+# Flat timing of the assembled top, and the targets that sign-off leaves unmeasured
+
+include tools/flat.mk
+
+FLAT = build/flat
+FLAT_MODES = func shift
+FLAT_CORNERS = slow fast
+FLAT_INPUTS = --kit $(KIT) --sram $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram --macros $(SRAMS)
+
+.PHONY: flat-timing flat-timing-case check-targets check-targets-case
+
+# $(1) folder with the corners' .env files, $(2) mode, $(3) corner
+define flat_session
+mkdir -p $(1)/$(2)/$(3) && source $(1)/$(3).env && start=$$(date +%s) && \
+    $(call flat_timer,$(1)/$(2)/$(3)/session.log,FLAT_TOP=smap FLAT_ROOT=$(CURDIR) FLAT_SDC=constraints/smap.$(2).sdc \
+    FLAT_DATA=$(abspath $(1))/$(2)/$(3)/data.tsv FLAT_PATHS=$(abspath $(1))/$(2)/$(3)/paths.rpt) && \
+    echo "$(2) $(3): $$(( $$(date +%s) - start )) s"
+endef
+
+flat-timing:
+	rm -rf $(FLAT)/func $(FLAT)/shift $(FLAT)/spef
+	python3 scripts/flat_timing.py inputs --out $(FLAT) $(FLAT_INPUTS)
+	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	    $(call flat_session,$(FLAT),$$mode,$$corner); \
+	done; done
+	python3 scripts/flat_timing.py report --out $(FLAT)
+
+# Reading the partition's SPEF for u_chain1 twice, in place of u_chain2,
+# leaves u_chain2 without parasitics, which must fail both corners on that
+# instance alone.
+FLAT_CASE = $(FLAT)/case
+
+flat-timing-case: tests/cases/flat_spef_path.sed
+	rm -rf $(FLAT_CASE) && mkdir -p $(FLAT_CASE)
+	python3 scripts/flat_timing.py inputs --out $(FLAT_CASE) $(FLAT_INPUTS)
+	for corner in $(FLAT_CORNERS); do sed -i -f $< $(FLAT_CASE)/$$corner.env; done
+	test "$$(grep -o 'u_chain1 ' $(FLAT_CASE)/slow.env | wc -l)" = 3
+	$(call flat_session,$(FLAT_CASE),func,slow)
+	$(call flat_session,$(FLAT_CASE),func,fast)
+	! python3 scripts/flat_timing.py report --out $(FLAT_CASE) --modes func > $(FLAT_CASE)/report.log
+	grep '^FAIL' $(FLAT_CASE)/report.log
+	test "$$(grep -c '^FAIL  func/[a-z]*: ' $(FLAT_CASE)/report.log)" = 2
+	test "$$(grep '^FAIL  func/' $(FLAT_CASE)/report.log | grep -vc ': u_chain2 has parasitics on')" = 0
+
+# targets of the specification that sign-off does not measure
+TARGETS = $(FLAT)/targets
+
+check-targets:
+	mkdir -p $(TARGETS)
+	python3 scripts/check_targets.py --out $(TARGETS)/targets.json | tee $(TARGETS)/targets.log
+
+# The partition's sample strobe moved to its north edge must fail the layout
+# items on the pin sides alone.
+TARGETS_CASE = $(TARGETS)/case
+
+check-targets-case: tests/cases/targets_pin_side.sed build/smap_chain/final/smap_chain.def
+	mkdir -p $(TARGETS_CASE)
+	sed -f $< build/smap_chain/final/smap_chain.def > $(TARGETS_CASE)/smap_chain.def
+	test "$$(diff build/smap_chain/final/smap_chain.def $(TARGETS_CASE)/smap_chain.def | grep -c '^>')" = 1
+	! python3 scripts/check_targets.py --items layout --partition-def $(TARGETS_CASE)/smap_chain.def > $(TARGETS_CASE)/targets.log
+	cat $(TARGETS_CASE)/targets.log
+	test "$$(grep -c '^FAIL' $(TARGETS_CASE)/targets.log)" = 1
+	grep -q '^FAIL  partition pin sides: .*smp_valid north (not south)' $(TARGETS_CASE)/targets.log

@@ -1,0 +1,1 @@
+s/\(FLAT_INSTANCE_SPEFS='.*\)u_chain2 /\1u_chain1 /
