@@ -39,8 +39,9 @@ case, the fix now in the specification, and the test or run that covers it.
      - The swap is decided at the broadcast start of the packet's first mapped
        field, or at once while no packet is open, never later in a packet, and
        only after the last word has passed the ``mw_*`` stages.
-     - bench run swap (a set completing at each slot from before T(-2) to T(8);
-       each packet's mapped fields all match one matrix).
+     - bench run swap (a set completing at each slot from before T(-2) to T(8),
+       and with the start word and in each of the 8 cycles after it; each
+       packet's mapped fields all match one matrix).
    * - 3
      - Scan shift clears the partitions: the partition reset comes from a scan
        register in the top, so the first 0 shifted through it resets the chain
@@ -118,7 +119,10 @@ case, the fix now in the specification, and the test or run that covers it.
      - A packet is open from its start word until its last sample has left; no
        immediate swap happens while it is open; the next start word waits for the
        close with ``pt_ready`` low.
-     - bench runs swap and errors (start word offered during a packet).
+     - bench runs swap (a set completing during the last symbol's broadcast and
+       in the mapper tail: the packet stays on the old matrix, the swap comes 9
+       cycles after its last sample) and errors (start word offered during a
+       packet).
    * - 11
      - A reset of one domain alone corrupts a transfer that the other domain is
        capturing: ``presetn`` clears the address and data registers just before
@@ -136,5 +140,6 @@ case, the fix now in the specification, and the test or run that covers it.
      - medium
      - Packet parameters are captured at the start word and held until the last
        sample; MAT_SIZE is sampled at the first word of each set.
-     - bench run gf20 (the second packet's registers written while the first is
-       on air).
+     - bench runs gf20 (the second packet's registers written while the first
+       is on air) and swap (MAT_SIZE written in the middle of a set: the set is
+       judged by the size copied at its first word).

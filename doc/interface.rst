@@ -274,6 +274,10 @@ and shadow copies on all four chains at once:
 * never at any other time during a packet. A set completed after that point
   waits for the packet to close.
 
+A swap that is due 8 cycles after a last word or a close moves to the next
+packet's first mapped field if a start word is taken before it is due; the
+last word then always lies well over 8 cycles before that field's ``R``.
+
 ``mat_ready`` rises in the cycle after the swap. After ``rst_n`` the matrix is
 invalid. A field that should be mapped while the matrix is invalid is sent as
 zeros on every chain, and NOMAT_CNT counts it.

@@ -549,6 +549,12 @@ module smap_tb;
     ck_skip_to.push_back(-1);
     fill_field = 0;
     fill_count = 0;
+
+    // A swap that would fall inside the packet waits for its first mapped field instead.
+    if (mat_pending && (mat_wait_close || mat_swap_cycle > t0)) begin
+      mat_wait_close = 1'b0;
+      mat_swap_cycle = t0 + first_mapped_read(pk_ctrl[p]);
+    end
   endfunction
 
   function automatic void close_head(longint c);
@@ -622,12 +628,12 @@ module smap_tb;
   function automatic void check_point_port(longint c);
     int p, f;
     bit expected;
-    if (since_reset <= 3) begin
+    // The core leaves reset on the third clk edge at the earliest, so both ports are low up to the fourth.
+    if (since_reset <= 4) begin
       if (pt_ready !== 1'b0 && c >= 2 && (since_reset == 0 || !test_mode))
         fail("pt_ready high during reset or in the cycle after");
       return;
     end
-    if (since_reset == 4) return;
     if (!packet_open(c)) begin
       if (pt_ready !== 1'b1) fail("pt_ready low while no packet is open");
       return;
@@ -655,7 +661,7 @@ module smap_tb;
 
   function automatic void check_matrix_port(longint c);
     bit expected;
-    if (since_reset <= 3) begin
+    if (since_reset <= 4) begin
       if (mat_ready !== 1'b0 && c >= 2 && (since_reset == 0 || !test_mode))
         fail("mat_ready high during reset or in the cycle after");
       return;
@@ -752,6 +758,7 @@ module smap_tb;
       fail($sformatf("watchdog: run still going after %0d cycles", c));
       finish_run();
     end
+    last_clk_rise = $realtime;
     cycle = c + 1;
   end
 
@@ -763,6 +770,8 @@ module smap_tb;
   bit   [31:0] apb_read_data = '0;
   bit          apb_read_error = 1'b0;
   longint      apb_done_cycle = -1;
+  longint      apb_request_cycle = -1;
+  realtime     last_clk_rise = 0.0;
 
   // register model
   bit   [31:0] reg_ctrl = 32'h0;
@@ -817,6 +826,8 @@ module smap_tb;
     apb_pwdata = wdata;
     apb_psel = 1'b1;
     apb_penable = 1'b0;
+    @(posedge pclk);
+    apb_request_cycle = cycle;
     @(negedge pclk);
     if (presetn === 1'b1) begin
       apb_penable = 1'b1;
@@ -1194,8 +1205,10 @@ module smap_tb;
   // Runs
 
   task automatic run_case(input string name);
+    int first;
+    first = pk_case.size();
     load_case(name);
-    play_packets(0, pk_case.size() - 1);
+    play_packets(first, pk_case.size() - 1);
     check_counters();
     check_registers();
     check_status(1'b0);
@@ -1275,6 +1288,12 @@ module smap_tb;
       join
     end
 
+    $display("%0d of %0d repeats mapped with matrix B", packets_alt, targets.size());
+    for (int delay = 0; delay <= 8; delay++) swap_near_start(delay);
+    swap_in_last_symbol(1'b0);
+    swap_in_last_symbol(1'b1);
+    mat_size_mid_set();
+
     // matrix B active for packet 1
     wait_packets_done();
     wait_swap();
@@ -1283,13 +1302,154 @@ module smap_tb;
       send_matrix(1, 0, last);
       wait_swap();
     end
-    $display("%0d of %0d repeats mapped with matrix B", packets_alt, targets.size());
     write_packet_registers(1);
     start_packet(1, 1'b1, 1'b1, t0);
     send_points(1, t0, SRC_GREEDY);
     wait_packets_done();
     check_counters();
     check_status(1'b0);
+  endtask
+
+  // Matrix A active, nothing pending, no packet open
+  task automatic restore_matrix_a();
+    wait_packets_done();
+    wait_swap();
+    if (active_tag != 0) load_matrix(0, 0);
+  endtask
+
+  // Packet 0 of the swap case, checking that it was mapped with the matrix that the swap rule gives
+  task automatic play_swap_packet(input bit expect_b, input string label);
+    longint t0;
+    int alt_before;
+    alt_before = packets_alt;
+    start_packet(0, 1'b1, 1'b1, t0);
+    send_points(0, t0, SRC_GREEDY);
+    wait_packets_done();
+    if ((packets_alt - alt_before) != int'(expect_b))
+      fail($sformatf("%s: packet mapped with matrix %s, expected %s", label,
+                     (packets_alt != alt_before) ? "B" : "A", expect_b ? "B" : "A"));
+  endtask
+
+  // Matrix B completing in the cycle of the start word or up to 8 cycles after it. The last word
+  // is at least 8 cycles before the first mapped field, so the swap comes at that field's
+  // broadcast start and the whole packet uses B.
+  task automatic swap_near_start(input int delay);
+    int size, alt_before;
+    longint t0, last, start_at, swap_at;
+    bit [31:0] status;
+    bit error;
+
+    restore_matrix_a();
+    size = pk_mat_count[0];
+    alt_before = packets_alt;
+    matrix_of_packet(1, 0, size - 1);
+    send_matrix(1, 0, last);
+    start_at = cycle + 4;
+    fork
+      begin
+        wait_cycle(start_at - 1);
+        start_packet(0, 1'b1, 1'b1, t0);
+        send_points(0, t0, SRC_GREEDY);
+      end
+      begin
+        matrix_of_packet(1, size - 1, 1);
+        send_matrix(1, start_at + delay, last);
+        apb_read(ADDR_STATUS, status, error);
+        if (status[2:0] !== 3'b111 || error)
+          fail($sformatf("STATUS reads %08h after matrix B completed %0d cycles after the start word", status, delay));
+      end
+    join
+    swap_at = mat_swap_cycle;
+    if (t0 != start_at || last != t0 + delay)
+      fail($sformatf("bench: start word at %0d and last matrix word at %0d, planned %0d and %0d",
+                     t0, last, start_at, start_at + delay));
+    if (swap_at != t0 + first_mapped_read(pk_ctrl[0]))
+      fail($sformatf("bench: swap expected at offset %0d, not at the first mapped field", swap_at - t0));
+    wait_packets_done();
+    if (packets_alt - alt_before != 1)
+      fail($sformatf("set completed %0d cycles after the start word: packet mapped with matrix A, expected B", delay));
+  endtask
+
+  // Matrix B completing while the last data symbol is broadcast and mapped. No swap comes before
+  // the packet closes, so the packet keeps A throughout, and B swaps in 9 cycles after the last
+  // sample, or at the first mapped field of a packet whose start word waited behind.
+  task automatic swap_in_last_symbol(input bit next_waiting);
+    int size, field, slot, alt_before;
+    longint t0, last, read_start, target, rise;
+    bit [31:0] ctrl;
+
+    restore_matrix_a();
+    size = pk_mat_count[0];
+    ctrl = pk_ctrl[0];
+    field = pk_field_count[0] - 1;
+    slot = field_slot(ctrl, field);
+    read_start = slot_start(ctrl, slot) - 18 - slot_length(ctrl, slot - 1) - 20 - broadcast_length(ctrl, field);
+    target = next_waiting ? read_start + broadcast_length(ctrl, field) + 8 : read_start + broadcast_length(ctrl, field) / 2;
+    alt_before = packets_alt;
+    start_packet(0, 1'b1, 1'b1, t0);
+    fork
+      send_points(0, t0, SRC_GREEDY);
+      begin
+        wait_cycle(t0 + target - size - 20);
+        matrix_of_packet(1, 0, size - 1);
+        send_matrix(1, 0, last);
+        matrix_of_packet(1, size - 1, 1);
+        send_matrix(1, t0 + target, last);
+        if (last != t0 + target) fail($sformatf("bench: last matrix word at offset %0d, planned %0d", last - t0, target));
+        if (!mat_wait_close) fail("bench: matrix B is not waiting for the packet to close");
+      end
+    join
+    if (next_waiting) begin
+      play_swap_packet(1'b1, "start word waiting behind a packet with a set pending");
+      if (packets_alt - alt_before != 1)
+        fail("set completed after the last mapped field: the packet on air used matrix B");
+      return;
+    end
+    wait_packets_done();
+    if (packets_alt != alt_before) fail("set completed in the last data symbol: the packet on air used matrix B");
+    rise = -1;
+    while (rise < 0 && cycle < last_sample_cycle + 40) begin
+      @(negedge clk);
+      if (mat_ready === 1'b1) rise = cycle;
+    end
+    if (rise != last_sample_cycle + SWAP_AFTER_LAST_SAMPLE + 1)
+      fail($sformatf("mat_ready rose %0d cycles after the last sample, expected %0d (swap %0d cycles after it)",
+                     rise - last_sample_cycle, SWAP_AFTER_LAST_SAMPLE + 1, SWAP_AFTER_LAST_SAMPLE));
+    play_swap_packet(1'b1, "first packet after the swap");
+  endtask
+
+  // MAT_SIZE written in the middle of a set: that set keeps the size copied at its first word and
+  // the new size applies from the next set. A dropped set of A words and a complete set of the
+  // first 100 words of A both leave the old copy as it was, so A is active again at the end.
+  task automatic mat_size_mid_set();
+    int size;
+    longint last;
+
+    restore_matrix_a();
+    size = pk_mat_count[0];
+    matrix_of_packet(1, 0, size / 2);
+    send_matrix(1, 0, last);
+    apb_write(ADDR_MAT_SIZE, 32'd100);
+    matrix_of_packet(1, size / 2, size - size / 2);
+    send_matrix(1, 0, last);
+    if (!mat_pending) fail("MAT_SIZE written in the middle of a set: the set sent with the old size did not complete");
+    wait_swap();
+    play_swap_packet(1'b1, "set completed with the old MAT_SIZE");
+
+    matrix_of_packet(0, 0, size);
+    send_matrix(0, 0, last);
+    repeat (12) @(negedge clk);
+    if (mat_pending || sets_short == 0) fail("bench: a set of the old size was not dropped after MAT_SIZE changed");
+    apb_expect(ADDR_SHORT, 32'(sets_short));
+    play_swap_packet(1'b1, "set of the old size after MAT_SIZE changed");
+
+    matrix_of_packet(0, 0, 100);
+    mat_out[99][58] = 1'b1;
+    send_matrix(0, 0, last);
+    if (!mat_pending) fail("a set of the new MAT_SIZE did not complete");
+    wait_swap();
+    play_swap_packet(1'b0, "set of the new MAT_SIZE");
+    apb_write(ADDR_MAT_SIZE, 32'(size));
   endtask
 
   task automatic run_jit();
@@ -1447,6 +1607,74 @@ module smap_tb;
     apb_write(ADDR_CNT_CLEAR, 32'h1F);
     reset_expected_counters();
     check_counters();
+    drop_counter_limits();
+    check_counters();
+  endtask
+
+  // Idle the APB crossing, then wait for a setup phase whose pclk edge lies at least 0.5 ns from
+  // every clk edge, so that the core performs the access at a fixed cycle after that edge.
+  task automatic apb_quiet_slot();
+    realtime lag;
+    repeat (10) @(negedge pclk);
+    forever begin
+      lag = $realtime + 30.0 - last_clk_rise;
+      while (lag >= clk_period) lag -= clk_period;
+      if (lag > 0.5 && clk_period - lag > 0.5) break;
+      @(negedge pclk);
+    end
+  endtask
+
+  // DROP_CNT under a word in every cycle: it saturates at 0xFFFF, and a clear wins over the drop
+  // of its own cycle. A read gives the cycle in which the core performs an access, counted from
+  // the setup phase, and the clears use the same count.
+  task automatic drop_counter_limits();
+    longint stream_start, read_cycle, offset, clear_cycle, stop;
+    bit [31:0] data;
+    bit error;
+
+    apb_write(ADDR_CNT_CLEAR, 32'h1);
+    @(negedge clk);
+    pt_data = 32'h8000_0000;
+    pt_junk = 1'b1;
+    pt_valid = 1'b1;
+    stream_start = cycle;
+
+    apb_quiet_slot();
+    apb_read(ADDR_DROP, data, error);
+    read_cycle = stream_start + data;
+    offset = read_cycle - apb_request_cycle;
+    if (offset < 1 || offset > 6)
+      fail($sformatf("bench: a read performed %0d cycles after its setup phase", offset));
+
+    // saturation
+    wait_cycle(stream_start + 65535 + 40);
+    apb_expect(ADDR_DROP, 32'h0000_FFFF);
+    repeat (30) @(negedge clk);
+    apb_expect(ADDR_DROP, 32'h0000_FFFF);
+
+    // a clear of the saturated count, then a clear while it counts up
+    apb_quiet_slot();
+    apb_write(ADDR_CNT_CLEAR, 32'h1);
+    clear_cycle = apb_request_cycle + offset;
+    apb_quiet_slot();
+    apb_read(ADDR_DROP, data, error);
+    if (data != 32'(apb_request_cycle + offset - 1 - clear_cycle))
+      fail($sformatf("DROP_CNT reads %0d after a clear of the saturated count, expected %0d",
+                     data, apb_request_cycle + offset - 1 - clear_cycle));
+    apb_quiet_slot();
+    apb_write(ADDR_CNT_CLEAR, 32'h1);
+    clear_cycle = apb_request_cycle + offset;
+    repeat (5) @(negedge clk);
+    stop = cycle;
+    pt_valid = 1'b0;
+    pt_data = '0;
+    pt_junk = 1'b0;
+    expect_drop = int'(stop - 1 - clear_cycle);
+    apb_read(ADDR_DROP, data, error);
+    if (data == 32'(expect_drop + 1))
+      fail($sformatf("DROP_CNT reads %0d, expected %0d: the drop in the cycle of the clear was counted", data, expect_drop));
+    else if (data != 32'(expect_drop))
+      fail($sformatf("DROP_CNT reads %0d after a clear while it counted, expected %0d", data, expect_drop));
   endtask
 
   task automatic run_rst_core();
@@ -1720,7 +1948,10 @@ module smap_tb;
         run_case("workload");
         if (errors == 0) print_figures(0);
       end
-      "gf20":      run_case("gf20");
+      "gf20": begin
+        run_case("gf20");
+        run_case("streams20");
+      end
       "mixed40":   run_case("mixed40");
       "nomatrix": begin
         watchdog_cycles = 90000;
@@ -1729,11 +1960,14 @@ module smap_tb;
       end
       "fullscale": run_case("fullscale");
       "swap": begin
-        watchdog_cycles = 250000;
+        watchdog_cycles = 500000;
         run_swap();
       end
       "jit":       run_jit();
-      "errors":    run_errors();
+      "errors": begin
+        watchdog_cycles = 200000;
+        run_errors();
+      end
       "rst_core":  run_rst_core();
       "rst_apb":   run_rst_apb();
       "rst_min":   run_rst_min();

@@ -263,6 +263,18 @@ def case_fullscale():
         Packet(config, points, matrix, load=matrix)]
 
 
+def case_streams20():
+    rng = random.Random(108)
+    first = make_config(False, False, False, 3, 2)
+    second = make_config(True, False, True, 4, 2)
+    three = smooth_matrix(rng, 3, 64)
+    four = smooth_matrix(rng, 4, 64)
+    return ["packet 0: " + describe(first) + ", random matrix",
+            "packet 1: " + describe(second) + ", random matrix loaded between the packets"], [
+        Packet(first, packet_points(rng, first, 16, 400), three, load=three),
+        Packet(second, packet_points(rng, second, 64, 192), four, load=four)]
+
+
 CASES = {
     "workload": case_workload,
     "gf20": case_gf20,
@@ -271,6 +283,7 @@ CASES = {
     "swap": case_swap,
     "nomatrix": case_nomatrix,
     "fullscale": case_fullscale,
+    "streams20": case_streams20,
 }
 
 
