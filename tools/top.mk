@@ -1,0 +1,5 @@
+# Router settings of the top level
+
+# Timing repair on extracted parasitics once the top is routed, with the
+# router's own post-route repair
+TOP_LAYOUT_VARS += POST_DETAIL_ROUTE_TCL=tools/hooks/top_routed_timing.tcl
