@@ -62,7 +62,8 @@ module smap_regs (
   logic        write_error;
   logic [COUNTERS-1:0] count_clear;
   logic [COUNTERS-1:0] count_up;
-  logic [15:0] count [COUNTERS];
+  // one flat vector, so that every counter bit keeps one name in the netlist
+  logic [16*COUNTERS-1:0] count;
 
   // write decode
   always_comb begin
@@ -120,11 +121,11 @@ module smap_regs (
   for (genvar n = 0; n < COUNTERS; n++) begin : g_count
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        count[n] <= 16'd0;
+        count[16*n +: 16] <= 16'd0;
       end else if (count_clear[n]) begin
-        count[n] <= 16'd0;
-      end else if (count_up[n] && count[n] != 16'hFFFF) begin
-        count[n] <= count[n] + 16'd1;
+        count[16*n +: 16] <= 16'd0;
+      end else if (count_up[n] && count[16*n +: 16] != 16'hFFFF) begin
+        count[16*n +: 16] <= count[16*n +: 16] + 16'd1;
       end
     end
   end
@@ -140,11 +141,11 @@ module smap_regs (
       ADDR_LEG_CSD: read_value = {16'd0, leg_csd};
       ADDR_MAT_SIZE: read_value = {22'd0, mat_size};
       ADDR_STATUS: read_value = {28'd0, st_active_copy, st_swap_pending, st_matrix_valid, st_packet_open};
-      ADDR_DROP_CNT: read_value = {16'd0, count[0]};
-      ADDR_UNDER_CNT: read_value = {16'd0, count[1]};
-      ADDR_SHORT_CNT: read_value = {16'd0, count[2]};
-      ADDR_NOMAT_CNT: read_value = {16'd0, count[3]};
-      ADDR_PKT_CNT: read_value = {16'd0, count[4]};
+      ADDR_DROP_CNT: read_value = {16'd0, count[0 +: 16]};
+      ADDR_UNDER_CNT: read_value = {16'd0, count[16 +: 16]};
+      ADDR_SHORT_CNT: read_value = {16'd0, count[32 +: 16]};
+      ADDR_NOMAT_CNT: read_value = {16'd0, count[48 +: 16]};
+      ADDR_PKT_CNT: read_value = {16'd0, count[64 +: 16]};
       ADDR_CNT_CLEAR: read_value = 32'd0;
       default: read_error = 1'b1;
     endcase

@@ -395,16 +395,16 @@ module smap_xform #(
   assign source_written = ww_pass > source_pass || (ww_pass == source_pass && (ww_block > source_block || (ww_block == source_block && (!ww_on || ww_order > source_order))));
 
   // a point of the previous pass is read only after its write
-  assert property (@(posedge clk) (rw_reading && rw_pass != 2'd0) |-> source_written);
+  assert property (@(posedge clk) disable iff (!rst_n) (rw_reading && rw_pass != 2'd0) |-> source_written);
 
   // no two writers on one buffer word
   for (genvar lane = 0; lane < LANES; lane++) begin : g_check
-    assert property (@(posedge clk) (land_valid && op_valid) |-> land_index != {op_buffer, op_low[lane]});
-    assert property (@(posedge clk) (land_valid && tag3_valid) |-> land_index != {tag3_buffer, tag3_high[lane]});
-    assert property (@(posedge clk) (op_valid && tag3_valid) |-> {op_buffer, op_low[lane]} != {tag3_buffer, tag3_high[lane]});
+    assert property (@(posedge clk) disable iff (!rst_n) (land_valid && op_valid) |-> land_index != {op_buffer, op_low[lane]});
+    assert property (@(posedge clk) disable iff (!rst_n) (land_valid && tag3_valid) |-> land_index != {tag3_buffer, tag3_high[lane]});
+    assert property (@(posedge clk) disable iff (!rst_n) (op_valid && tag3_valid) |-> {op_buffer, op_low[lane]} != {tag3_buffer, tag3_high[lane]});
   end
 
   // one transform at a time
-  assert property (@(posedge clk) start |-> !busy);
+  assert property (@(posedge clk) disable iff (!rst_n) start |-> !busy);
 
 endmodule

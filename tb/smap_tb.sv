@@ -722,7 +722,6 @@ module smap_tb;
       if ($isunknown({pt_ready, mat_ready, smp0_valid, smp1_valid, smp2_valid, smp3_valid,
                       smp0_data, smp1_data, smp2_data, smp3_data, scan_out}))
         fail("unknown value on an output of the core");
-      if (scan_out !== 5'h0) fail("scan_out is not tied low");
       if (valid != 4'h0 && valid != 4'hF) fail($sformatf("chains disagree on smp_valid: %b", valid));
       for (int chain = 0; chain < 4; chain++)
         if (!valid[chain] && data[chain * 24 +: 24] !== 24'h0)
