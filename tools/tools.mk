@@ -37,6 +37,14 @@ define constraint_warnings
 ! grep -E "\[WARNING STA-[0-9]+\].*(not found|does nothing)" $(1)
 endef
 
+# Global route overflow: print the router's last count against the adjusted
+# capacity, and fail where edges are short of real tracks.
+# $(1) log
+define route_overflow
+grep "GRT-9010" $(1) | tail -1
+! { grep "GRT-9010" $(1) | tail -1 | grep -v "all have free tracks"; }
+endef
+
 # equivalence of a netlist from the flow against the RTL
 # $(1) folder, $(2) top, $(3) reference, $(4) netlist, $(5) synthesis stages, $(6) output ports to leave out
 # The scan outputs are left out on both sides: the RTL ties them low, and the
