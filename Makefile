@@ -25,18 +25,21 @@ design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(op
 CHAIN = build/flow/smap_chain
 CHAIN_FILES ?= $(call design_files,designs/smap_chain.json)
 CHAIN_SDC = constraints/smap_chain.func.sdc
-CHAIN_CONSTRAINTS = $(wildcard constraints/*.sdc)
+CHAIN_CONSTRAINTS = $(wildcard constraints/smap_chain.*.sdc) constraints/ports.sdc
 CHAIN_NETLIST = $(CHAIN)/synth/smap_chain.v
 CHAIN_ORFS = $(CHAIN)/orfs
 CHAIN_RESULTS = $(CHAIN_ORFS)/results/ihp-sg13g2/smap_chain/base
 CHAIN_LOGS = $(CHAIN_ORFS)/logs/ihp-sg13g2/smap_chain/base
 CHAIN_CONFIG = flow/smap_chain/config.mk
-CHAIN_SCRIPTS = $(wildcard flow/smap_chain/*.tcl) $(CHAIN_CONFIG)
+CHAIN_SCRIPTS = $(addprefix flow/smap_chain/,scan_replace.tcl pins.tcl macros.tcl tapcell.tcl pdn.tcl \
+    tracks.tcl fastroute.tcl scan_stitch.tcl) $(CHAIN_CONFIG)
+CHAIN_STAGES = flow/smap_chain/stages.mk
 CHAIN_PLACED = $(CHAIN)/place/smap_chain.def
 CHAIN_LAYOUT_VARS = CHAIN_NETLIST=$(abspath $(CHAIN_NETLIST)) FLOORPLAN_MK=$(CHAIN)/floorplan.mk \
     FLOORPLAN_TCL=$(CHAIN)/floorplan.tcl
 
-.PHONY: chain-synth chain-place chain-eqcheck chain-picture ci-flow check-floorplan-case
+.PHONY: chain-synth chain-place chain-cts chain-route chain-final chain-views chain-eqcheck chain-picture \
+    ci-flow check-floorplan-case
 
 chain-synth: $(CHAIN_NETLIST)
 
@@ -53,6 +56,79 @@ $(CHAIN_PLACED): $(CHAIN)/floorplan.mk $(CHAIN_CONSTRAINTS) $(CHAIN_SCRIPTS) flo
 	$(call layout,$(CHAIN_CONFIG),$(CHAIN_ORFS),place $(CHAIN_LAYOUT_VARS))
 	mkdir -p $(dir $@)
 	$(call layout_script,$(CHAIN_CONFIG),$(CHAIN_ORFS),flow/export.tcl,export,$(CHAIN_LAYOUT_VARS) EXPORT_DIR=$(CHAIN)/place)
+
+# clock tree, timing repair behind it, and the tree's own figures
+CHAIN_CTS = $(CHAIN)/cts/smap_chain.def
+
+chain-cts: $(CHAIN_CTS)
+
+$(CHAIN_CTS): $(CHAIN_PLACED) $(CHAIN_STAGES) flow/smap_chain/cts_repair.tcl flow/clock_report.tcl
+	$(call layout,$(CHAIN_CONFIG),$(CHAIN_ORFS),do-cts $(CHAIN_LAYOUT_VARS))
+	$(call layout_script,$(CHAIN_CONFIG),$(CHAIN_ORFS),flow/clock_report.tcl,4_clock_tree,$(CHAIN_LAYOUT_VARS) \
+	    CLOCK_SOURCE=4_cts.odb CLOCK_SDC=$(CHAIN_SDC) CLOCK_REPORT=4_clock_tree.rpt) > /dev/null
+	$(call layout_script,$(CHAIN_CONFIG),$(CHAIN_ORFS),flow/export.tcl,export_cts,$(CHAIN_LAYOUT_VARS) \
+	    EXPORT_STAGE=4_cts EXPORT_DIR=$(dir $@)) > /dev/null
+
+# global route, which must leave free tracks on every edge, then detailed route
+CHAIN_GRT = $(CHAIN)/grt/smap_chain.def
+CHAIN_ROUTED = $(CHAIN)/route/smap_chain.def
+
+chain-route: $(CHAIN_ROUTED)
+
+$(CHAIN_GRT): $(CHAIN_CTS) flow/smap_chain/global_route.tcl
+	$(call layout,$(CHAIN_CONFIG),$(CHAIN_ORFS),do-5_1_grt $(CHAIN_LAYOUT_VARS))
+	$(call route_overflow,$(CHAIN_LOGS)/5_1_grt.log)
+	$(call layout_script,$(CHAIN_CONFIG),$(CHAIN_ORFS),flow/export.tcl,export_grt,$(CHAIN_LAYOUT_VARS) \
+	    EXPORT_STAGE=5_1_grt EXPORT_DIR=$(dir $@)) > /dev/null
+
+$(CHAIN_ROUTED): $(CHAIN_GRT)
+	$(call layout,$(CHAIN_CONFIG),$(CHAIN_ORFS),do-5_2_route $(CHAIN_LAYOUT_VARS))
+	$(call layout_script,$(CHAIN_CONFIG),$(CHAIN_ORFS),flow/export.tcl,export_route,$(CHAIN_LAYOUT_VARS) \
+	    EXPORT_STAGE=5_2_route EXPORT_SDC=5_1_grt EXPORT_DIR=$(dir $@)) > /dev/null
+
+# fill, extraction, final reports and GDS with the memories merged in
+CHAIN_FINAL = build/smap_chain/final
+CHAIN_GDS = $(CHAIN_FINAL)/smap_chain.gds
+
+chain-final: $(CHAIN_GDS)
+
+$(CHAIN_GDS): $(CHAIN_ROUTED)
+	$(call layout,$(CHAIN_CONFIG),$(CHAIN_ORFS),do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc \
+	    do-6_final.sdc do-6_report do-gds $(CHAIN_LAYOUT_VARS))
+	mkdir -p $(CHAIN_FINAL)
+	for kind in def v sdc spef; do cp $(CHAIN_RESULTS)/6_final.$$kind $(CHAIN_FINAL)/smap_chain.$$kind; done
+	$(call layout_script,$(CHAIN_CONFIG),$(CHAIN_ORFS),flow/clock_report.tcl,6_clock_tree,$(CHAIN_LAYOUT_VARS) \
+	    CLOCK_SOURCE=6_final.odb CLOCK_SDC=$(CHAIN_SDC) CLOCK_SPEF=$(abspath $(CHAIN_RESULTS))/6_final.spef \
+	    CLOCK_REPORT=6_clock_tree.rpt) > /dev/null
+	PICTURE_DEF=$(CHAIN_FINAL)/smap_chain.def PICTURE_PNG=$(CHAIN)/smap_chain_routed.png PICTURE_LEFS="$(SYNTH_LEFS)" \
+	    QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init flow/picture.tcl > $(CHAIN)/picture.log
+	cp $(CHAIN_RESULTS)/6_final.gds $@
+
+# Abstract and timing views, one session a corner, so that each view gets
+# its own corner's clock-to-output.
+CHAIN_VIEWS = build/smap_chain/views
+CHAIN_VIEW_FILES = $(CHAIN_VIEWS)/smap_chain.lef $(foreach corner,slow typ fast,$(CHAIN_VIEWS)/smap_chain_$(corner).lib)
+
+# $(1) database in the results folder, $(2) further variables
+define chain_views
+mkdir -p $(CHAIN_VIEWS)
+for corner in slow typ fast; do \
+    $(call layout_script,$(CHAIN_CONFIG),$(CHAIN_ORFS),flow/views.tcl,views_$$corner,$(CHAIN_LAYOUT_VARS) \
+        CORNERS=$$corner VIEW_SOURCE=$(1) VIEW_SDC=$(CHAIN_SDC) VIEW_DIR=$(CHAIN_VIEWS) \
+        VIEW_LEF=$$([ $$corner = slow ] && echo 1 || echo 0) $(2)) > /dev/null; \
+    test -s $(CHAIN_VIEWS)/smap_chain_$$corner.lib; \
+done
+grep -q "LAYER TopMetal1" $(CHAIN_VIEWS)/smap_chain.lef
+endef
+
+.PHONY: chain-views-placed
+chain-views-placed: $(CHAIN_PLACED) flow/views.tcl
+	rm -f $(CHAIN_VIEW_FILES)
+	$(call chain_views,3_place.odb)
+
+chain-views: $(CHAIN_GDS) flow/views.tcl
+	rm -f $(CHAIN_VIEW_FILES)
+	$(call chain_views,6_final.odb,VIEW_SPEF=$(abspath $(CHAIN_RESULTS))/6_final.spef)
 
 chain-eqcheck: $(CHAIN_PLACED)
 	$(call reference,smap_chain,$(CHAIN)/eqcheck-ref/smap_chain.ref.v,$(CHAIN_FILES),scan_out)
@@ -81,13 +157,16 @@ check-floorplan-case:
 	grep -q '^FAIL  feedthrough heights' $(CHAIN)/floorplan_case.log
 
 include flow/smap/top.mk
+include flow/checks.mk
+include flow/flat.mk
 
 # Continuous integration: front-end sign-off of both levels, the partition
-# through global placement with its checks and equivalence, early sign-off.
+# through global placement with its checks, scan shift and equivalence, the
+# reset check on the RTL, and early sign-off of both levels.
 CI = build/ci
 .PHONY: ci ci-signoff ci-early
 
-ci: ci-signoff ci-flow chain-eqcheck ci-early
+ci: ci-signoff ci-flow chain-eqcheck chain-scan xcheck ci-early top-early
 
 ci-signoff:
 	signoff run signoff/smap_chain.toml --only lock,design,bench,mutants --out $(CI)/smap_chain

@@ -3,7 +3,7 @@ include = "signoff/smap_chain.limits.toml"
 design = "designs/smap_chain.json"
 
 [files]
-synth = "build/smap_chain/synth/smap_chain.v"
+synth = "build/flow/smap_chain/synth/smap_chain.v"
 def = "build/smap_chain/final/smap_chain.def"
 gds = "build/smap_chain/final/smap_chain.gds"
 
@@ -66,6 +66,13 @@ input_ns = [0.0, 3.5]
 [[timing.port]]
 name = "ft_out*"
 output_ns = [0.0, 3.5]
+
+# The partition's reset comes from the top, whose multiplexer selects the
+# reset pin in test mode, so the chain reads nothing from its test_mode port.
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "interface port of the partition; the reset bypass of test mode sits in the top"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -1,4 +1,4 @@
-# Chain partition, from the synthesized netlist through placement
+# Chain partition, from the synthesized netlist to GDS
 
 export DESIGN_NAME = smap_chain
 export DESIGN_NICKNAME = smap_chain
@@ -28,15 +28,25 @@ export FLOORPLAN_TCL
 export POST_FLOORPLAN_TCL = flow/smap_chain/scan_replace.tcl
 export IO_CONSTRAINTS = flow/smap_chain/pins.tcl
 export MACRO_PLACEMENT_TCL = flow/smap_chain/macros.tcl
+# The macro placer fences the macros off with soft blockages as wide as this
+# halo. The platform's 40 um took a third of the cell bands between the
+# macros and pushed the transform engine into the side channels, so the halo
+# is kept at the 10 um that the rows are cut by.
+export MACRO_PLACE_HALO = 10 10
 export TAPCELL_TCL = flow/smap_chain/tapcell.tcl
 export PDN_TCL = flow/smap_chain/pdn.tcl
 
-# routing
+# routing layers and tracks, set with the floorplan
 export MIN_ROUTING_LAYER = Metal1
 export MAX_ROUTING_LAYER = TopMetal1
+export MAKE_TRACKS = flow/smap_chain/tracks.tcl
+export FASTROUTE_TCL = flow/smap_chain/fastroute.tcl
 
 # placement
-export PLACE_DENSITY = 0.60
+export PLACE_DENSITY = 0.75
 
 # scan chains, stitched once the flops have their places
 export POST_GLOBAL_PLACE_TCL = flow/smap_chain/scan_stitch.tcl
+
+# clock tree to GDS
+include flow/smap_chain/stages.mk

@@ -18,7 +18,9 @@ add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 # At this pitch the strips of rows beside each macro, some 45 um wide, still
 # cross a whole strap pair.
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -spacing 2.2 -pitch 37.8 -offset 13.6
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# One cut column a rail: the full stack under each strap took seven of the
+# eighteen Metal2 tracks of a routing cell in the transform band.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 1
 
 # The Metal5 pairs sit so that the feedthrough band falls between two of them.
 add_pdn_stripe -grid core -layer Metal5 -width $floorplan(strap_width) -spacing $floorplan(strap_spacing) \

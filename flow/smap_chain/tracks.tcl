@@ -1,0 +1,11 @@
+# Routing tracks on the cells' grid
+
+# Metal1 to Metal4 follow the site width across and a ninth of the row height
+# up, where the platform's pitches miss the cell pins. Metal5 keeps the
+# platform's 0.48 um rows, which the feedthrough pins are spaced on.
+foreach layer {Metal1 Metal2 Metal3 Metal4} {
+    make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+}
+make_tracks Metal5 -x_offset 0.0 -x_pitch 3.48 -y_offset 0.0 -y_pitch 0.48
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
