@@ -61,8 +61,8 @@ set_output_delay {*}$apb_outside -max 10.0 [get_ports {scan_out[4]}]
 set_output_delay {*}$apb_outside -min 0.0 [get_ports {scan_out[4]}]
 
 # Scan ports carry data only while scan_en is high, which shift mode times.
-# The path from the last chain to scan_out would otherwise stack the
-# partition's own 3.5 ns output budget on a wire across the die.
+# With scan_en low the first flop of each chain ignores scan_in, and scan_out
+# follows the last flop's functional value, which nothing samples.
 set_false_path -from [get_ports scan_in*]
 set_false_path -to [get_ports scan_out*]
 

@@ -9,7 +9,8 @@ CHAIN_VIEWS ?= build/smap_chain/views
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 BANK = RM_IHPSG13_2P_256x32_c2_bm_bist
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(BANK).lef $(CHAIN_VIEWS)/smap_chain.lef
-export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(BANK).gds
+CHAIN_GDS ?= build/smap_chain/final/smap_chain.gds
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(BANK).gds $(CHAIN_GDS)
 
 # corners
 export CORNERS = slow fast
@@ -32,3 +33,30 @@ export PDN_TCL = flow/smap/pdn.tcl
 export PLACE_DENSITY = 0.55
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
+
+# scan chains, stitched once the flops have their places
+export POST_GLOBAL_PLACE_TCL = flow/smap/scan_stitch.tcl
+
+# repair
+# The stream banks need about 0.85 ns of hold on their inputs at the slow
+# corner, which a margin of 0.1 ns keeps clear at sign-off.
+export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.05
+export TNS_END_PERCENT = 100
+
+# clock tree
+# The partitions' clock pins carry their insertion delay in the timing
+# views, and the tree is balanced against it. IHP's fanout limit of 8 binds
+# the leaves.
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15 -repair_clock_nets
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/smap/post_cts.tcl
+export TOP_MODE_SDC = $(SDC_FILE)
+
+# routing
+export FASTROUTE_TCL = flow/smap/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = flow/smap/global_route.tcl
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+
+# Filler only: the decap cells break Metal1 spacing.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,5 +1,8 @@
 # Top floorplan: partitions, stream banks, fences, blockages and pins
 
+# Scan flops go in first, so that the fences below hold the replaced instances.
+source flow/smap/scan_replace.tcl
+
 set block [ord::get_db_block]
 set ::dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -131,6 +134,17 @@ proc column_fence {name registers chain pattern xlo xhi} {
     set ylo [snap [expr {[tcl::mathfunc::min {*}$heights] - $::fence_margin}] [$::core yMin] $::row_height]
     set yhi [snap [expr {[tcl::mathfunc::max {*}$heights] + $::fence_margin + $::row_height}] [$::core yMin] $::row_height]
     set members [lmap inst [instances_matching $registers] { expr {[[$inst getMaster] isSequential] ? $inst : [continue]} }]
+
+    # Scan flops outgrow the pin span: stretch the fence evenly to the density.
+    set area 0
+    foreach inst $members {
+        set master [$inst getMaster]
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+    }
+    set rows [expr {int(ceil($area / $::fence_density / ($xhi - $xlo) / $::row_height))}]
+    set extra [expr {max(0, $rows - ($yhi - $ylo) / $::row_height)}]
+    set ylo [expr {$ylo - ($extra / 2) * $::row_height}]
+    set yhi [expr {$yhi + ($extra - $extra / 2) * $::row_height}]
     fence $name $members $xlo $ylo $xhi $yhi
 }
 column_fence feedthrough_west {rxf_west*} $first_chain ft_in* [$::core xMin] [[$first_chain getBBox] xMin]
