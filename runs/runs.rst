@@ -52,3 +52,36 @@ the clock tree use ideal clocks.
      - not routed
      - core 902.4 x 1,171.8, 55% utilized
      - :doc:`2026-12-23-chain-place-1`
+   * - chain-final-1
+     - smap_chain
+     - 7db9d96
+     - GDS, whole sign-off
+     - +0.400
+     - 0
+     - +0.035
+     - 2 tracks over adjusted capacity, every edge with free tracks
+     - 0
+     - cell 254,666; 55.7% utilized
+     - :doc:`2026-12-23-chain-final-1`
+   * - top-final-1
+     - smap
+     - c0dc9a2
+     - GDS, whole sign-off
+     - +0.428
+     - 0
+     - +0.095 (shift, fast)
+     - 0
+     - 0 router; 6,144 sign-off DRC markers in nested SRAM pins
+     - cell 224,761; die 3,800 x 1,510
+     - :doc:`2026-12-23-top-final-1`
+   * - flat-1
+     - smap with 4 x smap_chain
+     - b60ae26
+     - flat timing, routed
+     - +0.349
+     - 0
+     - +0.043
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`2026-12-23-flat-1`
