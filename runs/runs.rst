@@ -85,3 +85,36 @@ the clock tree use ideal clocks.
      - n/a
      - n/a
      - :doc:`2026-12-23-flat-1`
+   * - chain-final-2
+     - smap_chain
+     - this commit
+     - GDS, whole sign-off, budgets version 2
+     - +0.041
+     - 0
+     - +0.035
+     - 15 tracks over adjusted capacity, every edge with free tracks
+     - 0
+     - cell 255,440
+     - :doc:`2026-12-23-budgets-v2`
+   * - top-final-2
+     - smap
+     - this commit
+     - GDS (flow), partial sign-off
+     - +0.579 (flow)
+     - 0
+     - +0.122 (flow)
+     - 0
+     - not run
+     - see record
+     - :doc:`2026-12-23-budgets-v2`
+   * - flat-2
+     - smap with 4 x smap_chain
+     - this commit
+     - flat timing, routed
+     - +0.041
+     - 0
+     - +0.035
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`2026-12-23-budgets-v2`

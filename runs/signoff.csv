@@ -1,15 +1,15 @@
 name,figure,value
 smap_chain,bench_latency_cycles,980
 smap_chain,bench_symbol_cycles,495
-smap_chain,cell_area_um2,254666
-smap_chain,core_area_um2,1.05743e+06
-smap_chain,die_area_um2,1.08247e+06
+smap_chain,cell_area_um2,255444
+smap_chain,core_area_um2,1.06141e+06
+smap_chain,die_area_um2,1.08649e+06
 smap_chain,excepted_endpoints,0
 smap_chain,exceptions,4
-smap_chain,hold_slack_ns,0.034517
+smap_chain,hold_slack_ns,0.035209
 smap_chain,period_ns,7.27
-smap_chain,power_mw,29.0753
-smap_chain,setup_slack_ns,0.399906
-smap_chain,synth_cells,14260
+smap_chain,power_mw,28.628
+smap_chain,setup_slack_ns,0.040773
+smap_chain,synth_cells,14250
 smap_chain,timed_endpoints,7920
-smap_chain,wire_length_um,1.00011e+06
+smap_chain,wire_length_um,1.02047e+06

@@ -29,43 +29,50 @@ name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 10
 
-# partition port budgets, version 1 (plan, "Partition port budgets"), the
-# same in both modes
+# partition port budgets, version 2, from the first flat run of the routed
+# assembly (runs/, "First flat timing run"); version 1 is kept in
+# constraints/smap_chain.budgets_v1.sdc
 [[timing.port]]
 name = "bc_*"
-input_ns = [0.0, 1.5]
+input_ns = [0.0, 1.85]
 
 [[timing.port]]
 name = "mw_*"
-input_ns = [0.0, 1.5]
+input_ns = [0.0, 1.15]
 
 [[timing.port]]
 name = "cfg_*"
-input_ns = [0.0, 1.5]
+input_ns = [0.0, 1.4]
 
 [[timing.port]]
 name = "rst_n"
-input_ns = [0.0, 1.5]
-
-[[timing.port]]
-name = "scan_in*"
-input_ns = [0.0, 3.5]
-
-[[timing.port]]
-name = "scan_out*"
-output_ns = [0.0, 3.5]
+input_ns = [0.0, 1.35]
 
 [[timing.port]]
 name = "smp_*"
-output_ns = [0.0, 3.7]
+output_ns = [0.0, 5.25]
 
 [[timing.port]]
 name = "ft_in*"
-input_ns = [0.0, 3.5]
+input_ns = [0.0, 1.7]
 
 [[timing.port]]
 name = "ft_out*"
-output_ns = [0.0, 3.5]
+output_ns = [0.0, 1.3]
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 4.45]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 1.45]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 11.05]
 
 # The partition's reset comes from the top, whose multiplexer selects the
 # reset pin in test mode, so the chain reads nothing from its test_mode port.

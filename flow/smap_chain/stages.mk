@@ -13,6 +13,10 @@ export SETUP_SLACK_MARGIN = 0.05
 # Hold into the SRAM inputs needs this margin to stay met once the wires
 # are extracted.
 export HOLD_SLACK_MARGIN = 0.1
+# The SRAM address pins' slew limit (0.595 ns at the slow corner) binds, and
+# the extracted wires pushed two of them up to 16 ps over it, so slew is
+# repaired behind the tree with a 20% margin.
+export SLEW_MARGIN = 20
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = flow/smap_chain/global_route.tcl
