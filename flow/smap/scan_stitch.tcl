@@ -65,10 +65,13 @@ proc link {order first_net} {
     return $previous
 }
 
+# The buffers stay through later repair, which otherwise removes the one at
+# scan_in[4] and leaves that port meeting a flop directly.
 proc new_buffer {name input output} {
     set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $::scan_buffer] $name]
     [$buffer findITerm A] connect $input
     [$buffer findITerm X] connect $output
+    $buffer setDoNotTouch 1
     return $buffer
 }
 
