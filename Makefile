@@ -174,3 +174,30 @@ ci-signoff:
 
 ci-early: $(CHAIN_PLACED)
 	signoff run signoff/smap_chain.toml --early $(CHAIN_PLACED) --out $(CI)/smap_chain.early
+
+# Hand-off views of both levels: GDS, netlists, parasitics and constraints,
+# the partition's abstract and timing views, both budget versions and the
+# flat timing reports
+HANDOFF = build/handoff
+.PHONY: handoff
+
+handoff: $(TOP_FINAL) chain-views flat-timing
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/smap $(HANDOFF)/smap_chain $(HANDOFF)/flat
+	cp $(TOP)/final/smap.gds $(TOP)/final/smap.v $(HANDOFF)/smap/
+	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/smap/smap.spef
+	cp constraints/smap.func.sdc constraints/smap.shift.sdc constraints/ports.sdc $(HANDOFF)/smap/
+	cp $(CHAIN_FINAL)/smap_chain.gds $(CHAIN_FINAL)/smap_chain.v $(CHAIN_FINAL)/smap_chain.spef $(HANDOFF)/smap_chain/
+	cp $(CHAIN_VIEW_FILES) $(HANDOFF)/smap_chain/
+	cp constraints/smap_chain.func.sdc constraints/smap_chain.shift.sdc $(HANDOFF)/smap_chain/
+	cp constraints/smap_chain.budgets_v1.sdc constraints/smap_chain.budgets_v2.sdc $(HANDOFF)/smap_chain/
+	cp build/flat/flat_timing.rpt build/flat/flat_timing.json $(HANDOFF)/flat/
+	cp -r build/flat/func build/flat/shift $(HANDOFF)/flat/
+
+# Both levels from a clean checkout to GDS, their sign-off runs one after the
+# other, and the project's own checks on the layouts
+.PHONY: signoff
+
+signoff: chain-final chain-views top-final
+	signoff run signoff/smap_chain.toml
+	signoff run signoff/smap.toml
+	$(MAKE) chain-scan top-scan xcheck xcheck-netlist flat-timing check-targets

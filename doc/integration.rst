@@ -59,7 +59,8 @@ add its own drop on top of that figure.
 Hand-off views
 --------------
 
-``make handoff`` writes the top and partition GDS, the partition abstract
-(LEF), the partition's timing views at the slow, typical and fast corners, the
-netlists, SPEF and SDC of both levels into ``build/handoff``. The partition is
-one layout database used four times.
+``make handoff`` writes into ``build/handoff`` the top and partition GDS, the
+partition abstract (LEF), the partition's timing views at the slow, typical
+and fast corners, the netlists, SPEF and SDC of both levels, both versions of
+the partition's port budgets and the flat timing reports. The partition is one
+layout database used four times.
