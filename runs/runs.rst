@@ -87,7 +87,7 @@ the clock tree use ideal clocks.
      - :doc:`2026-12-23-flat-1`
    * - chain-final-2
      - smap_chain
-     - this commit
+     - d98ba20
      - GDS, whole sign-off, budgets version 2
      - +0.041
      - 0
@@ -98,7 +98,7 @@ the clock tree use ideal clocks.
      - :doc:`2026-12-23-budgets-v2`
    * - top-final-2
      - smap
-     - this commit
+     - d98ba20
      - GDS (flow), partial sign-off
      - +0.579 (flow)
      - 0
@@ -109,7 +109,7 @@ the clock tree use ideal clocks.
      - :doc:`2026-12-23-budgets-v2`
    * - flat-2
      - smap with 4 x smap_chain
-     - this commit
+     - d98ba20
      - flat timing, routed
      - +0.041
      - 0

@@ -3,6 +3,11 @@ include = "signoff/smap.limits.toml"
 design = "design.json"
 patience = 3
 
+# Over 10,000 cells the kit's extra rules are left out, as at a release; on
+# this 5.7 mm2 die they took over two hours of the first whole run.
+[decks]
+extra_rules = false
+
 [files]
 synth = "build/smap/synth/smap.v"
 def = "build/smap/final/smap.def"

@@ -10,28 +10,54 @@ legacy and HT preambles, applies the HT cyclic shifts, loads new matrices from
 the beamforming unit, and carries the receive front end's 104-bit bus through
 all four partitions.
 
-<img src="runs/img/chain-place-1.png" width="200" alt="placed chain partition">
+<img src="runs/img/top-route-2.png" width="480" alt="routed top level with its four partitions">
 
-*The chain partition after its first placement (run chain-place-1).*
+*The routed top: the stream-bank strip on the north, the four partition
+instances of one layout below it (run top-final-2).*
 
-**Status: not signed off.** The RTL, reference model and testbench are
-complete and pass; the partition is placed. Routing, GDS and sign-off of both
-levels are still open (see `signoff/pending` and below).
+**Status: not signed off.** The partition `smap_chain` is signed off
+(SIGNOFF PASS, closed to its port budgets version 2). The top `smap` is routed
+to GDS and meets setup and hold flat in both modes, but its own sign-off is
+not clean: the items still open are listed in `signoff/pending` and in the
+table below.
 
 ## Targets and results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock, placed partition, slow corner | 7.27 ns | WNS +0.36 ns (ideal clocks, placement) | chain-place-1, 4d27011 |
-| sustained symbol period, 40 MHz, short GI, 4 streams | 495 cycles | 495 cycles | bench workload, e50abdf |
-| latency, last point in to first sample out | 1,000 cycles | 980 cycles | bench workload, e50abdf |
-| cells per partition (estimate 15,000) | planned 30,000 | 14,264 with `LANES=1` | chain-synth-1, 4d27011 |
-| top's own cells (estimate 11,000) | planned 22,000 | 9,026 | first top synthesis, stand-in partition view |
-| partition utilization at start | 53% | 55% after placement | chain-place-1, 4d27011 |
-| partition aspect | about 1:1.3 | 902.4 x 1,171.8 um core (1:1.30) | chain-place-1, 4d27011 |
-| flat setup and hold, both modes, extracted | met | not yet run | |
-| static IR drop, 1.5% per level | 3% per rail | not yet run | |
-| top outline, channels | 2.5:1, at most 20 um | floorplan written, not yet placed on real views | |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | chain-final-2, d98ba20 |
+| top sign-off | SIGNOFF PASS | not clean: equivalence of four rewired scan pins, RTL comparison of the counters, DRC markers in nested SRAM pins, record | top-final-1, c0dc9a2 |
+| core clock, flat, slow corner, func | 7.27 ns, setup met | +0.041 ns | flat-2, d98ba20 |
+| hold, flat, fast corner | met | +0.035 ns (func), +0.035 ns (shift) | flat-2, d98ba20 |
+| scan shift clock | 25 MHz | setup +2.951 ns at 40 ns, flat | flat-2, d98ba20 |
+| partition port budgets, worst instance | version 2 | all met but `smp_*` (-0.535 ns) | flat-2, d98ba20 |
+| sustained symbol period, 40 MHz, short GI, 4 streams | 495 cycles | 495 cycles | bench workload, 843de7d |
+| latency, last point in to first sample out | 1,000 cycles | 980 cycles (996 for greenfield HT-SIG, 40 MHz, 4 streams) | bench workload, 843de7d |
+| same first-sample cycle on all four chains | every field | every field of 11 runs | bench, 843de7d |
+| cells per partition (estimate 15,000) | planned 30,000 | 14,250 with `LANES=1` | chain-final-2, d98ba20 |
+| top's own cells (estimate 11,000) | planned 22,000 | 9,032 | top-final-1, c0dc9a2 |
+| partition utilization at start | 53% | 53.1% at the floorplan, 55.7% routed | chain-final-1, 7db9d96 |
+| partition aspect | about 1:1.3, tall | 912 x 1,187 um (1:1.30) | chain-final-1, 7db9d96 |
+| top aspect, channels | about 2.5:1, at most 20 um | 3,800 x 1,510 um (2.52:1), 19.7 um | top-final-1, c0dc9a2 |
+| static IR drop | 3% per rail, 1.5% per level | partition 0.18%, top 0.44% (estimate: top without the partitions' current) | chain-final-1, top-final-1 |
+| power, workload | none | partition 28.6 mW each; top's own cells 22.9 mW (typical corner) | chain-final-2, top-final-1 |
+| coverage | 90% lines and branches | 99.6% lines, 99.2% branches | bench, 843de7d |
+| mutants | 26 of 30, 14 of 20 | top 28/30 and 15/20; partition 28/30 and 14/20 | bench, 843de7d |
+
+## Open items
+
+Every miss stands in `signoff/pending` with its figure. Three rows are marked
+'tool:', where the sign-off command can't serve this design as it is:
+
+| item | what stands in |
+|---|---|
+| equivalence and RTL comparison of the four `u_chain0/scan_in` pins, which scan stitching rewires from the top's ports to the top's last scan registers; `[[inserted]]` takes only ports | `make top-scan`, which traces all five top chains through the partitions and shifts a pattern through each; the partition's own equivalence passes |
+| DRC markers on the Metal1 pins of the kit's SRAM cells nested in the partition GDS (`metal1_pin_Offgrid`) | the partition's own sign-off, whose DRC passes with the SRAMs as the kit's black boxes |
+
+The top's RTL comparison of 16 read-data registers was fixed in the RTL but
+not run again, the top's sign-off is not recorded, and the sample outputs
+use 0.458 ns more than their budget (version 2) in the flat run, although
+the flat paths meet. RTL freeze is not yet declared.
 
 ## Layout of the repository
 
@@ -53,8 +79,16 @@ levels are still open (see `signoff/pending` and below).
 The test command is `make ci` (what `.ci/run` calls). It runs the front-end
 sign-off (lock, design, bench, mutants) of both levels, the partition through
 global placement with its floorplan and constraint checks, the equivalence of
-the placed partition against the RTL, and the early sign-off of the placed
-partition. `make chain-place` and `make top-place` build the two levels.
+the placed partition against the RTL, the scan shift through the placed
+partition's four chains, the four-state reset check on the RTL, and the early
+sign-off of the placed partition and of the synthesized top.
+
+`make chain-final chain-views` builds the partition to GDS and its abstract
+and timing views; `make top-final` builds the top to GDS on those views;
+`make flat-timing` times the whole assembly flat; `make top-scan`,
+`make check-targets` and `make xcheck-netlist` run the project's own checks on
+the layouts. Sign-off is `signoff run signoff/smap_chain.toml`, then
+`signoff run signoff/smap.toml`.
 
 The project needs the machine's `signoff` command (the project's sign-off,
 whose SIGNOFF PASS alone counts as signed off), the synthesis, layout,
