@@ -34,21 +34,39 @@ had 3.7) takes most of the setup margin: +0.041 ns against +0.400 ns on
 version 1.
 
 The top was then laid out again on the new partition views (``make
-top-final``, about a minute) and the assembly timed flat (``make
-flat-timing``):
+top-final``, about a minute). Its repair behind the clock tree had removed
+the buffer at ``scan_in[4]``, which failed the top's electrical check
+(port_buffers); the stitch now marks its port buffers do-not-touch, and the
+top was laid out once more (commit 0659884). The assembly was then timed flat
+(``make flat-timing``):
 
 =============== ========== =========
 mode, corner    setup (ns) hold (ns)
 =============== ========== =========
 func, slow      +0.041     +0.154
-func, fast      +2.375     +0.035
-shift, slow     +2.951     +0.154
+func, fast      +2.393     +0.035
+shift, slow     +2.985     +0.154
+shift, fast     +5.629     +0.035
 =============== ========== =========
 
-Against version 2, two port groups of the worst instance miss their budget
-although every flat path meets: ``smp_*`` needs 5.785 ns outside
-(``u_chain1/smp_data[23]``, 0.535 ns over 5.25) and ``mw_*`` keeps only
-0.053 ns. The samples' share grew because the top's new layout routes the
-sample outputs farther; the top's sample ports and buffer row must come
-closer to the partitions' south pins. This stays open in
+The worst setup path lies inside a partition (its own +0.041 ns). Against
+version 2, every port group's worst instance meets its budget except the
+samples: ``smp_*`` needs 5.708 ns outside (``u_chain1/smp_data[23]``, 0.458 ns
+over 5.25), and ``mw_*`` keeps only 0.066 ns. The top's sample ports sit
+along the south edge under each partition but not under the partition's
+sample pins, so about 2 ns goes in top wire. This stays open in
 ``signoff/pending``; the budgets are not revised again.
+
+Sign-off of the relaid top, every group but the RTL comparison, DRC, coverage
+and mutants (``--only``, 5 minutes, ``build/so_top_v3``)::
+
+    PASS  slack        45 of 45 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  lvs          11 of 12 (the 12th: a pending row that no longer fails)
+    PASS  levels       1 of 1 items passed
+    PASS  ir           2 of 2 items passed
+    OPEN  equiv        5 of 6: the four rewired u_chain0/scan_in pins
+    figures: setup_slack_ns=0.281 hold_slack_ns=0.074 ir_drop_pct=0.21
+             power_mw=137.5 all_levels_cells=62951
+
+The top's DRC and RTL comparison were not run on this layout.

@@ -98,18 +98,18 @@ the clock tree use ideal clocks.
      - :doc:`2026-12-23-budgets-v2`
    * - top-final-2
      - smap
-     - d98ba20
-     - GDS (flow), partial sign-off
-     - +0.579 (flow)
+     - 0659884
+     - GDS, sign-off without rtl and drc
+     - +0.281
      - 0
-     - +0.122 (flow)
+     - +0.074
      - 0
      - not run
-     - see record
+     - cell 225,289
      - :doc:`2026-12-23-budgets-v2`
    * - flat-2
      - smap with 4 x smap_chain
-     - d98ba20
+     - 0659884
      - flat timing, routed
      - +0.041
      - 0

@@ -26,11 +26,11 @@ table below.
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | chain-final-2, d98ba20 |
-| top sign-off | SIGNOFF PASS | not clean: equivalence of four rewired scan pins, RTL comparison of the counters, DRC markers in nested SRAM pins, record | top-final-1, c0dc9a2 |
-| core clock, flat, slow corner, func | 7.27 ns, setup met | +0.041 ns | flat-2, d98ba20 |
-| hold, flat, fast corner | met | +0.035 ns (func), +0.035 ns (shift) | flat-2, d98ba20 |
-| scan shift clock | 25 MHz | setup +2.951 ns at 40 ns, flat | flat-2, d98ba20 |
-| partition port budgets, worst instance | version 2 | all met but `smp_*` (-0.535 ns) | flat-2, d98ba20 |
+| top sign-off | SIGNOFF PASS | not clean: equivalence of four rewired scan pins (tool), DRC markers in nested SRAM pins (tool), RTL comparison and DRC not run again on the final layout, record | top-final-2, 0659884 |
+| core clock, flat, slow corner, func | 7.27 ns, setup met | +0.041 ns | flat-2, 0659884 |
+| hold, flat, fast corner | met | +0.035 ns (func), +0.035 ns (shift) | flat-2, 0659884 |
+| scan shift clock | 25 MHz | setup +2.985 ns at 40 ns, flat | flat-2, 0659884 |
+| partition port budgets, worst instance | version 2 | all met but `smp_*` (-0.458 ns) | flat-2, 0659884 |
 | sustained symbol period, 40 MHz, short GI, 4 streams | 495 cycles | 495 cycles | bench workload, 843de7d |
 | latency, last point in to first sample out | 1,000 cycles | 980 cycles (996 for greenfield HT-SIG, 40 MHz, 4 streams) | bench workload, 843de7d |
 | same first-sample cycle on all four chains | every field | every field of 11 runs | bench, 843de7d |
@@ -39,8 +39,8 @@ table below.
 | partition utilization at start | 53% | 53.1% at the floorplan, 55.7% routed | chain-final-1, 7db9d96 |
 | partition aspect | about 1:1.3, tall | 912 x 1,187 um (1:1.30) | chain-final-1, 7db9d96 |
 | top aspect, channels | about 2.5:1, at most 20 um | 3,800 x 1,510 um (2.52:1), 19.7 um | top-final-1, c0dc9a2 |
-| static IR drop | 3% per rail, 1.5% per level | partition 0.18%, top 0.44% (estimate: top without the partitions' current) | chain-final-1, top-final-1 |
-| power, workload | none | partition 28.6 mW each; top's own cells 22.9 mW (typical corner) | chain-final-2, top-final-1 |
+| static IR drop | 3% per rail, 1.5% per level | partition 0.18%, top 0.21% | chain-final-1, top-final-2 |
+| power, workload, typical corner | none | 137.5 mW in all, 28.6 mW a partition | top-final-2, chain-final-2 |
 | coverage | 90% lines and branches | 99.6% lines, 99.2% branches | bench, 843de7d |
 | mutants | 26 of 30, 14 of 20 | top 28/30 and 15/20; partition 28/30 and 14/20 | bench, 843de7d |
 
