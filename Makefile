@@ -38,7 +38,7 @@ CHAIN_PLACED = $(CHAIN)/place/smap_chain.def
 CHAIN_LAYOUT_VARS = CHAIN_NETLIST=$(abspath $(CHAIN_NETLIST)) FLOORPLAN_MK=$(CHAIN)/floorplan.mk \
     FLOORPLAN_TCL=$(CHAIN)/floorplan.tcl
 
-.PHONY: chain-synth chain-place chain-cts chain-route chain-final chain-views chain-eqcheck chain-picture \
+.PHONY: chain-synth chain-place chain-cts chain-route chain-final chain-views chain-equiv chain-picture \
     ci-flow check-floorplan-case
 
 chain-synth: $(CHAIN_NETLIST)
@@ -130,9 +130,9 @@ chain-views: $(CHAIN_GDS) flow/views.tcl
 	rm -f $(CHAIN_VIEW_FILES)
 	$(call chain_views,6_final.odb,VIEW_SPEF=$(abspath $(CHAIN_RESULTS))/6_final.spef)
 
-chain-eqcheck: $(CHAIN_PLACED)
-	$(call reference,smap_chain,$(CHAIN)/eqcheck-ref/smap_chain.ref.v,$(CHAIN_FILES),scan_out)
-	$(call equivalence,$(CHAIN)/eqcheck,smap_chain,$(CHAIN)/eqcheck-ref/smap_chain.ref.v,$(CHAIN)/place/smap_chain.v,$(CHAIN)/synth/stages,scan_out)
+chain-equiv: $(CHAIN_PLACED)
+	$(call reference,smap_chain,$(CHAIN)/equiv-ref/smap_chain.ref.v,$(CHAIN_FILES),scan_out)
+	$(call equivalence,$(CHAIN)/equiv,smap_chain,$(CHAIN)/equiv-ref/smap_chain.ref.v,$(CHAIN)/place/smap_chain.v,$(CHAIN)/synth/stages,scan_out)
 
 chain-picture: $(CHAIN_PLACED)
 	PICTURE_DEF=$(CHAIN_PLACED) PICTURE_PNG=$(CHAIN)/smap_chain.png PICTURE_LEFS="$(SYNTH_LEFS)" \
@@ -166,7 +166,7 @@ include flow/flat.mk
 CI = build/ci
 .PHONY: ci ci-signoff ci-early
 
-ci: ci-signoff ci-flow chain-eqcheck chain-scan xcheck ci-early top-early
+ci: ci-signoff ci-flow chain-equiv chain-scan xcheck ci-early top-early
 
 ci-signoff:
 	signoff run signoff/smap_chain.toml --only lock,design,bench,mutants --out $(CI)/smap_chain

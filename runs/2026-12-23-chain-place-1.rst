@@ -1,7 +1,7 @@
 First placement of the partition
 ================================
 
-Commit 4d27011, ``make ci-flow chain-eqcheck chain-picture``, 8 threads,
+Commit 4d27011, ``make ci-flow chain-equiv chain-picture``, 8 threads,
 about 40 s from a clean build.
 
 .. image:: img/chain-place-1.png
