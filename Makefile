@@ -169,8 +169,8 @@ CI = build/ci
 ci: ci-signoff ci-flow chain-equiv chain-scan xcheck ci-early top-early
 
 ci-signoff:
-	signoff run signoff/smap_chain.toml --only lock,design,bench,mutants --out $(CI)/smap_chain
-	signoff run signoff/smap.toml --only lock,design,bench,mutants --out $(CI)/smap
+	signoff run signoff/smap_chain.toml --only lock,design,bench,coverage,mutants --out $(CI)/smap_chain
+	signoff run signoff/smap.toml --only lock,design,bench,coverage,mutants --out $(CI)/smap
 
 ci-early: $(CHAIN_PLACED)
 	signoff run signoff/smap_chain.toml --early $(CHAIN_PLACED) --out $(CI)/smap_chain.early

@@ -14,6 +14,13 @@ receive front end's 104-bit bus through all four partitions.
 The ports, registers and timeline are in :doc:`interface`. This page gives the
 structure, the arithmetic, the floorplan, the clocks and the test plan.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit f080c9d, after the first routed runs and sign-off
+of both levels. From here on an RTL change needs a reason from a report, a
+review or a failing test, and is recorded with it in ``runs/``.
+
 Levels and names
 ----------------
 

@@ -19,7 +19,7 @@ instances of one layout below it (run top-final-2).*
 (SIGNOFF PASS, closed to its port budgets version 2). The top `smap` is routed
 to GDS and meets setup and hold flat in both modes, but its own sign-off is
 not clean: the items still open are listed in `signoff/pending` and in the
-table below.
+table below. The RTL is frozen at commit f080c9d.
 
 ## Targets and results
 
@@ -57,7 +57,7 @@ Every miss stands in `signoff/pending` with its figure. Three rows are marked
 The top's RTL comparison of 16 read-data registers was fixed in the RTL but
 not run again, the top's sign-off is not recorded, and the sample outputs
 use 0.458 ns more than their budget (version 2) in the flat run, although
-the flat paths meet. RTL freeze is not yet declared.
+the flat paths meet.
 
 ## Layout of the repository
 
@@ -77,7 +77,7 @@ the flat paths meet. RTL freeze is not yet declared.
 ## Building and testing
 
 The test command is `make ci` (what `.ci/run` calls). It runs the front-end
-sign-off (lock, design, bench, mutants) of both levels, the partition through
+sign-off (lock, design, bench, coverage, mutants) of both levels, the partition through
 global placement with its floorplan and constraint checks, the equivalence of
 the placed partition against the RTL, the scan shift through the placed
 partition's four chains, the four-state reset check on the RTL, and the early
