@@ -49,8 +49,9 @@ case, the fix now in the specification, and the test or run that covers it.
      - high
      - A test-mode multiplexer at every reset root (core synchronizer, each
        branch register, ``pclk`` synchronizer) selects the reset pin.
-     - scan shift simulation through every chain of both levels (not yet
-       written); crossings entries for the test modes.
+     - ``make chain-scan`` and ``make top-scan``: a pattern shifted through
+       the partition's four chains and the top's five, with test mode on;
+       the reset check of the RTL with test mode held.
    * - 4
      - After a core reset in mid-symbol, or a source that sends a point too many,
        the point port hangs: no packet is open, points are admitted only in a
@@ -77,7 +78,9 @@ case, the fix now in the specification, and the test or run that covers it.
      - low
      - Bit masks tied high; one or two delay cells per SRAM input counted in the
        cell and area estimates.
-     - hold slack at both corners in the placed and routed runs (not yet run).
+     - hold slack at both corners in the routed runs: partition +0.035 ns,
+       top +0.074 ns, flat +0.035 ns (runs chain-final-2, top-final-2,
+       flat-2).
    * - 7
      - Port registers balanced to the partitions' insertion delay of about
        1.85 ns would need about 600 hold delay cells at 0 ns minimum input delay
@@ -87,7 +90,8 @@ case, the fix now in the specification, and the test or run that covers it.
        registers, so the insertion delay cancels. An early clock tap for port
        registers would break the rule that port registers lie near the mean
        arrival.
-     - sign-off timing (sdc, clocks, slack) at the top (not yet run).
+     - sign-off timing at the top (sdc, clocks and slack pass, port skew
+       62 ps, run top-final-1) and the flat run (flat-2).
    * - 8
      - With each field broadcast from the start of slot ``s-2``, a 52-point
        signal field in 550-cycle slots must be complete about 1,050 cycles before
