@@ -70,3 +70,13 @@ and mutants (``--only``, 5 minutes, ``build/so_top_v3``)::
              power_mw=137.5 all_levels_cells=62951
 
 The top's DRC and RTL comparison were not run on this layout.
+
+The project's target checks on these layouts (``scripts/check_targets.py``
+with the relaid top's sign-off folder)::
+
+    PASS  partition utilization at the floorplan: 52.9% of the core (target 53% +- 1)
+    PASS  channels between partitions: widest 19.68 um between u_chain1 and u_chain2 (at most 20)
+    PASS  clock skew across the hierarchy: partition registers at most 0.284 ns from the mean of the top's registers
+    PASS  IR drop of both levels: 0.21% + 0.22% = 0.42% (at most 3%)
+    PASS  latency on all four chains: 11 of 11 bench runs, latency 980 cycles (at most 1000)
+    11 passed, 0 failed
