@@ -53,8 +53,11 @@ The worst setup path lies inside a partition (its own +0.041 ns). Against
 version 2, every port group's worst instance meets its budget except the
 samples: ``smp_*`` needs 5.708 ns outside (``u_chain1/smp_data[23]``, 0.458 ns
 over 5.25), and ``mw_*`` keeps only 0.066 ns. The top's sample ports sit
-along the south edge under each partition but not under the partition's
-sample pins, so about 2 ns goes in top wire. This stays open in
+under the partitions' sample pins, but the partitions fill the core down to
+its south edge, so no row is left under them for the sample port buffers
+that the plan puts there. The buffers land elsewhere and each drives about
+0.2 pF of wire (``output2899``, a ``sg13g2_buf_1``, takes 1.16 ns), so about
+2 ns goes in top wire. The fix is a row band under the partitions. This stays open in
 ``signoff/pending``; the budgets are not revised again.
 
 Sign-off of the relaid top, every group but the RTL comparison, DRC, coverage
