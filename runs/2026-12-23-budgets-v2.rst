@@ -53,11 +53,12 @@ The worst setup path lies inside a partition (its own +0.041 ns). Against
 version 2, every port group's worst instance meets its budget except the
 samples: ``smp_*`` needs 5.708 ns outside (``u_chain1/smp_data[23]``, 0.458 ns
 over 5.25), and ``mw_*`` keeps only 0.066 ns. The top's sample ports sit
-under the partitions' sample pins, but the partitions fill the core down to
-its south edge, so no row is left under them for the sample port buffers
-that the plan puts there. The buffers land elsewhere and each drives about
-0.2 pF of wire (``output2899``, a ``sg13g2_buf_1``, takes 1.16 ns), so about
-2 ns goes in top wire. The fix is a row band under the partitions. This stays open in
+under the partitions' sample pins on the south edge, and the 20 um band under
+the partitions has three rows. But the port's output buffer of
+``smp1_data[23]`` and two repair buffers of that net were placed in the north
+strip (y about 1,215 to 1,236 um), so the net crosses the die twice at about
+0.2 pF a leg and a ``sg13g2_buf_1`` takes 1.16 ns. The fix is a fence that
+holds the sample buffers in the south band. This stays open in
 ``signoff/pending``; the budgets are not revised again.
 
 Sign-off of the relaid top, every group but the RTL comparison, DRC, coverage
