@@ -36,10 +36,10 @@ table below. The RTL is frozen at commit f080c9d.
 | same first-sample cycle on all four chains | every field | every field of 11 runs | bench, 843de7d |
 | cells per partition (estimate 15,000) | planned 30,000 | 14,250 with `LANES=1` | chain-final-2, d98ba20 |
 | top's own cells (estimate 11,000) | planned 22,000 | 9,032 | top-final-1, c0dc9a2 |
-| partition utilization at start | 53% | 53.1% at the floorplan, 55.7% routed | chain-final-1, 7db9d96 |
-| partition aspect | about 1:1.3, tall | 912 x 1,187 um (1:1.30) | chain-final-1, 7db9d96 |
+| partition utilization at start | 53% | 52.9% at the floorplan | chain-final-2, d98ba20 |
+| partition aspect | about 1:1.3, tall | 912.5 x 1,190.7 um (1:1.30) | chain-final-2, d98ba20 |
 | top aspect, channels | about 2.5:1, at most 20 um | 3,800 x 1,510 um (2.52:1), 19.7 um | top-final-1, c0dc9a2 |
-| static IR drop | 3% per rail, 1.5% per level | partition 0.18%, top 0.21% | chain-final-1, top-final-2 |
+| static IR drop | 3% per rail, 1.5% per level | partition 0.22%, top 0.21%, 0.42% together | chain-final-2, top-final-2 |
 | power, workload, typical corner | none | 137.5 mW in all, 28.6 mW a partition | top-final-2, chain-final-2 |
 | coverage | 90% lines and branches | 99.6% lines, 99.2% branches | bench, 843de7d |
 | mutants | 26 of 30, 14 of 20 | top 28/30 and 15/20; partition 28/30 and 14/20 | bench, 843de7d |
