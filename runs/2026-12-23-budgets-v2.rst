@@ -57,8 +57,13 @@ under the partitions' sample pins on the south edge, and the 20 um band under
 the partitions has three rows. But the port's output buffer of
 ``smp1_data[23]`` and two repair buffers of that net were placed in the north
 strip (y about 1,215 to 1,236 um), so the net crosses the die twice at about
-0.2 pF a leg and a ``sg13g2_buf_1`` takes 1.16 ns. The fix is a fence that
-holds the sample buffers in the south band. This stays open in
+0.2 pF a leg and a ``sg13g2_buf_1`` takes 1.16 ns. A first fix moved all 100 sample port buffers beside their ports after
+global placement (a hook after the scan stitch). It made things worse: 15
+buffers were still legalized in the north strip, the sample group went to
+1.082 ns over budget and flat setup to -0.120 ns, since the three rows of the
+band are crowded by the time detailed placement runs. It was reverted, and the
+layout above rebuilt exactly. A wider band or a placement region for the
+buffers is the next attempt. This stays open in
 ``signoff/pending``; the budgets are not revised again.
 
 Sign-off of the relaid top, every group but the RTL comparison, DRC, coverage
