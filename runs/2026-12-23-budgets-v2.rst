@@ -62,8 +62,25 @@ global placement (a hook after the scan stitch). It made things worse: 15
 buffers were still legalized in the north strip, the sample group went to
 1.082 ns over budget and flat setup to -0.120 ns, since the three rows of the
 band are crowded by the time detailed placement runs. It was reverted, and the
-layout above rebuilt exactly. A wider band or a placement region for the
-buffers is the next attempt. This stays open in
+layout above rebuilt exactly. The second attempt widened the band under the partitions from 20 to 40 um
+(``sample_row`` in ``flow/smap/floorplan.tcl``), which leaves six rows. All
+100 sample buffers then stayed in the band, and the flat run (flat-3) gave:
+
+=============== ========== =========
+mode, corner    setup (ns) hold (ns)
+=============== ========== =========
+func, slow      +0.041     +0.154
+func, fast      +2.230     +0.035
+shift, slow     +3.021     +0.154
+shift, fast     +5.665     +0.035
+=============== ========== =========
+
+The samples now keep 1.439 ns against version 2 (``u_chain3/smp_data[12]``,
+3.811 ns outside). The partitions moved 20 um north with the band, and the
+reset branch register of ``u_chain1`` now arrives 1.444 ns after the mean
+clock at the partition's port registers, 0.094 ns over its budget of 1.35 ns:
+that register is clocked 0.25 ns late by the top's tree and drives 82 fF
+through the test-mode multiplexer. Every other group meets version 2. This stays open in
 ``signoff/pending``; the budgets are not revised again.
 
 Sign-off of the relaid top, every group but the RTL comparison, DRC, coverage
@@ -89,3 +106,22 @@ with the relaid top's sign-off folder)::
     PASS  IR drop of both levels: 0.21% + 0.22% = 0.42% (at most 3%)
     PASS  latency on all four chains: 11 of 11 bench runs, latency 980 cycles (at most 1000)
     11 passed, 0 failed
+
+Sign-off of this top (top-final-3), every group but the RTL comparison, DRC,
+coverage and mutants (``--only``, 4 minutes, ``build/so_top_v4``)::
+
+    PASS  slack        45 of 45 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  lvs          11 of 11 items passed
+    PASS  levels       1 of 1 items passed
+    PASS  ir           2 of 2 items passed
+    OPEN  equiv        5 of 6: the four rewired u_chain0/scan_in pins
+    SIGNOFF PARTIAL smap (not signed off): 23 passed; open: equiv
+    figures: setup_slack_ns=0.148 hold_slack_ns=0.084 ir_drop_pct=0.20
+             power_mw=137.6 placed_cells=14118
+
+The target checks then counted the supply pins, which are straps across the
+whole die, as edge pins (``VDD south (not north)``); the check now leaves out
+pins whose use is power or ground, and passes 11 of 11.
+
+.. image:: img/top-route-3.png

@@ -118,3 +118,25 @@ the clock tree use ideal clocks.
      - n/a
      - n/a
      - :doc:`2026-12-23-budgets-v2`
+   * - top-final-3
+     - smap
+     - this commit
+     - GDS, sign-off without rtl and drc
+     - +0.148
+     - 0
+     - +0.084
+     - 0
+     - not run
+     - cell 227,533; 40 um band under the partitions
+     - :doc:`2026-12-23-budgets-v2`
+   * - flat-3
+     - smap with 4 x smap_chain
+     - this commit
+     - flat timing, routed
+     - +0.041
+     - 0
+     - +0.035
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`2026-12-23-budgets-v2`

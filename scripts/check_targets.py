@@ -47,6 +47,7 @@ class Checks:
 def read_def(path):
     """Die size in um, the placed components and the pins with their locations."""
     die, units, components, pins = None, 1000.0, {}, {}
+    supplies = set()
     section, pin = None, None
     with open(path) as layout:
         for line in layout:
@@ -69,11 +70,16 @@ def read_def(path):
                 match = re.match(r"- (\S+) ", text)
                 if match:
                     pin = match.group(1)
+                if re.search(r"\+ USE (POWER|GROUND)", text) and pin:
+                    supplies.add(pin)
                 match = re.search(r"\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)", text)
                 if match and pin:
                     pins[pin] = (float(match.group(1)) / units, float(match.group(2)) / units)
     if die is None:
         raise ValueError(f"{path}: no DIEAREA")
+    # Supply pins are straps across the whole die, with no edge of their own.
+    for pin in supplies:
+        pins.pop(pin, None)
     return die, components, pins
 
 

@@ -10,10 +10,10 @@ legacy and HT preambles, applies the HT cyclic shifts, loads new matrices from
 the beamforming unit, and carries the receive front end's 104-bit bus through
 all four partitions.
 
-<img src="runs/img/top-route-2.png" width="480" alt="routed top level with its four partitions">
+<img src="runs/img/top-route-3.png" width="480" alt="routed top level with its four partitions">
 
 *The routed top: the stream-bank strip on the north, the four partition
-instances of one layout below it (run top-final-2).*
+instances of one layout below it (run top-final-3).*
 
 **Status: not signed off.** The partition `smap_chain` is signed off
 (SIGNOFF PASS, closed to its port budgets version 2). The top `smap` is routed
@@ -26,11 +26,11 @@ table below. The RTL is frozen at commit f080c9d.
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | chain-final-2, d98ba20 |
-| top sign-off | SIGNOFF PASS | not clean: equivalence of four rewired scan pins (tool), DRC markers in nested SRAM pins (tool), RTL comparison and DRC not run again on the final layout, record | top-final-2, 0659884 |
-| core clock, flat, slow corner, func | 7.27 ns, setup met | +0.041 ns | flat-2, 0659884 |
-| hold, flat, fast corner | met | +0.035 ns (func), +0.035 ns (shift) | flat-2, 0659884 |
-| scan shift clock | 25 MHz | setup +2.985 ns at 40 ns, flat | flat-2, 0659884 |
-| partition port budgets, worst instance | version 2 | all met but `smp_*` (-0.458 ns) | flat-2, 0659884 |
+| top sign-off | SIGNOFF PASS | not clean: equivalence of four rewired scan pins (tool), DRC markers in nested SRAM pins (tool, first layout), RTL comparison and DRC not run on the final layout, record | top-final-3 |
+| core clock, flat, slow corner, func | 7.27 ns, setup met | +0.041 ns | flat-3 |
+| hold, flat, fast corner | met | +0.035 ns (func), +0.035 ns (shift) | flat-3 |
+| scan shift clock | 25 MHz | setup +3.021 ns at 40 ns, flat | flat-3 |
+| partition port budgets, worst instance | version 2 | all met but `rst_n` (-0.094 ns) | flat-3 |
 | sustained symbol period, 40 MHz, short GI, 4 streams | 495 cycles | 495 cycles | bench workload, 843de7d |
 | latency, last point in to first sample out | 1,000 cycles | 980 cycles (996 for greenfield HT-SIG, 40 MHz, 4 streams) | bench workload, 843de7d |
 | same first-sample cycle on all four chains | every field | every field of 11 runs | bench, 843de7d |
@@ -39,8 +39,8 @@ table below. The RTL is frozen at commit f080c9d.
 | partition utilization at start | 53% | 52.9% at the floorplan | chain-final-2, d98ba20 |
 | partition aspect | about 1:1.3, tall | 912.5 x 1,190.7 um (1:1.30) | chain-final-2, d98ba20 |
 | top aspect, channels | about 2.5:1, at most 20 um | 3,800 x 1,510 um (2.52:1), 19.7 um | top-final-1, c0dc9a2 |
-| static IR drop | 3% per rail, 1.5% per level | partition 0.22%, top 0.21%, 0.42% together | chain-final-2, top-final-2 |
-| power, workload, typical corner | none | 137.5 mW in all, 28.6 mW a partition | top-final-2, chain-final-2 |
+| static IR drop | 3% per rail, 1.5% per level | partition 0.22%, top 0.20%, 0.42% together | chain-final-2, top-final-3 |
+| power, workload, typical corner | none | 137.6 mW in all, 28.6 mW a partition | top-final-3, chain-final-2 |
 | coverage | 90% lines and branches | 99.6% lines, 99.2% branches | bench, 843de7d |
 | mutants | 26 of 30, 14 of 20 | top 28/30 and 15/20; partition 28/30 and 14/20 | bench, 843de7d |
 
@@ -55,9 +55,10 @@ Every miss stands in `signoff/pending` with its figure. Three rows are marked
 | DRC markers on the Metal1 pins of the kit's SRAM cells nested in the partition GDS (`metal1_pin_Offgrid`) | the partition's own sign-off, whose DRC passes with the SRAMs as the kit's black boxes |
 
 The top's RTL comparison of 16 read-data registers was fixed in the RTL but
-not run again, the top's sign-off is not recorded, and the sample outputs
-use 0.458 ns more than their budget (version 2) in the flat run, although
-the flat paths meet.
+not run again, the top's DRC has not run on its final layout, the top's
+sign-off is not recorded, and the reset of one partition arrives 0.094 ns
+later than its budget (version 2) in the flat run, although the flat paths
+meet.
 
 ## Layout of the repository
 
