@@ -120,7 +120,7 @@ the clock tree use ideal clocks.
      - :doc:`2026-12-23-budgets-v2`
    * - top-final-3
      - smap
-     - this commit
+     - 5cd549b
      - GDS, sign-off without rtl and drc
      - +0.148
      - 0
@@ -131,7 +131,7 @@ the clock tree use ideal clocks.
      - :doc:`2026-12-23-budgets-v2`
    * - flat-3
      - smap with 4 x smap_chain
-     - this commit
+     - 5cd549b
      - flat timing, routed
      - +0.041
      - 0

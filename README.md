@@ -26,11 +26,11 @@ table below. The RTL is frozen at commit f080c9d.
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | chain-final-2, d98ba20 |
-| top sign-off | SIGNOFF PASS | not clean: equivalence of four rewired scan pins (tool), DRC markers in nested SRAM pins (tool, first layout), RTL comparison and DRC not run on the final layout, record | top-final-3 |
-| core clock, flat, slow corner, func | 7.27 ns, setup met | +0.041 ns | flat-3 |
-| hold, flat, fast corner | met | +0.035 ns (func), +0.035 ns (shift) | flat-3 |
-| scan shift clock | 25 MHz | setup +3.021 ns at 40 ns, flat | flat-3 |
-| partition port budgets, worst instance | version 2 | all met but `rst_n` (-0.094 ns) | flat-3 |
+| top sign-off | SIGNOFF PASS | not clean: equivalence of four rewired scan pins (tool), DRC markers in nested SRAM pins (tool, first layout), RTL comparison and DRC not run on the final layout, record | top-final-3, 5cd549b |
+| core clock, flat, slow corner, func | 7.27 ns, setup met | +0.041 ns | flat-3, 5cd549b |
+| hold, flat, fast corner | met | +0.035 ns (func), +0.035 ns (shift) | flat-3, 5cd549b |
+| scan shift clock | 25 MHz | setup +3.021 ns at 40 ns, flat | flat-3, 5cd549b |
+| partition port budgets, worst instance | version 2 | all met but `rst_n` (-0.094 ns) | flat-3, 5cd549b |
 | sustained symbol period, 40 MHz, short GI, 4 streams | 495 cycles | 495 cycles | bench workload, 843de7d |
 | latency, last point in to first sample out | 1,000 cycles | 980 cycles (996 for greenfield HT-SIG, 40 MHz, 4 streams) | bench workload, 843de7d |
 | same first-sample cycle on all four chains | every field | every field of 11 runs | bench, 843de7d |
