@@ -234,8 +234,9 @@ Floorplan
 level           content                                                        outline (um)
 =============== ============================================================== ====================
 ``smap_chain``  about 240,000 um2 of cells and 334,000 um2 of macros at 53%    about 915 x 1,190
-``smap``        four partitions in a row with 20 um channels, a 300 um strip   about 3,800 x 1,510
-                above, 40 um columns at west and east
+``smap``        four partitions in a row with 20 um channels, a strip of about  about 3,800 x 1,510
+                280 um above, a 40 um band below, 40 um columns at west and
+                east
 =============== ============================================================== ====================
 
 The cell areas assume 16 um2 a cell and are replaced by the first synthesis.
@@ -255,8 +256,10 @@ Control, the preamble generator, the rotator and the matrix router sit in the
 band below the banks. One branch register set for ``bc_*``, ``mw_*``, ``cfg_*``
 and ``rst_n`` is placed directly above each partition's north pins. The outer
 feedthrough registers stand in the west and east columns at the height of the
-partitions' feedthrough pins, and the sample port buffers in a short row under
-each partition.
+partitions' feedthrough pins, and the sample port buffers in a 40 um band under
+each partition. With a 20 um band (three rows) the placer pushed some of those
+buffers up the channels into the strip, so the band was widened (run record
+"Partition closed to budgets version 2").
 
 Partitions route on Metal1 to TopMetal1 and carry their grid on Metal5
 (horizontal straps, also over the macros' Metal4 supply pins) and TopMetal1
