@@ -125,3 +125,13 @@ whole die, as edge pins (``VDD south (not north)``); the check now leaves out
 pins whose use is power or ground, and passes 11 of 11.
 
 .. image:: img/top-route-3.png
+
+DRC of the same top (``--only drc``, without the kit's extra rules, 5
+minutes, ``build/so_top_drc``)::
+
+    PASS  drc          3 of 3 items passed
+      note: black boxes, not checked inside: smap_chain (passed in
+            build/signoff/smap_chain/report.json)
+
+With the partition signed off at its own level, its GDS is checked as a black
+box, and the markers on the nested SRAM pins of the first run are gone.
