@@ -135,3 +135,14 @@ minutes, ``build/so_top_drc``)::
 
 With the partition signed off at its own level, its GDS is checked as a black
 box, and the markers on the nested SRAM pins of the first run are gone.
+
+RTL comparison of the same top (``--only rtl``, 22 s, ``build/so_top_rtl``):
+all 240 outputs, every register's clock, edge and reset are proved equal to
+the RTL, and the counters are no longer unmatched. The four rewired scan pins
+differ, as in every run (a 'tool:' row), and with them the check runs none of
+its random cycles, so 88 registers that the proof leaves undecided stay
+undecided::
+
+    OPEN  rtl          4 of 6 items passed
+      error registers 88 of 1875 registers' next states are undecided, with
+            differences elsewhere: u_broadcast.s2_phase[4], ...
