@@ -52,7 +52,7 @@ marked 'tool:', where the sign-off command can't serve this design as it is:
 | item | what stands in |
 |---|---|
 | equivalence and RTL comparison of the four `u_chain0/scan_in` pins, which scan stitching rewires from the top's ports to the top's last scan registers; `[[inserted]]` takes only ports | `make top-scan`, which traces all five top chains through the partitions and shifts a pattern through each; the partition's own equivalence passes |
-| 88 registers (the rotator's products and the broadcast phase) that the RTL comparison's proof leaves undecided; it runs the random cycles that settle them only when nothing else differs, so the four pins above hold them up | the first whole top sign-off, whose random cycles settled all 88 on the same RTL |
+| 88 registers (the rotator's products and the broadcast phase) that the RTL comparison's proof leaves undecided; it runs the random cycles that settle them only when nothing else differs, so the four pins above hold them up | the first whole top sign-off (top-final-1), whose random cycles settled these registers on the earlier layout of the same rotator and broadcast RTL |
 
 The top's sign-off is not recorded, and the reset of one partition arrives
 0.094 ns later than its budget (version 2) in the flat run, although the flat
