@@ -78,3 +78,10 @@ max = 495
 [[goal]]
 figure = "bench_latency_cycles"
 max = 1000
+
+# outline of the assembly: four partitions in a row with channels of at most
+# 20 um, under the stream-bank strip, about 2.5:1 (3,800 x 1,510 um at the
+# frozen RTL), with about 1% of room
+[[goal]]
+figure = "die_area_um2"
+max = 5800000

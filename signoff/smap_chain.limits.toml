@@ -27,3 +27,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.22]
+
+# outline at 53% starting utilization, about 1:1.3 tall
+# (912.5 x 1,190.7 um at the frozen RTL), with about 1% of room
+[[goal]]
+figure = "die_area_um2"
+max = 1100000
