@@ -48,11 +48,16 @@ from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "outside reset pins, asserted asynchronously and released through two-register synchronizers"
 
+# Scan stitching puts the top's flops of chains 0 to 3 between the scan_in
+# ports and the first partition, so the four u_chain0/scan_in pins are
+# rewired from the ports to the top's last scan flops. In functional mode they
+# are held at 0: the partition's own equivalence (scan_en at 0) proves that it
+# never reads scan_in while scan_en is low, so their value changes nothing.
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_chain0/scan_in[0]" = 0, "u_chain0/scan_in[1]" = 0, "u_chain0/scan_in[2]" = 0, "u_chain0/scan_in[3]" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched after the first placement"
+reason = "scan chains are stitched after the first placement; the four u_chain0/scan_in pins that stitching rewires are unread by the partition while scan_en is 0"
 
 # Shift-mode port budgets, which are the project's to set. The functional
 # ports keep their functional budgets in shift, so that one set of board and
