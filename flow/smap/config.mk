@@ -34,8 +34,8 @@ export PLACE_DENSITY = 0.55
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 
-# scan chains, stitched once the flops have their places
-export POST_GLOBAL_PLACE_TCL = flow/smap/scan_stitch.tcl
+# branch registers over their pins, then scan chains stitched by location
+export POST_GLOBAL_PLACE_TCL = flow/smap/global_place.tcl
 
 # repair
 # The stream banks need about 0.85 ns of hold on their inputs at the slow

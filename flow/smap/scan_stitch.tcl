@@ -112,11 +112,14 @@ for {set chain 0} {$chain < 4} {incr chain} {
     set partition_in [$first_partition findITerm "scan_in\[$chain\]"]
     set in_net [$partition_in getNet]
     $partition_in disconnect
+    # The buffer sits at the segment's last flop, which is often a branch
+    # register with a partition pin of its own, so that flop never drives the
+    # long wire to u_chain0.
     set last [link $order $in_net]
     set to_partition [odb::dbNet_create $block "scan_top_out_$chain"]
     set buffer [new_buffer "scan_top_buffer_$chain" $last $to_partition]
     $partition_in connect $to_partition
-    place_near $buffer [$partition_in getBBox]
+    place_near $buffer [[lindex $order end] getBBox]
     puts "scan_stitch: chain $chain, [llength $order] top flops, then u_chain0 to u_chain3"
 }
 
