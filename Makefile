@@ -159,6 +159,7 @@ check-floorplan-case:
 include flow/smap/top.mk
 include flow/checks.mk
 include flow/flat.mk
+include flow/pictures.mk
 
 # Continuous integration: front-end sign-off of both levels, the partition
 # through global placement with its checks, scan shift and equivalence, the
