@@ -126,9 +126,18 @@ chain-views-placed: $(CHAIN_PLACED) flow/views.tcl
 	rm -f $(CHAIN_VIEW_FILES)
 	$(call chain_views,3_place.odb)
 
+# The routed views are timed on the parasitics that the partition's sign-off
+# extracted, with their corner spread, so that the top and the flat run see
+# the same wires. The partition's whole sign-off run must come first.
+CHAIN_SIGNOFF_SPEFS = $(abspath build/signoff/smap_chain/parasitics)
+
 chain-views: $(CHAIN_GDS) flow/views.tcl
+	for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
+	    test $(CHAIN_SIGNOFF_SPEFS)/$$corner.spef -nt $(CHAIN_GDS) \
+	        || { echo "chain-views: run the partition's sign-off on this layout first"; exit 1; }; \
+	done
 	rm -f $(CHAIN_VIEW_FILES)
-	$(call chain_views,6_final.odb,VIEW_SPEF=$(abspath $(CHAIN_RESULTS))/6_final.spef)
+	$(call chain_views,6_final.odb,VIEW_SPEF_DIR=$(CHAIN_SIGNOFF_SPEFS))
 
 chain-equiv: $(CHAIN_PLACED)
 	$(call reference,smap_chain,$(CHAIN)/equiv-ref/smap_chain.ref.v,$(CHAIN_FILES),scan_out)
@@ -176,29 +185,16 @@ ci-signoff:
 ci-early: $(CHAIN_PLACED)
 	signoff run signoff/smap_chain.toml --early $(CHAIN_PLACED) --out $(CI)/smap_chain.early
 
-# Hand-off views of both levels: GDS, netlists, parasitics and constraints,
-# the partition's abstract and timing views, both budget versions and the
-# flat timing reports
-HANDOFF = build/handoff
-.PHONY: handoff
-
-handoff: $(TOP_FINAL) chain-views flat-timing
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/smap $(HANDOFF)/smap_chain $(HANDOFF)/flat
-	cp $(TOP)/final/smap.gds $(TOP)/final/smap.v $(HANDOFF)/smap/
-	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/smap/smap.spef
-	cp constraints/smap.func.sdc constraints/smap.shift.sdc constraints/ports.sdc $(HANDOFF)/smap/
-	cp $(CHAIN_FINAL)/smap_chain.gds $(CHAIN_FINAL)/smap_chain.v $(CHAIN_FINAL)/smap_chain.spef $(HANDOFF)/smap_chain/
-	cp $(CHAIN_VIEW_FILES) $(HANDOFF)/smap_chain/
-	cp constraints/smap_chain.func.sdc constraints/smap_chain.shift.sdc $(HANDOFF)/smap_chain/
-	cp constraints/smap_chain.budgets_v1.sdc constraints/smap_chain.budgets_v2.sdc $(HANDOFF)/smap_chain/
-	cp build/flat/flat_timing.rpt build/flat/flat_timing.json $(HANDOFF)/flat/
-	cp -r build/flat/func build/flat/shift $(HANDOFF)/flat/
+include flow/handoff.mk
 
 # Both levels from a clean checkout to GDS, their sign-off runs one after the
-# other, and the project's own checks on the layouts
+# other, and the project's own checks on the layouts. The partition's views
+# are written from its sign-off parasitics, so its run comes before the top.
 .PHONY: signoff
 
-signoff: chain-final chain-views top-final
+signoff: chain-final
 	signoff run signoff/smap_chain.toml
+	$(MAKE) chain-views top-final
 	signoff run signoff/smap.toml
-	$(MAKE) chain-scan top-scan xcheck xcheck-netlist flat-timing check-targets
+	$(MAKE) chain-scan top-scan xcheck xcheck-netlist flat-timing check-targets check-database
+include flow/handoff_timing.mk

@@ -12,13 +12,15 @@ proc ::sta::set_driving_cell {args} {}
 rename ::set_driving_cell {}
 proc ::set_driving_cell {args} {}
 
-# A routed block is timed on its extracted wires, behind its clock tree.
-set routed [env_var_exists_and_non_empty VIEW_SPEF]
+# A routed block is timed on the wires that its sign-off extracted at this
+# corner, behind its clock tree.
+set routed [env_var_exists_and_non_empty VIEW_SPEF_DIR]
 if {$routed} { set ::clock_tree_built 1 }
 read_sdc $::env(VIEW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {$routed} {
-    read_spef $::env(VIEW_SPEF)
+    set spef_names {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+    read_spef $::env(VIEW_SPEF_DIR)/[dict get $spef_names $::env(CORNERS)].spef
     set_propagated_clock [all_clocks]
 } else {
     estimate_parasitics -placement

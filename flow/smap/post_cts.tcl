@@ -4,7 +4,12 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_MODE_SDC)
 estimate_parasitics -placement
 report_clock_skew
-repair_timing_helper
+
+# Setup only. On placement wires the east feedthrough registers read their
+# clock about 0.5 ns later than the routed tree delivers it, and a hold
+# repair here filled the partition's ft_out budget with delay cells that the
+# routed design does not need. Hold is repaired from global routing on.
+repair_timing_helper -setup
 detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max
