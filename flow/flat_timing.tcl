@@ -71,6 +71,50 @@ report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -forma
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} -digits 3 >> $paths
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} -digits 3 >> $paths
 
+# excerpts: ten worst endpoints and the worst path of each check, and the
+# worst path through each port group of the partitions
+set excerpts [file join [file dirname $paths] excerpts.rpt]
+close [open $excerpts w]
+proc excerpt {text} {
+    set file [open $::excerpts a]
+    puts $file $text
+    close $file
+}
+proc worst_paths {side count args} {
+    set ends [find_timing_paths -path_delay $side -group_path_count $count -endpoint_path_count 1 -sort_by_slack {*}$args]
+    lrange $ends 0 [expr {$count - 1}]
+}
+foreach {check side} {setup max hold min} {
+    excerpt "== $check, ten worst endpoints (slack, startpoint, endpoint)"
+    set ends [worst_paths $side 10]
+    foreach end $ends {
+        excerpt [format "%8.3f  %s  %s" [get_property $end slack] \
+            [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+    }
+    excerpt "== $check, worst path"
+    if {![llength $ends]} {
+        excerpt "no timed path"
+        continue
+    }
+    set end [lindex $ends 0]
+    report_checks -path_delay $side -from [get_property $end startpoint] -to [get_property $end endpoint] \
+        -format full_clock_expanded -digits 3 >> $excerpts
+}
+foreach group {bc_* mw_* cfg_* rst_n smp_* ft_in* ft_out* scan_in* scan_out*} {
+    set pins [concat {*}[lmap instance $instances { get_pins -quiet $instance/$group }]]
+    if {![llength $pins]} { error "no partition pin matches $group" }
+    foreach {check side} {setup max hold min} {
+        excerpt "== group $group, $check, worst path"
+        set end [lindex [worst_paths $side 1 -through $pins] 0]
+        if {$end eq ""} {
+            excerpt "no timed path"
+            continue
+        }
+        report_checks -path_delay $side -from [get_property $end startpoint] -through $pins \
+            -to [get_property $end endpoint] -format full -digits 3 >> $excerpts
+    }
+}
+
 # clock arrival at every rising-edge register of clk, memories and clock gates left out
 foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
     set cell [get_property $pin instance]
