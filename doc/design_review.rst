@@ -1,12 +1,12 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it
-and were given only the requirements and the plan. Each worked concrete cases
-through it and reported the faults that they could show. A second reading of
-the plan and the requirements added cases 9 to 12, and case 8 was found while
-the admission window was derived for the specification. The table gives each
-case, the fix now in the specification, and the test or run that covers it.
+Before design work the plan was read against the requirements, and concrete
+cases were worked through it to find the faults that a case could show. That
+reading gave cases 1 to 7. A second reading of the plan and the requirements
+added cases 9 to 12, and case 8 was found while the admission window was
+derived for the specification. The table gives each case, the fix now in the
+specification, and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -50,8 +50,9 @@ case, the fix now in the specification, and the test or run that covers it.
      - A test-mode multiplexer at every reset root (core synchronizer, each
        branch register, ``pclk`` synchronizer) selects the reset pin.
      - ``make chain-scan`` and ``make top-scan``: a pattern shifted through
-       the partition's four chains and the top's five, with test mode on;
-       the reset check of the RTL with test mode held.
+       the partition's four chains and the top's five (placed netlist of
+       top-final-1), with test mode on. The reset check of the RTL holds test
+       mode low, so it covers the multiplexers in functional mode only.
    * - 4
      - After a core reset in mid-symbol, or a source that sends a point too many,
        the point port hangs: no packet is open, points are admitted only in a

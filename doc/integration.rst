@@ -1,66 +1,281 @@
 Integration notes
 =================
 
-These notes are for the team that places ``smap`` in the baseband. The ports,
-registers and timeline are in :doc:`interface`; the structure and floorplan
-are in :doc:`plan`.
+``smap`` is a hard block of 3,800 x 1,510 um. Four instances of one
+partition layout, ``smap_chain``, stand in a row along the south edge
+(``u_chain0`` to ``u_chain3``, west to east), and a strip of about 280 um
+above them holds the four stream banks and the top's own logic. These notes
+are for placing the block in the baseband. The ports, registers and
+timeline are in :doc:`interface`, and the floorplan and its reasons in
+:doc:`plan`.
 
-Clocks and resets
------------------
+Hand-off package
+----------------
 
-``clk`` runs at 137.5 MHz and ``pclk`` at 50 MHz, with no phase relation. In
-scan shift both run at 25 MHz. Both resets are asserted asynchronously and
-released inside the block through two-register synchronizers, so they may be
-driven from any source. ``rst_n`` must stay low for at least 4 ``clk`` cycles
-and ``presetn`` for 4 ``pclk`` cycles, with both clocks running. ``test_mode``
-must be held high for the whole of a scan test and low in functional use, and
-``scan_en`` low outside shift.
+``make handoff`` writes the package into ``build/handoff``. It first runs
+``scripts/check_database.py``, which holds the whole package to one
+partition database, and copies the files only if every item of that check
+passes:
 
-Port timing
------------
+* The top GDS holds exactly one ``smap_chain`` cell, placed four times where
+  the top's DEF places ``u_chain0`` to ``u_chain3``. That cell, memories
+  included, has the geometry of the partition GDS that was signed off.
+* The partition's LEF has the size and the pins (names, directions, layers
+  and shapes) of the partition's final DEF, and its three Liberty views have
+  the pins of its final netlist.
+* The top's flow configuration and its sign-off configuration name exactly
+  these views and this GDS.
+* The flat timing run read that one netlist for all four instances and, at
+  each corner, the partition's sign-off SPEF for all four. Nothing that it
+  read has changed since.
 
-The budgets below count from the mean clock arrival at the block's port
-registers. Every minimum delay is 0 ns.
+The check then writes ``MANIFEST.sha256``, the SHA-256 hash of every file
+that it held together, with the file's path and role. ``make
+check-database`` runs the same check alone, with the project's SDC files in
+place of the resolved ones.
 
-=================================== ========= =========================
-group                               direction budget
-=================================== ========= =========================
-``pt_valid``, ``pt_data``           input     3.3 ns
-``pt_ready``                        output    3.3 ns
-``mat_valid``, ``mat_data``         input     3.6 ns
-``mat_ready``                       output    3.6 ns
-``smp0_*`` to ``smp3_*``            output    2.9 ns
-``rxf_in``                          input     4.0 ns
-``rxf_out``                         output    4.0 ns
-APB (``apb_*``), on ``pclk``        both      10 ns
-=================================== ========= =========================
+=============================================== ==========================================================
+file                                            use
+=============================================== ==========================================================
+``smap/smap.gds``                               the block's layout, partitions and stream banks merged in
+``smap/smap.v``                                 top netlist, with the partitions as ``smap_chain`` instances
+``smap/smap.spef``                              top parasitics from the flow's extraction, nominal
+                                                (``*C_UNIT 1 PF``)
+``smap/smap.func.sdc``, ``smap.shift.sdc``      the top's constraints of each mode, resolved so that they
+                                                need no other file
+``smap_chain/smap_chain.gds``                   the partition's layout, the same cell as in ``smap.gds``
+``smap_chain/smap_chain.lef``                   the partition's abstract
+``smap_chain/smap_chain_slow.lib``, ``_typ``,   the partition's timing views at 1.08 V 125 C, 1.20 V 25 C
+``_fast``                                       and 1.32 V -40 C
+``smap_chain/smap_chain.v``                     the partition's netlist, read once for all four instances
+``smap_chain/smap_chain_slow.spef``, ``_typ``,  the partition's parasitics from its sign-off, one file a
+``_fast``                                       corner, capacitance scaled by 1.12, 1 and 0.88
+``smap_chain/smap_chain.func.sdc``,             the partition's constraints of each mode, resolved
+``smap_chain.shift.sdc``
+``smap_chain/smap_chain.budgets_v1.sdc``,       the partition's port budgets, version 1 from the plan and
+``_v2.sdc``                                     version 2, to which the partition is signed off
+``flat/flat_timing.rpt``, ``flat/excerpts/``    flat timing of the whole block, both modes at the slow and
+                                                fast corners
+``flat/margin_report.rst``                      margins of the partition ports against both budget versions
+``MANIFEST.sha256``, ``check_database.log``     the hashes and the check that wrote them
+=============================================== ==========================================================
 
-Inputs are assumed to be driven by a cell like ``sg13g2_buf_4`` and outputs
-to see 10 fF.
+To time the block flat, link ``smap.v`` with ``smap_chain.v``, read
+``smap.spef`` for the top (with ``*C_UNIT`` set to 1.12 at the slow corner
+and 0.88 at the fast one, as the flat run does) and the partition's SPEF of
+the corner once for each instance path, ``read_spef -path u_chain0`` and so
+on. The package has no abstract or timing view of ``smap`` itself.
 
 Edges and pins
 --------------
 
-The point port, the matrix port, APB, clocks, resets and scan are on the north
-edge. Each chain's sample outputs leave on the south edge under that chain. The
-receive feedthrough enters on the west edge and leaves on the east edge, each
-bit at the same height on both sides, so the bus from the receive ADC interface
-passes straight through and on to the receive FFT. The bus has six register
-stages inside the block, fixed by its owner.
+Every signal pin of the top sits on the die edge, on Metal2 along the north
+and south edges and on Metal3 along the west and east edges. The positions
+below are pin centres in the top-final-3 layout.
+
+========================================================================== ====== ====================
+ports                                                                      edge   x (um)
+========================================================================== ====== ====================
+``pclk``, ``presetn``, ``apb_*``, ``scan_in[4]``, ``scan_out[4]``          north  49.1 to 399.8
+``pt_valid``, ``pt_data``, ``pt_ready``                                    north  1,108.8 to 1,165.1
+``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in[3:0]``,          north  1,874.5 to 1,924.9
+``scan_out[3:0]``
+``mat_valid``, ``mat_data``, ``mat_ready``                                 north  3,400.3 to 3,748.5
+``smp0_*``                                                                 south  291.9 to 750.5
+``smp1_*``                                                                 south  1,223.9 to 1,682.9
+``smp2_*``                                                                 south  2,156.3 to 2,614.9
+``smp3_*``                                                                 south  3,088.3 to 3,547.3
+``rxf_in``                                                                 west   0
+``rxf_out``                                                                east   3,800
+========================================================================== ====== ====================
+
+The north pins stand in the gaps that the stream banks leave, and each
+chain's sample outputs leave the south edge directly under that chain's own
+sample pins.
+
+The receive feedthrough crosses the block at one height per bit, so the bus
+from the receive ADC interface runs straight through on its way to the
+receive FFT. Bit ``n`` enters at ``rxf_in[n]`` and leaves at ``rxf_out[n]``
+at the same height, with six register stages in between (:doc:`interface`,
+"Receive feedthrough"). The heights come from the pin scripts of both
+levels:
+
+=================================== ======= =============================== ==============
+level and layout                    layer   height of bit ``n`` (um)        bits 0 and 103
+=================================== ======= =============================== ==============
+``smap_chain``, chain-final-2       Metal5  602.88 + 0.96 n in the          602.88, 701.76
+                                            partition's own coordinates
+``smap_chain`` placed in the top    Metal5  640.68 + 0.96 n                 640.68, 739.56
+``smap``, top-final-3               Metal3  the partition pin's height      640.32, 739.68
+                                            -0.36 to +0.12, on a Metal3
+                                            track
+=================================== ======= =============================== ==============
+
+``flow/smap_chain/pins.tcl`` puts ``ft_in[n]`` and ``ft_out[n]`` at the same
+height on the west and east edges of the partition, and
+``flow/smap/floorplan.tcl`` puts ``rxf_in[n]`` and ``rxf_out[n]`` on the
+nearest Metal3 track to the outer partitions' pins. The partitions sit at
+y = 37.8 um in the top. In top-final-3, ``rxf_in[n]`` and ``rxf_out[n]``
+have equal heights for every bit, and so do ``ft_in[n]`` and ``ft_out[n]``
+in chain-final-2.
 
 Power
 -----
 
-The block's supply pins are TopMetal2 straps of VDD and VSS. The chains carry
-their own grid on Metal5 and TopMetal1. Static IR drop inside the block,
-partitions and top together, is at most 3% of the supply; the chip's grid must
-add its own drop on top of that figure.
+The block's supply pins are horizontal TopMetal2 straps across the whole
+width (x 4.32 to 3,795.84 um), 8 um wide, 21 of ``VDD`` and 20 of ``VSS``,
+alternating at a pitch of 75.6 um for each net (top-final-3). TopMetal2 is
+the kit's top metal and the block uses it for power alone, so the chip's
+supply joins these straps on TopMetal2 itself. Below them the top's grid
+runs on TopMetal1 and Metal1, and each partition takes its supply through
+its own TopMetal1 straps.
 
-Hand-off views
---------------
+The specification allows a static IR drop of 3% on each rail, 1.5% to each
+level of the block. The measured drops are:
 
-``make handoff`` writes into ``build/handoff`` the top and partition GDS, the
-partition abstract (LEF), the partition's timing views at the slow, typical
-and fast corners, the netlists, SPEF and SDC of both levels, both versions of
-the partition's port budgets and the flat timing reports. The partition is one
-layout database used four times.
+================ ========== ====== ==============
+level            limit      drop   run
+================ ========== ====== ==============
+``smap_chain``   1.5%       0.22%  chain-final-2
+``smap``         1.5%       0.20%  top-final-3
+both             3%         0.42%
+================ ========== ====== ==============
+
+By budget the block takes the whole 3% below its TopMetal2 pins, so the
+drop of the chip's grid up to those pins must be budgeted outside it. As
+measured, the block uses 0.42%, which leaves 2.58% of the rail's 3% unused.
+The chip can count on that room only if its grid and the block are held to
+the 3% together, and a later layout of either level may use up to its
+1.5%.
+
+Clocks and resets
+-----------------
+
+``clk`` runs at 137.5 MHz and ``pclk`` at 50 MHz, with no phase relation.
+In scan shift both run at 25 MHz. Both resets are asserted asynchronously
+and released inside the block through two-register synchronizers, so they
+may come from any source.
+
+============= ================================= =========================================
+signal        requirement                       note
+============= ================================= =========================================
+``rst_n``     low for at least 4 ``clk``        the core leaves reset on the third or
+              cycles, with ``clk`` running      fourth ``clk`` edge after it rises
+``presetn``   low for at least 4 ``pclk``
+              cycles, with ``pclk`` running
+``test_mode`` high for a whole scan test, low   in test mode every reset tree follows its
+              otherwise                         pin, past the synchronizers
+``scan_en``   low outside shift
+============= ================================= =========================================
+
+Port timing
+-----------
+
+The budgets count from the mean clock arrival at the block's port
+registers, so the block's clock insertion delay does not enter them. Every
+minimum delay is 0 ns. The constraints assume a ``sg13g2_buf_4`` driving
+each input and 10 fF on each output, with 5% early and late derates, a
+setup uncertainty of 0.22 ns and a hold uncertainty of 0.05 ns.
+
+=================================== ========= ============ ==================================
+ports                               direction budget (ns)  clock and modes
+=================================== ========= ============ ==================================
+``pt_valid``, ``pt_data``           input     3.3          ``clk``, func and shift
+``pt_ready``                        output    3.3          ``clk``, func and shift
+``mat_valid``, ``mat_data``         input     3.6          ``clk``, func and shift
+``mat_ready``                       output    3.6          ``clk``, func and shift
+``smp0_*`` to ``smp3_*``            output    2.9          ``clk``, func and shift
+``rxf_in``                          input     4.0          ``clk``, func and shift
+``rxf_out``                         output    4.0          ``clk``, func and shift
+``apb_*``                           both      10.0         ``pclk``, func and shift
+``scan_in[3:0]``, ``scan_out[3:0]`` both      10.0         ``clk``, shift only
+``scan_in[4]``, ``scan_out[4]``     both      10.0         ``pclk``, shift only
+=================================== ========= ============ ==================================
+
+The functional ports keep their functional budgets in shift, so that one set
+of board and tester timings serves both modes. Each reset pin has a maximum
+delay instead of a budget, 7.27 ns to its synchronizers in func and 20 ns
+through the reset trees in shift, and its hold is not timed. The flat run of the whole block and the margin
+of each partition port against both budget versions are in the package.
+
+Scan test
+---------
+
+Every register is a scan register, on one of five chains. None of them
+inverts, so a bit shifted in comes out unchanged after as many cycles as the
+chain has registers. The lengths below were traced by
+``scripts/scan_chains.py`` in the top-final-3 netlist and the chain-final-2
+partition netlist.
+
+===== ================= ======== ========= ============================================
+chain ports             clock    registers order from ``scan_in`` to ``scan_out``
+===== ================= ======== ========= ============================================
+0     ``scan_in[0]``,   ``clk``  2,149     449 of the top's registers, then chain 0 of
+      ``scan_out[0]``                      ``u_chain0``, ``u_chain1``, ``u_chain2`` and
+                                           ``u_chain3`` (425 each)
+1     ``scan_in[1]``,   ``clk``  2,152     448 of the top's, then chain 1 of the four
+      ``scan_out[1]``                      partitions in the same order (426 each)
+2     ``scan_in[2]``,   ``clk``  2,152     448 of the top's, then chain 2 of the four
+      ``scan_out[2]``                      partitions (426 each)
+3     ``scan_in[3]``,   ``clk``  2,154     450 of the top's, then chain 3 of the four
+      ``scan_out[3]``                      partitions (426 each)
+4     ``scan_in[4]``,   ``pclk`` 80        the top's APB-side registers
+      ``scan_out[4]``
+===== ================= ======== ========= ============================================
+
+The chains are stitched by location after placement, so the order of the
+registers changes with every layout. The top's ``clk`` registers are split
+by x into four quarters, chain 0 taking the westmost, and each quarter runs
+in a serpentine of 20 um bands from north to south. Each partition runs its
+chains in 20 um bands from south to north, chain 0 taking the southmost
+registers. In the top, the second stage of every synchronizer follows its
+first stage directly, so that no chain ends on a first stage. For the exact order of a delivered netlist, run::
+
+    python3 scripts/scan_chains.py trace --netlist smap_chain.v --liberty SLOW.lib \
+        --top smap_chain --chains 4 --out smap_chain.json
+    python3 scripts/scan_chains.py trace --netlist smap.v --liberty SLOW.lib \
+        --top smap --chains 5 --block smap_chain.json --out smap.json
+
+with the kit's slow standard-cell Liberty as ``SLOW.lib``.
+
+To shift, hold ``test_mode`` high, hold ``rst_n`` and ``presetn`` high
+(in test mode they reach every reset tree directly), raise ``scan_en`` and
+clock ``clk`` and ``pclk`` at up to 25 MHz. As budgeted above, the tester
+may change ``scan_in`` up to 10 ns after a clock edge and samples
+``scan_out`` 10 ns before the next one.
+A whole load of chain 3 takes 2,154 cycles, 86.2 us at 40 ns. Capture runs
+with ``scan_en`` low at the functional clocks, which the functional mode
+times. ``make top-scan`` last shifted a pattern through all five chains in
+the placed netlist of top-final-1 (2,149, 2,152, 2,153, 2,153 and 80
+registers there), and every chain passed. It has not been run on
+top-final-3.
+
+Open items and limitations
+--------------------------
+
+The partition is signed off (chain-final-2). The top is not signed off, and
+the items still open stand in ``signoff/pending``, quoted here.
+
+=================== ============================================================================
+row                 figure
+=================== ============================================================================
+smap:record:run     "the sign-off of the committed layout is not recorded yet"
+flat_budget_rst_n   "flat-3: the reset of the worst instance arrives 1.444 ns after the mean
+                    clock at its port registers (u_chain1/rst_n) against the version 2 budget
+                    of 1.35 ns, 0.094 ns over", while "the flat paths meet (recovery slack
+                    +1.92 ns at this pin)"
+=================== ============================================================================
+
+Other limitations of the package:
+
+* There is no abstract or timing view of ``smap`` itself. The block is
+  timed flat from its netlists and parasitics.
+* The top SPEF is the flow's nominal extraction, not a sign-off extraction
+  per corner. The flat run scales it to the corner as described above.
+* The GDS merge of the top reads the partition's GDS into cells of the same
+  name that the kit's GDS or the top's own vias had already filled, so in
+  top-final-3 226 cells (standard cells, memory subcells and vias) hold some
+  shapes twice in ``smap.gds``. The geometry is the same, and the database
+  check compares geometry, not shape counts.
+* Scan order and chain lengths hold for the delivered netlist only (see
+  above).

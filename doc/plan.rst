@@ -19,7 +19,7 @@ RTL freeze
 
 The RTL is frozen at commit f080c9d, after the first routed runs and sign-off
 of both levels. From here on an RTL change needs a reason from a report, a
-review or a failing test, and is recorded with it in ``runs/``.
+worked case or a failing test, and is recorded with it in ``runs/``.
 
 Levels and names
 ----------------
