@@ -1,19 +1,19 @@
 name,figure,value
 smap,bench_latency_cycles,980
 smap,bench_symbol_cycles,495
-smap,cell_area_um2,226254
+smap,cell_area_um2,228629
 smap,core_area_um2,5.67545e+06
 smap,die_area_um2,5.738e+06
 smap,excepted_endpoints,1910
 smap,exceptions,18
-smap,hold_slack_ns,0.092194
+smap,hold_slack_ns,0.092209
 smap,max_delays_ns,27.27
 smap,period_ns,7.27
-smap,power_mw,137.288
-smap,setup_slack_ns,0.297347
-smap,synth_cells,8926
+smap,power_mw,137.613
+smap,setup_slack_ns,0.073029
+smap,synth_cells,8977
 smap,timed_endpoints,11299
-smap,wire_length_um,1.24564e+06
+smap,wire_length_um,1.2762e+06
 smap_chain,bench_latency_cycles,980
 smap_chain,bench_symbol_cycles,495
 smap_chain,cell_area_um2,255444
