@@ -51,6 +51,9 @@ export TNS_END_PERCENT = 100
 export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15 -repair_clock_nets
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/smap/post_cts.tcl
+export PARTITION_CLOCK_CELLS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export PARTITION_CLOCK_DELAY = 0.10
+export PARTITION_CLOCK_STEP = 0.02
 export TOP_MODE_SDC = $(SDC_FILE)
 
 # routing
