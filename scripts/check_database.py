@@ -566,6 +566,11 @@ def check_flat_session(args, mode, corner, compared):
         top = read["top"]
         if not Path(top).is_file():
             problems.append(f"the top's SPEF {top} is gone")
+        elif same(top, Path(args.top_parasitics) / f"{SIGNOFF_CORNERS[corner]}.spef"):
+            if Path(top).stat().st_mtime < Path(args.top_def).stat().st_mtime:
+                problems.append(f"the top's sign-off SPEF {top} is older than {args.top_def}")
+            elif Path(top).stat().st_mtime > start:
+                problems.append(f"{top} changed after the flat run read it")
         elif not same(top, args.top_spef):
             if top not in compared:
                 compared[top] = same_but_scale(top, need(args.top_spef, "top SPEF"))
@@ -573,7 +578,7 @@ def check_flat_session(args, mode, corner, compared):
                 problems.append(f"the top's SPEF {top} is not {args.top_spef} at another scale")
         elif Path(top).stat().st_mtime > start:
             problems.append(f"{top} changed after the flat run read it")
-    return problems, f"one sign-off SPEF ({signoff.name}) for all four instances, the top's SPEF from {args.top_spef}"
+    return problems, f"one sign-off SPEF ({signoff.name}) for all four instances, the top's SPEF {shown_path(read.get('top', '-'))}"
 
 
 # manifest
@@ -639,6 +644,7 @@ def main():
     parser.add_argument("--top-def", default="build/smap/final/smap.def")
     parser.add_argument("--top-netlist", default="build/smap/final/smap.v")
     parser.add_argument("--top-spef", default="build/smap/orfs/results/ihp-sg13g2/smap/base/6_final.spef")
+    parser.add_argument("--top-parasitics", default="build/signoff/smap/parasitics", help="the top's sign-off SPEF folder")
     parser.add_argument("--partition-gds", default="build/smap_chain/final/smap_chain.gds")
     parser.add_argument("--partition-def", default="build/smap_chain/final/smap_chain.def")
     parser.add_argument("--partition-netlist", default="build/smap_chain/final/smap_chain.v")
