@@ -170,13 +170,16 @@ ABSTRACT = $(HO_TIMING)/abstract
 
 .PHONY: abstract-compare
 
+# The top is read with the SPEF that the flat run read for it, so that only
+# the partitions differ between the two sessions.
 abstract-compare:
 	rm -rf $(ABSTRACT) && mkdir -p $(ABSTRACT)
-	$(top_spefs)
 	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	    spef=$$(awk -F '\t' '$$1 == "spef" && $$2 == "top" { print $$3 }' $(FLAT)/$$mode/$$corner/data.tsv); \
+	    test -s "$$spef" || { echo "FAIL  $(FLAT)/$$mode/$$corner/data.tsv names no top SPEF that exists"; exit 1; }; \
 	    $(call layout_script,$(TOP_CONFIG),$(HO_TIMING)/orfs,flow/abstract_slack.tcl,abstract_$${mode}_$${corner}, \
 	        $(TOP_LAYOUT_VARS) CORNERS=$$corner ABSTRACT_ODB=$(FINAL_ODB_smap) \
-	        ABSTRACT_SPEF=$(HO_TIMING)/spef/smap_$$corner.spef ABSTRACT_SDC=constraints/smap.$$mode.sdc \
+	        ABSTRACT_SPEF=$$spef ABSTRACT_SDC=constraints/smap.$$mode.sdc \
 	        ABSTRACT_PARTITION=smap_chain ABSTRACT_DATA=$(ABSTRACT)/$$mode.$$corner.tsv) > /dev/null; \
 	done; done
 	python3 scripts/abstract_compare.py --flat $(FLAT) --views $(ABSTRACT) --layout $(FINAL_ODB_smap) \
