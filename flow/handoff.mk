@@ -38,9 +38,13 @@ handoff: $(TOP_FINAL) chain-views flat-timing handoff-sdc margin-report flat-exc
 	$(call check_database,$(HANDOFF)/MANIFEST.sha256,make handoff,--sdc $(HANDOFF_CONSTRAINTS) $(HANDOFF_RESOLVED)) \
 	    | tee $(HANDOFF)/check_database.log
 
-# top
+# top, with the flow's nominal SPEF and the one that the flat run read at each corner
 	cp $(TOP_FINAL) $(TOP)/final/smap.v $(HANDOFF)/smap/
 	cp $(TOP_SPEF) $(HANDOFF)/smap/smap.spef
+	for corner in $(FLAT_CORNERS); do \
+	    spef=$$(awk -F '\t' '$$1 == "spef" && $$2 == "top" { print $$3 }' $(FLAT)/func/$$corner/data.tsv); \
+	    cp $$spef $(HANDOFF)/smap/smap_$$corner.spef; \
+	done
 	cp $(HANDOFF_SDC)/smap.func.sdc $(HANDOFF_SDC)/smap.shift.sdc $(HANDOFF)/smap/
 
 # partition
