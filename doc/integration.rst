@@ -26,13 +26,17 @@ passes:
 * The top's flow configuration and its sign-off configuration name exactly
   these views and this GDS.
 * The flat timing run read that one netlist for all four instances and, at
-  each corner, the partition's sign-off SPEF for all four. Nothing that it
-  read has changed since.
+  each corner, the partition's sign-off SPEF for all four. For the top it
+  read either the top's sign-off SPEF of the corner, extracted after the
+  top's final DEF, or the flow's SPEF at another scale. Nothing that it read
+  has changed since.
 
 The check then writes ``MANIFEST.sha256``, the SHA-256 hash of every file
 that it held together, with the file's path and role. ``make
 check-database`` runs the same check alone, with the project's SDC files in
-place of the resolved ones.
+place of the resolved ones. On chain-final-3, top-final-6 and flat-6 it
+passed all 15 items and hashed 27 files, and the release run's ``make
+handoff`` wrote the package below from the same layouts.
 
 =============================================== ==========================================================
 file                                            use
@@ -41,12 +45,15 @@ file                                            use
 ``smap/smap.v``                                 top netlist, with the partitions as ``smap_chain`` instances
 ``smap/smap.spef``                              top parasitics from the flow's extraction, nominal
                                                 (``*C_UNIT 1 PF``)
+``smap/smap_slow.spef``, ``smap_fast.spef``     top parasitics from its sign-off, one file a corner,
+                                                as the flat run read them
 ``smap/smap.func.sdc``, ``smap.shift.sdc``      the top's constraints of each mode, resolved so that they
                                                 need no other file
 ``smap_chain/smap_chain.gds``                   the partition's layout, the same cell as in ``smap.gds``
 ``smap_chain/smap_chain.lef``                   the partition's abstract
 ``smap_chain/smap_chain_slow.lib``, ``_typ``,   the partition's timing views at 1.08 V 125 C, 1.20 V 25 C
-``_fast``                                       and 1.32 V -40 C
+``_fast``                                       and 1.32 V -40 C, each written in a session of its own
+                                                from the partition's sign-off SPEF of that corner
 ``smap_chain/smap_chain.v``                     the partition's netlist, read once for all four instances
 ``smap_chain/smap_chain_slow.spef``, ``_typ``,  the partition's parasitics from its sign-off, one file a
 ``_fast``                                       corner, capacitance scaled by 1.12, 1 and 0.88
@@ -60,18 +67,18 @@ file                                            use
 ``MANIFEST.sha256``, ``check_database.log``     the hashes and the check that wrote them
 =============================================== ==========================================================
 
-To time the block flat, link ``smap.v`` with ``smap_chain.v``, read
-``smap.spef`` for the top (with ``*C_UNIT`` set to 1.12 at the slow corner
-and 0.88 at the fast one, as the flat run does) and the partition's SPEF of
-the corner once for each instance path, ``read_spef -path u_chain0`` and so
-on. The package has no abstract or timing view of ``smap`` itself.
+To time the block flat, link ``smap.v`` with ``smap_chain.v`` and read the
+partition's SPEF of the corner once for each instance path, ``read_spef
+-path u_chain0`` and so on, with ``smap_slow.spef`` or ``smap_fast.spef`` for
+the top. These are the files of flat-6. The package has no abstract or timing
+view of ``smap`` itself.
 
 Edges and pins
 --------------
 
 Every signal pin of the top sits on the die edge, on Metal2 along the north
 and south edges and on Metal3 along the west and east edges. The positions
-below are pin centres in the top-final-3 layout.
+below are pin centres in the top-final-6 layout.
 
 ========================================================================== ====== ====================
 ports                                                                      edge   x (um)
@@ -103,10 +110,10 @@ levels:
 =================================== ======= =============================== ==============
 level and layout                    layer   height of bit ``n`` (um)        bits 0 and 103
 =================================== ======= =============================== ==============
-``smap_chain``, chain-final-2       Metal5  602.88 + 0.96 n in the          602.88, 701.76
+``smap_chain``, chain-final-3       Metal5  602.88 + 0.96 n in the          602.88, 701.76
                                             partition's own coordinates
 ``smap_chain`` placed in the top    Metal5  640.68 + 0.96 n                 640.68, 739.56
-``smap``, top-final-3               Metal3  the partition pin's height      640.32, 739.68
+``smap``, top-final-6               Metal3  the partition pin's height      640.32, 739.68
                                             -0.36 to +0.12, on a Metal3
                                             track
 =================================== ======= =============================== ==============
@@ -115,35 +122,46 @@ level and layout                    layer   height of bit ``n`` (um)        bits
 height on the west and east edges of the partition, and
 ``flow/smap/floorplan.tcl`` puts ``rxf_in[n]`` and ``rxf_out[n]`` on the
 nearest Metal3 track to the outer partitions' pins. The partitions sit at
-y = 37.8 um in the top. In top-final-3, ``rxf_in[n]`` and ``rxf_out[n]``
+y = 37.8 um in the top. In top-final-6, ``rxf_in[n]`` and ``rxf_out[n]``
 have equal heights for every bit, and so do ``ft_in[n]`` and ``ft_out[n]``
-in chain-final-2.
+in chain-final-3.
 
 Power
 -----
 
-The block's supply pins are horizontal TopMetal2 straps across the whole
-width (x 4.32 to 3,795.84 um), 8 um wide, 21 of ``VDD`` and 20 of ``VSS``,
-alternating at a pitch of 75.6 um for each net (top-final-3). TopMetal2 is
-the kit's top metal and the block uses it for power alone, so the chip's
-supply joins these straps on TopMetal2 itself. Below them the top's grid
-runs on TopMetal1 and Metal1, and each partition takes its supply through
-its own TopMetal1 straps.
+The block's supply pins are horizontal TopMetal2 straps, 8 um wide, 21 of
+``VDD`` and 20 of ``VSS``. Forty of them alternate across the whole width,
+each net at a pitch of 75.6 um. The 21st ``VDD`` strap runs along the
+south edge and stops short of the east edge. The centres in top-final-6 are:
+
+======= ====== ======================= ====================
+net     straps y (um)                  x (um)
+======= ====== ======================= ====================
+``VSS`` 20     27.56 + 75.6 k          4.32 to 3,795.84
+``VDD`` 20     65.36 + 75.6 k          4.32 to 3,795.84
+``VDD`` 1      14.00                   4.32 to 3,761.22
+======= ====== ======================= ====================
+
+TopMetal2 is the kit's top metal and the block uses it for power alone, so
+the chip's supply joins these straps on TopMetal2 itself. Below them the
+top's grid runs on TopMetal1 and Metal1, and each partition takes its supply
+through its own TopMetal1 straps.
 
 The specification allows a static IR drop of 3% on each rail, 1.5% to each
-level of the block. The measured drops are:
+level of the block. The sign-off runs measured these static drops, with
+ideal supplies at each level's own pins (each figure is the worse rail):
 
-================ ========== ====== ==============
-level            limit      drop   run
-================ ========== ====== ==============
-``smap_chain``   1.5%       0.22%  chain-final-2
-``smap``         1.5%       0.20%  top-final-3
-both             3%         0.42%
-================ ========== ====== ==============
+================ ========== ============= ==============
+level            limit      drop          run
+================ ========== ============= ==============
+``smap_chain``   1.5%       0.22% (VSS)   chain-final-3
+``smap``         1.5%       0.23% (VDD)   top-final-6
+both             3%         0.45%
+================ ========== ============= ==============
 
 By budget the block takes the whole 3% below its TopMetal2 pins, so the
 drop of the chip's grid up to those pins must be budgeted outside it. As
-measured, the block uses 0.42%, which leaves 2.58% of the rail's 3% unused.
+measured, the block uses 0.45%, which leaves 2.55% of the rail's 3% unused.
 The chip can count on that room only if its grid and the block are held to
 the 3% together, and a later layout of either level may use up to its
 1.5%.
@@ -167,6 +185,28 @@ signal        requirement                       note
               otherwise                         pin, past the synchronizers
 ``scan_en``   low outside shift
 ============= ================================= =========================================
+
+Inside the block, ``clk`` drives one tree for the top's registers and the
+four partition clock pins. After the tree is built, each partition pin gets
+a buffer of its own at its leaf driver, sized among ``sg13g2_buf_1`` to
+``sg13g2_buf_16`` so that the pin's arrival lands 0.10 ns after that of the
+latest pin, plus 0.02 ns for each partition to its west. The feedthrough and
+scan paths run from each partition to its east neighbour, so they gain that
+step instead of losing the tree's spread. The mean insertion delays of
+``clk`` at the registers in flat-6 are:
+
+============ ================== ========== ==========
+registers    partition buffer   slow (ns)  fast (ns)
+============ ================== ========== ==========
+top          none               2.034      0.864
+``u_chain0`` ``sg13g2_buf_8``   2.025      0.849
+``u_chain1`` ``sg13g2_buf_4``   2.079      0.862
+``u_chain2`` ``sg13g2_buf_4``   2.128      0.904
+``u_chain3`` ``sg13g2_buf_4``   2.093      0.881
+============ ================== ========== ==========
+
+No partition's registers sit more than 0.208 ns from the mean of the top's
+(``u_chain2`` at the slow corner, against a target of 0.3 ns).
 
 Port timing
 -----------
@@ -195,8 +235,14 @@ ports                               direction budget (ns)  clock and modes
 The functional ports keep their functional budgets in shift, so that one set
 of board and tester timings serves both modes. Each reset pin has a maximum
 delay instead of a budget, 7.27 ns to its synchronizers in func and 20 ns
-through the reset trees in shift, and its hold is not timed. The flat run of the whole block and the margin
-of each partition port against both budget versions are in the package.
+through the reset trees in shift, and its hold is not timed.
+
+The flat run of the whole block and the margin of each partition port
+against both budget versions are in the package. In flat-6 the worst slacks
+are +0.111 ns for setup (func, slow corner) and +0.062 ns for hold (fast
+corner). Every partition port group meets version 2, the closest being
+``scan_out`` in func by 0.014 ns, and ``smp_*`` misses version 1 by
+0.154 ns.
 
 Scan test
 ---------
@@ -204,8 +250,8 @@ Scan test
 Every register is a scan register, on one of five chains. None of them
 inverts, so a bit shifted in comes out unchanged after as many cycles as the
 chain has registers. The lengths below were traced by
-``scripts/scan_chains.py`` in the top-final-3 netlist and the chain-final-2
-partition netlist.
+``scripts/scan_chains.py`` in the final netlists of top-final-6 and
+chain-final-3.
 
 ===== ================= ======== ========= ============================================
 chain ports             clock    registers order from ``scan_in`` to ``scan_out``
@@ -215,9 +261,9 @@ chain ports             clock    registers order from ``scan_in`` to ``scan_out`
                                            ``u_chain3`` (425 each)
 1     ``scan_in[1]``,   ``clk``  2,152     448 of the top's, then chain 1 of the four
       ``scan_out[1]``                      partitions in the same order (426 each)
-2     ``scan_in[2]``,   ``clk``  2,152     448 of the top's, then chain 2 of the four
+2     ``scan_in[2]``,   ``clk``  2,153     449 of the top's, then chain 2 of the four
       ``scan_out[2]``                      partitions (426 each)
-3     ``scan_in[3]``,   ``clk``  2,154     450 of the top's, then chain 3 of the four
+3     ``scan_in[3]``,   ``clk``  2,153     449 of the top's, then chain 3 of the four
       ``scan_out[3]``                      partitions (426 each)
 4     ``scan_in[4]``,   ``pclk`` 80        the top's APB-side registers
       ``scan_out[4]``
@@ -243,38 +289,46 @@ To shift, hold ``test_mode`` high, hold ``rst_n`` and ``presetn`` high
 clock ``clk`` and ``pclk`` at up to 25 MHz. As budgeted above, the tester
 may change ``scan_in`` up to 10 ns after a clock edge and samples
 ``scan_out`` 10 ns before the next one.
-A whole load of chain 3 takes 2,154 cycles, 86.2 us at 40 ns. Capture runs
-with ``scan_en`` low at the functional clocks, which the functional mode
-times. ``make top-scan`` last shifted a pattern through all five chains in
-the placed netlist of top-final-1 (2,149, 2,152, 2,153, 2,153 and 80
-registers there), and every chain passed. It has not been run on
-top-final-3.
+A whole load of chain 2 or 3 takes 2,153 cycles, 86.1 us at 40 ns. Capture
+runs with ``scan_en`` low at the functional clocks, which the functional
+mode times. ``make top-scan`` shifted a walking one through all five chains
+of the placed top-final-6 netlist with the final chain-final-3 partition
+netlist, and every chain passed at the lengths above. ``make chain-scan``
+passed the partition's four chains alone in the placed chain-final-3
+netlist. The final top netlist traces to the same chains but was not
+shifted in simulation.
 
 Open items and limitations
 --------------------------
 
-The partition is signed off (chain-final-2). The top is not signed off, and
-the items still open stand in ``signoff/pending``, quoted here.
+Both levels are signed off from one build out of an empty build folder:
+``smap_chain`` on chain-final-3 (SIGNOFF PASS, 29 checks passed) and
+``smap`` on top-final-6 (SIGNOFF PASS, 30 checks passed). Two items stay
+open in ``signoff/pending``, quoted here. Both come from ``make
+abstract-compare`` on top-final-6 and concern how closely the top timed on
+the partition views follows flat timing, not the flat timing itself.
 
-=================== ============================================================================
-row                 figure
-=================== ============================================================================
-smap:record:run     "the sign-off of the committed layout is not recorded yet"
-flat_budget_rst_n   "flat-3: the reset of the worst instance arrives 1.444 ns after the mean
-                    clock at its port registers (u_chain1/rst_n) against the version 2 budget
-                    of 1.35 ns, 0.094 ns over", while "the flat paths meet (recovery slack
-                    +1.92 ns at this pin)"
-=================== ============================================================================
+=========================== ====================================================================
+row                         figure
+=========================== ====================================================================
+abstract_rst_n_shift        "in shift mode the top on the partition views reads rst_n 1.207 ns
+                            more setup slack than flat (u_chain2/rst_n)", and "The flat slack
+                            there is 12.8 ns."
+abstract_smp_hold_reference "at the fast corner the top on the partition views reads 0.027 ns
+                            more hold slack than flat on smp_* (u_chain0/smp_data[11]). The
+                            view's own share is 0.004 ns", and "The flat hold slack of the
+                            group is 0.279 ns."
+=========================== ====================================================================
 
 Other limitations of the package:
 
 * There is no abstract or timing view of ``smap`` itself. The block is
   timed flat from its netlists and parasitics.
-* The top SPEF is the flow's nominal extraction, not a sign-off extraction
-  per corner. The flat run scales it to the corner as described above.
+* The top's sign-off SPEF is given at the slow and fast corners only, the
+  two that the flat run reads. The typical corner has the flow's nominal file.
 * The GDS merge of the top reads the partition's GDS into cells of the same
   name that the kit's GDS or the top's own vias had already filled, so in
-  top-final-3 226 cells (standard cells, memory subcells and vias) hold some
+  top-final-6 227 cells (standard cells, memory subcells and vias) hold some
   shapes twice in ``smap.gds``. The geometry is the same, and the database
   check compares geometry, not shape counts.
 * Scan order and chain lengths hold for the delivered netlist only (see
