@@ -140,3 +140,102 @@ the clock tree use ideal clocks.
      - n/a
      - n/a
      - :doc:`2026-12-23-budgets-v2`
+   * - top-final-4
+     - smap
+     - 126f999
+     - GDS, whole sign-off PASS (recorded in 8b1fe49)
+     - +0.297
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - cell 226,254; branch registers over their pins
+     - :doc:`2026-12-23-closure`
+   * - flat-4
+     - smap with 4 x smap_chain
+     - 126f999
+     - flat timing, routed
+     - +0.041
+     - 0
+     - +0.035
+     - n/a
+     - n/a
+     - every port group within version 2
+     - :doc:`2026-12-23-closure`
+   * - top-views-1
+     - smap
+     - 73150ee without its repair changes
+     - GDS, failed flat
+     - +0.160 (flow)
+     - 0
+     - +0.125 (flow)
+     - 0
+     - not run
+     - flat -0.192; u_chain3/ft_out 0.205 ns over version 2
+     - :doc:`2026-12-23-closure`
+   * - top-final-5
+     - smap
+     - 73150ee
+     - GDS, whole sign-off PASS (recorded in 53cc563)
+     - +0.073
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - cell 228,629; views from sign-off parasitics
+     - :doc:`2026-12-23-closure`
+   * - flat-5
+     - smap with 4 x smap_chain
+     - 73150ee
+     - flat timing, routed
+     - +0.041
+     - 0
+     - +0.035
+     - n/a
+     - n/a
+     - clock across the hierarchy 0.392 ns (target 0.3)
+     - :doc:`2026-12-23-closure`
+   * - top-clock-1
+     - smap
+     - f50e19a with one sg13g2_buf_4 at every partition clock pin
+     - GDS, failed flat budget
+     - +0.538 (flow)
+     - 0
+     - +0.114 (flow)
+     - 0
+     - not run
+     - u_chain0/scan_out 1 ps over version 2
+     - :doc:`2026-12-23-closure`
+   * - chain-final-3
+     - smap_chain
+     - 4f95f28, from an empty build folder
+     - GDS, whole sign-off PASS (recorded in 56521f5)
+     - +0.111
+     - 0
+     - +0.062
+     - 1 track over adjusted capacity, every edge with free tracks
+     - 0
+     - cell 255,010
+     - :doc:`2026-12-23-closure`
+   * - top-final-6
+     - smap
+     - f50e19a
+     - GDS, whole sign-off PASS (recorded in 56521f5)
+     - +0.375
+     - 0
+     - +0.087
+     - 26 tracks over adjusted capacity, every edge with free tracks
+     - 0
+     - cell 226,412
+     - :doc:`2026-12-23-closure`
+   * - flat-6
+     - smap with 4 x smap_chain
+     - f50e19a
+     - flat timing, routed
+     - +0.111
+     - 0
+     - +0.062
+     - n/a
+     - n/a
+     - every port group within version 2
+     - :doc:`2026-12-23-closure`
