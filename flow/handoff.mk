@@ -33,7 +33,7 @@ check-database:
 # check runs first, so a package whose database does not hold together gets
 # no manifest and no copies. The copies are then held to the manifest, since
 # another run may rewrite a source between the two.
-handoff: $(TOP_FINAL) chain-views flat-timing handoff-sdc margin-report flat-excerpts
+handoff: $(TOP_FINAL) chain-views flat-timing handoff-sdc margin-report flat-excerpts abstract-compare
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/smap $(HANDOFF)/smap_chain $(HANDOFF)/flat
 	$(call check_database,$(HANDOFF)/MANIFEST.sha256,make handoff,--sdc $(HANDOFF_CONSTRAINTS) $(HANDOFF_RESOLVED)) \
 	    | tee $(HANDOFF)/check_database.log
@@ -56,7 +56,8 @@ handoff: $(TOP_FINAL) chain-views flat-timing handoff-sdc margin-report flat-exc
 	cp constraints/smap_chain.budgets_v1.sdc constraints/smap_chain.budgets_v2.sdc $(HANDOFF)/smap_chain/
 
 # flat timing
-	cp $(FLAT)/flat_timing.rpt $(FLAT)/margin_report.rst $(HANDOFF)/flat/
+	cp $(FLAT)/flat_timing.rpt $(FLAT)/margin_report.rst $(HO_TIMING)/abstract_compare.rst $(HANDOFF)/flat/
+	cp $(HANDOFF_SDC)/compare.txt $(HANDOFF)/flat/handoff_sdc_compare.txt
 	cp -r $(FLAT)/excerpts $(HANDOFF)/flat/
 
 	cd $(HANDOFF) && sha256sum smap/* smap_chain/* | while read -r sum file; do \
