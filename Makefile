@@ -123,7 +123,7 @@ endef
 
 .PHONY: chain-views-placed
 chain-views-placed: $(CHAIN_PLACED) flow/views.tcl
-	rm -f $(CHAIN_VIEW_FILES)
+	rm -f $(CHAIN_VIEW_FILES) $(CHAIN_ROUTED_VIEWS)
 	$(call chain_views,3_place.odb)
 
 # The routed views are timed on the parasitics that the partition's sign-off
@@ -131,13 +131,21 @@ chain-views-placed: $(CHAIN_PLACED) flow/views.tcl
 # the same wires. The partition's whole sign-off run must come first.
 CHAIN_SIGNOFF_SPEFS = $(abspath build/signoff/smap_chain/parasitics)
 
+# The routed views are remade only when the layout, the script or the
+# parasitics change, so that a later make does not lay out the top again.
+CHAIN_SIGNOFF_SPEF_FILES = $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(CHAIN_SIGNOFF_SPEFS)/$(corner).spef)
+CHAIN_ROUTED_VIEWS = $(CHAIN_VIEWS)/routed.stamp
+
 chain-views: $(CHAIN_GDS) flow/views.tcl
-	for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
-	    test $(CHAIN_SIGNOFF_SPEFS)/$$corner.spef -nt $(CHAIN_GDS) \
-	        || { echo "chain-views: run the partition's sign-off on this layout first"; exit 1; }; \
+	for spef in $(CHAIN_SIGNOFF_SPEF_FILES); do \
+	    test $$spef -nt $(CHAIN_GDS) || { echo "chain-views: run the partition's sign-off on this layout first"; exit 1; }; \
 	done
-	rm -f $(CHAIN_VIEW_FILES)
+	$(MAKE) --no-print-directory $(CHAIN_ROUTED_VIEWS)
+
+$(CHAIN_ROUTED_VIEWS): $(CHAIN_GDS) flow/views.tcl $(CHAIN_SIGNOFF_SPEF_FILES)
+	rm -f $(CHAIN_VIEW_FILES) $@
 	$(call chain_views,6_final.odb,VIEW_SPEF_DIR=$(CHAIN_SIGNOFF_SPEFS))
+	touch $@
 
 chain-equiv: $(CHAIN_PLACED)
 	$(call reference,smap_chain,$(CHAIN)/equiv-ref/smap_chain.ref.v,$(CHAIN_FILES),scan_out)
