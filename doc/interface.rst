@@ -15,36 +15,36 @@ Top level ``smap``
 Ports
 ~~~~~
 
-========================== ====== ===== ===========================================
-port                       dir    width meaning
-========================== ====== ===== ===========================================
-``clk``                    in     1     core clock, 137.5 MHz
-``rst_n``                  in     1     core reset, active low, asserted asynchronously
-``pclk``                   in     1     APB clock, 50 MHz, asynchronous to ``clk``
-``presetn``                in     1     APB reset, active low, asserted asynchronously
-``pt_valid``               in     1     point port valid
-``pt_ready``               out    1     point port ready (registered)
-``pt_data``                in     32    point or start word
-``mat_valid``              in     1     matrix port valid
-``mat_ready``              out    1     matrix port ready (registered)
-``mat_data``               in     64    matrix word
-``apb_paddr``              in     12    APB address, byte address, bits 1:0 ignored
-``apb_psel``               in     1     APB select
-``apb_penable``            in     1     APB enable
-``apb_pwrite``             in     1     APB write
-``apb_pwdata``             in     32    APB write data
-``apb_prdata``             out    32    APB read data
-``apb_pready``             out    1     APB ready
-``apb_pslverr``            out    1     APB error
-``smp0_valid`` .. ``smp3_valid`` out 1  sample strobe of chain 0 to 3
-``smp0_data`` .. ``smp3_data``   out 24 sample of chain 0 to 3, Q in 23:12, I in 11:0
-``rxf_in``                 in     104   receive feedthrough, west edge
-``rxf_out``                out    104   receive feedthrough, east edge
-``scan_en``                in     1     scan shift enable
-``test_mode``              in     1     test mode, bypasses the reset synchronizers
-``scan_in``                in     5     scan chain inputs, chain 4 on ``pclk``
-``scan_out``               out    5     scan chain outputs
-========================== ====== ===== ===========================================
+================================ ====== ===== ===============================================
+port                             dir    width meaning
+================================ ====== ===== ===============================================
+``clk``                          in     1     core clock, 137.5 MHz
+``rst_n``                        in     1     core reset, active low, asserted asynchronously
+``pclk``                         in     1     APB clock, 50 MHz, asynchronous to ``clk``
+``presetn``                      in     1     APB reset, active low, asserted asynchronously
+``pt_valid``                     in     1     point port valid
+``pt_ready``                     out    1     point port ready (registered)
+``pt_data``                      in     32    point or start word
+``mat_valid``                    in     1     matrix port valid
+``mat_ready``                    out    1     matrix port ready (registered)
+``mat_data``                     in     64    matrix word
+``apb_paddr``                    in     12    APB address, byte address, bits 1:0 ignored
+``apb_psel``                     in     1     APB select
+``apb_penable``                  in     1     APB enable
+``apb_pwrite``                   in     1     APB write
+``apb_pwdata``                   in     32    APB write data
+``apb_prdata``                   out    32    APB read data
+``apb_pready``                   out    1     APB ready
+``apb_pslverr``                  out    1     APB error
+``smp0_valid`` .. ``smp3_valid`` out    1     sample strobe of chain 0 to 3
+``smp0_data`` .. ``smp3_data``   out    24    sample of chain 0 to 3, Q in 23:12, I in 11:0
+``rxf_in``                       in     104   receive feedthrough, west edge
+``rxf_out``                      out    104   receive feedthrough, east edge
+``scan_en``                      in     1     scan shift enable
+``test_mode``                    in     1     test mode, bypasses the reset synchronizers
+``scan_in``                      in     5     scan chain inputs, chain 4 on ``pclk``
+``scan_out``                     out    5     scan chain outputs
+================================ ====== ===== ===============================================
 
 In the RTL the scan outputs are tied low. The chains are stitched after
 placement (see :doc:`plan`, section "Test").
@@ -52,16 +52,16 @@ placement (see :doc:`plan`, section "Test").
 Point word
 ~~~~~~~~~~
 
-===== ========= =====================================================
+===== ========= ===========================================================
 bits  field     meaning
-===== ========= =====================================================
+===== ========= ===========================================================
 31:30 kind      ``00`` point, ``01`` start word, ``10`` and ``11`` reserved
 29:27 reserved  written as 0, ignored
 26    first     1 on the first point of a field, else 0
 25:24 stream    spatial stream of the point, 0 to 3
 23:12 q         quadrature part, two's complement
 11:0  i         in-phase part, two's complement
-===== ========= =====================================================
+===== ========= ===========================================================
 
 A start word has kind ``01`` and carries the number of data symbols of the
 packet in bits 11:0 (0 to 4095). Its other bits are ignored. A packet with 0
@@ -70,9 +70,9 @@ data symbols ends after its last preamble or signal field.
 Matrix word
 ~~~~~~~~~~~
 
-===== ========= =====================================================
+===== ========= ======================================================================
 bits  field     meaning
-===== ========= =====================================================
+===== ========= ======================================================================
 63:59 reserved  written as 0, ignored
 58    last      1 on the last word of a set
 57:56 chain     transmit chain 0 to 3
@@ -81,7 +81,7 @@ bits  field     meaning
                 and k mod 64 at 20 MHz)
 47:24 coef_b    coefficient of stream 1 (half 0) or 3 (half 1): Q in 47:36, I in 35:24
 23:0  coef_a    coefficient of stream 0 (half 0) or 2 (half 1): Q in 23:12, I in 11:0
-===== ========= =====================================================
+===== ========= ======================================================================
 
 A coefficient has 12-bit two's complement parts with 10 fraction bits, so
 1.0 is 1024. The coefficient for chain c, stream s and tone k is element
@@ -95,9 +95,9 @@ APB access is carried to the core domain by a four-phase handshake and is
 performed there in one core cycle. Accesses to bits 1:0 of the address are
 taken as word accesses.
 
-======= ============ ==== ============ ===============================================
+======= ============ ==== ============ =================================================
 address name         type reset        fields
-======= ============ ==== ============ ===============================================
+======= ============ ==== ============ =================================================
 0x000   ID           RO   0x534D0001   identification
 0x004   CTRL         RW   0x00000000   0: greenfield (0 mixed mode), 1: 40 MHz,
                                        2: short guard interval, 5:4: streams minus one
@@ -114,7 +114,7 @@ address name         type reset        fields
 0x024   NOMAT_CNT    RO   0            15:0: HT fields mapped with no valid matrix
 0x028   PKT_CNT      RO   0            15:0: packets completed
 0x02C   CNT_CLEAR    WO   0            bit n clears counter n (0 DROP .. 4 PKT); reads 0
-======= ============ ==== ============ ===============================================
+======= ============ ==== ============ =================================================
 
 Unused bits read 0 and ignore writes. A read of an unmapped address returns 0
 with ``apb_pslverr`` high. A write to a read-only or unmapped address changes
@@ -154,31 +154,31 @@ T(s) + P(s)`` with a slot length ``P`` of 550 cycles (4 us), or 495 cycles
 
 Mixed mode:
 
-=============== ===== =========== ======= ======= ===========
-field           slots source      streams mapped  legacy shift
-=============== ===== =========== ======= ======= ===========
-L-STF           2     generated   1       no      yes
-L-LTF           2     generated   1       no      yes
-L-SIG           1     52 points   1       no      yes
-HT-SIG1         1     52 points   1       no      yes
-HT-SIG2         1     52 points   1       no      yes
-HT-STF          1     generated   N       yes     no
-HT-LTF1 .. L    1     generated   N       yes     no
-data 1 .. D     1     N x T points N      yes     no
-=============== ===== =========== ======= ======= ===========
+=============== ===== ============ ======= ======= ============
+field           slots source       streams mapped  legacy shift
+=============== ===== ============ ======= ======= ============
+L-STF           2     generated    1       no      yes
+L-LTF           2     generated    1       no      yes
+L-SIG           1     52 points    1       no      yes
+HT-SIG1         1     52 points    1       no      yes
+HT-SIG2         1     52 points    1       no      yes
+HT-STF          1     generated    N       yes     no
+HT-LTF1 .. L    1     generated    N       yes     no
+data 1 .. D     1     N x T points N       yes     no
+=============== ===== ============ ======= ======= ============
 
 Greenfield:
 
-=============== ===== =========== ======= ======= ===========
-field           slots source      streams mapped  legacy shift
-=============== ===== =========== ======= ======= ===========
-HT-GF-STF       2     generated   N       yes     no
-HT-LTF1         2     generated   N       yes     no
-HT-SIG1         1     52 points   N       yes     no
-HT-SIG2         1     52 points   N       yes     no
-HT-LTF2 .. L    1     generated   N       yes     no
-data 1 .. D     1     N x T points N      yes     no
-=============== ===== =========== ======= ======= ===========
+=============== ===== ============ ======= ======= ============
+field           slots source       streams mapped  legacy shift
+=============== ===== ============ ======= ======= ============
+HT-GF-STF       2     generated    N       yes     no
+HT-LTF1         2     generated    N       yes     no
+HT-SIG1         1     52 points    N       yes     no
+HT-SIG2         1     52 points    N       yes     no
+HT-LTF2 .. L    1     generated    N       yes     no
+data 1 .. D     1     N x T points N       yes     no
+=============== ===== ============ ======= ======= ============
 
 N is the number of streams (CTRL 5:4 plus one). L, the number of HT-LTFs, is 1,
 2, 4 and 4 for N of 1, 2, 3 and 4. D is the start word's count. T is 56 tones
@@ -328,42 +328,42 @@ All inputs come from the top's branch registers and all outputs from the
 chain's own registers. Its commands are timed from the cycle in which they are
 high at its ports.
 
-=============== === ===== =====================================================
-port            dir width meaning
-=============== === ===== =====================================================
-``clk``         in  1     core clock
-``rst_n``       in  1     reset, already synchronized, active low
-``scan_en``     in  1     scan shift enable
-``test_mode``   in  1     test mode
-``scan_in``     in  4     scan chain inputs
-``scan_out``    out 4     scan chain outputs, tied low in the RTL
-``bc_valid``    in  1     broadcast point valid
-``bc_point``    in  24    point, Q in 23:12, I in 11:0
-``bc_bin``      in  7     FFT bin of the point's tone
-``bc_stream``   in  2     stream of the point
-``bc_last``     in  1     last stream of this tone
-``bc_map_start`` in 1     map command
-``bc_map_half`` in  2     half-buffer written by the map
-``bc_map_mode`` in  2     0 zero, 1 legacy (pass-through), 2 matrix, 3 as 0
-``bc_xf_start`` in  1     transform command
-``bc_xf_half``  in  2     half-buffer transformed
-``bc_xf_size``  in  1     0: 64 points, 1: 128 points
-``bc_rd_start`` in  1     readout command
-``bc_rd_half``  in  2     half-buffer read out
-``bc_rd_size``  in  1     0: 64 points at 20 MHz, 1: 128 points at 40 MHz
-``bc_rd_count`` in  8     samples in this slot (72, 80, 144 or 160)
-``bc_rd_offset`` in 7     time index of the slot's first sample, modulo the size
-``bc_rd_legacy`` in 1     add the chain's legacy shift
-``mw_valid``    in  1     matrix write to this chain's shadow copy
-``mw_addr``     in  8     shadow word address, bin in 7:1, half in 0
-``mw_data``     in  48    two coefficients, stream 1 or 3 in 47:24
-``mw_swap``     in  1     exchange active and shadow copies
-``cfg_lcs``     in  4     the chain's legacy shift, in 20 MHz samples
-``smp_valid``   out 1     sample strobe
-``smp_data``    out 24    sample, Q in 23:12, I in 11:0
-``ft_in``       in  104   receive feedthrough, west edge
-``ft_out``      out 104   receive feedthrough, east edge
-=============== === ===== =====================================================
+================ === ===== ======================================================
+port             dir width meaning
+================ === ===== ======================================================
+``clk``          in  1     core clock
+``rst_n``        in  1     reset, already synchronized, active low
+``scan_en``      in  1     scan shift enable
+``test_mode``    in  1     test mode
+``scan_in``      in  4     scan chain inputs
+``scan_out``     out 4     scan chain outputs, tied low in the RTL
+``bc_valid``     in  1     broadcast point valid
+``bc_point``     in  24    point, Q in 23:12, I in 11:0
+``bc_bin``       in  7     FFT bin of the point's tone
+``bc_stream``    in  2     stream of the point
+``bc_last``      in  1     last stream of this tone
+``bc_map_start`` in  1     map command
+``bc_map_half``  in  2     half-buffer written by the map
+``bc_map_mode``  in  2     0 zero, 1 legacy (pass-through), 2 matrix, 3 as 0
+``bc_xf_start``  in  1     transform command
+``bc_xf_half``   in  2     half-buffer transformed
+``bc_xf_size``   in  1     0: 64 points, 1: 128 points
+``bc_rd_start``  in  1     readout command
+``bc_rd_half``   in  2     half-buffer read out
+``bc_rd_size``   in  1     0: 64 points at 20 MHz, 1: 128 points at 40 MHz
+``bc_rd_count``  in  8     samples in this slot (72, 80, 144 or 160)
+``bc_rd_offset`` in  7     time index of the slot's first sample, modulo the size
+``bc_rd_legacy`` in  1     add the chain's legacy shift
+``mw_valid``     in  1     matrix write to this chain's shadow copy
+``mw_addr``      in  8     shadow word address, bin in 7:1, half in 0
+``mw_data``      in  48    two coefficients, stream 1 or 3 in 47:24
+``mw_swap``      in  1     exchange active and shadow copies
+``cfg_lcs``      in  4     the chain's legacy shift, in 20 MHz samples
+``smp_valid``    out 1     sample strobe
+``smp_data``     out 24    sample, Q in 23:12, I in 11:0
+``ft_in``        in  104   receive feedthrough, west edge
+``ft_out``       out 104   receive feedthrough, east edge
+================ === ===== ======================================================
 
 Behaviour at the chain's ports:
 
