@@ -239,3 +239,14 @@ the clock tree use ideal clocks.
      - n/a
      - every port group within version 2
      - :doc:`2026-12-23-closure`
+   * - release-1.0
+     - smap_chain and smap
+     - e265bbd, clean checkout, empty build/
+     - make signoff and make handoff, SIGNOFF PASS at both levels
+     - +0.111 (flat)
+     - 0
+     - +0.062 (flat)
+     - as chain-final-3 and top-final-6
+     - 0
+     - same DEF and netlists as chain-final-3 and top-final-6
+     - :doc:`release-1.0/README`
