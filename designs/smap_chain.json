@@ -1,6 +1,7 @@
 {
  "top": "smap_chain",
  "files": [
+  "rtl/smap_clock_gate.sv",
   "rtl/smap_sine_rom.sv",
   "rtl/smap_sram_2p.sv",
   "rtl/smap_sram_1p.sv",
