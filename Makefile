@@ -15,7 +15,12 @@ SRAMS = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
 SYNTH_LIBS = $(KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
 SYNTH_LEFS = $(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef)
 EQUIV_LIBS = $(SYNTH_LIBS)
-DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+# Cells that synthesis never picks, as in the platform's own list, except the
+# clock gate with a test enable (sg13g2_slgcp_1): the RTL instantiates it
+# behind smap_clock_gate, with its test enable on scan_en so that scan shift
+# clocks every register. The gate without a test enable stays barred, since a
+# register behind it would stop shifting.
+DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 
 include tools/tools.mk
 

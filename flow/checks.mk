@@ -73,7 +73,7 @@ top-scan: $(TOP_SCAN_NETLIST) $(TOP_SCAN_CHAIN)
 
 # unknown outputs after reset
 XCHECK = $(OWN)/xcheck
-XCHECK_BENCH = $(MACRO_MODELS) scripts/xcheck_tb.sv
+XCHECK_BENCH = $(CELL_MODELS) $(MACRO_MODELS) scripts/xcheck_tb.sv
 TOP_RTL = $(call design_files,design.json)
 
 xcheck: $(TOP_RTL) $(XCHECK_BENCH)
@@ -103,7 +103,7 @@ XCHECK_CHAIN ?= $(CHAIN_FILES)
 
 xcheck-netlist: $(XCHECK_TOP_NETLIST) $(XCHECK_BENCH)
 	mkdir -p $(XCHECK)
-	$(call simulate_netlist,$(XCHECK)/netlist.log,xcheck_tb,$(CELL_MODELS) $(XCHECK_TOP_NETLIST) $(XCHECK_CHAIN) \
+	$(call simulate_netlist,$(XCHECK)/netlist.log,xcheck_tb,$(XCHECK_TOP_NETLIST) $(XCHECK_CHAIN) \
 	    $(XCHECK_BENCH)) || { tail -30 $(XCHECK)/netlist.log; exit 1; }
 	cat $(XCHECK)/netlist.log
 	grep -q '^PASS' $(XCHECK)/netlist.log
