@@ -199,6 +199,7 @@ ci-early: $(CHAIN_PLACED)
 	signoff run signoff/smap_chain.toml --early $(CHAIN_PLACED) --out $(CI)/smap_chain.early
 
 include flow/handoff.mk
+include flow/drc.mk
 
 # Both levels from a clean checkout to GDS, their sign-off runs one after the
 # other, and the project's own checks on the layouts. The partition's views
