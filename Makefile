@@ -21,6 +21,7 @@ EQUIV_LIBS = $(SYNTH_LIBS)
 # clocks every register. The gate without a test enable stays barred, since a
 # register behind it would stop shifting.
 DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+CLOCK_GATE = sg13g2_slgcp_1
 
 include tools/tools.mk
 
