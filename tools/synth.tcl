@@ -1,7 +1,7 @@
 # Synthesis of one level at the slow corner
 #
 # Words: top, netlist, stages folder, thread count, then KEY=VALUE pairs:
-# LIBS (standard cells first, macros last), LEF, SDC, SDC_DIRS, FILES, DONT_USE, RESET.
+# LIBS (standard cells first, macros last), LEF, SDC, SDC_DIRS, FILES, DONT_USE, FREE, RESET.
 
 lassign $argv top netlist stages threads
 set settings [dict create]
@@ -16,6 +16,9 @@ set_thread_count $threads
 foreach lib [dict get $settings LIBS] { read_liberty $lib }
 read_lef [dict get $settings LEF]
 set_dont_use [dict get $settings DONT_USE]
+
+# The library itself bars the clock gate that the RTL instantiates.
+unset_dont_use [dict get $settings FREE]
 
 # Keep every register of the text, constant and duplicate ones included, so
 # that the sign-off check of registers against the RTL can pair them.
