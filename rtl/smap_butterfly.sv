@@ -1,6 +1,10 @@
 // Radix-2 butterfly lane: rounded half sum at once, twiddled difference three cycles later
 module smap_butterfly (
   input  logic        clk,
+  input  logic        scan_en,
+  input  logic        operand_valid,
+  input  logic        product_valid,
+  input  logic        result_valid,
   input  logic [31:0] a_word,
   input  logic [31:0] c_word,
   input  logic [6:0]  phase,
@@ -34,6 +38,10 @@ module smap_butterfly (
   logic signed [15:0] out_i;
   logic signed [15:0] out_q;
 
+  logic               operands_clk;
+  logic               products_clk;
+  logic               result_clk;
+
   assign a_i = a_word[15:0];
   assign a_q = a_word[31:16];
   assign c_i = c_word[15:0];
@@ -51,7 +59,14 @@ module smap_butterfly (
   );
 
   // multiplier inputs
-  always_ff @(posedge clk) begin
+  smap_clock_gate u_gate_operands (
+    .clk         (clk),
+    .enable      (operand_valid),
+    .test_enable (scan_en),
+    .gated_clk   (operands_clk)
+  );
+
+  always_ff @(posedge operands_clk) begin
     diff_i <= 17'(a_i) - 17'(c_i);
     diff_q <= 17'(a_q) - 17'(c_q);
     twiddle_cos <= rom_cos;
@@ -59,7 +74,14 @@ module smap_butterfly (
   end
 
   // products
-  always_ff @(posedge clk) begin
+  smap_clock_gate u_gate_products (
+    .clk         (clk),
+    .enable      (product_valid),
+    .test_enable (scan_en),
+    .gated_clk   (products_clk)
+  );
+
+  always_ff @(posedge products_clk) begin
     prod_ic <= diff_i * twiddle_cos;
     prod_qs <= diff_q * twiddle_sin;
     prod_is <= diff_i * twiddle_sin;
@@ -85,7 +107,15 @@ module smap_butterfly (
       out_q = 16'sh8000;
   end
 
-  always_ff @(posedge clk) begin
+  // twiddled difference
+  smap_clock_gate u_gate_result (
+    .clk         (clk),
+    .enable      (result_valid),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
     diff_word <= {out_q, out_i};
   end
 

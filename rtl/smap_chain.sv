@@ -8,8 +8,8 @@ module smap_chain #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic         scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic         test_mode,
   input  logic [3:0]   scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -65,6 +65,9 @@ module smap_chain #(
   logic [47:0]  mw_data_q;
   logic         mw_swap_q;
   logic [103:0] ft_q;
+  logic         point_clk;
+  logic         matrix_write_clk;
+  logic         readout_command_clk;
 
   logic         coef_rd_en;
   logic [7:0]   coef_rd_addr;
@@ -84,6 +87,12 @@ module smap_chain #(
   logic [7:0]   out_rd_addr;
   logic [31:0]  port_a_q [2];
   logic [31:0]  port_b_q [2];
+  logic [31:0]  a_rdata [2];
+  logic [31:0]  b_rdata [2];
+  logic [1:0]   a_read_d1;
+  logic [1:0]   b_read_d1;
+  logic         port_a_clk;
+  logic         port_b_clk;
 
   assign scan_out = 4'd0;
 
@@ -100,12 +109,6 @@ module smap_chain #(
       map_mode_q <= 2'd0;
       xf_half_q <= 2'd0;
       xf_size_q <= 1'b0;
-      rd_half_q <= 2'd0;
-      rd_size_q <= 1'b0;
-      rd_count_q <= 8'd0;
-      rd_offset_q <= 7'd0;
-      rd_legacy_q <= 1'b0;
-      lcs_q <= 4'd0;
     end else begin
       valid_q <= bc_valid;
       map_start_q <= bc_map_start;
@@ -121,22 +124,59 @@ module smap_chain #(
         xf_half_q <= bc_xf_half;
         xf_size_q <= bc_xf_size;
       end
-      if (bc_rd_start) begin
-        rd_half_q <= bc_rd_half;
-        rd_size_q <= bc_rd_size;
-        rd_count_q <= bc_rd_count;
-        rd_offset_q <= bc_rd_offset;
-        rd_legacy_q <= bc_rd_legacy;
-        lcs_q <= cfg_lcs;
-      end
     end
   end
 
-  always_ff @(posedge clk) begin
+  // readout command
+  smap_clock_gate u_gate_readout_command (
+    .clk         (clk),
+    .enable      (bc_rd_start),
+    .test_enable (scan_en),
+    .gated_clk   (readout_command_clk)
+  );
+
+  always_ff @(posedge readout_command_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_half_q <= 2'd0;
+      rd_size_q <= 1'b0;
+      rd_count_q <= 8'd0;
+      rd_offset_q <= 7'd0;
+      rd_legacy_q <= 1'b0;
+      lcs_q <= 4'd0;
+    end else begin
+      rd_half_q <= bc_rd_half;
+      rd_size_q <= bc_rd_size;
+      rd_count_q <= bc_rd_count;
+      rd_offset_q <= bc_rd_offset;
+      rd_legacy_q <= bc_rd_legacy;
+      lcs_q <= cfg_lcs;
+    end
+  end
+
+  // broadcast point
+  smap_clock_gate u_gate_point (
+    .clk         (clk),
+    .enable      (bc_valid),
+    .test_enable (scan_en),
+    .gated_clk   (point_clk)
+  );
+
+  always_ff @(posedge point_clk) begin
     point_q <= bc_point;
     bin_q <= bc_bin;
     stream_q <= bc_stream;
     last_q <= bc_last;
+  end
+
+  // matrix write
+  smap_clock_gate u_gate_matrix_write (
+    .clk         (clk),
+    .enable      (mw_valid),
+    .test_enable (scan_en),
+    .gated_clk   (matrix_write_clk)
+  );
+
+  always_ff @(posedge matrix_write_clk) begin
     mw_addr_q <= mw_addr;
     mw_data_q <= mw_data;
   end
@@ -149,20 +189,23 @@ module smap_chain #(
   assign ft_out = ft_q;
 
   smap_matrix_store u_matrix (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .mw_valid (mw_valid_q),
-    .mw_addr  (mw_addr_q),
-    .mw_data  (mw_data_q),
-    .mw_swap  (mw_swap_q),
-    .rd_en    (coef_rd_en),
-    .rd_addr  (coef_rd_addr),
-    .rd_data  (coef_rd_data)
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .map_start (map_start_q),
+    .mw_valid  (mw_valid_q),
+    .mw_addr   (mw_addr_q),
+    .mw_data   (mw_data_q),
+    .mw_swap   (mw_swap_q),
+    .rd_en     (coef_rd_en),
+    .rd_addr   (coef_rd_addr),
+    .rd_data   (coef_rd_data)
   );
 
   smap_mapper u_mapper (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .map_start    (map_start_q),
     .map_half     (map_half_q),
     .map_mode     (map_mode_q),
@@ -185,6 +228,7 @@ module smap_chain #(
   ) u_xform (
     .clk     (clk),
     .rst_n   (rst_n),
+    .scan_en (scan_en),
     .start   (xf_start_q),
     .half    (xf_half_q),
     .size    (xf_size_q),
@@ -204,6 +248,7 @@ module smap_chain #(
   smap_readout u_readout (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .rd_start     (rd_start_q),
     .rd_half      (rd_half_q),
     .rd_size      (rd_size_q),
@@ -226,32 +271,44 @@ module smap_chain #(
     logic        xf_read_use;
     logic        out_use;
     logic        xf_write_use;
-    logic [31:0] a_rdata;
-    logic [31:0] b_rdata;
+    logic        a_en;
+    logic        a_write;
+    logic        b_en;
+    logic        b_write;
 
     assign map_use = map_wr_en && (map_wr_bank == b[0]);
     assign xf_read_use = xf_rd_en && (xf_half_q[0] == b[0]);
     assign out_use = out_rd_en && (out_rd_bank == b[0]);
     assign xf_write_use = xf_wr_en && (xf_half_q[0] == b[0]);
 
+    assign a_en = map_use || xf_read_use;
+    assign a_write = map_use;
+    assign b_en = out_use || xf_write_use;
+    assign b_write = xf_write_use;
+
     smap_sram_2p u_sram (
       .clk     (clk),
-      .a_en    (map_use || xf_read_use),
-      .a_write (map_use),
+      .a_en    (a_en),
+      .a_write (a_write),
       .a_addr  (xf_read_use ? xf_rd_addr : map_wr_addr),
       .a_wdata (map_wr_data),
-      .a_rdata (a_rdata),
-      .b_en    (out_use || xf_write_use),
-      .b_write (xf_write_use),
+      .a_rdata (a_rdata[b]),
+      .b_en    (b_en),
+      .b_write (b_write),
       .b_addr  (xf_write_use ? xf_wr_addr : out_rd_addr),
       .b_wdata (xf_wr_data),
-      .b_rdata (b_rdata)
+      .b_rdata (b_rdata[b])
     );
 
-    // port output registers
-    always_ff @(posedge clk) begin
-      port_a_q[b] <= a_rdata;
-      port_b_q[b] <= b_rdata;
+    // port reads of the previous cycle
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        a_read_d1[b] <= 1'b0;
+        b_read_d1[b] <= 1'b0;
+      end else begin
+        a_read_d1[b] <= a_en && !a_write;
+        b_read_d1[b] <= b_en && !b_write;
+      end
     end
 
     // one user per port
@@ -261,6 +318,32 @@ module smap_chain #(
         assert (!(out_use && xf_write_use));
       end
     end
+  end
+
+  // Port output registers, one gate a port for both banks. A bank that was
+  // not read reloads the word that its macro output still holds.
+  smap_clock_gate u_gate_port_a (
+    .clk         (clk),
+    .enable      (|a_read_d1),
+    .test_enable (scan_en),
+    .gated_clk   (port_a_clk)
+  );
+
+  smap_clock_gate u_gate_port_b (
+    .clk         (clk),
+    .enable      (|b_read_d1),
+    .test_enable (scan_en),
+    .gated_clk   (port_b_clk)
+  );
+
+  always_ff @(posedge port_a_clk) begin
+    port_a_q[0] <= a_rdata[0];
+    port_a_q[1] <= a_rdata[1];
+  end
+
+  always_ff @(posedge port_b_clk) begin
+    port_b_q[0] <= b_rdata[0];
+    port_b_q[1] <= b_rdata[1];
   end
 
 endmodule

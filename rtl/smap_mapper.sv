@@ -8,6 +8,7 @@
 module smap_mapper (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        map_start,
   input  logic [1:0]  map_half,
   input  logic [1:0]  map_mode,
@@ -63,6 +64,12 @@ module smap_mapper (
   logic signed [26:0] acc_i_base;
   logic signed [26:0] acc_q_base;
   logic               tone_open;
+  logic               delay1_clk;
+  logic               delay2_clk;
+  logic               operands_clk;
+  logic               products_clk;
+  logic               accumulator_clk;
+  logic               result_clk;
 
   function automatic logic [15:0] round_sat16(input logic signed [26:0] acc);
     logic signed [26:0] scaled;
@@ -94,20 +101,31 @@ module smap_mapper (
     end
   end
 
-  always_ff @(posedge clk) begin
+  smap_clock_gate u_gate_delay1 (
+    .clk         (clk),
+    .enable      (pt_valid),
+    .test_enable (scan_en),
+    .gated_clk   (delay1_clk)
+  );
+
+  always_ff @(posedge delay1_clk) begin
     last_d1 <= pt_last;
-    last_d2 <= last_d1;
-    last_d3 <= last_d2;
-    last_d4 <= last_d3;
     bin_d1 <= pt_bin;
-    bin_d2 <= bin_d1;
-    bin_d3 <= bin_d2;
-    bin_d4 <= bin_d3;
-    bin_d5 <= bin_d4;
-    bin_d6 <= bin_d5;
     stream_d1 <= pt_stream;
-    stream_d2 <= stream_d1;
     point_d1 <= pt_data;
+  end
+
+  smap_clock_gate u_gate_delay2 (
+    .clk         (clk),
+    .enable      (valid_d1),
+    .test_enable (scan_en),
+    .gated_clk   (delay2_clk)
+  );
+
+  always_ff @(posedge delay2_clk) begin
+    last_d2 <= last_d1;
+    bin_d2 <= bin_d1;
+    stream_d2 <= stream_d1;
     point_d2 <= point_d1;
   end
 
@@ -122,30 +140,54 @@ module smap_mapper (
   end
 
   // multiplier operands
-  always_ff @(posedge clk) begin
+  smap_clock_gate u_gate_operands (
+    .clk         (clk),
+    .enable      (valid_d2),
+    .test_enable (scan_en),
+    .gated_clk   (operands_clk)
+  );
+
+  always_ff @(posedge operands_clk) begin
     x_i <= point_d2[11:0];
     x_q <= point_d2[23:12];
     w_i <= coef[11:0];
     w_q <= coef[23:12];
+    last_d3 <= last_d2;
+    bin_d3 <= bin_d2;
   end
 
   // products
-  always_ff @(posedge clk) begin
+  smap_clock_gate u_gate_products (
+    .clk         (clk),
+    .enable      (valid_d3),
+    .test_enable (scan_en),
+    .gated_clk   (products_clk)
+  );
+
+  always_ff @(posedge products_clk) begin
     prod_ii <= x_i * w_i;
     prod_qq <= x_q * w_q;
     prod_iq <= x_i * w_q;
     prod_qi <= x_q * w_i;
+    last_d4 <= last_d3;
+    bin_d4 <= bin_d3;
   end
 
   // accumulate over the streams of a tone
   assign acc_i_base = tone_open ? acc_i : 27'sd0;
   assign acc_q_base = tone_open ? acc_q : 27'sd0;
 
-  always_ff @(posedge clk) begin
-    if (valid_d4) begin
-      acc_i <= acc_i_base + 27'(prod_ii) - 27'(prod_qq);
-      acc_q <= acc_q_base + 27'(prod_iq) + 27'(prod_qi);
-    end
+  smap_clock_gate u_gate_accumulator (
+    .clk         (clk),
+    .enable      (valid_d4),
+    .test_enable (scan_en),
+    .gated_clk   (accumulator_clk)
+  );
+
+  always_ff @(posedge accumulator_clk) begin
+    acc_i <= acc_i_base + 27'(prod_ii) - 27'(prod_qq);
+    acc_q <= acc_q_base + 27'(prod_iq) + 27'(prod_qi);
+    bin_d5 <= bin_d4;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -164,8 +206,16 @@ module smap_mapper (
   end
 
   // round and write
-  always_ff @(posedge clk) begin
+  smap_clock_gate u_gate_result (
+    .clk         (clk),
+    .enable      (close_d5),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
     wr_data <= {round_sat16(acc_q), round_sat16(acc_i)};
+    bin_d6 <= bin_d5;
   end
 
   assign wr_bank = map_half[0];

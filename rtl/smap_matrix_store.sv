@@ -1,10 +1,13 @@
 // Active and shadow copies of this chain's row of the mapping matrix. The
 // matrix port writes the shadow copy while the mapper reads the active one, so
 // each single-port macro has one user at a time. A swap exchanges the roles of
-// the two copies and takes effect from the next cycle.
+// the two copies and takes effect from the next cycle. A read of the word that
+// the active copy's output already holds is not sent to the macro.
 module smap_matrix_store (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        map_start,
   input  logic        mw_valid,
   input  logic [7:0]  mw_addr,
   input  logic [47:0] mw_data,
@@ -17,6 +20,15 @@ module smap_matrix_store (
   logic        active;
   logic        read_copy_d1;
   logic        read_copy_d2;
+  logic        held_valid;
+  logic [7:0]  held_addr;
+  logic        repeat_read;
+  logic        macro_read;
+  logic        copy0_read_d1;
+  logic        copy1_read_d1;
+  logic        held_clk;
+  logic        copy0_clk;
+  logic        copy1_clk;
   logic [47:0] copy0_rdata;
   logic [47:0] copy1_rdata;
   logic [47:0] copy0_q;
@@ -30,9 +42,35 @@ module smap_matrix_store (
       active <= !active;
   end
 
+  // Skip a read of the word last read from the active copy. The active copy is
+  // never written, so its output still holds that word until a swap; the held
+  // address is also dropped at a map start.
+  assign repeat_read = held_valid && (rd_addr == held_addr);
+  assign macro_read = rd_en && !repeat_read;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      held_valid <= 1'b0;
+    else if (mw_swap || map_start)
+      held_valid <= 1'b0;
+    else if (macro_read)
+      held_valid <= 1'b1;
+  end
+
+  smap_clock_gate u_gate_held (
+    .clk         (clk),
+    .enable      (macro_read),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_addr <= rd_addr;
+  end
+
   smap_sram_1p u_copy0 (
     .clk   (clk),
-    .en    (active ? mw_valid : rd_en),
+    .en    (active ? mw_valid : macro_read),
     .write (active),
     .addr  (active ? mw_addr : rd_addr),
     .wdata (mw_data),
@@ -41,17 +79,47 @@ module smap_matrix_store (
 
   smap_sram_1p u_copy1 (
     .clk   (clk),
-    .en    (active ? rd_en : mw_valid),
+    .en    (active ? macro_read : mw_valid),
     .write (!active),
     .addr  (active ? rd_addr : mw_addr),
     .wdata (mw_data),
     .rdata (copy1_rdata)
   );
 
-  // macro output registers
-  always_ff @(posedge clk) begin
+  // macro output registers, loaded after a read
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      copy0_read_d1 <= 1'b0;
+      copy1_read_d1 <= 1'b0;
+    end else begin
+      copy0_read_d1 <= macro_read && !active;
+      copy1_read_d1 <= macro_read && active;
+    end
+  end
+
+  smap_clock_gate u_gate_copy0 (
+    .clk         (clk),
+    .enable      (copy0_read_d1),
+    .test_enable (scan_en),
+    .gated_clk   (copy0_clk)
+  );
+
+  smap_clock_gate u_gate_copy1 (
+    .clk         (clk),
+    .enable      (copy1_read_d1),
+    .test_enable (scan_en),
+    .gated_clk   (copy1_clk)
+  );
+
+  always_ff @(posedge copy0_clk) begin
     copy0_q <= copy0_rdata;
+  end
+
+  always_ff @(posedge copy1_clk) begin
     copy1_q <= copy1_rdata;
+  end
+
+  always_ff @(posedge clk) begin
     read_copy_d1 <= active;
     read_copy_d2 <= read_copy_d1;
   end

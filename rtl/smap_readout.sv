@@ -8,6 +8,7 @@
 module smap_readout (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        rd_start,
   input  logic [1:0]  rd_half,
   input  logic        rd_size,
@@ -47,6 +48,8 @@ module smap_readout (
   logic        bank_d1;
   logic        bank_d2;
   logic [31:0] bank_word;
+  logic        position_clk;
+  logic        sample_clk;
 
   function automatic logic [11:0] round_sat12(input logic signed [15:0] y);
     logic signed [16:0] scaled;
@@ -96,13 +99,20 @@ module smap_readout (
     end
   end
 
-  always_ff @(posedge clk) begin
+  smap_clock_gate u_gate_position (
+    .clk         (clk),
+    .enable      (launch || fire),
+    .test_enable (scan_en),
+    .gated_clk   (position_clk)
+  );
+
+  always_ff @(posedge position_clk) begin
     if (launch) begin
       phase <= 4'd0;
       index <= start_index;
       run_half <= rd_half;
       run_size <= rd_size;
-    end else if (fire) begin
+    end else begin
       phase <= carry ? (phase_sum[3:0] & {run_size, 3'h7}) : phase_sum[3:0];
       index <= next_index;
     end
@@ -135,13 +145,26 @@ module smap_readout (
   assign bank_word = bank_d2 ? bank1_data : bank0_data;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       smp_valid <= 1'b0;
-      smp_data <= 24'd0;
-    end else begin
+    else
       smp_valid <= fire_d2;
+  end
+
+  // The sample register also opens in the cycle after a sample, so that the
+  // data returns to zero with the strobe.
+  smap_clock_gate u_gate_sample (
+    .clk         (clk),
+    .enable      (fire_d2 || smp_valid),
+    .test_enable (scan_en),
+    .gated_clk   (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk or negedge rst_n) begin
+    if (!rst_n)
+      smp_data <= 24'd0;
+    else
       smp_data <= fire_d2 ? {round_sat12(bank_word[31:16]), round_sat12(bank_word[15:0])} : 24'd0;
-    end
   end
 
 endmodule

@@ -9,6 +9,7 @@ module smap_xform #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        start,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [1:0]  half,           // bit 0 selects the bank in the chain
@@ -184,9 +185,21 @@ module smap_xform #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic                 read_clk;
+
+  smap_clock_gate u_gate_read (
+    .clk         (clk),
+    .enable      (rw_reading),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     rd_addr <= {top_q, rw_word};
     load1_index <= {rw_block[0], rw_slot[SLOT_BITS-1:0]};
+  end
+
+  always_ff @(posedge clk) begin
     load2_zero <= load1_zero;
     load2_index <= load1_index;
     land_zero <= load2_zero;
@@ -286,26 +299,54 @@ module smap_xform #(
     end
 
     smap_butterfly u_butterfly (
-      .clk       (clk),
-      .a_word    (buffer_words[{op_buffer, op_low[lane]}]),
-      .c_word    (buffer_words[{op_buffer, op_low[lane] | op_step}]),
-      .phase     (op_phase[lane]),
-      .sum_word  (sum_word[lane]),
-      .diff_word (diff_word[lane])
+      .clk           (clk),
+      .scan_en       (scan_en),
+      .operand_valid (op_valid),
+      .product_valid (tag1_valid),
+      .result_valid  (tag2_valid),
+      .a_word        (buffer_words[{op_buffer, op_low[lane]}]),
+      .c_word        (buffer_words[{op_buffer, op_low[lane] | op_step}]),
+      .phase         (op_phase[lane]),
+      .sum_word      (sum_word[lane]),
+      .diff_word     (diff_word[lane])
     );
   end
 
-  // Register buffers
+  // Register buffers, one clock gate a word
 
-  always_ff @(posedge clk) begin
-    if (land_valid)
-      buffer_words[land_index] <= land_zero ? 32'd0 : rd_data;
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (op_valid)
-        buffer_words[{op_buffer, op_low[lane]}] <= sum_word[lane];
-      if (tag3_valid)
-        buffer_words[{tag3_buffer, tag3_high[lane]}] <= diff_word[lane];
+  for (genvar w = 0; w < 2 * SLOTS; w++) begin : g_word
+    logic        word_write;
+    logic [31:0] word_next;
+    logic        word_clk;
+    logic [31:0] buffer_word;
+
+    always_comb begin
+      word_write = land_valid && land_index == (SLOT_BITS + 1)'(w);
+      word_next = land_zero ? 32'd0 : rd_data;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (op_valid && {op_buffer, op_low[lane]} == (SLOT_BITS + 1)'(w)) begin
+          word_write = 1'b1;
+          word_next = sum_word[lane];
+        end
+        if (tag3_valid && {tag3_buffer, tag3_high[lane]} == (SLOT_BITS + 1)'(w)) begin
+          word_write = 1'b1;
+          word_next = diff_word[lane];
+        end
+      end
     end
+
+    smap_clock_gate u_gate_word (
+      .clk         (clk),
+      .enable      (word_write),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      buffer_word <= word_next;
+    end
+
+    assign buffer_words[w] = buffer_word;
   end
 
   // Write walker
@@ -345,7 +386,16 @@ module smap_xform #(
       wr_en <= ww_on;
   end
 
-  always_ff @(posedge clk) begin
+  logic                 write_clk;
+
+  smap_clock_gate u_gate_write (
+    .clk         (clk),
+    .enable      (ww_on),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     wr_addr <= {top_q, word_of(size_q, ww_pass, ww_block, ww_slot)};
     wr_data <= buffer_words[{ww_block[0], ww_slot[SLOT_BITS-1:0]}];
   end
