@@ -46,7 +46,7 @@ export FASTROUTE_TCL = flow/smap_chain/fastroute.tcl
 export PLACE_DENSITY = 0.75
 
 # scan chains, stitched once the flops have their places
-export POST_GLOBAL_PLACE_TCL = flow/smap_chain/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = flow/smap_chain/global_place.tcl
 
 # clock tree to GDS
 include flow/smap_chain/stages.mk
