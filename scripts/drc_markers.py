@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""DRC markers of a sign-off run by rule, split into those inside the kit's SRAM cells and the rest."""
+"""DRC markers of a sign-off run by rule: inside the kit's SRAM cells, inside a partition, and the rest."""
 
 import argparse
 import glob
@@ -57,9 +57,11 @@ def placed_box(x, y, orient, width, height):
     return (x, y, x + width, y + height)
 
 
-def sram_boxes(top_def, partition_def, partition_master, sizes):
-    """Boxes of the kit's SRAM cells in the top, those nested in partitions too."""
+def cell_boxes(top_def, partition_def, partition_master, sizes):
+    """Boxes of the kit's SRAM cells in the top, those nested in partitions
+    too, and of the partitions."""
     boxes = []
+    partitions = []
     partition_size = None
     nested = []
     if partition_def:
@@ -76,9 +78,10 @@ def sram_boxes(top_def, partition_def, partition_master, sizes):
         elif master == partition_master:
             if orient != "N":
                 fail(f"{name}: partition orientation {orient} is not handled")
+            partitions.append((name, (x, y, x + partition_size[0], y + partition_size[1])))
             for inner, (x0, y0, x1, y1) in nested:
                 boxes.append((f"{name}/{inner}", (x + x0, y + y0, x + x1, y + y1)))
-    return boxes
+    return boxes, partitions
 
 
 def marker_box(value):
@@ -101,17 +104,17 @@ def main():
     parser.add_argument("--partition-def")
     parser.add_argument("--partition-master", default="smap_chain")
     parser.add_argument("--lef", nargs="+", required=True, help="LEF files of the SRAM cells")
-    parser.add_argument("--places", type=int, default=20, help="places listed for markers outside SRAM cells")
+    parser.add_argument("--places", type=int, default=20, help="places listed for markers outside the SRAM cells")
     args = parser.parse_args()
 
     sizes = read_lef_sizes(args.lef)
-    boxes = sram_boxes(args.top_def, args.partition_def, args.partition_master, sizes)
+    boxes, partitions = cell_boxes(args.top_def, args.partition_def, args.partition_master, sizes)
     databases = sorted(glob.glob(os.path.join(args.drc, "*.lyrdb")))
     if not databases:
         fail(f"no .lyrdb file in {args.drc}")
 
     counts = {}
-    outside = []
+    places = []
     for path in databases:
         try:
             root = ElementTree.parse(path).getroot()
@@ -128,22 +131,24 @@ def main():
                 fail(f"{path}: a marker without rule or shape ({rule})")
             box = (min(s[0] for s in shapes), min(s[1] for s in shapes),
                    max(s[2] for s in shapes), max(s[3] for s in shapes))
-            owner = next((name for name, outer in boxes if inside(box, outer)), None)
-            total, in_sram = counts.get(rule, (0, 0))
-            counts[rule] = (total + 1, in_sram + (owner is not None))
-            if owner is None:
-                outside.append((rule, box, os.path.basename(path)))
+            sram = next((name for name, outer in boxes if inside(box, outer)), None)
+            partition = next((name for name, outer in partitions if inside(box, outer)), None)
+            total, in_sram, in_partition = counts.get(rule, (0, 0, 0))
+            counts[rule] = (total + 1, in_sram + (sram is not None),
+                            in_partition + (sram is None and partition is not None))
+            if sram is None:
+                places.append((rule, box, partition or "top", os.path.basename(path)))
 
-    print(f"{len(databases)} marker files, {len(boxes)} SRAM cells, {sum(c[0] for c in counts.values())} markers")
-    print(f"{'rule':<24} {'markers':>8} {'in SRAM':>8} {'elsewhere':>9}")
+    print(f"{len(databases)} marker files, {len(boxes)} SRAM cells, {len(partitions)} partitions, "
+          f"{sum(c[0] for c in counts.values())} markers")
+    print(f"{'rule':<24} {'markers':>8} {'in SRAM':>8} {'in partition':>12} {'top':>6}")
     for rule in sorted(counts):
-        total, in_sram = counts[rule]
-        print(f"{rule:<24} {total:>8} {in_sram:>8} {total - in_sram:>9}")
-    for rule, box, source in outside[:args.places]:
-        print(f"outside  {rule:<16} ({box[0]:.3f}, {box[1]:.3f}) to ({box[2]:.3f}, {box[3]:.3f})  {source}")
-    if len(outside) > args.places:
-        print(f"outside  {len(outside) - args.places} more")
-
+        total, in_sram, in_partition = counts[rule]
+        print(f"{rule:<24} {total:>8} {in_sram:>8} {in_partition:>12} {total - in_sram - in_partition:>6}")
+    for rule, box, owner, source in places[:args.places]:
+        print(f"place  {rule:<16} ({box[0]:.3f}, {box[1]:.3f}) to ({box[2]:.3f}, {box[3]:.3f})  {owner}  {source}")
+    if len(places) > args.places:
+        print(f"place  {len(places) - args.places} more")
 
 if __name__ == "__main__":
     main()
