@@ -107,14 +107,10 @@ def main():
     parser.add_argument("--places", type=int, default=20, help="places listed for markers outside the SRAM cells")
     args = parser.parse_args()
 
-    sizes = read_lef_sizes(args.lef)
-    boxes, partitions = cell_boxes(args.top_def, args.partition_def, args.partition_master, sizes)
     databases = sorted(glob.glob(os.path.join(args.drc, "*.lyrdb")))
     if not databases:
         fail(f"no .lyrdb file in {args.drc}")
-
-    counts = {}
-    places = []
+    markers = []
     for path in databases:
         try:
             root = ElementTree.parse(path).getroot()
@@ -131,13 +127,20 @@ def main():
                 fail(f"{path}: a marker without rule or shape ({rule})")
             box = (min(s[0] for s in shapes), min(s[1] for s in shapes),
                    max(s[2] for s in shapes), max(s[3] for s in shapes))
-            sram = next((name for name, outer in boxes if inside(box, outer)), None)
-            partition = next((name for name, outer in partitions if inside(box, outer)), None)
-            total, in_sram, in_partition = counts.get(rule, (0, 0, 0))
-            counts[rule] = (total + 1, in_sram + (sram is not None),
-                            in_partition + (sram is None and partition is not None))
-            if sram is None:
-                places.append((rule, box, partition or "top", os.path.basename(path)))
+            markers.append((rule, box, os.path.basename(path)))
+
+    sizes = read_lef_sizes(args.lef)
+    boxes, partitions = cell_boxes(args.top_def, args.partition_def, args.partition_master, sizes)
+    counts = {}
+    places = []
+    for rule, box, source in markers:
+        sram = next((name for name, outer in boxes if inside(box, outer)), None)
+        partition = next((name for name, outer in partitions if inside(box, outer)), None)
+        total, in_sram, in_partition = counts.get(rule, (0, 0, 0))
+        counts[rule] = (total + 1, in_sram + (sram is not None),
+                        in_partition + (sram is None and partition is not None))
+        if sram is None:
+            places.append((rule, box, partition or "top", source))
 
     print(f"{len(databases)} marker files, {len(boxes)} SRAM cells, {len(partitions)} partitions, "
           f"{sum(c[0] for c in counts.values())} markers")
