@@ -223,6 +223,7 @@ module smap (
     .apb_prdata  (apb_prdata),
     .apb_pready  (apb_pready),
     .apb_pslverr (apb_pslverr),
+    .scan_en     (scan_en),
     .clk         (clk),
     .core_rst_n  (core_rst_n),
     .acc_valid   (acc_valid),
@@ -236,6 +237,7 @@ module smap (
   smap_regs u_regs (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .acc_valid       (acc_valid),
     .acc_write       (acc_write),
     .acc_addr        (acc_addr),
@@ -264,6 +266,7 @@ module smap (
   smap_point_port u_point_port (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .pt_valid      (pt_valid),
     .pt_ready      (pt_ready),
     .pt_data       (pt_data),
@@ -353,6 +356,7 @@ module smap (
   smap_sequencer u_sequencer (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .start_take         (start_take),
     .start_symbols      (start_symbols),
     .ctrl_gf            (ctrl_gf),
@@ -392,6 +396,7 @@ module smap (
   smap_broadcast u_broadcast (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .packet_start       (start_take),
     .bw40               (pkt_bw40),
     .nsts_m1            (pkt_nsts_m1),
@@ -428,6 +433,7 @@ module smap (
   smap_matrix_port u_matrix_port (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .mat_valid    (mat_valid),
     .mat_ready    (mat_ready),
     .mat_data     (mat_data),
@@ -449,6 +455,7 @@ module smap (
   smap_branch u_branch0 (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .in_bc_valid     (bc_valid),
     .in_bc_point     (bc_point),
     .in_bc_bin       (bc_bin),
@@ -498,6 +505,7 @@ module smap (
   smap_branch u_branch1 (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .in_bc_valid     (bc_valid),
     .in_bc_point     (bc_point),
     .in_bc_bin       (bc_bin),
@@ -547,6 +555,7 @@ module smap (
   smap_branch u_branch2 (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .in_bc_valid     (bc_valid),
     .in_bc_point     (bc_point),
     .in_bc_bin       (bc_bin),
@@ -596,6 +605,7 @@ module smap (
   smap_branch u_branch3 (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .in_bc_valid     (bc_valid),
     .in_bc_point     (bc_point),
     .in_bc_bin       (bc_bin),

@@ -18,6 +18,7 @@ module smap_apb (
   output logic [31:0] apb_prdata,
   output logic        apb_pready,
   output logic        apb_pslverr,
+  input  logic        scan_en,
 
   input  logic        clk,
   input  logic        core_rst_n,
@@ -35,6 +36,9 @@ module smap_apb (
   logic acknowledge_apb;
   logic start;
   logic finish;
+  logic response_load;
+  logic access_clk;
+  logic response_clk;
 
   // pclk side
   // A new access starts only when both phases of the previous one are over.
@@ -55,21 +59,45 @@ module smap_apb (
 
   // Not reset. They change only while the handshake is idle, so an APB reset
   // cannot tear an access that the core is performing.
-  always_ff @(posedge pclk) begin
-    if (start) begin
-      acc_addr <= apb_paddr[11:2];
-      acc_write <= apb_pwrite;
-      acc_wdata <= apb_pwdata;
-    end
+  smap_clock_gate u_gate_access (
+    .clk         (pclk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gated_clk   (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
+    acc_addr <= apb_paddr[11:2];
+    acc_write <= apb_pwrite;
+    acc_wdata <= apb_pwdata;
   end
 
   always_ff @(posedge pclk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
       apb_pready <= 1'b0;
+    end else begin
+      apb_pready <= finish;
+    end
+  end
+
+  // The response loads in the finishing cycle and clears in the next one, in
+  // which pready is high. It is 0 at every other time and needs no load. A
+  // reset that is low from power-up shows no falling edge in simulation, so the
+  // gate also stays open while the reset is low.
+  assign response_load = finish || apb_pready || !apb_rst_n;
+
+  smap_clock_gate u_gate_response (
+    .clk         (pclk),
+    .enable      (response_load),
+    .test_enable (scan_en),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge response_clk or negedge apb_rst_n) begin
+    if (!apb_rst_n) begin
       apb_prdata <= 32'd0;
       apb_pslverr <= 1'b0;
     end else begin
-      apb_pready <= finish;
       apb_prdata <= finish ? acc_rdata : 32'd0;
       apb_pslverr <= finish && acc_err;
     end

@@ -2,6 +2,7 @@
 module smap_branch (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        in_bc_valid,
   input  logic [23:0] in_bc_point,
@@ -50,6 +51,36 @@ module smap_branch (
   output logic [3:0]  cfg_lcs
 );
 
+  logic point_clk;
+  logic command_clk;
+  logic matrix_word_clk;
+  logic command_load;
+
+  // A reset that is low from power-up shows no falling edge in simulation, so
+  // the gates of registers with a reset stay open while it is low.
+  assign command_load = in_bc_map_start || in_bc_xf_start || in_bc_rd_start || !rst_n;
+
+  smap_clock_gate u_gate_point (
+    .clk         (clk),
+    .enable      (in_bc_valid),
+    .test_enable (scan_en),
+    .gated_clk   (point_clk)
+  );
+
+  smap_clock_gate u_gate_command (
+    .clk         (clk),
+    .enable      (command_load),
+    .test_enable (scan_en),
+    .gated_clk   (command_clk)
+  );
+
+  smap_clock_gate u_gate_matrix_word (
+    .clk         (clk),
+    .enable      (in_mw_valid),
+    .test_enable (scan_en),
+    .gated_clk   (matrix_word_clk)
+  );
+
   // strobes
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -59,7 +90,6 @@ module smap_branch (
       bc_rd_start <= 1'b0;
       mw_valid <= 1'b0;
       mw_swap <= 1'b0;
-      cfg_lcs <= 4'd0;
     end else begin
       bc_valid <= in_bc_valid;
       bc_map_start <= in_bc_map_start;
@@ -67,16 +97,27 @@ module smap_branch (
       bc_rd_start <= in_bc_rd_start;
       mw_valid <= in_mw_valid;
       mw_swap <= in_mw_swap;
-      cfg_lcs <= in_cfg_lcs;
     end
   end
 
-  // data qualified by the strobes
-  always_ff @(posedge clk) begin
+  // point fields
+  always_ff @(posedge point_clk) begin
     bc_point <= in_bc_point;
     bc_bin <= in_bc_bin;
     bc_stream <= in_bc_stream;
     bc_last <= in_bc_last;
+  end
+
+  // command fields
+  always_ff @(posedge command_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_lcs <= 4'd0;
+    end else begin
+      cfg_lcs <= in_cfg_lcs;
+    end
+  end
+
+  always_ff @(posedge command_clk) begin
     bc_map_half <= in_bc_map_half;
     bc_map_mode <= in_bc_map_mode;
     bc_xf_half <= in_bc_xf_half;
@@ -86,6 +127,10 @@ module smap_branch (
     bc_rd_count <= in_bc_rd_count;
     bc_rd_offset <= in_bc_rd_offset;
     bc_rd_legacy <= in_bc_rd_legacy;
+  end
+
+  // matrix word
+  always_ff @(posedge matrix_word_clk) begin
     mw_addr <= in_mw_addr;
     mw_data <= in_mw_data;
   end

@@ -6,6 +6,7 @@
 module smap_broadcast (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        packet_start,
   input  logic        bw40,
@@ -69,6 +70,8 @@ module smap_broadcast (
   logic [6:0]        point_index;
   logic              have_point;
   logic [9:0]        read_key;
+  logic              read_present;
+  logic              read_repeat;
   logic [9:0]        progress_sel;
   logic [9:0]        progress_d1;
   logic [9:0]        progress_d2;
@@ -112,10 +115,16 @@ module smap_broadcast (
   logic [11:0]       rotate_q;
 
   // stages 3 to 5 beside the rotator
+  logic              side_load;
   logic [2:0]        side_valid;
   logic [1:0]        side_stream [3];
   logic [2:0]        side_last;
   logic [6:0]        side_bin [3];
+
+  logic              stage1_clk;
+  logic              stage2_clk;
+  logic              side_clk;
+  logic              bank_clk;
 
   assign streams_m1 = field_legacy ? 2'd0 : nsts_m1;
   assign point_field = field_kind[1];
@@ -203,10 +212,17 @@ module smap_broadcast (
   end
 
   assign read_key = {1'b0, read_bank, point_index};
+  assign read_present = read_key < progress_d2;
 
+  // Greenfield HT-SIG gives every stream of a tone the same point, so a bank
+  // read whose point the previous cycle already fetched is left out. The
+  // macro holds its output while its port is idle.
+  assign read_repeat = (field_kind == KIND_SIGNAL) && (stream != 2'd0) && s1_take;
+
+  // only reads whose point is there
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      bank_read[b] = running && have_point && (read_bank == 2'(b));
+      bank_read[b] = running && have_point && read_present && !read_repeat && (read_bank == 2'(b));
     end
   end
 
@@ -219,15 +235,22 @@ module smap_broadcast (
       inc_under <= 1'b0;
     end else begin
       s1_valid <= running;
-      inc_under <= running && have_point && (read_key >= progress_d2);
+      inc_under <= running && have_point && !read_present;
     end
   end
 
-  always_ff @(posedge clk) begin
+  smap_clock_gate u_gate_stage1 (
+    .clk         (clk),
+    .enable      (running),
+    .test_enable (scan_en),
+    .gated_clk   (stage1_clk)
+  );
+
+  always_ff @(posedge stage1_clk) begin
     s1_stream <= stream;
     s1_last <= stream_last;
     s1_tone <= tone;
-    s1_take <= have_point && (read_key < progress_d2);
+    s1_take <= have_point && read_present;
     s1_bank <= read_bank;
     s1_upper <= bw40 && !tone[6];
     s1_shift <= field_legacy ? 7'd0 : ht_csd[7 * stream +: 7];
@@ -247,8 +270,16 @@ module smap_broadcast (
     .value_q     (gen_q)
   );
 
-  // stage 2; the bank outputs go straight into registers
-  always_ff @(posedge clk) begin
+  // Stage 2. The bank outputs go straight into registers, loaded after a read
+  // whose point is used. A bank that was not read gives its held output again.
+  smap_clock_gate u_gate_bank (
+    .clk         (clk),
+    .enable      (s1_valid && s1_take),
+    .test_enable (scan_en),
+    .gated_clk   (bank_clk)
+  );
+
+  always_ff @(posedge bank_clk) begin
     bank_q[0] <= bank_data0;
     bank_q[1] <= bank_data1;
     bank_q[2] <= bank_data2;
@@ -263,7 +294,14 @@ module smap_broadcast (
     end
   end
 
-  always_ff @(posedge clk) begin
+  smap_clock_gate u_gate_stage2 (
+    .clk         (clk),
+    .enable      (s1_valid),
+    .test_enable (scan_en),
+    .gated_clk   (stage2_clk)
+  );
+
+  always_ff @(posedge stage2_clk) begin
     s2_stream <= s1_stream;
     s2_last <= s1_last;
     s2_bin <= bw40 ? s1_tone : {1'b0, s1_tone[5:0]};
@@ -291,12 +329,16 @@ module smap_broadcast (
   assign rotate_q = s2_generated ? s2_gen_q : signed_q;
 
   smap_rotator u_rotator (
-    .clk      (clk),
-    .in_i     (rotate_i),
-    .in_q     (rotate_q),
-    .in_phase (s2_phase),
-    .out_i    (bc_point[11:0]),
-    .out_q    (bc_point[23:12])
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .operand_load (s2_valid),
+    .product_load (side_valid[0]),
+    .result_load  (side_valid[1]),
+    .in_i         (rotate_i),
+    .in_q         (rotate_q),
+    .in_phase     (s2_phase),
+    .out_i        (bc_point[11:0]),
+    .out_q        (bc_point[23:12])
   );
 
   // point sideband, in step with the rotator
@@ -308,7 +350,18 @@ module smap_broadcast (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The sideband shifts while any of its first three stages holds a point, so
+  // every point leaves with its own bin, stream and last flag.
+  assign side_load = s2_valid || side_valid[0] || side_valid[1];
+
+  smap_clock_gate u_gate_side (
+    .clk         (clk),
+    .enable      (side_load),
+    .test_enable (scan_en),
+    .gated_clk   (side_clk)
+  );
+
+  always_ff @(posedge side_clk) begin
     side_stream[0] <= s2_stream;
     side_stream[1] <= side_stream[0];
     side_stream[2] <= side_stream[1];

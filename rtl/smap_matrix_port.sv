@@ -5,6 +5,7 @@
 module smap_matrix_port (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        mat_valid,
   output logic        mat_ready,
@@ -40,6 +41,8 @@ module smap_matrix_port (
   logic [3:0] settle;
   logic [3:0] idle;
   logic       pending_next;
+  logic       word_load;
+  logic       word_clk;
 
   assign take = mat_valid && mat_ready;
   assign last = mat_data[58];
@@ -48,13 +51,24 @@ module smap_matrix_port (
   assign complete = take && last && at_size;
   assign inc_short = take && last && !at_size;
 
+  // A reset that is low from power-up shows no falling edge in simulation, so
+  // the gates of registers with a reset stay open while it is low.
+  assign word_load = take || !rst_n;
+
+  smap_clock_gate u_gate_word (
+    .clk         (clk),
+    .enable      (word_load),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
   // set counting
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge word_clk or negedge rst_n) begin
     if (!rst_n) begin
       count <= 10'd0;
       set_size <= 10'd0;
       overrun <= 1'b0;
-    end else if (take) begin
+    end else begin
       if (count == 10'd0) begin
         set_size <= mat_size;
       end
@@ -113,11 +127,10 @@ module smap_matrix_port (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      mw_addr <= {mat_data[54:48], mat_data[55]};
-      mw_data <= mat_data[47:0];
-    end
+  // word to the shadow copies
+  always_ff @(posedge word_clk) begin
+    mw_addr <= {mat_data[54:48], mat_data[55]};
+    mw_data <= mat_data[47:0];
   end
 
 endmodule

@@ -8,6 +8,7 @@
 module smap_point_port (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        pt_valid,
   output logic        pt_ready,
@@ -76,6 +77,14 @@ module smap_point_port (
   logic [11:0] signal_gap;
   logic [9:0]  data_length;
 
+  logic        this_load;
+  logic        next_load;
+  logic        list_load;
+  logic        word_clk;
+  logic        this_clk;
+  logic        next_clk;
+  logic        list_clk;
+
   assign take = pt_valid && pt_ready;
   assign is_point = (pt_data[31:30] == 2'b00);
   assign start_take = take && !packet_open && (pt_data[31:30] == 2'b01);
@@ -120,11 +129,16 @@ module smap_point_port (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      bank_addr <= {half, position[6:0]};
-      bank_wdata <= {8'd0, pt_data[23:0]};
-    end
+  smap_clock_gate u_gate_word (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    bank_addr <= {half, position[6:0]};
+    bank_wdata <= {8'd0, pt_data[23:0]};
   end
 
   // expected position per bank half
@@ -217,19 +231,13 @@ module smap_point_port (
     if (!rst_n) begin
       this_valid <= 1'b0;
       next_valid <= 1'b0;
-      list_index <= 13'd0;
-      list_time <= 22'd0;
     end else if (start_take) begin
       this_valid <= 1'b0;
       next_valid <= 1'b0;
-      list_index <= 13'd0;
-      list_time <= 22'd3300;
     end else if (move) begin
       this_valid <= next_valid;
       next_valid <= 1'b0;
     end else if (fill) begin
-      list_index <= list_index + 13'd1;
-      list_time <= list_time + 22'(list_step);
       if (!this_valid) begin
         this_valid <= 1'b1;
       end else begin
@@ -241,21 +249,65 @@ module smap_point_port (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // A fill never coincides with a move or a start word. A reset that is low
+  // from power-up shows no falling edge in simulation, so the gate also stays
+  // open while the reset is low.
+  assign list_load = start_take || fill || !rst_n;
+
+  smap_clock_gate u_gate_list (
+    .clk         (clk),
+    .enable      (list_load),
+    .test_enable (scan_en),
+    .gated_clk   (list_clk)
+  );
+
+  always_ff @(posedge list_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      list_index <= 13'd0;
+      list_time <= 22'd0;
+    end else if (start_take) begin
+      list_index <= 13'd0;
+      list_time <= 22'd3300;
+    end else begin
+      list_index <= list_index + 13'd1;
+      list_time <= list_time + 22'(list_step);
+    end
+  end
+
+  // current and next field bounds
+  assign this_load = move || (fill && !this_valid);
+  assign next_load = fill && this_valid;
+
+  smap_clock_gate u_gate_this (
+    .clk         (clk),
+    .enable      (this_load),
+    .test_enable (scan_en),
+    .gated_clk   (this_clk)
+  );
+
+  smap_clock_gate u_gate_next (
+    .clk         (clk),
+    .enable      (next_load),
+    .test_enable (scan_en),
+    .gated_clk   (next_clk)
+  );
+
+  always_ff @(posedge this_clk) begin
     if (move) begin
       this_start <= next_start;
       this_end <= next_end;
       this_signal <= next_signal;
-    end else if (fill && !this_valid) begin
+    end else begin
       this_start <= list_time - 22'(list_lead);
       this_end <= list_time - 22'd39 - 22'(list_prev_length);
       this_signal <= list_signal;
     end
-    if (fill && this_valid) begin
-      next_start <= list_time - 22'(list_lead);
-      next_end <= list_time - 22'd39 - 22'(list_prev_length);
-      next_signal <= list_signal;
-    end
+  end
+
+  always_ff @(posedge next_clk) begin
+    next_start <= list_time - 22'(list_lead);
+    next_end <= list_time - 22'd39 - 22'(list_prev_length);
+    next_signal <= list_signal;
   end
 
 endmodule

@@ -5,6 +5,7 @@
 module smap_regs (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        acc_valid,
   input  logic        acc_write,
@@ -62,6 +63,12 @@ module smap_regs (
   logic        write_error;
   logic [COUNTERS-1:0] count_clear;
   logic [COUNTERS-1:0] count_up;
+  logic [COUNTERS-1:0] count_load;
+  logic [COUNTERS-1:0] count_clk;
+  logic        ht_csd_clk;
+  logic        leg_csd_clk;
+  logic        mat_size_clk;
+  logic        access_clk;
   // one flat vector, so that every counter bit keeps one name in the netlist
   logic [16*COUNTERS-1:0] count;
 
@@ -91,22 +98,55 @@ module smap_regs (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ctrl <= 5'd0;
+    end else if (write_ctrl) begin
+      ctrl <= {acc_wdata[5:4], acc_wdata[2:0]};
+    end
+  end
+
+  // A reset that is low from power-up shows no falling edge in simulation, so
+  // the gates of registers with a reset stay open while it is low.
+  smap_clock_gate u_gate_ht_csd (
+    .clk         (clk),
+    .enable      (write_ht_csd || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (ht_csd_clk)
+  );
+
+  always_ff @(posedge ht_csd_clk or negedge rst_n) begin
+    if (!rst_n) begin
       ht_csd <= {7'd24, 7'd8, 7'd16, 7'd0};
+    end else begin
+      ht_csd <= {acc_wdata[30:24], acc_wdata[22:16], acc_wdata[14:8], acc_wdata[6:0]};
+    end
+  end
+
+  smap_clock_gate u_gate_leg_csd (
+    .clk         (clk),
+    .enable      (write_leg_csd || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (leg_csd_clk)
+  );
+
+  always_ff @(posedge leg_csd_clk or negedge rst_n) begin
+    if (!rst_n) begin
       leg_csd <= 16'h3210;
+    end else begin
+      leg_csd <= acc_wdata[15:0];
+    end
+  end
+
+  smap_clock_gate u_gate_mat_size (
+    .clk         (clk),
+    .enable      (write_mat_size || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (mat_size_clk)
+  );
+
+  always_ff @(posedge mat_size_clk or negedge rst_n) begin
+    if (!rst_n) begin
       mat_size <= 10'd912;
     end else begin
-      if (write_ctrl) begin
-        ctrl <= {acc_wdata[5:4], acc_wdata[2:0]};
-      end
-      if (write_ht_csd) begin
-        ht_csd <= {acc_wdata[30:24], acc_wdata[22:16], acc_wdata[14:8], acc_wdata[6:0]};
-      end
-      if (write_leg_csd) begin
-        leg_csd <= acc_wdata[15:0];
-      end
-      if (write_mat_size) begin
-        mat_size <= acc_wdata[9:0];
-      end
+      mat_size <= acc_wdata[9:0];
     end
   end
 
@@ -119,12 +159,21 @@ module smap_regs (
   assign count_up = {inc_pkt, inc_nomat, inc_short, inc_under, inc_drop};
 
   for (genvar n = 0; n < COUNTERS; n++) begin : g_count
-    always_ff @(posedge clk or negedge rst_n) begin
+    assign count_load[n] = count_clear[n] || (count_up[n] && count[16*n +: 16] != 16'hFFFF);
+
+    smap_clock_gate u_gate_count (
+      .clk         (clk),
+      .enable      (count_load[n] || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (count_clk[n])
+    );
+
+    always_ff @(posedge count_clk[n] or negedge rst_n) begin
       if (!rst_n) begin
         count[16*n +: 16] <= 16'd0;
       end else if (count_clear[n]) begin
         count[16*n +: 16] <= 16'd0;
-      end else if (count_up[n] && count[16*n +: 16] != 16'hFFFF) begin
+      end else begin
         count[16*n +: 16] <= count[16*n +: 16] + 16'd1;
       end
     end
@@ -153,11 +202,16 @@ module smap_regs (
 
   // Not reset and loaded only by an access, because the APB crossing samples
   // them on pclk once its acknowledge has passed the synchronizer.
-  always_ff @(posedge clk) begin
-    if (acc_valid) begin
-      acc_rdata <= acc_write ? 32'd0 : read_value;
-      acc_err <= acc_write ? write_error : read_error;
-    end
+  smap_clock_gate u_gate_access (
+    .clk         (clk),
+    .enable      (acc_valid),
+    .test_enable (scan_en),
+    .gated_clk   (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
+    acc_rdata <= acc_write ? 32'd0 : read_value;
+    acc_err <= acc_write ? write_error : read_error;
   end
 
 endmodule

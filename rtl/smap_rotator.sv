@@ -1,6 +1,10 @@
 // HT cyclic shift: rotates a point by a sine-table phase, three register stages
 module smap_rotator (
   input  logic        clk,
+  input  logic        scan_en,
+  input  logic        operand_load,
+  input  logic        product_load,
+  input  logic        result_load,
   input  logic [11:0] in_i,
   input  logic [11:0] in_q,
   input  logic [6:0]  in_phase,
@@ -26,14 +30,41 @@ module smap_rotator (
   logic signed [25:0] sum_q;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  logic operand_clk;
+  logic product_clk;
+  logic result_clk;
+
   smap_sine_rom u_rom (
     .phase     (in_phase),
     .cos_value (cos_value),
     .sin_value (sin_value)
   );
 
+  // Each stage loads only while a valid point passes through it, so the
+  // multipliers see no new operands between points.
+  smap_clock_gate u_gate_operand (
+    .clk         (clk),
+    .enable      (operand_load),
+    .test_enable (scan_en),
+    .gated_clk   (operand_clk)
+  );
+
+  smap_clock_gate u_gate_product (
+    .clk         (clk),
+    .enable      (product_load),
+    .test_enable (scan_en),
+    .gated_clk   (product_clk)
+  );
+
+  smap_clock_gate u_gate_result (
+    .clk         (clk),
+    .enable      (result_load),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
   // multiplier inputs
-  always_ff @(posedge clk) begin
+  always_ff @(posedge operand_clk) begin
     point_i <= in_i;
     point_q <= in_q;
     cos_q <= cos_value;
@@ -41,7 +72,7 @@ module smap_rotator (
   end
 
   // products
-  always_ff @(posedge clk) begin
+  always_ff @(posedge product_clk) begin
     product_ic <= point_i * cos_q;
     product_qs <= point_q * sin_q;
     product_is <= point_i * sin_q;
@@ -61,7 +92,8 @@ module smap_rotator (
     end
   endfunction
 
-  always_ff @(posedge clk) begin
+  // result
+  always_ff @(posedge result_clk) begin
     out_i <= round_sat(sum_i[25:11]);
     out_q <= round_sat(sum_q[25:11]);
   end

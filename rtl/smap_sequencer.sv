@@ -7,6 +7,7 @@
 module smap_sequencer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        start_take,
   input  logic [11:0] start_symbols,
@@ -84,6 +85,14 @@ module smap_sequencer (
   logic [1:0]  plan_ltf;
   logic [9:0]  broadcast_lead;
 
+  logic        slot_load;
+  logic        close_load;
+  logic        packet_clk;
+  logic        slot_clk;
+  logic        close_clk;
+  logic        plan_clk;
+  logic        command_clk;
+
   function automatic logic starts_field(input logic [12:0] x);
     return (x == 13'd0) || (x == 13'd2) || (x >= 13'd4);
   endfunction
@@ -111,11 +120,36 @@ module smap_sequencer (
   assign data_slot = pkt_gf ? 4'(ltf_count + 3'd5) : 4'(ltf_count + 4'd8);
   assign last_slot = 13'(data_slot) + 13'(pkt_symbols) - 13'd1;
 
-  // packet parameters and cycle count
+  // cycle count
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       packet_open <= 1'b0;
       now <= 22'd0;
+    end else begin
+      if (start_take) begin
+        packet_open <= 1'b1;
+        now <= 22'd1;
+      end else if (packet_open) begin
+        now <= now + 22'd1;
+        if (packet_close) begin
+          packet_open <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Packet parameters. A reset that is low from power-up shows no falling edge
+  // in simulation, so the gates of registers with a reset stay open while it
+  // is low.
+  smap_clock_gate u_gate_packet (
+    .clk         (clk),
+    .enable      (start_take || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (packet_clk)
+  );
+
+  always_ff @(posedge packet_clk or negedge rst_n) begin
+    if (!rst_n) begin
       pkt_gf <= 1'b0;
       pkt_bw40 <= 1'b0;
       pkt_sgi <= 1'b0;
@@ -124,22 +158,13 @@ module smap_sequencer (
       pkt_ht_csd <= 28'd0;
       pkt_leg_csd <= 16'd0;
     end else begin
-      if (start_take) begin
-        packet_open <= 1'b1;
-        now <= 22'd1;
-        pkt_gf <= ctrl_gf;
-        pkt_bw40 <= ctrl_bw40;
-        pkt_sgi <= ctrl_sgi;
-        pkt_nsts_m1 <= ctrl_nsts_m1;
-        pkt_symbols <= start_symbols;
-        pkt_ht_csd <= ht_csd;
-        pkt_leg_csd <= leg_csd;
-      end else if (packet_open) begin
-        now <= now + 22'd1;
-        if (packet_close) begin
-          packet_open <= 1'b0;
-        end
-      end
+      pkt_gf <= ctrl_gf;
+      pkt_bw40 <= ctrl_bw40;
+      pkt_sgi <= ctrl_sgi;
+      pkt_nsts_m1 <= ctrl_nsts_m1;
+      pkt_symbols <= start_symbols;
+      pkt_ht_csd <= ht_csd;
+      pkt_leg_csd <= leg_csd;
     end
   end
 
@@ -181,31 +206,60 @@ module smap_sequencer (
     endcase
   end
 
-  // slot ticks
+  // Slot ticks. A start word is taken only while no packet is open, so it never
+  // meets a tick.
+  assign slot_load = start_take || tick;
+  assign close_load = tick && read_valid && (read_slot == last_slot);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      slot <= 13'd0;
-      next_tick <= 22'd0;
       plan <= 1'b0;
       close_armed <= 1'b0;
-      close_time <= 22'd0;
     end else begin
-      plan <= start_take || tick;
+      plan <= slot_load;
       if (start_take) begin
-        slot <= 13'd0;
-        next_tick <= 22'd532;
         close_armed <= 1'b0;
-      end else if (tick) begin
-        slot <= slot + 13'd1;
-        next_tick <= next_tick + 22'(slot_length);
-        if (read_valid && (read_slot == last_slot)) begin
-          close_armed <= 1'b1;
-          close_time <= next_tick + 22'd18 + 22'(last_sample);
-        end
+      end else if (close_load) begin
+        close_armed <= 1'b1;
       end
       if (packet_close) begin
         close_armed <= 1'b0;
       end
+    end
+  end
+
+  smap_clock_gate u_gate_slot (
+    .clk         (clk),
+    .enable      (slot_load || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot <= 13'd0;
+      next_tick <= 22'd0;
+    end else if (start_take) begin
+      slot <= 13'd0;
+      next_tick <= 22'd532;
+    end else begin
+      slot <= slot + 13'd1;
+      next_tick <= next_tick + 22'(slot_length);
+    end
+  end
+
+  smap_clock_gate u_gate_close (
+    .clk         (clk),
+    .enable      (close_load || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (close_clk)
+  );
+
+  always_ff @(posedge close_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      close_time <= 22'd0;
+    end else begin
+      close_time <= next_tick + 22'd18 + 22'(last_sample);
     end
   end
 
@@ -220,14 +274,19 @@ module smap_sequencer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (tick) begin
-      bc_rd_half <= read_half;
-      bc_rd_count <= pkt_bw40 ? (small_slot ? 8'd144 : 8'd160) : (small_slot ? 8'd72 : 8'd80);
-      bc_rd_offset <= pkt_bw40 ? {read_offset, 1'b0} : {1'b0, read_offset};
-      bc_rd_legacy <= !pkt_gf && (read_slot <= 13'd6);
-      bc_xf_half <= slot_half(slot);
-    end
+  smap_clock_gate u_gate_command (
+    .clk         (clk),
+    .enable      (tick),
+    .test_enable (scan_en),
+    .gated_clk   (command_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
+    bc_rd_half <= read_half;
+    bc_rd_count <= pkt_bw40 ? (small_slot ? 8'd144 : 8'd160) : (small_slot ? 8'd72 : 8'd80);
+    bc_rd_offset <= pkt_bw40 ? {read_offset, 1'b0} : {1'b0, read_offset};
+    bc_rd_legacy <= !pkt_gf && (read_slot <= 13'd6);
+    bc_xf_half <= slot_half(slot);
   end
 
   assign bc_rd_size = pkt_bw40;
@@ -283,25 +342,36 @@ module smap_sequencer (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bc_armed <= 1'b0;
-      bc_time <= 22'd0;
     end else begin
       if (plan) begin
         bc_armed <= plan_valid;
-        bc_time <= next_tick - 22'(broadcast_lead);
       end else if (bc_go || !packet_open) begin
         bc_armed <= 1'b0;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (plan) begin
-      field_kind <= plan_kind;
-      field_legacy <= plan_legacy;
-      field_first_mapped <= (plan_slot == (pkt_gf ? 4'd0 : 4'd7)) && (slot < 13'd8);
-      field_half <= slot_half(slot);
-      field_ltf <= plan_ltf;
+  smap_clock_gate u_gate_plan (
+    .clk         (clk),
+    .enable      (plan || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (plan_clk)
+  );
+
+  always_ff @(posedge plan_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bc_time <= 22'd0;
+    end else begin
+      bc_time <= next_tick - 22'(broadcast_lead);
     end
+  end
+
+  always_ff @(posedge plan_clk) begin
+    field_kind <= plan_kind;
+    field_legacy <= plan_legacy;
+    field_first_mapped <= (plan_slot == (pkt_gf ? 4'd0 : 4'd7)) && (slot < 13'd8);
+    field_half <= slot_half(slot);
+    field_ltf <= plan_ltf;
   end
 
   assign bc_go = bc_armed && packet_open && (now == bc_time);
