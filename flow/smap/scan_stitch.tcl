@@ -6,7 +6,7 @@ set ::scan_buffer sg13g2_buf_2
 set block [ord::get_db_block]
 set ::scan_band [ord::microns_to_dbu $band_height]
 
-# clock port that a flop hangs from, through buffers and inverters
+# clock port that a flop hangs from, through buffers, inverters and clock gates
 proc clock_root {inst} {
     set net [[$inst findITerm CLK] getNet]
     while {$net ne "NULL"} {
@@ -17,6 +17,11 @@ proc clock_root {inst} {
         }
         if {$driver eq ""} break
         set net "NULL"
+        set gate_clock [$driver findITerm CLK]
+        if {$gate_clock ne "NULL"} {
+            set net [$gate_clock getNet]
+            continue
+        }
         foreach iterm [$driver getITerms] {
             if {[$iterm isInputSignal]} { set net [$iterm getNet] }
         }
