@@ -52,8 +52,15 @@ chain-synth: $(CHAIN_NETLIST)
 $(CHAIN_NETLIST): $(CHAIN_FILES) $(CHAIN_CONSTRAINTS) tools/synth.tcl
 	$(call synthesize,smap_chain,$@,$(CHAIN_FILES),$(CHAIN_SDC))
 
+# The outline stays that of release 1.0, sized at 53% from its netlist, so
+# that the top, the partition's pins and its budgets stay as they were. The
+# clock gates took away the enable multiplexers, so the netlist now starts
+# a little below 53% in it.
+CHAIN_CORE = 902.88 1175.58
+
 $(CHAIN)/floorplan.mk $(CHAIN)/floorplan.tcl &: $(CHAIN_NETLIST) flow/floorplan.py
-	python3 flow/floorplan.py --netlist $< --lef $(SYNTH_LEFS) --make $(CHAIN)/floorplan.mk --tcl $(CHAIN)/floorplan.tcl
+	python3 flow/floorplan.py --netlist $< --lef $(SYNTH_LEFS) --make $(CHAIN)/floorplan.mk --tcl $(CHAIN)/floorplan.tcl \
+	    --core $(CHAIN_CORE)
 
 chain-place: $(CHAIN_PLACED)
 
@@ -87,7 +94,7 @@ $(CHAIN_GRT): $(CHAIN_CTS) flow/smap_chain/global_route.tcl
 	$(call layout_script,$(CHAIN_CONFIG),$(CHAIN_ORFS),flow/export.tcl,export_grt,$(CHAIN_LAYOUT_VARS) \
 	    EXPORT_STAGE=5_1_grt EXPORT_DIR=$(dir $@)) > /dev/null
 
-$(CHAIN_ROUTED): $(CHAIN_GRT)
+$(CHAIN_ROUTED): $(CHAIN_GRT) flow/smap_chain/route_repair.tcl
 	$(call layout,$(CHAIN_CONFIG),$(CHAIN_ORFS),do-5_2_route $(CHAIN_LAYOUT_VARS))
 	$(call layout_script,$(CHAIN_CONFIG),$(CHAIN_ORFS),flow/export.tcl,export_route,$(CHAIN_LAYOUT_VARS) \
 	    EXPORT_STAGE=5_2_route EXPORT_SDC=5_1_grt EXPORT_DIR=$(dir $@)) > /dev/null
@@ -181,6 +188,7 @@ check-floorplan-case:
 
 include flow/smap/top.mk
 include flow/checks.mk
+include flow/power.mk
 include flow/flat.mk
 include flow/pictures.mk
 
