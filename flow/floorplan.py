@@ -79,6 +79,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--make", required=True, help="make include to write")
     parser.add_argument("--tcl", required=True, help="Tcl file to write")
+    parser.add_argument("--core", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
+                        help="a fixed core outline in um, in place of the one sized from the netlist")
     args = parser.parse_args()
 
     sizes = read_lef_sizes(args.lef)
@@ -98,6 +100,10 @@ def main():
     core_area = (cell_area + macro_area) / UTILIZATION
     width = snap(math.sqrt(core_area / ASPECT), SITE_WIDTH)
     height = snap(width * ASPECT, ROW_HEIGHT)
+    if args.core:
+        width = snap(args.core[0], SITE_WIDTH)
+        height = snap(args.core[1], ROW_HEIGHT)
+    utilization = (cell_area + macro_area) / (width * height)
     widest = max(sizes[m][0] for m, _ in macros) + 2 * HALO
     if width < widest:
         sys.exit(f"floorplan: core width {width:.2f} um leaves no halo beside a {widest - 2 * HALO:.2f} um macro")
@@ -146,7 +152,7 @@ def main():
         settings = {
             "cell_area": f"{cell_area:.1f}",
             "macro_area": f"{macro_area:.1f}",
-            "utilization": f"{UTILIZATION}",
+            "utilization": f"{utilization:.3f}",
             "die": "{" + text(die) + "}",
             "core": "{" + text(core) + "}",
             "halo": f"{HALO}",
@@ -167,7 +173,7 @@ def main():
             out.write(f"set floorplan({key}) {value}\n")
 
     print(f"floorplan: cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, "
-          f"core {width:.2f} x {height:.2f} um at {UTILIZATION:.0%}")
+          f"core {width:.2f} x {height:.2f} um at {utilization:.1%}")
 
 
 if __name__ == "__main__":
