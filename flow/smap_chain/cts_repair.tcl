@@ -18,8 +18,13 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*" 
     }
 }
 
-# Slew, with the margin of SLEW_MARGIN
+# Slew, with the margin of SLEW_MARGIN, and no wire longer than 300 um from
+# one driver. Single-size gates of the readout and transform drove nets of
+# 450 um and more across the macro rows; routed round a macro's end they
+# broke their slew limit by up to 0.43 ns, and the repair after routing does
+# not cut a routed net for length.
 repair_design_helper
+repair_design -max_wire_length 300 -slew_margin $::env(SLEW_MARGIN)
 repair_timing_helper
 detailed_placement
 check_placement -verbose
