@@ -127,10 +127,11 @@ module smap_chain #(
     end
   end
 
-  // readout command
+  // readout command, its gate open in reset as well, since a reset that is
+  // low from power-up shows no falling edge in simulation
   smap_clock_gate u_gate_readout_command (
     .clk         (clk),
-    .enable      (bc_rd_start),
+    .enable      (bc_rd_start || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (readout_command_clk)
   );

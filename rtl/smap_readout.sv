@@ -152,10 +152,12 @@ module smap_readout (
   end
 
   // The sample register also opens in the cycle after a sample, so that the
-  // data returns to zero with the strobe.
+  // data returns to zero with the strobe, and while rst_n is low: a reset that
+  // is low from power-up shows no falling edge in simulation, and the register
+  // must read zero from the reset on.
   smap_clock_gate u_gate_sample (
     .clk         (clk),
-    .enable      (fire_d2 || smp_valid),
+    .enable      (fire_d2 || smp_valid || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (sample_clk)
   );
