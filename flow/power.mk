@@ -26,7 +26,7 @@ POWER_TOP_UNITS = --unit 'feedthrough=^rxf_(west|out)$$' --unit 'branch register
     --unit 'stream banks=^u_bank[0-9]\.' --unit 'partitions=^u_chain[0-9]$$' \
     --unit 'resets=^(u_core_sync|u_core_reset|u_chain_reset[0-9]|u_apb_sync)\.'
 
-.PHONY: power-estimate power-estimate-case
+.PHONY: power-estimate power-estimate-case power-report
 
 $(POWER_COUNTS): scripts/power_probe.sv tb/smap_tb.sv $(POWER_MODELS)
 	rm -rf $(POWER_PROBE) && mkdir -p $(POWER_PROBE)/release
@@ -46,6 +46,17 @@ power-estimate: $(POWER_COUNTS)
 	$(POWER_ESTIMATE) $(POWER_TOP_SIGNOFF) --liberty $(POWER_LIBERTY) --counts $(POWER_COUNTS) $(POWER_TOP_UNITS) \
 	    --block smap_chain=$(POWER)/smap_chain/estimate.json --target-mw $(POWER_TOP_TARGET_MW) --out $(POWER)/smap > /dev/null
 	for level in smap_chain smap; do sed -n '/^Measures/,$$p' $(POWER)/$$level/estimate.txt; done
+
+# The same tables of the levels as signed off now, by part and by unit,
+# without the probe of release 1.0's registers
+POWER_REPORT = $(POWER)/signoff
+
+power-report:
+	$(POWER_ESTIMATE) $(POWER_CHAIN_SIGNOFF) --liberty $(POWER_LIBERTY) $(POWER_CHAIN_UNITS) \
+	    --out $(POWER_REPORT)/smap_chain > /dev/null
+	$(POWER_ESTIMATE) $(POWER_TOP_SIGNOFF) --liberty $(POWER_LIBERTY) $(POWER_TOP_UNITS) \
+	    --block smap_chain=$(POWER_REPORT)/smap_chain/estimate.json --out $(POWER_REPORT)/smap > /dev/null
+	for level in smap_chain smap; do sed -n '/^By part/,/^Register groups/p' $(POWER_REPORT)/$$level/estimate.txt; done
 
 # One line of the power table broken must fail on that line, and every tenth
 # row left out must fail the comparison with report.json.
