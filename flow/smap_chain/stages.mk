@@ -8,7 +8,7 @@ export CTS_BUF_DISTANCE = 100
 # timing repair behind the tree, against the mode SDC read again
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/smap_chain/cts_repair.tcl
-export MODE_SDC = constraints/smap_chain.func.sdc
+export MODE_SDC = flow/smap_chain/layout.sdc
 export SETUP_SLACK_MARGIN = 0.05
 # Hold into the SRAM inputs needs this margin to stay met once the wires
 # are extracted.
