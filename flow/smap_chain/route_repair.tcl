@@ -21,7 +21,8 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 repair_design_helper
-repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -verbose
+# Buffers stay, since removing them took the buffer off a scan input port.
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -skip_buffer_removal -verbose
 detailed_placement
 check_placement -verbose
 

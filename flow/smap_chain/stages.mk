@@ -22,9 +22,10 @@ export SLEW_MARGIN = 20
 export PRE_GLOBAL_ROUTE_TCL = flow/smap_chain/global_route.tcl
 
 # setup repair on the extracted routed wires, whose nominal RC lies about 12%
-# under the sign-off's slow corner, hence the wider margin
+# under the sign-off's slow corner: a transform path that this repair left at
+# +0.26 ns read -0.07 ns at sign-off, hence the wide margin
 export POST_DETAIL_ROUTE_TCL = flow/smap_chain/route_repair.tcl
-export ROUTE_SETUP_MARGIN = 0.15
+export ROUTE_SETUP_MARGIN = 0.35
 
 # Fill cells only. Decap cells break Metal1 spacing beside some cells.
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
