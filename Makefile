@@ -38,7 +38,7 @@ CHAIN_RESULTS = $(CHAIN_ORFS)/results/ihp-sg13g2/smap_chain/base
 CHAIN_LOGS = $(CHAIN_ORFS)/logs/ihp-sg13g2/smap_chain/base
 CHAIN_CONFIG = flow/smap_chain/config.mk
 CHAIN_SCRIPTS = $(addprefix flow/smap_chain/,scan_replace.tcl pins.tcl macros.tcl tapcell.tcl pdn.tcl \
-    tracks.tcl fastroute.tcl scan_stitch.tcl global_place.tcl layout.sdc) flow/gate_place.tcl $(CHAIN_CONFIG)
+    tracks.tcl fastroute.tcl scan_stitch.tcl global_place.tcl) flow/gate_place.tcl $(CHAIN_CONFIG)
 CHAIN_STAGES = flow/smap_chain/stages.mk
 CHAIN_PLACED = $(CHAIN)/place/smap_chain.def
 CHAIN_LAYOUT_VARS = CHAIN_NETLIST=$(abspath $(CHAIN_NETLIST)) FLOORPLAN_MK=$(CHAIN)/floorplan.mk \

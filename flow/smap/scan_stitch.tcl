@@ -59,17 +59,6 @@ proc with_second_stages {chain second_of} {
     return $order
 }
 
-# A flop that drives a partition pin shifts on through a buffer beside it,
-# so that its output never carries a long scan wire on top of its budget: a
-# branch register's hop of 940 um to the east column had put 138 fF on its
-# matrix-word pin and 0.03 ns over the budget there.
-proc drives_partition {net} {
-    foreach iterm [$net getITerms] {
-        if {[[[$iterm getInst] getMaster] isBlock]} { return 1 }
-    }
-    return 0
-}
-
 proc link {order first_net} {
     set previous $first_net
     foreach inst $order {
@@ -77,19 +66,9 @@ proc link {order first_net} {
         $shift_in disconnect
         $shift_in connect $previous
         set previous [[$inst findITerm Q] getNet]
-        if {[drives_partition $previous]} {
-            set name "scan_tap_[incr ::scan_taps]"
-            set tap_net [odb::dbNet_create [ord::get_db_block] $name]
-            set buffer [new_buffer $name $previous $tap_net]
-            lassign [$inst getLocation] x y
-            $buffer setLocation $x $y
-            $buffer setPlacementStatus PLACED
-            set previous $tap_net
-        }
     }
     return $previous
 }
-set ::scan_taps 0
 
 # The buffers stay through later repair, which otherwise removes the one at
 # scan_in[4] and leaves that port meeting a flop directly.

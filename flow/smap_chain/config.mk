@@ -5,7 +5,7 @@ export DESIGN_NICKNAME = smap_chain
 export PLATFORM = ihp-sg13g2
 
 export SYNTH_NETLIST_FILES = $(CHAIN_NETLIST)
-export SDC_FILE = flow/smap_chain/layout.sdc
+export SDC_FILE = constraints/smap_chain.func.sdc
 
 # memories
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram

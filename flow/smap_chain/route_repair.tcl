@@ -21,8 +21,7 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 repair_design_helper
-# Buffers stay, since removing them took the buffer off a scan input port.
-repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -skip_buffer_removal -verbose
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
 

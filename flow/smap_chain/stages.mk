@@ -8,7 +8,7 @@ export CTS_BUF_DISTANCE = 100
 # timing repair behind the tree, against the mode SDC read again
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/smap_chain/cts_repair.tcl
-export MODE_SDC = flow/smap_chain/layout.sdc
+export MODE_SDC = constraints/smap_chain.func.sdc
 export SETUP_SLACK_MARGIN = 0.05
 # Hold into the SRAM inputs needs this margin to stay met once the wires
 # are extracted.
@@ -22,10 +22,9 @@ export SLEW_MARGIN = 20
 export PRE_GLOBAL_ROUTE_TCL = flow/smap_chain/global_route.tcl
 
 # setup repair on the extracted routed wires, whose nominal RC lies about 12%
-# under the sign-off's slow corner: a transform path that this repair left at
-# +0.26 ns read -0.07 ns at sign-off, hence the wide margin
+# under the sign-off's slow corner, hence the wider margin
 export POST_DETAIL_ROUTE_TCL = flow/smap_chain/route_repair.tcl
-export ROUTE_SETUP_MARGIN = 0.35
+export ROUTE_SETUP_MARGIN = 0.15
 
 # Fill cells only. Decap cells break Metal1 spacing beside some cells.
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
