@@ -19,7 +19,9 @@ RTL freeze
 
 The RTL is frozen at commit f080c9d, after the first routed runs and sign-off
 of both levels. From here on an RTL change needs a reason from a report, a
-worked case or a failing test, and is recorded with it in ``runs/``.
+worked case or a failing test, and is recorded with it in ``runs/``. The
+clock gates and SRAM enables of release 1.1 take their reason from the power
+estimate of release 1.0 (:doc:`power`).
 
 Levels and names
 ----------------
@@ -222,6 +224,41 @@ selects the reset pin, because a scan register driving a reset tree would
 otherwise clear the chains during shift. The synchronizers and multiplexers are
 in ``smap_reset_sync``; single-bit crossings use ``smap_sync``; clock gates use
 ``smap_clock_gate``, whose test enable is driven high in shift.
+
+Clock gating
+~~~~~~~~~~~~
+
+Nearly all register power of release 1.0 was clocking of registers that
+held their value, so in release 1.1 every group of 8 bits or more that shares
+a load enable and holds in a good share of the workload's cycles sits behind
+one ``smap_clock_gate``. The gate is the kit's latch gate with a test enable
+(``sg13g2_slgcp_1``). Its latch takes the enable while the clock is low, so
+the enable means exactly what the load condition of the same cycle meant
+before, and the register's own multiplexer goes. The test enable is
+``scan_en`` at both levels, so every register shifts in scan mode and the
+chains keep their lengths. Gates of registers with a reset also open while
+the reset is low, because a reset that is low from power-up shows no falling
+edge in simulation and the gated register would otherwise miss it. The
+feedthrough registers move every cycle and stay ungated. The partition has
+37 gates over 1,483 of its 1,718 registers, the top 40 gates.
+
+After global placement each gate moves to the register nearest the centre of
+its registers, since the placer leaves it beside its enable logic. The tree
+builder balances the branches behind gates against the rest of the tree,
+counting each gate's own tree below it. In the partition's release layout
+(chain-final-8) the gated registers' mean arrival per gate lies between
+0.046 ns before and 0.084 ns after the mean of the free registers at the slow
+corner, register skew is 0.189 ns (0.158 ns in release 1.0), and the clock
+wire has grown from 37,573 to 71,055 um, since every gate has a tree of its
+own. The clock report of each layout lists every gate with its registers,
+its distance from their centre and their offset.
+
+Two reads of a macro are left out. One word of the active matrix copy holds
+the coefficients of two streams of one tone, and the broadcast sends the
+streams of a tone one after another, so the second read of a word is skipped
+and its output register holds the word. The active copy is never written,
+and the held word is dropped at a swap and at a map start. At the top a stream
+bank is no longer read for an underrun or for the point just read.
 
 The APB crossing is a four-phase handshake. The request and acknowledge
 registers are reset by their own domain's reset; the address, write data and

@@ -342,6 +342,31 @@ matrix write inputs and the bank port registers at the partition, and the
 branch matrix words, the point port and sequencer timers and the stream
 bank registers at the top.
 
+Power at release 1.1
+--------------------
+
+The gates and the skipped matrix reads went in as the estimate proposed
+(:doc:`plan`, "Clock gating"). Sign-off's power check of release 1.1
+(chain-final-8, top-final-8), in mW:
+
+======================= ========== ============ =============== ======= =======
+level                   sequential clock tree   combinational   SRAM    total
+======================= ========== ============ =============== ======= =======
+``smap_chain``          7.09       2.90         5.05            7.02    22.07
+``smap``, own part      5.57       3.27         2.58            3.63    15.04
+``smap``                                                                103.30
+======================= ========== ============ =============== ======= =======
+
+Against the estimate, the partition came out 1.5 mW above the 20.6 mW of
+gating and SRAM enables and 0.2 mW below the 22.2 mW without the leaf
+buffers, since each gate carries a tree of its own below it: the
+partition's clock wire grew from 37,573 to 71,055 um. The skipped matrix
+reads took 1.46 mW off the SRAMs against the estimate's 1.31 mW. At the top
+the stream banks saved nothing, as the estimate said, because the workload
+has no underrun and no greenfield HT-SIG. ``make power-report`` gives the
+tables by part and by unit of the current sign-off runs; the README compares
+them with release 1.0.
+
 Running it
 ----------
 

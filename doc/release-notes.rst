@@ -1,6 +1,62 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 is commit 2f954e5. It cuts workload power with clock gates and
+memory enables: the partition draws 22.07 mW on the workload run at the
+typical corner (28.69 mW in 1.0, 23.1% less) and the top with its four
+partitions 103.30 mW (137.32 mW, 24.8% less), against the targets of 22.9 and
+109.8 mW. The release run built both levels with ``make signoff`` from a
+clean checkout with an empty ``build/`` (19 min 20 s) and wrote the hand-off
+package with ``make handoff``; its reports are in ``runs/release-1.1/``.
+
+What changed
+~~~~~~~~~~~~
+
+* Clock gates: 37 in the partition over 1,483 of its 1,718 registers, and 40
+  at the top, each the kit's latch gate with its test enable on ``scan_en``
+  (:doc:`plan`, "Clock gating"). Gates of registers with a reset open while
+  the reset is low.
+* The active matrix copy is read once for the two streams that share a word,
+  which halves its reads. A stream bank is not read for an underrun or for
+  the point just read.
+* The partition's outline is that of 1.0; its netlist is 2% smaller, so it
+  starts at 52.1% utilization in it.
+* Layout: each gate sits at the register nearest the centre of its
+  registers; the partition's routed wires are extracted and repaired for
+  slew and setup; no wire of over 300 um hangs on one driver.
+* ``make power-estimate`` (the estimate from a release's sign-off runs,
+  :doc:`power`), ``make power-report`` and ``make drc-extra``.
+
+What is signed off
+~~~~~~~~~~~~~~~~~~
+
+=========== ============================ ========================================
+level       sign-off                     run
+=========== ============================ ========================================
+smap_chain  SIGNOFF PASS, 29 checks      chain-final-8, recorded in 2f954e5
+smap        SIGNOFF PASS, 30 checks      top-final-8, recorded in 2f954e5
+=========== ============================ ========================================
+
+The release run gave the same layouts and figures. Flat timing meets setup
+(+0.211 ns) and hold (+0.010 ns) in both modes at both corners. The top
+passed the kit's extra DRC rules with no marker (``make drc-extra``).
+
+What is open
+~~~~~~~~~~~~
+
+Four partition port groups miss budget version 2 at their worst instance in
+the flat run: ``mw_*`` by 0.031 ns, ``ft_in`` by 0.149 ns, ``ft_out`` by
+0.385 ns and ``scan_out`` by 0.377 ns. The last three are stages that run
+from one instance into the next, whose part inside the partition its own
+sign-off does not hold. Holding them to the neighbours' budgets met them in
+the partition but overflowed the top's feedthrough columns at global route,
+so the release keeps the layouts that passed at both levels. The rows in
+``signoff/pending`` give each figure and cause, and the comparison of the
+views with the flat run stands there as in 1.0.
+
 Release 1.0
 -----------
 
@@ -30,8 +86,13 @@ netlists, hash for hash, as the recorded runs. The project's own checks pass
 on it: scan shift through the partition's four chains and the top's five,
 the four-state reset check on RTL and netlist, flat timing in both modes at
 both corners, the targets that sign-off does not measure (11 of 11) and the
-one-database check (15 of 15). The kit's extra DRC rules are not run at
-either level, as at a release of over 10,000 cells.
+one-database check (15 of 15). The partition's whole sign-off runs include
+the kit's extra DRC rules, and only its ``--release`` run leaves them out, as
+the release bars do over 10,000 cells. At the top the extra rules are off in
+the sign-off configuration, for their run time of over an hour on this die.
+The first whole run of the top with them on (top-final-1) had shown 6,144
+``metal1_pin_Offgrid`` markers on the Metal1 pins of the kit's SRAM cells
+nested in the partition, which the top now checks only as a black box.
 
 Targets
 ~~~~~~~

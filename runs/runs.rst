@@ -250,3 +250,124 @@ the clock tree use ideal clocks.
      - 0
      - same DEF and netlists as chain-final-3 and top-final-6
      - :doc:`release-1.0/README`
+   * - chain-final-4
+     - smap_chain
+     - b8a3a53
+     - sign-off, first gated layout
+     - -0.326
+     - -0.515
+     - +0.068
+     - 0
+     - 0
+     - die 1,067,651 (outline from the smaller netlist)
+     - :doc:`2026-12-23-release-1.1`
+   * - chain-final-5
+     - smap_chain
+     - b19f023 without the last two changes
+     - sign-off
+     - +0.216
+     - 0
+     - +0.065
+     - 0
+     - 0
+     - 3 pins over their slew limit
+     - :doc:`2026-12-23-release-1.1`
+   * - chain-final-6
+     - smap_chain
+     - b19f023
+     - sign-off
+     - met
+     - 0
+     - met
+     - 0
+     - 0
+     - slew 0.43 ns over on one net
+     - :doc:`2026-12-23-release-1.1`
+   * - chain-final-7
+     - smap_chain
+     - 9f0f348
+     - whole sign-off, SIGNOFF PASS, 22.23 mW
+     - +0.551
+     - 0
+     - +0.071
+     - 0
+     - 0
+     - die 1,086,490
+     - :doc:`2026-12-23-release-1.1`
+   * - top-final-7
+     - smap
+     - 9f0f348
+     - sign-off stopped, gate-level runs 11 of 22
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - 5,738,000
+     - :doc:`2026-12-23-release-1.1`
+   * - chain-final-8
+     - smap_chain
+     - fcf05c7
+     - whole sign-off, SIGNOFF PASS, 22.07 mW, recorded
+     - +0.623
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - die 1,086,490
+     - :doc:`2026-12-23-release-1.1`
+   * - top-final-8
+     - smap
+     - fcf05c7
+     - whole sign-off, SIGNOFF PASS, 103.3 mW, recorded
+     - +0.223
+     - 0
+     - +0.075
+     - 0
+     - 0
+     - 5,738,000
+     - :doc:`2026-12-23-release-1.1`
+   * - flat-7
+     - smap_chain and smap
+     - fcf05c7
+     - flat timing, routed
+     - +0.211
+     - 0
+     - +0.010
+     - n/a
+     - n/a
+     - 4 port groups over version 2
+     - :doc:`2026-12-23-release-1.1`
+   * - chain-final-9
+     - smap_chain
+     - 5fe2717
+     - sign-off
+     - -0.074
+     - -0.074
+     - +0.081
+     - 0
+     - 0
+     - no buffer at scan_in[0]
+     - :doc:`2026-12-23-release-1.1`
+   * - chain-final-10
+     - smap_chain
+     - f047d18
+     - whole sign-off, SIGNOFF PASS, 21.80 mW
+     - +0.345
+     - 0
+     - +0.072
+     - 0
+     - 0
+     - die 1,086,490
+     - :doc:`2026-12-23-release-1.1`
+   * - top-final-9, top-final-10
+     - smap
+     - 5fe2717, f047d18
+     - global route failed
+     - n/a
+     - n/a
+     - n/a
+     - 426%, then 159% in the feedthrough columns
+     - n/a
+     - 5,738,000
+     - :doc:`2026-12-23-release-1.1`
