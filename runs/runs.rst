@@ -371,3 +371,14 @@ the clock tree use ideal clocks.
      - n/a
      - 5,738,000
      - :doc:`2026-12-23-release-1.1`
+   * - release-1.1
+     - smap_chain and smap
+     - 2f954e5, clean checkout, empty build/
+     - make signoff and make handoff, SIGNOFF PASS at both levels, also under the release bars
+     - +0.211 (flat)
+     - 0
+     - +0.010 (flat)
+     - as chain-final-8 and top-final-8
+     - 0
+     - same exported DEF and figures as chain-final-8 and top-final-8
+     - :doc:`release-1.1/README`

@@ -34,9 +34,19 @@ port groups over budget version 2 at their worst instance (``mw_*``,
 Release bars
 ------------
 
-See ``release_bars.txt`` for ``signoff run signoff/smap_chain.toml
---release`` and ``signoff run signoff/smap.toml --release`` on the same
-layouts.
+``signoff run signoff/smap_chain.toml --release`` and ``signoff run
+signoff/smap.toml --release`` on the same layouts (``release_bars.txt``):
+
+=========== =========================================== =======================
+level       verdict                                     open under the bars
+=========== =========================================== =======================
+smap_chain  SIGNOFF PASS, 29 passed                     nothing
+smap        SIGNOFF PASS, 30 passed                     nothing
+=========== =========================================== =======================
+
+The bars include the ``record`` comparison with ``runs/signoff.csv``, which
+passed (16 of 16 figures at the partition). They leave the kit's extra DRC
+rules out at both levels, since both are over 10,000 cells.
 
 The kit's extra DRC rules
 -------------------------
