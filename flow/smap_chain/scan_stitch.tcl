@@ -22,6 +22,33 @@ set flops [lsort -integer -index 0 $flops]
 set total [llength $flops]
 if {$total < $chain_count} { error "scan_stitch: $total scan flops for $chain_count chains" }
 
+# Each chain starts at the flop nearest its scan_in pin, because that stage
+# belongs to the previous instance's scan_out budget. The serpentine alone
+# started chain 0 at the south edge, 1,190 um from the pin.
+proc distance {inst bterm} {
+    lassign [$inst getLocation] x y
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}
+}
+set heads {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set port_in [$block findBTerm "scan_in\[$chain\]"]
+    set nearest -1
+    set best ""
+    for {set index 0} {$index < [llength $flops]} {incr index} {
+        set inst [lindex $flops $index 2]
+        set reach [distance $inst $port_in]
+        if {$best eq "" || $reach < $best} {
+            set best $reach
+            set nearest $index
+        }
+    }
+    lappend heads [lindex $flops $nearest 2]
+    set flops [lreplace $flops $nearest $nearest]
+    puts "scan_stitch: chain $chain starts at [[lindex $heads end] getName], [ord::dbu_to_microns $best] um from scan_in\[$chain\]"
+}
+set rest [llength $flops]
+
 proc place_near {inst bterm} {
     set box [[lindex [$bterm getBPins] 0] getBBox]
     $inst setLocation [$box xMin] [$box yMin]
@@ -43,8 +70,8 @@ proc release_port {bterm} {
 
 set first 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set last [expr {($chain + 1) * $total / $chain_count}]
-    set members [lrange $flops $first [expr {$last - 1}]]
+    set last [expr {($chain + 1) * $rest / $chain_count}]
+    set members [concat [list [list 0 0 [lindex $heads $chain]]] [lrange $flops $first [expr {$last - 1}]]]
     set first $last
 
     # scan input, through a buffer at the port
