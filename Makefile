@@ -94,7 +94,7 @@ $(CHAIN_GRT): $(CHAIN_CTS) flow/smap_chain/global_route.tcl
 	$(call layout_script,$(CHAIN_CONFIG),$(CHAIN_ORFS),flow/export.tcl,export_grt,$(CHAIN_LAYOUT_VARS) \
 	    EXPORT_STAGE=5_1_grt EXPORT_DIR=$(dir $@)) > /dev/null
 
-$(CHAIN_ROUTED): $(CHAIN_GRT) flow/smap_chain/route_repair.tcl
+$(CHAIN_ROUTED): $(CHAIN_GRT) flow/smap_chain/route_repair.tcl flow/smap_chain/stages.sdc
 	$(call layout,$(CHAIN_CONFIG),$(CHAIN_ORFS),do-5_2_route $(CHAIN_LAYOUT_VARS))
 	$(call layout_script,$(CHAIN_CONFIG),$(CHAIN_ORFS),flow/export.tcl,export_route,$(CHAIN_LAYOUT_VARS) \
 	    EXPORT_STAGE=5_2_route EXPORT_SDC=5_1_grt EXPORT_DIR=$(dir $@)) > /dev/null

@@ -22,6 +22,19 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design_helper
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -verbose
+
+# Stages between two instances come last, with no cell sized down, so that
+# the other paths keep the slack that the repair above left them. Read any
+# earlier, these constraints set the slack to which every path was sized,
+# and one transform path ended 0.16 ns short at sign-off. The stages are
+# few and short, so the repair may spend more area on them than it would by
+# default. The reference pin of their delays needs the tree's flag.
+set ::clock_tree_built 1
+read_sdc $::env(STAGE_SDC)
+report_worst_slack -max
+set_opt_config -area_per_period 30
+repair_timing -setup -skip_size_down -skip_buffer_removal -setup_margin 0.05 -verbose
+repair_timing -hold -hold_margin 0.1 -verbose
 detailed_placement
 check_placement -verbose
 

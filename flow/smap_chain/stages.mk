@@ -25,6 +25,7 @@ export PRE_GLOBAL_ROUTE_TCL = flow/smap_chain/global_route.tcl
 # under the sign-off's slow corner, hence the wider margin
 export POST_DETAIL_ROUTE_TCL = flow/smap_chain/route_repair.tcl
 export ROUTE_SETUP_MARGIN = 0.15
+export STAGE_SDC = flow/smap_chain/stages.sdc
 
 # Fill cells only. Decap cells break Metal1 spacing beside some cells.
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

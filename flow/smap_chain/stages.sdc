@@ -1,0 +1,34 @@
+# Stages between two instances, held to what the neighbours' budgets leave
+# the partition's own part
+#
+# The ft_out of one instance drives the ft_in of the next, and its scan_out
+# the next one's scan_in, so the partition's part of such a stage must fit
+# the neighbour's budget as well as its own. Sign-off of the partition alone
+# sees only the outside's share, and repair had sized these stages down until
+# they took up to 0.39 ns more than the neighbour's budget in the flat run.
+# These lines are read on top of the functional mode's constraints, in the
+# last repair on the routed wires only: read earlier, they set the slack that
+# every other path is sized to.
+
+source /opt/signoff/sdc.tcl
+
+set inside [at_mean_arrival clk]
+set usable [expr {7.27 - 0.22}]
+
+# feedthrough: launch to ft_out within the 1.7 ns that the next ft_in gives
+# the outside, and ft_in to its register within the 1.3 ns that the previous
+# ft_out gives it. The 0.15 ns kept covers the channel's wire, the
+# neighbour's driver and the extraction at the slow corner.
+set_output_delay {*}$inside -max [expr {$usable - 1.7 + 0.15}] [get_ports ft_out*]
+set_input_delay {*}$inside -max [expr {$usable - 1.3 + 0.15}] [get_ports ft_in*]
+
+# scan: scan_in to the first scan register within the 1.45 ns that the
+# previous scan_out gives the outside. The top's wire between the two pins is
+# about 530 um, 0.15 pF, and it took 0.3 ns more than a port driver would, so
+# 0.45 ns is kept. The wire is the scan output buffer's load here as well.
+set_input_delay {*}$inside -max [expr {$usable - 1.45 + 0.45}] [get_ports scan_in*]
+set_load 0.15 [get_ports scan_out*]
+
+# and the last scan register to scan_out within the 4.45 ns that the next
+# scan_in gives the outside
+set_output_delay {*}$inside -max [expr {$usable - 4.45 + 0.15}] [get_ports scan_out*]
