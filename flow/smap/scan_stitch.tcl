@@ -59,16 +59,45 @@ proc with_second_stages {chain second_of} {
     return $order
 }
 
+# A flop that drives a partition pin and whose next scan input lies far away
+# shifts on through a buffer beside it, so that the long scan wire does not
+# load a budgeted port: a branch register's hop of 940 um to the east column
+# had put 138 fF on its matrix-word pin and 0.03 ns over the budget there.
+set ::far_hop [ord::microns_to_dbu 200.0]
+
+proc drives_partition {net} {
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} { return 1 }
+    }
+    return 0
+}
+
+proc hop {from to} {
+    lassign [$from getLocation] x0 y0
+    lassign [$to getLocation] x1 y1
+    expr {abs($x1 - $x0) + abs($y1 - $y0)}
+}
+
 proc link {order first_net} {
     set previous $first_net
+    set previous_inst ""
     foreach inst $order {
+        if {$previous_inst ne "" && [drives_partition $previous] && [hop $previous_inst $inst] > $::far_hop} {
+            set name "scan_tap_[incr ::scan_taps]"
+            set tap_net [odb::dbNet_create [ord::get_db_block] $name]
+            set buffer [new_buffer $name $previous $tap_net]
+            place_near $buffer [$previous_inst getBBox]
+            set previous $tap_net
+        }
         set shift_in [$inst findITerm SCD]
         $shift_in disconnect
         $shift_in connect $previous
         set previous [[$inst findITerm Q] getNet]
+        set previous_inst $inst
     }
     return $previous
 }
+set ::scan_taps 0
 
 # The buffers stay through later repair, which otherwise removes the one at
 # scan_in[4] and leaves that port meeting a flop directly.
@@ -163,3 +192,4 @@ while {$net ne "NULL"} {
 }
 place_near [new_buffer "scan_out_buffer_4" $last $out_net] [[lindex [$port_out getBPins] 0] getBBox]
 puts "scan_stitch: chain 4, [llength $order] pclk flops"
+puts "scan_stitch: $::scan_taps buffers behind flops with a partition pin and a far hop"
