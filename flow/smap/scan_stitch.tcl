@@ -83,9 +83,9 @@ proc link {order first_net} {
     set previous_inst ""
     foreach inst $order {
         if {$previous_inst ne "" && [drives_partition $previous] && [hop $previous_inst $inst] > $::far_hop} {
-            set name "scan_tap_[incr ::scan_taps]"
-            set tap_net [odb::dbNet_create [ord::get_db_block] $name]
-            set buffer [new_buffer $name $previous $tap_net]
+            incr ::scan_taps
+            set tap_net [odb::dbNet_create [ord::get_db_block] "scan_tap_$::scan_taps"]
+            set buffer [new_buffer "scan_tap_buffer_$::scan_taps" $previous $tap_net]
             place_near $buffer [$previous_inst getBBox]
             set previous $tap_net
         }
