@@ -325,7 +325,33 @@ group        direction budget reason
 ``scan_out`` output    3.5 ns as ``ft_out``
 ============ ========= ====== =====================================================
 
-The same budgets apply in both modes.
+The same budgets apply in both modes. Version 2
+(``constraints/smap_chain.budgets_v2.sdc``) replaced them after the first flat
+run, and the partition is signed off to it.
+
+A stage that runs from one instance into the next (``ft_out`` to ``ft_in``,
+``scan_out`` to ``scan_in``) has both its halves inside partitions. The
+partition's sign-off holds only the outside's share of each half, so the half
+inside is bounded by the neighbour's budget alone. For example, version 2 gives
+``ft_in`` an arrival of 1.7 ns, so the previous instance must get from
+``ft_q`` to ``ft_out`` in 1.7 ns, while its own ``ft_out`` budget would allow
+5.75 ns. The layout therefore also closes each such half to the complement of
+the neighbour's budget, less a margin for the channel and the extraction
+(``flow/smap_chain/stages.sdc``):
+
+================================= ======= ================================================
+half inside the partition         limit   from
+================================= ======= ================================================
+``ft_in`` to ``ft_q``             1.15 ns ``ft_out``'s 1.3 ns, 0.15 ns kept
+``ft_q`` to ``ft_out``            1.55 ns ``ft_in``'s 1.7 ns, 0.15 ns kept
+``scan_in`` to first register     1.0 ns  ``scan_out``'s 1.45 ns, 0.45 ns kept for 530 um
+                                          of top wire
+last register to ``scan_out``     4.3 ns  ``scan_in``'s 4.45 ns, 0.15 ns kept
+================================= ======= ================================================
+
+These limits are used only in the last repair on the routed wires, which sizes
+no cell down. Read earlier, they set the slack to which every path in the
+partition is sized.
 
 Test
 ----
@@ -334,4 +360,6 @@ Every register is a scan register. Each partition has four chains; the top has
 five, four on ``clk`` through its own registers and then through all four
 partitions in order, and one on ``pclk``. The scan ports stand in the RTL with
 outputs tied low and are stitched after the first placement. No chain ends on a
-synchronizer's first stage.
+synchronizer's first stage. Each partition chain starts at the scan flop
+nearest its ``scan_in`` pin, since that stage counts against the previous
+instance's ``scan_out`` budget.

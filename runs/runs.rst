@@ -371,7 +371,95 @@ the clock tree use ideal clocks.
      - n/a
      - 5,738,000
      - :doc:`2026-12-23-release-1.1`
-   * - release-1.1
+   * - chain-final-11
+     - smap_chain
+     - scratch, stage constraints from placement on
+     - sign-off --only slack, electrical
+     - -0.174
+     - -0.273
+     - +0.067
+     - 0
+     - n/a
+     - n/a
+     - :doc:`2026-12-23-stage-budgets`
+   * - chain-final-12
+     - smap_chain
+     - scratch, stage constraints from the tree on
+     - sign-off --only slack, electrical
+     - -0.164
+     - -0.164
+     - +0.083
+     - 0
+     - n/a
+     - n/a
+     - :doc:`2026-12-23-stage-budgets`
+   * - chain-final-13
+     - smap_chain
+     - scratch, stage constraints in the routed repair, -few_cells
+     - routed; the stage repair made no change
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - :doc:`2026-12-23-stage-budgets`
+   * - chain-final-14
+     - smap_chain
+     - scratch, routed stage repair, no cell sized down, 0.3 ns kept
+     - whole sign-off, all but record passed, 23.08 mW (over 22.9)
+     - +0.455
+     - 0
+     - +0.064
+     - 0
+     - 0
+     - cells 258,815
+     - :doc:`2026-12-23-stage-budgets`
+   * - chain-final-15
+     - smap_chain
+     - dd8441c
+     - whole sign-off, SIGNOFF PASS, 22.52 mW, recorded
+     - +0.363
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - die 1,086,490
+     - :doc:`2026-12-23-stage-budgets`
+   * - top-final-11
+     - smap
+     - 11ae513
+     - whole sign-off stopped: a tap buffer named as its net
+     - +0.220
+     - 0
+     - +0.088
+     - 0
+     - 0
+     - 5,738,000
+     - :doc:`2026-12-23-stage-budgets`
+   * - top-final-12
+     - smap
+     - 4900229
+     - whole sign-off, SIGNOFF PASS, 104.94 mW, recorded
+     - +0.220
+     - 0
+     - +0.088
+     - 0
+     - 0
+     - 5,738,000
+     - :doc:`2026-12-23-stage-budgets`
+   * - flat-9
+     - smap_chain and smap
+     - 4900229
+     - flat timing, routed; every port group within version 2
+     - +0.206
+     - 0
+     - +0.061
+     - n/a
+     - n/a
+     - least margin ft_out +0.019
+     - :doc:`2026-12-23-stage-budgets`
+   * - release-1.1, first build
      - smap_chain and smap
      - 2f954e5, clean checkout, empty build/
      - make signoff and make handoff, SIGNOFF PASS at both levels, also under the release bars
