@@ -34,7 +34,7 @@ passes:
 The check then writes ``MANIFEST.sha256``, the SHA-256 hash of every file
 that it held together, with the file's path and role. ``make
 check-database`` runs the same check alone, with the project's SDC files in
-place of the resolved ones. On chain-final-3, top-final-6 and flat-6 it
+place of the resolved ones. On chain-final-15, top-final-12 and flat-9 it
 passed all 15 items and hashed 27 files, and the release run's ``make
 handoff`` wrote the package below from the same layouts.
 
@@ -70,7 +70,7 @@ file                                            use
 To time the block flat, link ``smap.v`` with ``smap_chain.v`` and read the
 partition's SPEF of the corner once for each instance path, ``read_spef
 -path u_chain0`` and so on, with ``smap_slow.spef`` or ``smap_fast.spef`` for
-the top. These are the files of flat-6. The package has no abstract or timing
+the top. These are the files of flat-9. The package has no abstract or timing
 view of ``smap`` itself.
 
 Edges and pins
@@ -78,7 +78,7 @@ Edges and pins
 
 Every signal pin of the top sits on the die edge, on Metal2 along the north
 and south edges and on Metal3 along the west and east edges. The positions
-below are pin centres in the top-final-6 layout.
+below are pin centres in the top-final-12 layout.
 
 ========================================================================== ====== ====================
 ports                                                                      edge   x (um)
@@ -110,10 +110,10 @@ levels:
 =================================== ======= =============================== ==============
 level and layout                    layer   height of bit ``n`` (um)        bits 0 and 103
 =================================== ======= =============================== ==============
-``smap_chain``, chain-final-3       Metal5  602.88 + 0.96 n in the          602.88, 701.76
+``smap_chain``, chain-final-15      Metal5  602.88 + 0.96 n in the          602.88, 701.76
                                             partition's own coordinates
 ``smap_chain`` placed in the top    Metal5  640.68 + 0.96 n                 640.68, 739.56
-``smap``, top-final-6               Metal3  the partition pin's height      640.32, 739.68
+``smap``, top-final-12              Metal3  the partition pin's height      640.32, 739.68
                                             -0.36 to +0.12, on a Metal3
                                             track
 =================================== ======= =============================== ==============
@@ -122,9 +122,9 @@ level and layout                    layer   height of bit ``n`` (um)        bits
 height on the west and east edges of the partition, and
 ``flow/smap/floorplan.tcl`` puts ``rxf_in[n]`` and ``rxf_out[n]`` on the
 nearest Metal3 track to the outer partitions' pins. The partitions sit at
-y = 37.8 um in the top. In top-final-6, ``rxf_in[n]`` and ``rxf_out[n]``
+y = 37.8 um in the top. In top-final-12, ``rxf_in[n]`` and ``rxf_out[n]``
 have equal heights for every bit, and so do ``ft_in[n]`` and ``ft_out[n]``
-in chain-final-3.
+in chain-final-15.
 
 Power
 -----
@@ -132,7 +132,7 @@ Power
 The block's supply pins are horizontal TopMetal2 straps, 8 um wide, 21 of
 ``VDD`` and 20 of ``VSS``. Forty of them alternate across the whole width,
 each net at a pitch of 75.6 um. The 21st ``VDD`` strap runs along the
-south edge and stops short of the east edge. The centres in top-final-6 are:
+south edge and stops short of the east edge. The centres in top-final-12 are:
 
 ======= ====== ======================= ====================
 net     straps y (um)                  x (um)
@@ -154,14 +154,14 @@ ideal supplies at each level's own pins (each figure is the worse rail):
 ================ ========== ============= ==============
 level            limit      drop          run
 ================ ========== ============= ==============
-``smap_chain``   1.5%       0.22% (VSS)   chain-final-3
-``smap``         1.5%       0.23% (VDD)   top-final-6
-both             3%         0.45%
+``smap_chain``   1.5%       0.15% (VDD)   chain-final-15
+``smap``         1.5%       0.19% (VDD)   top-final-12
+both             3%         0.33%
 ================ ========== ============= ==============
 
 By budget the block takes the whole 3% below its TopMetal2 pins, so the
 drop of the chip's grid up to those pins must be budgeted outside it. As
-measured, the block uses 0.45%, which leaves 2.55% of the rail's 3% unused.
+measured, the block uses 0.33%, which leaves 2.67% of the rail's 3% unused.
 The chip can count on that room only if its grid and the block are held to
 the 3% together, and a later layout of either level may use up to its
 1.5%.
@@ -193,20 +193,22 @@ a buffer of its own at its leaf driver, sized among ``sg13g2_buf_1`` to
 latest pin, plus 0.02 ns for each partition to its west. The feedthrough and
 scan paths run from each partition to its east neighbour, so they gain that
 step instead of losing the tree's spread. The mean insertion delays of
-``clk`` at the registers in flat-6 are:
+``clk`` at the registers in flat-9 are:
 
 ============ ================== ========== ==========
 registers    partition buffer   slow (ns)  fast (ns)
 ============ ================== ========== ==========
-top          none               2.034      0.864
-``u_chain0`` ``sg13g2_buf_8``   2.025      0.849
-``u_chain1`` ``sg13g2_buf_4``   2.079      0.862
-``u_chain2`` ``sg13g2_buf_4``   2.128      0.904
-``u_chain3`` ``sg13g2_buf_4``   2.093      0.881
+top          none               2.319      0.977
+``u_chain0`` ``sg13g2_buf_8``   2.225      0.970
+``u_chain1`` ``sg13g2_buf_4``   2.289      0.960
+``u_chain2`` ``sg13g2_buf_2``   2.332      0.968
+``u_chain3`` ``sg13g2_buf_4``   2.351      1.000
 ============ ================== ========== ==========
 
-No partition's registers sit more than 0.208 ns from the mean of the top's
-(``u_chain2`` at the slow corner, against a target of 0.3 ns).
+No partition's registers sit more than 0.174 ns from the mean of the top's
+(``u_chain0`` at the slow corner, against a target of 0.3 ns). Behind the
+clock gates each gated group has a tree of its own, which the tree builder
+balances against the free branches.
 
 Port timing
 -----------
@@ -238,11 +240,11 @@ delay instead of a budget, 7.27 ns to its synchronizers in func and 20 ns
 through the reset trees in shift, and its hold is not timed.
 
 The flat run of the whole block and the margin of each partition port
-against both budget versions are in the package. In flat-6 the worst slacks
-are +0.111 ns for setup (func, slow corner) and +0.062 ns for hold (fast
-corner). Every partition port group meets version 2, the closest being
-``scan_out`` in func by 0.014 ns, and ``smp_*`` misses version 1 by
-0.154 ns.
+against both budget versions are in the package. In flat-9 the worst slacks
+are +0.206 ns for setup (func, slow corner) and +0.061 ns for hold (fast
+corner). Every partition port group meets version 2 at all four instances,
+the closest being ``ft_out`` of ``u_chain3`` by 0.019 ns, and ``smp_*``
+misses version 1 by 0.105 ns.
 
 Scan test
 ---------
@@ -250,21 +252,21 @@ Scan test
 Every register is a scan register, on one of five chains. None of them
 inverts, so a bit shifted in comes out unchanged after as many cycles as the
 chain has registers. The lengths below were traced by
-``scripts/scan_chains.py`` in the final netlists of top-final-6 and
-chain-final-3.
+``scripts/scan_chains.py`` in the final netlists of top-final-12 and
+chain-final-15.
 
 ===== ================= ======== ========= ============================================
 chain ports             clock    registers order from ``scan_in`` to ``scan_out``
 ===== ================= ======== ========= ============================================
-0     ``scan_in[0]``,   ``clk``  2,149     449 of the top's registers, then chain 0 of
+0     ``scan_in[0]``,   ``clk``  2,165     449 of the top's registers, then chain 0 of
       ``scan_out[0]``                      ``u_chain0``, ``u_chain1``, ``u_chain2`` and
-                                           ``u_chain3`` (425 each)
-1     ``scan_in[1]``,   ``clk``  2,152     448 of the top's, then chain 1 of the four
-      ``scan_out[1]``                      partitions in the same order (426 each)
-2     ``scan_in[2]``,   ``clk``  2,153     449 of the top's, then chain 2 of the four
-      ``scan_out[2]``                      partitions (426 each)
-3     ``scan_in[3]``,   ``clk``  2,153     449 of the top's, then chain 3 of the four
-      ``scan_out[3]``                      partitions (426 each)
+                                           ``u_chain3`` (429 each)
+1     ``scan_in[1]``,   ``clk``  2,168     448 of the top's, then chain 1 of the four
+      ``scan_out[1]``                      partitions in the same order (430 each)
+2     ``scan_in[2]``,   ``clk``  2,165     449 of the top's, then chain 2 of the four
+      ``scan_out[2]``                      partitions (429 each)
+3     ``scan_in[3]``,   ``clk``  2,169     449 of the top's, then chain 3 of the four
+      ``scan_out[3]``                      partitions (430 each)
 4     ``scan_in[4]``,   ``pclk`` 80        the top's APB-side registers
       ``scan_out[4]``
 ===== ================= ======== ========= ============================================
@@ -272,9 +274,9 @@ chain ports             clock    registers order from ``scan_in`` to ``scan_out`
 The chains are stitched by location after placement, so the order of the
 registers changes with every layout. The top's ``clk`` registers are split
 by x into four quarters, chain 0 taking the westmost, and each quarter runs
-in a serpentine of 20 um bands from north to south. Each partition runs its
-chains in 20 um bands from south to north, chain 0 taking the southmost
-registers. In the top, the second stage of every synchronizer follows its
+in a serpentine of 20 um bands from north to south. Each partition chain starts at
+the scan register nearest its ``scan_in`` pin and then runs in 20 um bands
+from south to north, chain 0 taking the southmost registers. In the top, the second stage of every synchronizer follows its
 first stage directly, so that no chain ends on a first stage. For the exact order of a delivered netlist, run::
 
     python3 scripts/scan_chains.py trace --netlist smap_chain.v --liberty SLOW.lib \
@@ -289,12 +291,12 @@ To shift, hold ``test_mode`` high, hold ``rst_n`` and ``presetn`` high
 clock ``clk`` and ``pclk`` at up to 25 MHz. As budgeted above, the tester
 may change ``scan_in`` up to 10 ns after a clock edge and samples
 ``scan_out`` 10 ns before the next one.
-A whole load of chain 2 or 3 takes 2,153 cycles, 86.1 us at 40 ns. Capture
+A whole load of chain 3 takes 2,169 cycles, 86.8 us at 40 ns. Capture
 runs with ``scan_en`` low at the functional clocks, which the functional
 mode times. ``make top-scan`` shifted a walking one through all five chains
-of the placed top-final-6 netlist with the final chain-final-3 partition
+of the placed top-final-12 netlist with the final chain-final-15 partition
 netlist, and every chain passed at the lengths above. ``make chain-scan``
-passed the partition's four chains alone in the placed chain-final-3
+passed the partition's four chains alone in the placed chain-final-15
 netlist. The final top netlist traces to the same chains but was not
 shifted in simulation.
 
@@ -302,22 +304,21 @@ Open items and limitations
 --------------------------
 
 Both levels are signed off from one build out of an empty build folder:
-``smap_chain`` on chain-final-3 (SIGNOFF PASS, 29 checks passed) and
-``smap`` on top-final-6 (SIGNOFF PASS, 30 checks passed). Two items stay
+``smap_chain`` on chain-final-15 (SIGNOFF PASS, 29 checks passed) and
+``smap`` on top-final-12 (SIGNOFF PASS, 30 checks passed). Two items stay
 open in ``signoff/pending``, quoted here. Both come from ``make
-abstract-compare`` on top-final-6 and concern how closely the top timed on
+abstract-compare`` on top-final-12 and concern how closely the top timed on
 the partition views follows flat timing, not the flat timing itself.
 
 =========================== ====================================================================
 row                         figure
 =========================== ====================================================================
-abstract_rst_n_shift        "in shift mode the top on the partition views reads rst_n 1.207 ns
+abstract_rst_n_shift        "in shift mode the top on the partition views reads rst_n 0.777 ns
                             more setup slack than flat (u_chain2/rst_n)", and "The flat slack
-                            there is 12.8 ns."
-abstract_smp_hold_reference "at the fast corner the top on the partition views reads 0.027 ns
-                            more hold slack than flat on smp_* (u_chain0/smp_data[11]). The
-                            view's own share is 0.004 ns", and "The flat hold slack of the
-                            group is 0.279 ns."
+                            there is 14.4 ns."
+abstract_port_reference     "the top on the partition views reads 0.054 ns more hold slack than
+                            flat on scan_in* and scan_out*", and "The flat hold slack there is
+                            0.639 ns."
 =========================== ====================================================================
 
 Other limitations of the package:
@@ -328,7 +329,7 @@ Other limitations of the package:
   two that the flat run reads. The typical corner has the flow's nominal file.
 * The GDS merge of the top reads the partition's GDS into cells of the same
   name that the kit's GDS or the top's own vias had already filled, so in
-  top-final-6 227 cells (standard cells, memory subcells and vias) hold some
+  top-final-6 (release 1.0) 227 cells (standard cells, memory subcells and vias) hold some
   shapes twice in ``smap.gds``. The geometry is the same, and the database
   check compares geometry, not shape counts.
 * Scan order and chain lengths hold for the delivered netlist only (see

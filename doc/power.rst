@@ -347,25 +347,35 @@ Power at release 1.1
 
 The gates and the skipped matrix reads went in as the estimate proposed
 (:doc:`plan`, "Clock gating"). Sign-off's power check of release 1.1
-(chain-final-8, top-final-8), in mW:
+(chain-final-15, top-final-12), in mW, with the first build of 1.1
+(chain-final-8, top-final-8) below each level:
 
 ======================= ========== ============ =============== ======= =======
 level                   sequential clock tree   combinational   SRAM    total
 ======================= ========== ============ =============== ======= =======
-``smap_chain``          7.09       2.90         5.05            7.02    22.07
-``smap``, own part      5.57       3.27         2.58            3.63    15.04
-``smap``                                                                103.30
+``smap_chain``          7.10       2.97         5.43            7.02    22.52
+  first build           7.09       2.90         5.05            7.02    22.07
+``smap``, own part      5.54       3.32         2.40            3.63    14.88
+  first build           5.57       3.27         2.58            3.63    15.04
+``smap``                                                                104.94
+  first build                                                           103.30
 ======================= ========== ============ =============== ======= =======
 
-Against the estimate, the partition came out 1.5 mW above the 20.6 mW of
+Against the estimate, the first build came out 1.5 mW above the 20.6 mW of
 gating and SRAM enables and 0.2 mW below the 22.2 mW without the leaf
 buffers, since each gate carries a tree of its own below it: the
 partition's clock wire grew from 37,573 to 71,055 um. The skipped matrix
 reads took 1.46 mW off the SRAMs against the estimate's 1.31 mW. At the top
 the stream banks saved nothing, as the estimate said, because the workload
-has no underrun and no greenfield HT-SIG. ``make power-report`` gives the
-tables by part and by unit of the current sign-off runs; the README compares
-them with release 1.0.
+has no underrun and no greenfield HT-SIG.
+
+The release then sized the partition's feedthrough and scan stages to the
+neighbours' budgets (:doc:`plan`, "Partition port budgets"). The
+feedthrough stages switch with the bus on every cycle of the workload, so
+the partition's feedthrough unit rose from 1.95 to 2.28 mW and the
+partition as a whole by 0.45 mW, which the 22.9 mW target still covers.
+``make power-report`` gives the tables by part and by unit of the current
+sign-off runs; the README compares them with release 1.0.
 
 Running it
 ----------

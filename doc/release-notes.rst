@@ -4,13 +4,15 @@ Release notes
 Release 1.1
 -----------
 
-Release 1.1 is commit 2f954e5. It cuts workload power with clock gates and
-memory enables: the partition draws 22.07 mW on the workload run at the
-typical corner (28.69 mW in 1.0, 23.1% less) and the top with its four
-partitions 103.30 mW (137.32 mW, 24.8% less), against the targets of 22.9 and
-109.8 mW. The release run built both levels with ``make signoff`` from a
-clean checkout with an empty ``build/`` (19 min 20 s) and wrote the hand-off
-package with ``make handoff``; its reports are in ``runs/release-1.1/``.
+Release 1.1 is commit e7a9223. It cuts workload power with clock gates
+and memory enables: the partition draws 22.52 mW on the workload run at the
+typical corner (28.69 mW in 1.0, 21.5% less) and the top with its four
+partitions 104.94 mW (137.32 mW, 23.6% less), against the targets of 22.9 and
+109.8 mW. Every partition port group meets budget version 2 at all four
+instances in the flat run. The release run built both levels with ``make
+signoff`` from a clean checkout with an empty ``build/`` (16 min 23 s)
+and wrote the hand-off package with ``make handoff``; its reports are in
+``runs/release-1.1/``.
 
 What changed
 ~~~~~~~~~~~~
@@ -27,6 +29,12 @@ What changed
 * Layout: each gate sits at the register nearest the centre of its
   registers; the partition's routed wires are extracted and repaired for
   slew and setup; no wire of over 300 um hangs on one driver.
+* The partition's half of each stage that runs into the next instance
+  (feedthrough and scan) is closed to the complement of the neighbour's
+  budget, in a last repair on the routed wires (:doc:`plan`, "Partition port
+  budgets"). Each partition scan chain starts at the flop nearest its
+  ``scan_in`` pin. At the top, a flop with a partition pin and a scan hop of
+  over 200 um shifts on through a buffer beside it.
 * ``make power-estimate`` (the estimate from a release's sign-off runs,
   :doc:`power`), ``make power-report`` and ``make drc-extra``.
 
@@ -36,26 +44,37 @@ What is signed off
 =========== ============================ ========================================
 level       sign-off                     run
 =========== ============================ ========================================
-smap_chain  SIGNOFF PASS, 29 checks      chain-final-8, recorded in 2f954e5
-smap        SIGNOFF PASS, 30 checks      top-final-8, recorded in 2f954e5
+smap_chain  SIGNOFF PASS, 29 checks      chain-final-15, recorded in e7a9223
+smap        SIGNOFF PASS, 30 checks      top-final-12, recorded in e7a9223
+both        SIGNOFF PASS under the       release bars (``--release``), on the
+            release bars                 same layouts
 =========== ============================ ========================================
 
 The release run gave the same layouts and figures. Flat timing meets setup
-(+0.211 ns) and hold (+0.010 ns) in both modes at both corners. The top
-passed the kit's extra DRC rules with no marker (``make drc-extra``).
+(+0.206 ns) and hold (+0.061 ns) in both modes at both corners, and the
+least port margin against version 2 is ``ft_out`` of ``u_chain3`` at
++0.019 ns. The top passed the kit's extra DRC rules (``make drc-extra``)
+with two minimum-area markers on via pads at the edges of two partition
+instances, which the check's black-box cut trims; in the partition's own
+GDS the pads meet the rule, and the partition's own run with the extra
+rules passes.
 
 What is open
 ~~~~~~~~~~~~
 
-Four partition port groups miss budget version 2 at their worst instance in
-the flat run: ``mw_*`` by 0.031 ns, ``ft_in`` by 0.149 ns, ``ft_out`` by
-0.385 ns and ``scan_out`` by 0.377 ns. The last three are stages that run
-from one instance into the next, whose part inside the partition its own
-sign-off does not hold. Holding them to the neighbours' budgets met them in
-the partition but overflowed the top's feedthrough columns at global route,
-so the release keeps the layouts that passed at both levels. The rows in
-``signoff/pending`` give each figure and cause, and the comparison of the
-views with the flat run stands there as in 1.0.
+The comparison of the top on the partition views with the flat run stands in
+``signoff/pending``: the views read 0.777 ns more slack on ``rst_n`` in shift
+mode (flat slack 14.4 ns), and 0.054 ns more hold slack on one scan stage
+between two instances (flat slack 0.639 ns).
+
+First build of 1.1
+~~~~~~~~~~~~~~~~~~
+
+Commit 2f954e5 was first released as 1.1 with the same RTL: SIGNOFF PASS at
+both levels, 22.07 mW and 103.30 mW, flat setup +0.211 ns and hold +0.010
+ns. Four partition port groups missed version 2 at their worst instance:
+``mw_*`` by 0.031 ns, ``ft_in`` by 0.149 ns, ``ft_out`` by 0.385 ns and
+``scan_out`` by 0.377 ns. The present build replaces it.
 
 Release 1.0
 -----------

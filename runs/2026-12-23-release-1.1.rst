@@ -137,3 +137,8 @@ Not done
 
 The fix of the budget misses needs the hold delay of the faster stages kept
 inside the partition, or room for it in the columns, and a fourth flat run.
+
+That fix followed in the record "Release 1.1: every port group within budget
+version 2" (:doc:`2026-12-23-stage-budgets`), and its layouts replace the
+ones above as release 1.1. There the top has four scan buffers in place of
+the 104 behind the west-column registers, and it routed as top-final-8 did.

@@ -79,7 +79,10 @@ a buffer behind every top flop with a partition pin. That rule put one
 behind each of the 104 west-column registers, which drive ``u_chain0``'s
 ``ft_in``, and that top failed global routing in the west column. With the
 200 um rule only four flops get a buffer, and top-final-12 routed as
-top-final-8 did.
+top-final-8 did (first routes 16,085 tracks over, against 17,688, and none
+short of tracks after the extra iterations). Since the stage constraints
+also moved to the routed repair, which of the two changes cured the column
+was not isolated.
 
 Routed repair of the stages
 ---------------------------

@@ -470,3 +470,14 @@ the clock tree use ideal clocks.
      - 0
      - same exported DEF and figures as chain-final-8 and top-final-8
      - :doc:`release-1.1/README`
+   * - release-1.1
+     - smap_chain and smap
+     - e7a9223, clean checkout, empty build/
+     - make signoff and make handoff, SIGNOFF PASS at both levels, also under the release bars
+     - +0.206 (flat)
+     - 0
+     - +0.061 (flat)
+     - as chain-final-15 and top-final-12
+     - 0
+     - same exported DEF and figures as chain-final-15 and top-final-12
+     - :doc:`release-1.1/README`

@@ -2,9 +2,9 @@ Release 1.1 run
 ===============
 
 The release run is ``make signoff`` and then ``make handoff`` on a fresh
-clone of commit 2f954e5, with an empty ``build/``. It took 19 min 20 s for
+clone of commit e7a9223, with an empty ``build/``. It took 16 min 23 s for
 ``make signoff`` (both levels to GDS, both whole sign-off runs and the
-project's own checks) and 44 s for ``make handoff``.
+project's own checks) and 38 s for ``make handoff``.
 
 Both levels ended at SIGNOFF PASS (``signoff.txt``), and every own check
 passed (``own_checks.txt``): scan shift through the partition's four chains
@@ -18,48 +18,65 @@ expected and are left out of ``own_checks.txt``.
 Against the recorded runs
 -------------------------
 
-The figures are those of the README and of ``runs/signoff.csv``: the
-partition and top DEF that both sign-off runs exported from the layouts have
-the same SHA-256 hashes as in the recorded runs (chain-final-8,
-top-final-8), and every figure of both runs is the same (partition 22.066 mW,
-setup +0.623 ns, hold +0.067 ns; top 103.30 mW, setup +0.223 ns, hold +0.075
-ns). The lock check is not applicable in the clone, which has no locked
-limits beside it, and passes in the project's own checkout.
+The partition and top DEF that the clone built have the same SHA-256 hashes
+as in the recorded runs (chain-final-15, top-final-12), and the ``record``
+check of both runs passed against ``runs/signoff.csv`` (partition 22.515 mW,
+setup +0.363 ns, hold +0.061 ns; top 104.94 mW, setup +0.220 ns, hold +0.088
+ns). The clone counts one check more at each level than the recorded runs,
+because those were run with ``--record``, which leaves ``record`` out.
 
 Flat timing (``flat_timing.rpt``) meets setup and hold in both modes at both
-corners (func setup +0.211 ns, hold +0.010 ns). The margin report shows four
-port groups over budget version 2 at their worst instance (``mw_*``,
-``ft_in``, ``ft_out``, ``scan_out``); they stand in ``signoff/pending``.
+corners (func setup +0.206 ns, hold +0.061 ns). The margin report
+(``margin_report.rst``) has every port group within budget version 2 at its
+worst instance, the least being ``ft_out`` at ``u_chain3/ft_out[78]`` by
+0.019 ns; ``smp_*`` misses version 1, which version 2 replaced.
 
 Release bars
 ------------
 
 ``signoff run signoff/smap_chain.toml --release`` and ``signoff run
-signoff/smap.toml --release`` on the same layouts (``release_bars.txt``):
+signoff/smap.toml --release`` in the clone, on the same layouts
+(``release_bars.txt``):
 
 =========== =========================================== =======================
 level       verdict                                     open under the bars
 =========== =========================================== =======================
-smap_chain  SIGNOFF PASS, 29 passed                     nothing
-smap        SIGNOFF PASS, 30 passed                     nothing
+smap_chain  SIGNOFF PASS, 30 passed                     nothing
+smap        SIGNOFF PASS, 31 passed                     nothing
 =========== =========================================== =======================
 
-The bars include the ``record`` comparison with ``runs/signoff.csv``, which
-passed (16 of 16 figures at the partition). They leave the kit's extra DRC
-rules out at both levels, since both are over 10,000 cells.
+The bars include the ``record`` comparison with ``runs/signoff.csv``. They
+leave the kit's extra DRC rules out at both levels, since both are over
+10,000 cells.
 
 The kit's extra DRC rules
 -------------------------
 
-``make drc-extra`` ran the top of top-final-8 against the kit's extra rules
-as well (86 min): SIGNOFF PASS for ``drc`` with no marker
-(``drc_extra.txt``).
+``make drc-extra`` ran the top of top-final-12 against the kit's extra
+rules as well (75 min): SIGNOFF PASS for ``drc``, with two markers inside
+partitions and none in the top's own layout or at an SRAM (``drc_extra.txt``).
+Both are minimum area on a via pad at a partition's edge, Metal3 (M3.d) at
+the south edge of ``u_chain1`` and Metal4 (M4.d) at the west edge of
+``u_chain3``, by the ``ft_in[18]`` pin. The check reads a partition as a
+black box and keeps only its shapes near the edge, and that cut trims the
+pads to 0.061 and 0.133 um2. In the partition's own GDS both pads are
+0.145 um2, over the limit of 0.144 um2, and the partition's own whole run
+includes the extra rules and passes.
+
+First build
+-----------
+
+The first build of release 1.1, commit 2f954e5, had its own release run
+(19 min 20 s, SIGNOFF PASS at both levels) with four port groups over
+version 2. Its files were replaced here by those of the present build; they
+stay in the history of this folder.
 
 Files
 -----
 
 All files here are copied from the release run's ``build/``, unchanged, but
-``drc_extra.txt``, which comes from the project's build of the same top.
+``drc_extra.txt``, which comes from the project's build of the same top (the
+same DEF hash).
 
 ================================ ==============================================================
 file                             content, and the command that wrote it

@@ -10,30 +10,31 @@ legacy and HT preambles, applies the HT cyclic shifts, loads new matrices from
 the beamforming unit, and carries the receive front end's 104-bit bus through
 all four partitions.
 
-<img src="runs/img/top-final-8.png" width="480" alt="routed top level with its four partitions">
+<img src="runs/img/top-final-12.png" width="480" alt="routed top level with its four partitions">
 
 *The routed top of release 1.1: the stream-bank strip on the north, the four
 partition instances of one layout below it, the sample ports on the south
-edge (run top-final-8).*
+edge (run top-final-12).*
 
-**Status: release 1.1 (commit 2f954e5), both levels at SIGNOFF PASS; four
-partition port groups miss budget version 2 in the flat run.** Release 1.1
-adds clock gates and memory enables for workload power, which fell by 23.1%
-in the partition and by 24.8% at the top. Both levels end at SIGNOFF PASS
-from whole runs (29 checks for `smap_chain`, 30 for `smap`) on one partition
-database built from an empty folder, and flat timing meets setup and hold in
-both modes at both corners. The partition's feedthrough, scan-out and
-matrix-write groups miss budget version 2 at their worst instance (see
-[Open items](#open-items)), so the assembly is not signed off flat against
-its budgets. The release notes are in
-[doc/release-notes.rst](doc/release-notes.rst).
+**Status: release 1.1, both levels at SIGNOFF PASS, and every partition port
+group within budget version 2 at all four instances in the flat run.**
+Release 1.1 adds clock gates and memory enables for workload power, which
+fell by 21.5% in the partition and by 23.6% at the top. Both levels end at
+SIGNOFF PASS from whole runs (29 checks for `smap_chain`, 30 for `smap`) on
+one partition database, and flat timing meets setup and hold in both modes
+at both corners. What stays open is listed under [Open items](#open-items).
+The release notes are in [doc/release-notes.rst](doc/release-notes.rst).
 
 ## Releases
 
 | release | commit | what it holds | sign-off |
 |---|---|---|---|
 | 1.0 | e265bbd | the full block, budgets version 1 and 2 | SIGNOFF PASS at both levels, every port group within version 2 |
-| 1.1 | 2f954e5 | clock gates (37 in the partition, 40 at the top) and memory enables, for workload power | SIGNOFF PASS at both levels, four port groups over version 2 |
+| 1.1 | e7a9223 | clock gates (37 in the partition, 40 at the top) and memory enables, for workload power | SIGNOFF PASS at both levels, every port group within version 2 |
+
+A first build of 1.1 at commit 2f954e5 signed off at both levels but left
+four port groups over version 2. It is replaced by the build above, and its
+figures stay in the release notes.
 
 Release 1.0 stays buildable from its commit: `git checkout e265bbd`, then
 `make signoff` with an empty `build/` (13 min 44 s in its release run). Its
@@ -43,84 +44,99 @@ reports are in [runs/release-1.0](runs/release-1.0/README.rst).
 
 | target | limit | release 1.1 | run |
 |---|---|---|---|
-| sign-off, partition and top | SIGNOFF PASS | SIGNOFF PASS, 29 and 30 checks | chain-final-8, top-final-8 |
-| workload power, typical corner (this release's target) | 22.9 mW a partition, 109.8 mW in all | 22.07 mW, 103.30 mW | chain-final-8, top-final-8 |
-| core clock, slow corner, 5% OCV | 7.27 ns, setup met | flat +0.211 ns; partition +0.623, top +0.223 | flat-7 |
-| hold, fast corner (50 ps uncertainty) | met | flat +0.010 ns (func and shift) | flat-7 |
-| scan shift clock | 25 MHz | flat setup +3.720 ns at 40 ns | flat-7 |
-| APB clock | 50 MHz, asynchronous | signed off at 20 ns, crossings pass | top-final-8 |
-| partition port budgets, worst instance | version 2 | 5 of 9 groups met; `mw_*` -0.031, `ft_in` -0.149, `ft_out` -0.385, `scan_out` -0.377 ns | flat-7 |
+| sign-off, partition and top | SIGNOFF PASS | SIGNOFF PASS, 29 and 30 checks | chain-final-15, top-final-12 |
+| workload power, typical corner (this release's target) | 22.9 mW a partition, 109.8 mW in all | 22.52 mW, 104.94 mW | chain-final-15, top-final-12 |
+| core clock, slow corner, 5% OCV | 7.27 ns, setup met | flat +0.206 ns; partition +0.363, top +0.220 | flat-9 |
+| hold, fast corner (50 ps uncertainty) | met | flat +0.061 ns (func and shift) | flat-9 |
+| scan shift clock | 25 MHz | flat setup +3.438 ns at 40 ns | flat-9 |
+| APB clock | 50 MHz, asynchronous | signed off at 20 ns, crossings pass | top-final-12 |
+| partition port budgets, worst instance | version 2 | 9 of 9 groups met, the least margin `ft_out` +0.019 ns | flat-9 |
 | four instances of one unchanged partition database | one database | `make check-database`: 15 of 15 | release 1.1 |
 | sustained symbol period, 40 MHz, short GI, 4 streams | 495 cycles | 495 cycles | bench workload |
 | latency, last point in to first sample out | 1,000 cycles | 980 cycles (996 for greenfield HT-SIG, 40 MHz, 4 streams) | bench workload |
 | same first-sample cycle on all four chains | every field | every field of 11 runs | bench |
-| cells per partition (estimate 15,000) | planned 30,000 | 12,562 with `LANES=1` | chain-final-8 |
-| top's own cells (estimate 11,000) | planned 22,000 | 7,720 | top-final-8 |
-| partition utilization at start | 53% | 52.1% in the outline of 1.0 | chain-final-8 |
-| partition outline | about 1:1.3 tall, at most 1,100,000 um2 | 912.5 x 1,190.7 um (1:1.30), 1,086,490 um2, as in 1.0 | chain-final-8 |
-| top outline, channels | about 2.5:1, at most 5,800,000 um2, channels at most 20 um | 3,800 x 1,510 um (2.52:1), 5,738,000 um2, 19.7 um | top-final-8 |
-| static IR drop | 3% per rail | partition 0.19%, top 0.25%, 0.44% together | chain-final-8, top-final-8 |
-| partition registers against the top's mean arrival | own target 0.3 ns | 0.163 ns | flat-7 |
+| cells per partition (estimate 15,000) | planned 30,000 | 12,562 with `LANES=1` | chain-final-15 |
+| top's own cells (estimate 11,000) | planned 22,000 | 7,746 | top-final-12 |
+| partition utilization at start | 53% | 52.1% in the outline of 1.0 | chain-final-15 |
+| partition outline | about 1:1.3 tall, at most 1,100,000 um2 | 912.5 x 1,190.7 um (1:1.30), 1,086,490 um2, as in 1.0 | chain-final-15 |
+| top outline, channels | about 2.5:1, at most 5,800,000 um2, channels at most 20 um | 3,800 x 1,510 um (2.52:1), 5,738,000 um2, 19.7 um | top-final-12 |
+| static IR drop | 3% per rail | partition 0.15%, top 0.19%, 0.33% together | chain-final-15, top-final-12 |
+| partition registers against the top's mean arrival | own target 0.3 ns | 0.174 ns | flat-9 |
 | scan chains | every register shifts | 4 partition chains of 429 to 430, 5 top chains of 2,165 to 2,169 and 80 | release 1.1 |
-| coverage | 90% lines and branches | 100% lines, 100% branches at both levels | chain-final-8, top-final-8 |
-| mutants | 26 of 30, 14 of 20 | partition 27/30 and 15/20, top 26/30 and 16/20 | chain-final-8, top-final-8 |
+| coverage | 90% lines and branches | 100% lines, 100% branches at both levels | chain-final-15, top-final-12 |
+| mutants | 26 of 30, 14 of 20 | partition 27/30 and 15/20, top 26/30 and 16/20 | chain-final-15, top-final-12 |
 
 The figures come from the whole sign-off runs recorded in `runs/signoff.csv`
 and from the flat run of the same layouts. The release run from an empty
 folder gave the same layouts
 ([runs/release-1.1/README.rst](runs/release-1.1/README.rst)). The record of
-the release is [runs/2026-12-23-release-1.1.rst](runs/2026-12-23-release-1.1.rst).
+the release is [runs/2026-12-23-release-1.1.rst](runs/2026-12-23-release-1.1.rst), and that of
+its port budgets [runs/2026-12-23-stage-budgets.rst](runs/2026-12-23-stage-budgets.rst).
 
 ## Power, release 1.0 against 1.1
 
 Sign-off's power check, workload run (`test=workload`), typical corner, in
 mW. Release 1.0 comes from chain-final-3 and top-final-6, release 1.1 from
-chain-final-8 and top-final-8. The top counts each partition instance at the
+chain-final-15 and top-final-12. The top counts each partition instance at the
 partition's figure.
 
 | part | partition 1.0 | partition 1.1 | top's own 1.0 | top's own 1.1 |
 |---|---|---|---|---|
-| sequential (register clock pins and internals) | 11.07 | 7.09 | 12.12 | 5.57 |
-| clock tree | 4.01 | 2.90 | 4.56 | 3.27 |
-| combinational | 5.13 | 5.05 | 2.25 | 2.58 |
+| sequential (register clock pins and internals) | 11.07 | 7.10 | 12.12 | 5.54 |
+| clock tree | 4.01 | 2.97 | 4.56 | 3.32 |
+| combinational | 5.13 | 5.43 | 2.25 | 2.40 |
 | SRAM | 8.48 | 7.02 | 3.62 | 3.63 |
-| total | 28.69 | 22.07 (-23.1%) | 22.55 | 15.04 |
-| top with four partitions | | | 137.32 | 103.30 (-24.8%) |
+| total | 28.69 | 22.52 (-21.5%) | 22.55 | 14.88 |
+| top with four partitions | | | 137.32 | 104.94 (-23.6%) |
 
 By unit, from `make power-report` on the same runs (registers, their leaf
 clock buffers, the logic that feeds them and their SRAMs):
 
 | partition unit | 1.0 | 1.1 | top unit | 1.0 | 1.1 |
 |---|---|---|---|---|---|
-| transform | 9.72 | 6.73 | branch registers | 4.28 | 1.60 |
-| working banks | 6.85 | 6.10 | broadcast and rotator | 4.16 | 2.94 |
-| mapper | 4.07 | 3.11 | stream banks | 3.84 | 3.83 |
-| matrix store | 3.66 | 1.82 | feedthrough | 3.54 | 3.65 |
-| feedthrough | 1.66 | 1.95 | registers (APB and counters) | 1.52 | 0.12 |
-| input registers | 1.00 | 0.35 | sequencer | 1.42 | 0.30 |
-| readout | 0.57 | 0.46 | point port | 1.40 | 0.42 |
-| clock tree above the leaves | 1.15 | 1.49 | matrix port | 0.74 | 0.22 |
+| transform | 9.72 | 6.77 | branch registers | 4.28 | 1.59 |
+| working banks | 6.85 | 6.13 | broadcast and rotator | 4.16 | 2.91 |
+| mapper | 4.07 | 3.11 | stream banks | 3.84 | 3.82 |
+| matrix store | 3.66 | 1.83 | feedthrough | 3.54 | 3.49 |
+| feedthrough | 1.66 | 2.28 | registers (APB and counters) | 1.52 | 0.13 |
+| input registers | 1.00 | 0.34 | sequencer | 1.42 | 0.28 |
+| readout | 0.57 | 0.45 | point port | 1.40 | 0.41 |
+| clock tree above the leaves | 1.15 | 1.52 | matrix port | 0.74 | 0.24 |
+
+The partition's feedthrough draws more than in 1.0, because its stages
+between instances are sized to the neighbours' budgets and switch with the
+bus every cycle of the workload (2.28 mW, 0.33 mW more than in the first
+build of 1.1).
 
 The estimate that these changes rest on, and the method, are in
 [doc/power.rst](doc/power.rst) (`make power-estimate` on the 1.0 runs).
 
 ### Partition port margins
 
-Worst of the four instances against version 2, flat-7 (setup at the slow
-corner, hold at the fast one). The full table, against both budget versions,
-is [runs/release-1.1/margin_report.rst](runs/release-1.1/margin_report.rst).
+Worst of the four instances against version 2, flat-9 (setup at the slow
+corner, hold at the fast one, worst of both modes). The full table, against
+both budget versions, is
+[runs/release-1.1/margin_report.rst](runs/release-1.1/margin_report.rst).
 
 | group | worst pin, setup | setup margin (ns) | hold margin (ns) |
 |---|---|---|---|
-| `bc_*` | u_chain1/bc_xf_size | +0.759 | +0.124 |
-| `mw_*` | u_chain2/mw_data[46] | -0.031 | +0.127 |
-| `cfg_*` | u_chain1/cfg_lcs[0] | +0.643 | +0.156 |
-| `rst_n` | u_chain1/rst_n | +0.444 | +0.209 |
-| `smp_*` | u_chain0/smp_data[7] | +0.901 | +0.306 |
-| `ft_in*` | u_chain3/ft_in[100] | -0.149 | +0.107 |
-| `ft_out*` | u_chain2/ft_out[80] | -0.385 | +0.002 |
-| `scan_in*` | u_chain3/scan_in[1] | +1.146 | +0.244 |
-| `scan_out*` | u_chain0/scan_out[0] (func) | -0.377 | +0.130 |
+| `bc_*` | u_chain0/bc_xf_half[0] | +0.876 | +0.075 |
+| `mw_*` | u_chain1/mw_data[0] | +0.398 | +0.103 |
+| `cfg_*` | u_chain0/cfg_lcs[1] | +0.740 | +0.090 |
+| `rst_n` | u_chain0/rst_n | +0.531 | +0.161 |
+| `smp_*` | u_chain3/smp_data[18] | +1.445 | +0.117 |
+| `ft_in*` | u_chain3/ft_in[95] | +0.079 | +0.091 |
+| `ft_out*` | u_chain3/ft_out[78] | +0.019 | +0.071 |
+| `scan_in*` | u_chain0/scan_in[3] | +1.144 | +0.225 |
+| `scan_out*` | u_chain3/scan_out[2] (shift) | +0.143 | +0.145 |
+
+The least margin, `ft_out` of the last instance, is the top's own stage from
+`u_chain3` to its east-column register. The stages from one instance into
+the next are closed inside the partition to the complement of the
+neighbour's budget ([doc/plan.rst](doc/plan.rst), "Partition port budgets").
+In the first build of 1.1 they were not, and `ft_in`, `ft_out` and
+`scan_out` missed version 2 by up to 0.385 ns, with `mw_*` 0.031 ns over
+behind a branch register that also drove a 940 um scan hop.
 
 ## Open items
 
@@ -128,28 +144,25 @@ is [runs/release-1.1/margin_report.rst](runs/release-1.1/margin_report.rst).
 
 | item | figure | cause |
 |---|---|---|
-| `mw_*` against version 2 | -0.031 ns at u_chain2/mw_data[46] | its branch register also drives a 940 um scan hop (138 fF) |
-| `ft_in*` against version 2 | -0.149 ns at u_chain3/ft_in[100] | the previous instance's own stage from its feedthrough register to `ft_out`, which the partition's sign-off does not hold |
-| `ft_out*` against version 2 | -0.385 ns at u_chain2/ft_out[80] | the next instance's stage from `ft_in` to its register |
-| `scan_out*` against version 2 | -0.377 ns at u_chain0/scan_out[0] | the next instance's stage from `scan_in` |
-| `rst_n` in shift mode, views against flat | views read 1.230 ns more slack than flat (flat slack 14.7 ns) | the view's recovery arc holds the partition's clock insertion, which the top's shift-mode max delay on `rst_n` ignores |
-| `smp_*`, `scan_in*`, `scan_out*`, views against flat | views read up to 0.054 ns more | 0.038 to 0.063 ns of it is the top's output-delay reference, which moves when the partitions' registers are hidden |
-
-Holding each feedthrough and scan stage to the neighbour's budget inside the
-partition met the first four there, but the top then overflowed global
-routing in its 40 um feedthrough columns, so the release keeps the layouts
-that passed. The run record says what was tried.
+| `rst_n` in shift mode, views against flat | views read 0.777 ns more slack than flat (flat slack 14.4 ns) | the view's recovery arc holds the partition's clock insertion, which the top's shift-mode max delay on `rst_n` ignores |
+| `scan_in*`, `scan_out*` hold, views against flat | views read 0.054 ns more (flat slack 0.639 ns) | on the stage from `u_chain2`'s last scan register into `u_chain3`, most of it in the neighbour's view; not traced further |
 
 The partition's whole sign-off runs include the kit's extra DRC rules; only
 `--release` leaves them out, as the release bars do over 10,000 cells. At the
 top they are off in `signoff/smap.toml`, because they take over an hour on
 this die. `make drc-extra` runs the top with them on its own: on the 1.1 top
-(top-final-8) it passed with no marker (86 min), and on the 1.0 top it
-passed with two markers (Metal3 and Metal4 minimum area) inside partitions,
-which the check reads as black boxes. The first whole run of the top
-(top-final-1) had 6,144 `metal1_pin_Offgrid` markers on the pins of the
-kit's SRAM cells nested in the partition, from before the partition was
-checked as a black box.
+(top-final-12) it passed in 75 min with two markers inside partitions, a
+Metal3 and a Metal4 minimum area (M3.d, M4.d) on via pads just inside the
+south edge of `u_chain1` and the west edge of `u_chain3`. The check reads a
+partition as a black box and keeps only its shapes near the edge, and that
+cut trims these pads to 0.061 and 0.133 um2; in the partition's own GDS they
+are 0.145 um2, over the 0.144 um2 limit, and the partition's own run with the
+extra rules passes. On the first build of 1.1 (top-final-8) it passed with no
+marker (86 min). On the 1.0 top it passed with two
+markers (Metal3 and Metal4 minimum area) inside partitions, which the check
+reads as black boxes. The first whole run of the top (top-final-1) had 6,144
+`metal1_pin_Offgrid` markers on the pins of the kit's SRAM cells nested in
+the partition, from before the partition was checked as a black box.
 
 ## Layout of the repository
 
@@ -181,7 +194,7 @@ from that sign-off's parasitics), the top to GDS on those views, the top's
 sign-off, and then the project's own checks (scan shift through every chain
 of both levels, the four-state reset check on RTL and netlist, flat timing,
 the targets that sign-off does not measure, and the one-database check). It
-took 19 min 20 s from an empty folder (release 1.1 run; 13 min 44 s for 1.0). `make handoff`
+took 16 min 23 s from an empty folder (release 1.1 run; 13 min 44 s for 1.0). `make handoff`
 then writes the hand-off package into `build/handoff` (see [doc/integration.rst](doc/integration.rst)).
 Single steps are `make chain-final`, `chain-views`, `top-final`,
 `flat-timing`, `check-targets`, `check-database`, `margin-report`,
