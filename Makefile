@@ -43,6 +43,7 @@ CHAIN_STAGES = flow/smap_chain/stages.mk
 CHAIN_PLACED = $(CHAIN)/place/smap_chain.def
 CHAIN_LAYOUT_VARS = CHAIN_NETLIST=$(abspath $(CHAIN_NETLIST)) FLOORPLAN_MK=$(CHAIN)/floorplan.mk \
     FLOORPLAN_TCL=$(CHAIN)/floorplan.tcl
+include tools/chain.mk
 
 .PHONY: chain-synth chain-place chain-cts chain-route chain-final chain-views chain-equiv chain-picture \
     ci-flow check-floorplan-case
@@ -94,7 +95,7 @@ $(CHAIN_GRT): $(CHAIN_CTS) flow/smap_chain/global_route.tcl
 	$(call layout_script,$(CHAIN_CONFIG),$(CHAIN_ORFS),flow/export.tcl,export_grt,$(CHAIN_LAYOUT_VARS) \
 	    EXPORT_STAGE=5_1_grt EXPORT_DIR=$(dir $@)) > /dev/null
 
-$(CHAIN_ROUTED): $(CHAIN_GRT) flow/smap_chain/route_repair.tcl flow/smap_chain/stages.sdc
+$(CHAIN_ROUTED): $(CHAIN_GRT) flow/smap_chain/route_repair.tcl flow/smap_chain/stages.sdc $(CHAIN_ROUTED_TOOLS)
 	$(call layout,$(CHAIN_CONFIG),$(CHAIN_ORFS),do-5_2_route $(CHAIN_LAYOUT_VARS))
 	$(call layout_script,$(CHAIN_CONFIG),$(CHAIN_ORFS),flow/export.tcl,export_route,$(CHAIN_LAYOUT_VARS) \
 	    EXPORT_STAGE=5_2_route EXPORT_SDC=5_1_grt EXPORT_DIR=$(dir $@)) > /dev/null

@@ -28,11 +28,12 @@ repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -verbose
 # earlier, these constraints set the slack to which every path was sized,
 # and one transform path ended 0.16 ns short at sign-off. The stages are
 # few and short, so the repair may spend more area on them than it would by
-# default. The reference pin of their delays needs the tree's flag.
+# default (STAGE_REPAIR_SETTINGS). The reference pin of their delays needs
+# the tree's flag.
 set ::clock_tree_built 1
 read_sdc $::env(STAGE_SDC)
 report_worst_slack -max
-set_opt_config -area_per_period 30
+source $::env(STAGE_REPAIR_SETTINGS)
 repair_timing -setup -skip_size_down -skip_buffer_removal -setup_margin 0.05 -verbose
 repair_timing -hold -hold_margin 0.1 -verbose
 detailed_placement
