@@ -4,13 +4,13 @@ Release notes
 Release 1.1
 -----------
 
-Release 1.1 is commit e7a9223. It cuts workload power with clock gates
+Release 1.1 is commit 8cc1b37. It cuts workload power with clock gates
 and memory enables: the partition draws 22.52 mW on the workload run at the
 typical corner (28.69 mW in 1.0, 21.5% less) and the top with its four
 partitions 104.94 mW (137.32 mW, 23.6% less), against the targets of 22.9 and
 109.8 mW. Every partition port group meets budget version 2 at all four
 instances in the flat run. The release run built both levels with ``make
-signoff`` from a clean checkout with an empty ``build/`` (16 min 23 s)
+signoff`` from a clean checkout with an empty ``build/`` (14 min 56 s)
 and wrote the hand-off package with ``make handoff``; its reports are in
 ``runs/release-1.1/``.
 

@@ -472,7 +472,7 @@ the clock tree use ideal clocks.
      - :doc:`release-1.1/README`
    * - release-1.1
      - smap_chain and smap
-     - e7a9223, clean checkout, empty build/
+     - 8cc1b37, clean checkout, empty build/
      - make signoff and make handoff, SIGNOFF PASS at both levels, also under the release bars
      - +0.206 (flat)
      - 0

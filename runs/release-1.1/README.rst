@@ -2,9 +2,12 @@ Release 1.1 run
 ===============
 
 The release run is ``make signoff`` and then ``make handoff`` on a fresh
-clone of commit e7a9223, with an empty ``build/``. It took 16 min 23 s for
+clone of commit 8cc1b37, with an empty ``build/``. It took 14 min 56 s for
 ``make signoff`` (both levels to GDS, both whole sign-off runs and the
-project's own checks) and 38 s for ``make handoff``.
+project's own checks), and 30 s for a timed ``make handoff`` on that build. The runs are
+recorded in e7a9223; 8cc1b37 only moves one router setting of the partition's
+routed repair into the tool layer, and a run of 16 min 23 s on a clone of
+e7a9223 gave the same DEF hashes and figures before it.
 
 Both levels ended at SIGNOFF PASS (``signoff.txt``), and every own check
 passed (``own_checks.txt``): scan shift through the partition's four chains

@@ -30,7 +30,7 @@ The release notes are in [doc/release-notes.rst](doc/release-notes.rst).
 | release | commit | what it holds | sign-off |
 |---|---|---|---|
 | 1.0 | e265bbd | the full block, budgets version 1 and 2 | SIGNOFF PASS at both levels, every port group within version 2 |
-| 1.1 | e7a9223 | clock gates (37 in the partition, 40 at the top) and memory enables, for workload power | SIGNOFF PASS at both levels, every port group within version 2 |
+| 1.1 | 8cc1b37 | clock gates (37 in the partition, 40 at the top) and memory enables, for workload power | SIGNOFF PASS at both levels, every port group within version 2 |
 
 A first build of 1.1 at commit 2f954e5 signed off at both levels but left
 four port groups over version 2. It is replaced by the build above, and its
@@ -194,7 +194,7 @@ from that sign-off's parasitics), the top to GDS on those views, the top's
 sign-off, and then the project's own checks (scan shift through every chain
 of both levels, the four-state reset check on RTL and netlist, flat timing,
 the targets that sign-off does not measure, and the one-database check). It
-took 16 min 23 s from an empty folder (release 1.1 run; 13 min 44 s for 1.0). `make handoff`
+took 14 min 56 s from an empty folder (release 1.1 run; 13 min 44 s for 1.0). `make handoff`
 then writes the hand-off package into `build/handoff` (see [doc/integration.rst](doc/integration.rst)).
 Single steps are `make chain-final`, `chain-views`, `top-final`,
 `flat-timing`, `check-targets`, `check-database`, `margin-report`,
