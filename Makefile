@@ -38,7 +38,7 @@ CHAIN_RESULTS = $(CHAIN_ORFS)/results/ihp-sg13g2/smap_chain/base
 CHAIN_LOGS = $(CHAIN_ORFS)/logs/ihp-sg13g2/smap_chain/base
 CHAIN_CONFIG = flow/smap_chain/config.mk
 CHAIN_SCRIPTS = $(addprefix flow/smap_chain/,scan_replace.tcl pins.tcl macros.tcl tapcell.tcl pdn.tcl \
-    tracks.tcl fastroute.tcl scan_stitch.tcl global_place.tcl) flow/gate_place.tcl $(CHAIN_CONFIG)
+    tracks.tcl fastroute.tcl scan_stitch.tcl global_place.tcl) flow/gate_place.tcl flow/spares.tcl $(CHAIN_CONFIG)
 CHAIN_STAGES = flow/smap_chain/stages.mk
 CHAIN_PLACED = $(CHAIN)/place/smap_chain.def
 CHAIN_LAYOUT_VARS = CHAIN_NETLIST=$(abspath $(CHAIN_NETLIST)) FLOORPLAN_MK=$(CHAIN)/floorplan.mk \
@@ -95,7 +95,7 @@ $(CHAIN_GRT): $(CHAIN_CTS) flow/smap_chain/global_route.tcl
 	$(call layout_script,$(CHAIN_CONFIG),$(CHAIN_ORFS),flow/export.tcl,export_grt,$(CHAIN_LAYOUT_VARS) \
 	    EXPORT_STAGE=5_1_grt EXPORT_DIR=$(dir $@)) > /dev/null
 
-$(CHAIN_ROUTED): $(CHAIN_GRT) flow/smap_chain/route_repair.tcl flow/smap_chain/stages.sdc $(CHAIN_ROUTED_TOOLS)
+$(CHAIN_ROUTED): $(CHAIN_GRT) flow/smap_chain/route_repair.tcl flow/via_resistance.tcl flow/smap_chain/stages.sdc $(CHAIN_ROUTED_TOOLS)
 	$(call layout,$(CHAIN_CONFIG),$(CHAIN_ORFS),do-5_2_route $(CHAIN_LAYOUT_VARS))
 	$(call layout_script,$(CHAIN_CONFIG),$(CHAIN_ORFS),flow/export.tcl,export_route,$(CHAIN_LAYOUT_VARS) \
 	    EXPORT_STAGE=5_2_route EXPORT_SDC=5_1_grt EXPORT_DIR=$(dir $@)) > /dev/null
@@ -178,14 +178,22 @@ ci-flow: $(CHAIN_PLACED)
 	python3 scripts/check_floorplan.py --def $(CHAIN_PLACED) --floorplan $(CHAIN)/floorplan.tcl --config $(CHAIN_CONFIG)
 	$(MAKE) check-floorplan-case
 
-# A pin moved off its feedthrough partner must fail the floorplan check, on that item alone.
-check-floorplan-case:
+# A pin moved off its feedthrough partner must fail the floorplan check, on
+# that item alone, and so must a spare wired into the design.
+check-floorplan-case: $(CHAIN_PLACED)
 	mkdir -p $(CHAIN)
 	! python3 scripts/check_floorplan.py --def tests/cases/floorplan_pin_moved.def --floorplan tests/cases/floorplan_pin_moved.tcl \
 	    --config $(CHAIN_CONFIG) --scan unstitched > $(CHAIN)/floorplan_case.log
 	cat $(CHAIN)/floorplan_case.log
 	test "$$(grep -c '^FAIL' $(CHAIN)/floorplan_case.log)" = 1
 	grep -q '^FAIL  feedthrough heights' $(CHAIN)/floorplan_case.log
+	sed -f tests/cases/floorplan_spare_wired.sed $(CHAIN_PLACED) > $(CHAIN)/floorplan_spare.def
+	test "$$(diff $(CHAIN_PLACED) $(CHAIN)/floorplan_spare.def | grep -c '^>')" = 1
+	! python3 scripts/check_floorplan.py --def $(CHAIN)/floorplan_spare.def --floorplan $(CHAIN)/floorplan.tcl \
+	    --config $(CHAIN_CONFIG) > $(CHAIN)/floorplan_spare.log
+	cat $(CHAIN)/floorplan_spare.log
+	test "$$(grep -c '^FAIL' $(CHAIN)/floorplan_spare.log)" = 1
+	grep -q '^FAIL  spares: .*wired into the design: spare_00_buf_4_0, spare_00_dlygate4sd3_1_0' $(CHAIN)/floorplan_spare.log
 
 include flow/smap/top.mk
 include flow/checks.mk

@@ -154,14 +154,14 @@ ideal supplies at each level's own pins (each figure is the worse rail):
 ================ ========== ============= ==============
 level            limit      drop          run
 ================ ========== ============= ==============
-``smap_chain``   1.5%       0.15% (VDD)   chain-final-15
-``smap``         1.5%       0.19% (VDD)   top-final-12
-both             3%         0.33%
+``smap_chain``   1.5%       0.17% (VDD)   chain-final-16
+``smap``         1.5%       0.21% (VDD)   top-final-13
+both             3%         0.38%
 ================ ========== ============= ==============
 
 By budget the block takes the whole 3% below its TopMetal2 pins, so the
 drop of the chip's grid up to those pins must be budgeted outside it. As
-measured, the block uses 0.33%, which leaves 2.67% of the rail's 3% unused.
+measured, the block uses 0.38%, which leaves 2.62% of the rail's 3% unused.
 The chip can count on that room only if its grid and the block are held to
 the 3% together, and a later layout of either level may use up to its
 1.5%.
@@ -252,8 +252,8 @@ Scan test
 Every register is a scan register, on one of five chains. None of them
 inverts, so a bit shifted in comes out unchanged after as many cycles as the
 chain has registers. The lengths below were traced by
-``scripts/scan_chains.py`` in the final netlists of top-final-12 and
-chain-final-15.
+``scripts/scan_chains.py`` in the final netlists of top-final-13 and
+chain-final-16 (release 1.2).
 
 ===== ================= ======== ========= ============================================
 chain ports             clock    registers order from ``scan_in`` to ``scan_out``
@@ -263,9 +263,9 @@ chain ports             clock    registers order from ``scan_in`` to ``scan_out`
                                            ``u_chain3`` (429 each)
 1     ``scan_in[1]``,   ``clk``  2,168     448 of the top's, then chain 1 of the four
       ``scan_out[1]``                      partitions in the same order (430 each)
-2     ``scan_in[2]``,   ``clk``  2,165     449 of the top's, then chain 2 of the four
+2     ``scan_in[2]``,   ``clk``  2,164     448 of the top's, then chain 2 of the four
       ``scan_out[2]``                      partitions (429 each)
-3     ``scan_in[3]``,   ``clk``  2,169     449 of the top's, then chain 3 of the four
+3     ``scan_in[3]``,   ``clk``  2,170     450 of the top's, then chain 3 of the four
       ``scan_out[3]``                      partitions (430 each)
 4     ``scan_in[4]``,   ``pclk`` 80        the top's APB-side registers
       ``scan_out[4]``
@@ -291,34 +291,42 @@ To shift, hold ``test_mode`` high, hold ``rst_n`` and ``presetn`` high
 clock ``clk`` and ``pclk`` at up to 25 MHz. As budgeted above, the tester
 may change ``scan_in`` up to 10 ns after a clock edge and samples
 ``scan_out`` 10 ns before the next one.
-A whole load of chain 3 takes 2,169 cycles, 86.8 us at 40 ns. Capture
+A whole load of chain 3 takes 2,170 cycles, 86.8 us at 40 ns. Capture
 runs with ``scan_en`` low at the functional clocks, which the functional
 mode times. ``make top-scan`` shifted a walking one through all five chains
-of the placed top-final-12 netlist with the final chain-final-15 partition
+of the placed top-final-13 netlist with the final chain-final-16 partition
 netlist, and every chain passed at the lengths above. ``make chain-scan``
-passed the partition's four chains alone in the placed chain-final-15
-netlist. The final top netlist traces to the same chains but was not
+passed the partition's four chains alone in the placed chain-final-16
+netlist.
+
+From release 1.2 on, both levels carry spare cells (:doc:`plan`, "Spare
+cells"). Unused spare registers are on no chain, with their clock, reset and
+inputs tied low, so they neither shift nor capture; the chain lengths above
+count only the registers in use. A spare register that a later metal-only
+change puts to use is stitched into the chain of its neighbours, and that
+chain grows by one. The final top netlist traces to the same chains but was not
 shifted in simulation.
 
 Open items and limitations
 --------------------------
 
-Both levels are signed off from one build out of an empty build folder:
-``smap_chain`` on chain-final-15 (SIGNOFF PASS, 29 checks passed) and
-``smap`` on top-final-12 (SIGNOFF PASS, 30 checks passed). Two items stay
-open in ``signoff/pending``, quoted here. Both come from ``make
-abstract-compare`` on top-final-12 and concern how closely the top timed on
-the partition views follows flat timing, not the flat timing itself.
+Both levels are signed off on release 1.2: ``smap_chain`` on chain-final-16
+(SIGNOFF PASS, 29 checks passed) and ``smap`` on top-final-13 (SIGNOFF PASS,
+30 checks passed). Two items stay open in ``signoff/pending``, quoted here.
+Both come from ``make abstract-compare`` on these layouts and concern how
+closely the top timed on the partition views follows flat timing, not the
+flat timing itself.
 
 =========================== ====================================================================
 row                         figure
 =========================== ====================================================================
-abstract_rst_n_shift        "in shift mode the top on the partition views reads rst_n 0.777 ns
-                            more setup slack than flat (u_chain2/rst_n)", and "The flat slack
-                            there is 14.4 ns."
-abstract_port_reference     "the top on the partition views reads 0.054 ns more hold slack than
-                            flat on scan_in* and scan_out*", and "The flat hold slack there is
-                            0.639 ns."
+abstract_rst_n_shift        "in shift mode the top on the partition views reads rst_n 0.868 ns
+                            more setup slack than flat (u_chain3/rst_n)", and "The flat slack
+                            there is 13.3 ns."
+abstract_port_reference     "the top on the partition views reads 0.092 ns more setup slack
+                            than flat on smp_*" and "0.091 ns more on the last instance's
+                            scan_out in shift", of which +0.107 and +0.111 ns lie outside the
+                            partition, in the reference of the top's output delays.
 =========================== ====================================================================
 
 Other limitations of the package:

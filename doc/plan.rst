@@ -351,7 +351,9 @@ last register to ``scan_out``     4.3 ns  ``scan_in``'s 4.45 ns, 0.15 ns kept
 
 These limits are used only in the last repair on the routed wires, which sizes
 no cell down. Read earlier, they set the slack to which every path in the
-partition is sized.
+partition is sized. That repair sets apart a few ends that lie far behind the
+rest, so the buffers of stage paths still short of the repair's 0.05 ns
+margin then go to the strongest size.
 
 Test
 ----
@@ -363,3 +365,64 @@ outputs tied low and are stitched after the first placement. No chain ends on a
 synchronizer's first stage. Each partition chain starts at the scan flop
 nearest its ``scan_in`` pin, since that stage counts against the previous
 instance's ``scan_out`` budget.
+
+Spare cells
+-----------
+
+Both levels carry clusters of spare cells in their base layers from release
+1.2 on, so that a late change of function can be made in metal alone. Each
+cluster holds the cells below, about 330 um2 with its ties.
+
+======================== ===== ==================================================
+cell                     count used for
+======================== ===== ==================================================
+``sg13g2_sdfrbpq_1``     2     a new register, of the kind the design uses (scan
+                               and asynchronous reset)
+``sg13g2_mux2_1``        2     a register's load enable, a select
+``sg13g2_nand2_1``       2     small logic
+``sg13g2_nor2_1``        2     small logic
+``sg13g2_a21oi_1``       2     an AND-OR term added to a read multiplexer
+``sg13g2_o21ai_1``       2     the same, in the other polarity
+``sg13g2_xor2_1``        1     a compare or a parity bit
+``sg13g2_inv_1``         2     polarity
+``sg13g2_buf_4``         1     a repeater on a new long net
+``sg13g2_dlygate4sd3_1`` 1     a hold fix
+``sg13g2_tielo``         6     ties, eight inputs each at most, which is the
+                               Liberty fanout limit
+======================== ===== ==================================================
+
+In the partition the clusters stand on a grid of 225 by 235 um over the rows
+that the macros leave free, with two more at the sample registers, one at the
+readout control and two at the command registers under the north pins. At the
+top they stand in the strip above the partitions, one every 380 um, with more
+where a change is likeliest: three at the register file, one at the APB
+crossing, two at the sequencer, one at each branch register set and one at
+each of the point and matrix ports. Neither level puts spares where a stage
+runs at its budget: the partition keeps them out of the feedthrough band (40 um
+either side of the feedthrough pins) and out of 40 um strips along its west
+and east edges, and the top keeps them out of its west and east columns and of
+the channels.
+
+The clusters are created after global placement and scan stitching, and the
+detailed placer legalizes them with the other cells. Every input is tied low
+and every output is left open. The combinational spares and the ties are
+``dont_touch``, so that repair neither removes nor resizes them. The spare
+registers are not, since the clock tree builder stops on a ``dont_touch``
+register; with their clock pins tied they are not clock sinks, and a register
+held in reset with its inputs tied leaves repair nothing to do. Spare registers
+are on no scan chain, so the chain lengths stay as they were. The project's
+checks count them apart: the placed partition's check lists the clusters and
+fails if a spare is wired into the design, the constraint check takes the spare
+registers' tied clock pins out of the unclocked list, and the scan trace lists
+unused spare registers apart and fails on a used one that is on no chain.
+
+A spare register used in an ECO gets its clock from the leaf net of the
+registers that it joins (the nearest leaf buffer's net, or the gated clock of
+its register group), so that its insertion delay is that of its neighbours, and
+its reset from the same group's reset net. It then joins the scan chain right
+after a chained register on the same leaf net: its scan input takes that
+register's output, its scan enable takes ``scan_en``, and the register that
+followed takes the spare's output on its scan input. Each chain so grows by the
+spare registers put into it. A used gate keeps its unused inputs on the tie.
+Cells, their places and the filler stay as they are, and only metal and vias
+change.

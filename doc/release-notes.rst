@@ -1,6 +1,58 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 has the function of release 1.1 and adds spare cells to the
+base layers of both levels, so that a late change of function can be made
+in metal alone. The RTL and the bench are those of 1.1, and so is the
+register map (ID reads 0x534D0001). The partition draws 22.43 mW on the
+workload run and the top with its partitions 104.75 mW, within the targets
+of 22.9 and 109.8 mW. Every partition port group meets budget version 2 at
+all four instances in the flat run.
+
+What changed
+~~~~~~~~~~~~
+
+* Spare clusters, each of two scan registers with reset, two multiplexers,
+  NAND, NOR, AOI and OAI gates, an XOR, inverters, a strong buffer and a
+  delay cell, inputs tied low and outputs open: 19 clusters in the
+  partition and 20 at the top, denser at the registers, the sequencer, the
+  branch registers and the port registers (:doc:`plan`, "Spare cells").
+  Spare registers are on no scan chain; the chain lengths are unchanged.
+* The partition's routed repair now times the extracted wires, with the
+  kit's via resistance; before, it timed the global routes. It holds every
+  edge to 1.0 ns, and sets the buffers of stage paths that it left short to
+  the strongest size.
+* Checks: the placed partition's check counts the spares and fails on one
+  wired into the design, and the scan trace fails on a used spare register
+  off the chains.
+
+What is signed off
+~~~~~~~~~~~~~~~~~~
+
+=========== ============================ ========================================
+level       sign-off                     run
+=========== ============================ ========================================
+smap_chain  SIGNOFF PASS, 29 checks      chain-final-16, recorded
+smap        SIGNOFF PASS, 30 checks      top-final-13, recorded
+=========== ============================ ========================================
+
+Flat timing (flat-10) meets setup (+0.107 ns) and hold (+0.048 ns) in both
+modes at both corners. The least port margin against version 2 is
+``ft_in`` of ``u_chain2`` at +0.005 ns. The kit's extra DRC rules were not
+run on this release.
+
+What is open
+~~~~~~~~~~~~
+
+The comparison of the top on the partition views with the flat run stands in
+``signoff/pending``: the views read 0.868 ns more slack on ``rst_n`` in shift
+mode (flat slack 13.3 ns), and about 0.09 ns more setup slack on ``smp_*``
+and the last instance's ``scan_out`` in shift, from the reference of the
+top's output delays.
+
 Release 1.1
 -----------
 

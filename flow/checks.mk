@@ -36,9 +36,11 @@ chain-scan: $(CHAIN_PLACED)
 # Two broken copies of the netlist. Exchanging the shift and data inputs of
 # one register must stop the trace, and the shift run along the intact chains
 # must fail on that register's chain alone. A shift enable tied low leaves the
-# chains whole, so only the shift run can see it.
+# chains whole, so only the shift run can see it. A spare register wired into
+# the design but left off the chains must stop the trace too.
 CHAIN_SWAP = $(OWN)/smap_chain_swap
 CHAIN_ENABLE = $(OWN)/smap_chain_enable
+CHAIN_SPARE = $(OWN)/smap_chain_spare
 
 chain-scan-case: $(CHAIN_SCAN)/chains.json
 	mkdir -p $(CHAIN_SWAP) $(CHAIN_ENABLE)
@@ -57,6 +59,11 @@ chain-scan-case: $(CHAIN_SCAN)/chains.json
 	! $(SCAN) check --chains $(CHAIN_ENABLE)/chains.json --log $(CHAIN_ENABLE)/shift.log > $(CHAIN_ENABLE)/check.log
 	cat $(CHAIN_ENABLE)/check.log
 	test "$$(grep -c 'FAIL$$' $(CHAIN_ENABLE)/check.log)" = 2
+	mkdir -p $(CHAIN_SPARE)
+	sed -f tests/cases/scan_spare_wired.sed $(CHAIN_SCAN_NETLIST) > $(CHAIN_SPARE)/smap_chain.v
+	test "$$(diff $(CHAIN_SCAN_NETLIST) $(CHAIN_SPARE)/smap_chain.v | grep -c '^>')" = 2
+	! $(call scan_trace,$(CHAIN_SPARE),smap_chain,$(CHAIN_SPARE)/smap_chain.v,4)
+	grep -q '^FAIL  1 scan registers on no chain: spare_00_sdfrbpq_1_0$$' $(CHAIN_SPARE)/trace.log
 
 # The top's chains run through the partitions, whose own chains are traced
 # first in the partition netlist that the top's layout was built with.

@@ -12,7 +12,39 @@ set failures {}
 # constraints
 with_output_to_variable setup { check_setup -verbose }
 puts $setup
-if {[string trim $setup] ne ""} { lappend failures "check_setup" }
+
+# Unused spare flops have their clock tied off by plan. Their clock pins are
+# taken out of the unclocked list; any other line still fails.
+set block [ord::get_db_block]
+set spare_clocks 0
+set remaining {}
+set listing 0
+foreach line [split $setup "\n"] {
+    if {[regexp {^Warning: There are \d+ unclocked register/latch pins\.$} $line]} {
+        set listing 1
+        continue
+    }
+    if {$listing && [regexp {^  (\S+)/CLK$} $line -> name]} {
+        set inst [$block findInst $name]
+        set open 1
+        if {$inst eq "NULL" || ![string match "spare_*" $name]} { set open 0 }
+        if {$open} {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set open 0 }
+            }
+        }
+        if {$open} {
+            incr spare_clocks
+        } else {
+            lappend remaining $line
+        }
+        continue
+    }
+    set listing 0
+    if {[string trim $line] ne ""} { lappend remaining $line }
+}
+puts "check_setup: $spare_clocks unused spare flops with their clock tied off"
+if {[llength $remaining]} { lappend failures "check_setup" }
 with_output_to_variable unconstrained { report_checks -unconstrained -format end }
 puts $unconstrained
 if {[regexp -line {^\s*\S+\s+\(unconstrained\)} $unconstrained]} { lappend failures "unconstrained endpoint" }

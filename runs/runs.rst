@@ -481,3 +481,80 @@ the clock tree use ideal clocks.
      - 0
      - same exported DEF and figures as chain-final-15 and top-final-12
      - :doc:`release-1.1/README`
+   * - chain-final-16 trial 1
+     - smap_chain
+     - uncommitted, spares added to release 1.1's flow
+     - whole sign-off: a spare tie cell and its net shared a name, which stopped the netlist reader
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - die 1,086,490
+     - :doc:`2026-12-24-spares`
+   * - chain-final-16 trial 2
+     - smap_chain
+     - uncommitted, ties renamed
+     - whole sign-off: setup -0.549 ns on one mapper path behind a 778 um detour
+     - -0.549
+     - -1.464
+     - n/a
+     - 0
+     - 0
+     - die 1,086,490
+     - :doc:`2026-12-24-spares`
+   * - chain-final-16 trial 3
+     - smap_chain
+     - uncommitted, routed repair on extracted wires with the kit's via resistance
+     - sign-off timing group: setup -0.066 ns on the same path
+     - -0.066
+     - -0.077
+     - n/a
+     - 0
+     - n/a
+     - die 1,086,490
+     - :doc:`2026-12-24-spares`
+   * - chain-final-16 trial 4
+     - smap_chain
+     - uncommitted, edges held to 1.0 ns in the routed repair
+     - whole sign-off PASS; flat run: ft_out -0.440 ns and ft_in -0.035 ns against version 2
+     - +0.447
+     - 0
+     - +0.104
+     - 0
+     - 0
+     - die 1,086,490
+     - :doc:`2026-12-24-spares`
+   * - chain-final-16
+     - smap_chain
+     - release 1.2
+     - whole sign-off, SIGNOFF PASS, 22.43 mW, recorded; 19 spare clusters
+     - +0.446
+     - 0
+     - +0.106
+     - 0
+     - 0
+     - die 1,086,490
+     - :doc:`2026-12-24-spares`
+   * - top-final-13
+     - smap
+     - release 1.2
+     - whole sign-off, SIGNOFF PASS, 104.75 mW, recorded; 20 spare clusters
+     - +0.094
+     - 0
+     - +0.076
+     - 0
+     - 0
+     - 5,738,000
+     - :doc:`2026-12-24-spares`
+   * - flat-10
+     - smap_chain and smap
+     - release 1.2
+     - flat timing, routed; every port group within version 2
+     - +0.107
+     - 0
+     - +0.048
+     - n/a
+     - n/a
+     - least margin ft_in +0.005
+     - :doc:`2026-12-24-spares`

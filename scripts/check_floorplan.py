@@ -230,9 +230,27 @@ def main():
     report.item("routing layers", layers == ROUTING_LAYERS, f"{layers[0]} to {layers[1]}")
 
     # scan
+    # Spares: every pin of a spare on its cluster's tie nets, so inputs tied
+    # and outputs open. Unused spare flops stay off the scan chains.
+    spares = {name for name in design["components"] if name.startswith("spare_")}
+    used = set()
+    for net, ends in design["nets"].items():
+        tie = re.fullmatch(r"spare_\d+_low_\d+", net)
+        for inst, _ in ends:
+            if inst in spares and not tie:
+                used.add(inst)
+    clusters = {name.split("_")[1] for name in spares}
+    if not spares and args.scan == "unstitched":
+        print("note  spares: none in this input, which is taken as placed before spares were added")
+    else:
+        report.item("spares", bool(spares) and not used,
+                    f"{len(spares)} cells in {len(clusters)} clusters" +
+                    (f"; wired into the design: {', '.join(sorted(used)[:8])}" if used else ", inputs tied and outputs open"))
+
     if args.scan == "stitched":
         chains = trace_chains(design)
-        flops = sum(1 for c in design["components"].values() if c["master"].startswith("sg13g2_sdf"))
+        flops = sum(1 for name, c in design["components"].items()
+                    if c["master"].startswith("sg13g2_sdf") and not (name in spares and name not in used))
         lengths = ", ".join(f"{length}" for _, length in sorted(chains.items()))
         report.item("scan chains", len(chains) == SCAN_CHAINS and sum(chains.values()) == flops,
                     f"{len(chains)} of {SCAN_CHAINS} traced from scan_in to scan_out ({lengths} flops), "

@@ -469,16 +469,23 @@ def trace(design, scan_in, scan_out, chain_count):
                        "length": len(parities), "parity": parities, "out_parity": parity,
                        "first": members[0], "last": members[-1]})
 
-    # registers on no chain, and registers without scan
-    loose, plain = [], []
-    for cell_name, name, _ in design.module.instances:
+    # Registers on no chain, and registers without scan. An unused spare
+    # register (named spare_*, its outputs open) is off the chains by plan and
+    # only counted; a used one must be on a chain like any other.
+    loose, plain, spares = [], [], 0
+    for cell_name, name, pins in design.module.instances:
         cell = design.cells.get(cell_name)
         if cell is None or not cell.sequential or cell.clock_gate:
             continue
-        if not cell.scan:
+        open_outputs = all(not pins.get(pin) for pin in cell.outputs())
+        if name.startswith("spare_") and name not in owner and open_outputs:
+            spares += 1
+        elif not cell.scan:
             plain.append(name)
         elif name not in owner:
             loose.append(name)
+    if spares:
+        print(f"note  {spares} unused spare registers, off the chains")
     for cell_name, name, _ in design.module.instances:
         for segment in design.blocks.get(cell_name, {}).get("chains", {}):
             if (name, segment) not in owner:

@@ -10,20 +10,22 @@ legacy and HT preambles, applies the HT cyclic shifts, loads new matrices from
 the beamforming unit, and carries the receive front end's 104-bit bus through
 all four partitions.
 
-<img src="runs/img/top-final-12.png" width="480" alt="routed top level with its four partitions">
+<img src="runs/img/top-final-13.png" width="480" alt="routed top level with its four partitions">
 
-*The routed top of release 1.1: the stream-bank strip on the north, the four
+*The routed top of release 1.2: the stream-bank strip on the north, the four
 partition instances of one layout below it, the sample ports on the south
-edge (run top-final-12).*
+edge (run top-final-13).*
 
-**Status: release 1.1, both levels at SIGNOFF PASS, and every partition port
+**Status: release 1.2, both levels at SIGNOFF PASS, and every partition port
 group within budget version 2 at all four instances in the flat run.**
-Release 1.1 adds clock gates and memory enables for workload power, which
-fell by 21.5% in the partition and by 23.6% at the top. Both levels end at
-SIGNOFF PASS from whole runs (29 checks for `smap_chain`, 30 for `smap`) on
-one partition database, and flat timing meets setup and hold in both modes
-at both corners. What stays open is listed under [Open items](#open-items).
-The release notes are in [doc/release-notes.rst](doc/release-notes.rst).
+Release 1.2 has the function of 1.1 and adds spare cells to the base layers
+of both levels (19 clusters in the partition, 20 at the top), so that a late
+change of function can be made in metal alone ([doc/plan.rst](doc/plan.rst),
+"Spare cells"). Both levels end at SIGNOFF PASS from whole runs (29 checks
+for `smap_chain`, 30 for `smap`) on one partition database, and flat timing
+meets setup and hold in both modes at both corners. What stays open is listed
+under [Open items](#open-items). The release notes are in
+[doc/release-notes.rst](doc/release-notes.rst).
 
 ## Releases
 
@@ -31,47 +33,50 @@ The release notes are in [doc/release-notes.rst](doc/release-notes.rst).
 |---|---|---|---|
 | 1.0 | e265bbd | the full block, budgets version 1 and 2 | SIGNOFF PASS at both levels, every port group within version 2 |
 | 1.1 | 8cc1b37 | clock gates (37 in the partition, 40 at the top) and memory enables, for workload power | SIGNOFF PASS at both levels, every port group within version 2 |
+| 1.2 | the commit that adds this row | spare cell clusters at both levels, the function of 1.1 | SIGNOFF PASS at both levels, every port group within version 2 |
 
 A first build of 1.1 at commit 2f954e5 signed off at both levels but left
 four port groups over version 2. It is replaced by the build above, and its
 figures stay in the release notes.
 
-Release 1.0 stays buildable from its commit: `git checkout e265bbd`, then
-`make signoff` with an empty `build/` (13 min 44 s in its release run). Its
-reports are in [runs/release-1.0](runs/release-1.0/README.rst).
+Each release stays buildable from its commit: `git checkout COMMIT`, then
+`make signoff` with an empty `build/` (13 min 44 s for 1.0 and 14 min 56 s
+for 1.1 in their release runs). Their reports are in
+[runs/release-1.0](runs/release-1.0/README.rst) and
+[runs/release-1.1](runs/release-1.1/README.rst).
 
 ## Targets and results
 
-| target | limit | release 1.1 | run |
+| target | limit | release 1.2 | run |
 |---|---|---|---|
-| sign-off, partition and top | SIGNOFF PASS | SIGNOFF PASS, 29 and 30 checks | chain-final-15, top-final-12 |
-| workload power, typical corner (this release's target) | 22.9 mW a partition, 109.8 mW in all | 22.52 mW, 104.94 mW | chain-final-15, top-final-12 |
-| core clock, slow corner, 5% OCV | 7.27 ns, setup met | flat +0.206 ns; partition +0.363, top +0.220 | flat-9 |
-| hold, fast corner (50 ps uncertainty) | met | flat +0.061 ns (func and shift) | flat-9 |
-| scan shift clock | 25 MHz | flat setup +3.438 ns at 40 ns | flat-9 |
-| APB clock | 50 MHz, asynchronous | signed off at 20 ns, crossings pass | top-final-12 |
-| partition port budgets, worst instance | version 2 | 9 of 9 groups met, the least margin `ft_out` +0.019 ns | flat-9 |
-| four instances of one unchanged partition database | one database | `make check-database`: 15 of 15 | release 1.1 |
+| sign-off, partition and top | SIGNOFF PASS | SIGNOFF PASS, 29 and 30 checks | chain-final-16, top-final-13 |
+| workload power, typical corner (target of release 1.1, kept) | 22.9 mW a partition, 109.8 mW in all | 22.43 mW, 104.75 mW | chain-final-16, top-final-13 |
+| core clock, slow corner, 5% OCV | 7.27 ns, setup met | flat +0.107 ns; partition +0.446, top +0.094 | flat-10 |
+| hold, fast corner (50 ps uncertainty) | met | flat +0.048 ns (func and shift) | flat-10 |
+| scan shift clock | 25 MHz | flat setup +3.777 ns at 40 ns | flat-10 |
+| APB clock | 50 MHz, asynchronous | signed off at 20 ns, crossings pass | top-final-13 |
+| partition port budgets, worst instance | version 2 | 9 of 9 groups met, the least margin `ft_in` +0.005 ns | flat-10 |
+| four instances of one unchanged partition database | one database | `make check-database`: 15 of 15 | release 1.2 build |
 | sustained symbol period, 40 MHz, short GI, 4 streams | 495 cycles | 495 cycles | bench workload |
 | latency, last point in to first sample out | 1,000 cycles | 980 cycles (996 for greenfield HT-SIG, 40 MHz, 4 streams) | bench workload |
 | same first-sample cycle on all four chains | every field | every field of 11 runs | bench |
-| cells per partition (estimate 15,000) | planned 30,000 | 12,562 with `LANES=1` | chain-final-15 |
-| top's own cells (estimate 11,000) | planned 22,000 | 7,746 | top-final-12 |
-| partition utilization at start | 53% | 52.1% in the outline of 1.0 | chain-final-15 |
-| partition outline | about 1:1.3 tall, at most 1,100,000 um2 | 912.5 x 1,190.7 um (1:1.30), 1,086,490 um2, as in 1.0 | chain-final-15 |
-| top outline, channels | about 2.5:1, at most 5,800,000 um2, channels at most 20 um | 3,800 x 1,510 um (2.52:1), 5,738,000 um2, 19.7 um | top-final-12 |
-| static IR drop | 3% per rail | partition 0.15%, top 0.19%, 0.33% together | chain-final-15, top-final-12 |
-| partition registers against the top's mean arrival | own target 0.3 ns | 0.174 ns | flat-9 |
-| scan chains | every register shifts | 4 partition chains of 429 to 430, 5 top chains of 2,165 to 2,169 and 80 | release 1.1 |
-| coverage | 90% lines and branches | 100% lines, 100% branches at both levels | chain-final-15, top-final-12 |
-| mutants | 26 of 30, 14 of 20 | partition 27/30 and 15/20, top 26/30 and 16/20 | chain-final-15, top-final-12 |
+| cells per partition (estimate 15,000) | planned 30,000 | 12,562 with `LANES=1`, and 437 spare cells | chain-final-16 |
+| top's own cells (estimate 11,000) | planned 22,000 | 7,750, and 460 spare cells | top-final-13 |
+| partition utilization at start | 53% | 52.1% in the outline of 1.0 | chain-final-16 |
+| partition outline | about 1:1.3 tall, at most 1,100,000 um2 | 912.5 x 1,190.7 um (1:1.30), 1,086,490 um2, as in 1.0 | chain-final-16 |
+| top outline, channels | about 2.5:1, at most 5,800,000 um2, channels at most 20 um | 3,800 x 1,510 um (2.52:1), 5,738,000 um2, 19.7 um | top-final-13 |
+| static IR drop | 3% per rail | partition 0.17%, top 0.21%, 0.38% together | chain-final-16, top-final-13 |
+| partition registers against the top's mean arrival | own target 0.3 ns | 0.250 ns | flat-10 |
+| scan chains | every register shifts | 4 partition chains of 429 to 430, 5 top chains of 2,164 to 2,170 and 80; spare registers on none | release 1.2 build |
+| coverage | 90% lines and branches | 100% lines, 100% branches at both levels | chain-final-16, top-final-13 |
+| mutants | 26 of 30, 14 of 20 | partition 27/30 and 15/20, top 26/30 and 16/20 | chain-final-16, top-final-13 |
 
 The figures come from the whole sign-off runs recorded in `runs/signoff.csv`
-and from the flat run of the same layouts. The release run from an empty
-folder gave the same layouts
-([runs/release-1.1/README.rst](runs/release-1.1/README.rst)). The record of
-the release is [runs/2026-12-23-release-1.1.rst](runs/2026-12-23-release-1.1.rst), and that of
-its port budgets [runs/2026-12-23-stage-budgets.rst](runs/2026-12-23-stage-budgets.rst).
+and from the flat run of the same layouts. The record of release 1.2 is
+[runs/2026-12-24-spares.rst](runs/2026-12-24-spares.rst); that of release 1.1
+is [runs/2026-12-23-release-1.1.rst](runs/2026-12-23-release-1.1.rst), and
+that of its port budgets
+[runs/2026-12-23-stage-budgets.rst](runs/2026-12-23-stage-budgets.rst).
 
 ## Power, release 1.0 against 1.1
 
@@ -88,6 +93,11 @@ partition's figure.
 | SRAM | 8.48 | 7.02 | 3.62 | 3.63 |
 | total | 28.69 | 22.52 (-21.5%) | 22.55 | 14.88 |
 | top with four partitions | | | 137.32 | 104.94 (-23.6%) |
+
+Release 1.2 reads 22.43 mW a partition and 104.75 mW in all (chain-final-16,
+top-final-13). In the partition that is 7.03 mW sequential, 2.80 mW clock
+tree, 5.58 mW combinational and 7.02 mW SRAM; the spares hold their inputs
+still and add only leakage.
 
 By unit, from `make power-report` on the same runs (registers, their leaf
 clock buffers, the logic that feeds them and their SRAMs):
@@ -113,30 +123,28 @@ The estimate that these changes rest on, and the method, are in
 
 ### Partition port margins
 
-Worst of the four instances against version 2, flat-9 (setup at the slow
-corner, hold at the fast one, worst of both modes). The full table, against
-both budget versions, is
-[runs/release-1.1/margin_report.rst](runs/release-1.1/margin_report.rst).
+Worst of the four instances against version 2, flat-10 (setup at the slow
+corner, hold at the fast one, worst of both modes), from `make
+margin-report`:
 
 | group | worst pin, setup | setup margin (ns) | hold margin (ns) |
 |---|---|---|---|
-| `bc_*` | u_chain0/bc_xf_half[0] | +0.876 | +0.075 |
-| `mw_*` | u_chain1/mw_data[0] | +0.398 | +0.103 |
-| `cfg_*` | u_chain0/cfg_lcs[1] | +0.740 | +0.090 |
-| `rst_n` | u_chain0/rst_n | +0.531 | +0.161 |
-| `smp_*` | u_chain3/smp_data[18] | +1.445 | +0.117 |
-| `ft_in*` | u_chain3/ft_in[95] | +0.079 | +0.091 |
-| `ft_out*` | u_chain3/ft_out[78] | +0.019 | +0.071 |
-| `scan_in*` | u_chain0/scan_in[3] | +1.144 | +0.225 |
-| `scan_out*` | u_chain3/scan_out[2] (shift) | +0.143 | +0.145 |
+| `bc_*` | u_chain3/bc_xf_half[0] | +0.845 | +0.041 |
+| `mw_*` | u_chain2/mw_data[42] | +0.214 | +0.043 |
+| `cfg_*` | u_chain1/cfg_lcs[2] | +0.606 | +0.197 |
+| `rst_n` | u_chain1/rst_n | +0.320 | +0.273 |
+| `smp_*` | u_chain1/smp_data[4] | +0.728 | +0.375 |
+| `ft_in*` | u_chain2/ft_in[91] | +0.005 | +0.158 |
+| `ft_out*` | u_chain1/ft_out[92] | +0.153 | +0.092 |
+| `scan_in*` | u_chain3/scan_in[0] | +0.471 | +0.268 |
+| `scan_out*` | u_chain3/scan_out[1] (shift) | +0.272 | +0.157 |
 
-The least margin, `ft_out` of the last instance, is the top's own stage from
-`u_chain3` to its east-column register. The stages from one instance into
-the next are closed inside the partition to the complement of the
-neighbour's budget ([doc/plan.rst](doc/plan.rst), "Partition port budgets").
-In the first build of 1.1 they were not, and `ft_in`, `ft_out` and
-`scan_out` missed version 2 by up to 0.385 ns, with `mw_*` 0.031 ns over
-behind a branch register that also drove a 940 um scan hop.
+The least margin, `ft_in` of `u_chain2`, is the stage from `u_chain1`'s
+feedthrough register to its `ft_out` pin, which the partition closes to the
+complement of the neighbour's budget ([doc/plan.rst](doc/plan.rst),
+"Partition port budgets"). In release 1.2 the partition's routed repair
+times the extracted wires for the first time; before that it had timed the
+global routes ([runs/2026-12-24-spares.rst](runs/2026-12-24-spares.rst)).
 
 ## Open items
 
@@ -144,13 +152,14 @@ behind a branch register that also drove a 940 um scan hop.
 
 | item | figure | cause |
 |---|---|---|
-| `rst_n` in shift mode, views against flat | views read 0.777 ns more slack than flat (flat slack 14.4 ns) | the view's recovery arc holds the partition's clock insertion, which the top's shift-mode max delay on `rst_n` ignores |
-| `scan_in*`, `scan_out*` hold, views against flat | views read 0.054 ns more (flat slack 0.639 ns) | on the stage from `u_chain2`'s last scan register into `u_chain3`, most of it in the neighbour's view; not traced further |
+| `rst_n` in shift mode, views against flat | views read 0.868 ns more slack than flat (flat slack 13.3 ns) | the view's recovery arc holds the partition's clock insertion, which the top's shift-mode max delay on `rst_n` ignores |
+| `smp_*`, and the last instance's `scan_out` in shift, views against flat | views read 0.092 and 0.091 ns more setup slack than flat | outside the partition: the top's output delays count from the mean clock arrival over the top's own registers on the views and over all registers flat |
 
 The partition's whole sign-off runs include the kit's extra DRC rules; only
 `--release` leaves them out, as the release bars do over 10,000 cells. At the
 top they are off in `signoff/smap.toml`, because they take over an hour on
-this die. `make drc-extra` runs the top with them on its own: on the 1.1 top
+this die. `make drc-extra` runs the top with them on its own; it was not run
+on release 1.2. On the 1.1 top
 (top-final-12) it passed in 75 min with two markers inside partitions, a
 Metal3 and a Metal4 minimum area (M3.d, M4.d) on via pads just inside the
 south edge of `u_chain1` and the west edge of `u_chain3`. The check reads a
@@ -194,7 +203,8 @@ from that sign-off's parasitics), the top to GDS on those views, the top's
 sign-off, and then the project's own checks (scan shift through every chain
 of both levels, the four-state reset check on RTL and netlist, flat timing,
 the targets that sign-off does not measure, and the one-database check). It
-took 14 min 56 s from an empty folder (release 1.1 run; 13 min 44 s for 1.0). `make handoff`
+took 14 min 56 s from an empty folder in the release run of 1.1 (13 min 44 s
+for 1.0). `make handoff`
 then writes the hand-off package into `build/handoff` (see [doc/integration.rst](doc/integration.rst)).
 Single steps are `make chain-final`, `chain-views`, `top-final`,
 `flat-timing`, `check-targets`, `check-database`, `margin-report`,
