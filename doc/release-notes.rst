@@ -4,7 +4,7 @@ Release notes
 Release 1.2
 -----------
 
-Release 1.2 has the function of release 1.1 and adds spare cells to the
+Release 1.2 is commit 3221f7d. It has the function of release 1.1 and adds spare cells to the
 base layers of both levels, so that a late change of function can be made
 in metal alone. The RTL and the bench are those of 1.1, and so is the
 register map (ID reads 0x534D0001). The partition draws 22.43 mW on the

@@ -33,7 +33,7 @@ under [Open items](#open-items). The release notes are in
 |---|---|---|---|
 | 1.0 | e265bbd | the full block, budgets version 1 and 2 | SIGNOFF PASS at both levels, every port group within version 2 |
 | 1.1 | 8cc1b37 | clock gates (37 in the partition, 40 at the top) and memory enables, for workload power | SIGNOFF PASS at both levels, every port group within version 2 |
-| 1.2 | the commit that adds this row | spare cell clusters at both levels, the function of 1.1 | SIGNOFF PASS at both levels, every port group within version 2 |
+| 1.2 | 3221f7d | spare cell clusters at both levels, the function of 1.1 | SIGNOFF PASS at both levels, every port group within version 2 |
 
 A first build of 1.1 at commit 2f954e5 signed off at both levels but left
 four port groups over version 2. It is replaced by the build above, and its
