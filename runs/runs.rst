@@ -558,3 +558,14 @@ the clock tree use ideal clocks.
      - n/a
      - least margin ft_in +0.005
      - :doc:`2026-12-24-spares`
+   * - release-1.2
+     - smap_chain and smap
+     - 3221f7d, clean checkout, empty build/
+     - make signoff, SIGNOFF PASS at both levels
+     - +0.107 (flat)
+     - 0
+     - +0.048 (flat)
+     - as chain-final-16 and top-final-13
+     - 0
+     - same exported DEF and figures as chain-final-16 and top-final-13
+     - :doc:`release-1.2/README`

@@ -40,10 +40,11 @@ four port groups over version 2. It is replaced by the build above, and its
 figures stay in the release notes.
 
 Each release stays buildable from its commit: `git checkout COMMIT`, then
-`make signoff` with an empty `build/` (13 min 44 s for 1.0 and 14 min 56 s
-for 1.1 in their release runs). Their reports are in
-[runs/release-1.0](runs/release-1.0/README.rst) and
-[runs/release-1.1](runs/release-1.1/README.rst).
+`make signoff` with an empty `build/` (13 min 44 s for 1.0, 14 min 56 s
+for 1.1 and 15 min 36 s for 1.2 in their release runs). Their reports are in
+[runs/release-1.0](runs/release-1.0/README.rst),
+[runs/release-1.1](runs/release-1.1/README.rst) and
+[runs/release-1.2](runs/release-1.2/README.rst).
 
 ## Targets and results
 
@@ -56,7 +57,7 @@ for 1.1 in their release runs). Their reports are in
 | scan shift clock | 25 MHz | flat setup +3.777 ns at 40 ns | flat-10 |
 | APB clock | 50 MHz, asynchronous | signed off at 20 ns, crossings pass | top-final-13 |
 | partition port budgets, worst instance | version 2 | 9 of 9 groups met, the least margin `ft_in` +0.005 ns | flat-10 |
-| four instances of one unchanged partition database | one database | `make check-database`: 15 of 15 | release 1.2 build |
+| four instances of one unchanged partition database | one database | `make check-database`: 15 of 15 | release-1.2 |
 | sustained symbol period, 40 MHz, short GI, 4 streams | 495 cycles | 495 cycles | bench workload |
 | latency, last point in to first sample out | 1,000 cycles | 980 cycles (996 for greenfield HT-SIG, 40 MHz, 4 streams) | bench workload |
 | same first-sample cycle on all four chains | every field | every field of 11 runs | bench |
@@ -203,8 +204,8 @@ from that sign-off's parasitics), the top to GDS on those views, the top's
 sign-off, and then the project's own checks (scan shift through every chain
 of both levels, the four-state reset check on RTL and netlist, flat timing,
 the targets that sign-off does not measure, and the one-database check). It
-took 14 min 56 s from an empty folder in the release run of 1.1 (13 min 44 s
-for 1.0). `make handoff`
+took 15 min 36 s from an empty folder in the release run of 1.2 (14 min 56 s
+for 1.1, 13 min 44 s for 1.0). `make handoff`
 then writes the hand-off package into `build/handoff` (see [doc/integration.rst](doc/integration.rst)).
 Single steps are `make chain-final`, `chain-views`, `top-final`,
 `flat-timing`, `check-targets`, `check-database`, `margin-report`,
