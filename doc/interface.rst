@@ -98,9 +98,10 @@ taken as word accesses.
 ======= ============ ==== ============ =================================================
 address name         type reset        fields
 ======= ============ ==== ============ =================================================
-0x000   ID           RO   0x534D0001   identification
+0x000   ID           RO   0x534D0002   identification
 0x004   CTRL         RW   0x00000000   0: greenfield (0 mixed mode), 1: 40 MHz,
-                                       2: short guard interval, 5:4: streams minus one
+                                       2: short guard interval, 5:4: streams minus one,
+                                       11:8: CHAIN_OFF, bit 8 + n disables chain n
 0x008   HT_CSD       RW   0x18081000   HT cyclic shift of stream 0 to 3 in 6:0, 14:8,
                                        22:16, 30:24, in units of -25 ns
 0x00C   LEG_CSD      RW   0x00003210   legacy cyclic shift of chain 0 to 3 in 3:0, 7:4,
@@ -126,6 +127,16 @@ CTRL, HT_CSD and LEG_CSD are copied into the packet's parameters when its start
 word is taken, and are not read again during the packet, so software may set up
 the next packet while one is on air. MAT_SIZE is copied when the first word of
 a matrix set is taken.
+
+ID counts metal revisions in its low byte: it read 0x534D0001 up to release
+1.2, and reads 0x534D0002 from release 1.2.1 on, which added CHAIN_OFF.
+CHAIN_OFF (CTRL bits 11:8) reads back as written. While a packet runs with
+bit 8 + n of its copied CTRL set, chain n sends nothing: ``smpN_valid`` stays
+low for the whole packet, preambles included, and ``smpN_data`` stays 0. Every
+other output, every other chain and every counter behave cycle for cycle as
+with CHAIN_OFF at 0. This serves a reduced-chain power save, or a chain whose
+power amplifier is off. A write to CHAIN_OFF while a packet is open takes
+effect from the next packet's start word.
 
 The default HT shifts (0, -400, -200 and -600 ns) and legacy shifts (0, -50,
 -100 and -150 ns) are those of four streams on four transmit chains.

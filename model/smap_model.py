@@ -45,6 +45,17 @@ HT_LTF_COUNT = {1: 1, 2: 2, 3: 4, 4: 4}
 SIGNAL_POINTS = 52
 CHAINS = 4
 
+# Registers
+ADDR_ID = 0x000
+ADDR_CTRL = 0x004
+ADDR_HT_CSD = 0x008
+ADDR_LEG_CSD = 0x00C
+ADDR_MAT_SIZE = 0x010
+ADDR_STATUS = 0x014
+ADDR_CNT_CLEAR = 0x02C
+ID_VALUE = 0x534D0002
+CTRL_MASK = 0x00000F37
+
 ZERO = (0, 0)
 
 # Clip events per stage, for coverage reports
@@ -127,6 +138,7 @@ class Config:
     ht_shift: tuple
     legacy_shift: tuple
     data_symbols: int
+    chain_off: int = 0
 
     @classmethod
     def from_registers(cls, ctrl, ht_csd, leg_csd, start_word):
@@ -136,12 +148,16 @@ class Config:
                    streams=(ctrl >> 4 & 3) + 1,
                    ht_shift=tuple(ht_csd >> (8 * s) & 0x7F for s in range(4)),
                    legacy_shift=tuple(leg_csd >> (4 * c) & 0xF for c in range(4)),
-                   data_symbols=start_word & 0xFFF)
+                   data_symbols=start_word & 0xFFF,
+                   chain_off=ctrl >> 8 & 0xF)
 
     @property
     def ctrl(self):
         return (int(self.greenfield) | int(self.wide) << 1 | int(self.short_gi) << 2
-                | (self.streams - 1) << 4)
+                | (self.streams - 1) << 4 | self.chain_off << 8)
+
+    def chain_on(self, chain):
+        return not self.chain_off >> chain & 1
 
     @property
     def ht_csd(self):
@@ -176,6 +192,50 @@ class Config:
     @property
     def ltf_count(self):
         return HT_LTF_COUNT[self.streams]
+
+
+# Configuration registers
+
+class Registers:
+    """The registers that the model needs, as software sees them. STATUS and the
+    counters follow the core's state and are left to the testbench."""
+
+    RESET = {ADDR_CTRL: 0x00000000, ADDR_HT_CSD: 0x18081000,
+             ADDR_LEG_CSD: 0x00003210, ADDR_MAT_SIZE: 0x00000390}
+    MASK = {ADDR_CTRL: CTRL_MASK, ADDR_HT_CSD: 0x7F7F7F7F,
+            ADDR_LEG_CSD: 0x0000FFFF, ADDR_MAT_SIZE: 0x000003FF}
+
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.values = dict(self.RESET)
+
+    def write(self, address, data):
+        """Returns the error flag of the access."""
+        address &= 0xFFC
+        if address in self.MASK:
+            self.values[address] = data & self.MASK[address]
+            return False
+        return address != ADDR_CNT_CLEAR
+
+    def read(self, address):
+        """Returns (data, error)."""
+        address &= 0xFFC
+        if address == ADDR_ID:
+            return ID_VALUE, False
+        if address in self.values:
+            return self.values[address], False
+        if address == ADDR_CNT_CLEAR:
+            return 0, False
+        if ADDR_STATUS <= address < ADDR_CNT_CLEAR:
+            raise ValueError(f"register {address:03x} is not modelled")
+        return 0, True
+
+    def start(self, start_word):
+        """The packet's parameters, copied when its start word is taken."""
+        return Config.from_registers(self.values[ADDR_CTRL], self.values[ADDR_HT_CSD],
+                                     self.values[ADDR_LEG_CSD], start_word)
 
 
 # Field list
@@ -527,7 +587,7 @@ class PacketResult:
     config: Config
     fields: list
     point_words: list        # (word, open, due), offsets from t0
-    samples: list            # (offset, (chain 0 .. 3 words))
+    samples: list            # (offset, (chain 0 .. 3 words)), valid on the chains that are on
     schedules: dict
     broadcast_starts: dict   # field name to R - t0
 
@@ -556,11 +616,14 @@ def simulate_packet(config, points, matrix, admission_floor=ADMISSION_FLOOR):
             due = sched.broadcast_start + reads[(stream, index)] - POINT_SETUP
             point_words.append((point_word(0, number == 0, stream, point), sched.open, due))
 
-    # samples
+    # samples, with a disabled chain's data at 0
     per_chain = [[] for _ in range(CHAINS)]
     for fld in fields:
         streams = broadcast(config, fld, field_points.get(fld.name))
         for c in range(CHAINS):
+            if not config.chain_on(c):
+                per_chain[c].extend([0] * sum(fld.samples))
+                continue
             transformed = ifft_fixed(map_tones(config, fld, streams, matrix, c))
             per_chain[c].extend(readout(config, fld, transformed, c))
 
@@ -735,6 +798,43 @@ def selftest():
             worst = max(worst, float(np.max(np.abs(got[c] - expected))))
         _check(results, f"data symbol, CTRL {ctrl:#04x}, against numpy", worst < 3.0,
                f"max error {worst:.2f} LSB, {count} samples x 4 chains")
+
+    # registers, CHAIN_OFF and the copy at the start word
+    regs = Registers()
+    reads = [regs.read(ADDR_ID), regs.read(ADDR_CTRL)]
+    regs.write(ADDR_CTRL, 0xFFFFFFFF)
+    reads.append(regs.read(ADDR_CTRL))
+    regs.write(ADDR_CTRL, 0x00000A25)
+    config = regs.start(0x40000003)
+    regs.write(ADDR_CTRL, 0x00000500)
+    errors = [regs.write(ADDR_ID, 0), regs.write(0x030, 0), regs.write(ADDR_CNT_CLEAR, 0x1F)]
+    _check(results, "ID, CTRL and the start word copy",
+           reads == [(0x534D0002, False), (0, False), (0xF37, False)]
+           and regs.read(ADDR_CTRL) == (0x500, False) and config.chain_off == 0xA
+           and config.streams == 3 and config.ctrl == 0xA25 and errors == [True, True, False])
+
+    # a disabled chain sends zeros, the others as with CHAIN_OFF at 0
+    matrix = Matrix()
+    for c in range(CHAINS):
+        for s in range(4):
+            matrix.coef[c][s] = [(rng.randint(-600, 600), rng.randint(-600, 600)) for _ in range(128)]
+    for ctrl in (0x0610, 0x0D21, 0x0F05):
+        config = Config.from_registers(ctrl, 0x18081000, 0x3210, 0x40000001)
+        everyone = Config.from_registers(ctrl & 0xFF, 0x18081000, 0x3210, 0x40000001)
+        pts = [[[(rng.randint(-900, 900), rng.randint(-900, 900)) for _ in config.tones]
+                for _ in range(config.streams)] if f.kind == "data" else
+               [(0, rng.choice((-1024, 1024)))] * SIGNAL_POINTS for f in point_fields(field_list(config))]
+        off = simulate_packet(config, pts, matrix)
+        on = simulate_packet(everyone, pts, matrix)
+        same = [off.samples[n][0] == on.samples[n][0] for n in range(len(on.samples))]
+        chains_ok = all(
+            all(off.samples[n][1][c] == (on.samples[n][1][c] if config.chain_on(c) else 0)
+                for n in range(len(on.samples)))
+            for c in range(CHAINS))
+        _check(results, f"CTRL {ctrl:#06x}, chains off as zeros, the rest unchanged",
+               len(off.samples) == len(on.samples) and all(same) and chains_ok
+               and off.point_words == on.point_words,
+               f"{len(on.samples)} sample cycles")
 
     passed = sum(results)
     print(f"{passed} of {len(results)} checks passed")

@@ -2,6 +2,7 @@
 """Writes the testbench case files in tests/cases from the reference model."""
 
 import cmath
+import dataclasses
 import math
 import random
 import sys
@@ -24,13 +25,14 @@ DEFAULT_HT_CSD = 0x18081000
 DEFAULT_LEG_CSD = 0x00003210
 
 
-def ctrl(greenfield, wide, short_gi, streams):
-    return int(greenfield) | int(wide) << 1 | int(short_gi) << 2 | (streams - 1) << 4
+def ctrl(greenfield, wide, short_gi, streams, chain_off=0):
+    return (int(greenfield) | int(wide) << 1 | int(short_gi) << 2 | (streams - 1) << 4
+            | chain_off << 8)
 
 
 def make_config(greenfield, wide, short_gi, streams, data_symbols,
-                ht_csd=DEFAULT_HT_CSD, leg_csd=DEFAULT_LEG_CSD):
-    return sm.Config.from_registers(ctrl(greenfield, wide, short_gi, streams),
+                ht_csd=DEFAULT_HT_CSD, leg_csd=DEFAULT_LEG_CSD, chain_off=0):
+    return sm.Config.from_registers(ctrl(greenfield, wide, short_gi, streams, chain_off),
                                     ht_csd, leg_csd, 0x40000000 | data_symbols)
 
 
@@ -275,6 +277,50 @@ def case_streams20():
         Packet(second, packet_points(rng, second, 64, 192), four, load=four)]
 
 
+def chains_off(config):
+    off = [str(c) for c in range(sm.CHAINS) if not config.chain_on(c)]
+    if not off:
+        return "all chains on"
+    if len(off) == sm.CHAINS:
+        return "all four chains off"
+    return ("chain " if len(off) == 1 else "chains ") + " and ".join(off) + " off"
+
+
+def check_chains_off(pkt):
+    """The chains that are on must send what they send with CHAIN_OFF at 0."""
+    config = pkt.config
+    reference = sm.simulate_packet(dataclasses.replace(config, chain_off=0), pkt.points, pkt.matrix)
+    for (offset, chains), (want_offset, want) in zip(pkt.result.samples, reference.samples):
+        expected = tuple(w if config.chain_on(c) else 0 for c, w in enumerate(want))
+        if offset != want_offset or chains != expected:
+            raise AssertionError(f"CHAIN_OFF {config.chain_off:x}: sample at offset {offset} "
+                                 "differs from the packet with all chains on")
+    if len(pkt.result.samples) != len(reference.samples):
+        raise AssertionError(f"CHAIN_OFF {config.chain_off:x}: sample count differs")
+
+
+def case_chain_off():
+    rng = random.Random(109)
+    configs = [make_config(False, True, False, 2, 1, chain_off=0x4),
+               make_config(True, True, True, 3, 2, chain_off=0x9),
+               make_config(False, True, True, 4, 1, chain_off=0xF),
+               make_config(True, True, False, 1, 2, chain_off=0x2),
+               make_config(False, False, False, 1, 1)]
+    wide = smooth_matrix(rng, 4, 128)
+    narrow = smooth_matrix(rng, 1, 64)
+    matrices = [wide, wide, wide, wide, narrow]
+    loads = [wide, None, None, None, narrow]
+    packets = [Packet(config, packet_points(rng, config, 16, 400), matrix, load=load)
+               for config, matrix, load in zip(configs, matrices, loads)]
+    for pkt in packets:
+        check_chains_off(pkt)
+    comments = [f"packet {n}: {describe(pkt.config)}, {chains_off(pkt.config)}"
+                for n, pkt in enumerate(packets)]
+    comments += ["packets 0 to 3 use one 40 MHz matrix, packet 4 a 20 MHz matrix after a core reset",
+                 "samples of a chain that is off are 000000, with smpN_valid low"]
+    return comments, packets
+
+
 CASES = {
     "workload": case_workload,
     "gf20": case_gf20,
@@ -284,6 +330,7 @@ CASES = {
     "nomatrix": case_nomatrix,
     "fullscale": case_fullscale,
     "streams20": case_streams20,
+    "chain_off": case_chain_off,
 }
 
 
