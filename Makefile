@@ -196,6 +196,7 @@ check-floorplan-case: $(CHAIN_PLACED)
 	grep -q '^FAIL  spares: .*wired into the design: spare_00_buf_4_0, spare_00_dlygate4sd3_1_0' $(CHAIN)/floorplan_spare.log
 
 include flow/smap/top.mk
+include flow/smap/eco.mk
 include flow/checks.mk
 include flow/power.mk
 include flow/flat.mk
@@ -209,7 +210,7 @@ CI = build/ci
 
 ci: ci-signoff ci-flow chain-equiv chain-scan xcheck ci-early top-early
 
-ci-signoff:
+ci-signoff: $(ECO_DESIGN)
 	signoff run signoff/smap_chain.toml --only lock,design,bench,coverage,mutants --out $(CI)/smap_chain
 	signoff run signoff/smap.toml --only lock,design,bench,coverage,mutants --out $(CI)/smap
 
@@ -226,7 +227,7 @@ include flow/drc.mk
 
 signoff: chain-final
 	signoff run signoff/smap_chain.toml
-	$(MAKE) chain-views top-final
+	$(MAKE) chain-views top-final eco-synth
 	signoff run signoff/smap.toml
 	$(MAKE) chain-scan top-scan xcheck xcheck-netlist flat-timing check-targets check-database
 include flow/handoff_timing.mk

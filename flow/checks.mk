@@ -82,10 +82,11 @@ top-scan: $(TOP_SCAN_NETLIST) $(TOP_SCAN_CHAIN)
 XCHECK = $(OWN)/xcheck
 XCHECK_BENCH = $(CELL_MODELS) $(MACRO_MODELS) scripts/xcheck_tb.sv
 TOP_RTL = $(call design_files,design.json)
+XCHECK_RTL ?= $(TOP_RTL)
 
 xcheck: $(TOP_RTL) $(XCHECK_BENCH)
 	mkdir -p $(XCHECK)
-	$(call simulate_rtl,$(XCHECK)/rtl.log,xcheck_tb,$(TOP_RTL) $(XCHECK_BENCH)) || { tail -30 $(XCHECK)/rtl.log; exit 1; }
+	$(call simulate_rtl,$(XCHECK)/rtl.log,xcheck_tb,$(XCHECK_RTL) $(XCHECK_BENCH)) || { tail -30 $(XCHECK)/rtl.log; exit 1; }
 	cat $(XCHECK)/rtl.log
 	grep -q '^PASS' $(XCHECK)/rtl.log
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) xcheck-case
