@@ -9,6 +9,24 @@ are for placing the block in the baseband. The ports, registers and
 timeline are in :doc:`interface`, and the floorplan and its reasons in
 :doc:`plan`.
 
+Release 1.2.1
+-------------
+
+Release 1.2.1 changes the function in metal only: CTRL bits 11:8
+(CHAIN_OFF) disable transmit chains packet by packet, and ID reads
+0x534D0002 (:doc:`interface`, "Registers"). The block's outline, pins and
+their places, its partition and the partition's views are those of release
+1.2, and the top's cells stand where they stood; the top's netlist, DEF,
+GDS and SPEF change, and with them the hand-off package. A disabled chain's
+``smpN_valid`` stays low and ``smpN_data`` 0 for the whole packet, so the
+transmit filter of that chain sees no sample at all; the other chains keep
+their cycle.
+
+The change used 46 of the top's 460 spare cells, so 414 stay for later
+changes, and the partition keeps all 437 of its own (a trial that put one
+into a partition copy is in ``runs/``). Eight new registers joined the top's
+scan chains 0 and 1, which now have 2,169 and 2,172 registers.
+
 Hand-off package
 ----------------
 
@@ -155,7 +173,7 @@ ideal supplies at each level's own pins (each figure is the worse rail):
 level            limit      drop          run
 ================ ========== ============= ==============
 ``smap_chain``   1.5%       0.17% (VDD)   chain-final-16
-``smap``         1.5%       0.21% (VDD)   top-final-13
+``smap``         1.5%       0.21% (VDD)   top-final-14
 both             3%         0.38%
 ================ ========== ============= ==============
 
@@ -252,16 +270,16 @@ Scan test
 Every register is a scan register, on one of five chains. None of them
 inverts, so a bit shifted in comes out unchanged after as many cycles as the
 chain has registers. The lengths below were traced by
-``scripts/scan_chains.py`` in the final netlists of top-final-13 and
-chain-final-16 (release 1.2).
+``scripts/scan_chains.py`` in the final netlists of top-final-14 and
+chain-final-16 (release 1.2.1).
 
 ===== ================= ======== ========= ============================================
 chain ports             clock    registers order from ``scan_in`` to ``scan_out``
 ===== ================= ======== ========= ============================================
-0     ``scan_in[0]``,   ``clk``  2,165     449 of the top's registers, then chain 0 of
+0     ``scan_in[0]``,   ``clk``  2,169     453 of the top's registers, then chain 0 of
       ``scan_out[0]``                      ``u_chain0``, ``u_chain1``, ``u_chain2`` and
                                            ``u_chain3`` (429 each)
-1     ``scan_in[1]``,   ``clk``  2,168     448 of the top's, then chain 1 of the four
+1     ``scan_in[1]``,   ``clk``  2,172     452 of the top's, then chain 1 of the four
       ``scan_out[1]``                      partitions in the same order (430 each)
 2     ``scan_in[2]``,   ``clk``  2,164     448 of the top's, then chain 2 of the four
       ``scan_out[2]``                      partitions (429 each)
@@ -291,10 +309,10 @@ To shift, hold ``test_mode`` high, hold ``rst_n`` and ``presetn`` high
 clock ``clk`` and ``pclk`` at up to 25 MHz. As budgeted above, the tester
 may change ``scan_in`` up to 10 ns after a clock edge and samples
 ``scan_out`` 10 ns before the next one.
-A whole load of chain 3 takes 2,170 cycles, 86.8 us at 40 ns. Capture
+A whole load of chain 1 takes 2,172 cycles, 86.9 us at 40 ns. Capture
 runs with ``scan_en`` low at the functional clocks, which the functional
 mode times. ``make top-scan`` shifted a walking one through all five chains
-of the placed top-final-13 netlist with the final chain-final-16 partition
+of the final top-final-14 netlist with the final chain-final-16 partition
 netlist, and every chain passed at the lengths above. ``make chain-scan``
 passed the partition's four chains alone in the placed chain-final-16
 netlist.
@@ -304,15 +322,14 @@ cells"). Unused spare registers are on no chain, with their clock, reset and
 inputs tied low, so they neither shift nor capture; the chain lengths above
 count only the registers in use. A spare register that a later metal-only
 change puts to use is stitched into the chain of its neighbours, and that
-chain grows by one. The final top netlist traces to the same chains but was not
-shifted in simulation.
+chain grows by one.
 
 Open items and limitations
 --------------------------
 
-Both levels are signed off on release 1.2: ``smap_chain`` on chain-final-16
-(SIGNOFF PASS, 29 checks passed) and ``smap`` on top-final-13 (SIGNOFF PASS,
-30 checks passed). Two items stay open in ``signoff/pending``, quoted here.
+Both levels are signed off on release 1.2.1: ``smap_chain`` on
+chain-final-16 (SIGNOFF PASS, 30 checks passed) and ``smap`` on top-final-14
+(SIGNOFF PASS, 31 checks passed, its base layers frozen to release 1.2). Two items stay open in ``signoff/pending``, quoted here.
 Both come from ``make abstract-compare`` on these layouts and concern how
 closely the top timed on the partition views follows flat timing, not the
 flat timing itself.
@@ -323,9 +340,9 @@ row                         figure
 abstract_rst_n_shift        "in shift mode the top on the partition views reads rst_n 0.868 ns
                             more setup slack than flat (u_chain3/rst_n)", and "The flat slack
                             there is 13.3 ns."
-abstract_port_reference     "the top on the partition views reads 0.092 ns more setup slack
-                            than flat on smp_*" and "0.091 ns more on the last instance's
-                            scan_out in shift", of which +0.107 and +0.111 ns lie outside the
+abstract_port_reference     "the top on the partition views reads 0.074 ns more setup slack
+                            than flat on smp_*" and "0.066 ns more on the last instance's
+                            scan_out in shift", of which +0.082 and +0.086 ns lie outside the
                             partition, in the reference of the top's output delays.
 =========================== ====================================================================
 

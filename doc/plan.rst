@@ -426,3 +426,9 @@ followed takes the spare's output on its scan input. Each chain so grows by the
 spare registers put into it. A used gate keeps its unused inputs on the tie.
 Cells, their places and the filler stay as they are, and only metal and vias
 change.
+
+Release 1.2.1 made transmit chain disable this way at the top, with 46 of
+its 460 spares: eight registers, four multiplexers, five AOI, one NAND and
+seven NOR gates, eleven inverters and ten strong buffers, as repeaters on the runs
+to the branch registers and where new loads took a net over the fanout
+limit. The record is in ``runs/``.

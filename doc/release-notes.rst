@@ -1,6 +1,73 @@
 Release notes
 =============
 
+Release 1.2.1
+-------------
+
+Release 1.2.1 is the commit that adds this section. It adds transmit chain
+disable and is made in metal only on the routed top of release 1.2: every
+cell, the base layers, the pins and the outline are those of 1.2, and the
+partition is 1.2's, hash for hash.
+
+Register map
+~~~~~~~~~~~~
+
+=========== ============================================================
+register    change
+=========== ============================================================
+ID          reads 0x534D0002 (0x534D0001 up to release 1.2); the low
+            byte counts metal revisions
+CTRL        bits 11:8 are CHAIN_OFF, reset 0, read back as written; bit
+            8 + n disables chain n for the packets that start after it is
+            written
+=========== ============================================================
+
+For a packet with chain n disabled, ``smpN_valid`` stays low for the whole
+packet, preambles included, and ``smpN_data`` stays 0. Every other output,
+every other chain and every counter behave cycle for cycle as with CHAIN_OFF
+at 0 (:doc:`interface`, "Registers"). Software that wrote 1 to CTRL bits 11:8
+before, which had no effect, now disables chains.
+
+What changed
+~~~~~~~~~~~~
+
+* The RTL and bench change is the patch ``eco/chain_off.patch``, applied to
+  a copy; the checkout's RTL stays that of 1.2, so that ``make`` builds the
+  base as 1.2 did. The model, the case generator and a new bench run
+  (``+test=chain_off``) follow the specification.
+* ``flow/smap/eco_chain_off.tcl`` wires 46 spare cells of the top (eight
+  registers, four multiplexers, five AOI, one NAND, seven NOR, eleven inverters and ten
+  strong buffers as repeaters and fanout splits), puts the new registers on
+  leaf clock nets with room and into scan chains 0 and 1 (2,169 and 2,172
+  registers), and routes the 119 touched nets again.
+* The top's sign-off configuration freezes the base layers, pins, pin order,
+  outline and clock tree of 1.2 but for the eight new registers, and judges
+  the changed RTL and its netlist.
+
+What is signed off
+~~~~~~~~~~~~~~~~~~
+
+=========== ============================ ========================================
+level       sign-off                     run
+=========== ============================ ========================================
+smap_chain  SIGNOFF PASS, 30 checks      chain-final-16 (the database of 1.2)
+smap        SIGNOFF PASS, 31 checks,     top-final-14, recorded
+            frozen 8 of 8
+=========== ============================ ========================================
+
+Flat timing (flat-11) meets setup (+0.073 ns) and hold (+0.048 ns) in both
+modes at both corners, and every port group meets version 2 at all four
+instances, the least being ``ft_in`` at +0.007 ns. The new paths keep at
+least 2.66 ns of setup and 0.26 ns of hold.
+
+What is open
+~~~~~~~~~~~~
+
+As in 1.2: the views read 0.868 ns more slack than flat on ``rst_n`` in shift
+mode, and 0.074 and 0.066 ns more setup slack on ``smp_*`` and the last
+instance's ``scan_out`` in shift, from the reference of the top's output
+delays (``signoff/pending``).
+
 Release 1.2
 -----------
 

@@ -569,3 +569,36 @@ the clock tree use ideal clocks.
      - 0
      - same exported DEF and figures as chain-final-16 and top-final-13
      - :doc:`release-1.2/README`
+   * - chain-trial-1
+     - smap_chain
+     - release 1.2.1 (not released)
+     - one spare buffer put in metal only; frozen, layout and timing groups pass
+     - +0.453
+     - 0
+     - +0.106
+     - 0
+     - 0
+     - die 1,086,490; 0 cells moved, 10 nets rerouted
+     - :doc:`2026-12-24-chain-off-eco`
+   * - top-final-14
+     - smap
+     - release 1.2.1
+     - metal-only change on top-final-13's base; whole sign-off, SIGNOFF PASS, frozen 8 of 8, 104.79 mW, recorded
+     - +0.072
+     - 0
+     - +0.076
+     - 0
+     - 0
+     - 5,738,000; 0 cells moved, 119 nets rerouted
+     - :doc:`2026-12-24-chain-off-eco`
+   * - flat-11
+     - smap_chain and smap
+     - release 1.2.1
+     - flat timing, routed; every port group within version 2
+     - +0.073
+     - 0
+     - +0.048
+     - n/a
+     - n/a
+     - least margin ft_in +0.007
+     - :doc:`2026-12-24-chain-off-eco`

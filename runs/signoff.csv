@@ -4,16 +4,16 @@ smap,bench_symbol_cycles,495
 smap,cell_area_um2,229483
 smap,core_area_um2,5.67545e+06
 smap,die_area_um2,5.738e+06
-smap,excepted_endpoints,1982
+smap,excepted_endpoints,2014
 smap,exceptions,18
-smap,hold_slack_ns,0.075783
+smap,hold_slack_ns,0.07574
 smap,max_delays_ns,27.27
 smap,period_ns,7.27
-smap,power_mw,104.753
-smap,setup_slack_ns,0.094225
-smap,synth_cells,7877
-smap,timed_endpoints,11348
-smap,wire_length_um,1.3145e+06
+smap,power_mw,104.792
+smap,setup_slack_ns,0.07248
+smap,synth_cells,7876
+smap,timed_endpoints,11396
+smap,wire_length_um,1.32947e+06
 smap_chain,bench_latency_cycles,980
 smap_chain,bench_symbol_cycles,495
 smap_chain,cell_area_um2,264659

@@ -10,21 +10,23 @@ legacy and HT preambles, applies the HT cyclic shifts, loads new matrices from
 the beamforming unit, and carries the receive front end's 104-bit bus through
 all four partitions.
 
-<img src="runs/img/top-final-13.png" width="480" alt="routed top level with its four partitions">
+<img src="runs/img/top-final-14.png" width="480" alt="routed top level with its four partitions">
 
-*The routed top of release 1.2: the stream-bank strip on the north, the four
-partition instances of one layout below it, the sample ports on the south
-edge (run top-final-13).*
+*The routed top of release 1.2.1: the stream-bank strip on the north, the
+four partition instances of one layout below it, the sample ports on the
+south edge (run top-final-14).*
 
-**Status: release 1.2, both levels at SIGNOFF PASS, and every partition port
-group within budget version 2 at all four instances in the flat run.**
-Release 1.2 has the function of 1.1 and adds spare cells to the base layers
-of both levels (19 clusters in the partition, 20 at the top), so that a late
-change of function can be made in metal alone ([doc/plan.rst](doc/plan.rst),
-"Spare cells"). Both levels end at SIGNOFF PASS from whole runs (29 checks
-for `smap_chain`, 30 for `smap`) on one partition database, and flat timing
-meets setup and hold in both modes at both corners. What stays open is listed
-under [Open items](#open-items). The release notes are in
+**Status: release 1.2.1, both levels at SIGNOFF PASS, and every partition
+port group within budget version 2 at all four instances in the flat run.**
+Release 1.2.1 adds transmit chain disable (CTRL bits 11:8, CHAIN_OFF) and
+reads ID 0x534D0002. It is release 1.2's routed top with the change made in
+metal only, on spare cells that 1.2 put into the base layers of both levels
+([doc/plan.rst](doc/plan.rst), "Spare cells"): the top's sign-off holds its
+base layers, pins and outline to those of 1.2, and the partition is 1.2's,
+hash for hash. Both levels end at SIGNOFF PASS from whole runs (30 checks for
+`smap_chain`, 31 for `smap`) on one partition database, and flat timing meets
+setup and hold in both modes at both corners. What stays open is listed under
+[Open items](#open-items). The release notes are in
 [doc/release-notes.rst](doc/release-notes.rst).
 
 ## Releases
@@ -34,6 +36,7 @@ under [Open items](#open-items). The release notes are in
 | 1.0 | e265bbd | the full block, budgets version 1 and 2 | SIGNOFF PASS at both levels, every port group within version 2 |
 | 1.1 | 8cc1b37 | clock gates (37 in the partition, 40 at the top) and memory enables, for workload power | SIGNOFF PASS at both levels, every port group within version 2 |
 | 1.2 | 3221f7d | spare cell clusters at both levels, the function of 1.1 | SIGNOFF PASS at both levels, every port group within version 2 |
+| 1.2.1 | the commit that adds this row | transmit chain disable and ID 0x534D0002, in metal only on the base of 1.2 | SIGNOFF PASS at both levels with the top's base layers frozen, every port group within version 2 |
 
 A first build of 1.1 at commit 2f954e5 signed off at both levels but left
 four port groups over version 2. It is replaced by the build above, and its
@@ -48,33 +51,35 @@ for 1.1 and 15 min 36 s for 1.2 in their release runs). Their reports are in
 
 ## Targets and results
 
-| target | limit | release 1.2 | run |
+| target | limit | release 1.2 | release 1.2.1 |
 |---|---|---|---|
-| sign-off, partition and top | SIGNOFF PASS | SIGNOFF PASS, 29 and 30 checks | chain-final-16, top-final-13 |
-| workload power, typical corner (target of release 1.1, kept) | 22.9 mW a partition, 109.8 mW in all | 22.43 mW, 104.75 mW | chain-final-16, top-final-13 |
-| core clock, slow corner, 5% OCV | 7.27 ns, setup met | flat +0.107 ns; partition +0.446, top +0.094 | flat-10 |
-| hold, fast corner (50 ps uncertainty) | met | flat +0.048 ns (func and shift) | flat-10 |
-| scan shift clock | 25 MHz | flat setup +3.777 ns at 40 ns | flat-10 |
-| APB clock | 50 MHz, asynchronous | signed off at 20 ns, crossings pass | top-final-13 |
-| partition port budgets, worst instance | version 2 | 9 of 9 groups met, the least margin `ft_in` +0.005 ns | flat-10 |
-| four instances of one unchanged partition database | one database | `make check-database`: 15 of 15 | release-1.2 |
-| sustained symbol period, 40 MHz, short GI, 4 streams | 495 cycles | 495 cycles | bench workload |
-| latency, last point in to first sample out | 1,000 cycles | 980 cycles (996 for greenfield HT-SIG, 40 MHz, 4 streams) | bench workload |
-| same first-sample cycle on all four chains | every field | every field of 11 runs | bench |
-| cells per partition (estimate 15,000) | planned 30,000 | 12,562 with `LANES=1`, and 437 spare cells | chain-final-16 |
-| top's own cells (estimate 11,000) | planned 22,000 | 7,750, and 460 spare cells | top-final-13 |
-| partition utilization at start | 53% | 52.1% in the outline of 1.0 | chain-final-16 |
-| partition outline | about 1:1.3 tall, at most 1,100,000 um2 | 912.5 x 1,190.7 um (1:1.30), 1,086,490 um2, as in 1.0 | chain-final-16 |
-| top outline, channels | about 2.5:1, at most 5,800,000 um2, channels at most 20 um | 3,800 x 1,510 um (2.52:1), 5,738,000 um2, 19.7 um | top-final-13 |
-| static IR drop | 3% per rail | partition 0.17%, top 0.21%, 0.38% together | chain-final-16, top-final-13 |
-| partition registers against the top's mean arrival | own target 0.3 ns | 0.250 ns | flat-10 |
-| scan chains | every register shifts | 4 partition chains of 429 to 430, 5 top chains of 2,164 to 2,170 and 80; spare registers on none | release 1.2 build |
-| coverage | 90% lines and branches | 100% lines, 100% branches at both levels | chain-final-16, top-final-13 |
-| mutants | 26 of 30, 14 of 20 | partition 27/30 and 15/20, top 26/30 and 16/20 | chain-final-16, top-final-13 |
+| sign-off, partition and top | SIGNOFF PASS | SIGNOFF PASS, 29 and 30 checks (chain-final-16, top-final-13) | SIGNOFF PASS, 30 and 31 checks (chain-final-16, top-final-14) |
+| base layers, pins, order and outline of 1.2 | unchanged (`[frozen]`) | the base | 0 cells added, removed, sized or moved, 119 nets rerouted (top-final-14) |
+| workload power, typical corner (target of release 1.1, kept) | 22.9 mW a partition, 109.8 mW in all | 22.43 mW, 104.75 mW (chain-final-16, top-final-13) | 22.43 mW, 104.79 mW (top-final-14) |
+| core clock, slow corner, 5% OCV | 7.27 ns, setup met | flat +0.107 ns; partition +0.446, top +0.094 (flat-10) | flat +0.073 ns; top +0.072 (flat-11) |
+| hold, fast corner (50 ps uncertainty) | met | flat +0.048 ns (flat-10) | flat +0.048 ns (flat-11) |
+| scan shift clock | 25 MHz | flat setup +3.777 ns at 40 ns (flat-10) | flat setup +2.660 ns (flat-11) |
+| APB clock | 50 MHz, asynchronous | signed off at 20 ns, crossings pass | the same (top-final-14) |
+| partition port budgets, worst instance | version 2 | 9 of 9 groups met, least `ft_in` +0.005 ns (flat-10) | 9 of 9 met, least `ft_in` +0.007 ns (flat-11) |
+| four instances of one unchanged partition database | one database | `make check-database`: 15 of 15 (release-1.2) | 15 of 15 (release-1.2.1) |
+| sustained symbol period, 40 MHz, short GI, 4 streams | 495 cycles | 495 cycles (bench workload) | 495 cycles |
+| latency, last point in to first sample out | 1,000 cycles | 980 cycles (996 for greenfield HT-SIG, 40 MHz, 4 streams) | 980 cycles |
+| same first-sample cycle on all enabled chains | every field | every field of 11 runs | every field of 12 runs, `+test=chain_off` included |
+| cells per partition (estimate 15,000) | planned 30,000 | 12,562 with `LANES=1`, and 437 spare cells (chain-final-16) | the same database |
+| top's own cells (estimate 11,000) | planned 22,000 | 7,750, and 460 spare cells (top-final-13) | 7,767 in the changed RTL's synthesis; 46 spare cells used, 414 left (top-final-14) |
+| partition utilization at start | 53% | 52.1% in the outline of 1.0 | the same |
+| partition outline | about 1:1.3 tall, at most 1,100,000 um2 | 912.5 x 1,190.7 um (1:1.30), 1,086,490 um2 | the same |
+| top outline, channels | about 2.5:1, at most 5,800,000 um2, channels at most 20 um | 3,800 x 1,510 um (2.52:1), 5,738,000 um2, 19.7 um | the same |
+| static IR drop | 3% per rail | partition 0.17%, top 0.21%, 0.38% together | the same (top-final-14) |
+| partition registers against the top's mean arrival | own target 0.3 ns | 0.250 ns (flat-10) | 0.255 ns (flat-11) |
+| scan chains | every register shifts | 4 partition chains of 429 to 430, 5 top chains of 2,164 to 2,170 and 80; spare registers on none | top chains of 2,164 to 2,172 and 80, the 8 new registers included |
+| coverage | 90% lines and branches | 100% and 100% at both levels | 100% of 1,119 lines and 510 branches at the top (top-final-14) |
+| mutants | 26 of 30, 14 of 20 | partition 27/30 and 15/20, top 26/30 and 16/20 | top 26/30 and 16/20 (top-final-14) |
 
 The figures come from the whole sign-off runs recorded in `runs/signoff.csv`
-and from the flat run of the same layouts. The record of release 1.2 is
-[runs/2026-12-24-spares.rst](runs/2026-12-24-spares.rst); that of release 1.1
+and from the flat run of the same layouts. The record of release 1.2.1 is
+[runs/2026-12-24-chain-off-eco.rst](runs/2026-12-24-chain-off-eco.rst), that
+of release 1.2 [runs/2026-12-24-spares.rst](runs/2026-12-24-spares.rst); that of release 1.1
 is [runs/2026-12-23-release-1.1.rst](runs/2026-12-23-release-1.1.rst), and
 that of its port budgets
 [runs/2026-12-23-stage-budgets.rst](runs/2026-12-23-stage-budgets.rst).
@@ -154,7 +159,7 @@ global routes ([runs/2026-12-24-spares.rst](runs/2026-12-24-spares.rst)).
 | item | figure | cause |
 |---|---|---|
 | `rst_n` in shift mode, views against flat | views read 0.868 ns more slack than flat (flat slack 13.3 ns) | the view's recovery arc holds the partition's clock insertion, which the top's shift-mode max delay on `rst_n` ignores |
-| `smp_*`, and the last instance's `scan_out` in shift, views against flat | views read 0.092 and 0.091 ns more setup slack than flat | outside the partition: the top's output delays count from the mean clock arrival over the top's own registers on the views and over all registers flat |
+| `smp_*`, and the last instance's `scan_out` in shift, views against flat | views read 0.074 and 0.066 ns more setup slack than flat | outside the partition: the top's output delays count from the mean clock arrival over the top's own registers on the views and over all registers flat |
 
 The partition's whole sign-off runs include the kit's extra DRC rules; only
 `--release` leaves them out, as the release bars do over 10,000 cells. At the
@@ -184,10 +189,11 @@ the partition, from before the partition was checked as a black box.
 | `tests/` | the case generator and the generated cases (`tests/cases/`) |
 | `constraints/` | SDC by level and mode, and the partition's port budgets |
 | `flow/` | floorplan, pins, power grid, scan and stage scripts of both levels |
+| `eco/` | the RTL and bench change of release 1.2.1, as a patch that the build applies to a copy ([eco/README.rst](eco/README.rst)) |
 | `tools/` | the tool layer: command lines, synthesis script, versions ([tools/README.rst](tools/README.rst)) |
 | `signoff/` | sign-off configuration of both levels, locked limits, open items |
 | `doc/` | the plan, the interface, integration notes, the review table, power and its estimate, release notes |
-| `runs/` | the table of runs, a record of each run that decided something, and the release runs' reports (`runs/release-1.0/`, `runs/release-1.1/`) |
+| `runs/` | the table of runs, a record of each run that decided something, and the release runs' reports (`runs/release-*/`) |
 
 ## Building and testing
 
@@ -200,14 +206,20 @@ sign-off of the placed partition and of the synthesized top.
 
 `make signoff` builds both levels from an empty `build/` and signs them off:
 the partition to GDS, its sign-off, its abstract and timing views (written
-from that sign-off's parasitics), the top to GDS on those views, the top's
-sign-off, and then the project's own checks (scan shift through every chain
+from that sign-off's parasitics), the base of the top to GDS on those views
+(`make top-base`, which is release 1.2's top), the metal-only change of
+release 1.2.1 on it (`make top-final`, from `flow/smap/eco_chain_off.tcl` and
+the patch in `eco/`, see [eco/README.rst](eco/README.rst)), the top's
+sign-off against the changed RTL with its base layers frozen, and then the project's own checks (scan shift through every chain
 of both levels, the four-state reset check on RTL and netlist, flat timing,
 the targets that sign-off does not measure, and the one-database check). It
 took 15 min 36 s from an empty folder in the release run of 1.2 (14 min 56 s
 for 1.1, 13 min 44 s for 1.0). `make handoff`
 then writes the hand-off package into `build/handoff` (see [doc/integration.rst](doc/integration.rst)).
-Single steps are `make chain-final`, `chain-views`, `top-final`,
+Single steps are `make chain-final`, `chain-views`, `top-base`, `top-final`,
+`eco-src`, `eco-synth`, `eco-report` (spares used, nets routed again by
+layer, timing of the new paths), `chain-trial` and `chain-trial-signoff`
+(one spare buffer put into the partition in metal only, not released),
 `flat-timing`, `check-targets`, `check-database`, `margin-report`,
 `flat-excerpts`, `abstract-compare`, `handoff-sdc`, `pictures`,
 `power-estimate` (the estimate from a release's sign-off runs), `power-report`
@@ -217,7 +229,7 @@ The project needs the machine's `signoff` command (the project's sign-off,
 whose SIGNOFF PASS alone counts as signed off), the synthesis, layout,
 simulation and equivalence tools named in [tools/README.rst](tools/README.rst),
 OpenROAD-flow-scripts in `$FLOW_HOME`, the IHP SG13G2 kit in `$PDK_ROOT`,
-Verilator and Python 3.11. The reference model needs only the Python standard
+Verilator, `patch` and Python 3.11. The reference model needs only the Python standard
 library; its self-test (`python3 model/smap_model.py --selftest`) uses numpy.
 
 `build/` holds every result and is not committed.
