@@ -4,7 +4,7 @@ Release notes
 Release 1.2.1
 -------------
 
-Release 1.2.1 is the commit that adds this section. It adds transmit chain
+Release 1.2.1 is commit 3771a68. It adds transmit chain
 disable and is made in metal only on the routed top of release 1.2: every
 cell, the base layers, the pins and the outline are those of 1.2, and the
 partition is 1.2's, hash for hash.

@@ -36,7 +36,7 @@ setup and hold in both modes at both corners. What stays open is listed under
 | 1.0 | e265bbd | the full block, budgets version 1 and 2 | SIGNOFF PASS at both levels, every port group within version 2 |
 | 1.1 | 8cc1b37 | clock gates (37 in the partition, 40 at the top) and memory enables, for workload power | SIGNOFF PASS at both levels, every port group within version 2 |
 | 1.2 | 3221f7d | spare cell clusters at both levels, the function of 1.1 | SIGNOFF PASS at both levels, every port group within version 2 |
-| 1.2.1 | the commit that adds this row | transmit chain disable and ID 0x534D0002, in metal only on the base of 1.2 | SIGNOFF PASS at both levels with the top's base layers frozen, every port group within version 2 |
+| 1.2.1 | 3771a68 | transmit chain disable and ID 0x534D0002, in metal only on the base of 1.2 | SIGNOFF PASS at both levels with the top's base layers frozen, every port group within version 2 |
 
 A first build of 1.1 at commit 2f954e5 signed off at both levels but left
 four port groups over version 2. It is replaced by the build above, and its
