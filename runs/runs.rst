@@ -602,3 +602,14 @@ the clock tree use ideal clocks.
      - n/a
      - least margin ft_in +0.007
      - :doc:`2026-12-24-chain-off-eco`
+   * - release-1.2.1
+     - smap_chain and smap
+     - 3771a68, clean checkout, empty build/
+     - make signoff (base of 1.2, metal-only change, sign-off), SIGNOFF PASS at both levels, frozen 8 of 8
+     - +0.073 (flat)
+     - 0
+     - +0.048 (flat)
+     - as chain-final-16 and top-final-14
+     - 0
+     - same DEF as top-final-14; base and partition DEF as release 1.2
+     - :doc:`release-1.2.1/README`

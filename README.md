@@ -43,11 +43,14 @@ four port groups over version 2. It is replaced by the build above, and its
 figures stay in the release notes.
 
 Each release stays buildable from its commit: `git checkout COMMIT`, then
-`make signoff` with an empty `build/` (13 min 44 s for 1.0, 14 min 56 s
+`make signoff` with an empty `build/`. At 1.2.1 that builds release 1.2's
+base from the checkout's own RTL, which is 1.2's, and then the change in
+metal (`make top-base`, `make top-final`); a build folder is not needed (13 min 44 s for 1.0, 14 min 56 s
 for 1.1 and 15 min 36 s for 1.2 in their release runs). Their reports are in
 [runs/release-1.0](runs/release-1.0/README.rst),
-[runs/release-1.1](runs/release-1.1/README.rst) and
-[runs/release-1.2](runs/release-1.2/README.rst).
+[runs/release-1.1](runs/release-1.1/README.rst),
+[runs/release-1.2](runs/release-1.2/README.rst) and
+[runs/release-1.2.1](runs/release-1.2.1/README.rst) (20 min 16 s).
 
 ## Targets and results
 
@@ -213,8 +216,10 @@ the patch in `eco/`, see [eco/README.rst](eco/README.rst)), the top's
 sign-off against the changed RTL with its base layers frozen, and then the project's own checks (scan shift through every chain
 of both levels, the four-state reset check on RTL and netlist, flat timing,
 the targets that sign-off does not measure, and the one-database check). It
-took 15 min 36 s from an empty folder in the release run of 1.2 (14 min 56 s
-for 1.1, 13 min 44 s for 1.0). `make handoff`
+took 20 min 16 s from an empty folder in the release run of 1.2.1 and gave
+the figures above, the same DEF hashes as the recorded runs, and for the
+partition and the top's base the DEF hashes of release 1.2 (15 min 36 s for
+1.2, 14 min 56 s for 1.1, 13 min 44 s for 1.0). `make handoff`
 then writes the hand-off package into `build/handoff` (see [doc/integration.rst](doc/integration.rst)).
 Single steps are `make chain-final`, `chain-views`, `top-base`, `top-final`,
 `eco-src`, `eco-synth`, `eco-report` (spares used, nets routed again by
