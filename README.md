@@ -43,14 +43,15 @@ four port groups over version 2. It is replaced by the build above, and its
 figures stay in the release notes.
 
 Each release stays buildable from its commit: `git checkout COMMIT`, then
-`make signoff` with an empty `build/`. At 1.2.1 that builds release 1.2's
-base from the checkout's own RTL, which is 1.2's, and then the change in
-metal (`make top-base`, `make top-final`); a build folder is not needed (13 min 44 s for 1.0, 14 min 56 s
-for 1.1 and 15 min 36 s for 1.2 in their release runs). Their reports are in
+`make signoff` with an empty `build/`; no earlier build folder is needed.
+At 1.2.1 that builds release 1.2's base from the checkout's own RTL, which
+is 1.2's, and then the change in metal (`make top-base`, `make top-final`).
+The release runs took 13 min 44 s for 1.0, 14 min 56 s for 1.1, 15 min 36 s
+for 1.2 and 20 min 16 s for 1.2.1. Their reports are in
 [runs/release-1.0](runs/release-1.0/README.rst),
 [runs/release-1.1](runs/release-1.1/README.rst),
 [runs/release-1.2](runs/release-1.2/README.rst) and
-[runs/release-1.2.1](runs/release-1.2.1/README.rst) (20 min 16 s).
+[runs/release-1.2.1](runs/release-1.2.1/README.rst).
 
 ## Targets and results
 
