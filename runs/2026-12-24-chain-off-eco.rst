@@ -95,6 +95,21 @@ the enabled chains on the same cycle), and the one-database check.
 
 Release bars and hand-off: see ``runs/release-1.2.1/README.rst``.
 
+The kit's extra DRC rules
+-------------------------
+
+``make drc-extra`` on top-final-14 (``release-1.2.1/drc_extra_1.txt``, 126
+min) was started while the partition's own sign-off of this release was
+still running, so sign-off found no passed report for the partition and
+checked it inside instead of as a black box. The ``drc`` item failed on
+6,144 ``metal1_pin_Offgrid`` markers (pin shapes off the 5 nm grid), every
+one in the kit's 256x48 SRAM cells inside the four partitions, 1,536 in
+each; there are none in the top's own layout, in the changed nets or in the
+partition's own cells. These are the markers that the first whole run of
+the top (top-final-1) showed before the partition was read as a black box.
+A second run with the partition's passed report in place was started after
+it.
+
 Trials that failed
 ------------------
 

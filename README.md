@@ -168,8 +168,13 @@ global routes ([runs/2026-12-24-spares.rst](runs/2026-12-24-spares.rst)).
 The partition's whole sign-off runs include the kit's extra DRC rules; only
 `--release` leaves them out, as the release bars do over 10,000 cells. At the
 top they are off in `signoff/smap.toml`, because they take over an hour on
-this die. `make drc-extra` runs the top with them on its own; it was not run
-on release 1.2. On the 1.1 top
+this die. `make drc-extra` runs the top with them on its own. On the 1.2.1
+top its first run (126 min) checked the partitions inside, because their own
+sign-off was still running, and failed only on 6,144 `metal1_pin_Offgrid`
+markers on pins of the kit's SRAM cells inside the partitions, none in the
+top's or the partitions' own layout
+([runs/2026-12-24-chain-off-eco.rst](runs/2026-12-24-chain-off-eco.rst)). It
+was not run on release 1.2. On the 1.1 top
 (top-final-12) it passed in 75 min with two markers inside partitions, a
 Metal3 and a Metal4 minimum area (M3.d, M4.d) on via pads just inside the
 south edge of `u_chain1` and the west edge of `u_chain3`. The check reads a
