@@ -59,9 +59,8 @@ Flat timing (flat-11) meets setup (+0.073 ns) and hold (+0.048 ns) in both
 modes at both corners, and every port group meets version 2 at all four
 instances, the least being ``ft_in`` at +0.007 ns. The new paths keep at
 least 2.66 ns of setup and 0.26 ns of hold. The kit's extra DRC rules (``make
-drc-extra``) found markers only on pins of the kit's SRAM cells inside the
-partitions, in a run that checked the partitions inside; none lie in the
-top's own layout or the changed nets.
+drc-extra``) pass with no marker; a first run, which checked the partitions
+inside, found markers only on pins of the kit's SRAM cells inside them.
 
 What is open
 ~~~~~~~~~~~~

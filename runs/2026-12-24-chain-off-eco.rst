@@ -107,8 +107,10 @@ one in the kit's 256x48 SRAM cells inside the four partitions, 1,536 in
 each; there are none in the top's own layout, in the changed nets or in the
 partition's own cells. These are the markers that the first whole run of
 the top (top-final-1) showed before the partition was read as a black box.
-A second run with the partition's passed report in place was started after
-it.
+The second run, with the partition's passed report in place and the
+partition read as a black box (``release-1.2.1/drc_extra.txt``, 82 min,
+on a rebuild of the same layouts with the same DEF hashes), passed with no
+marker at all.
 
 Trials that failed
 ------------------

@@ -51,8 +51,9 @@ file                             content, and the command that wrote it
                                  (``make abstract-compare``)
 ``MANIFEST.sha256``,             the hand-off package's hashes and its one-database check
 ``check_database.log``           (``make handoff``, 52 s on this build)
-``drc_extra_1.txt``              the first run of ``make drc-extra`` on this top: its verdict
-                                 and its markers by rule and place
+``drc_extra.txt``                ``make drc-extra`` on this top: PASS, no marker
+``drc_extra_1.txt``              its first run, which checked the partitions inside: markers by
+                                 rule and place, all in the kit's SRAM cells
 ``signoff.txt``                  the result lines of both whole sign-off runs of the clone
 ``own_checks.txt``               the result lines of the project's own checks in the clone
 ================================ ==============================================================

@@ -169,10 +169,11 @@ The partition's whole sign-off runs include the kit's extra DRC rules; only
 `--release` leaves them out, as the release bars do over 10,000 cells. At the
 top they are off in `signoff/smap.toml`, because they take over an hour on
 this die. `make drc-extra` runs the top with them on its own. On the 1.2.1
-top its first run (126 min) checked the partitions inside, because their own
-sign-off was still running, and failed only on 6,144 `metal1_pin_Offgrid`
-markers on pins of the kit's SRAM cells inside the partitions, none in the
-top's or the partitions' own layout
+top it passed with no marker (82 min), the partitions read as black boxes.
+A first run had checked the partitions inside, because their own sign-off
+was still running, and failed only on 6,144 `metal1_pin_Offgrid` markers on
+pins of the kit's SRAM cells inside the partitions, none in the top's or the
+partitions' own layout
 ([runs/2026-12-24-chain-off-eco.rst](runs/2026-12-24-chain-off-eco.rst)). It
 was not run on release 1.2. On the 1.1 top
 (top-final-12) it passed in 75 min with two markers inside partitions, a
