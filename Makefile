@@ -196,7 +196,6 @@ check-floorplan-case: $(CHAIN_PLACED)
 	grep -q '^FAIL  spares: .*wired into the design: spare_00_buf_4_0, spare_00_dlygate4sd3_1_0' $(CHAIN)/floorplan_spare.log
 
 include flow/smap/top.mk
-include flow/smap/eco.mk
 include flow/checks.mk
 include flow/power.mk
 include flow/flat.mk
@@ -210,7 +209,7 @@ CI = build/ci
 
 ci: ci-signoff ci-flow chain-equiv chain-scan xcheck ci-early top-early
 
-ci-signoff: $(ECO_DESIGN)
+ci-signoff:
 	signoff run signoff/smap_chain.toml --only lock,design,bench,coverage,mutants --out $(CI)/smap_chain
 	signoff run signoff/smap.toml --only lock,design,bench,coverage,mutants --out $(CI)/smap
 
@@ -227,7 +226,7 @@ include flow/drc.mk
 
 signoff: chain-final
 	signoff run signoff/smap_chain.toml
-	$(MAKE) chain-views top-final eco-synth
+	$(MAKE) chain-views top-final
 	signoff run signoff/smap.toml
 	$(MAKE) chain-scan top-scan xcheck xcheck-netlist flat-timing check-targets check-database
 include flow/handoff_timing.mk

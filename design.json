@@ -29,8 +29,8 @@
  "clocks": [
   {
    "port": "clk",
-   "period_ns": 7.27,
-   "target_ns": 7.27
+   "period_ns": 6.25,
+   "target_ns": 6.25
   },
   {
    "port": "pclk",
@@ -75,7 +75,8 @@
    "+test=errors",
    "+test=rst_core",
    "+test=rst_apb",
-   "+test=rst_min"
+   "+test=rst_min",
+   "+test=chain_off"
   ],
   "timescale": "1ns/1ps"
  },

@@ -1,7 +1,7 @@
 # Top level, functional mode
 
 # core clock
-create_clock -name clk -period 7.27 [get_ports clk]
+create_clock -name clk -period 6.25 [get_ports clk]
 set_clock_uncertainty -setup 0.22 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
@@ -69,7 +69,7 @@ set_false_path -to [get_ports scan_out*]
 # resets
 # Both reset pins are asserted asynchronously and reach only their
 # synchronizers here. The bound keeps each pin's wire within one core cycle.
-set_max_delay 7.27 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_max_delay 6.25 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # APB handshake between pclk and clk
@@ -77,7 +77,7 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 # hold still while a request or acknowledge is pending, so a skew of one core
 # cycle keeps them settled before the two-register synchronizer on the far
 # side lets the request or acknowledge through.
-set_max_delay 7.27 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
-set_max_delay 7.27 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay 6.25 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay 6.25 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

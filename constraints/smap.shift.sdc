@@ -73,7 +73,7 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 # hold still while a request or acknowledge is pending, so a skew of one core
 # cycle keeps them settled before the two-register synchronizer on the far
 # side lets the request or acknowledge through.
-set_max_delay 7.27 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
-set_max_delay 7.27 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay 6.25 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay 6.25 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

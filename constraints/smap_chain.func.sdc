@@ -1,7 +1,7 @@
 # Chain partition, functional mode
 
 # core clock
-create_clock -name clk -period 7.27 [get_ports clk]
+create_clock -name clk -period 6.25 [get_ports clk]
 set_clock_uncertainty -setup 0.22 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 

@@ -16,8 +16,8 @@
  "clocks": [
   {
    "port": "clk",
-   "period_ns": 7.27,
-   "target_ns": 7.27
+   "period_ns": 6.25,
+   "target_ns": 6.25
   }
  ],
  "reset": {

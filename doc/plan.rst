@@ -431,4 +431,6 @@ Release 1.2.1 made transmit chain disable this way at the top, with 46 of
 its 460 spares: eight registers, four multiplexers, five AOI, one NAND and
 seven NOR gates, eleven inverters and ten strong buffers, as repeaters on the runs
 to the branch registers and where new loads took a net over the fanout
-limit. The record is in ``runs/``.
+limit. The record is in ``runs/``. From release 2.0 on, that function is in
+the RTL of record, the layouts are made from it, and all spares of both levels
+are unused again.

@@ -1,18 +1,17 @@
 Changes made in metal only
 ==========================
 
-Release 1.2.1 adds transmit chain disable (CHAIN_OFF, CTRL bits 11:8) to
-the routed top of release 1.2 without touching its base layers. The RTL and
-the bench of this checkout stay those of release 1.2, so that ``make``
-builds the base as 1.2 built it. ``chain_off.patch`` holds the change of
-RTL, bench and design file; ``make eco-src`` applies it to a copy under
-``build/eco/src``, whose design file names the copy, and ``make eco-synth``
-synthesizes that copy as the base was synthesized.
+The spare cells that both levels place (``doc/plan.rst``, "Spare cells")
+serve a later change of function that keeps the base layers. The procedures
+in ``flow/eco.tcl`` make such a change on a routed database: they take the
+nearest unused spare of a master, move pins between nets, add a spare
+register to a leaf clock net with room and to a scan chain, and route again
+only the nets that they touched, without creating, removing or moving a
+cell.
 
-The layout change itself is ``flow/smap/eco_chain_off.tcl`` on the base's
-routed database (``make top-final``): it wires spare cells in place of new
-logic, puts the new registers on leaf clock nets with room and into the
-scan chains, and routes only the nets that it touched. The sign-off of the
-top (``signoff/smap.toml``) judges the result against the changed RTL and
-its netlist, and its ``[frozen]`` table holds the base layers, pins and
-outline to those of release 1.2.
+Release 1.2.1 (transmit chain disable) was made so on the routed top of
+release 1.2. Its change script, the patch of RTL and bench that it answered,
+and the sign-off configuration that froze the base layers are in that
+release's commit, 3771a68, and build from there. From release 2.0 on, that
+function is in the RTL of record, and the build lays the top out from it
+with every spare unused.

@@ -6,7 +6,7 @@ POWER_TOP_SIGNOFF ?= build/signoff/smap
 POWER_LIBERTY ?= $(KIT)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 POWER_CHAIN_TARGET_MW ?= 22.9
 POWER_TOP_TARGET_MW ?= 109.8
-POWER_PERIOD_NS ?= 7.27
+POWER_PERIOD_NS ?= 6.25
 POWER_ESTIMATE = python3 scripts/power_estimate.py
 
 # The probe's references name the registers of this release, so its RTL is

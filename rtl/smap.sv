@@ -59,6 +59,7 @@ module smap (
   logic        ctrl_bw40;
   logic        ctrl_sgi;
   logic [1:0]  ctrl_nsts_m1;
+  logic [3:0]  ctrl_chain_off;
   logic [27:0] ht_csd;
   logic [15:0] leg_csd;
   logic [9:0]  mat_size;
@@ -78,6 +79,7 @@ module smap (
   logic        pkt_bw40;
   logic        pkt_sgi;
   logic [1:0]  pkt_nsts_m1;
+  logic [3:0]  pkt_chain_off;
   logic [11:0] pkt_symbols;
   logic [27:0] pkt_ht_csd;
   logic [15:0] pkt_leg_csd;
@@ -248,6 +250,7 @@ module smap (
     .ctrl_bw40       (ctrl_bw40),
     .ctrl_sgi        (ctrl_sgi),
     .ctrl_nsts_m1    (ctrl_nsts_m1),
+    .ctrl_chain_off  (ctrl_chain_off),
     .ht_csd          (ht_csd),
     .leg_csd         (leg_csd),
     .mat_size        (mat_size),
@@ -363,6 +366,7 @@ module smap (
     .ctrl_bw40          (ctrl_bw40),
     .ctrl_sgi           (ctrl_sgi),
     .ctrl_nsts_m1       (ctrl_nsts_m1),
+    .ctrl_chain_off     (ctrl_chain_off),
     .ht_csd             (ht_csd),
     .leg_csd            (leg_csd),
     .packet_open        (packet_open),
@@ -372,6 +376,7 @@ module smap (
     .pkt_bw40           (pkt_bw40),
     .pkt_sgi            (pkt_sgi),
     .pkt_nsts_m1        (pkt_nsts_m1),
+    .pkt_chain_off      (pkt_chain_off),
     .pkt_symbols        (pkt_symbols),
     .pkt_ht_csd         (pkt_ht_csd),
     .pkt_leg_csd        (pkt_leg_csd),
@@ -478,6 +483,7 @@ module smap (
     .in_mw_data      (mw_data),
     .in_mw_swap      (mw_swap),
     .in_cfg_lcs      (pkt_leg_csd[3:0]),
+    .chain_off       (pkt_chain_off[0]),
     .bc_valid        (ch_bc_valid[0]),
     .bc_point        (ch_bc_point[0]),
     .bc_bin          (ch_bc_bin[0]),
@@ -528,6 +534,7 @@ module smap (
     .in_mw_data      (mw_data),
     .in_mw_swap      (mw_swap),
     .in_cfg_lcs      (pkt_leg_csd[7:4]),
+    .chain_off       (pkt_chain_off[1]),
     .bc_valid        (ch_bc_valid[1]),
     .bc_point        (ch_bc_point[1]),
     .bc_bin          (ch_bc_bin[1]),
@@ -578,6 +585,7 @@ module smap (
     .in_mw_data      (mw_data),
     .in_mw_swap      (mw_swap),
     .in_cfg_lcs      (pkt_leg_csd[11:8]),
+    .chain_off       (pkt_chain_off[2]),
     .bc_valid        (ch_bc_valid[2]),
     .bc_point        (ch_bc_point[2]),
     .bc_bin          (ch_bc_bin[2]),
@@ -628,6 +636,7 @@ module smap (
     .in_mw_data      (mw_data),
     .in_mw_swap      (mw_swap),
     .in_cfg_lcs      (pkt_leg_csd[15:12]),
+    .chain_off       (pkt_chain_off[3]),
     .bc_valid        (ch_bc_valid[3]),
     .bc_point        (ch_bc_point[3]),
     .bc_bin          (ch_bc_bin[3]),

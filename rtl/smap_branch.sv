@@ -26,6 +26,7 @@ module smap_branch (
   input  logic [47:0] in_mw_data,
   input  logic        in_mw_swap,
   input  logic [3:0]  in_cfg_lcs,
+  input  logic        chain_off,
 
   output logic        bc_valid,
   output logic [23:0] bc_point,
@@ -94,7 +95,7 @@ module smap_branch (
       bc_valid <= in_bc_valid;
       bc_map_start <= in_bc_map_start;
       bc_xf_start <= in_bc_xf_start;
-      bc_rd_start <= in_bc_rd_start;
+      bc_rd_start <= in_bc_rd_start && !chain_off;
       mw_valid <= in_mw_valid;
       mw_swap <= in_mw_swap;
     end

@@ -20,6 +20,7 @@ module smap_regs (
   output logic        ctrl_bw40,
   output logic        ctrl_sgi,
   output logic [1:0]  ctrl_nsts_m1,
+  output logic [3:0]  ctrl_chain_off,
   output logic [27:0] ht_csd,
   output logic [15:0] leg_csd,
   output logic [9:0]  mat_size,
@@ -49,11 +50,11 @@ module smap_regs (
   localparam logic [9:0] ADDR_PKT_CNT = 10'h00A;
   localparam logic [9:0] ADDR_CNT_CLEAR = 10'h00B;
 
-  localparam logic [31:0] ID_VALUE = 32'h534D_0001;
+  localparam logic [31:0] ID_VALUE = 32'h534D_0002;
 
   localparam int COUNTERS = 5;
 
-  logic [4:0]  ctrl;
+  logic [8:0]  ctrl;
   logic [31:0] read_value;
   logic        read_error;
   logic        write_ctrl;
@@ -97,9 +98,9 @@ module smap_regs (
   // configuration
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ctrl <= 5'd0;
+      ctrl <= 9'd0;
     end else if (write_ctrl) begin
-      ctrl <= {acc_wdata[5:4], acc_wdata[2:0]};
+      ctrl <= {acc_wdata[11:8], acc_wdata[5:4], acc_wdata[2:0]};
     end
   end
 
@@ -154,6 +155,7 @@ module smap_regs (
   assign ctrl_bw40 = ctrl[1];
   assign ctrl_sgi = ctrl[2];
   assign ctrl_nsts_m1 = ctrl[4:3];
+  assign ctrl_chain_off = ctrl[8:5];
 
   // event counters, saturating
   assign count_up = {inc_pkt, inc_nomat, inc_short, inc_under, inc_drop};
@@ -185,7 +187,7 @@ module smap_regs (
     read_error = 1'b0;
     case (acc_addr)
       ADDR_ID: read_value = ID_VALUE;
-      ADDR_CTRL: read_value = {26'd0, ctrl[4:3], 1'b0, ctrl[2:0]};
+      ADDR_CTRL: read_value = {20'd0, ctrl[8:5], 2'd0, ctrl[4:3], 1'b0, ctrl[2:0]};
       ADDR_HT_CSD: read_value = {1'b0, ht_csd[27:21], 1'b0, ht_csd[20:14], 1'b0, ht_csd[13:7], 1'b0, ht_csd[6:0]};
       ADDR_LEG_CSD: read_value = {16'd0, leg_csd};
       ADDR_MAT_SIZE: read_value = {22'd0, mat_size};

@@ -15,6 +15,7 @@ module smap_sequencer (
   input  logic        ctrl_bw40,
   input  logic        ctrl_sgi,
   input  logic [1:0]  ctrl_nsts_m1,
+  input  logic [3:0]  ctrl_chain_off,
   input  logic [27:0] ht_csd,
   input  logic [15:0] leg_csd,
 
@@ -26,6 +27,7 @@ module smap_sequencer (
   output logic        pkt_bw40,
   output logic        pkt_sgi,
   output logic [1:0]  pkt_nsts_m1,
+  output logic [3:0]  pkt_chain_off,
   output logic [11:0] pkt_symbols,
   output logic [27:0] pkt_ht_csd,
   output logic [15:0] pkt_leg_csd,
@@ -154,6 +156,7 @@ module smap_sequencer (
       pkt_bw40 <= 1'b0;
       pkt_sgi <= 1'b0;
       pkt_nsts_m1 <= 2'd0;
+      pkt_chain_off <= 4'd0;
       pkt_symbols <= 12'd0;
       pkt_ht_csd <= 28'd0;
       pkt_leg_csd <= 16'd0;
@@ -162,6 +165,7 @@ module smap_sequencer (
       pkt_bw40 <= ctrl_bw40;
       pkt_sgi <= ctrl_sgi;
       pkt_nsts_m1 <= ctrl_nsts_m1;
+      pkt_chain_off <= ctrl_chain_off;
       pkt_symbols <= start_symbols;
       pkt_ht_csd <= ht_csd;
       pkt_leg_csd <= leg_csd;

@@ -3,7 +3,7 @@
 // Reset check of smap in four states: no control output unknown after both resets
 module xcheck_tb;
 
-  localparam real CLK_PERIOD = 7.27;
+  localparam real CLK_PERIOD = 6.25;
   localparam real PCLK_PERIOD = 20.0;
   localparam real PCLK_OFFSET = 3.1;
   localparam int RESET_CYCLES = 4;

@@ -1,9 +1,6 @@
-# Top level: implementation part of the sign-off configuration, for release
-# 1.2.1: the routed top of release 1.2 with transmit chain disable made in
-# metal only (flow/smap/eco.mk). The RTL and bench are the copies that
-# the patch in eco/ changed.
+# Top level: implementation part of the sign-off configuration
 include = "signoff/smap.limits.toml"
-design = "build/eco/src/design.json"
+design = "design.json"
 patience = 3
 
 # Over 10,000 cells the kit's extra rules are left out, as at a release; on
@@ -12,18 +9,9 @@ patience = 3
 extra_rules = false
 
 [files]
-synth = "build/eco/synth/smap.v"
+synth = "build/smap/synth/smap.v"
 def = "build/smap/final/smap.def"
 gds = "build/smap/final/smap.gds"
-
-# The change may move pins from net to net and reroute, but it keeps every
-# cell where it was, and so the base layers, the pins and the outline. The
-# clock tree gains the eight spare registers that the change puts on it.
-[frozen]
-start = "build/smap/base/smap.def"
-keep = ["placement", "base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["spare_02_sdfrbpq_1_0", "spare_02_sdfrbpq_1_1", "spare_04_sdfrbpq_1_0", "spare_04_sdfrbpq_1_1", "spare_05_sdfrbpq_1_0", "spare_05_sdfrbpq_1_1", "spare_06_sdfrbpq_1_0", "spare_06_sdfrbpq_1_1"]
-reason = "spare registers of the change join leaf clock nets of CTRL and of the packet parameters"
 
 [[mode]]
 name = "func"

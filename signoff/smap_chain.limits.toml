@@ -14,11 +14,12 @@ ir_drop_pct = 1.5
 top_layer = "TopMetal1"
 top_supply_layer = "TopMetal1"
 
-# core clock, functional mode
+# core clock, functional mode: the 160 MHz speed grade (the 137.5 MHz grade,
+# 7.27 ns, is met by the same layout with more room)
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 7.27
+period_ns = 6.25
 uncertainty_ns = [0.05, 0.22]
 
 # scan shift at 25 MHz

@@ -6,7 +6,7 @@ TOP_SDC = constraints/smap.func.sdc
 TOP_CONSTRAINTS = $(TOP_SDC) constraints/ports.sdc
 TOP_NETLIST = $(TOP)/synth/smap.v
 TOP_CONFIG = flow/smap/config.mk
-TOP_SCRIPTS = $(filter-out flow/smap/eco_%.tcl,$(wildcard flow/smap/*.tcl)) flow/gate_place.tcl flow/spares.tcl $(TOP_CONFIG)
+TOP_SCRIPTS = $(wildcard flow/smap/*.tcl) flow/gate_place.tcl flow/spares.tcl $(TOP_CONFIG)
 TOP_ORFS = $(TOP)/orfs
 TOP_RESULTS = $(TOP_ORFS)/results/ihp-sg13g2/smap/base
 TOP_FLOORPLAN = $(TOP_RESULTS)/2_floorplan.odb
@@ -58,7 +58,7 @@ endef
 
 # Clock tree, after timing repair and legalization of the placement
 TOP_CTS = $(TOP)/cts/smap.def
-.PHONY: top-cts top-route top-base top-final
+.PHONY: top-cts top-route top-final
 top-cts: $(TOP_CTS)
 
 $(TOP_CTS): $(TOP_PLACED)
@@ -78,27 +78,22 @@ $(TOP_ROUTED): $(TOP_CTS)
 	$(call top_report,5_route,route,1)
 	$(call top_picture,route)
 
-# Database and GDS of the base layers with the partitions' and stream banks'
-# layouts merged. The final top is this base with the metal-only change of
-# flow/smap/eco.mk.
-TOP_BASE = $(TOP)/base/smap.gds
+# Final database and GDS with the partitions' and stream banks' layouts merged
 TOP_FINAL = $(TOP)/final/smap.gds
-top-base: $(TOP_BASE)
 top-final: $(TOP_FINAL)
 
-$(TOP_BASE): $(TOP_ROUTED) $(CHAIN_GDS)
+$(TOP_FINAL): $(TOP_ROUTED) $(CHAIN_GDS)
 	$(call layout,$(TOP_CONFIG),$(TOP_ORFS),do-finish do-gds $(TOP_LAYOUT_VARS))
 	mkdir -p $(dir $@)
-	cp $(TOP_RESULTS)/6_final.def $(TOP)/base/smap.def
-	cp $(TOP_RESULTS)/6_final.v $(TOP)/base/smap.v
+	cp $(TOP_RESULTS)/6_final.def $(TOP)/final/smap.def
+	cp $(TOP_RESULTS)/6_final.v $(TOP)/final/smap.v
 	cp $(TOP_RESULTS)/6_final.gds $@
 
 # Early sign-off of the synthesized top: constraints against the limits in
 # every mode, on the partitions' timing views
 .PHONY: top-early
-EARLY_TOP_NETLIST ?= $(TOP_NETLIST)
-top-early: $(EARLY_TOP_NETLIST)
-	signoff run signoff/smap.toml --early $(EARLY_TOP_NETLIST) --out build/ci/smap.early
+top-early: $(TOP_NETLIST)
+	signoff run signoff/smap.toml --early $(TOP_NETLIST) --out build/ci/smap.early
 
 # Without views from a later partition run, those of the placed partition serve.
 $(CHAIN_VIEWS)/smap_chain_slow.lib $(CHAIN_VIEWS)/smap_chain.lef &:

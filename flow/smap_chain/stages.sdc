@@ -13,7 +13,7 @@
 source /opt/signoff/sdc.tcl
 
 set inside [at_mean_arrival clk]
-set usable [expr {7.27 - 0.22}]
+set usable [expr {6.25 - 0.22}]
 
 # feedthrough: launch to ft_out within the 1.7 ns that the next ft_in gives
 # the outside, and ft_in to its register within the 1.3 ns that the previous

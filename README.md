@@ -16,6 +16,12 @@ all four partitions.
 four partition instances of one layout below it, the sample ports on the
 south edge (run top-final-14).*
 
+**Work in progress toward release 2.0, the 160 MHz grade (core clock
+6.25 ns).** The RTL, bench and design file now hold release 1.2.1's function
+(transmit chain disable, ID 0x534D0002), and `signoff/` holds the limits of
+2.0. Until 2.0 is recorded, the figures below are those of the releases
+named in them.
+
 **Status: release 1.2.1, both levels at SIGNOFF PASS, and every partition
 port group within budget version 2 at all four instances in the flat run.**
 Release 1.2.1 adds transmit chain disable (CTRL bits 11:8, CHAIN_OFF) and
@@ -44,8 +50,19 @@ figures stay in the release notes.
 
 Each release stays buildable from its commit: `git checkout COMMIT`, then
 `make signoff` with an empty `build/`; no earlier build folder is needed.
-At 1.2.1 that builds release 1.2's base from the checkout's own RTL, which
+At 1.2.1 that builds release 1.2's base from that checkout's own RTL, which
 is 1.2's, and then the change in metal (`make top-base`, `make top-final`).
+From release 2.0 on, the RTL of record holds 1.2.1's function, and the
+build makes the top straight from it.
+
+The limits of each release are its own copy in `signoff/*.limits.toml`.
+Release 2.0 raised the core clock to 160 MHz (6.25 ns); releases 1.0 to
+1.2.1 were signed off at 137.5 MHz (7.27 ns). Rebuilt with the limits of
+2.0 in place of their own, a 1.x commit fails the sign-off's lock group
+alone, since its copy gives 7.27 ns. A 1.x release is judged against the
+limits of its own commit: check it out whole and run `make signoff` there,
+so that the lock group compares the copy that the release was signed off
+with.
 The release runs took 13 min 44 s for 1.0, 14 min 56 s for 1.1, 15 min 36 s
 for 1.2 and 20 min 16 s for 1.2.1. Their reports are in
 [runs/release-1.0](runs/release-1.0/README.rst),
@@ -199,7 +216,7 @@ the partition, from before the partition was checked as a black box.
 | `tests/` | the case generator and the generated cases (`tests/cases/`) |
 | `constraints/` | SDC by level and mode, and the partition's port budgets |
 | `flow/` | floorplan, pins, power grid, scan and stage scripts of both levels |
-| `eco/` | the RTL and bench change of release 1.2.1, as a patch that the build applies to a copy ([eco/README.rst](eco/README.rst)) |
+| `eco/` | how a change is made in metal only on the spares ([eco/README.rst](eco/README.rst)) |
 | `tools/` | the tool layer: command lines, synthesis script, versions ([tools/README.rst](tools/README.rst)) |
 | `signoff/` | sign-off configuration of both levels, locked limits, open items |
 | `doc/` | the plan, the interface, integration notes, the review table, power and its estimate, release notes |
@@ -216,11 +233,8 @@ sign-off of the placed partition and of the synthesized top.
 
 `make signoff` builds both levels from an empty `build/` and signs them off:
 the partition to GDS, its sign-off, its abstract and timing views (written
-from that sign-off's parasitics), the base of the top to GDS on those views
-(`make top-base`, which is release 1.2's top), the metal-only change of
-release 1.2.1 on it (`make top-final`, from `flow/smap/eco_chain_off.tcl` and
-the patch in `eco/`, see [eco/README.rst](eco/README.rst)), the top's
-sign-off against the changed RTL with its base layers frozen, and then the project's own checks (scan shift through every chain
+from that sign-off's parasitics), the top to GDS on those views, the top's
+sign-off, and then the project's own checks (scan shift through every chain
 of both levels, the four-state reset check on RTL and netlist, flat timing,
 the targets that sign-off does not measure, and the one-database check). It
 took 20 min 16 s from an empty folder in the release run of 1.2.1 and gave
@@ -228,10 +242,7 @@ the figures above, the same DEF hashes as the recorded runs, and for the
 partition and the top's base the DEF hashes of release 1.2 (15 min 36 s for
 1.2, 14 min 56 s for 1.1, 13 min 44 s for 1.0). `make handoff`
 then writes the hand-off package into `build/handoff` (see [doc/integration.rst](doc/integration.rst)).
-Single steps are `make chain-final`, `chain-views`, `top-base`, `top-final`,
-`eco-src`, `eco-synth`, `eco-report` (spares used, nets routed again by
-layer, timing of the new paths), `chain-trial` and `chain-trial-signoff`
-(one spare buffer put into the partition in metal only, not released),
+Single steps are `make chain-final`, `chain-views`, `top-final`,
 `flat-timing`, `check-targets`, `check-database`, `margin-report`,
 `flat-excerpts`, `abstract-compare`, `handoff-sdc`, `pictures`,
 `power-estimate` (the estimate from a release's sign-off runs), `power-report`
