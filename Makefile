@@ -207,7 +207,7 @@ include flow/pictures.mk
 CI = build/ci
 .PHONY: ci ci-signoff ci-early
 
-ci: ci-signoff ci-flow chain-equiv chain-scan xcheck ci-early top-early
+ci: ci-signoff ci-flow chain-equiv chain-scan xcheck bench-checkers ci-early top-early
 
 ci-signoff:
 	signoff run signoff/smap_chain.toml --only lock,design,bench,coverage,mutants --out $(CI)/smap_chain
@@ -228,5 +228,5 @@ signoff: chain-final
 	signoff run signoff/smap_chain.toml
 	$(MAKE) chain-views top-final
 	signoff run signoff/smap.toml
-	$(MAKE) chain-scan top-scan xcheck xcheck-netlist flat-timing check-targets check-database
+	$(MAKE) chain-scan top-scan xcheck xcheck-netlist bench-checkers flat-timing check-targets check-database
 include flow/handoff_timing.mk

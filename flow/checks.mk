@@ -115,3 +115,39 @@ xcheck-netlist: $(XCHECK_TOP_NETLIST) $(XCHECK_BENCH)
 	    $(XCHECK_BENCH)) || { tail -30 $(XCHECK)/netlist.log; exit 1; }
 	cat $(XCHECK)/netlist.log
 	grep -q '^PASS' $(XCHECK)/netlist.log
+
+# Every run of the bench once more, on the RTL with the project's checkers
+# bound to its modules (tests/checkers). Sign-off's bench check refuses a
+# bench that reaches inside the design, so the checkers run here.
+CHECKERS = $(sort $(wildcard tests/checkers/*.sv))
+BENCH_CHECKERS = build/checkers
+BENCH_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' design.json)
+BENCH_RUNS = $(shell python3 -c 'import json, sys; print(" ".join(a.split("=")[1] for a in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' design.json)
+BENCH_PERIOD = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' design.json)
+
+# $(1) folder of the RTL, $(2) log, $(3) run
+define bench_checked
+$(call simulate_rtl,$(2),smap_tb,-I tb $(CELL_MODEL_DIR)/sg13g2_udp.v -v $(CELL_MODEL_DIR)/sg13g2_stdcell.v \
+    $(patsubst rtl/%,$(1)/%,$(TOP_RTL)) $(BENCH_FILES) $(CHECKERS) +test=$(3) +period_ns=$(BENCH_PERIOD))
+endef
+
+.PHONY: bench-checkers bench-checkers-case
+
+bench-checkers:
+	rm -rf $(BENCH_CHECKERS)/runs && mkdir -p $(BENCH_CHECKERS)/runs
+	test -n "$(CHECKERS)"
+	for run in $(BENCH_RUNS); do \
+	    $(call bench_checked,rtl,$(BENCH_CHECKERS)/runs/$$run.log,$$run) || { tail -5 $(BENCH_CHECKERS)/runs/$$run.log; exit 1; }; \
+	    tail -1 $(BENCH_CHECKERS)/runs/$$run.log | grep -q '^BENCH PASS$$' || { echo "$$run: no BENCH PASS"; exit 1; }; \
+	    echo "$$run: BENCH PASS with the checkers"; \
+	done
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) bench-checkers-case
+
+# A clock gate whose cell takes the inverted clock must fail the checkers.
+bench-checkers-case: tests/cases/checkers_gate_clock.sed
+	rm -rf $(BENCH_CHECKERS)/case && mkdir -p $(BENCH_CHECKERS)/case
+	cp -r rtl $(BENCH_CHECKERS)/case/rtl
+	sed -i -f $< $(BENCH_CHECKERS)/case/rtl/smap_clock_gate.sv
+	test "$$(diff rtl/smap_clock_gate.sv $(BENCH_CHECKERS)/case/rtl/smap_clock_gate.sv | grep -c '^>')" = 1
+	! $(call bench_checked,$(BENCH_CHECKERS)/case/rtl,$(BENCH_CHECKERS)/case/rst_min.log,rst_min)
+	grep -m1 'gated clock rose while the clock was low' $(BENCH_CHECKERS)/case/rst_min.log

@@ -249,8 +249,12 @@ def case_swap():
 def case_nomatrix():
     rng = random.Random(106)
     config = make_config(False, False, False, 2, 1)
-    return ["nomatrix: " + describe(config) + ", no matrix loaded, mapped fields are zero"], [
-        Packet(config, packet_points(rng, config, 16, 400), None)]
+    packets = [Packet(config, packet_points(rng, config, 16, 400), None)]
+    off = make_config(False, False, True, 3, 2, chain_off=0x9)
+    packets.append(Packet(off, packet_points(rng, off, 16, 400), None))
+    check_chains_off(packets[1])
+    return ["packet 0: " + describe(config) + ", no matrix loaded, mapped fields are zero",
+            "packet 1: " + describe(off) + ", " + chains_off(off) + ", still no matrix"], packets
 
 
 def case_fullscale():
@@ -271,10 +275,21 @@ def case_streams20():
     second = make_config(True, False, True, 4, 2)
     three = smooth_matrix(rng, 3, 64)
     four = smooth_matrix(rng, 4, 64)
+    packets = [Packet(first, packet_points(rng, first, 16, 400), three, load=three),
+               Packet(second, packet_points(rng, second, 64, 192), four, load=four)]
+
+    # 20 MHz with chains off, the second packet written while the first is on air
+    third = make_config(True, False, False, 2, 2, chain_off=0x2)
+    fourth = make_config(False, False, True, 4, 1, chain_off=0xD)
+    matrix = smooth_matrix(rng, 4, 64)
+    packets += [Packet(third, packet_points(rng, third, 16, 400), matrix, load=matrix),
+                Packet(fourth, packet_points(rng, fourth, 64, 192), matrix)]
+    for pkt in packets[2:]:
+        check_chains_off(pkt)
     return ["packet 0: " + describe(first) + ", random matrix",
-            "packet 1: " + describe(second) + ", random matrix loaded between the packets"], [
-        Packet(first, packet_points(rng, first, 16, 400), three, load=three),
-        Packet(second, packet_points(rng, second, 64, 192), four, load=four)]
+            "packet 1: " + describe(second) + ", random matrix loaded between the packets",
+            "packet 2: " + describe(third) + ", " + chains_off(third) + ", a third matrix",
+            "packet 3: " + describe(fourth) + ", " + chains_off(fourth) + ", same matrix, back to back"], packets
 
 
 def chains_off(config):

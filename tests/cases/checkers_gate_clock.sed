@@ -1,0 +1,2 @@
+# the clock gate's cell fed the inverted clock
+s/^    \.CLK  (clk),$/    .CLK  (!clk),/
