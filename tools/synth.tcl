@@ -35,7 +35,7 @@ set sdc_options {}
 foreach dir [array names read_dirs] { lappend sdc_options -read_dir $dir }
 foreach sdc [dict get $settings SDC] { read_sdc {*}$sdc_options $sdc }
 
-synthesize -stages $stages
+synthesize -effort high -stages $stages
 
 # reports
 report_cell_usage
