@@ -21,10 +21,14 @@ module smap_butterfly (
   logic signed [12:0] rom_cos;
   logic signed [12:0] rom_sin;
 
-  logic signed [16:0] diff_i;
-  logic signed [16:0] diff_q;
-  logic signed [12:0] twiddle_cos;
-  logic signed [12:0] twiddle_sin;
+  logic signed [16:0] diff_i_cos;
+  logic signed [16:0] diff_i_sin;
+  logic signed [16:0] diff_q_cos;
+  logic signed [16:0] diff_q_sin;
+  logic signed [12:0] cos_for_i;
+  logic signed [12:0] cos_for_q;
+  logic signed [12:0] sin_for_i;
+  logic signed [12:0] sin_for_q;
 
   logic signed [29:0] prod_ic;
   logic signed [29:0] prod_qs;
@@ -58,7 +62,9 @@ module smap_butterfly (
     .sin_value (rom_sin)
   );
 
-  // multiplier inputs
+  // Multiplier inputs, one copy for each product. A shared register fanned
+  // out to two multipliers spent 1.3 ns on wire and buffers before the first
+  // partial product at 6.25 ns.
   smap_clock_gate u_gate_operands (
     .clk         (clk),
     .enable      (operand_valid),
@@ -67,10 +73,14 @@ module smap_butterfly (
   );
 
   always_ff @(posedge operands_clk) begin
-    diff_i <= 17'(a_i) - 17'(c_i);
-    diff_q <= 17'(a_q) - 17'(c_q);
-    twiddle_cos <= rom_cos;
-    twiddle_sin <= rom_sin;
+    diff_i_cos <= 17'(a_i) - 17'(c_i);
+    diff_i_sin <= 17'(a_i) - 17'(c_i);
+    diff_q_cos <= 17'(a_q) - 17'(c_q);
+    diff_q_sin <= 17'(a_q) - 17'(c_q);
+    cos_for_i <= rom_cos;
+    cos_for_q <= rom_cos;
+    sin_for_i <= rom_sin;
+    sin_for_q <= rom_sin;
   end
 
   // products
@@ -82,10 +92,10 @@ module smap_butterfly (
   );
 
   always_ff @(posedge products_clk) begin
-    prod_ic <= diff_i * twiddle_cos;
-    prod_qs <= diff_q * twiddle_sin;
-    prod_is <= diff_i * twiddle_sin;
-    prod_qc <= diff_q * twiddle_cos;
+    prod_ic <= diff_i_cos * cos_for_i;
+    prod_qs <= diff_q_sin * sin_for_i;
+    prod_is <= diff_i_sin * sin_for_q;
+    prod_qc <= diff_q_cos * cos_for_q;
   end
 
   // round and saturate

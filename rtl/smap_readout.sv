@@ -32,6 +32,8 @@ module smap_readout (
   logic        launch;
   logic [7:0]  remaining;
   logic [2:0]  gap_wait;
+  logic [7:0]  remaining_next;
+  logic [2:0]  gap_next;
   logic [3:0]  phase;
   logic [6:0]  index;
   logic [1:0]  run_half;
@@ -79,23 +81,36 @@ module smap_readout (
   assign start_index = (rd_offset + {2'd0, shift}) & {rd_size, 6'h3f};
 
   // strobe pattern
-  assign fire = (remaining != 8'd0) && (gap_wait == 3'd0);
   assign phase_sum = {1'b0, phase} + 5'd7;
   assign carry = run_size ? phase_sum[4] : (phase_sum >= 5'd8);
   assign next_index = (index + 7'd1) & {run_size, 6'h3f};
 
+  always_comb begin
+    remaining_next = remaining;
+    gap_next = gap_wait;
+    if (launch) begin
+      remaining_next = rd_count;
+      gap_next = 3'd0;
+    end else if (fire) begin
+      remaining_next = remaining - 8'd1;
+      gap_next = (run_size ? 3'd2 : 3'd5) + {2'd0, carry};
+    end else if (remaining != 8'd0) begin
+      gap_next = gap_wait - 3'd1;
+    end
+  end
+
+  // The read strobe is registered from the next count and gap, so that the
+  // bank enables leave a register. Decoded from the count it missed the
+  // working bank's enable setup at 6.25 ns.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       remaining <= 8'd0;
       gap_wait <= 3'd0;
-    end else if (launch) begin
-      remaining <= rd_count;
-      gap_wait <= 3'd0;
-    end else if (fire) begin
-      remaining <= remaining - 8'd1;
-      gap_wait <= (run_size ? 3'd2 : 3'd5) + {2'd0, carry};
-    end else if (remaining != 8'd0) begin
-      gap_wait <= gap_wait - 3'd1;
+      fire <= 1'b0;
+    end else begin
+      remaining <= remaining_next;
+      gap_wait <= gap_next;
+      fire <= (remaining_next != 8'd0) && (gap_next == 3'd0);
     end
   end
 

@@ -240,8 +240,9 @@ module smap_xform #(
 
   logic                 op_valid;
   logic                 op_buffer;
-  logic [SLOT_BITS-1:0] op_step;
-  logic [SLOT_BITS-1:0] op_low [LANES];
+  logic [SLOT_BITS-1:0] op_high [LANES];
+  logic [2*SLOTS-1:0]   op_a_pick [LANES];
+  logic [2*SLOTS-1:0]   op_c_pick [LANES];
   logic [6:0]           op_phase [LANES];
   logic                 tag1_valid;
   logic                 tag1_buffer;
@@ -273,7 +274,6 @@ module smap_xform #(
 
   always_ff @(posedge clk) begin
     op_buffer <= cw_block[0];
-    op_step <= SLOT_BITS'(1) << cw_span;
     tag1_buffer <= op_buffer;
     tag2_buffer <= tag1_buffer;
     tag3_buffer <= tag2_buffer;
@@ -284,18 +284,36 @@ module smap_xform #(
     logic [3:0]  low_slot;
     logic [6:0]  low_word;
     logic [6:0]  low_position;
+    logic [31:0] a_word;
+    logic [31:0] c_word;
 
     assign pair = (LANES == 1) ? {2'b00, cw_cycle[1:0]} : {1'b0, 1'(lane), cw_cycle[1:0]};
     assign low_slot = insert_bit(pair, cw_span, 1'b0);
     assign low_word = word_of(size_q, cw_pass, cw_block, low_slot);
     assign low_position = size_q ? low_word : {low_word[5:0], 1'b0};
 
+    // The operand words are picked by one-hot registers. Decoded from the
+    // slot numbers, the picks fanned out to every bit of both multiplexers
+    // and took 1.7 ns of the 6.25 ns cycle before the first multiplexer gate.
     always_ff @(posedge clk) begin
-      op_low[lane] <= low_slot[SLOT_BITS-1:0];
+      op_high[lane] <= low_slot[SLOT_BITS-1:0] | (SLOT_BITS'(1) << cw_span);
+      op_a_pick[lane] <= (2*SLOTS)'(1) << {cw_block[0], low_slot[SLOT_BITS-1:0]};
+      op_c_pick[lane] <= (2*SLOTS)'(1) << {cw_block[0], low_slot[SLOT_BITS-1:0] | (SLOT_BITS'(1) << cw_span)};
       op_phase[lane] <= low_position << cw_global;
-      tag1_high[lane] <= op_low[lane] | op_step;
+      tag1_high[lane] <= op_high[lane];
       tag2_high[lane] <= tag1_high[lane];
       tag3_high[lane] <= tag2_high[lane];
+    end
+
+    always_comb begin
+      a_word = 32'd0;
+      c_word = 32'd0;
+      for (int w = 0; w < 2 * SLOTS; w++) begin
+        if (op_a_pick[lane][w])
+          a_word = a_word | buffer_words[w];
+        if (op_c_pick[lane][w])
+          c_word = c_word | buffer_words[w];
+      end
     end
 
     smap_butterfly u_butterfly (
@@ -304,8 +322,8 @@ module smap_xform #(
       .operand_valid (op_valid),
       .product_valid (tag1_valid),
       .result_valid  (tag2_valid),
-      .a_word        (buffer_words[{op_buffer, op_low[lane]}]),
-      .c_word        (buffer_words[{op_buffer, op_low[lane] | op_step}]),
+      .a_word        (a_word),
+      .c_word        (c_word),
       .phase         (op_phase[lane]),
       .sum_word      (sum_word[lane]),
       .diff_word     (diff_word[lane])
@@ -324,7 +342,7 @@ module smap_xform #(
       word_write = land_valid && land_index == (SLOT_BITS + 1)'(w);
       word_next = land_zero ? 32'd0 : rd_data;
       for (int lane = 0; lane < LANES; lane++) begin
-        if (op_valid && {op_buffer, op_low[lane]} == (SLOT_BITS + 1)'(w)) begin
+        if (op_valid && op_a_pick[lane][w]) begin
           word_write = 1'b1;
           word_next = sum_word[lane];
         end
@@ -357,6 +375,10 @@ module smap_xform #(
   logic [3:0]           ww_block;
   logic [SLOT_BITS-1:0] ww_order;
   logic [3:0]           ww_slot;
+  logic [3:0]           ww_first_slot;
+  logic [3:0]           ww_next_slot;
+  logic [2*SLOTS-1:0]   ww_pick;
+  logic [31:0]          ww_word;
 
   assign ww_trigger = cw_on && cw_cycle == nominal_period(size_q, cw_pass) - 5'd1;
 
@@ -379,6 +401,27 @@ module smap_xform #(
 
   assign ww_slot = slot_of_order(size_q, ww_pass, 4'(ww_order));
 
+  // The word to write back is picked by a one-hot register, set a cycle
+  // ahead from the walker's next order. Decoded from the order in the same
+  // cycle as the multiplexer, it missed 6.25 ns.
+  assign ww_first_slot = slot_of_order(size_q, cw_pass, 4'd0);
+  assign ww_next_slot = slot_of_order(size_q, ww_pass, 4'(ww_order + 1'b1));
+
+  always_ff @(posedge clk) begin
+    if (ww_trigger)
+      ww_pick <= (2*SLOTS)'(1) << {cw_block[0], ww_first_slot[SLOT_BITS-1:0]};
+    else if (ww_on)
+      ww_pick <= (2*SLOTS)'(1) << {ww_block[0], ww_next_slot[SLOT_BITS-1:0]};
+  end
+
+  always_comb begin
+    ww_word = 32'd0;
+    for (int w = 0; w < 2 * SLOTS; w++) begin
+      if (ww_pick[w])
+        ww_word = ww_word | buffer_words[w];
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       wr_en <= 1'b0;
@@ -397,7 +440,7 @@ module smap_xform #(
 
   always_ff @(posedge write_clk) begin
     wr_addr <= {top_q, word_of(size_q, ww_pass, ww_block, ww_slot)};
-    wr_data <= buffer_words[{ww_block[0], ww_slot[SLOT_BITS-1:0]}];
+    wr_data <= ww_word;
   end
 
   assign busy = rw_on || cw_on || ww_on || wr_en;
@@ -449,9 +492,9 @@ module smap_xform #(
 
   // no two writers on one buffer word
   for (genvar lane = 0; lane < LANES; lane++) begin : g_check
-    assert property (@(posedge clk) disable iff (!rst_n) (land_valid && op_valid) |-> land_index != {op_buffer, op_low[lane]});
+    assert property (@(posedge clk) disable iff (!rst_n) (land_valid && op_valid) |-> !op_a_pick[lane][land_index]);
     assert property (@(posedge clk) disable iff (!rst_n) (land_valid && tag3_valid) |-> land_index != {tag3_buffer, tag3_high[lane]});
-    assert property (@(posedge clk) disable iff (!rst_n) (op_valid && tag3_valid) |-> {op_buffer, op_low[lane]} != {tag3_buffer, tag3_high[lane]});
+    assert property (@(posedge clk) disable iff (!rst_n) (op_valid && tag3_valid) |-> !op_a_pick[lane][{tag3_buffer, tag3_high[lane]}]);
   end
 
   // one transform at a time

@@ -244,14 +244,22 @@ module power_probe;
     watch("smap_chain", "u_mapper.acc_q", "u_mapper.valid_d4", 27, smap_tb.dut.u_chain0.u_mapper.valid_d4, smap_tb.dut.u_chain0.u_mapper.acc_q);
 
     // partition butterfly stages and the transform's load and store registers
-    watch("smap_chain", "u_xform.g_lane[0].u_butterfly.diff_i", "u_xform.op_valid", 17, smap_tb.dut.u_chain0.u_xform.op_valid,
-          smap_tb.dut.u_chain0.u_xform.g_lane[0].u_butterfly.diff_i);
-    watch("smap_chain", "u_xform.g_lane[0].u_butterfly.diff_q", "u_xform.op_valid", 17, smap_tb.dut.u_chain0.u_xform.op_valid,
-          smap_tb.dut.u_chain0.u_xform.g_lane[0].u_butterfly.diff_q);
-    watch("smap_chain", "u_xform.g_lane[0].u_butterfly.twiddle_cos", "u_xform.op_valid", 13, smap_tb.dut.u_chain0.u_xform.op_valid,
-          smap_tb.dut.u_chain0.u_xform.g_lane[0].u_butterfly.twiddle_cos);
-    watch("smap_chain", "u_xform.g_lane[0].u_butterfly.twiddle_sin", "u_xform.op_valid", 13, smap_tb.dut.u_chain0.u_xform.op_valid,
-          smap_tb.dut.u_chain0.u_xform.g_lane[0].u_butterfly.twiddle_sin);
+    watch("smap_chain", "u_xform.g_lane[0].u_butterfly.diff_i_cos", "u_xform.op_valid", 17, smap_tb.dut.u_chain0.u_xform.op_valid,
+          smap_tb.dut.u_chain0.u_xform.g_lane[0].u_butterfly.diff_i_cos);
+    watch("smap_chain", "u_xform.g_lane[0].u_butterfly.diff_i_sin", "u_xform.op_valid", 17, smap_tb.dut.u_chain0.u_xform.op_valid,
+          smap_tb.dut.u_chain0.u_xform.g_lane[0].u_butterfly.diff_i_sin);
+    watch("smap_chain", "u_xform.g_lane[0].u_butterfly.diff_q_cos", "u_xform.op_valid", 17, smap_tb.dut.u_chain0.u_xform.op_valid,
+          smap_tb.dut.u_chain0.u_xform.g_lane[0].u_butterfly.diff_q_cos);
+    watch("smap_chain", "u_xform.g_lane[0].u_butterfly.diff_q_sin", "u_xform.op_valid", 17, smap_tb.dut.u_chain0.u_xform.op_valid,
+          smap_tb.dut.u_chain0.u_xform.g_lane[0].u_butterfly.diff_q_sin);
+    watch("smap_chain", "u_xform.g_lane[0].u_butterfly.cos_for_i", "u_xform.op_valid", 13, smap_tb.dut.u_chain0.u_xform.op_valid,
+          smap_tb.dut.u_chain0.u_xform.g_lane[0].u_butterfly.cos_for_i);
+    watch("smap_chain", "u_xform.g_lane[0].u_butterfly.cos_for_q", "u_xform.op_valid", 13, smap_tb.dut.u_chain0.u_xform.op_valid,
+          smap_tb.dut.u_chain0.u_xform.g_lane[0].u_butterfly.cos_for_q);
+    watch("smap_chain", "u_xform.g_lane[0].u_butterfly.sin_for_i", "u_xform.op_valid", 13, smap_tb.dut.u_chain0.u_xform.op_valid,
+          smap_tb.dut.u_chain0.u_xform.g_lane[0].u_butterfly.sin_for_i);
+    watch("smap_chain", "u_xform.g_lane[0].u_butterfly.sin_for_q", "u_xform.op_valid", 13, smap_tb.dut.u_chain0.u_xform.op_valid,
+          smap_tb.dut.u_chain0.u_xform.g_lane[0].u_butterfly.sin_for_q);
     watch("smap_chain", "u_xform.g_lane[0].u_butterfly.prod_ic", "u_xform.tag1_valid", 30, smap_tb.dut.u_chain0.u_xform.tag1_valid,
           smap_tb.dut.u_chain0.u_xform.g_lane[0].u_butterfly.prod_ic);
     watch("smap_chain", "u_xform.g_lane[0].u_butterfly.prod_qs", "u_xform.tag1_valid", 30, smap_tb.dut.u_chain0.u_xform.tag1_valid,
