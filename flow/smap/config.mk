@@ -54,6 +54,7 @@ export POST_CTS_TCL = flow/smap/post_cts.tcl
 export PARTITION_CLOCK_CELLS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export PARTITION_CLOCK_DELAY = 0.10
 export PARTITION_CLOCK_STEP = 0.02
+export MACRO_CLOCK_EARLY = 0.35
 export TOP_MODE_SDC = $(SDC_FILE)
 
 # routing

@@ -49,6 +49,55 @@ detailed_placement
 estimate_parasitics -placement
 report_clock_skew
 
+# The stream banks' reads leave the macro about 5.3 ns after its clock, at
+# the slow corner, and at 6.25 ns the read registers beside the pins kept
+# only 0.08 ns. Each bank's clock pins therefore move up the tree to the
+# first net that the clock reaches MACRO_CLOCK_EARLY sooner than their leaf.
+# Their inputs, from registers with over 0.4 ns to spare, give up as much.
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return NULL
+}
+
+proc only_input {inst} {
+    set found {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend found $iterm }
+    }
+    if {[llength $found] != 1} { return NULL }
+    return [lindex $found 0]
+}
+
+proc iterm_arrival {iterm} {
+    pin_arrival [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+foreach inst [$block getInsts] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+    foreach name {A_CLK B_CLK} {
+        set iterm [$inst findITerm $name]
+        set leaf [iterm_arrival $iterm]
+        set net [$iterm getNet]
+        set target NULL
+        while {$target eq "NULL"} {
+            set driver [driver_of $net]
+            if {$driver eq "NULL"} break
+            set input [only_input [$driver getInst]]
+            if {$input eq "NULL"} break
+            set net [$input getNet]
+            if {[iterm_arrival $input] <= $leaf - $::env(MACRO_CLOCK_EARLY)} { set target $net }
+        }
+        if {$target eq "NULL"} { error "no clock net [format %.2f $::env(MACRO_CLOCK_EARLY)] ns ahead of [$inst getName]/$name" }
+        $iterm disconnect
+        $iterm connect $target
+        estimate_parasitics -placement
+        puts [format "macro clock: %s/%s on %s, arrival %.3f ns (leaf %.3f)" [$inst getName] $name [$target getName] \
+            [iterm_arrival $iterm] $leaf]
+    }
+}
+
 # Setup only. On placement wires the east feedthrough registers read their
 # clock about 0.5 ns later than the routed tree delivers it, and a hold
 # repair here filled the partition's ft_out budget with delay cells that the

@@ -30,7 +30,7 @@ $(TOP_NETLIST): $(TOP_FILES) $(TOP_CONSTRAINTS) $(CHAIN_VIEWS)/smap_chain_slow.l
 # The stock flow starts from the netlist as synthesized.
 top-floorplan: $(TOP_FLOORPLAN)
 
-$(TOP_FLOORPLAN): $(TOP_NETLIST) $(TOP_CONSTRAINTS) $(TOP_SCRIPTS) $(CHAIN_VIEWS)/smap_chain.lef
+$(TOP_FLOORPLAN): $(TOP_NETLIST) $(TOP_CONSTRAINTS) $(TOP_SCRIPTS) $(CHAIN_VIEWS)/smap_chain.lef tools/top.mk
 	rm -rf $(TOP_ORFS)
 	mkdir -p $(TOP_RESULTS)
 	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
@@ -71,7 +71,7 @@ $(TOP_CTS): $(TOP_PLACED)
 TOP_ROUTED = $(TOP)/route/smap.def
 top-route: $(TOP_ROUTED)
 
-$(TOP_ROUTED): $(TOP_CTS)
+$(TOP_ROUTED): $(TOP_CTS) $(TOP_LAYOUT_TOOLS)
 	$(call layout,$(TOP_CONFIG),$(TOP_ORFS),do-5_1_grt $(TOP_LAYOUT_VARS))
 	$(call top_report,5_1_grt,grt,0,REPORT_SDC=4_cts)
 	$(call layout,$(TOP_CONFIG),$(TOP_ORFS),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc $(TOP_LAYOUT_VARS))

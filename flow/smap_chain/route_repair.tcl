@@ -10,20 +10,57 @@
 # repair of setup alone left three pins of one such net 27 ps over their slew
 # limit.
 
-# The extractor's wires reach the timer only through SPEF, so every
-# extraction here is written out and read back.
 set block [ord::get_db_block]
 source flow/via_resistance.tcl
-set extracted $::env(RESULTS_DIR)/5_2_route_extracted.spef
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $extracted
-read_spef $extracted
+set ::extracted $::env(RESULTS_DIR)/5_2_route_extracted.spef
+
+# Nets of cells that the repair added, sized or moved lose their wires and
+# are routed again.
+proc reroute_changed {before} {
+    set block [ord::get_db_block]
+    set touched [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set now [list [[$inst getMaster] getName] [$inst getLocation]]
+        if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            dict set touched [$net getName] $net
+        }
+    }
+    puts "route_repair: [dict size $touched] nets of changed cells routed again"
+    foreach net [dict values $touched] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    global_route -end_incremental
+    if {[dict size $touched]} {
+        detailed_route {*}$::all_args
+        if {[repair_antennas]} { detailed_route {*}$::all_args }
+    }
+}
+
+proc snapshot {} {
+    set before [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    return $before
+}
+
+# The extractor's wires reach the timer only through SPEF, so every
+# extraction here is written out and read back.
+proc extract_routed {} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::extracted
+    read_spef $::extracted
+}
+
+extract_routed
 report_worst_slack -max
 
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
+set before [snapshot]
 
 # The partition has room to spare, so both repairs below may trade more
 # area for period than the router's default (STAGE_REPAIR_SETTINGS). With the
@@ -74,31 +111,28 @@ repair_timing -hold -hold_margin 0.1 -verbose
 detailed_placement
 check_placement -verbose
 
-set touched [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] [$inst getLocation]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} continue
-        dict set touched [$net getName] $net
-    }
-}
-puts "route_repair: [dict size $touched] nets of changed cells routed again"
-foreach net [dict values $touched] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-global_route -end_incremental
-
-if {[dict size $touched]} {
-    detailed_route {*}$::all_args
-    if {[repair_antennas]} { detailed_route {*}$::all_args }
-}
-
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $extracted
-read_spef $extracted
+reroute_changed $before
+extract_routed
 report_worst_slack -max
 report_worst_slack -min
+
+# The router detours some of the rerouted nets round a macro's end again. At
+# 6.25 ns one transform select net came back 0.18 pF long on a single-size
+# gate and lost 0.96 ns at sign-off after the first round had seen it met.
+# Up to two more rounds repair slew and setup on the new wires, without
+# sizing any cell down, and route again what they changed.
+for {set round 2} {$round <= 3} {incr round} {
+    if {[worst_slack -max] >= 0.05 && [worst_slack -min] >= 0.0} break
+    puts "route_repair: round $round"
+    set before [snapshot]
+    global_route -start_incremental
+    repair_design -max_wire_length 300 -slew_margin $::env(SLEW_MARGIN)
+    repair_timing -setup -skip_size_down -skip_buffer_removal -setup_margin $::env(ROUTE_SETUP_MARGIN) -verbose
+    repair_timing -hold -hold_margin 0.1 -verbose
+    detailed_placement
+    check_placement -verbose
+    reroute_changed $before
+    extract_routed
+    report_worst_slack -max
+    report_worst_slack -min
+}
