@@ -15,13 +15,13 @@ source constraints/ports.sdc
 source /opt/signoff/sdc.tcl
 
 # ports
-source constraints/smap_chain.budgets_v2.sdc
+source constraints/smap_chain.budgets_v3.sdc
 
-# scan ports, version 2 of the budgets, from the first flat run: the
-# neighbour's last scan register arrives at 4.21 ns, and in capture the next
-# partition's first scan register needs the data 1.23 ns before the edge
+# scan ports, version 3 of the budgets, from the first flat run at 6.25 ns:
+# the neighbour's last scan register arrives at 4.64 ns, and in capture the
+# next partition's first scan register leaves 1.18 ns to the outside
 set scan_outside [at_mean_arrival clk]
-set_input_delay {*}$scan_outside -max 4.45 [get_ports scan_in*]
+set_input_delay {*}$scan_outside -max 4.85 [get_ports scan_in*]
 set_input_delay {*}$scan_outside -min 0.0 [get_ports scan_in*]
-set_output_delay {*}$scan_outside -max 1.45 [get_ports scan_out*]
+set_output_delay {*}$scan_outside -max 1.4 [get_ports scan_out*]
 set_output_delay {*}$scan_outside -min 0.0 [get_ports scan_out*]

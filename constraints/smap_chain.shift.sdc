@@ -13,13 +13,13 @@ source constraints/ports.sdc
 source /opt/signoff/sdc.tcl
 
 # ports, with the functional budgets
-source constraints/smap_chain.budgets_v2.sdc
+source constraints/smap_chain.budgets_v3.sdc
 
-# scan chains, version 2 of the budgets, from the first flat run: the
-# last partition drives the top's scan_out port with no register between, so
-# its output carries the tester's 10 ns and the wire (10.85 ns measured)
+# scan chains, version 3 of the budgets, from the first flat run at 6.25 ns:
+# the last partition drives the top's scan_out port with no register between,
+# so its output carries the tester's 10 ns and the wire (10.71 ns measured)
 set scan_outside [at_mean_arrival clk]
-set_input_delay {*}$scan_outside -max 4.45 [get_ports scan_in*]
+set_input_delay {*}$scan_outside -max 4.85 [get_ports scan_in*]
 set_input_delay {*}$scan_outside -min 0.0 [get_ports scan_in*]
-set_output_delay {*}$scan_outside -max 11.05 [get_ports scan_out*]
+set_output_delay {*}$scan_outside -max 10.95 [get_ports scan_out*]
 set_output_delay {*}$scan_outside -min 0.0 [get_ports scan_out*]

@@ -327,26 +327,63 @@ group        direction budget reason
 
 The same budgets apply in both modes. Version 2
 (``constraints/smap_chain.budgets_v2.sdc``) replaced them after the first flat
-run, and the partition is signed off to it.
+run, and the partition was signed off to it at 7.27 ns, up to release 1.2.1.
+
+Version 3 (``constraints/smap_chain.budgets_v3.sdc``) serves the 6.25 ns
+clock from release 2.0 on. It was derived as version 2 was, from the flat run
+of the first layouts at 6.25 ns (the RTL of release 1.2.1, budgets of version
+2). Each budget is the worst arrival, or the worst outside share of an output,
+over the four instances, both modes and both corners, plus about 0.25 ns kept
+for the next top layout, rounded up to 0.05 ns:
+
+============ ========= =============== ====== ====================================
+group        direction worst in flat   budget worst at
+============ ========= =============== ====== ====================================
+``bc_*``     input     0.685 ns        0.95   ``u_chain2/bc_point[0]``
+``mw_*``     input     0.749 ns        1.0    ``u_chain2/mw_data[26]``
+``cfg_*``    input     0.631 ns        0.9    ``u_chain2/cfg_lcs[0]``
+``rst_n``    input     0.829 ns        1.1    ``u_chain0/rst_n``
+``smp_*``    output    3.616 ns        3.9    ``u_chain1/smp_data[3]``
+``ft_in``    input     1.550 ns        2.05   ``u_chain2/ft_in[99]``
+``ft_out``   output    1.167 ns        1.7    ``u_chain1/ft_out[78]``
+``scan_in``  input     4.636 ns        4.85   ``u_chain2/scan_in[0]``
+``scan_out`` output    1.176 ns        1.4    ``u_chain1/scan_out[1]`` (func)
+``scan_out`` output    10.714 ns       10.95  ``u_chain3/scan_out[1]`` (shift)
+============ ========= =============== ====== ====================================
+
+The command, matrix, configuration and reset groups arrive in under 0.85 ns,
+since the branch registers sit over the partitions' north pins, so version 3
+gives them well under version 2's allowance. The sample group's outside share
+measured 3.62 ns, against the 5.04 ns from which version 2 was derived in the
+layout of release 1.0.
+
+The feedthrough stage is designed with real margin. From one instance's
+``ft_q`` to the next one's, the stage took 1.55 ns up to the next ``ft_in``
+pin and 1.17 ns from the ``ft_out`` pin on, 2.72 ns in all, out of the 6.03 ns
+that the clock leaves after uncertainty. Each side gets 0.5 ns over what it
+took, so the two budgets add up to 3.75 ns, and the stage bounds below keep
+0.5 ns of each in the partition's last repair. In version 2 they kept 0.15 ns,
+and the repair sized the stage down until ``ft_in`` was 0.005 ns inside its
+budget in the flat run of release 1.2.
 
 A stage that runs from one instance into the next (``ft_out`` to ``ft_in``,
 ``scan_out`` to ``scan_in``) has both its halves inside partitions. The
 partition's sign-off holds only the outside's share of each half, so the half
-inside is bounded by the neighbour's budget alone. For example, version 2 gives
-``ft_in`` an arrival of 1.7 ns, so the previous instance must get from
-``ft_q`` to ``ft_out`` in 1.7 ns, while its own ``ft_out`` budget would allow
-5.75 ns. The layout therefore also closes each such half to the complement of
+inside is bounded by the neighbour's budget alone. For example, version 3 gives
+``ft_in`` an arrival of 2.05 ns, so the previous instance must get from
+``ft_q`` to ``ft_out`` in 2.05 ns, while its own ``ft_out`` budget would allow
+4.33 ns. The layout therefore also closes each such half to the complement of
 the neighbour's budget, less a margin for the channel and the extraction
 (``flow/smap_chain/stages.sdc``):
 
 ================================= ======= ================================================
 half inside the partition         limit   from
 ================================= ======= ================================================
-``ft_in`` to ``ft_q``             1.15 ns ``ft_out``'s 1.3 ns, 0.15 ns kept
-``ft_q`` to ``ft_out``            1.55 ns ``ft_in``'s 1.7 ns, 0.15 ns kept
-``scan_in`` to first register     1.0 ns  ``scan_out``'s 1.45 ns, 0.45 ns kept for 530 um
+``ft_in`` to ``ft_q``             1.2 ns  ``ft_out``'s 1.7 ns, 0.5 ns kept
+``ft_q`` to ``ft_out``            1.55 ns ``ft_in``'s 2.05 ns, 0.5 ns kept
+``scan_in`` to first register     0.95 ns ``scan_out``'s 1.4 ns, 0.45 ns kept for 530 um
                                           of top wire
-last register to ``scan_out``     4.3 ns  ``scan_in``'s 4.45 ns, 0.15 ns kept
+last register to ``scan_out``     4.7 ns  ``scan_in``'s 4.85 ns, 0.15 ns kept
 ================================= ======= ================================================
 
 These limits are used only in the last repair on the routed wires, which sizes

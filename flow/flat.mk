@@ -7,12 +7,12 @@ FLAT_MODES = func shift
 FLAT_CORNERS = slow fast
 FLAT_INPUTS = --kit $(KIT) --sram $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram --macros $(SRAMS)
 
-.PHONY: flat-timing flat-timing-case check-targets check-targets-case
+.PHONY: flat-timing flat-timing-7.27 flat-timing-case check-targets check-targets-case
 
-# $(1) folder with the corners' .env files, $(2) mode, $(3) corner
+# $(1) folder with the corners' .env files, $(2) mode, $(3) corner, $(4) folder of the top's SDC
 define flat_session
 mkdir -p $(1)/$(2)/$(3) && source $(1)/$(3).env && start=$$(date +%s) && \
-    $(call flat_timer,$(1)/$(2)/$(3)/session.log,FLAT_TOP=smap FLAT_ROOT=$(CURDIR) FLAT_SDC=constraints/smap.$(2).sdc \
+    $(call flat_timer,$(1)/$(2)/$(3)/session.log,FLAT_TOP=smap FLAT_ROOT=$(CURDIR) FLAT_SDC=$(or $(4),constraints)/smap.$(2).sdc \
     FLAT_DATA=$(abspath $(1))/$(2)/$(3)/data.tsv FLAT_PATHS=$(abspath $(1))/$(2)/$(3)/paths.rpt) && \
     echo "$(2) $(3): $$(( $$(date +%s) - start )) s"
 endef
@@ -24,6 +24,24 @@ flat-timing:
 	    $(call flat_session,$(FLAT),$$mode,$$corner); \
 	done; done
 	python3 scripts/flat_timing.py report --out $(FLAT)
+
+# The same layouts at the 137.5 MHz grade: the top's SDCs with the core clock
+# and its one-cycle bounds at 7.27 ns, all else as signed off at 6.25 ns
+FLAT_727 = build/flat-7.27
+
+flat-timing-7.27:
+	rm -rf $(FLAT_727) && mkdir -p $(FLAT_727)/sdc
+	for mode in $(FLAT_MODES); do \
+	    sed -e 's/-period 6.25 /-period 7.27 /' -e 's/^set_max_delay 6.25 /set_max_delay 7.27 /' \
+	        constraints/smap.$$mode.sdc > $(FLAT_727)/sdc/smap.$$mode.sdc; \
+	    test "$$(grep -c '6\.25' $(FLAT_727)/sdc/smap.$$mode.sdc)" = 0; \
+	done
+	grep -q -- '-period 7.27 ' $(FLAT_727)/sdc/smap.func.sdc
+	python3 scripts/flat_timing.py inputs --out $(FLAT_727) $(FLAT_INPUTS)
+	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	    $(call flat_session,$(FLAT_727),$$mode,$$corner,$(FLAT_727)/sdc); \
+	done; done
+	python3 scripts/flat_timing.py report --out $(FLAT_727)
 
 # Reading the partition's SPEF for u_chain1 twice, in place of u_chain2,
 # leaves u_chain2 without parasitics, which must fail both corners on that

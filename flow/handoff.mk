@@ -7,7 +7,7 @@ CHAIN_PARASITICS ?= build/signoff/smap_chain/parasitics
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 HANDOFF_CONSTRAINTS = $(addprefix constraints/,smap.func.sdc smap.shift.sdc ports.sdc smap_chain.func.sdc \
-    smap_chain.shift.sdc smap_chain.budgets_v1.sdc smap_chain.budgets_v2.sdc)
+    smap_chain.shift.sdc smap_chain.budgets_v1.sdc smap_chain.budgets_v2.sdc smap_chain.budgets_v3.sdc)
 HANDOFF_RESOLVED = $(foreach level,smap smap_chain,$(foreach mode,func shift,$(HANDOFF_SDC)/$(level).$(mode).sdc))
 
 .PHONY: handoff check-database check-database-case
@@ -53,7 +53,7 @@ handoff: $(TOP_FINAL) chain-views flat-timing handoff-sdc margin-report flat-exc
 	    cp $(CHAIN_PARASITICS)/$${pair#*:}.spef $(HANDOFF)/smap_chain/smap_chain_$${pair%%:*}.spef; \
 	done
 	cp $(HANDOFF_SDC)/smap_chain.func.sdc $(HANDOFF_SDC)/smap_chain.shift.sdc $(HANDOFF)/smap_chain/
-	cp constraints/smap_chain.budgets_v1.sdc constraints/smap_chain.budgets_v2.sdc $(HANDOFF)/smap_chain/
+	cp constraints/smap_chain.budgets_v1.sdc constraints/smap_chain.budgets_v2.sdc constraints/smap_chain.budgets_v3.sdc $(HANDOFF)/smap_chain/
 
 # flat timing
 	cp $(FLAT)/flat_timing.rpt $(FLAT)/margin_report.rst $(HO_TIMING)/abstract_compare.rst $(HANDOFF)/flat/

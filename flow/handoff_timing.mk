@@ -136,7 +136,7 @@ flat-excerpts:
 	    echo "$$out: $$(wc -l < $$out) lines"; \
 	done; done
 
-# Port margins of the flat run against both budget versions
+# Port margins of the flat run against budget versions 2 and 3
 .PHONY: margin-report margin-report-case
 
 margin-report:
@@ -153,13 +153,13 @@ margin-report-case: tests/cases/margin_budget_line.sed tests/cases/margin_group_
 	test "$$(grep -c '	cfg_' $(MARGIN_CASE)/func/slow/data.tsv)" = 0
 	cp $(FLAT)/func/fast/data.tsv $(MARGIN_CASE)/func/fast/
 	cp $(FLAT)/shift/slow/data.tsv $(MARGIN_CASE)/shift/slow/
-	sed -f tests/cases/margin_budget_line.sed constraints/smap_chain.budgets_v2.sdc > $(MARGIN_CASE)/budgets_v2.sdc
-	test "$$(diff constraints/smap_chain.budgets_v2.sdc $(MARGIN_CASE)/budgets_v2.sdc | grep -c '^>')" = 1
-	! python3 scripts/margin_report.py --flat $(MARGIN_CASE) --v2 $(MARGIN_CASE)/budgets_v2.sdc \
+	sed -f tests/cases/margin_budget_line.sed constraints/smap_chain.budgets_v3.sdc > $(MARGIN_CASE)/budgets_v3.sdc
+	test "$$(diff constraints/smap_chain.budgets_v3.sdc $(MARGIN_CASE)/budgets_v3.sdc | grep -c '^>')" = 1
+	! python3 scripts/margin_report.py --flat $(MARGIN_CASE) --v3 $(MARGIN_CASE)/budgets_v3.sdc \
 	    constraints/smap_chain.MODE.sdc --out $(MARGIN_CASE)/margin_report.rst > $(MARGIN_CASE)/report.log
 	cat $(MARGIN_CASE)/report.log
 	test "$$(grep -c '^FAIL' $(MARGIN_CASE)/report.log)" = 3
-	grep -q '^FAIL  .*budgets_v2.sdc:[0-9]*: unparsed budget line: .*mw_\*' $(MARGIN_CASE)/report.log
+	grep -q '^FAIL  .*budgets_v3.sdc:[0-9]*: unparsed budget line: .*mw_\*' $(MARGIN_CASE)/report.log
 	grep -q '^FAIL  func/slow: no pin of group cfg_\*' $(MARGIN_CASE)/report.log
 	grep -q '^FAIL  shift/fast: .*missing' $(MARGIN_CASE)/report.log
 	test ! -e $(MARGIN_CASE)/margin_report.rst

@@ -386,7 +386,7 @@ def main():
     report = commands.add_parser("report")
     report.add_argument("--out", default="build/flat")
     report.add_argument("--modes", nargs="+", default=["func", "shift"])
-    report.add_argument("--budgets", nargs="+", default=["constraints/smap_chain.budgets_v2.sdc"])
+    report.add_argument("--budgets", nargs="+", default=["constraints/smap_chain.budgets_v3.sdc"])
     report.add_argument("--partition-sdc", default="constraints/smap_chain.MODE.sdc")
     args = parser.parse_args()
     try:

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Margins of the partition's port groups in the flat run against both budget versions."""
+"""Margins of the partition's port groups in the flat run against budget versions 2 and 3."""
 
 import argparse
 import json
@@ -15,8 +15,11 @@ from flat_timing import GROUPS, Failure, budget_for, clock_figures, group_figure
 CHECKS = [("func", "slow", "max"), ("func", "fast", "min"), ("shift", "slow", "max"), ("shift", "fast", "min")]
 SIDE_NAMES = {"max": "setup", "min": "hold"}
 
-# Version 1 kept the scan budgets in the mode SDCs of its time, not in its own file.
-OUTSIDE_VERSION_1 = {"scan_in", "scan_out"}
+# Version 2 kept the scan budgets in the mode SDCs of its time, not in its own
+# file. Version 3, for the 6.25 ns clock, is the one in force; version 2 was
+# that of the 7.27 ns clock and is shown beside it.
+OUTSIDE_VERSION_2 = {"scan_in", "scan_out"}
+IN_FORCE = "3"
 
 # SDC lines that a budget file may hold besides the budgets, and the forms of those
 OTHER_COMMANDS = {"create_clock", "set_clock_uncertainty", "set_case_analysis", "source"}
@@ -82,7 +85,7 @@ def row(group, direction, mode, side, entry, margins, budgets):
             continue
         margin = budget - delay if side == "max" else delay - budget
         cells += [f"{budget:.2f}", f"{margin:+.3f}"]
-        if margin < 0:
+        if margin < 0 and version == IN_FORCE:
             misses.append(f"``{group}`` in {mode}, {SIDE_NAMES[side]}: {margin:+.3f} ns against version {version} "
                           f"at {cells[3]}")
     return cells, misses
@@ -99,8 +102,8 @@ def table(header, rows):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--flat", default="build/flat")
-    parser.add_argument("--v1", nargs="+", default=["constraints/smap_chain.budgets_v1.sdc"])
-    parser.add_argument("--v2", nargs="+", default=["constraints/smap_chain.budgets_v2.sdc",
+    parser.add_argument("--v2", nargs="+", default=["constraints/smap_chain.budgets_v2.sdc"])
+    parser.add_argument("--v3", nargs="+", default=["constraints/smap_chain.budgets_v3.sdc",
                                                     "constraints/smap_chain.MODE.sdc"])
     parser.add_argument("--partition-sdc", default="constraints/smap_chain.MODE.sdc")
     parser.add_argument("--out", default="build/flat/margin_report.rst")
@@ -118,13 +121,13 @@ def main():
     instances = inputs["instances"]
     budgets = {}
     for mode in sorted({mode for mode, _, _ in CHECKS}):
-        budgets[mode] = {"1": read_budgets("1", [path.replace("MODE", mode) for path in args.v1], failures),
-                         "2": read_budgets("2", [path.replace("MODE", mode) for path in args.v2], failures)}
+        budgets[mode] = {"2": read_budgets("2", [path.replace("MODE", mode) for path in args.v2], failures),
+                         "3": read_budgets("3", [path.replace("MODE", mode) for path in args.v3], failures)}
         for version, found in budgets[mode].items():
             if found is None:
                 continue
             for group, direction in GROUPS:
-                if version == "1" and group in OUTSIDE_VERSION_1:
+                if version == "2" and group in OUTSIDE_VERSION_2:
                     continue
                 for side in ("max", "min"):
                     if budget_for(found, group, direction, side) is None:
@@ -152,11 +155,12 @@ def main():
         return 1
 
     # report
-    header = ["group", "mode", "check", "worst pin", "time", "delay", "v1", "v1 margin", "v2", "v2 margin"]
+    header = ["group", "mode", "check", "worst pin", "time", "delay", "v2", "v2 margin", "v3", "v3 margin"]
     paragraphs = [
         f"These are the margins of the four ``smap_chain`` instances' port groups in the flat run "
-        f"({inputs['top_netlist']} with {inputs['partition_netlist']}), against the budgets of version 1 "
-        f"({', '.join(args.v1)}) and version 2 ({', '.join(args.v2)}, MODE being func or shift). "
+        f"({inputs['top_netlist']} with {inputs['partition_netlist']}), against the budgets of version 3 "
+        f"({', '.join(args.v3)}, MODE being func or shift), which are in force for the 6.25 ns clock, and "
+        f"beside them those of version 2 ({', '.join(args.v2)}), which served the 7.27 ns clock. "
         "Setup is taken at the slow corner and hold at the fast one, and each row gives the worst of the "
         "four instances.",
         "Times count from the mean clock arrival at the instance's port registers, as the budgets do. For an "
@@ -164,7 +168,8 @@ def main():
         "the delay is the outside's share that it leaves, as an output delay states it: the period less the "
         "setup uncertainty less the required time, or the hold uncertainty less the required time. A margin "
         "is the budget less the delay for setup, and the delay less the budget for hold. All figures are in ns.",
-        "Version 1 holds no scan budgets in its file (``none``), because the mode SDCs of that version gave them.",
+        "Version 2 holds no scan budgets in its file (``none``), because the mode SDCs of that version gave them. "
+        "Only a margin below 0 against version 3 counts as a miss.",
     ]
     lines = [f".. Generated by scripts/margin_report.py (make margin-report) from {flat}, do not edit.", "",
              "Partition port margins", "======================", ""]

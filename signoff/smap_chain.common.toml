@@ -23,50 +23,50 @@ name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 10
 
-# partition port budgets, version 2, from the first flat run of the routed
-# assembly (runs/, "First flat timing run"); version 1 is kept in
-# constraints/smap_chain.budgets_v1.sdc
+# partition port budgets, version 3, for the 6.25 ns clock, from the flat run
+# of the first layouts at 6.25 ns (doc/plan.rst, "Partition port budgets");
+# versions 1 and 2 are kept in constraints/
 [[timing.port]]
 name = "bc_*"
-input_ns = [0.0, 1.85]
+input_ns = [0.0, 0.95]
 
 [[timing.port]]
 name = "mw_*"
-input_ns = [0.0, 1.15]
+input_ns = [0.0, 1.0]
 
 [[timing.port]]
 name = "cfg_*"
-input_ns = [0.0, 1.4]
+input_ns = [0.0, 0.9]
 
 [[timing.port]]
 name = "rst_n"
-input_ns = [0.0, 1.35]
+input_ns = [0.0, 1.1]
 
 [[timing.port]]
 name = "smp_*"
-output_ns = [0.0, 5.25]
+output_ns = [0.0, 3.9]
 
 [[timing.port]]
 name = "ft_in*"
-input_ns = [0.0, 1.7]
+input_ns = [0.0, 2.05]
 
 [[timing.port]]
 name = "ft_out*"
-output_ns = [0.0, 1.3]
+output_ns = [0.0, 1.7]
 
 [[timing.port]]
 name = "scan_in*"
-input_ns = [0.0, 4.45]
+input_ns = [0.0, 4.85]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 1.45]
+output_ns = [0.0, 1.4]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["shift"]
-output_ns = [0.0, 11.05]
+output_ns = [0.0, 10.95]
 
 # The partition's reset comes from the top, whose multiplexer selects the
 # reset pin in test mode, so the chain reads nothing from its test_mode port.

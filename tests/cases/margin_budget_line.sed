@@ -1,2 +1,2 @@
-# the matrix-write budget of version 2 with its clock words left unexpanded
-s/^set_input_delay {\*}\$outside -max 1.15 \[get_ports mw_\*\]$/set_input_delay $outside -max 1.15 [get_ports mw_*]/
+# the matrix-write budget of version 3 with its clock words left unexpanded
+s/^set_input_delay {\*}\$outside -max 1.0 \[get_ports mw_\*\]$/set_input_delay $outside -max 1.0 [get_ports mw_*]/
