@@ -47,12 +47,18 @@ export TNS_END_PERCENT = 100
 # clock tree
 # The partitions' clock pins carry their insertion delay in the timing
 # views, and the tree is balanced against it. IHP's fanout limit of 8 binds
-# the leaves.
-export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15 -repair_clock_nets
+# the leaves. The tree is built of buf_4 to buf_16 alone: with the kit's
+# smaller buffers and inverters it had two buf_1 levels on the way to some
+# branch registers, which reached them 0.7 ns after the top's mean at 6.25 ns
+# and broke the partitions' command budget.
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15 -repair_clock_nets -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/smap/post_cts.tcl
 export PARTITION_CLOCK_CELLS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
-export PARTITION_CLOCK_DELAY = 0.10
+# 0.2 ns holds the partitions' registers close enough to the branch
+# registers that feed them (the command, matrix, configuration and reset
+# budgets), and no later than the sample ports allow.
+export PARTITION_CLOCK_DELAY = 0.20
 export PARTITION_CLOCK_STEP = 0.02
 export MACRO_CLOCK_EARLY = 0.35
 export TOP_MODE_SDC = $(SDC_FILE)

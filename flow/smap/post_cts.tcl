@@ -49,6 +49,41 @@ detailed_placement
 estimate_parasitics -placement
 report_clock_skew
 
+# A buffer or inverter between every input port and its logic, kept as it
+# is. The repairs in placement once put an inverter behind mat_valid in place
+# of its buffer, and a later repair took the inverter away, so sign-off found
+# the port on a gate.
+proc port_buffer? {inst} { regexp {^sg13g2_(buf|inv)_\d+$} [[$inst getMaster] getName] }
+proc antenna? {inst} { string match sg13g2_antenna* [[$inst getMaster] getName] }
+
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$bterm getIoType] ne "INPUT"} continue
+    if {[$bterm getName] in {clk pclk}} continue
+    set loads {}
+    set buffered 0
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[port_buffer? $inst]} { set buffered 1 }
+        if {[antenna? $inst] || [port_buffer? $inst] || [[$inst getMaster] isBlock]} continue
+        lappend loads [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    }
+    if {!$buffered && [llength $loads]} {
+        set name [regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -buffer_name ${name}_port_buffer -net_name ${name}_buffered
+        puts "post_cts: buffer put back behind port [$bterm getName]"
+    }
+}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    foreach iterm [$net getITerms] {
+        if {[port_buffer? [$iterm getInst]]} { [$iterm getInst] setDoNotTouch 1 }
+    }
+}
+detailed_placement
+estimate_parasitics -placement
+
 # The stream banks' reads leave the macro about 5.3 ns after its clock, at
 # the slow corner, and at 6.25 ns the read registers beside the pins kept
 # only 0.08 ns. Each bank's clock pins therefore move up the tree to the

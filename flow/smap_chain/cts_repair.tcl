@@ -8,6 +8,28 @@ read_sdc $::env(MODE_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Port buffers at their pins. Global placement pulls a port's buffer toward
+# its loads, one of them 280 um from its pin (bc_xf_half[0]), and the timing
+# view lumps that wire into the pin's load: 0.14 pF, on which the top's
+# branch register took 1.0 ns and broke the port budget of version 3.
+set block [ord::get_db_block]
+set moved_ports 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set pin [$bterm getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+        $inst setLocation $pin_x $pin_y
+        incr moved_ports
+    }
+}
+puts "cts_repair: $moved_ports port buffers moved to their pins"
+detailed_placement
+
 # Every SRAM address pin gets a buffer of its own beside the macro. The
 # pins' slew limit binds, and their drivers are the single-size AND-OR gates
 # of the address multiplexers, which repair can neither size up nor place at
