@@ -613,3 +613,124 @@ the clock tree use ideal clocks.
      - 0
      - same DEF as top-final-14; base and partition DEF as release 1.2
      - :doc:`release-1.2.1/README`
+   * - chain-final-17
+     - smap_chain
+     - 7359e18
+     - routed at 6.25 ns, RTL of 1.2.1, budgets version 2; timing group only
+     - -0.956
+     - -12.23
+     - +0.112
+     - 0
+     - n/a
+     - die 1,086,490; 19 ends miss, write-back select
+     - :doc:`2026-12-24-160mhz`
+   * - top-final-15
+     - smap
+     - 7359e18
+     - routed at 6.25 ns on chain-final-17's views; timing group only
+     - -0.051
+     - -0.051
+     - +0.076
+     - 0
+     - n/a
+     - 5,738,000; partition view's period -0.957
+     - :doc:`2026-12-24-160mhz`
+   * - flat-12
+     - smap_chain and smap
+     - 7359e18
+     - flat timing at 6.25 ns; source of budgets version 3
+     - -0.957
+     - n/a
+     - +0.086
+     - n/a
+     - n/a
+     - scan_in -0.186 against version 2
+     - :doc:`2026-12-24-160mhz`
+   * - chain trials 1 to 8
+     - smap_chain
+     - scratch
+     - routed repair rounds, synthesis effort, four RTL changes, port buffers, tree of strong buffers; timing group only
+     - -0.048 to +0.189
+     - n/a
+     - +0.094 to +0.126
+     - 0
+     - n/a
+     - see the record
+     - :doc:`2026-12-24-160mhz`
+   * - top trials 1 to 9
+     - smap
+     - scratch
+     - early bank clocks, router price, scan enable slew, strong tree, partition clock delay, port buffers; timing group and flat run
+     - -0.295 to +0.138
+     - n/a
+     - +0.071 to +0.084
+     - 0
+     - n/a
+     - see the record
+     - :doc:`2026-12-24-160mhz`
+   * - chain-final-18
+     - smap_chain
+     - 0556da7
+     - whole sign-off, SIGNOFF PASS, 26.63 mW, recorded (superseded)
+     - +0.189
+     - 0
+     - +0.105
+     - 0
+     - 0
+     - die 1,086,490
+     - :doc:`2026-12-24-160mhz`
+   * - top-final-16
+     - smap
+     - 0556da7
+     - whole sign-off, SIGNOFF PASS, recorded (superseded)
+     - +0.056
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 5,738,000
+     - :doc:`2026-12-24-160mhz`
+   * - flat-13
+     - smap_chain and smap
+     - 0556da7
+     - flat timing, routed
+     - +0.055
+     - 0
+     - +0.056
+     - n/a
+     - n/a
+     - bc_* -0.344 against version 3
+     - :doc:`2026-12-24-160mhz`
+   * - chain-final-19
+     - smap_chain
+     - 3594f26
+     - whole sign-off, SIGNOFF PASS, 26.97 mW, recorded
+     - +0.133
+     - 0
+     - +0.111
+     - 0
+     - 0
+     - die 1,086,490
+     - :doc:`2026-12-24-160mhz`
+   * - top-final-17
+     - smap
+     - 3594f26
+     - whole sign-off, SIGNOFF PASS, 125.32 mW, recorded
+     - +0.022
+     - 0
+     - +0.073
+     - 0
+     - 0
+     - 5,738,000
+     - :doc:`2026-12-24-160mhz`
+   * - flat-14
+     - smap_chain and smap
+     - 3594f26
+     - flat timing at 6.25 ns, routed; every port group within version 3; at 7.27 ns setup +1.042
+     - +0.022
+     - 0
+     - +0.053
+     - n/a
+     - n/a
+     - least setup margin rst_n +0.159, ft_in +0.432
+     - :doc:`2026-12-24-160mhz`
