@@ -9,23 +9,18 @@ are for placing the block in the baseband. The ports, registers and
 timeline are in :doc:`interface`, and the floorplan and its reasons in
 :doc:`plan`.
 
-Release 1.2.1
--------------
+Release 2.0
+-----------
 
-Release 1.2.1 changes the function in metal only: CTRL bits 11:8
-(CHAIN_OFF) disable transmit chains packet by packet, and ID reads
-0x534D0002 (:doc:`interface`, "Registers"). The block's outline, pins and
-their places, its partition and the partition's views are those of release
-1.2, and the top's cells stand where they stood; the top's netlist, DEF,
-GDS and SPEF change, and with them the hand-off package. A disabled chain's
-``smpN_valid`` stays low and ``smpN_data`` 0 for the whole packet, so the
-transmit filter of that chain sees no sample at all; the other chains keep
-their cycle.
-
-The change used 46 of the top's 460 spare cells, so 414 stay for later
-changes, and the partition keeps all 437 of its own (a trial that put one
-into a partition copy is in ``runs/``). Eight new registers joined the top's
-scan chains 0 and 1, which now have 2,169 and 2,172 registers.
+Release 2.0 is the 160 MHz grade: ``clk`` runs at up to 160 MHz (6.25 ns),
+four times the 40 MHz sample rate, with the function of release 1.2.1
+(CTRL bits 11:8, CHAIN_OFF, disable transmit chains packet by packet; ID
+reads 0x534D0002). The same layout serves the 137.5 MHz grade: timed flat
+at 7.27 ns it meets setup with +1.042 ns and hold with +0.053 ns (flat-14,
+``make flat-timing-7.27``). The block's outline, pins and their places and
+its port delays are those of release 1.2.1; the partition is laid out anew
+and its port budgets are version 3. Every spare cell of both levels (437 in
+the partition, 460 at the top) is unused.
 
 Hand-off package
 ----------------
@@ -52,9 +47,9 @@ passes:
 The check then writes ``MANIFEST.sha256``, the SHA-256 hash of every file
 that it held together, with the file's path and role. ``make
 check-database`` runs the same check alone, with the project's SDC files in
-place of the resolved ones. On chain-final-15, top-final-12 and flat-9 it
-passed all 15 items and hashed 27 files, and the release run's ``make
-handoff`` wrote the package below from the same layouts.
+place of the resolved ones. The release run of 2.0 (chain-final-19,
+top-final-17 and flat-14, rebuilt from a clean checkout) wrote the package
+below with it.
 
 =============================================== ==========================================================
 file                                            use
@@ -77,18 +72,19 @@ file                                            use
 ``_fast``                                       corner, capacitance scaled by 1.12, 1 and 0.88
 ``smap_chain/smap_chain.func.sdc``,             the partition's constraints of each mode, resolved
 ``smap_chain.shift.sdc``
-``smap_chain/smap_chain.budgets_v1.sdc``,       the partition's port budgets, version 1 from the plan and
-``_v2.sdc``                                     version 2, to which the partition is signed off
+``smap_chain/smap_chain.budgets_v1.sdc``,       the partition's port budgets: version 1 from the plan,
+``_v2.sdc``, ``_v3.sdc``                        version 2 of the 7.27 ns releases, and version 3, to which
+                                                release 2.0 is signed off
 ``flat/flat_timing.rpt``, ``flat/excerpts/``    flat timing of the whole block, both modes at the slow and
                                                 fast corners
-``flat/margin_report.rst``                      margins of the partition ports against both budget versions
+``flat/margin_report.rst``                      margins of the partition ports against versions 2 and 3
 ``MANIFEST.sha256``, ``check_database.log``     the hashes and the check that wrote them
 =============================================== ==========================================================
 
 To time the block flat, link ``smap.v`` with ``smap_chain.v`` and read the
 partition's SPEF of the corner once for each instance path, ``read_spef
 -path u_chain0`` and so on, with ``smap_slow.spef`` or ``smap_fast.spef`` for
-the top. These are the files of flat-9. The package has no abstract or timing
+the top. These are the files of flat-14. The package has no abstract or timing
 view of ``smap`` itself.
 
 Edges and pins
@@ -96,7 +92,9 @@ Edges and pins
 
 Every signal pin of the top sits on the die edge, on Metal2 along the north
 and south edges and on Metal3 along the west and east edges. The positions
-below are pin centres in the top-final-12 layout.
+below are pin centres in the top-final-17 layout (release 2.0). The sample
+pins follow the partition's own sample pins, which moved with the
+partition's new layout; the other pins stand where they stood in 1.2.1.
 
 ========================================================================== ====== ====================
 ports                                                                      edge   x (um)
@@ -106,10 +104,10 @@ ports                                                                      edge 
 ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in[3:0]``,          north  1,874.5 to 1,924.9
 ``scan_out[3:0]``
 ``mat_valid``, ``mat_data``, ``mat_ready``                                 north  3,400.3 to 3,748.5
-``smp0_*``                                                                 south  291.9 to 750.5
-``smp1_*``                                                                 south  1,223.9 to 1,682.9
-``smp2_*``                                                                 south  2,156.3 to 2,614.9
-``smp3_*``                                                                 south  3,088.3 to 3,547.3
+``smp0_*``                                                                 south  224.7 to 676.6
+``smp1_*``                                                                 south  1,156.7 to 1,609.0
+``smp2_*``                                                                 south  2,089.1 to 2,541.0
+``smp3_*``                                                                 south  3,021.1 to 3,473.4
 ``rxf_in``                                                                 west   0
 ``rxf_out``                                                                east   3,800
 ========================================================================== ====== ====================
@@ -128,10 +126,10 @@ levels:
 =================================== ======= =============================== ==============
 level and layout                    layer   height of bit ``n`` (um)        bits 0 and 103
 =================================== ======= =============================== ==============
-``smap_chain``, chain-final-15      Metal5  602.88 + 0.96 n in the          602.88, 701.76
+``smap_chain``, chain-final-19      Metal5  602.88 + 0.96 n in the          602.88, 701.76
                                             partition's own coordinates
 ``smap_chain`` placed in the top    Metal5  640.68 + 0.96 n                 640.68, 739.56
-``smap``, top-final-12              Metal3  the partition pin's height      640.32, 739.68
+``smap``, top-final-17              Metal3  the partition pin's height      640.32, 739.68
                                             -0.36 to +0.12, on a Metal3
                                             track
 =================================== ======= =============================== ==============
@@ -140,9 +138,9 @@ level and layout                    layer   height of bit ``n`` (um)        bits
 height on the west and east edges of the partition, and
 ``flow/smap/floorplan.tcl`` puts ``rxf_in[n]`` and ``rxf_out[n]`` on the
 nearest Metal3 track to the outer partitions' pins. The partitions sit at
-y = 37.8 um in the top. In top-final-12, ``rxf_in[n]`` and ``rxf_out[n]``
+y = 37.8 um in the top. In top-final-17, ``rxf_in[n]`` and ``rxf_out[n]``
 have equal heights for every bit, and so do ``ft_in[n]`` and ``ft_out[n]``
-in chain-final-15.
+in chain-final-19.
 
 Power
 -----
@@ -150,7 +148,7 @@ Power
 The block's supply pins are horizontal TopMetal2 straps, 8 um wide, 21 of
 ``VDD`` and 20 of ``VSS``. Forty of them alternate across the whole width,
 each net at a pitch of 75.6 um. The 21st ``VDD`` strap runs along the
-south edge and stops short of the east edge. The centres in top-final-12 are:
+south edge and stops short of the east edge. The centres in top-final-17 are:
 
 ======= ====== ======================= ====================
 net     straps y (um)                  x (um)
@@ -187,7 +185,7 @@ the 3% together, and a later layout of either level may use up to its
 Clocks and resets
 -----------------
 
-``clk`` runs at 137.5 MHz and ``pclk`` at 50 MHz, with no phase relation.
+``clk`` runs at up to 160 MHz and ``pclk`` at 50 MHz, with no phase relation.
 In scan shift both run at 25 MHz. Both resets are asserted asynchronously
 and released inside the block through two-register synchronizers, so they
 may come from any source.
@@ -205,28 +203,32 @@ signal        requirement                       note
 ============= ================================= =========================================
 
 Inside the block, ``clk`` drives one tree for the top's registers and the
-four partition clock pins. After the tree is built, each partition pin gets
-a buffer of its own at its leaf driver, sized among ``sg13g2_buf_1`` to
-``sg13g2_buf_16`` so that the pin's arrival lands 0.10 ns after that of the
-latest pin, plus 0.02 ns for each partition to its west. The feedthrough and
-scan paths run from each partition to its east neighbour, so they gain that
-step instead of losing the tree's spread. The mean insertion delays of
-``clk`` at the registers in flat-9 are:
+four partition clock pins. The tree is built of ``sg13g2_buf_4`` to
+``sg13g2_buf_16``. After it is built, each partition pin gets a buffer of its
+own at its leaf driver, sized among ``sg13g2_buf_1`` to ``sg13g2_buf_16`` so
+that the pin's arrival lands 0.20 ns after that of the latest pin, plus
+0.02 ns for each partition to its west, and each stream bank's clock pins move
+up the tree to a net that the clock reaches 0.35 ns ahead of their leaf, so
+that their reads, which take about 5.3 ns at the slow corner, meet 6.25 ns.
+The feedthrough and scan paths run from each partition to its east
+neighbour, so they gain the partition step instead of losing the tree's
+spread. The mean insertion delays of ``clk`` at the registers in flat-14
+are:
 
 ============ ================== ========== ==========
 registers    partition buffer   slow (ns)  fast (ns)
 ============ ================== ========== ==========
-top          none               2.319      0.977
-``u_chain0`` ``sg13g2_buf_8``   2.225      0.970
-``u_chain1`` ``sg13g2_buf_4``   2.289      0.960
-``u_chain2`` ``sg13g2_buf_2``   2.332      0.968
-``u_chain3`` ``sg13g2_buf_4``   2.351      1.000
+top          none               2.306      1.014
+``u_chain0`` ``sg13g2_buf_1``   2.365      1.009
+``u_chain1`` ``sg13g2_buf_1``   2.422      1.039
+``u_chain2`` ``sg13g2_buf_1``   2.385      0.993
+``u_chain3`` ``sg13g2_buf_1``   2.415      1.036
 ============ ================== ========== ==========
 
-No partition's registers sit more than 0.174 ns from the mean of the top's
-(``u_chain0`` at the slow corner, against a target of 0.3 ns). Behind the
-clock gates each gated group has a tree of its own, which the tree builder
-balances against the free branches.
+No partition's registers sit more than 0.230 ns from the mean of the top's
+(at the slow corner, against a target of 0.3 ns). Behind the clock gates
+each gated group has a tree of its own, which the tree builder balances
+against the free branches.
 
 Port timing
 -----------
@@ -254,15 +256,24 @@ ports                               direction budget (ns)  clock and modes
 
 The functional ports keep their functional budgets in shift, so that one set
 of board and tester timings serves both modes. Each reset pin has a maximum
-delay instead of a budget, 7.27 ns to its synchronizers in func and 20 ns
+delay instead of a budget, 6.25 ns to its synchronizers in func and 20 ns
 through the reset trees in shift, and its hold is not timed.
 
 The flat run of the whole block and the margin of each partition port
-against both budget versions are in the package. In flat-9 the worst slacks
-are +0.206 ns for setup (func, slow corner) and +0.061 ns for hold (fast
-corner). Every partition port group meets version 2 at all four instances,
-the closest being ``ft_out`` of ``u_chain3`` by 0.019 ns, and ``smp_*``
-misses version 1 by 0.105 ns.
+against versions 2 and 3 of the budgets are in the package. In flat-14 the
+worst slacks are:
+
+========================== ============= ============= ============= =============
+clock                      func setup    func hold     shift setup   shift hold
+========================== ============= ============= ============= =============
+6.25 ns, the 160 MHz grade +0.022 ns     +0.053 ns     +2.470 ns     +0.053 ns
+7.27 ns, 137.5 MHz         +1.042 ns     +0.053 ns     +3.490 ns     +0.053 ns
+========================== ============= ============= ============= =============
+
+Setup is taken at the slow corner and hold at the fast one. The flat Fmax at
+the slow corner is 160.6 MHz. Every partition port group meets version 3 at
+all four instances, the closest being ``rst_n`` of ``u_chain2`` by 0.159 ns
+in setup and ``bc_*`` of ``u_chain2`` by 0.025 ns in hold.
 
 Scan test
 ---------
@@ -270,21 +281,21 @@ Scan test
 Every register is a scan register, on one of five chains. None of them
 inverts, so a bit shifted in comes out unchanged after as many cycles as the
 chain has registers. The lengths below were traced by
-``scripts/scan_chains.py`` in the final netlists of top-final-14 and
-chain-final-16 (release 1.2.1).
+``scripts/scan_chains.py`` in the final netlists of top-final-17 and
+chain-final-19 (release 2.0).
 
 ===== ================= ======== ========= ============================================
 chain ports             clock    registers order from ``scan_in`` to ``scan_out``
 ===== ================= ======== ========= ============================================
-0     ``scan_in[0]``,   ``clk``  2,169     453 of the top's registers, then chain 0 of
+0     ``scan_in[0]``,   ``clk``  2,275     451 of the top's registers, then chain 0 of
       ``scan_out[0]``                      ``u_chain0``, ``u_chain1``, ``u_chain2`` and
-                                           ``u_chain3`` (429 each)
-1     ``scan_in[1]``,   ``clk``  2,172     452 of the top's, then chain 1 of the four
-      ``scan_out[1]``                      partitions in the same order (430 each)
-2     ``scan_in[2]``,   ``clk``  2,164     448 of the top's, then chain 2 of the four
-      ``scan_out[2]``                      partitions (429 each)
-3     ``scan_in[3]``,   ``clk``  2,170     450 of the top's, then chain 3 of the four
-      ``scan_out[3]``                      partitions (430 each)
+                                           ``u_chain3`` (456 each)
+1     ``scan_in[1]``,   ``clk``  2,274     450 of the top's, then chain 1 of the four
+      ``scan_out[1]``                      partitions in the same order (456 each)
+2     ``scan_in[2]``,   ``clk``  2,275     451 of the top's, then chain 2 of the four
+      ``scan_out[2]``                      partitions (456 each)
+3     ``scan_in[3]``,   ``clk``  2,275     451 of the top's, then chain 3 of the four
+      ``scan_out[3]``                      partitions (456 each)
 4     ``scan_in[4]``,   ``pclk`` 80        the top's APB-side registers
       ``scan_out[4]``
 ===== ================= ======== ========= ============================================
@@ -327,9 +338,9 @@ chain grows by one.
 Open items and limitations
 --------------------------
 
-Both levels are signed off on release 1.2.1: ``smap_chain`` on
-chain-final-16 (SIGNOFF PASS, 30 checks passed) and ``smap`` on top-final-14
-(SIGNOFF PASS, 31 checks passed, its base layers frozen to release 1.2). Two items stay open in ``signoff/pending``, quoted here.
+Both levels are signed off on release 2.0: ``smap_chain`` on chain-final-19
+(SIGNOFF PASS, 29 checks passed) and ``smap`` on top-final-17 (SIGNOFF PASS,
+30 checks passed). Two items stay open in ``signoff/pending``, quoted here.
 Both come from ``make abstract-compare`` on these layouts and concern how
 closely the top timed on the partition views follows flat timing, not the
 flat timing itself.
@@ -337,13 +348,12 @@ flat timing itself.
 =========================== ====================================================================
 row                         figure
 =========================== ====================================================================
-abstract_rst_n_shift        "in shift mode the top on the partition views reads rst_n 0.868 ns
-                            more setup slack than flat (u_chain3/rst_n)", and "The flat slack
-                            there is 13.3 ns."
-abstract_port_reference     "the top on the partition views reads 0.074 ns more setup slack
-                            than flat on smp_*" and "0.066 ns more on the last instance's
-                            scan_out in shift", of which +0.082 and +0.086 ns lie outside the
-                            partition, in the reference of the top's output delays.
+abstract_rst_n_shift        "in shift mode the top on the partition views reads rst_n 0.835 ns
+                            more setup slack than flat (u_chain2/rst_n)", and "The flat slack
+                            there is 14.1 ns."
+abstract_scan_in_hold       "at the fast corner the top on the partition views reads 0.140 ns
+                            more hold slack than flat at u_chain0/scan_in[3]", and "The flat
+                            hold slack at that pin is 1.076 ns".
 =========================== ====================================================================
 
 Other limitations of the package:

@@ -18,7 +18,7 @@ Ports
 ================================ ====== ===== ===============================================
 port                             dir    width meaning
 ================================ ====== ===== ===============================================
-``clk``                          in     1     core clock, 137.5 MHz
+``clk``                          in     1     core clock, up to 160 MHz
 ``rst_n``                        in     1     core reset, active low, asserted asynchronously
 ``pclk``                         in     1     APB clock, 50 MHz, asynchronous to ``clk``
 ``presetn``                      in     1     APB reset, active low, asserted asynchronously

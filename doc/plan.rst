@@ -2,7 +2,7 @@ Mudminnow-SMAP plan
 ===================
 
 Mudminnow-SMAP is the transmit spatial mapper of a four-stream 802.11n access
-point baseband, built on IHP SG13G2 at 137.5 MHz. It takes constellation
+point baseband, built on IHP SG13G2 at 160 MHz. It takes constellation
 points one stream at a time, holds them in four stream banks, and broadcasts
 them tone by tone to four identical chain partitions. Each chain multiplies the
 points by its row of the steering matrix, runs a 64- or 128-point IFFT and
@@ -32,7 +32,7 @@ item           value
 top level      ``smap``
 partition      ``smap_chain``, instances ``u_chain0`` to ``u_chain3`` west to east,
                one netlist and one layout database
-core clock     ``clk``, 7.27 ns in mode ``func``, 40 ns in mode ``shift``
+core clock     ``clk``, 6.25 ns in mode ``func``, 40 ns in mode ``shift``
 APB clock      ``pclk``, 20 ns in ``func``, asynchronous; 40 ns in ``shift``
 modes          ``func`` and ``shift``; scan capture is timed as ``func``
 resets         ``rst_n`` (core), ``presetn`` (APB)
@@ -215,6 +215,16 @@ Clocks and resets
 partition clock pins. The partitions' insertion delay, from their timing views,
 is balanced against the top's registers. Port budgets count from the mean clock
 arrival at the port registers, so the insertion delay does not enter them.
+
+At 6.25 ns a macro read leaves too little of the cycle: the clock-to-output of
+both SRAMs is 5.26 to 5.57 ns at the slow corner. Every read is captured by a
+register at the macro's pins, with no logic between, and the top's stream
+banks are clocked 0.35 ns ahead of their read registers. After the tree is
+built, each bank's clock pins move to the first net up the tree that the
+clock reaches that much sooner. The banks' inputs come from registers with
+enough room to give that time up, and the early clock leaves them more hold,
+not less. The partitions' own banks keep their clocks at the leaves, since
+their reads meet 6.25 ns with 0.8 ns to spare.
 
 ``rst_n`` is synchronized once in the top (two registers) and reaches each of
 the five core reset trees (the top's and each chain's) through one branch

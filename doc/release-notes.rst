@@ -1,6 +1,79 @@
 Release notes
 =============
 
+Release 2.0
+-----------
+
+Release 2.0 is commit c756d66. It is the 160 MHz grade: the core clock is
+6.25 ns, four times the 40 MHz sample rate, and the function is that of
+release 1.2.1. The same layouts meet the 137.5 MHz grade (7.27 ns) in flat
+timing. Port names, the register map, ID 0x534D0002, cycle figures,
+outlines, pins and hand-off views keep their form.
+
+For integration
+~~~~~~~~~~~~~~~
+
+* ``clk`` is constrained at 6.25 ns in mode func; the one-cycle bounds of the
+  resets and of the APB crossing follow it. The port delays of the
+  specification are unchanged.
+* The partition's port budgets are version 3
+  (``constraints/smap_chain.budgets_v3.sdc``), derived for 6.25 ns
+  (:doc:`plan`, "Partition port budgets"). Version 2 stays in the hand-off
+  for the 1.x releases.
+* The stream banks' clock pins are fed 0.35 ns ahead of their leaf of the
+  top's tree, so that their reads meet 6.25 ns.
+
+What changed
+~~~~~~~~~~~~
+
+* The RTL and bench of release 1.2.1's change are now the RTL of record; the
+  metal-only flow of 1.2.1 left ``make signoff``, and every spare cell of
+  both levels is unused again.
+* RTL for speed, each change answering a path at 6.25 ns: one-hot pick
+  registers for the transform's operand and write-back words, one copy of the
+  operand registers for each butterfly multiplier, and a registered read
+  strobe in the readout. No register stage was added to a data path, and no
+  cycle figure moved.
+* Flow: synthesis at high effort; the partition's routed repair in up to
+  three rounds; port buffers at the partition's pins; the top's tree of
+  ``buf_4`` to ``buf_16``; partitions clocked 0.2 ns after the latest top
+  leaf at their pins; the stream banks clocked early; a buffer kept behind
+  every top input; the top's routed repair sees the scan enable's edges.
+* Tests: 20 MHz packets with chains off in the nomatrix and streams20 cases,
+  NOMAT_CNT counted during such a packet, and checkers bound to the clock
+  gates, the chains' resets and the APB crossing (``make bench-checkers``).
+
+What is signed off
+~~~~~~~~~~~~~~~~~~
+
+=========== ============================ ========================================
+level       sign-off                     run
+=========== ============================ ========================================
+smap_chain  SIGNOFF PASS, 29 checks;     chain-final-19, recorded
+            ``--release`` passes
+smap        SIGNOFF PASS, 30 checks;     top-final-17, recorded
+            ``--release`` passes
+=========== ============================ ========================================
+
+Flat timing (flat-14) at 6.25 ns meets setup (+0.022 ns, Fmax 160.6 MHz at
+the slow corner) and hold (+0.053 ns) in both modes at both corners; at
+7.27 ns setup has +1.042 ns and hold +0.053 ns. Every port group meets
+version 3 at all four instances, the feedthrough with +0.432 ns (``ft_in``)
+and +0.576 ns (``ft_out``). Workload power is 26.97 mW a partition and
+125.32 mW in all, 3.4% and 2.8% more energy a symbol than release 1.2.1.
+
+Open
+~~~~
+
+* Thin margins: top setup +0.022 ns (broadcast read register to rotator),
+  flat hold +0.053 ns (``rxf_out`` ports), version 3 hold +0.025 ns
+  (``bc_*``).
+* The views read 0.835 ns more slack than flat on ``rst_n`` in shift, and
+  0.140 ns more hold slack at ``u_chain0/scan_in[3]`` (``signoff/pending``).
+* The seed-3 review draw of mutants catches 24 of 30 in the sign-off's count;
+  three of its survivors fail the bound checkers, three cannot be shown at a
+  port.
+
 Release 1.2.1
 -------------
 

@@ -1,52 +1,49 @@
 # Mudminnow-SMAP
 
 Mudminnow-SMAP is the transmit spatial mapper of a four-stream 802.11n access
-point baseband, on IHP SG13G2 at 137.5 MHz. It takes constellation points one
-stream at a time, broadcasts them tone by tone to four identical chain
-partitions (`smap_chain`, one hardened layout used four times), and each chain
-maps them by its row of the steering matrix, runs a 64- or 128-point IFFT and
-reads out cyclic prefix and samples. The top (`smap`) also generates the
-legacy and HT preambles, applies the HT cyclic shifts, loads new matrices from
-the beamforming unit, and carries the receive front end's 104-bit bus through
-all four partitions.
+point baseband, on IHP SG13G2 at 160 MHz (core clock 6.25 ns), and the same
+layout serves the 137.5 MHz grade. It takes constellation points one stream
+at a time, broadcasts them tone by tone to four identical chain partitions
+(`smap_chain`, one hardened layout used four times), and each chain maps them
+by its row of the steering matrix, runs a 64- or 128-point IFFT and reads out
+cyclic prefix and samples. The top (`smap`) also generates the legacy and HT
+preambles, applies the HT cyclic shifts, loads new matrices from the
+beamforming unit, and carries the receive front end's 104-bit bus through all
+four partitions. CTRL bits 11:8 (CHAIN_OFF) turn single transmit chains off.
 
-<img src="runs/img/top-final-14.png" width="480" alt="routed top level with its four partitions">
+<img src="runs/img/top-final-17.png" width="480" alt="routed top level with its four partitions">
 
-*The routed top of release 1.2.1: the stream-bank strip on the north, the
-four partition instances of one layout below it, the sample ports on the
-south edge (run top-final-14).*
+*The routed top of release 2.0: the stream-bank strip on the north, the four
+partition instances of one layout below it, the sample ports on the south
+edge (run top-final-17).*
 
-**Work in progress toward release 2.0, the 160 MHz grade (core clock
-6.25 ns).** The RTL, bench and design file now hold release 1.2.1's function
-(transmit chain disable, ID 0x534D0002), and `signoff/` holds the limits of
-2.0. Until 2.0 is recorded, the figures below are those of the releases
-named in them.
-
-**Status: release 1.2.1, both levels at SIGNOFF PASS, and every partition
-port group within budget version 2 at all four instances in the flat run.**
-Release 1.2.1 adds transmit chain disable (CTRL bits 11:8, CHAIN_OFF) and
-reads ID 0x534D0002. It is release 1.2's routed top with the change made in
-metal only, on spare cells that 1.2 put into the base layers of both levels
-([doc/plan.rst](doc/plan.rst), "Spare cells"): the top's sign-off holds its
-base layers, pins and outline to those of 1.2, and the partition is 1.2's,
-hash for hash. Both levels end at SIGNOFF PASS from whole runs (30 checks for
-`smap_chain`, 31 for `smap`) on one partition database, and flat timing meets
-setup and hold in both modes at both corners. What stays open is listed under
+**Status: release 2.0, both levels at SIGNOFF PASS at 6.25 ns, flat timing
+met at 6.25 and 7.27 ns, and every partition port group within budget
+version 3 at all four instances.** Release 2.0 is the function of release
+1.2.1 closed at the 160 MHz grade. Both levels end at SIGNOFF PASS from whole
+runs (29 checks for `smap_chain`, 30 for `smap`) on one partition database,
+and the release bars pass at both levels. What stays open is listed under
 [Open items](#open-items). The release notes are in
-[doc/release-notes.rst](doc/release-notes.rst).
+[doc/release-notes.rst](doc/release-notes.rst), and the record of the timing
+closure, with the path classes before and after, in
+[runs/2026-12-24-160mhz.rst](runs/2026-12-24-160mhz.rst).
 
 ## Releases
 
-| release | commit | what it holds | sign-off |
-|---|---|---|---|
-| 1.0 | e265bbd | the full block, budgets version 1 and 2 | SIGNOFF PASS at both levels, every port group within version 2 |
-| 1.1 | 8cc1b37 | clock gates (37 in the partition, 40 at the top) and memory enables, for workload power | SIGNOFF PASS at both levels, every port group within version 2 |
-| 1.2 | 3221f7d | spare cell clusters at both levels, the function of 1.1 | SIGNOFF PASS at both levels, every port group within version 2 |
-| 1.2.1 | 3771a68 | transmit chain disable and ID 0x534D0002, in metal only on the base of 1.2 | SIGNOFF PASS at both levels with the top's base layers frozen, every port group within version 2 |
+| release | commit | core clock | what it holds | sign-off |
+|---|---|---|---|---|
+| 1.0 | e265bbd | 7.27 ns | the full block, budgets version 1 and 2 | SIGNOFF PASS at both levels, every port group within version 2 |
+| 1.1 | 8cc1b37 | 7.27 ns | clock gates (37 in the partition, 40 at the top) and memory enables, for workload power | SIGNOFF PASS at both levels, every port group within version 2 |
+| 1.2 | 3221f7d | 7.27 ns | spare cell clusters at both levels, the function of 1.1 | SIGNOFF PASS at both levels, every port group within version 2 |
+| 1.2.1 | 3771a68 | 7.27 ns | transmit chain disable and ID 0x534D0002, in metal only on the base of 1.2 | SIGNOFF PASS at both levels with the top's base layers frozen, every port group within version 2 |
+| 2.0 | c756d66 | 6.25 ns | the function of 1.2.1 in the RTL, closed at 160 MHz; budgets version 3 | SIGNOFF PASS at both levels, every port group within version 3; flat met at 6.25 and 7.27 ns |
 
-A first build of 1.1 at commit 2f954e5 signed off at both levels but left
-four port groups over version 2. It is replaced by the build above, and its
-figures stay in the release notes.
+Which release serves which clock:
+
+| core clock | grade | releases |
+|---|---|---|
+| 6.25 ns | 160 MHz, four times the 40 MHz sample rate | 2.0 |
+| 7.27 ns | 137.5 MHz | 2.0 (flat timing of its layout, run flat-14), and 1.0 to 1.2.1 as signed off |
 
 Each release stays buildable from its commit: `git checkout COMMIT`, then
 `make signoff` with an empty `build/`; no earlier build folder is needed.
@@ -56,122 +53,102 @@ From release 2.0 on, the RTL of record holds 1.2.1's function, and the
 build makes the top straight from it.
 
 The limits of each release are its own copy in `signoff/*.limits.toml`.
-Release 2.0 raised the core clock to 160 MHz (6.25 ns); releases 1.0 to
-1.2.1 were signed off at 137.5 MHz (7.27 ns). Rebuilt with the limits of
-2.0 in place of their own, a 1.x commit fails the sign-off's lock group
-alone, since its copy gives 7.27 ns. A 1.x release is judged against the
-limits of its own commit: check it out whole and run `make signoff` there,
-so that the lock group compares the copy that the release was signed off
-with.
-The release runs took 13 min 44 s for 1.0, 14 min 56 s for 1.1, 15 min 36 s
-for 1.2 and 20 min 16 s for 1.2.1. Their reports are in
-[runs/release-1.0](runs/release-1.0/README.rst),
-[runs/release-1.1](runs/release-1.1/README.rst),
-[runs/release-1.2](runs/release-1.2/README.rst) and
-[runs/release-1.2.1](runs/release-1.2.1/README.rst).
+Release 2.0 raised the core clock to 6.25 ns; releases 1.0 to 1.2.1 were
+signed off at 7.27 ns. Rebuilt with the limits of 2.0 in place of their own,
+a 1.x commit fails the sign-off's lock group alone, since its copy gives
+7.27 ns. A 1.x release is judged against the limits of its own commit: check
+it out whole and run `make signoff` there, so that the lock group compares
+the copy that the release was signed off with.
 
 ## Targets and results
 
-| target | limit | release 1.2 | release 1.2.1 |
+| target | limit | release 1.2.1 (7.27 ns) | release 2.0 (6.25 ns) |
 |---|---|---|---|
-| sign-off, partition and top | SIGNOFF PASS | SIGNOFF PASS, 29 and 30 checks (chain-final-16, top-final-13) | SIGNOFF PASS, 30 and 31 checks (chain-final-16, top-final-14) |
-| base layers, pins, order and outline of 1.2 | unchanged (`[frozen]`) | the base | 0 cells added, removed, sized or moved, 119 nets rerouted (top-final-14) |
-| workload power, typical corner (target of release 1.1, kept) | 22.9 mW a partition, 109.8 mW in all | 22.43 mW, 104.75 mW (chain-final-16, top-final-13) | 22.43 mW, 104.79 mW (top-final-14) |
-| core clock, slow corner, 5% OCV | 7.27 ns, setup met | flat +0.107 ns; partition +0.446, top +0.094 (flat-10) | flat +0.073 ns; top +0.072 (flat-11) |
-| hold, fast corner (50 ps uncertainty) | met | flat +0.048 ns (flat-10) | flat +0.048 ns (flat-11) |
-| scan shift clock | 25 MHz | flat setup +3.777 ns at 40 ns (flat-10) | flat setup +2.660 ns (flat-11) |
-| APB clock | 50 MHz, asynchronous | signed off at 20 ns, crossings pass | the same (top-final-14) |
-| partition port budgets, worst instance | version 2 | 9 of 9 groups met, least `ft_in` +0.005 ns (flat-10) | 9 of 9 met, least `ft_in` +0.007 ns (flat-11) |
-| four instances of one unchanged partition database | one database | `make check-database`: 15 of 15 (release-1.2) | 15 of 15 (release-1.2.1) |
+| sign-off, partition and top | SIGNOFF PASS | SIGNOFF PASS, 30 and 31 checks (chain-final-16, top-final-14) | SIGNOFF PASS, 29 and 30 checks (chain-final-19, top-final-17); `--release` passes at both levels |
+| core clock, slow corner, 5% OCV | 6.25 ns from 2.0 (7.27 ns before), setup met | flat +0.073 ns (flat-11) | flat +0.022 ns, flat Fmax 160.6 MHz; partition +0.133, top +0.022 (flat-14) |
+| the same layout at 7.27 ns | setup and hold met | the release itself | flat setup +1.042 ns, hold +0.053 ns (flat-14, `make flat-timing-7.27`) |
+| hold, fast corner (50 ps uncertainty) | met | flat +0.048 ns (flat-11) | flat +0.053 ns (flat-14) |
+| scan shift clock | 25 MHz | flat setup +2.660 ns (flat-11) | flat setup +2.470 ns, hold +0.053 ns (flat-14) |
+| APB clock | 50 MHz, asynchronous | signed off at 20 ns, crossings pass | the same (top-final-17) |
+| partition port budgets, worst instance | version 2 (7.27 ns), version 3 (6.25 ns) | 9 of 9 groups met, least `ft_in` +0.007 ns (flat-11) | 9 of 9 met against version 3; least setup margin `rst_n` +0.159, `ft_in` +0.432, `ft_out` +0.576 ns (flat-14) |
+| workload power, typical corner | energy per symbol at most 5% above 1.2.1: 27.4 mW a partition, 128.0 mW in all at 6.25 ns | 22.43 mW, 104.79 mW at 7.27 ns (top-final-14) | 26.97 mW, 125.32 mW (chain-final-19, top-final-17): +3.4% and +2.8% a symbol |
+| four instances of one unchanged partition database | one database | `make check-database`: 15 of 15 | 15 of 15 (clean run of 2.0) |
 | sustained symbol period, 40 MHz, short GI, 4 streams | 495 cycles | 495 cycles (bench workload) | 495 cycles |
-| latency, last point in to first sample out | 1,000 cycles | 980 cycles (996 for greenfield HT-SIG, 40 MHz, 4 streams) | 980 cycles |
-| same first-sample cycle on all enabled chains | every field | every field of 11 runs | every field of 12 runs, `+test=chain_off` included |
-| cells per partition (estimate 15,000) | planned 30,000 | 12,562 with `LANES=1`, and 437 spare cells (chain-final-16) | the same database |
-| top's own cells (estimate 11,000) | planned 22,000 | 7,750, and 460 spare cells (top-final-13) | 7,767 in the changed RTL's synthesis; 46 spare cells used, 414 left (top-final-14) |
-| partition utilization at start | 53% | 52.1% in the outline of 1.0 | the same |
+| latency, last point in to first sample out | 1,000 cycles | 980 cycles (996 for greenfield HT-SIG, 40 MHz, 4 streams) | the same: no register stage added to the data path |
+| same first-sample cycle on all enabled chains | every field | every field of 12 runs | every field of 12 runs |
+| cells per partition (estimate 15,000) | planned 30,000 | 12,562 with `LANES=1`, and 437 spare cells | 13,484 in synthesis, and 437 spare cells, all unused (chain-final-19) |
+| top's own cells (estimate 11,000) | planned 22,000 | 7,767; 46 spare cells used, 414 left | 7,783 in synthesis, and 460 spare cells, all unused (top-final-17) |
+| partition utilization at start | 53% | 52.1% in the outline of 1.0 | 53.0% (`make check-targets`) |
 | partition outline | about 1:1.3 tall, at most 1,100,000 um2 | 912.5 x 1,190.7 um (1:1.30), 1,086,490 um2 | the same |
 | top outline, channels | about 2.5:1, at most 5,800,000 um2, channels at most 20 um | 3,800 x 1,510 um (2.52:1), 5,738,000 um2, 19.7 um | the same |
-| static IR drop | 3% per rail | partition 0.17%, top 0.21%, 0.38% together | the same (top-final-14) |
-| partition registers against the top's mean arrival | own target 0.3 ns | 0.250 ns (flat-10) | 0.255 ns (flat-11) |
-| scan chains | every register shifts | 4 partition chains of 429 to 430, 5 top chains of 2,164 to 2,170 and 80; spare registers on none | top chains of 2,164 to 2,172 and 80, the 8 new registers included |
-| coverage | 90% lines and branches | 100% and 100% at both levels | 100% of 1,119 lines and 510 branches at the top (top-final-14) |
-| mutants | 26 of 30, 14 of 20 | partition 27/30 and 15/20, top 26/30 and 16/20 | top 26/30 and 16/20 (top-final-14) |
+| pins | partition edges by group, west and east feedthrough pins aligned | met | 371 of 371 partition pins and 505 of 505 top pins on their side; 104 of 104 feedthrough bits at equal heights |
+| six-stage feedthrough | one stage in each partition, one at each outer edge | met | met, unchanged |
+| static IR drop | 3% per rail, TopMetal2 for power only | partition 0.17%, top 0.21% | partition 0.15%, top 0.33%, 0.48% together |
+| partition registers against the top's mean arrival | own target 0.3 ns | 0.255 ns (flat-11) | 0.230 ns (flat-14) |
+| scan chains | every register shifts | 4 partition chains of 429 to 430, top chains of 2,164 to 2,172 and 80 | 4 partition chains of 456, top chains of 2,274 to 2,275 and 80; spare registers on none |
+| clock gates | kept | 37 in the partition, 40 at the top | the same |
+| coverage | 90% lines and branches | 100% and 100% at both levels | 100% of 491 lines and 224 branches (partition), 1,150 and 520 (top) |
+| mutants | 26 of 30, 14 of 20 | top 26/30 and 16/20 | partition 28/30 and 16/20, top 27/30 and 16/20 |
+| CI | well within 180 minutes | 6 min 46 s | see the release notes |
 
 The figures come from the whole sign-off runs recorded in `runs/signoff.csv`
-and from the flat run of the same layouts. The record of release 1.2.1 is
-[runs/2026-12-24-chain-off-eco.rst](runs/2026-12-24-chain-off-eco.rst), that
-of release 1.2 [runs/2026-12-24-spares.rst](runs/2026-12-24-spares.rst); that of release 1.1
-is [runs/2026-12-23-release-1.1.rst](runs/2026-12-23-release-1.1.rst), and
-that of its port budgets
-[runs/2026-12-23-stage-budgets.rst](runs/2026-12-23-stage-budgets.rst).
+and from the flat runs of the same layouts. The record of release 2.0 is
+[runs/2026-12-24-160mhz.rst](runs/2026-12-24-160mhz.rst); those of the 1.x
+releases are listed in [runs/runs.rst](runs/runs.rst) and summarized in the
+release notes.
 
-## Power, release 1.0 against 1.1
+<img src="runs/img/top-final-17-congestion.png" width="480" alt="routing congestion of the top">
 
-Sign-off's power check, workload run (`test=workload`), typical corner, in
-mW. Release 1.0 comes from chain-final-3 and top-final-6, release 1.1 from
-chain-final-15 and top-final-12. The top counts each partition instance at the
-partition's figure.
+*Routing congestion of the top of release 2.0 after detailed routing (red is
+full): the strip under the stream banks carries the broadcast and the
+branch wiring; the partitions are shown as blocks (run top-final-17).*
 
-| part | partition 1.0 | partition 1.1 | top's own 1.0 | top's own 1.1 |
-|---|---|---|---|---|
-| sequential (register clock pins and internals) | 11.07 | 7.10 | 12.12 | 5.54 |
-| clock tree | 4.01 | 2.97 | 4.56 | 3.32 |
-| combinational | 5.13 | 5.43 | 2.25 | 2.40 |
-| SRAM | 8.48 | 7.02 | 3.62 | 3.63 |
-| total | 28.69 | 22.52 (-21.5%) | 22.55 | 14.88 |
-| top with four partitions | | | 137.32 | 104.94 (-23.6%) |
+### Path classes at 6.25 ns
 
-Release 1.2 reads 22.43 mW a partition and 104.75 mW in all (chain-final-16,
-top-final-13). In the partition that is 7.03 mW sequential, 2.80 mW clock
-tree, 5.58 mW combinational and 7.02 mW SRAM; the spares hold their inputs
-still and add only leakage.
+The worst slack of each class at the slow corner, before any change (the RTL
+of 1.2.1 laid out at 6.25 ns) and in the release; the record gives the
+paths and the fix of each.
 
-By unit, from `make power-report` on the same runs (registers, their leaf
-clock buffers, the logic that feeds them and their SRAMs):
-
-| partition unit | 1.0 | 1.1 | top unit | 1.0 | 1.1 |
-|---|---|---|---|---|---|
-| transform | 9.72 | 6.77 | branch registers | 4.28 | 1.59 |
-| working banks | 6.85 | 6.13 | broadcast and rotator | 4.16 | 2.91 |
-| mapper | 4.07 | 3.11 | stream banks | 3.84 | 3.82 |
-| matrix store | 3.66 | 1.83 | feedthrough | 3.54 | 3.49 |
-| feedthrough | 1.66 | 2.28 | registers (APB and counters) | 1.52 | 0.13 |
-| input registers | 1.00 | 0.34 | sequencer | 1.42 | 0.28 |
-| readout | 0.57 | 0.45 | point port | 1.40 | 0.41 |
-| clock tree above the leaves | 1.15 | 1.52 | matrix port | 0.74 | 0.24 |
-
-The partition's feedthrough draws more than in 1.0, because its stages
-between instances are sized to the neighbours' budgets and switch with the
-bus every cycle of the workload (2.28 mW, 0.33 mW more than in the first
-build of 1.1).
-
-The estimate that these changes rest on, and the method, are in
-[doc/power.rst](doc/power.rst) (`make power-estimate` on the 1.0 runs).
+| class | before | 2.0 | fix |
+|---|---|---|---|
+| transform write-back select (partition) | -0.956 | +1.807 | routed repair in rounds; one-hot pick register |
+| butterfly products (partition) | -0.026 | +0.280 | synthesis at high effort; one operand register copy a multiplier |
+| butterfly operand select (partition) | +0.025 | +0.273 | one-hot pick registers set a cycle ahead |
+| mapper products and accumulator (partition) | +0.041, +0.070 | +0.133, +0.322 | synthesis at high effort |
+| stream-bank reads (top) | +0.082 | +0.309 | bank clock pins 0.35 ns ahead of their leaf |
+| broadcast after the bank read (top) | -0.051 | +0.022 | strong clock tree, router's repair priced for period |
+| partition port groups against version 3 (flat) | `bc_*` -0.344 (flat-13, before the port fixes) | least +0.159 (`rst_n`) | port buffers at the pins, a tree of strong buffers, partitions 0.2 ns later |
 
 ### Partition port margins
 
-Worst of the four instances against version 2, flat-10 (setup at the slow
+Worst of the four instances against version 3, flat-14 (setup at the slow
 corner, hold at the fast one, worst of both modes), from `make
 margin-report`:
 
 | group | worst pin, setup | setup margin (ns) | hold margin (ns) |
 |---|---|---|---|
-| `bc_*` | u_chain3/bc_xf_half[0] | +0.845 | +0.041 |
-| `mw_*` | u_chain2/mw_data[42] | +0.214 | +0.043 |
-| `cfg_*` | u_chain1/cfg_lcs[2] | +0.606 | +0.197 |
-| `rst_n` | u_chain1/rst_n | +0.320 | +0.273 |
-| `smp_*` | u_chain1/smp_data[4] | +0.728 | +0.375 |
-| `ft_in*` | u_chain2/ft_in[91] | +0.005 | +0.158 |
-| `ft_out*` | u_chain1/ft_out[92] | +0.153 | +0.092 |
-| `scan_in*` | u_chain3/scan_in[0] | +0.471 | +0.268 |
-| `scan_out*` | u_chain3/scan_out[1] (shift) | +0.272 | +0.157 |
+| `bc_*` | u_chain2/bc_rd_start | +0.217 | +0.025 |
+| `mw_*` | u_chain2/mw_swap | +0.270 | +0.042 |
+| `cfg_*` | u_chain2/cfg_lcs[3] | +0.340 | +0.067 |
+| `rst_n` | u_chain2/rst_n | +0.159 | +0.120 |
+| `smp_*` | u_chain2/smp_data[19] | +0.478 | +0.027 |
+| `ft_in*` | u_chain2/ft_in[62] | +0.432 | +0.086 |
+| `ft_out*` | u_chain1/ft_out[18] | +0.576 | +0.086 |
+| `scan_in*` | u_chain2/scan_in[0] | +1.024 | +0.150 |
+| `scan_out*` | u_chain3/scan_out[0] (shift) | +0.217 | +0.156 |
 
-The least margin, `ft_in` of `u_chain2`, is the stage from `u_chain1`'s
-feedthrough register to its `ft_out` pin, which the partition closes to the
-complement of the neighbour's budget ([doc/plan.rst](doc/plan.rst),
-"Partition port budgets"). In release 1.2 the partition's routed repair
-times the extracted wires for the first time; before that it had timed the
-global routes ([runs/2026-12-24-spares.rst](runs/2026-12-24-spares.rst)).
+The feedthrough stage keeps real margin by design: each side of version 3
+is 0.5 ns over what the stage took, and the partition's last repair holds
+0.5 ns of it ([doc/plan.rst](doc/plan.rst), "Partition port budgets").
+
+### Power
+
+Sign-off's power check on the workload run, typical corner, at 6.25 ns:
+26.97 mW a partition and 125.32 mW in all (chain-final-19, top-final-17).
+Energy per symbol (power x 495 x period) is 3.4% and 2.8% above release
+1.2.1's 22.43 and 104.79 mW at 7.27 ns, within the 5% allowed. The history
+of the power work of release 1.1 is in [doc/power.rst](doc/power.rst) and the
+release notes.
 
 ## Open items
 
@@ -179,32 +156,28 @@ global routes ([runs/2026-12-24-spares.rst](runs/2026-12-24-spares.rst)).
 
 | item | figure | cause |
 |---|---|---|
-| `rst_n` in shift mode, views against flat | views read 0.868 ns more slack than flat (flat slack 13.3 ns) | the view's recovery arc holds the partition's clock insertion, which the top's shift-mode max delay on `rst_n` ignores |
-| `smp_*`, and the last instance's `scan_out` in shift, views against flat | views read 0.074 and 0.066 ns more setup slack than flat | outside the partition: the top's output delays count from the mean clock arrival over the top's own registers on the views and over all registers flat |
+| `rst_n` in shift mode, views against flat | views read 0.835 ns more slack than flat (flat slack 14.1 ns) | the view's recovery arc holds the partition's clock insertion, which the top's shift-mode max delay on `rst_n` ignores |
+| `scan_in` hold, views against flat | views read 0.140 ns more hold slack than flat at u_chain0/scan_in[3] (flat slack 1.076 ns) | 0.031 ns inside the partition, 0.109 ns in the top's arrival; not traced |
+
+Weaknesses that stay listed (the record and `tests/cases/README.rst`):
+
+* The top's setup margin is +0.022 ns, on the broadcast's read register to
+  the rotator, and flat hold is +0.053 ns at the top's `rxf_out` ports. The
+  least hold margin against version 3 is +0.025 ns (`bc_*`).
+* The seed-3 review draw of mutants catches 24 of 30. Three of its survivors
+  fail the project's bound checkers (`make bench-checkers`), which the
+  sign-off's count does not run because it refuses a bench that reaches
+  inside the design; the other three cannot be shown at a port. No run writes
+  CTRL in a start word's cycle, and none sees SHORT_CNT count during a packet
+  with chains off, since the locked bench fixes the timing of APB writes and
+  matrix words.
 
 The partition's whole sign-off runs include the kit's extra DRC rules; only
 `--release` leaves them out, as the release bars do over 10,000 cells. At the
 top they are off in `signoff/smap.toml`, because they take over an hour on
-this die. `make drc-extra` runs the top with them on its own. On the 1.2.1
-top it passed with no marker (82 min), the partitions read as black boxes.
-A first run had checked the partitions inside, because their own sign-off
-was still running, and failed only on 6,144 `metal1_pin_Offgrid` markers on
-pins of the kit's SRAM cells inside the partitions, none in the top's or the
-partitions' own layout
-([runs/2026-12-24-chain-off-eco.rst](runs/2026-12-24-chain-off-eco.rst)). It
-was not run on release 1.2. On the 1.1 top
-(top-final-12) it passed in 75 min with two markers inside partitions, a
-Metal3 and a Metal4 minimum area (M3.d, M4.d) on via pads just inside the
-south edge of `u_chain1` and the west edge of `u_chain3`. The check reads a
-partition as a black box and keeps only its shapes near the edge, and that
-cut trims these pads to 0.061 and 0.133 um2; in the partition's own GDS they
-are 0.145 um2, over the 0.144 um2 limit, and the partition's own run with the
-extra rules passes. On the first build of 1.1 (top-final-8) it passed with no
-marker (86 min). On the 1.0 top it passed with two
-markers (Metal3 and Metal4 minimum area) inside partitions, which the check
-reads as black boxes. The first whole run of the top (top-final-1) had 6,144
-`metal1_pin_Offgrid` markers on the pins of the kit's SRAM cells nested in
-the partition, from before the partition was checked as a black box.
+this die. `make drc-extra` runs the top with them on its own, with the
+partitions read as black boxes; its result on release 2.0 is in the release
+notes. Earlier results are in the records of 1.0 to 1.2.1.
 
 ## Layout of the repository
 
@@ -213,7 +186,7 @@ the partition, from before the partition was checked as a black box.
 | `rtl/` | the SystemVerilog RTL, one module per file |
 | `tb/` | the self-checking testbench and our own models of the two SRAM macros |
 | `model/` | the bit-exact Python reference model |
-| `tests/` | the case generator and the generated cases (`tests/cases/`) |
+| `tests/` | the case generator, the generated cases (`tests/cases/`) and the checkers bound to the RTL (`tests/checkers/`) |
 | `constraints/` | SDC by level and mode, and the partition's port budgets |
 | `flow/` | floorplan, pins, power grid, scan and stage scripts of both levels |
 | `eco/` | how a change is made in metal only on the spares ([eco/README.rst](eco/README.rst)) |
@@ -228,14 +201,17 @@ The test command is `make ci` (what `.ci/run` calls). It runs the front-end
 sign-off (lock, design, bench, coverage, mutants) of both levels, the partition through
 global placement with its floorplan and constraint checks, the equivalence of
 the placed partition against the RTL, the scan shift through the placed
-partition's four chains, the four-state reset check on the RTL, and the early
-sign-off of the placed partition and of the synthesized top.
+partition's four chains, the four-state reset check on the RTL, every bench
+run again with the project's checkers bound to the RTL (`make
+bench-checkers`), and the early sign-off of the placed partition and of the
+synthesized top.
 
 `make signoff` builds both levels from an empty `build/` and signs them off:
 the partition to GDS, its sign-off, its abstract and timing views (written
 from that sign-off's parasitics), the top to GDS on those views, the top's
 sign-off, and then the project's own checks (scan shift through every chain
-of both levels, the four-state reset check on RTL and netlist, flat timing,
+of both levels, the four-state reset check on RTL and netlist, the bench
+with the bound checkers, flat timing,
 the targets that sign-off does not measure, and the one-database check). It
 took 20 min 16 s from an empty folder in the release run of 1.2.1 and gave
 the figures above, the same DEF hashes as the recorded runs, and for the
