@@ -5,8 +5,11 @@ Before design work the plan was read against the requirements, and concrete
 cases were worked through it to find the faults that a case could show. That
 reading gave cases 1 to 7. A second reading of the plan and the requirements
 added cases 9 to 12, and case 8 was found while the admission window was
-derived for the specification. The table gives each case, the fix now in the
-specification, and the test or run that covers it.
+derived for the specification. Release 2.0 changed the clock to 6.25 ns, the
+port budgets to version 3 and the clocking of the stream banks, and a reading
+of those parts of the plan by a reviewer who had no part in them gave cases
+13 to 16. The table gives each case, the fix now in the specification, and
+the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -148,3 +151,44 @@ specification, and the test or run that covers it.
      - bench runs gf20 (the second packet's registers written while the first
        is on air) and swap (MAT_SIZE written in the middle of a set: the set is
        judged by the size copied at its first word).
+   * - 13
+     - The scan port budgets of version 3 do not follow its stated rule of
+       about 0.25 ns over the worst flat figure: 4.636 + 0.25 gives 4.9 ns for
+       ``scan_in``, not 4.85, and likewise 1.45 and 11.0 for ``scan_out``.
+     - low
+     - The plan now says that the scan ports keep 0.2 ns, as in version 2. They
+       have 1.02 ns (``scan_in``), 0.31 ns and 0.22 ns (``scan_out``) of margin
+       in the flat run.
+     - flat-14, ``make margin-report``
+   * - 14
+     - The feedthrough does not keep 0.5 ns: ``u_chain2/ft_in[62]`` arrives
+       0.432 ns inside its budget. The channel wire takes 0.031 ns, and
+       ``u_chain2``'s clock came 0.028 ns before ``u_chain1``'s instead of
+       0.02 ns after, because ``buf_1``, the smallest partition clock buffer,
+       could not delay its pin to the target (0.868 against 0.921 ns).
+     - low
+     - The plan now gives the measured margin and its causes. A missed
+       partition clock target is not yet an error of the flow; that, and a
+       bound that allows for the neighbours' clock offset, are left for the
+       next layout.
+     - flat-14
+   * - 15
+     - The stage bound on ``scan_out`` (4.7 ns inside) is looser than the
+       partition's own constraint on it (4.63 ns), so it does nothing.
+     - low
+     - None in 2.0; the row is redundant, not wrong. It is left for the next
+       change of the stage bounds.
+     - chain-final-19
+   * - 16
+     - The stream banks are not clocked 0.35 ns ahead of their read registers,
+       as the plan said: the script measures the 0.35 ns from each bank's own
+       leaf, at placement, and does not check the result. The advance over the
+       leaf came out at 0.27 to 0.48 ns, and over the read registers, which sit
+       behind a clock gate, about 0.23 ns with OCV at the slow corner.
+     - medium
+     - The plan now states what the flow does and what it gave. The reads keep
+       0.31 ns and the bank inputs 0.31 ns of setup at sign-off, and hold at
+       the bank inputs is +0.145 ns. Measuring the advance against the read
+       registers and checking it after the move are left for the next layout.
+     - top-final-17, flat-14
+

@@ -219,11 +219,13 @@ arrival at the port registers, so the insertion delay does not enter them.
 At 6.25 ns a macro read leaves too little of the cycle: the clock-to-output of
 both SRAMs is 5.26 to 5.57 ns at the slow corner. Every read is captured by a
 register at the macro's pins, with no logic between, and the top's stream
-banks are clocked 0.35 ns ahead of their read registers. After the tree is
-built, each bank's clock pins move to the first net up the tree that the
-clock reaches that much sooner. The banks' inputs come from registers with
-enough room to give that time up, and the early clock leaves them more hold,
-not less. The partitions' own banks keep their clocks at the leaves, since
+banks are clocked early. After the tree is built, each bank's clock pins move
+to the first net up the tree that the clock reaches at least 0.35 ns sooner
+than their own leaf, measured at the slow corner on placement wires. In
+top-final-17 that advanced the banks by 0.27 to 0.48 ns over their leaves,
+and by about 0.23 ns with OCV over the read registers, which sit behind the
+broadcast's clock gate. The reads then keep 0.31 ns of setup and the banks'
+inputs 0.31 ns, and the early clock leaves the inputs more hold, not less. The partitions' own banks keep their clocks at the leaves, since
 their reads meet 6.25 ns with 0.8 ns to spare.
 
 ``rst_n`` is synchronized once in the top (two registers) and reaches each of
@@ -374,7 +376,12 @@ that the clock leaves after uncertainty. Each side gets 0.5 ns over what it
 took, so the two budgets add up to 3.75 ns, and the stage bounds below keep
 0.5 ns of each in the partition's last repair. In version 2 they kept 0.15 ns,
 and the repair sized the stage down until ``ft_in`` was 0.005 ns inside its
-budget in the flat run of release 1.2.
+budget in the flat run of release 1.2. In flat-14 of release 2.0 the least
+feedthrough margin is 0.432 ns (``ft_in`` of ``u_chain2``): the channel wire
+took 0.031 ns of the 0.5 ns, and ``u_chain2``'s clock came 0.028 ns before
+``u_chain1``'s instead of 0.02 ns after, since its pin buffer, already the
+smallest, could not delay it further. The scan ports keep 0.2 ns over the
+worst figure, as in version 2, since they are timed at 40 ns in shift.
 
 A stage that runs from one instance into the next (``ft_out`` to ``ft_in``,
 ``scan_out`` to ``scan_in``) has both its halves inside partitions. The

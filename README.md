@@ -89,7 +89,7 @@ the copy that the release was signed off with.
 | clock gates | kept | 37 in the partition, 40 at the top | the same |
 | coverage | 90% lines and branches | 100% and 100% at both levels | 100% of 491 lines and 224 branches (partition), 1,150 and 520 (top) |
 | mutants | 26 of 30, 14 of 20 | top 26/30 and 16/20 | partition 28/30 and 16/20, top 27/30 and 16/20 |
-| CI | well within 180 minutes | 6 min 46 s | see the release notes |
+| CI | well within 180 minutes | 6 min 46 s | 5 min 50 s for `.ci/run` on a clean clone of 6d37663 |
 
 The figures come from the whole sign-off runs recorded in `runs/signoff.csv`
 and from the flat runs of the same layouts. The record of release 2.0 is
