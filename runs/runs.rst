@@ -734,3 +734,14 @@ the clock tree use ideal clocks.
      - n/a
      - least setup margin rst_n +0.159, ft_in +0.432
      - :doc:`2026-12-24-160mhz`
+   * - release-2.0
+     - smap_chain and smap
+     - c756d66, clean checkout, empty build/
+     - make signoff, SIGNOFF PASS at both levels (30 and 31 checks), then make handoff
+     - +0.022 (flat)
+     - 0
+     - +0.053 (flat)
+     - as chain-final-19 and top-final-17
+     - 0
+     - same DEF and netlists as chain-final-19 and top-final-17; 17 min 9 s
+     - :doc:`release-2.0/README`

@@ -164,6 +164,12 @@ Weaknesses that stay listed (the record and `tests/cases/README.rst`):
 * The top's setup margin is +0.022 ns, on the broadcast's read register to
   the rotator, and flat hold is +0.053 ns at the top's `rxf_out` ports. The
   least hold margin against version 3 is +0.025 ns (`bc_*`).
+* The design review of the 2.0 changes ([doc/design_review.rst](doc/design_review.rst),
+  cases 13 to 16) leaves two flow checks for the next layout: the advance of
+  the early bank clocks is measured from their own leaves (0.27 to 0.48 ns),
+  not from the read registers (about 0.23 ns), and a partition clock step
+  that the smallest pin buffer cannot reach is not an error; the feedthrough
+  keeps 0.432 ns of the 0.5 ns designed.
 * The seed-3 review draw of mutants catches 24 of 30. Three of its survivors
   fail the project's bound checkers (`make bench-checkers`), which the
   sign-off's count does not run because it refuses a bench that reaches
@@ -213,10 +219,10 @@ sign-off, and then the project's own checks (scan shift through every chain
 of both levels, the four-state reset check on RTL and netlist, the bench
 with the bound checkers, flat timing,
 the targets that sign-off does not measure, and the one-database check). It
-took 20 min 16 s from an empty folder in the release run of 1.2.1 and gave
-the figures above, the same DEF hashes as the recorded runs, and for the
-partition and the top's base the DEF hashes of release 1.2 (15 min 36 s for
-1.2, 14 min 56 s for 1.1, 13 min 44 s for 1.0). `make handoff`
+took 17 min 9 s from an empty folder in the release run of 2.0 and gave the
+figures above and the DEF and netlist hashes of the recorded runs
+([runs/release-2.0](runs/release-2.0/README.rst)); the 1.x release runs took
+13 min 44 s to 20 min 16 s. `make handoff`
 then writes the hand-off package into `build/handoff` (see [doc/integration.rst](doc/integration.rst)).
 Single steps are `make chain-final`, `chain-views`, `top-final`,
 `flat-timing`, `check-targets`, `check-database`, `margin-report`,
