@@ -62,6 +62,10 @@ version 3 at all four instances, the feedthrough with +0.432 ns (``ft_in``)
 and +0.576 ns (``ft_out``). Workload power is 26.97 mW a partition and
 125.32 mW in all, 3.4% and 2.8% more energy a symbol than release 1.2.1.
 
+The kit's extra DRC rules (``make drc-extra``) pass on the top of 2.0 with
+no marker, the partitions read as black boxes (85 min 30 s; density is not
+checked there). The partition's own whole runs include the extra rules.
+
 Open
 ~~~~
 

@@ -745,3 +745,14 @@ the clock tree use ideal clocks.
      - 0
      - same DEF and netlists as chain-final-19 and top-final-17; 17 min 9 s
      - :doc:`release-2.0/README`
+   * - drc-extra-2.0
+     - smap
+     - c756d66 (top-final-17)
+     - the kit's extra DRC rules on the top, partitions as black boxes: PASS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 85 min 30 s
+     - :doc:`release-2.0/README`

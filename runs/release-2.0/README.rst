@@ -53,6 +53,8 @@ file                             content, and the command that wrote it
 ``check_database.log``           (``make handoff`` in the clone: 15 checks passed, 28 files)
 ``signoff.txt``                  the result lines of both whole sign-off runs of the clone
 ``own_checks.txt``               the result lines of the project's own checks in the clone
+``drc_extra.txt``                ``make drc-extra`` on the top of the project's build: PASS, no
+                                 marker, 85 min 30 s
 ================================ ==============================================================
 
 The release bars passed at both levels on the project's build (``signoff run

@@ -182,8 +182,11 @@ The partition's whole sign-off runs include the kit's extra DRC rules; only
 `--release` leaves them out, as the release bars do over 10,000 cells. At the
 top they are off in `signoff/smap.toml`, because they take over an hour on
 this die. `make drc-extra` runs the top with them on its own, with the
-partitions read as black boxes; its result on release 2.0 is in the release
-notes. Earlier results are in the records of 1.0 to 1.2.1.
+partitions read as black boxes. On the top of release 2.0 (top-final-17) it
+passed with no marker in 85 min 30 s
+([runs/release-2.0/drc_extra.txt](runs/release-2.0/drc_extra.txt)); the
+run notes that it did not check density. Earlier results are in the
+records of 1.0 to 1.2.1.
 
 ## Layout of the repository
 
