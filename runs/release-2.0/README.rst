@@ -16,19 +16,19 @@ targets assert.
 SHA-256 of what the clone built, against the project's build of the
 recorded runs:
 
-=============================== ==================== ========================================
-file                            hash (first digits)  equal to
-=============================== ==================== ========================================
-top DEF                         ``bb99894e191d0559`` top-final-17
-top netlist                     ``2552b9295c6d1454`` top-final-17
-partition DEF                   ``58d18e1f88f6580c`` chain-final-19
-partition netlist               ``472a0e1616c04acf`` chain-final-19
-partition views (slow, fast,    ``a1be0309c2c6c7a3``, the project's build
-LEF)                            ``c422773826c66baf``,
-                                ``47b96bfe29843163``
-partition GDS, dates cleared    ``48dbd48b99f1e257`` the project's build
-top GDS, dates cleared          ``56d741145d864b26`` the project's build
-=============================== ==================== ========================================
+=============================== ====================== ========================
+file                            hash (first digits)    equal to
+=============================== ====================== ========================
+top DEF                         ``bb99894e191d0559``   top-final-17
+top netlist                     ``2552b9295c6d1454``   top-final-17
+partition DEF                   ``58d18e1f88f6580c``   chain-final-19
+partition netlist               ``472a0e1616c04acf``   chain-final-19
+partition slow view             ``a1be0309c2c6c7a3``   the project's build
+partition fast view             ``c422773826c66baf``   the project's build
+partition LEF                   ``47b96bfe29843163``   the project's build
+partition GDS, dates cleared    ``48dbd48b99f1e257``   the project's build
+top GDS, dates cleared          ``56d741145d864b26``   the project's build
+=============================== ====================== ========================
 
 The GDS merge writes the time of each build into the library and cell
 headers, so a rebuilt GDS never has the hash of an earlier one; with those
