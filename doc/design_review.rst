@@ -8,8 +8,11 @@ added cases 9 to 12, and case 8 was found while the admission window was
 derived for the specification. Release 2.0 changed the clock to 6.25 ns, the
 port budgets to version 3 and the clocking of the stream banks, and a reading
 of those parts of the plan by a reviewer who had no part in them gave cases
-13 to 16. The table gives each case, the fix now in the specification, and
-the test or run that covers it.
+13 to 16. Release 2.1 adds the memory self-test: cases 17 to 20 were found
+before the work was set, and a reading of the self-test's plan and
+specification by a reviewer outside the work, before the RTL, gave cases 21
+to 29. The table gives each case, the fix now in the specification, and the
+test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -191,4 +194,125 @@ the test or run that covers it.
        the bank inputs is +0.145 ns. Measuring the advance against the read
        registers and checking it after the move are left for the next layout.
      - top-final-17, flat-14
-
+   * - 17
+     - A stream bank's ``B_BIST_CLK`` that stays on its leaf while
+       ``B_CLK`` moves 0.27 to 0.48 ns up the tree, or that has a clock gate
+       of its own (0.26 to 0.33 ns), makes a test read that had +0.082 ns
+       end near -0.2 ns. Sign-off would still read +0.309 ns, since the
+       Liberty times ``B_DOUT`` from ``B_CLK`` alone.
+     - high
+     - Each port's BIST clock pin is on the net of its functional clock pin
+       before and after the move, and is never gated on its own. The top's
+       flow moves both pins of a port together and stops when they end on
+       different nets.
+     - the flow's check in ``flow/smap/post_cts.tcl``, seen to fail once;
+       the top's sign-off timing
+   * - 18
+     - The kit allows no access in the cycle before and after a BIST enable
+       changes. An enable dropped with ``BIST_MEN`` right after the last
+       March read, or raised one edge before the first write, passes a
+       check of "static while enabled" and still breaks the rule. A core
+       reset drops the enable inside a 5.3 ns access.
+     - medium
+     - The enable changes only with ``MEN`` and ``BIST_MEN`` low at the edge
+       before and the edge after. The specification says what a reset in
+       mid-access leaves.
+     - the assertion in the bench's SRAM models; bench runs of each reset in
+       mid-test
+   * - 19
+     - Comparing from ``bank_q`` loads the top's worst path of release 2.0
+       (``bank_q`` to the rotator, +0.022 ns) with about 0.04 ns of
+       comparator input and wire.
+     - medium
+     - The test compares from its own capture registers on ``A_DOUT`` and
+       ``B_DOUT``, and ``bank_q`` keeps its loads. The path is reported
+       before and after.
+     - the top's sign-off timing, the flat run
+   * - 20
+     - A partition at 1,150,000 um2 and 1:1.3 (about 939 x 1,224 um) gives a
+       top of about 3,908 x 1,543 um, 6,031,000 um2, over a top outline of
+       6,000,000 um2.
+     - medium
+     - The outline goals are 1,150,000 um2 for the partition and 6,050,000
+       um2 for the top.
+     - sign-off's area check at both levels, ``make check-targets``
+   * - 21
+     - The first plan changed the BIST enable with ports quiet at only two
+       edges, the launching edge and the next. The Liberty has no arc on the
+       enable, so it is not known at which edge the macro takes the change.
+       If it takes it at the edge after the launch, as the kit's signal table
+       suggests, the first M0 write (address 0) falls in the forbidden cycle,
+       word 0 keeps its power-up value, and every good macro fails. Read the
+       other way, the last M5 read falls in it.
+     - high
+     - Four quiet edges around every change, and a 3 ns bound on the path to
+       the enable pins. The test takes one cycle more: 10,246 cycles a
+       chain.
+     - the four-edge assertion in the bench's SRAM models; the bound in the
+       functional mode's constraints, at sign-off
+   * - 22
+     - The BIST clock pins now see every edge, and the Liberty charges each
+       edge by the state of ``BIST_MEN``, ``BIST_WEN`` and ``BIST_REN``. With
+       the read enable left high, as the functional wrappers drive it, the
+       six pins of a partition take 0.29 mW of the 0.43 mW left under its
+       bar, and with the write enable high they break it.
+     - medium
+     - All three reset to 0, the write and read enables are driven only with
+       the memory enable, and they return to 0 after the last operation.
+     - workload power at both levels with the test idle
+   * - 23
+     - Neither the self-test nor scan tests the functional inputs of the
+       macros (1,504 nets) or two ports working in one cycle, since the test
+       drives the BIST pin set and scan sees the macros as black boxes.
+     - medium
+     - The specification states both gaps, and the integration notes give a
+       functional pattern for production. No two-port element was added.
+     - none; listed as a limit in the specification
+   * - 24
+     - Forcing the enable from ``scan_en`` changes it at every boundary
+       between shift and capture, while the functional enables hold shifted
+       values, which breaks the kit's rule at each capture.
+     - low
+     - The macros are disabled from ``test_mode``, which is static for a scan
+       session.
+     - scan shift simulation; the bench's assertion
+   * - 25
+     - The plan did not say that ``BIST_BM`` is tied high; the 2.0 wrappers
+       tie it low, which masks every test write.
+     - low
+     - The plan says so.
+     - the clean self-test run
+   * - 26
+     - The area was estimated at 19,000 um2 a chain, less than its 330 scan
+       registers alone (about 21,000 um2), and no 2.1 outline was given.
+     - low
+     - About 25,700 um2, and an outline of about 934 x 1,216 um, 1,135,500
+       um2, within the goal.
+     - the first synthesis and sign-off's area check
+   * - 27
+     - The checkerboard is one of logical addresses and bits; with the kit's
+       row and column map it may be stripes on the silicon.
+     - low
+     - The plan says so. March C- finds the listed faults with any
+       background.
+     - none
+   * - 28
+     - Six cases could not be decided from the specification: a start in the
+       cycle in which DONE rises, results read during a test, the active
+       copy across a test, what "idle" means at the chain's ports, a start in
+       the cycle after a packet's last sample, and which words a reset in
+       mid-test can disturb. The first draft also decided the start on
+       ``pt_valid`` and ``mat_valid`` of the same cycle, paths with 0.08 to
+       0.25 ns to spare at 6.25 ns.
+     - low
+     - Each is now specified. The start is decided a cycle later on
+       registered state, with both ports held low in between, so the block
+       takes 10,252 cycles.
+     - bench runs of the self-test cases
+   * - 29
+     - The self-test group goes into version 3 of the budgets, so releases 2.0
+       and 2.1 read different files of one name.
+     - low
+     - Kept in version 3, as its own group; every other line is unchanged,
+       and the plan says so.
+     - ``make margin-report``

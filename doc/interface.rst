@@ -98,7 +98,7 @@ taken as word accesses.
 ======= ============ ==== ============ =================================================
 address name         type reset        fields
 ======= ============ ==== ============ =================================================
-0x000   ID           RO   0x534D0002   identification
+0x000   ID           RO   0x534D0003   identification
 0x004   CTRL         RW   0x00000000   0: greenfield (0 mixed mode), 1: 40 MHz,
                                        2: short guard interval, 5:4: streams minus one,
                                        11:8: CHAIN_OFF, bit 8 + n disables chain n
@@ -115,12 +115,15 @@ address name         type reset        fields
 0x024   NOMAT_CNT    RO   0            15:0: HT fields mapped with no valid matrix
 0x028   PKT_CNT      RO   0            15:0: packets completed
 0x02C   CNT_CLEAR    WO   0            bit n clears counter n (0 DROP .. 4 PKT); reads 0
+0x030   BIST_CTRL    WO   0            0: START, 1 starts the memory self-test; reads 0
+0x034   BIST_STATUS  RO   0x00000000   0: BUSY, 1: DONE, 2: PASS, 3: REFUSED
+0x038   BIST_FAIL    RO   0x00000000   19:0: one bit a macro, 1 where the test failed
 ======= ============ ==== ============ =================================================
 
 Unused bits read 0 and ignore writes. A read of an unmapped address returns 0
 with ``apb_pslverr`` high. A write to a read-only or unmapped address changes
 nothing and ends with ``apb_pslverr`` high. A write to CNT_CLEAR ends without
-error. The counters saturate at 0xFFFF. A clear and an increment of one counter
+error, and so does a write to BIST_CTRL. The counters saturate at 0xFFFF. A clear and an increment of one counter
 in the same cycle leave it at 0.
 
 CTRL, HT_CSD and LEG_CSD are copied into the packet's parameters when its start
@@ -128,8 +131,9 @@ word is taken, and are not read again during the packet, so software may set up
 the next packet while one is on air. MAT_SIZE is copied when the first word of
 a matrix set is taken.
 
-ID counts metal revisions in its low byte: it read 0x534D0001 up to release
-1.2, and reads 0x534D0002 from release 1.2.1 on, which added CHAIN_OFF.
+ID counts revisions in its low byte: it read 0x534D0001 up to release 1.2,
+0x534D0002 in releases 1.2.1 to 2.0, which added CHAIN_OFF, and reads
+0x534D0003 from release 2.1 on, which added the memory self-test.
 CHAIN_OFF (CTRL bits 11:8) reads back as written. While a packet runs with
 bit 8 + n of its copied CTRL set, chain n sends nothing: ``smpN_valid`` stays
 low for the whole packet, preambles included, and ``smpN_data`` stays 0. Every
@@ -309,6 +313,90 @@ Receive feedthrough
 ``rxf_out`` is ``rxf_in`` delayed by six cycles: one register at the west
 edge, one in each chain, one at the east edge. It is not reset.
 
+Memory self-test
+~~~~~~~~~~~~~~~~
+
+The self-test writes and reads every word of the 20 SRAM macros through every
+port, at the core clock, and reports pass or fail for each macro. It runs the
+March C- algorithm twice on each port, first with a solid background and then
+with a checkerboard, so that it finds stuck-at, transition, address-decoder
+and coupling faults between neighbouring words. The test overwrites every
+macro, so software runs it with no packet on air and loads a matrix set
+afterwards.
+
+A write of 1 to BIST_CTRL bit 0 is a start request. Let ``c`` be the core
+cycle in which the write is performed. ``pt_ready`` and ``mat_ready`` are low
+in cycle ``c + 1`` whatever follows, so that no word is taken in that cycle,
+and the request is decided in cycle ``c + 1`` from the state that cycle ``c``
+left. The test starts if, in cycle ``c + 1``:
+
+* no packet is open (STATUS bit 0 is 0), which also covers a start word taken
+  in cycle ``c`` and the cycle after a packet's last sample;
+* no matrix set is partly received and no swap is pending (STATUS bit 2 is
+  0), which covers a matrix word taken in cycle ``c``.
+
+Otherwise the start is refused: REFUSED is set from cycle ``c + 2``, the
+ports rise again in cycle ``c + 2`` where they otherwise would, and nothing
+else changes. A write of 1 while the test runs is ignored and changes
+nothing, REFUSED included. A write of 0 changes nothing.
+
+An accepted start clears DONE, PASS, REFUSED and BIST_FAIL and sets BUSY
+from cycle ``c + 2``. From that cycle the matrix is invalid (STATUS bit 1
+reads 0); the active copy (STATUS bit 3) is unchanged. ``pt_ready`` and
+``mat_ready`` stay low, so that no word is taken on either port during the
+test. Words offered meanwhile wait at the ports and are taken after the test
+as with no packet open: a start word opens a packet, other point words are
+dropped and counted in DROP_CNT, and a matrix word starts a set.
+
+In cycle ``c + 10,252`` BUSY falls and DONE rises, with PASS and BIST_FAIL
+showing the result, and ``pt_ready`` and ``mat_ready`` rise in the cycle
+after. The ports are therefore low for exactly 10,252 cycles, ``c + 1`` to
+``c + 10,252`` (64.1 us at 160 MHz). While BUSY is 1, PASS and BIST_FAIL
+read 0. The results and REFUSED hold until the next accepted start or
+``rst_n``. PASS is 1 when DONE is 1 and every BIST_FAIL bit is 0. A start
+performed in the cycle in which DONE rises is a new request like any other;
+if it is accepted the ports stay low without a break.
+
+============ =================================================================
+BIST_FAIL    macro
+============ =================================================================
+3:0          stream bank of stream 0 to 3 (top)
+4 + 4c       matrix copy 0 of chain c
+5 + 4c       matrix copy 1 of chain c
+6 + 4c       working bank 0 of chain c
+7 + 4c       working bank 1 of chain c
+============ =================================================================
+
+A macro's bit is set when any read through its BIST pin set, on either
+port, returned a word other than the one written. The failing address is not
+recorded: the macros have no spare rows to repair, so a production screen
+needs only pass or fail, and a macro's bit names the part to look at in
+failure analysis.
+
+The test reaches the memory array through the macros' BIST pin set, so two
+parts are left to other tests. The functional inputs of each port (address,
+data and enables) and the nets that drive them are ignored while the test
+runs and are black-box pins to scan. Two ports working in the same cycle, as
+the transform and the readout use a bank, are never tested together. A
+production flow therefore also runs a functional pattern, for example one
+short packet with its samples compared (see :doc:`integration`).
+
+Every other register, CTRL and CHAIN_OFF included, is written and read as
+usual during the test. A write to CTRL, HT_CSD, LEG_CSD or MAT_SIZE takes
+effect as it would with no packet open, and the counters count as usual. The
+test runs on every chain, whatever CHAIN_OFF holds, and ``smpN_valid`` stays
+low.
+
+After a test that ran to DONE, every word of every macro holds the
+checkerboard background: bit ``i`` of the word at address ``a`` is
+``(i + a) mod 2``.
+The matrix stays invalid until a complete set has swapped in. A field that
+should be mapped before then is sent as zeros and counted in NOMAT_CNT, as
+after ``rst_n``.
+
+While ``test_mode`` is high every macro is disabled on both pin sets, so
+neither scan shift nor scan capture reads or writes them.
+
 Resets
 ~~~~~~
 
@@ -326,11 +414,20 @@ a write that the core performed just before the reset is undone by it.
 Because every register access is idempotent, the slave may perform an access
 that meets a core reset twice, with the same outcome.
 
+A core reset during the self-test stops it at once. The self-test status
+reads 0 afterwards, and every word of every macro holds undefined data: the
+reset can drop the BIST enable inside the macro's access time, which may
+disturb the word being accessed and the word at the functional address. The
+matrix is invalid after any core reset, and the working and
+stream banks are written before they are read, so this has no effect on the
+next packet.
+
 ``presetn`` alone clears the APB side of the handshake and nothing in the core.
 An access in flight is either performed whole or not at all: the address and
 write data registers of the crossing are not reset and change only while no
 request is pending. After ``presetn`` rises, the slave answers new accesses once
-the core side has finished the old handshake.
+the core side has finished the old handshake. A self-test that is running
+goes on, and a read of BIST_STATUS after ``presetn`` shows its state.
 
 Partition ``smap_chain``
 ------------------------
@@ -374,6 +471,10 @@ port             dir width meaning
 ``smp_data``     out 24    sample, Q in 23:12, I in 11:0
 ``ft_in``        in  104   receive feedthrough, west edge
 ``ft_out``       out 104   receive feedthrough, east edge
+``bist_start``   in  1     start the chain's memory self-test
+``bist_done``    out 1     the chain's self-test has ended
+``bist_fail``    out 4     failed macros: 0 matrix copy 0, 1 matrix copy 1,
+                           2 working bank 0, 3 working bank 1
 ================ === ===== ======================================================
 
 Behaviour at the chain's ports:
@@ -397,8 +498,19 @@ Behaviour at the chain's ports:
   where shift is ``cfg_lcs * size / 64`` if ``bc_rd_legacy`` is set and 0
   otherwise.
 * ``ft_out`` is ``ft_in`` one cycle later.
+* ``bist_start`` high in cycle ``t`` clears ``bist_done`` and ``bist_fail``
+  from cycle ``t + 1`` and runs the self-test of the chain's four macros.
+  ``bist_fail`` may rise during the test and is final when ``bist_done``
+  rises, in cycle ``t + 10,246``; both hold until the next ``bist_start`` or
+  ``rst_n``. A ``bist_start`` from ``t + 1`` to ``t + 10,245`` is ignored.
+  The chain must be idle from cycle ``t - 1`` until ``bist_done`` rises: no
+  ``mw_valid``, no ``bc_valid``, no command, and no readout or transform
+  still running. The top sends ``bist_start`` only then.
 
 The top sends every command and point through two register stages (its own
 command register and the branch register above each chain), so the chain sees
 it two cycles after the top's sequencer issues it. A readout command that the
 sequencer issues at ``T(s) - 18`` puts the slot's first sample out at ``T(s)``.
+In the same way the self-test's start reaches the chains two cycles after the
+top's own test starts, and their ``bist_done`` and ``bist_fail`` reach the
+status register through two register stages.

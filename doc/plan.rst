@@ -100,9 +100,10 @@ matrix copies (chain)      RM_IHPSG13_1P_256x48_c2_bm_bist  8     596.48 x 118.7
 working banks (chain)      RM_IHPSG13_2P_256x32_c2_bm_bist  8     702.83 x 136.97
 ========================== ================================ ===== ==================
 
-Each macro is behind a wrapper (``smap_sram_2p``, ``smap_sram_1p``). BIST
-inputs are tied off, ``A_DLY`` and ``B_DLY`` and the bit masks are tied high,
-and every write is a whole word. The macro's clock-to-output is about 5.3 ns
+Each macro is behind a wrapper (``smap_sram_2p``, ``smap_sram_1p``), which
+also holds the macro's self-test stage (see "Memory self-test").
+``A_DLY`` and ``B_DLY`` and the bit masks are tied high, and every write is a
+whole word. The macro's clock-to-output is about 5.3 ns
 at the slow corner, so every macro output goes straight into a register with no
 logic in that cycle. The inputs need about 0.85 ns (address) and 1.0 ns (data)
 of hold at the slow corner, which the flow meets with delay cells.
@@ -276,6 +277,148 @@ The APB crossing is a four-phase handshake. The request and acknowledge
 registers are reset by their own domain's reset; the address, write data and
 read data registers are not reset and change only while the handshake is idle.
 
+Memory self-test
+~~~~~~~~~~~~~~~~
+
+From release 2.1 an at-speed self-test on ``clk`` tests all 20 macros
+through every port, in mode ``func``. It is started and read over APB (see
+:doc:`interface`, "Memory self-test"). Each level has one sequencer
+(``smap_bist``): the top's serves its four stream banks, each chain's serves
+its two matrix copies and two working banks. A chain's test is started by
+``bist_start`` from the top and answers on ``bist_done`` and ``bist_fail``.
+
+We drive the macros' own BIST pin set rather than put a multiplexer ahead of
+the functional pins. A multiplexer would add a cell of about 0.1 to 0.15 ns,
+and its wire, to every functional input of all 20 macros, and at the top those
+inputs kept only 0.307 ns of setup at 6.25 ns in release 2.0. The BIST pins
+are a second input port of the macro with setup and hold arcs of their own to
+``A_BIST_CLK`` and ``B_BIST_CLK``, so the test's paths are timed apart from the
+functional ones, and the functional paths do not change. Two points follow
+from the Liberty:
+
+* It times ``A_DOUT`` and ``B_DOUT`` from ``A_CLK`` and ``B_CLK`` alone. Each
+  port's BIST clock pin is therefore wired to the same net as its functional
+  clock pin and is never gated on its own, so that a test read is timed by
+  the same arc as a functional one. This also holds after the top's stream
+  banks have their clock pins moved up the tree: the flow moves the pins of
+  one port together and stops when the two clock pins of a port are on
+  different nets.
+* ``A_BIST_EN`` and ``B_BIST_EN`` have no timing arc, and the kit's macro
+  documentation allows no read, write or write-through in the cycle before
+  and the cycle after they change. Since no arc says at which edge the macro
+  takes the change, the enable is a register whose change is surrounded by
+  four quiet edges: ``MEN`` and ``BIST_MEN`` are low at the edge before the
+  one that launches it, at that edge, and at the two edges after. This covers
+  the macro taking the change at either edge next to it. A ``set_max_delay``
+  of 3 ns from the enable registers to the enable pins makes the change land
+  in the first half of its cycle (see the mode constraints). The functional
+  side is idle whenever a test starts (the top refuses the start otherwise)
+  and stays idle, because neither port takes a word during the test. A bench
+  assertion in the macro models checks the four edges of every change, except
+  at the assertion of ``rst_n``, which clears the enable at once. A reset
+  inside a 5.3 ns access leaves the macro's content undefined; the
+  specification says so.
+
+While ``test_mode`` is high the wrapper holds ``BIST_EN`` high and
+``BIST_MEN`` low, so that neither pin set accesses the macro in scan shift or
+capture (with the enable high the functional pins are ignored). ``test_mode``
+is static for a whole scan session, so the enable does not change at the
+boundaries between shift and capture. ``BIST_BM`` is tied high, like the
+functional bit masks.
+
+Sequencer and stages. The algorithm is March C-, with ``D`` the background
+and ``~D`` its complement, on 256 addresses:
+
+============ ============= ===================================
+element      address order operations at each address
+============ ============= ===================================
+M0           up            write D
+M1           up            read D, write ~D
+M2           up            read ~D, write D
+M3           down          read D, write ~D
+M4           down          read ~D, write D
+M5           up            read D
+============ ============= ===================================
+
+One operation takes one cycle, so a pass is 10 x 256 = 2,560 cycles. A port
+is tested with a solid background (D all zeros) and then with a checkerboard
+(bit ``i`` of the word at address ``a`` is ``(i + a) mod 2``). The
+checkerboard is one of logical bits and addresses. The kit does not publish a
+consistent map of addresses to rows and columns, so on the silicon it may
+come out as stripes; March C- finds the listed fault classes between words
+with any background, and the alternating bits add the pairs within a word. The sequencer
+runs four phases: port A solid, port A checkerboard, port B solid, port B
+checkerboard. The matrix copies, which have one port, take part in the first
+two phases only, and their enable stays high until the end of the test.
+
+=============================== ======================= ==========
+item                            phases                  cycles
+=============================== ======================= ==========
+single-port matrix copy         2 x 2,560               5,120
+two-port bank, both ports       4 x 2,560               10,240
+chain, from ``bist_start``      enable, 10,240, flush   10,246
+whole block, from the APB start see :doc:`interface`    10,252
+=============================== ======================= ==========
+
+The sequencer issues one operation a cycle (address, read or write, data or
+expected data of the even and odd bits, port) to every macro of its level.
+Each wrapper registers it beside the macro and drives the BIST pins from that
+register. The written data and the expected data need only two signals, one
+for the even and one for the odd bits. The read data are captured by the
+test's own registers on ``A_DOUT`` and ``B_DOUT`` at the macro's pins, with no
+logic in that cycle, since the clock-to-output is 5.26 to 5.57 ns at the slow
+corner. In the next cycle each captured word is compared with the expected
+data and any difference sets the macro's sticky fail flag. The functional read
+registers (``bank_q`` at the top) are left as they were: a comparator on them
+would add about 0.04 ns to ``bank_q`` to the rotator, the top's worst path of
+release 2.0 at +0.022 ns. The capture registers add one register input to each
+``DOUT`` net instead, which the read paths' sign-off timing includes.
+
+The sequencer's registers and each wrapper's stage sit behind
+``smap_clock_gate`` cells that open only while a test runs, and the capture
+registers behind a gate that opens only in the cycle after a test read. With
+the test idle, no test register is clocked, and the comparators see inputs
+that do not change, so they do not switch with functional reads. The top's
+registers that take the chains' results are gated the same way. Every test
+register is a scan register.
+
+The BIST clock pins now see every clock edge, and the Liberty charges each
+edge by the state of ``BIST_MEN``, ``BIST_WEN`` and ``BIST_REN``: about 0.30 pJ
+with only the read enable high, 0.50 pJ with only the write enable and 1.1 to
+1.5 pJ with both, and nothing with all three low. At 160 MHz a partition's six
+pins with the read enable high would take 0.29 mW of the 0.43 mW that release
+2.0 left under the partition's bar, and with the write enable high they would
+break it. The stage therefore resets all three to 0, drives ``BIST_WEN`` and
+``BIST_REN`` only together with ``BIST_MEN``, and returns them to 0 after the
+last operation, so that the idle pins cost nothing.
+
+Timeline of a chain, with ``bist_start`` high in cycle ``t`` and ``E(n)``
+the edge that ends cycle ``n``: the enables are launched at ``E(t + 1)``,
+with ``E(t)`` to ``E(t + 3)`` quiet; the first operation is sampled at
+``E(t + 4)`` and the last of 10,240 at ``E(t + 10,243)``; the enables fall
+after ``E(t + 10,245)``, with ``E(t + 10,244)`` to ``E(t + 10,247)`` quiet;
+the last read is captured at ``E(t + 10,244)`` and compared at
+``E(t + 10,245)``, and ``bist_done`` rises in cycle ``t + 10,246``. At the top
+the APB start performed in cycle ``c`` is decided in ``c + 1`` on registered
+state, so that no input port path reaches the decision. The top's sequencer
+starts in cycle ``c + 2``, the chains two cycles later through the command and
+branch registers, and the chains' results return through a register above
+each partition's north pins into the status register in ``c + 10,252``.
+
+Area, estimated from the register count: each two-port wrapper adds about
+86 registers (64 capture, 13 operation, 2 enables, 6 compare pipeline, 1
+flag) and each single-port one about 70, so a chain gains about 330
+registers. At 63.5 um2 a scan register, with about 160 XOR cells, the OR
+trees, the gates and the sequencer's logic, that is about 25,700 um2. At 53%
+the partition's core grows to about 924 x 1,201 um and its outline to about
+934 x 1,216 um, 1,135,500 um2, within the goal of 1,150,000 um2. The top
+follows at about 3,874 x 1,536 um, 5,950,000 um2, within 6,050,000 um2. The
+first synthesis replaces these figures (see "Floorplan").
+
+In the layout the sequencer is placed at the centre of the macros that it
+serves, and each wrapper's stage and capture registers at its macro's pin
+edge, found by query in the placement scripts (see "Floorplan").
+
 Floorplan
 ---------
 
@@ -362,6 +505,25 @@ group        direction worst in flat   budget worst at
 ``scan_out`` output    1.176 ns        1.4    ``u_chain1/scan_out[1]`` (func)
 ``scan_out`` output    10.714 ns       10.95  ``u_chain3/scan_out[1]`` (shift)
 ============ ========= =============== ====== ====================================
+
+From release 2.1 version 3 also holds the self-test group, derived from the
+floorplan as version 1 was, since no flat run had it yet. Every other line of
+version 3 is unchanged, so a 2.0 layout meets the 2.1 file on every group it
+has. The group is not revised after the first flat run of 2.1:
+
+============== ========= ====== ===============================================
+group          direction budget reason
+============== ========= ====== ===============================================
+``bist_start`` input     1.5 ns from a branch register directly above the north
+                                pins, as version 1's commands
+``bist_done``, output    1.5 ns to a register directly above the north pins:
+``bist_fail``                   about 0.3 ns of wire and 0.15 ns of setup, with
+                                1 ns kept
+============== ========= ====== ===============================================
+
+The partition's side of each path then has 4.5 ns. ``bist_start`` goes to
+the sequencer's start register, and ``bist_fail`` comes from the wrappers'
+fail flags, the farthest about 1,400 um from the north pins.
 
 The command, matrix, configuration and reset groups arrive in under 0.85 ns,
 since the branch registers sit over the partitions' north pins, so version 3
