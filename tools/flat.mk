@@ -11,3 +11,10 @@ env $(2) timeout $(FLAT_TIMEOUT) taskset -c $(FLAT_CPUS) laypnr -threads $(FLAT_
     || { status=$$?; [ $$status = 124 ] && echo "timer: time-out after $(FLAT_TIMEOUT) s, see $(1)" \
     || { echo "timer: exit $$status, see $(1)"; tail -5 $(1); }; exit 1; }
 endef
+
+# Fail where a SPEF node names a pin that the netlists lack: the timer then
+# cuts that net's RC tree, and the loads behind the node lose their wire.
+# $(1) log
+define flat_cut_trees
+{ ! grep -m 5 -E '\[WARNING STA-(1647|1654)\]' $(1) || { echo "FAIL  $(1): SPEF nodes missing from the netlists"; exit 1; }; }
+endef
