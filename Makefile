@@ -106,11 +106,13 @@ CHAIN_GDS = $(CHAIN_FINAL)/smap_chain.gds
 
 chain-final: $(CHAIN_GDS)
 
-$(CHAIN_GDS): $(CHAIN_ROUTED)
+$(CHAIN_GDS): $(CHAIN_ROUTED) flow/timing_netlist.tcl
 	$(call layout,$(CHAIN_CONFIG),$(CHAIN_ORFS),do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc \
 	    do-6_final.sdc do-6_report do-gds $(CHAIN_LAYOUT_VARS))
 	mkdir -p $(CHAIN_FINAL)
 	for kind in def v sdc spef; do cp $(CHAIN_RESULTS)/6_final.$$kind $(CHAIN_FINAL)/smap_chain.$$kind; done
+	$(call layout_script,$(CHAIN_CONFIG),$(CHAIN_ORFS),flow/timing_netlist.tcl,6_timing_netlist,$(CHAIN_LAYOUT_VARS) \
+	    TIMING_NETLIST=$(abspath $(CHAIN_FINAL))/smap_chain_timing.v) > /dev/null
 	$(call layout_script,$(CHAIN_CONFIG),$(CHAIN_ORFS),flow/clock_report.tcl,6_clock_tree,$(CHAIN_LAYOUT_VARS) \
 	    CLOCK_SOURCE=6_final.odb CLOCK_SDC=$(CHAIN_SDC) CLOCK_SPEF=$(abspath $(CHAIN_RESULTS))/6_final.spef \
 	    CLOCK_REPORT=6_clock_tree.rpt) > /dev/null

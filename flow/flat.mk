@@ -14,6 +14,7 @@ define flat_session
 mkdir -p $(1)/$(2)/$(3) && source $(1)/$(3).env && start=$$(date +%s) && \
     $(call flat_timer,$(1)/$(2)/$(3)/session.log,FLAT_TOP=smap FLAT_ROOT=$(CURDIR) FLAT_SDC=$(or $(4),constraints)/smap.$(2).sdc \
     FLAT_DATA=$(abspath $(1))/$(2)/$(3)/data.tsv FLAT_PATHS=$(abspath $(1))/$(2)/$(3)/paths.rpt) && \
+    $(call flat_cut_trees,$(1)/$(2)/$(3)/session.log) && \
     echo "$(2) $(3): $$(( $$(date +%s) - start )) s"
 endef
 

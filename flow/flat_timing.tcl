@@ -3,12 +3,6 @@
 set out [open $::env(FLAT_DATA) w]
 proc record {args} { puts $::out [join $args \t] }
 
-# Each partition netlist lacks the antenna diodes that its DEF and SPEF hold,
-# so the nodes on their pins are dropped. The annotated fraction below still
-# catches a SPEF that belongs to another netlist or instance.
-suppress_message STA 1647
-suppress_message STA 1654
-
 # libraries and netlists
 foreach lib $::env(FLAT_LIBS) { read_liberty $lib }
 foreach netlist $::env(FLAT_NETLISTS) { read_verilog $netlist }

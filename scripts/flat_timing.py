@@ -88,11 +88,12 @@ def command_inputs(args):
     build = Path(args.build)
     out = Path(args.out)
     (out / "spef").mkdir(parents=True, exist_ok=True)
+    # the routed netlists with their antenna diodes, which the SPEF files hold
     top_netlist = Path(args.top_netlist) if args.top_netlist else newest(
-        [build / args.top / "final" / f"{args.top}.v"], f"netlist of {args.top}")
+        [build / args.top / "final" / f"{args.top}_timing.v"], f"timing netlist of {args.top}")
     part_netlist = Path(args.partition_netlist) if args.partition_netlist else newest(
-        [build / args.partition / "final" / f"{args.partition}.v",
-         build / "flow" / args.partition / "final" / f"{args.partition}.v"], f"netlist of {args.partition}")
+        [build / args.partition / "final" / f"{args.partition}_timing.v",
+         build / "flow" / args.partition / "final" / f"{args.partition}_timing.v"], f"timing netlist of {args.partition}")
     for path in (top_netlist, part_netlist):
         if not path.is_file():
             raise Failure(f"missing input: {path}")

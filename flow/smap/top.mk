@@ -82,11 +82,13 @@ $(TOP_ROUTED): $(TOP_CTS) $(TOP_LAYOUT_TOOLS)
 TOP_FINAL = $(TOP)/final/smap.gds
 top-final: $(TOP_FINAL)
 
-$(TOP_FINAL): $(TOP_ROUTED) $(CHAIN_GDS)
+$(TOP_FINAL): $(TOP_ROUTED) $(CHAIN_GDS) flow/timing_netlist.tcl
 	$(call layout,$(TOP_CONFIG),$(TOP_ORFS),do-finish do-gds $(TOP_LAYOUT_VARS))
 	mkdir -p $(dir $@)
 	cp $(TOP_RESULTS)/6_final.def $(TOP)/final/smap.def
 	cp $(TOP_RESULTS)/6_final.v $(TOP)/final/smap.v
+	$(call layout_script,$(TOP_CONFIG),$(TOP_ORFS),flow/timing_netlist.tcl,6_timing_netlist,$(TOP_LAYOUT_VARS) \
+	    TIMING_NETLIST=$(abspath $(TOP))/final/smap_timing.v) > /dev/null
 	cp $(TOP_RESULTS)/6_final.gds $@
 
 # Early sign-off of the synthesized top: constraints against the limits in
