@@ -121,13 +121,38 @@ foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
 }
 
 # partition pins and the registers behind them
+# The timer gives a hierarchical pin the times of one pin of its net, at
+# times the top's driver or an antenna diode, so we take them at the
+# partition's port cells: the loads inside for an input, the driver for an
+# output. Only the short port wire inside then falls outside the view's pin,
+# where the far loads of an output would take the whole top wire inside.
+proc port_pins {pin} {
+    set name [get_full_name $pin]
+    set net [get_nets -quiet $name]
+    if {$net eq ""} { error "no net inside the partition at $name" }
+    set direction [get_property $pin direction]
+    set found {}
+    foreach leaf [get_pins -of_objects $net] {
+        if {[get_property $leaf is_hierarchical] || [get_property $leaf direction] ne $direction} continue
+        # antenna diodes, the cells without an output, left out
+        set outputs [get_pins -of_objects [get_property $leaf instance] -filter "direction == output"]
+        if {[llength $outputs]} { lappend found $leaf }
+    }
+    return $found
+}
+
 record period [get_property [get_clocks clk] period]
 foreach instance $instances {
     foreach pin [get_pins $instance/*] {
         set name [get_full_name $pin]
-        set times [lmap property {arrival_max arrival_min required_max required_min} {
-            set value [get_property $pin $property]
-            expr {$value eq "" || abs($value) > 1e6 ? "-" : $value}
+        set leaves [port_pins $pin]
+        set times [lmap {property pick} {arrival_max max arrival_min min required_max min required_min max} {
+            set values {}
+            foreach leaf $leaves {
+                set value [get_property $leaf $property]
+                if {$value ne "" && abs($value) < 1e6} { lappend values $value }
+            }
+            expr {[llength $values] ? [tcl::mathfunc::$pick {*}$values] : "-"}
         }]
         record pin $instance [lindex [split $name /] end] [get_property $pin direction] {*}$times
     }
