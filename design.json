@@ -5,6 +5,7 @@
   "rtl/smap_sine_rom.sv",
   "rtl/smap_sram_2p.sv",
   "rtl/smap_sram_1p.sv",
+  "rtl/smap_bist.sv",
   "rtl/smap_matrix_store.sv",
   "rtl/smap_mapper.sv",
   "rtl/smap_butterfly.sv",
@@ -53,6 +54,7 @@
  "bench": {
   "top": "smap_tb",
   "files": [
+   "rtl/smap_bist.sv",
    "tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.v",
    "tb/models/RM_IHPSG13_1P_256x48_c2_bm_bist.v",
    "tb/smap_tb.sv"

@@ -5,6 +5,7 @@
   "rtl/smap_sine_rom.sv",
   "rtl/smap_sram_2p.sv",
   "rtl/smap_sram_1p.sv",
+  "rtl/smap_bist.sv",
   "rtl/smap_matrix_store.sv",
   "rtl/smap_mapper.sv",
   "rtl/smap_butterfly.sv",

@@ -98,6 +98,29 @@ module smap (
   logic        matrix_valid;
   logic        swap_pending;
   logic        active_copy;
+  logic        set_open;
+
+  // memory self-test
+  logic        bist_hold;
+  logic        bist_accept;
+  logic        bist_start;
+  logic        bist_command;
+  logic        bist_busy;
+  logic        bist_top_done;
+  logic [3:0]  bist_top_fail;
+  logic        bist_clear;
+  logic        bist_enable;
+  logic        bist_op_a;
+  logic        bist_op_b;
+  logic        bist_write;
+  logic [7:0]  bist_address;
+  logic        bist_even;
+  logic        bist_odd;
+  logic        ch_bist_start [4];
+  logic        ch_bist_done [4];
+  logic [3:0]  ch_bist_fail [4];
+  logic [3:0]  br_bist_done;
+  logic [15:0] br_bist_fail;
 
   // stream banks
   logic [3:0]  bank_write;
@@ -258,11 +281,21 @@ module smap (
     .st_matrix_valid (matrix_valid),
     .st_swap_pending (swap_pending),
     .st_active_copy  (active_copy),
+    .st_set_open     (set_open),
     .inc_drop        (inc_drop),
     .inc_under       (inc_under),
     .inc_short       (inc_short),
     .inc_nomat       (inc_nomat),
-    .inc_pkt         (inc_pkt)
+    .inc_pkt         (inc_pkt),
+    .bist_hold       (bist_hold),
+    .bist_accept     (bist_accept),
+    .bist_start      (bist_start),
+    .bist_command    (bist_command),
+    .bist_busy       (bist_busy),
+    .bist_top_done   (bist_top_done),
+    .bist_top_fail   (bist_top_fail),
+    .bist_chain_done (br_bist_done),
+    .bist_chain_fail (br_bist_fail)
   );
 
   // point port and stream banks
@@ -288,71 +321,140 @@ module smap (
     .bank_wdata    (bank_wdata),
     .progress0     (progress0),
     .progress1     (progress1),
-    .inc_drop      (inc_drop)
+    .inc_drop      (inc_drop),
+    .bist_hold     (bist_hold)
   );
 
   smap_sram_2p u_bank0 (
-    .clk     (clk),
-    .a_en    (bank_write[0]),
-    .a_write (1'b1),
-    .a_addr  (bank_write_addr),
-    .a_wdata (bank_wdata),
+    .clk          (clk),
+    .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
+    .a_en         (bank_write[0]),
+    .a_write      (1'b1),
+    .a_addr       (bank_write_addr),
+    .a_wdata      (bank_wdata),
     /* verilator lint_off PINCONNECTEMPTY */
-    .a_rdata (),
+    .a_rdata      (),
     /* verilator lint_on PINCONNECTEMPTY */
-    .b_en    (bank_read[0]),
-    .b_write (1'b0),
-    .b_addr  (bank_read_addr),
-    .b_wdata (32'd0),
-    .b_rdata (bank_rdata[0])
+    .b_en         (bank_read[0]),
+    .b_write      (1'b0),
+    .b_addr       (bank_read_addr),
+    .b_wdata      (32'd0),
+    .b_rdata      (bank_rdata[0]),
+    .bist_clear   (bist_clear),
+    .bist_enable  (bist_enable),
+    .bist_op_a    (bist_op_a),
+    .bist_op_b    (bist_op_b),
+    .bist_write   (bist_write),
+    .bist_address (bist_address),
+    .bist_even    (bist_even),
+    .bist_odd     (bist_odd),
+    .bist_fail    (bist_top_fail[0])
   );
 
   smap_sram_2p u_bank1 (
-    .clk     (clk),
-    .a_en    (bank_write[1]),
-    .a_write (1'b1),
-    .a_addr  (bank_write_addr),
-    .a_wdata (bank_wdata),
+    .clk          (clk),
+    .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
+    .a_en         (bank_write[1]),
+    .a_write      (1'b1),
+    .a_addr       (bank_write_addr),
+    .a_wdata      (bank_wdata),
     /* verilator lint_off PINCONNECTEMPTY */
-    .a_rdata (),
+    .a_rdata      (),
     /* verilator lint_on PINCONNECTEMPTY */
-    .b_en    (bank_read[1]),
-    .b_write (1'b0),
-    .b_addr  (bank_read_addr),
-    .b_wdata (32'd0),
-    .b_rdata (bank_rdata[1])
+    .b_en         (bank_read[1]),
+    .b_write      (1'b0),
+    .b_addr       (bank_read_addr),
+    .b_wdata      (32'd0),
+    .b_rdata      (bank_rdata[1]),
+    .bist_clear   (bist_clear),
+    .bist_enable  (bist_enable),
+    .bist_op_a    (bist_op_a),
+    .bist_op_b    (bist_op_b),
+    .bist_write   (bist_write),
+    .bist_address (bist_address),
+    .bist_even    (bist_even),
+    .bist_odd     (bist_odd),
+    .bist_fail    (bist_top_fail[1])
   );
 
   smap_sram_2p u_bank2 (
-    .clk     (clk),
-    .a_en    (bank_write[2]),
-    .a_write (1'b1),
-    .a_addr  (bank_write_addr),
-    .a_wdata (bank_wdata),
+    .clk          (clk),
+    .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
+    .a_en         (bank_write[2]),
+    .a_write      (1'b1),
+    .a_addr       (bank_write_addr),
+    .a_wdata      (bank_wdata),
     /* verilator lint_off PINCONNECTEMPTY */
-    .a_rdata (),
+    .a_rdata      (),
     /* verilator lint_on PINCONNECTEMPTY */
-    .b_en    (bank_read[2]),
-    .b_write (1'b0),
-    .b_addr  (bank_read_addr),
-    .b_wdata (32'd0),
-    .b_rdata (bank_rdata[2])
+    .b_en         (bank_read[2]),
+    .b_write      (1'b0),
+    .b_addr       (bank_read_addr),
+    .b_wdata      (32'd0),
+    .b_rdata      (bank_rdata[2]),
+    .bist_clear   (bist_clear),
+    .bist_enable  (bist_enable),
+    .bist_op_a    (bist_op_a),
+    .bist_op_b    (bist_op_b),
+    .bist_write   (bist_write),
+    .bist_address (bist_address),
+    .bist_even    (bist_even),
+    .bist_odd     (bist_odd),
+    .bist_fail    (bist_top_fail[2])
   );
 
   smap_sram_2p u_bank3 (
-    .clk     (clk),
-    .a_en    (bank_write[3]),
-    .a_write (1'b1),
-    .a_addr  (bank_write_addr),
-    .a_wdata (bank_wdata),
+    .clk          (clk),
+    .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
+    .a_en         (bank_write[3]),
+    .a_write      (1'b1),
+    .a_addr       (bank_write_addr),
+    .a_wdata      (bank_wdata),
     /* verilator lint_off PINCONNECTEMPTY */
-    .a_rdata (),
+    .a_rdata      (),
     /* verilator lint_on PINCONNECTEMPTY */
-    .b_en    (bank_read[3]),
-    .b_write (1'b0),
-    .b_addr  (bank_read_addr),
-    .b_wdata (32'd0),
-    .b_rdata (bank_rdata[3])
+    .b_en         (bank_read[3]),
+    .b_write      (1'b0),
+    .b_addr       (bank_read_addr),
+    .b_wdata      (32'd0),
+    .b_rdata      (bank_rdata[3]),
+    .bist_clear   (bist_clear),
+    .bist_enable  (bist_enable),
+    .bist_op_a    (bist_op_a),
+    .bist_op_b    (bist_op_b),
+    .bist_write   (bist_write),
+    .bist_address (bist_address),
+    .bist_even    (bist_even),
+    .bist_odd     (bist_odd),
+    .bist_fail    (bist_top_fail[3])
+  );
+
+  // memory self-test of the stream banks
+  smap_bist u_bist (
+    .clk          (clk),
+    .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
+    .start        (bist_start),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .busy         (),
+    /* verilator lint_on PINCONNECTEMPTY */
+    .done         (bist_top_done),
+    .bist_clear   (bist_clear),
+    .bist_enable  (bist_enable),
+    .bist_op_a    (bist_op_a),
+    .bist_op_b    (bist_op_b),
+    .bist_write   (bist_write),
+    .bist_address (bist_address),
+    .bist_even    (bist_even),
+    .bist_odd     (bist_odd)
   );
 
   // slot grid
@@ -449,6 +551,9 @@ module smap (
     .matrix_valid (matrix_valid),
     .swap_pending (swap_pending),
     .active_copy  (active_copy),
+    .set_open     (set_open),
+    .bist_hold    (bist_hold),
+    .bist_accept  (bist_accept),
     .mw_valid     (mw_valid),
     .mw_addr      (mw_addr),
     .mw_data      (mw_data),
@@ -484,6 +589,8 @@ module smap (
     .in_mw_swap      (mw_swap),
     .in_cfg_lcs      (pkt_leg_csd[3:0]),
     .chain_off       (pkt_chain_off[0]),
+    .in_bist_start   (bist_command),
+    .bist_busy       (bist_busy),
     .bc_valid        (ch_bc_valid[0]),
     .bc_point        (ch_bc_point[0]),
     .bc_bin          (ch_bc_bin[0]),
@@ -505,7 +612,12 @@ module smap (
     .mw_addr         (ch_mw_addr[0]),
     .mw_data         (ch_mw_data[0]),
     .mw_swap         (ch_mw_swap[0]),
-    .cfg_lcs         (ch_cfg_lcs[0])
+    .cfg_lcs         (ch_cfg_lcs[0]),
+    .bist_start      (ch_bist_start[0]),
+    .in_bist_done    (ch_bist_done[0]),
+    .in_bist_fail    (ch_bist_fail[0]),
+    .bist_done       (br_bist_done[0]),
+    .bist_fail       (br_bist_fail[0 +: 4])
   );
 
   smap_branch u_branch1 (
@@ -535,6 +647,8 @@ module smap (
     .in_mw_swap      (mw_swap),
     .in_cfg_lcs      (pkt_leg_csd[7:4]),
     .chain_off       (pkt_chain_off[1]),
+    .in_bist_start   (bist_command),
+    .bist_busy       (bist_busy),
     .bc_valid        (ch_bc_valid[1]),
     .bc_point        (ch_bc_point[1]),
     .bc_bin          (ch_bc_bin[1]),
@@ -556,7 +670,12 @@ module smap (
     .mw_addr         (ch_mw_addr[1]),
     .mw_data         (ch_mw_data[1]),
     .mw_swap         (ch_mw_swap[1]),
-    .cfg_lcs         (ch_cfg_lcs[1])
+    .cfg_lcs         (ch_cfg_lcs[1]),
+    .bist_start      (ch_bist_start[1]),
+    .in_bist_done    (ch_bist_done[1]),
+    .in_bist_fail    (ch_bist_fail[1]),
+    .bist_done       (br_bist_done[1]),
+    .bist_fail       (br_bist_fail[4 +: 4])
   );
 
   smap_branch u_branch2 (
@@ -586,6 +705,8 @@ module smap (
     .in_mw_swap      (mw_swap),
     .in_cfg_lcs      (pkt_leg_csd[11:8]),
     .chain_off       (pkt_chain_off[2]),
+    .in_bist_start   (bist_command),
+    .bist_busy       (bist_busy),
     .bc_valid        (ch_bc_valid[2]),
     .bc_point        (ch_bc_point[2]),
     .bc_bin          (ch_bc_bin[2]),
@@ -607,7 +728,12 @@ module smap (
     .mw_addr         (ch_mw_addr[2]),
     .mw_data         (ch_mw_data[2]),
     .mw_swap         (ch_mw_swap[2]),
-    .cfg_lcs         (ch_cfg_lcs[2])
+    .cfg_lcs         (ch_cfg_lcs[2]),
+    .bist_start      (ch_bist_start[2]),
+    .in_bist_done    (ch_bist_done[2]),
+    .in_bist_fail    (ch_bist_fail[2]),
+    .bist_done       (br_bist_done[2]),
+    .bist_fail       (br_bist_fail[8 +: 4])
   );
 
   smap_branch u_branch3 (
@@ -637,6 +763,8 @@ module smap (
     .in_mw_swap      (mw_swap),
     .in_cfg_lcs      (pkt_leg_csd[15:12]),
     .chain_off       (pkt_chain_off[3]),
+    .in_bist_start   (bist_command),
+    .bist_busy       (bist_busy),
     .bc_valid        (ch_bc_valid[3]),
     .bc_point        (ch_bc_point[3]),
     .bc_bin          (ch_bc_bin[3]),
@@ -658,7 +786,12 @@ module smap (
     .mw_addr         (ch_mw_addr[3]),
     .mw_data         (ch_mw_data[3]),
     .mw_swap         (ch_mw_swap[3]),
-    .cfg_lcs         (ch_cfg_lcs[3])
+    .cfg_lcs         (ch_cfg_lcs[3]),
+    .bist_start      (ch_bist_start[3]),
+    .in_bist_done    (ch_bist_done[3]),
+    .in_bist_fail    (ch_bist_fail[3]),
+    .bist_done       (br_bist_done[3]),
+    .bist_fail       (br_bist_fail[12 +: 4])
   );
 
   // receive feedthrough, west edge register
@@ -701,7 +834,10 @@ module smap (
     .smp_valid    (smp0_valid),
     .smp_data     (smp0_data),
     .ft_in        (ft[0]),
-    .ft_out       (ft[1])
+    .ft_out       (ft[1]),
+    .bist_start   (ch_bist_start[0]),
+    .bist_done    (ch_bist_done[0]),
+    .bist_fail    (ch_bist_fail[0])
   );
 
   smap_chain u_chain1 (
@@ -736,7 +872,10 @@ module smap (
     .smp_valid    (smp1_valid),
     .smp_data     (smp1_data),
     .ft_in        (ft[1]),
-    .ft_out       (ft[2])
+    .ft_out       (ft[2]),
+    .bist_start   (ch_bist_start[1]),
+    .bist_done    (ch_bist_done[1]),
+    .bist_fail    (ch_bist_fail[1])
   );
 
   smap_chain u_chain2 (
@@ -771,7 +910,10 @@ module smap (
     .smp_valid    (smp2_valid),
     .smp_data     (smp2_data),
     .ft_in        (ft[2]),
-    .ft_out       (ft[3])
+    .ft_out       (ft[3]),
+    .bist_start   (ch_bist_start[2]),
+    .bist_done    (ch_bist_done[2]),
+    .bist_fail    (ch_bist_fail[2])
   );
 
   smap_chain u_chain3 (
@@ -806,7 +948,10 @@ module smap (
     .smp_valid    (smp3_valid),
     .smp_data     (smp3_data),
     .ft_in        (ft[3]),
-    .ft_out       (ft[4])
+    .ft_out       (ft[4]),
+    .bist_start   (ch_bist_start[3]),
+    .bist_done    (ch_bist_done[3]),
+    .bist_fail    (ch_bist_fail[3])
   );
 
   // receive feedthrough, east edge register

@@ -27,6 +27,8 @@ module smap_branch (
   input  logic        in_mw_swap,
   input  logic [3:0]  in_cfg_lcs,
   input  logic        chain_off,
+  input  logic        in_bist_start,
+  input  logic        bist_busy,
 
   output logic        bc_valid,
   output logic [23:0] bc_point,
@@ -49,13 +51,20 @@ module smap_branch (
   output logic [7:0]  mw_addr,
   output logic [47:0] mw_data,
   output logic        mw_swap,
-  output logic [3:0]  cfg_lcs
+  output logic [3:0]  cfg_lcs,
+  output logic        bist_start,
+
+  input  logic        in_bist_done,
+  input  logic [3:0]  in_bist_fail,
+  output logic        bist_done,
+  output logic [3:0]  bist_fail
 );
 
   logic point_clk;
   logic command_clk;
   logic matrix_word_clk;
   logic command_load;
+  logic result_clk;
 
   // A reset that is low from power-up shows no falling edge in simulation, so
   // the gates of registers with a reset stay open while it is low.
@@ -91,6 +100,7 @@ module smap_branch (
       bc_rd_start <= 1'b0;
       mw_valid <= 1'b0;
       mw_swap <= 1'b0;
+      bist_start <= 1'b0;
     end else begin
       bc_valid <= in_bc_valid;
       bc_map_start <= in_bc_map_start;
@@ -98,6 +108,7 @@ module smap_branch (
       bc_rd_start <= in_bc_rd_start && !chain_off;
       mw_valid <= in_mw_valid;
       mw_swap <= in_mw_swap;
+      bist_start <= in_bist_start;
     end
   end
 
@@ -134,6 +145,24 @@ module smap_branch (
   always_ff @(posedge matrix_word_clk) begin
     mw_addr <= in_mw_addr;
     mw_data <= in_mw_data;
+  end
+
+  // self-test result of the chain, clocked only while the test runs
+  smap_clock_gate u_gate_result (
+    .clk         (clk),
+    .enable      (bist_busy || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_done <= 1'b0;
+      bist_fail <= 4'd0;
+    end else begin
+      bist_done <= in_bist_done;
+      bist_fail <= in_bist_fail;
+    end
   end
 
 endmodule

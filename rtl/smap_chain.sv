@@ -9,8 +9,8 @@ module smap_chain #(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic         test_mode,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [3:0]   scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [3:0]   scan_out,
@@ -39,7 +39,10 @@ module smap_chain #(
   output logic         smp_valid,
   output logic [23:0]  smp_data,
   input  logic [103:0] ft_in,
-  output logic [103:0] ft_out
+  output logic [103:0] ft_out,
+  input  logic         bist_start,
+  output logic         bist_done,
+  output logic [3:0]   bist_fail
 );
 
   logic         valid_q;
@@ -93,6 +96,15 @@ module smap_chain #(
   logic [1:0]   b_read_d1;
   logic         port_a_clk;
   logic         port_b_clk;
+
+  logic         bist_clear;
+  logic         bist_enable;
+  logic         bist_op_a;
+  logic         bist_op_b;
+  logic         bist_write;
+  logic [7:0]   bist_address;
+  logic         bist_even;
+  logic         bist_odd;
 
   assign scan_out = 4'd0;
 
@@ -189,18 +201,47 @@ module smap_chain #(
 
   assign ft_out = ft_q;
 
+  // memory self-test
+  smap_bist u_bist (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .start        (bist_start),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .busy         (),
+    /* verilator lint_on PINCONNECTEMPTY */
+    .done         (bist_done),
+    .bist_clear   (bist_clear),
+    .bist_enable  (bist_enable),
+    .bist_op_a    (bist_op_a),
+    .bist_op_b    (bist_op_b),
+    .bist_write   (bist_write),
+    .bist_address (bist_address),
+    .bist_even    (bist_even),
+    .bist_odd     (bist_odd)
+  );
+
   smap_matrix_store u_matrix (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .map_start (map_start_q),
-    .mw_valid  (mw_valid_q),
-    .mw_addr   (mw_addr_q),
-    .mw_data   (mw_data_q),
-    .mw_swap   (mw_swap_q),
-    .rd_en     (coef_rd_en),
-    .rd_addr   (coef_rd_addr),
-    .rd_data   (coef_rd_data)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
+    .map_start    (map_start_q),
+    .mw_valid     (mw_valid_q),
+    .mw_addr      (mw_addr_q),
+    .mw_data      (mw_data_q),
+    .mw_swap      (mw_swap_q),
+    .rd_en        (coef_rd_en),
+    .rd_addr      (coef_rd_addr),
+    .rd_data      (coef_rd_data),
+    .bist_clear   (bist_clear),
+    .bist_enable  (bist_enable),
+    .bist_op_a    (bist_op_a),
+    .bist_write   (bist_write),
+    .bist_address (bist_address),
+    .bist_even    (bist_even),
+    .bist_odd     (bist_odd),
+    .bist_fail    (bist_fail[1:0])
   );
 
   smap_mapper u_mapper (
@@ -288,17 +329,29 @@ module smap_chain #(
     assign b_write = xf_write_use;
 
     smap_sram_2p u_sram (
-      .clk     (clk),
-      .a_en    (a_en),
-      .a_write (a_write),
-      .a_addr  (xf_read_use ? xf_rd_addr : map_wr_addr),
-      .a_wdata (map_wr_data),
-      .a_rdata (a_rdata[b]),
-      .b_en    (b_en),
-      .b_write (b_write),
-      .b_addr  (xf_write_use ? xf_wr_addr : out_rd_addr),
-      .b_wdata (xf_wr_data),
-      .b_rdata (b_rdata[b])
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .scan_en      (scan_en),
+      .test_mode    (test_mode),
+      .a_en         (a_en),
+      .a_write      (a_write),
+      .a_addr       (xf_read_use ? xf_rd_addr : map_wr_addr),
+      .a_wdata      (map_wr_data),
+      .a_rdata      (a_rdata[b]),
+      .b_en         (b_en),
+      .b_write      (b_write),
+      .b_addr       (xf_write_use ? xf_wr_addr : out_rd_addr),
+      .b_wdata      (xf_wr_data),
+      .b_rdata      (b_rdata[b]),
+      .bist_clear   (bist_clear),
+      .bist_enable  (bist_enable),
+      .bist_op_a    (bist_op_a),
+      .bist_op_b    (bist_op_b),
+      .bist_write   (bist_write),
+      .bist_address (bist_address),
+      .bist_even    (bist_even),
+      .bist_odd     (bist_odd),
+      .bist_fail    (bist_fail[2 + b])
     );
 
     // port reads of the previous cycle

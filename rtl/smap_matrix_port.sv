@@ -21,6 +21,10 @@ module smap_matrix_port (
   output logic        matrix_valid,
   output logic        swap_pending,
   output logic        active_copy,
+  output logic        set_open,
+
+  input  logic        bist_hold,
+  input  logic        bist_accept,
 
   output logic [3:0]  mw_valid,
   output logic [7:0]  mw_addr,
@@ -50,6 +54,7 @@ module smap_matrix_port (
   assign at_size = (count + 10'd1 == size_now) && !overrun;
   assign complete = take && last && at_size;
   assign inc_short = take && last && !at_size;
+  assign set_open = (count != 10'd0);
 
   // A reset that is low from power-up shows no falling edge in simulation, so
   // the gates of registers with a reset stay open while it is low.
@@ -115,11 +120,15 @@ module smap_matrix_port (
       mw_swap <= 1'b0;
     end else begin
       swap_pending <= pending_next;
-      mat_ready <= !pending_next;
+      mat_ready <= !pending_next && !bist_hold;
       mw_swap <= swap_now;
       if (swap_now) begin
         matrix_valid <= 1'b1;
         active_copy <= !active_copy;
+      end
+      // The self-test overwrites both copies.
+      if (bist_accept) begin
+        matrix_valid <= 1'b0;
       end
       for (int c = 0; c < 4; c++) begin
         mw_valid[c] <= take && (mat_data[57:56] == 2'(c));

@@ -7,6 +7,7 @@ module smap_matrix_store (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        test_mode,
   input  logic        map_start,
   input  logic        mw_valid,
   input  logic [7:0]  mw_addr,
@@ -14,7 +15,15 @@ module smap_matrix_store (
   input  logic        mw_swap,
   input  logic        rd_en,
   input  logic [7:0]  rd_addr,
-  output logic [47:0] rd_data
+  output logic [47:0] rd_data,
+  input  logic        bist_clear,
+  input  logic        bist_enable,
+  input  logic        bist_op_a,
+  input  logic        bist_write,
+  input  logic [7:0]  bist_address,
+  input  logic        bist_even,
+  input  logic        bist_odd,
+  output logic [1:0]  bist_fail
 );
 
   logic        active;
@@ -69,21 +78,43 @@ module smap_matrix_store (
   end
 
   smap_sram_1p u_copy0 (
-    .clk   (clk),
-    .en    (active ? mw_valid : macro_read),
-    .write (active),
-    .addr  (active ? mw_addr : rd_addr),
-    .wdata (mw_data),
-    .rdata (copy0_rdata)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
+    .en           (active ? mw_valid : macro_read),
+    .write        (active),
+    .addr         (active ? mw_addr : rd_addr),
+    .wdata        (mw_data),
+    .rdata        (copy0_rdata),
+    .bist_clear   (bist_clear),
+    .bist_enable  (bist_enable),
+    .bist_op_a    (bist_op_a),
+    .bist_write   (bist_write),
+    .bist_address (bist_address),
+    .bist_even    (bist_even),
+    .bist_odd     (bist_odd),
+    .bist_fail    (bist_fail[0])
   );
 
   smap_sram_1p u_copy1 (
-    .clk   (clk),
-    .en    (active ? macro_read : mw_valid),
-    .write (!active),
-    .addr  (active ? rd_addr : mw_addr),
-    .wdata (mw_data),
-    .rdata (copy1_rdata)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
+    .en           (active ? macro_read : mw_valid),
+    .write        (!active),
+    .addr         (active ? rd_addr : mw_addr),
+    .wdata        (mw_data),
+    .rdata        (copy1_rdata),
+    .bist_clear   (bist_clear),
+    .bist_enable  (bist_enable),
+    .bist_op_a    (bist_op_a),
+    .bist_write   (bist_write),
+    .bist_address (bist_address),
+    .bist_even    (bist_even),
+    .bist_odd     (bist_odd),
+    .bist_fail    (bist_fail[1])
   );
 
   // macro output registers, loaded after a read

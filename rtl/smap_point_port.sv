@@ -34,7 +34,9 @@ module smap_point_port (
   output logic [9:0]  progress0,
   output logic [9:0]  progress1,
 
-  output logic        inc_drop
+  output logic        inc_drop,
+
+  input  logic        bist_hold
 );
 
   logic        take;
@@ -114,7 +116,7 @@ module smap_point_port (
     if (!rst_n) begin
       pt_ready <= 1'b0;
     end else begin
-      pt_ready <= !open_after || (move ? window_next : window_this);
+      pt_ready <= !bist_hold && (!open_after || (move ? window_next : window_this));
     end
   end
 

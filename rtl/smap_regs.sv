@@ -2,6 +2,9 @@
 // APB crossing is performed in the cycle of acc_valid, and its read data and
 // error flag are loaded into registers that hold until the next access. The
 // five event counters saturate at 0xFFFF and are cleared through CNT_CLEAR.
+// A memory self-test request holds both input ports for a cycle while it is
+// decided on registered state, and an accepted one runs the top's sequencer
+// and the chains' until every level reports done.
 module smap_regs (
   input  logic        clk,
   input  logic        rst_n,
@@ -29,12 +32,23 @@ module smap_regs (
   input  logic        st_matrix_valid,
   input  logic        st_swap_pending,
   input  logic        st_active_copy,
+  input  logic        st_set_open,
 
   input  logic        inc_drop,
   input  logic        inc_under,
   input  logic        inc_short,
   input  logic        inc_nomat,
-  input  logic        inc_pkt
+  input  logic        inc_pkt,
+
+  output logic        bist_hold,
+  output logic        bist_accept,
+  output logic        bist_start,
+  output logic        bist_command,
+  output logic        bist_busy,
+  input  logic        bist_top_done,
+  input  logic [3:0]  bist_top_fail,
+  input  logic [3:0]  bist_chain_done,
+  input  logic [15:0] bist_chain_fail
 );
 
   localparam logic [9:0] ADDR_ID = 10'h000;
@@ -49,8 +63,11 @@ module smap_regs (
   localparam logic [9:0] ADDR_NOMAT_CNT = 10'h009;
   localparam logic [9:0] ADDR_PKT_CNT = 10'h00A;
   localparam logic [9:0] ADDR_CNT_CLEAR = 10'h00B;
+  localparam logic [9:0] ADDR_BIST_CTRL = 10'h00C;
+  localparam logic [9:0] ADDR_BIST_STATUS = 10'h00D;
+  localparam logic [9:0] ADDR_BIST_FAIL = 10'h00E;
 
-  localparam logic [31:0] ID_VALUE = 32'h534D_0002;
+  localparam logic [31:0] ID_VALUE = 32'h534D_0003;
 
   localparam int COUNTERS = 5;
 
@@ -62,6 +79,7 @@ module smap_regs (
   logic        write_leg_csd;
   logic        write_mat_size;
   logic        write_error;
+  logic        write_bist;
   logic [COUNTERS-1:0] count_clear;
   logic [COUNTERS-1:0] count_up;
   logic [COUNTERS-1:0] count_load;
@@ -70,6 +88,16 @@ module smap_regs (
   logic        leg_csd_clk;
   logic        mat_size_clk;
   logic        access_clk;
+
+  // memory self-test
+  logic        bist_request;
+  logic        bist_refuse;
+  logic        bist_finish;
+  logic        bist_done;
+  logic        bist_refused;
+  logic        bist_pass;
+  logic [19:0] bist_fail;
+  logic        bist_fail_clk;
   // one flat vector, so that every counter bit keeps one name in the netlist
   logic [16*COUNTERS-1:0] count;
 
@@ -80,6 +108,7 @@ module smap_regs (
     write_leg_csd = 1'b0;
     write_mat_size = 1'b0;
     write_error = 1'b0;
+    write_bist = 1'b0;
     count_clear = '0;
     case (acc_addr)
       ADDR_CTRL: write_ctrl = acc_valid && acc_write;
@@ -91,6 +120,7 @@ module smap_regs (
           count_clear = acc_wdata[COUNTERS-1:0];
         end
       end
+      ADDR_BIST_CTRL: write_bist = acc_valid && acc_write && acc_wdata[0];
       default: write_error = 1'b1;
     endcase
   end
@@ -181,6 +211,70 @@ module smap_regs (
     end
   end
 
+  // Memory self-test. A start written in cycle c holds both ports in c + 1,
+  // when it is decided on registered state alone, so that no input port path
+  // reaches the decision. A start written while the test runs is ignored.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_request <= 1'b0;
+    end else begin
+      bist_request <= write_bist && !bist_busy && !bist_request;
+    end
+  end
+
+  assign bist_accept = bist_request && !st_packet_open && !st_set_open && !st_swap_pending;
+  assign bist_refuse = bist_request && !bist_accept;
+  assign bist_hold = write_bist || bist_accept || bist_busy;
+
+  // The top's sequencer still shows the previous run's done in the cycle of
+  // its start, and the chains until their start arrives, so neither is read
+  // in the start cycle.
+  assign bist_finish = bist_busy && !bist_start && bist_top_done && (&bist_chain_done);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_start <= 1'b0;
+      bist_command <= 1'b0;
+      bist_busy <= 1'b0;
+      bist_done <= 1'b0;
+      bist_refused <= 1'b0;
+    end else begin
+      bist_start <= bist_accept;
+      bist_command <= bist_start;
+      if (bist_accept) begin
+        bist_busy <= 1'b1;
+        bist_done <= 1'b0;
+        bist_refused <= 1'b0;
+      end else if (bist_finish) begin
+        bist_busy <= 1'b0;
+        bist_done <= 1'b1;
+      end
+      if (bist_refuse) begin
+        bist_refused <= 1'b1;
+      end
+    end
+  end
+
+  // failed macros, loaded when the test ends
+  smap_clock_gate u_gate_bist_fail (
+    .clk         (clk),
+    .enable      (bist_accept || bist_finish || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (bist_fail_clk)
+  );
+
+  always_ff @(posedge bist_fail_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_fail <= 20'd0;
+    end else if (bist_accept) begin
+      bist_fail <= 20'd0;
+    end else begin
+      bist_fail <= {bist_chain_fail, bist_top_fail};
+    end
+  end
+
+  assign bist_pass = bist_done && (bist_fail == 20'd0);
+
   // read mux
   always_comb begin
     read_value = 32'd0;
@@ -198,6 +292,9 @@ module smap_regs (
       ADDR_NOMAT_CNT: read_value = {16'd0, count[48 +: 16]};
       ADDR_PKT_CNT: read_value = {16'd0, count[64 +: 16]};
       ADDR_CNT_CLEAR: read_value = 32'd0;
+      ADDR_BIST_CTRL: read_value = 32'd0;
+      ADDR_BIST_STATUS: read_value = {28'd0, bist_refused, bist_pass, bist_done, bist_busy};
+      ADDR_BIST_FAIL: read_value = {12'd0, bist_fail};
       default: read_error = 1'b1;
     endcase
   end

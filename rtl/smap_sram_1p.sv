@@ -1,13 +1,96 @@
-// Single-port 256 x 48 SRAM macro, BIST tied off, whole-word writes
+// Single-port 256 x 48 SRAM macro with its self-test stage, whole-word writes.
+// The stage drives the macro's BIST pin set from registers beside the macro,
+// so the functional pins keep their paths. Test reads are taken by a capture
+// register straight off DOUT, compared with the expected word in the next
+// cycle, and any difference sets the sticky fail flag.
 module smap_sram_1p (
   input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        test_mode,
   input  logic        en,
   input  logic        write,
   input  logic [7:0]  addr,
   input  logic [47:0] wdata,
-  output logic [47:0] rdata
+  output logic [47:0] rdata,
+  input  logic        bist_clear,
+  input  logic        bist_enable,
+  input  logic        bist_op_a,
+  input  logic        bist_write,
+  input  logic [7:0]  bist_address,
+  input  logic        bist_even,
+  input  logic        bist_odd,
+  output logic        bist_fail
 );
 
+  // self-test stage
+  logic        bist_en_a_q;
+  logic        bist_men_a_q;
+  logic        bist_write_q;
+  logic [7:0]  bist_address_q;
+  logic        bist_even_q;
+  logic        bist_odd_q;
+  logic [47:0] bist_word;
+  logic        stage_clk;
+
+  // compare
+  logic        read_a_d1;
+  logic        read_a_d2;
+  logic        expected_even_d1;
+  logic        expected_odd_d1;
+  logic        expected_even_d2;
+  logic        expected_odd_d2;
+  logic [47:0] expected_word;
+  logic [47:0] capture_a_q;
+  logic        capture_a_clk;
+  logic        mismatch;
+
+  // The stage gate opens for the whole run and for the start's clear. A reset
+  // that is low from power-up shows no falling edge in simulation, so it also
+  // stays open while the reset is low.
+  smap_clock_gate u_gate_stage (
+    .clk         (clk),
+    .enable      (bist_clear || bist_enable || bist_en_a_q || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_en_a_q <= 1'b0;
+      bist_men_a_q <= 1'b0;
+      bist_write_q <= 1'b0;
+      read_a_d1 <= 1'b0;
+      read_a_d2 <= 1'b0;
+      bist_fail <= 1'b0;
+    end else begin
+      bist_en_a_q <= bist_enable;
+      bist_men_a_q <= bist_op_a;
+      bist_write_q <= bist_write;
+      read_a_d1 <= bist_men_a_q && !bist_write_q;
+      read_a_d2 <= read_a_d1;
+      bist_fail <= !bist_clear && (bist_fail || mismatch);
+    end
+  end
+
+  always_ff @(posedge stage_clk) begin
+    bist_address_q <= bist_address;
+    bist_even_q <= bist_even;
+    bist_odd_q <= bist_odd;
+    expected_even_d1 <= bist_even_q;
+    expected_odd_d1 <= bist_odd_q;
+    expected_even_d2 <= expected_even_d1;
+    expected_odd_d2 <= expected_odd_d1;
+  end
+
+  for (genvar i = 0; i < 48; i++) begin : g_bit
+    assign bist_word[i] = i[0] ? bist_odd_q : bist_even_q;
+    assign expected_word[i] = i[0] ? expected_odd_d2 : expected_even_d2;
+  end
+
+  // In test mode the BIST enable is held high, which shuts out the
+  // functional pins, and the BIST memory enable low, so that scan shift and
+  // capture never reach the array.
   RM_IHPSG13_1P_256x48_c2_bm_bist u_macro (
     .A_CLK       (clk),
     .A_MEN       (en),
@@ -18,14 +101,28 @@ module smap_sram_1p (
     .A_DLY       (1'b1),
     .A_DOUT      (rdata),
     .A_BM        ({48{1'b1}}),
-    .A_BIST_CLK  (1'b0),
-    .A_BIST_EN   (1'b0),
-    .A_BIST_MEN  (1'b0),
-    .A_BIST_WEN  (1'b0),
-    .A_BIST_REN  (1'b0),
-    .A_BIST_ADDR (8'd0),
-    .A_BIST_DIN  (48'd0),
-    .A_BIST_BM   (48'd0)
+    .A_BIST_CLK  (clk),
+    .A_BIST_EN   (bist_en_a_q || test_mode),
+    .A_BIST_MEN  (bist_men_a_q && !test_mode),
+    .A_BIST_WEN  (bist_men_a_q && bist_write_q),
+    .A_BIST_REN  (bist_men_a_q && !bist_write_q),
+    .A_BIST_ADDR (bist_address_q),
+    .A_BIST_DIN  (bist_word),
+    .A_BIST_BM   ({48{1'b1}})
   );
+
+  // capture, open in the cycle after a test read
+  smap_clock_gate u_gate_capture_a (
+    .clk         (clk),
+    .enable      (read_a_d1),
+    .test_enable (scan_en),
+    .gated_clk   (capture_a_clk)
+  );
+
+  always_ff @(posedge capture_a_clk) begin
+    capture_a_q <= rdata;
+  end
+
+  assign mismatch = read_a_d2 && (capture_a_q != expected_word);
 
 endmodule

@@ -105,6 +105,29 @@ module xcheck_tb;
   always @(posedge clk) if (checking) sample();
   always @(posedge pclk) if (checking) sample();
 
+  // The self-test's controls inside the design are sampled by the checkers
+  // bound below, which report here. Each one counts itself in at time 0, so
+  // a bind that found no instance shows up as a short count.
+  localparam int BIST_PORTS = 8 + 4 * 6;
+  localparam int BIST_PARTITIONS = 4;
+  int bist_ports = 0;
+  int bist_partitions = 0;
+  int bist_unknown = 0;
+  int bist_samples = 0;
+  string bist_first = "";
+  realtime bist_first_time;
+
+  function automatic void bist_report(string name, bit unknown_now);
+    bist_samples++;
+    if (unknown_now) begin
+      if (bist_unknown == 0) begin
+        bist_first = name;
+        bist_first_time = $realtime;
+      end
+      bist_unknown++;
+    end
+  endfunction
+
   // Both resets are low from power-up for exactly their minimum count of
   // rising edges.
   int cycles;
@@ -131,10 +154,20 @@ module xcheck_tb;
         $display("%s  unknown in %0d of %0d samples, first at %0.2f ns", names[index], unknown[index], samples,
                  first_unknown[index]);
     end
+    if (bist_unknown == 0)
+      $display("bist_controls  known in all %0d samples (%0d macro ports, %0d partitions)", bist_samples,
+               bist_ports, bist_partitions);
+    else
+      $display("bist_controls  unknown in %0d of %0d samples, first at %0.2f ns in %s", bist_unknown, bist_samples,
+               bist_first_time, bist_first);
+    if (bist_ports != BIST_PORTS || bist_partitions != BIST_PARTITIONS)
+      $display("bist_controls  checked on %0d macro ports and %0d partitions, expected %0d and %0d", bist_ports,
+               bist_partitions, BIST_PORTS, BIST_PARTITIONS);
     // A core still held in reset would pass the count above.
     if (pt_ready !== 1'b1 || mat_ready !== 1'b1)
       $display("pt_ready %b and mat_ready %b at the end, both must be 1", pt_ready, mat_ready);
-    if (unknown.sum() != 0 || pt_ready !== 1'b1 || mat_ready !== 1'b1) begin
+    if (unknown.sum() != 0 || bist_unknown != 0 || bist_ports != BIST_PORTS || bist_partitions != BIST_PARTITIONS ||
+        pt_ready !== 1'b1 || mat_ready !== 1'b1) begin
       $error("control outputs unknown or ports not ready after reset");
       $display("FAIL");
     end else begin
@@ -144,3 +177,38 @@ module xcheck_tb;
   end
 
 endmodule
+
+// BIST_EN and BIST_MEN of one macro port, sampled on its own clock
+module xcheck_bist_port (
+  input clk,
+  input bist_en,
+  input bist_men
+);
+
+  initial xcheck_tb.bist_ports++;
+
+  always @(posedge clk)
+    if (xcheck_tb.checking) xcheck_tb.bist_report($sformatf("%m"), $isunknown({bist_en, bist_men}));
+
+endmodule
+
+// bist_done and bist_fail of one partition
+module xcheck_bist_partition (
+  input       clk,
+  input       bist_done,
+  input [3:0] bist_fail
+);
+
+  initial xcheck_tb.bist_partitions++;
+
+  always @(posedge clk)
+    if (xcheck_tb.checking) xcheck_tb.bist_report($sformatf("%m"), $isunknown({bist_done, bist_fail}));
+
+endmodule
+
+// Bound by module, so that the same checkers find the macros in the RTL and
+// in the flattened top netlist, whose partitions stay RTL.
+bind RM_IHPSG13_2P_256x32_c2_bm_bist xcheck_bist_port u_xcheck_a (.clk(A_CLK), .bist_en(A_BIST_EN), .bist_men(A_BIST_MEN));
+bind RM_IHPSG13_2P_256x32_c2_bm_bist xcheck_bist_port u_xcheck_b (.clk(B_CLK), .bist_en(B_BIST_EN), .bist_men(B_BIST_MEN));
+bind RM_IHPSG13_1P_256x48_c2_bm_bist xcheck_bist_port u_xcheck_a (.clk(A_CLK), .bist_en(A_BIST_EN), .bist_men(A_BIST_MEN));
+bind smap_chain xcheck_bist_partition u_xcheck (.clk(clk), .bist_done(bist_done), .bist_fail(bist_fail));
