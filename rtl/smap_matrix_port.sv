@@ -53,7 +53,6 @@ module smap_matrix_port (
   assign size_now = (count == 10'd0) ? mat_size : set_size;
   assign at_size = (count + 10'd1 == size_now) && !overrun;
   assign complete = take && last && at_size;
-  assign inc_short = take && last && !at_size;
   assign set_open = (count != 10'd0);
 
   // A reset that is low from power-up shows no falling edge in simulation, so
@@ -118,8 +117,12 @@ module smap_matrix_port (
       mat_ready <= 1'b0;
       mw_valid <= 4'd0;
       mw_swap <= 1'b0;
+      inc_short <= 1'b0;
     end else begin
       swap_pending <= pending_next;
+      // A short set is counted in the cycle after its last word, so that the
+      // port's paths end here and not at the counter's clock gate.
+      inc_short <= take && last && !at_size;
       mat_ready <= !pending_next && !bist_hold;
       mw_swap <= swap_now;
       if (swap_now) begin
