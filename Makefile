@@ -38,7 +38,7 @@ CHAIN_RESULTS = $(CHAIN_ORFS)/results/ihp-sg13g2/smap_chain/base
 CHAIN_LOGS = $(CHAIN_ORFS)/logs/ihp-sg13g2/smap_chain/base
 CHAIN_CONFIG = flow/smap_chain/config.mk
 CHAIN_SCRIPTS = $(addprefix flow/smap_chain/,scan_replace.tcl pins.tcl macros.tcl tapcell.tcl pdn.tcl \
-    tracks.tcl fastroute.tcl scan_stitch.tcl global_place.tcl) flow/gate_place.tcl flow/spares.tcl $(CHAIN_CONFIG)
+    tracks.tcl fastroute.tcl scan_stitch.tcl global_place.tcl) flow/gate_place.tcl flow/bist_place.tcl flow/spares.tcl $(CHAIN_CONFIG)
 CHAIN_STAGES = flow/smap_chain/stages.mk
 CHAIN_PLACED = $(CHAIN)/place/smap_chain.def
 CHAIN_LAYOUT_VARS = CHAIN_NETLIST=$(abspath $(CHAIN_NETLIST)) FLOORPLAN_MK=$(CHAIN)/floorplan.mk \
@@ -53,11 +53,10 @@ chain-synth: $(CHAIN_NETLIST)
 $(CHAIN_NETLIST): $(CHAIN_FILES) $(CHAIN_CONSTRAINTS) tools/synth.tcl
 	$(call synthesize,smap_chain,$@,$(CHAIN_FILES),$(CHAIN_SDC))
 
-# The outline stays that of release 1.0, sized at 53% from its netlist, so
-# that the top, the partition's pins and its budgets stay as they were. The
-# clock gates took away the enable multiplexers, so the netlist now starts
-# a little below 53% in it.
-CHAIN_CORE = 902.88 1175.58
+# The outline is sized at 53% from the netlist of release 2.1, the first
+# with the memory self-test, at 1:1.3, and then held, so that later
+# netlists move neither the partition's pins nor the top.
+CHAIN_CORE = 924.48 1202.04
 
 $(CHAIN)/floorplan.mk $(CHAIN)/floorplan.tcl &: $(CHAIN_NETLIST) flow/floorplan.py
 	python3 flow/floorplan.py --netlist $< --lef $(SYNTH_LEFS) --make $(CHAIN)/floorplan.mk --tcl $(CHAIN)/floorplan.tcl \

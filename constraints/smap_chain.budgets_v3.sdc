@@ -29,6 +29,15 @@ set_input_delay {*}$outside -min 0.0 [get_ports cfg_*]
 set_input_delay {*}$outside -max 1.1 [get_ports rst_n]
 set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
 
+# memory self-test, from release 2.1, derived from the floorplan as version
+# 1 was: the start from a branch register directly above the north pins, and
+# the result to a register there, about 0.3 ns of wire and 0.15 ns of setup
+# with 1 ns kept
+set_input_delay {*}$outside -max 1.5 [get_ports bist_start]
+set_input_delay {*}$outside -min 0.0 [get_ports bist_start]
+set_output_delay {*}$outside -max 1.5 [get_ports {bist_done bist_fail*}]
+set_output_delay {*}$outside -min 0.0 [get_ports {bist_done bist_fail*}]
+
 # samples to the buffer row under the south pins
 # worst required time 2.414 ns at u_chain1/smp_data[3], so 3.616 ns outside, 0.284 ns kept
 set_output_delay {*}$outside -max 3.9 [get_ports smp_*]

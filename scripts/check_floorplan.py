@@ -11,7 +11,7 @@ ROUTING_LAYERS = ("Metal1", "TopMetal1")
 SCAN_CHAINS = 4
 
 PIN_SIDES = [
-    (r"(bc|mw|cfg)_\w+(\[\d+\])?|clk|rst_n|scan_en|test_mode|scan_(in|out)\[\d+\]", "north"),
+    (r"(bc|mw|cfg|bist)_\w+(\[\d+\])?|clk|rst_n|scan_en|test_mode|scan_(in|out)\[\d+\]", "north"),
     (r"smp_\w+(\[\d+\])?", "south"),
     (r"ft_in\[\d+\]", "west"),
     (r"ft_out\[\d+\]", "east"),

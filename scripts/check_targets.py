@@ -17,7 +17,7 @@ IR_DROP_PCT = 3.0
 LATENCY_CYCLES = 1000
 
 PARTITION_SIDES = [
-    (["bc_*", "mw_*", "cfg_*", "clk", "rst_n", "scan_*", "test_mode"], "north"),
+    (["bc_*", "mw_*", "cfg_*", "bist_*", "clk", "rst_n", "scan_*", "test_mode"], "north"),
     (["smp_*"], "south"),
     (["ft_in*"], "west"),
     (["ft_out*"], "east"),

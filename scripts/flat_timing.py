@@ -17,6 +17,7 @@ CORNERS = {
 GROUPS = [
     ("bc_*", "input"), ("mw_*", "input"), ("cfg_*", "input"), ("rst_n", "input"), ("smp_*", "output"),
     ("ft_in", "input"), ("ft_out", "output"), ("scan_in", "input"), ("scan_out", "output"),
+    ("bist_start", "input"), ("bist_done", "output"), ("bist_fail", "output"),
 ]
 MIN_ANNOTATED = 0.99
 

@@ -43,6 +43,18 @@ name = "rst_n"
 input_ns = [0.0, 1.1]
 
 [[timing.port]]
+name = "bist_start"
+input_ns = [0.0, 1.5]
+
+[[timing.port]]
+name = "bist_done"
+output_ns = [0.0, 1.5]
+
+[[timing.port]]
+name = "bist_fail*"
+output_ns = [0.0, 1.5]
+
+[[timing.port]]
 name = "smp_*"
 output_ns = [0.0, 3.9]
 
@@ -67,13 +79,6 @@ output_ns = [0.0, 1.4]
 name = "scan_out*"
 modes = ["shift"]
 output_ns = [0.0, 10.95]
-
-# The partition's reset comes from the top, whose multiplexer selects the
-# reset pin in test mode, so the chain reads nothing from its test_mode port.
-[[allow]]
-what = "unread_input"
-names = ["test_mode"]
-reason = "interface port of the partition; the reset bypass of test mode sits in the top"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -21,11 +21,14 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                        $(SRAM_DIR)/lib/$(BANK)_typ_1p20V_25C.lib $(CHAIN_VIEWS)/smap_chain_typ.lib
 
-# Floorplan. Four partitions of 915 x 1,190 um with 20 um channels and 40 um
-# columns make the width, and the partitions, a 20 um sample row below them
-# and the 300 um strip above make the height.
-export DIE_AREA = 0 0 3800 1510
-export CORE_AREA = 4 4 3796 1506
+# Floorplan. Four partitions of 934.08 x 1,217.16 um with 20 um channels and
+# 65 um of column and margin on each side make the width, and the
+# partitions, the 40 um sample band below them and the 279 um strip above
+# make the height. At 40 um, as up to release 2.0, a column's fence of 104
+# scan registers grew to 330 um, three times the feedthrough band, its
+# input buffers were pushed below it, and global routing overflowed there.
+export DIE_AREA = 0 0 3926 1536
+export CORE_AREA = 4 4 3922 1532
 export POST_FLOORPLAN_TCL = flow/smap/floorplan.tcl
 export PDN_TCL = flow/smap/pdn.tcl
 
@@ -60,7 +63,17 @@ export PARTITION_CLOCK_CELLS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf
 # budgets), and no later than the sample ports allow.
 export PARTITION_CLOCK_DELAY = 0.20
 export PARTITION_CLOCK_STEP = 0.02
-export MACRO_CLOCK_EARLY = 0.35
+# A pin further off its target than this stops the flow. The partition's
+# stage bounds allow a neighbour's clock up to twice this less the step
+# earlier than its own (flow/smap_chain/stages.sdc).
+export PARTITION_CLOCK_TOLERANCE = 0.02
+# Stream-bank clock pins move up the tree to the net nearest this much ahead
+# of the registers that take their reads, and the flow stops unless the
+# advance then lies in the plan's range.
+export MACRO_CLOCK_ADVANCE = 0.3
+export MACRO_CLOCK_ADVANCE_MIN = 0.15
+export MACRO_CLOCK_ADVANCE_MAX = 0.45
+export MACRO_CLOCK_FANOUT = 8
 export TOP_MODE_SDC = $(SDC_FILE)
 
 # routing

@@ -124,8 +124,12 @@ foreach chain $chains {
     set xlo [tcl::mathfunc::min {*}[lmap pin $north { lindex $pin 1 }]]
     set xhi [tcl::mathfunc::max {*}[lmap pin $north { lindex $pin 3 }]]
     set members [instances_matching [list u_branch$index.* u_branch$index/* u_chain_reset$index.* u_chain_reset$index/*]]
-    fence branch$index $members [snap [expr {$xlo - $::fence_margin}] [$::core xMin] $site_width] \
-        $chain_top [snap [expr {$xhi + $::fence_margin}] [$::core xMin] $site_width]
+
+    # Where the pins span the whole edge, the fence stops half a channel
+    # beyond the partition, so that neighbouring fences do not overlap.
+    set xlo [expr {max($xlo - $::fence_margin, [[$chain getBBox] xMin] - $partition_channel / 2)}]
+    set xhi [expr {min($xhi + $::fence_margin, [[$chain getBBox] xMax] + $partition_channel / 2)}]
+    fence branch$index $members [snap $xlo [$::core xMin] $site_width] $chain_top [snap $xhi [$::core xMin] $site_width]
 }
 
 # feedthrough registers in the west and east columns, at the partitions' feedthrough heights
@@ -149,6 +153,16 @@ proc column_fence {name registers chain pattern xlo xhi} {
 }
 column_fence feedthrough_west {rxf_west*} $first_chain ft_in* [$::core xMin] [[$first_chain getBBox] xMin]
 column_fence feedthrough_east {rxf_out*} $last_chain ft_out* [[$last_chain getBBox] xMax] [$::core xMax]
+
+# The self-test sequencer drives the stage of every stream bank, so it stands
+# below the middle of the bank row. Left to the placer it went to the east
+# end of the strip, beside the register that starts it, 1,565 um from the
+# middle of the banks.
+set bank_middle [expr {([[[lindex $banks 0] getBBox] xMin] + [[[lindex $banks end] getBBox] xMax]) / 2}]
+set bist_half [expr {round(100.0 * $::dbu)}]
+set bist_bottom [snap [expr {$bank_y - round(60.0 * $::dbu)}] [$::core yMin] $::row_height]
+fence bist [instances_matching {u_bist.* u_bist/*}] [snap [expr {$bank_middle - $bist_half}] [$::core xMin] $site_width] \
+    $bist_bottom [snap [expr {$bank_middle + $bist_half}] [$::core xMin] $site_width]
 
 # pins
 proc place_port {name layer x y} {

@@ -18,32 +18,84 @@ proc pin_arrival {pin} {
     expr {($early + $late) / 2}
 }
 
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set chains [lsort [lmap chain [get_cells -filter "ref_name == smap_chain"] { get_full_name $chain }]]
-set latest [tcl::mathfunc::max {*}[lmap name $chains { pin_arrival [get_pins $name/clk] }]]
-set index 0
-foreach name $chains {
-    set target [expr {$latest + $::env(PARTITION_CLOCK_DELAY) + $index * $::env(PARTITION_CLOCK_STEP)}]
-    incr index
+proc size_buffers {instances choice} {
+    foreach instance $instances cell $choice { $instance swapMaster [[ord::get_db] findMaster $cell] }
+    estimate_parasitics -placement
+}
+
+# a buffer in front of the pin, at the pin's driver
+proc insert_delay {name stage} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
     set clock_pin [get_pins $name/clk]
     set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]]
     lassign [[$block findInst [get_full_name $driver]] getLocation] x y
     set buffer [insert_buffer -buffer_cell [get_lib_cells */[lindex $::env(PARTITION_CLOCK_CELLS) 0]] -load_pins $clock_pin \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name ${name}_clock_delay -net_name ${name}_clock]
-    set instance [$block findInst [get_full_name $buffer]]
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name ${name}_clock_delay$stage \
+        -net_name ${name}_clock$stage]
+    $block findInst [get_full_name $buffer]
+}
 
-    # the size whose arrival comes nearest the target
-    set best ""
+set block [ord::get_db_block]
+set chains [lsort [lmap chain [get_cells -filter "ref_name == smap_chain"] { get_full_name $chain }]]
+set latest [tcl::mathfunc::max {*}[lmap name $chains { pin_arrival [get_pins $name/clk] }]]
+set tolerance $::env(PARTITION_CLOCK_TOLERANCE)
+set step $::env(PARTITION_CLOCK_STEP)
+
+# One buffer at every pin first. Where even the fastest size leaves a pin
+# later than its target, all targets move up by the difference, since the
+# step between neighbours matters more than the common delay.
+set base [expr {$latest + $::env(PARTITION_CLOCK_DELAY)}]
+set index 0
+foreach name $chains {
+    set delays($name) [list [insert_delay $name 1]]
+    set fastest ""
     foreach cell $::env(PARTITION_CLOCK_CELLS) {
-        $instance swapMaster [[ord::get_db] findMaster $cell]
-        estimate_parasitics -placement
-        set error [expr {abs([pin_arrival $clock_pin] - $target)}]
-        if {$best eq "" || $error < [lindex $best 0]} { set best [list $error $cell] }
+        size_buffers $delays($name) [list $cell]
+        set arrival [pin_arrival [get_pins $name/clk]]
+        if {$fastest eq "" || $arrival < $fastest} { set fastest $arrival }
     }
-    $instance swapMaster [[ord::get_db] findMaster [lindex $best 1]]
-    estimate_parasitics -placement
-    puts [format "partition clock: %s %s, arrival %.3f ns (target %.3f)" $name [lindex $best 1] [pin_arrival $clock_pin] $target]
+    puts [format "partition clock: %s at %.3f ns with the fastest buffer" $name $fastest]
+    set base [expr {max($base, $fastest - $index * $step)}]
+    incr index
+}
+puts [format "partition clock: targets from %.3f ns, %.3f ns after the latest pin" $base [expr {$base - $latest}]]
+
+# Then each pin to its target, with up to three buffers in a row: where no
+# size comes within the tolerance, one more goes in front of the pin. The
+# sizes' delays are far apart, so two buffers often land nearer than one.
+set index 0
+foreach name $chains {
+    set target [expr {$base + $index * $step}]
+    incr index
+    set clock_pin [get_pins $name/clk]
+    for {set stage 1} {$stage <= 3} {incr stage} {
+        if {$stage > 1} { lappend delays($name) [insert_delay $name $stage] }
+
+        # every pair of sizes for the newest buffer and the one before it
+        set pair [lrange $delays($name) end-1 end]
+        set choices [lmap cell $::env(PARTITION_CLOCK_CELLS) { list $cell }]
+        if {[llength $pair] == 2} {
+            set choices [concat {*}[lmap first $::env(PARTITION_CLOCK_CELLS) {
+                lmap second $::env(PARTITION_CLOCK_CELLS) { list $first $second }
+            }]]
+        }
+        set best ""
+        foreach choice $choices {
+            size_buffers $pair $choice
+            set error [expr {abs([pin_arrival $clock_pin] - $target)}]
+            if {$best eq "" || $error < [lindex $best 0]} { set best [list $error $choice] }
+        }
+        size_buffers $pair [lindex $best 1]
+        set arrival [pin_arrival $clock_pin]
+        if {abs($arrival - $target) <= $tolerance} break
+    }
+    puts [format "partition clock: %s %s, arrival %.3f ns (target %.3f)" $name \
+        [join [lmap instance $delays($name) { [$instance getMaster] getName }] " + "] $arrival $target]
+    if {abs($arrival - $target) > $tolerance} {
+        error [format "partition clock: %s arrives at %.3f ns, %.3f ns off its target %.3f, over the tolerance of %.3f ns" \
+            $name $arrival [expr {$arrival - $target}] $target $tolerance]
+    }
 }
 detailed_placement
 estimate_parasitics -placement
@@ -86,9 +138,11 @@ estimate_parasitics -placement
 
 # The stream banks' reads leave the macro about 5.3 ns after its clock, at
 # the slow corner, and at 6.25 ns the read registers beside the pins kept
-# only 0.08 ns. Each bank's clock pins therefore move up the tree to the
-# first net that the clock reaches MACRO_CLOCK_EARLY sooner than their leaf.
-# Their inputs, from registers with over 0.4 ns to spare, give up as much.
+# only 0.08 ns. Each port's clock pins therefore move up the tree to the
+# net that the clock reaches nearest MACRO_CLOCK_ADVANCE sooner than the
+# registers that take its reads, among those with room for them under the
+# fanout limit. Their inputs, from registers with over 0.4 ns to spare, give
+# up as much.
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { return $iterm }
@@ -109,27 +163,103 @@ proc iterm_arrival {iterm} {
     pin_arrival [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 
+# The BIST clock pin of a port is timed by the Liberty through the port's own
+# clock pin alone, so both must stay on one net: a BIST clock left on the leaf
+# would make test reads that sign-off does not see.
+proc port_clock_pins {inst port} {
+    set pins {}
+    foreach name [list ${port}_CLK ${port}_BIST_CLK] {
+        set iterm [$inst findITerm $name]
+        if {$iterm ne "NULL"} { lappend pins $iterm }
+    }
+    set nets [lsort -unique [lmap iterm $pins { $iterm getNet }]]
+    if {[llength $nets] != 1 || [lindex $nets 0] eq "NULL"} {
+        error "macro clock: [$inst getName] port $port has its clock pins on [llength $nets] nets"
+    }
+    return $pins
+}
+
+# mean clock arrival at the registers that take the port's read data,
+# through any buffers that repair put on the read nets
+proc read_register_arrival {inst port} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        if {[string match ${port}_DOUT* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
+    }
+    set arrivals {}
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} continue
+            set cell [$load getInst]
+            if {[[$cell getMaster] isSequential]} {
+                set clock [$cell findITerm CLK]
+                if {$clock ne "NULL"} { lappend arrivals [iterm_arrival $clock] }
+            } elseif {[regexp {^sg13g2_buf_} [[$cell getMaster] getName]]} {
+                foreach output [$cell getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+                }
+            }
+        }
+    }
+    if {![llength $arrivals]} { error "macro clock: no read register behind [$inst getName]/${port}_DOUT" }
+    expr {[::tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+
 foreach inst [$block getInsts] {
     if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
-    foreach name {A_CLK B_CLK} {
-        set iterm [$inst findITerm $name]
+    foreach port {A B} {
+        # The tree builder may give the two clock pins of a port leaves of
+        # their own; the BIST pin joins the functional one first.
+        set clock [$inst findITerm ${port}_CLK]
+        set bist [$inst findITerm ${port}_BIST_CLK]
+        if {$bist ne "NULL" && [$bist getNet] ne [$clock getNet]} {
+            puts "macro clock: [$inst getName]/${port}_BIST_CLK joins [[$clock getNet] getName]"
+            set net [$clock getNet]
+            $bist disconnect
+            $bist connect $net
+        }
+        set pins [port_clock_pins $inst $port]
+        set iterm [lindex $pins 0]
         set leaf [iterm_arrival $iterm]
+        set reads [read_register_arrival $inst $port]
+        # every net up the tree with room for the pins, and the one whose
+        # advance over the read registers comes nearest the aim
         set net [$iterm getNet]
         set target NULL
-        while {$target eq "NULL"} {
+        set best ""
+        while {1} {
             set driver [driver_of $net]
             if {$driver eq "NULL"} break
             set input [only_input [$driver getInst]]
             if {$input eq "NULL"} break
             set net [$input getNet]
-            if {[iterm_arrival $input] <= $leaf - $::env(MACRO_CLOCK_EARLY)} { set target $net }
+            set room [expr {$::env(MACRO_CLOCK_FANOUT) - [llength [$net getITerms]] + 1}]
+            if {$room < [llength $pins]} continue
+            set miss [expr {abs($reads - [iterm_arrival $input] - $::env(MACRO_CLOCK_ADVANCE))}]
+            if {$best eq "" || $miss < $best} {
+                set best $miss
+                set target $net
+            }
         }
-        if {$target eq "NULL"} { error "no clock net [format %.2f $::env(MACRO_CLOCK_EARLY)] ns ahead of [$inst getName]/$name" }
-        $iterm disconnect
-        $iterm connect $target
+        if {$target eq "NULL"} { error "macro clock: no net up the tree with room for the clock pins of [$inst getName]/$port" }
+        foreach pin $pins {
+            $pin disconnect
+            $pin connect $target
+        }
         estimate_parasitics -placement
-        puts [format "macro clock: %s/%s on %s, arrival %.3f ns (leaf %.3f)" [$inst getName] $name [$target getName] \
-            [iterm_arrival $iterm] $leaf]
+        port_clock_pins $inst $port
+
+        # the advance that the reads get, against their own registers
+        set arrival [iterm_arrival $iterm]
+        set advance [expr {[read_register_arrival $inst $port] - $arrival}]
+        puts [format "macro clock: %s/%s on %s, arrival %.3f ns (leaf %.3f), %.3f ns ahead of its read registers" \
+            [$inst getName] $port [$target getName] $arrival $leaf $advance]
+        if {$advance < $::env(MACRO_CLOCK_ADVANCE_MIN) || $advance > $::env(MACRO_CLOCK_ADVANCE_MAX)} {
+            error [format "macro clock: %s/%s is %.3f ns ahead of its read registers, outside %.2f to %.2f ns" \
+                [$inst getName] $port $advance $::env(MACRO_CLOCK_ADVANCE_MIN) $::env(MACRO_CLOCK_ADVANCE_MAX)]
+        }
     }
 }
 

@@ -8,6 +8,20 @@ read_sdc $::env(MODE_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# The Liberty times a macro's reads from its functional clock pin alone, so
+# each port's BIST clock pin must hang on the same net.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+    foreach port {A B} {
+        set clock [$inst findITerm ${port}_CLK]
+        set bist [$inst findITerm ${port}_BIST_CLK]
+        if {$clock eq "NULL" || $bist eq "NULL"} continue
+        if {[$clock getNet] eq "NULL" || [$bist getNet] ne [$clock getNet]} {
+            error "cts_repair: [$inst getName] port $port has its clock pins on different nets"
+        }
+    }
+}
+
 # Port buffers at their pins. Global placement pulls a port's buffer toward
 # its loads, one of them 280 um from its pin (bc_xf_half[0]), and the timing
 # view lumps that wire into the pin's load: 0.14 pF, on which the top's

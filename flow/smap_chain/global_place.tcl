@@ -1,5 +1,7 @@
-# After global placement: clock gates to their registers, then scan chains by location
+# After global placement: self-test registers to their macros, clock gates
+# to their registers, then scan chains by location
 
+source flow/bist_place.tcl
 source flow/gate_place.tcl
 source flow/smap_chain/scan_stitch.tcl
 

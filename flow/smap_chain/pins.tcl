@@ -1,4 +1,4 @@
-# Pin placement: commands and configuration north, samples south, feedthrough west to east
+# Pin placement: commands, configuration and self-test north, samples south, feedthrough west to east
 
 source $::env(FLOORPLAN_TCL)
 
@@ -16,7 +16,7 @@ foreach bterm [$block getBTerms] {
 if {$bits == 0} { error "no feedthrough ports found" }
 
 # north and south edges
-set north [get_ports {bc_* mw_* cfg_* clk rst_n scan_en test_mode scan_in* scan_out*}]
+set north [get_ports {bc_* mw_* cfg_* bist_* clk rst_n scan_en test_mode scan_in* scan_out*}]
 set_io_pin_constraint -pin_names $north -region top:*
 set_io_pin_constraint -pin_names [get_ports smp_*] -region bottom:*
 place_pins -hor_layers Metal3 -ver_layers Metal4
