@@ -69,16 +69,16 @@
   "plusargs": [
    "+test=workload",
    "+test=gf20",
-   "+test=mixed40",
+   "+test=mixed40+fullscale",
    "+test=swap",
    "+test=nomatrix",
-   "+test=fullscale",
    "+test=jit",
    "+test=errors",
-   "+test=rst_core",
-   "+test=rst_apb",
+   "+test=rst_core+rst_apb",
    "+test=rst_min",
-   "+test=chain_off"
+   "+test=chain_off",
+   "+test=bist+corners",
+   "+test=bist_faults"
   ],
   "timescale": "1ns/1ps"
  },

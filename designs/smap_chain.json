@@ -56,15 +56,16 @@
   "plusargs": [
    "+test=workload",
    "+test=gf20",
-   "+test=mixed40",
+   "+test=mixed40+fullscale",
    "+test=swap",
    "+test=nomatrix",
-   "+test=fullscale",
    "+test=jit",
    "+test=errors",
    "+test=rst_core",
    "+test=rst_apb",
-   "+test=rst_min"
+   "+test=rst_min",
+   "+test=bist+corners",
+   "+test=bist_faults"
   ],
   "instance": "dut.u_chain0",
   "timescale": "1ns/1ps"

@@ -53,7 +53,10 @@ ADDR_LEG_CSD = 0x00C
 ADDR_MAT_SIZE = 0x010
 ADDR_STATUS = 0x014
 ADDR_CNT_CLEAR = 0x02C
-ID_VALUE = 0x534D0002
+ADDR_BIST_CTRL = 0x030
+ADDR_BIST_STATUS = 0x034
+ADDR_BIST_FAIL = 0x038
+ID_VALUE = 0x534D0003
 CTRL_MASK = 0x00000F37
 
 ZERO = (0, 0)
@@ -217,7 +220,7 @@ class Registers:
         if address in self.MASK:
             self.values[address] = data & self.MASK[address]
             return False
-        return address != ADDR_CNT_CLEAR
+        return address not in (ADDR_CNT_CLEAR, ADDR_BIST_CTRL)
 
     def read(self, address):
         """Returns (data, error)."""
@@ -226,9 +229,9 @@ class Registers:
             return ID_VALUE, False
         if address in self.values:
             return self.values[address], False
-        if address == ADDR_CNT_CLEAR:
+        if address in (ADDR_CNT_CLEAR, ADDR_BIST_CTRL):
             return 0, False
-        if ADDR_STATUS <= address < ADDR_CNT_CLEAR:
+        if ADDR_STATUS <= address < ADDR_CNT_CLEAR or address in (ADDR_BIST_STATUS, ADDR_BIST_FAIL):
             raise ValueError(f"register {address:03x} is not modelled")
         return 0, True
 
@@ -236,6 +239,105 @@ class Registers:
         """The packet's parameters, copied when its start word is taken."""
         return Config.from_registers(self.values[ADDR_CTRL], self.values[ADDR_HT_CSD],
                                      self.values[ADDR_LEG_CSD], start_word)
+
+
+# Memory self-test
+
+BIST_WORDS = 256
+BIST_LOW_CYCLES = 10252   # ports low, from the cycle after the start is performed
+BIST_CHAIN_CYCLES = 10246  # bist_start to bist_done at the partition
+
+
+class FaultyMacro:
+    """One SRAM macro with the fault classes of the bench's macro models.
+    A fault is (kind, x, y): sa0 and sa1 (bit y of word x stuck), tfrise and
+    tffall (bit y of word x cannot rise or fall), cfinv and cfid (a write that
+    changes bit y of word x inverts, or sets to the new value, bit y of word
+    x + 1), addr (address bit x stuck at y) and bdout (port B reads bit x as
+    y)."""
+
+    def __init__(self, width, faults=()):
+        self.width = width
+        self.words = [None] * BIST_WORDS
+        self.faults = list(faults)
+
+    def _address(self, address):
+        for kind, x, y in self.faults:
+            if kind == "addr":
+                address = (address & ~(1 << x)) | (y << x)
+        return address
+
+    def write(self, address, data):
+        address = self._address(address)
+        old = self.words[address]
+        value = data
+        for kind, x, y in self.faults:
+            if x != address:
+                continue
+            was = None if old is None else (old >> y) & 1
+            new = (value >> y) & 1
+            if kind == "sa0" or (kind == "tfrise" and new == 1 and was != 1):
+                value &= ~(1 << y)
+            if kind == "sa1" or (kind == "tffall" and new == 0 and was != 0):
+                value |= 1 << y
+        self.words[address] = value
+        for kind, x, y in self.faults:
+            if kind in ("cfinv", "cfid") and x == address and address + 1 < BIST_WORDS and old is not None:
+                if (old >> y) & 1 != (value >> y) & 1 and self.words[address + 1] is not None:
+                    victim = self.words[address + 1]
+                    if kind == "cfinv":
+                        victim ^= 1 << y
+                    else:
+                        victim = (victim & ~(1 << y)) | (value & (1 << y))
+                    self.words[address + 1] = victim
+
+    def read(self, address, port="A"):
+        address = self._address(address)
+        value = self.words[address]
+        for kind, x, y in self.faults:
+            if kind in ("sa0", "sa1") and x == address and value is not None:
+                value = (value | (1 << y)) if kind == "sa1" else (value & ~(1 << y))
+            if kind == "bdout" and port == "B" and value is not None:
+                value = (value & ~(1 << x)) | (y << x)
+        return value
+
+
+def background(width, address, checkerboard):
+    """D of March C-: all zeros, or bit i of word a set to (i + a) mod 2."""
+    if not checkerboard:
+        return 0
+    return sum(((i + address) % 2) << i for i in range(width))
+
+
+def march_c_minus(macro, port, checkerboard):
+    """One pass on one port. Returns (operations, failed)."""
+    mask = (1 << macro.width) - 1
+    up, down = range(BIST_WORDS), range(BIST_WORDS - 1, -1, -1)
+    elements = ((up, (), False), (up, (False,), True), (up, (True,), False),
+                (down, (False,), True), (down, (True,), False), (up, (False,), None))
+    operations, failed = 0, False
+    for order, reads, write in elements:
+        for address in order:
+            data = background(macro.width, address, checkerboard)
+            for inverted in reads:
+                operations += 1
+                failed |= macro.read(address, port) != (data ^ mask if inverted else data)
+            if write is not None:
+                operations += 1
+                macro.write(address, data ^ mask if write else data)
+    return operations, failed
+
+
+def self_test(macro, ports):
+    """Every phase of the sequencer on one macro: solid then checkerboard on
+    each of its ports. Returns (operations, failed)."""
+    operations, failed = 0, False
+    for port in ports:
+        for checkerboard in (False, True):
+            count, bad = march_c_minus(macro, port, checkerboard)
+            operations += count
+            failed |= bad
+    return operations, failed
 
 
 # Field list
@@ -807,11 +909,12 @@ def selftest():
     regs.write(ADDR_CTRL, 0x00000A25)
     config = regs.start(0x40000003)
     regs.write(ADDR_CTRL, 0x00000500)
-    errors = [regs.write(ADDR_ID, 0), regs.write(0x030, 0), regs.write(ADDR_CNT_CLEAR, 0x1F)]
+    errors = [regs.write(ADDR_ID, 0), regs.write(0x03C, 0), regs.write(ADDR_CNT_CLEAR, 0x1F),
+              regs.write(ADDR_BIST_STATUS, 0)]
     _check(results, "ID, CTRL and the start word copy",
-           reads == [(0x534D0002, False), (0, False), (0xF37, False)]
+           reads == [(0x534D0003, False), (0, False), (0xF37, False)]
            and regs.read(ADDR_CTRL) == (0x500, False) and config.chain_off == 0xA
-           and config.streams == 3 and config.ctrl == 0xA25 and errors == [True, True, False])
+           and config.streams == 3 and config.ctrl == 0xA25 and errors == [True, True, False, True])
 
     # a disabled chain sends zeros, the others as with CHAIN_OFF at 0
     matrix = Matrix()
@@ -835,6 +938,28 @@ def selftest():
                len(off.samples) == len(on.samples) and all(same) and chains_ok
                and off.point_words == on.point_words,
                f"{len(on.samples)} sample cycles")
+
+    # memory self-test on the macro model, every fault class found
+    for width, ports in ((32, "AB"), (48, "A")):
+        clean = FaultyMacro(width)
+        operations, failed = self_test(clean, ports)
+        board = all(clean.words[a] == background(width, a, True) for a in range(BIST_WORDS))
+        _check(results, f"self-test of a clean {width}-bit macro on port {ports}",
+               not failed and board and operations == 2560 * 2 * len(ports),
+               f"{operations} operations, checkerboard left {board}")
+        faults = [("sa0", 17, 5), ("sa1", 200, width - 1), ("tfrise", 3, 0), ("tffall", 255, 7),
+                  ("cfinv", 40, 2), ("cfid", 128, 9), ("addr", 6, 1), ("addr", 0, 0)]
+        if ports == "AB":
+            faults.append(("bdout", 11, 1))
+        missed = [fault for fault in faults if not self_test(FaultyMacro(width, [fault]), ports)[1]]
+        _check(results, f"self-test of a {width}-bit macro finds every fault class",
+               not missed, f"missed {missed}" if missed else f"{len(faults)} faults")
+    port_a_only = FaultyMacro(32, [("bdout", 11, 1)])
+    _check(results, "a fault of port B alone passes port A", not self_test(port_a_only, "A")[1])
+    registers = Registers()
+    _check(results, "BIST_CTRL takes writes without error and reads 0",
+           registers.write(ADDR_BIST_CTRL, 1) is False and registers.read(ADDR_BIST_CTRL) == (0, False)
+           and registers.read(ADDR_ID) == (0x534D0003, False))
 
     passed = sum(results)
     print(f"{passed} of {len(results)} checks passed")

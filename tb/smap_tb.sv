@@ -79,8 +79,11 @@ module smap_tb;
   localparam bit [11:0] ADDR_NOMAT     = 12'h024;
   localparam bit [11:0] ADDR_PKT       = 12'h028;
   localparam bit [11:0] ADDR_CNT_CLEAR = 12'h02C;
+  localparam bit [11:0] ADDR_BIST_CTRL = 12'h030;
+  localparam bit [11:0] ADDR_BIST_STAT = 12'h034;
+  localparam bit [11:0] ADDR_BIST_FAIL = 12'h038;
 
-  localparam bit [31:0] RESET_ID       = 32'h534D_0002;
+  localparam bit [31:0] RESET_ID       = 32'h534D_0003;
   localparam bit [31:0] RESET_HT_CSD   = 32'h1808_1000;
   localparam bit [31:0] RESET_LEG_CSD  = 32'h0000_3210;
   localparam bit [31:0] RESET_MAT_SIZE = 32'h0000_0390;
@@ -97,12 +100,20 @@ module smap_tb;
 
   localparam int MAX_ERRORS = 12;
 
+  // Self-test: ports low from c + 1 to c + 10,252 for a start performed in cycle c
+  localparam int BIST_LOW_CYCLES = 10252;
+  localparam bit [31:0] BIST_BUSY = 32'h1;
+  localparam bit [31:0] BIST_DONE = 32'h2;
+  localparam bit [31:0] BIST_PASS = 32'h4;
+  localparam bit [31:0] BIST_REFUSED = 32'h8;
+
   // Run settings
   string  test_name = "workload";
   int     seed = 1;
   real    clk_period = 7.27;
   real    pclk_phase = 0.0;
   longint watchdog_cycles = 60000;
+  longint test_start_cycle = 0;
 
   longint cycle = 0;
 
@@ -445,6 +456,9 @@ module smap_tb;
   // ---------------------------------------------------------------------------
   // Clocks, feedthrough stimulus
 
+  // A rising pclk edge is held back to this time, to place an APB setup phase in a chosen clk cycle
+  realtime pclk_hold_until = 0.0;
+
   task automatic run_clocks();
     fork
       forever begin
@@ -452,7 +466,11 @@ module smap_tb;
       end
       begin
         #(pclk_phase);
-        forever #10.0 pclk = ~pclk;
+        forever begin
+          #10.0;
+          if (!pclk && pclk_hold_until > $realtime) #(pclk_hold_until - $realtime);
+          pclk = ~pclk;
+        end
       end
       forever begin
         @(negedge clk);
@@ -533,6 +551,7 @@ module smap_tb;
     active_tag = -1;
     swaps = 0;
     reset_register_model();
+    bist_core_reset();
   endfunction
 
   function automatic void arm_check(int p, longint t0, bit data, bit ready_model);
@@ -646,6 +665,10 @@ module smap_tb;
         fail("pt_ready high during reset or in the cycle after");
       return;
     end
+    if (ports_held_low(c)) begin
+      if (pt_ready !== 1'b0) fail(bist_low_text("pt_ready", c));
+      return;
+    end
     if (!packet_open(c)) begin
       if (pt_ready !== 1'b1) fail("pt_ready low while no packet is open");
       return;
@@ -679,7 +702,7 @@ module smap_tb;
       return;
     end
     if (since_reset >= 5) begin
-      expected = !mat_pending;
+      expected = !mat_pending && !ports_held_low(c);
       if (mat_ready !== expected)
         fail($sformatf("mat_ready is %b, expected %b (last word of the set at cycle %0d, swap expected at %0d)",
                        mat_ready, expected, mat_last_word, mat_swap_cycle));
@@ -748,6 +771,8 @@ module smap_tb;
 
     if (since_reset <= 3 && valid != 4'h0 && c >= 2 && (since_reset == 0 || !test_mode)) fail("smp_valid high during reset or in the cycle after");
 
+    bist_decide(c);
+    bist_watch_ports(c);
     check_matrix_port(c);
 
     if (ck_packet.size() > 0 && c == ck_read[0]) begin
@@ -766,13 +791,253 @@ module smap_tb;
 
     if (outputs_live) check_samples(c, valid, data);
 
-    if (c > watchdog_cycles) begin
-      fail($sformatf("watchdog: run still going after %0d cycles", c));
+    if (c - test_start_cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: run still going after %0d cycles", c - test_start_cycle));
       finish_run();
     end
     last_clk_rise = $realtime;
     cycle = c + 1;
   end
+
+  // ---------------------------------------------------------------------------
+  // Self-test model
+
+  // windows in which both ports are held low, from a start request
+  longint low_from[$];
+  longint low_to[$];
+
+  // BIST_STATUS and BIST_FAIL from a cycle on, in time order
+  longint status_from[$];
+  bit [31:0] status_value[$];
+  bit [19:0] status_fail[$];
+
+  // request performed in cycle bist_request, decided in the cycle after it
+  longint bist_request = -1;
+  bit     bist_calibrating = 1'b0;
+  longint bist_calibrate_from = -1;
+  int     bist_outcome = 0;
+  longint bist_started = -1;
+  longint bist_done_cycle = -1;
+  int     bist_starts = 0;
+  int     write_offset = -1;
+
+  localparam int OUTCOME_NONE = 0;
+  localparam int OUTCOME_ACCEPTED = 1;
+  localparam int OUTCOME_REFUSED = 2;
+  localparam int OUTCOME_IGNORED = 3;
+
+  // measured length of the last low run of pt_ready while no packet was open
+  longint pt_low_since = -1;
+  longint pt_low_length = 0;
+  longint mat_low_since = -1;
+  longint mat_low_length = 0;
+
+  function automatic bit ports_held_low(longint c);
+    foreach (low_from[i]) if (c >= low_from[i] && c <= low_to[i]) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic string bist_low_text(string port, longint c);
+    return $sformatf("%s high in cycle %0d, which a self-test request holds low (start performed in %0d)",
+                     port, c, bist_request);
+  endfunction
+
+  function automatic bit bist_running(longint c);
+    return bist_started >= 0 && c >= bist_started + 2 && c < bist_done_cycle;
+  endfunction
+
+  function automatic void status_push(longint from, bit [31:0] value, bit [19:0] fail_bits);
+    while (status_from.size() > 0 && status_from[status_from.size() - 1] >= from) begin
+      void'(status_from.pop_back());
+      void'(status_value.pop_back());
+      void'(status_fail.pop_back());
+    end
+    status_from.push_back(from);
+    status_value.push_back(value);
+    status_fail.push_back(fail_bits);
+  endfunction
+
+  function automatic bit [31:0] status_at(longint c);
+    bit [31:0] value;
+    value = 32'h0;
+    foreach (status_from[i]) if (status_from[i] <= c) value = status_value[i];
+    return value;
+  endfunction
+
+  function automatic bit [31:0] fail_at(longint c);
+    bit [19:0] value;
+    value = 20'h0;
+    foreach (status_from[i]) if (status_from[i] <= c) value = status_fail[i];
+    return {12'h0, value};
+  endfunction
+
+  function automatic void bist_core_reset();
+    low_from.delete();
+    low_to.delete();
+    status_from.delete();
+    status_value.delete();
+    status_fail.delete();
+    bist_request = -1;
+    bist_started = -1;
+    bist_done_cycle = -1;
+  endfunction
+
+  // Idle in cycle t as the start rule reads it: no packet open, no matrix set partly received
+  // and no swap pending. A packet is open up to its last sample, since pt_ready rises in the
+  // cycle after it.
+  function automatic bit block_idle(longint t);
+    return !packet_open(t) && mat_count == 0 && !mat_pending;
+  endfunction
+
+  function automatic void bist_accept(longint c);
+    bit [19:0] expected;
+    bist_starts++;
+    expected = expected_fail(bist_starts);
+    bist_started = c;
+    bist_done_cycle = c + BIST_LOW_CYCLES;
+    low_from.push_back(c + 1);
+    low_to.push_back(c + BIST_LOW_CYCLES);
+    status_push(c + 2, BIST_BUSY, 20'h0);
+    status_push(c + BIST_LOW_CYCLES, BIST_DONE | ((expected == 0) ? BIST_PASS : 32'h0), expected);
+    active_tag = -1;
+    bist_outcome = OUTCOME_ACCEPTED;
+  endfunction
+
+  function automatic void bist_decide(longint c);
+    if (bist_calibrating && since_reset > 5 && !packet_open(c) && pt_ready === 1'b0 && c >= bist_calibrate_from) begin
+      bist_calibrating = 1'b0;
+      bist_request = c - 1;
+    end else if (bist_request < 0 || c != bist_request + 1) begin
+      return;
+    end
+    if (bist_running(bist_request)) bist_outcome = OUTCOME_IGNORED;
+    else if (block_idle(c)) bist_accept(bist_request);
+    else begin
+      low_from.push_back(c);
+      low_to.push_back(c);
+      status_push(c + 1, status_at(c) | BIST_REFUSED, fail_at(c));
+      bist_outcome = OUTCOME_REFUSED;
+    end
+    $display("self-test start performed in cycle %0d: %s", bist_request, outcome_name(bist_outcome));
+  endfunction
+
+  // Low runs of both ports while no packet is open
+  function automatic void bist_watch_ports(longint c);
+    if (since_reset <= 5) begin
+      pt_low_since = -1;
+      mat_low_since = -1;
+      return;
+    end
+    if (pt_ready === 1'b0 && !packet_open(c)) begin
+      if (pt_low_since < 0) pt_low_since = c;
+    end else if (pt_low_since >= 0) begin
+      pt_low_length = c - pt_low_since;
+      pt_low_since = -1;
+    end
+    if (mat_ready === 1'b0 && !mat_pending) begin
+      if (mat_low_since < 0) mat_low_since = c;
+    end else if (mat_low_since >= 0) begin
+      mat_low_length = c - mat_low_since;
+      mat_low_since = -1;
+    end
+  endfunction
+
+  // Faults of the run, as the SRAM models read them from +test=NAME/LIST or tests/cases/NAME.faults
+  string     fault_macro[$];
+  int        fault_run[$];
+  string     fault_text[$];
+
+  function automatic string plain_path(input string path);
+    string result;
+    result = "";
+    for (int i = 0; i < path.len(); i++)
+      if (path[i] == "/") result = {result, "."};
+      else if (path[i] != "\\" && path[i] != " ") result = {result, path.substr(i, i)};
+    return result;
+  endfunction
+
+  function automatic bit holds(input string text, input string part);
+    if (part.len() == 0 || part.len() > text.len()) return 1'b0;
+    for (int i = 0; i + part.len() <= text.len(); i++)
+      if (text.substr(i, i + part.len() - 1) == part) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Instance path of the macro of each BIST_FAIL bit
+  function automatic string macro_path(int bit_index);
+    int chain;
+    if (bit_index < 4) return $sformatf("smap_tb.dut.u_bank%0d.u_macro", bit_index);
+    chain = (bit_index - 4) / 4;
+    case ((bit_index - 4) % 4)
+      0: return $sformatf("smap_tb.dut.u_chain%0d.u_matrix.u_copy0.u_macro", chain);
+      1: return $sformatf("smap_tb.dut.u_chain%0d.u_matrix.u_copy1.u_macro", chain);
+      2: return $sformatf("smap_tb.dut.u_chain%0d.g_bank[0].u_sram.u_macro", chain);
+      default: return $sformatf("smap_tb.dut.u_chain%0d.g_bank[1].u_sram.u_macro", chain);
+    endcase
+  endfunction
+
+  function automatic bit [19:0] fault_bits(string macro);
+    bit [19:0] bits;
+    bits = '0;
+    for (int b = 0; b < 20; b++) if (holds(macro_path(b), plain_path(macro))) bits[b] = 1'b1;
+    return bits;
+  endfunction
+
+  function automatic bit [19:0] expected_fail(int run);
+    bit [19:0] bits;
+    bits = '0;
+    foreach (fault_macro[f])
+      if (fault_run[f] == 0 || fault_run[f] == run) bits |= fault_bits(fault_macro[f]);
+    return bits;
+  endfunction
+
+  // tests/cases/NAME.faults, one entry a line, read by the SRAM models too
+  task automatic read_fault_file(input string name);
+    int fd;
+    string line;
+    fd = $fopen({"tests/cases/", name, ".faults"}, "r");
+    if (fd == 0) return;
+    while ($fgets(line, fd) > 0)
+      if (line.len() > 1 && line[0] != "#") read_faults(line.substr(0, line.len() - 2));
+    $fclose(fd);
+  endtask
+
+  function automatic int last_fault_run();
+    int last;
+    last = 0;
+    foreach (fault_run[f]) if (fault_run[f] > last) last = fault_run[f];
+    return last;
+  endfunction
+
+  function automatic void read_faults(string list);
+    string spec, fields[$], field;
+    spec = "";
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        fields.delete();
+        field = "";
+        for (int k = 0; k <= spec.len(); k++)
+          if (k == spec.len() || spec[k] == ":") begin
+            fields.push_back(field);
+            field = "";
+          end else begin
+            field = {field, spec.substr(k, k)};
+          end
+        if (spec.len() > 0) begin
+          if (fields.size() != 5) fail({"bench: fault ", spec, " does not have five fields"});
+          else if (fault_bits(fields[0]) == 0) fail({"bench: fault ", spec, " names no macro"});
+          else begin
+            fault_macro.push_back(fields[0]);
+            fault_run.push_back(fields[4].atoi());
+            fault_text.push_back(spec);
+          end
+        end
+        spec = "";
+      end else begin
+        spec = {spec, list.substr(i, i)};
+      end
+    end
+  endfunction
 
   // ---------------------------------------------------------------------------
   // APB
@@ -812,7 +1077,16 @@ module smap_tb;
     endcase
   endfunction
 
+  // presetn leaves the APB side through its own two-register synchronizer, and an access then
+  // takes at least five pclk cycles from its setup phase, so nothing is answered before the
+  // seventh rising pclk edge after presetn rises.
+  int apb_edges = 7;
+
   always @(posedge pclk) begin : apb_monitor
+    if (presetn !== 1'b1) apb_edges = 0;
+    else if (apb_edges < 7) apb_edges++;
+    if (apb_live && apb_edges >= 1 && apb_edges <= 6 && apb_pready === 1'b1)
+      fail($sformatf("apb_pready high at pclk edge %0d after presetn rose", apb_edges));
     apb_done = apb_psel === 1'b1 && apb_penable === 1'b1 && apb_pready === 1'b1;
     if (apb_done) begin
       apb_read_data = apb_prdata;
@@ -893,6 +1167,116 @@ module smap_tb;
                      addr, data, error, expected, expect_error));
   endtask
 
+  // Setup phase of the next transfer in clk cycle request, half a cycle from either clk edge
+  task automatic apb_place_setup(input longint request);
+    realtime rise;
+    rise = last_clk_rise + real'(request - cycle) * clk_period + clk_period / 2.0;
+    if (rise < $realtime + 10.0)
+      fail($sformatf("bench: setup phase planned in cycle %0d, too late at cycle %0d", request, cycle));
+    else
+      pclk_hold_until = rise;
+  endtask
+
+  // A write that the core performs in cycle target, from the offset of the first self-test start
+  task automatic apb_write_at(input bit [11:0] addr, input bit [31:0] data, input longint target,
+                              input bit expect_error = 1'b0);
+    bit [31:0] unused;
+    bit error, done;
+    longint request;
+    if (write_offset < 0) begin
+      fail("bench: APB write offset not measured");
+      return;
+    end
+    request = target - write_offset;
+    if (request - cycle > 40) wait_cycle(request - 30);
+    @(negedge pclk);
+    if (addr == ADDR_BIST_CTRL && data[0]) begin
+      bist_request = target;
+      bist_outcome = OUTCOME_NONE;
+    end
+    apb_place_setup(request);
+    apb_transfer(1'b1, addr, data, unused, error, done);
+    if (apb_request_cycle != request)
+      fail($sformatf("bench: setup phase in cycle %0d, planned %0d", apb_request_cycle, request));
+    if (done && error != expect_error)
+      fail($sformatf("APB write of %08h to %03h: pslverr %b, expected %b", data, addr, error, expect_error));
+  endtask
+
+  // The first start of a run gives the cycle in which the core performs a write: the ports fall
+  // in the cycle after it.
+  task automatic bist_calibrate();
+    bit [31:0] unused;
+    bit error, done;
+    longint request;
+    @(negedge pclk);
+    request = cycle;
+    while (last_clk_rise + real'(request - cycle) * clk_period + clk_period / 2.0 < $realtime + 10.0) request++;
+    apb_place_setup(request);
+    bist_outcome = OUTCOME_NONE;
+    bist_calibrate_from = request;
+    bist_calibrating = 1'b1;
+    apb_transfer(1'b1, ADDR_BIST_CTRL, 32'h1, unused, error, done);
+    repeat (2) @(negedge clk);
+    if (bist_calibrating || !done || error) begin
+      bist_calibrating = 1'b0;
+      fail("the first self-test start did not lower pt_ready");
+      return;
+    end
+    write_offset = int'(bist_request - apb_request_cycle);
+    $display("APB write performed %0d clk cycles after its setup phase", write_offset);
+    if (bist_outcome != OUTCOME_ACCEPTED) fail("bench: the first self-test start was not accepted");
+  endtask
+
+  // A start request performed in cycle target, with the outcome that the bench expects
+  task automatic bist_request_at(input longint target, input int expected, input string label);
+    apb_write_at(ADDR_BIST_CTRL, 32'h1, target);
+    repeat (2) @(negedge clk);
+    if (bist_outcome != expected)
+      fail($sformatf("bench: %s: the start performed in cycle %0d was %s, planned %s", label, target,
+                     outcome_name(bist_outcome), outcome_name(expected)));
+  endtask
+
+  function automatic string outcome_name(int outcome);
+    case (outcome)
+      OUTCOME_ACCEPTED: return "accepted";
+      OUTCOME_REFUSED:  return "refused";
+      OUTCOME_IGNORED:  return "ignored";
+      default:          return "not decided";
+    endcase
+  endfunction
+
+  task automatic bist_start(output longint c);
+    if (write_offset < 0) bist_calibrate();
+    else bist_request_at(cycle + write_offset + 12, OUTCOME_ACCEPTED, "start while idle");
+    c = bist_started;
+  endtask
+
+  task automatic bist_wait_done();
+    wait_cycle(bist_done_cycle + 3);
+  endtask
+
+  // BIST_STATUS and BIST_FAIL as the model gives them in some cycle between setup phase and answer
+  task automatic bist_expect(input bit [11:0] addr);
+    bit [31:0] data, want;
+    bit error, match;
+    apb_read(addr, data, error);
+    match = 1'b0;
+    for (longint t = apb_request_cycle; t <= apb_done_cycle; t++) begin
+      want = (addr == ADDR_BIST_STAT) ? status_at(t) : fail_at(t);
+      if (data === want) match = 1'b1;
+    end
+    if (!match || error)
+      fail($sformatf("APB read of %03h: %08h with pslverr %b, expected %08h (self-test started in cycle %0d)",
+                     addr, data, error, (addr == ADDR_BIST_STAT) ? status_at(apb_done_cycle) : fail_at(apb_done_cycle),
+                     bist_started));
+  endtask
+
+  task automatic bist_expect_result();
+    bist_expect(ADDR_BIST_STAT);
+    bist_expect(ADDR_BIST_FAIL);
+    apb_expect(ADDR_BIST_CTRL, 32'h0);
+  endtask
+
   task automatic write_packet_registers(input int p, input bit skip_ctrl = 1'b0);
     for (int i = pk_reg_first[p]; i < pk_reg_first[p] + pk_reg_count[p]; i++)
       if (!(skip_ctrl && reg_addr[i] == ADDR_CTRL)) apb_write(reg_addr[i], reg_data[i]);
@@ -905,6 +1289,7 @@ module smap_tb;
     apb_expect(ADDR_LEG_CSD, reg_leg_csd);
     apb_expect(ADDR_MAT_SIZE, reg_mat_size);
     apb_expect(ADDR_CNT_CLEAR, 32'h0);
+    apb_expect(ADDR_BIST_CTRL, 32'h0);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1538,18 +1923,25 @@ module smap_tb;
     apb_expect(ADDR_CNT_CLEAR, 32'h0);
     apb_expect(12'h003, RESET_ID);
     apb_expect(12'h00E, RESET_LEG_CSD);
-    apb_expect(12'h030, 32'h0, 1'b1);
+    apb_expect(ADDR_BIST_CTRL, 32'h0);
+    apb_expect(ADDR_BIST_STAT, 32'h0);
+    apb_expect(ADDR_BIST_FAIL, 32'h0);
+    apb_expect(12'h03C, 32'h0, 1'b1);
     apb_expect(12'h800, 32'h0, 1'b1);
     apb_expect(12'hFFC, 32'h0, 1'b1);
     apb_write(ADDR_ID, 32'hFFFF_FFFF, 1'b1);
     apb_write(ADDR_STATUS, 32'hFFFF_FFFF, 1'b1);
     apb_write(ADDR_DROP, 32'hFFFF_FFFF, 1'b1);
     apb_write(ADDR_PKT, 32'hFFFF_FFFF, 1'b1);
-    apb_write(12'h030, 32'hFFFF_FFFF, 1'b1);
+    apb_write(ADDR_BIST_STAT, 32'hFFFF_FFFF, 1'b1);
+    apb_write(ADDR_BIST_FAIL, 32'hFFFF_FFFF, 1'b1);
+    apb_write(12'h03C, 32'hFFFF_FFFF, 1'b1);
+    apb_write(ADDR_BIST_CTRL, 32'hFFFF_FFFE);
     apb_write(12'hFFC, 32'hFFFF_FFFF, 1'b1);
     apb_write(ADDR_CNT_CLEAR, 32'h0);
     apb_expect(ADDR_ID, RESET_ID);
     apb_expect(ADDR_STATUS, 32'h0);
+    apb_expect(ADDR_BIST_STAT, 32'h0);
     apb_write(ADDR_CTRL, 32'hFFFF_FFFF);
     apb_write(ADDR_HT_CSD, 32'hFFFF_FFFF);
     apb_write(ADDR_LEG_CSD, 32'hFFFF_FFFF);
@@ -1938,13 +2330,15 @@ module smap_tb;
     check_registers();
     check_status(1'b0);
     check_counters();
+
+    // the macros are disabled in test mode, so the packet runs after it
+    test_mode = 1'b0;
     write_packet_registers(2);
     load_matrix(2, 0);
     start_packet(2, 1'b1, 1'b1, t0);
     send_points(2, t0, SRC_GREEDY);
     wait_packets_done();
     check_counters();
-    test_mode = 1'b0;
   endtask
 
   // CTRL with CHAIN_OFF: each bit alone, with the other fields, and next to unused bits
@@ -2069,23 +2463,370 @@ module smap_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Self-test runs
+
+  // Both ports low for exactly the self-test, measured while no packet was open
+  task automatic check_low_length(input longint expected, input string label);
+    if (pt_low_length != expected || mat_low_length != expected)
+      fail($sformatf("%s: pt_ready low for %0d cycles and mat_ready for %0d, expected %0d", label,
+                     pt_low_length, mat_low_length, expected));
+  endtask
+
+  // First word of the set alone, so that the cycle in which it is taken is known
+  task automatic send_set_split(input int p, output longint first_cycle);
+    longint last;
+    matrix_of_packet(p, 0, 1);
+    send_matrix(0, 0, first_cycle);
+    matrix_of_packet(p, 1, pk_mat_count[p] - 1);
+    send_matrix(0, 0, last);
+  endtask
+
+  task automatic play_packet(input int p);
+    longint t0;
+    start_packet(p, 1'b1, 1'b1, t0);
+    send_points(p, t0, SRC_GREEDY);
+    wait_packets_done();
+  endtask
+
+  // A packet of the bench's own with no points, no data symbols and CTRL ctrl
+  task automatic start_empty_packet(input bit [31:0] ctrl, output longint t0, output int p);
+    p = add_timeline_packet(ctrl, 0);
+    start_packet(p, 1'b0, 1'b0, t0);
+    under_unknown = 1'b1;
+  endtask
+
+  function automatic longint last_sample_of(int p, longint t0);
+    return t0 + smp_off[pk_smp_first[p] + pk_smp_count[p] - 1];
+  endfunction
+
+  task automatic run_bist();
+    longint c, t0, first, last, target;
+    int p;
+    bit [31:0] data;
+    bit error;
+
+    load_case("small");
+    load_case("nomatrix");
+    if (pk_case.size() != 5 || pk_mat_count[0] == 0 || pk_mat_count[3] != 0) begin
+      fail("cases small and nomatrix need five packets, a matrix with packet 0 and none with packet 3");
+      return;
+    end
+
+    // reset values, and writes that start nothing
+    apb_expect(ADDR_ID, RESET_ID);
+    bist_expect_result();
+    apb_write(ADDR_BIST_CTRL, 32'hFFFF_FFFE);
+    apb_write(ADDR_BIST_STAT, 32'h0000_000F, 1'b1);
+    apb_write(ADDR_BIST_FAIL, 32'h000F_FFFF, 1'b1);
+    repeat (20) @(negedge clk);
+    bist_expect_result();
+
+    // a clean run with a matrix active in copy 1
+    write_packet_registers(0);
+    load_matrix(0, 0);
+    check_status(1'b0);
+    bist_calibrate();
+    c = bist_started;
+    wait_cycle(c + 30);
+    bist_expect_result();
+    check_status(1'b0);
+
+    // during the run: a second start is ignored, the self-test registers refuse writes, and the
+    // other registers take writes as with no packet open
+    bist_request_at(c + 300, OUTCOME_IGNORED, "start while the test runs");
+    apb_write(ADDR_BIST_STAT, 32'h0000_000F, 1'b1);
+    apb_write(ADDR_BIST_FAIL, 32'h000F_FFFF, 1'b1);
+    apb_write(ADDR_BIST_CTRL, 32'h0);
+    apb_write(ADDR_CTRL, 32'h0000_0F37);
+    apb_write(ADDR_HT_CSD, 32'h0102_0304);
+    check_registers();
+    write_packet_registers(0);
+    apb_write(ADDR_HT_CSD, RESET_HT_CSD);
+    check_registers();
+    bist_expect_result();
+
+    // a point word and a matrix set wait at the ports and are taken in the cycle after DONE
+    fork
+      begin
+        wait_cycle(c + 2000);
+        offer_word(32'h0000_0123, 1'b1);
+        expect_drop++;
+        if (pt_took_cycle != c + BIST_LOW_CYCLES + 1)
+          fail($sformatf("point word offered during the test taken in cycle %0d, expected %0d",
+                         pt_took_cycle, c + BIST_LOW_CYCLES + 1));
+      end
+      begin
+        wait_cycle(c + 2500);
+        send_set_split(0, first);
+        if (first != c + BIST_LOW_CYCLES + 1)
+          fail($sformatf("matrix word offered during the test taken in cycle %0d, expected %0d",
+                         first, c + BIST_LOW_CYCLES + 1));
+      end
+    join
+    check_low_length(BIST_LOW_CYCLES, "clean run");
+    $display("FIGURE selftest_cycles %0d", pt_low_length);
+    bist_expect_result();
+    wait_swap();
+    check_status(1'b0);
+
+    // the packet after the test, with the matrix reloaded and CTRL as written during the test
+    play_packet(0);
+    check_counters();
+
+    // a start word offered during the next run opens its packet in the cycle after DONE, with the
+    // matrix invalid and the registers written during the run
+    bist_start(c);
+    write_packet_registers(3);
+    wait_cycle(c + 4000);
+    start_packet(3, 1'b1, 1'b1, t0);
+    if (t0 != c + BIST_LOW_CYCLES + 1)
+      fail($sformatf("start word offered during the test taken in cycle %0d, expected %0d", t0, c + BIST_LOW_CYCLES + 1));
+    fork
+      send_points(3, t0, SRC_GREEDY);
+      begin
+        // refused while the packet is open, and in the cycle before its last sample
+        bist_expect_result();
+        bist_request_at(t0 + 3000, OUTCOME_REFUSED, "start while a packet is open");
+        bist_expect_result();
+        bist_request_at(last_sample_of(3, t0) - 1, OUTCOME_REFUSED, "start performed in the cycle before the last sample");
+      end
+    join
+    wait_packets_done();
+    bist_expect_result();
+    check_counters();
+    check_status(1'b0);
+
+    // accepted in the cycle of the last sample, and again in the cycle in which DONE rises, so
+    // that the ports stay low for two runs without a break
+    apb_write(ADDR_CTRL, 32'h0);
+    start_empty_packet(32'h0, t0, p);
+    bist_request_at(last_sample_of(p, t0), OUTCOME_ACCEPTED, "start performed in the cycle of the last sample");
+    c = bist_started;
+    bist_request_at(c + BIST_LOW_CYCLES, OUTCOME_ACCEPTED, "start performed in the cycle in which DONE rises");
+    bist_wait_done();
+    check_low_length(2 * BIST_LOW_CYCLES, "two runs back to back");
+    bist_expect_result();
+    check_counters();
+
+    // refused in the cycle in which a start word is taken
+    p = add_timeline_packet(32'h0, 0);
+    target = cycle + 60;
+    fork
+      bist_request_at(target, OUTCOME_REFUSED, "start performed in the cycle of a start word");
+      begin
+        wait_cycle(target - 1);
+        start_packet(p, 1'b0, 1'b0, t0);
+        under_unknown = 1'b1;
+        if (t0 != target) fail($sformatf("bench: start word taken in cycle %0d, planned %0d", t0, target));
+      end
+    join
+    wait_packets_done();
+    check_counters();
+
+    // refused with a matrix set partly received, in the cycle of its first word, and with its
+    // swap pending; each set then completes and swaps in
+    matrix_of_packet(0, 0, 100);
+    send_matrix(0, 0, last);
+    bist_request_at(cycle + 40, OUTCOME_REFUSED, "start with a matrix set partly received");
+    matrix_of_packet(0, 100, pk_mat_count[0] - 100);
+    send_matrix(0, 0, last);
+    wait_swap();
+
+    target = cycle + 60;
+    fork
+      bist_request_at(target, OUTCOME_REFUSED, "start performed in the cycle of a first matrix word");
+      begin
+        matrix_of_packet(0, 0, 1);
+        send_matrix(0, target, first);
+        if (first != target) fail($sformatf("bench: first matrix word taken in cycle %0d, planned %0d", first, target));
+      end
+    join
+    matrix_of_packet(0, 1, pk_mat_count[0] - 1);
+    send_matrix(0, 0, last);
+    wait_swap();
+
+    matrix_of_packet(0, 0, pk_mat_count[0] - 1);
+    send_matrix(0, 0, last);
+    target = cycle + 60;
+    fork
+      bist_request_at(target, OUTCOME_REFUSED, "start with a swap pending");
+      begin
+        matrix_of_packet(0, pk_mat_count[0] - 1, 1);
+        send_matrix(0, target - 2, last);
+        if (last != target - 2) fail($sformatf("bench: last matrix word taken in cycle %0d, planned %0d", last, target - 2));
+      end
+    join
+    wait_swap();
+    bist_expect_result();
+    check_status(1'b0);
+    write_packet_registers(0);
+    play_packet(0);
+    check_counters();
+
+    // presetn alone in the middle of a run: the test goes on and its state reads back
+    bist_start(c);
+    wait_cycle(c + 3000);
+    @(negedge pclk);
+    assert_apb_reset();
+    repeat (5) @(negedge pclk);
+    presetn = 1'b1;
+    bist_expect_result();
+    bist_wait_done();
+    check_low_length(BIST_LOW_CYCLES, "run with presetn");
+    bist_expect_result();
+
+    // rst_n alone in the middle of a run: the first access, which meets the reset, reads 0
+    bist_start(c);
+    wait_cycle(c + 4000);
+    fork
+      begin
+        #(clk_period * 0.3);
+        assert_core_reset();
+        #(clk_period * 6.0);
+        rst_n = 1'b1;
+      end
+      begin
+        #(clk_period * 1.0);
+        apb_read(ADDR_BIST_STAT, data, error);
+        if (data !== 32'h0 || error) fail($sformatf("BIST_STATUS reads %08h across rst_n in a run", data));
+      end
+    join
+    wait_core_ready();
+    bist_expect_result();
+    check_status(1'b0);
+    check_registers();
+    check_counters();
+
+    // a whole run and a packet after the reset
+    bist_start(c);
+    bist_wait_done();
+    bist_expect_result();
+    write_packet_registers(0);
+    load_matrix(0, 0);
+    play_packet(0);
+    check_counters();
+    check_registers();
+  endtask
+
+  // Self-test runs with the faults given after the test name, each checked against exactly the
+  // BIST_FAIL bits of the macros that its faults name, then a run with none and a packet
+  task automatic run_bist_faults();
+    longint c;
+    int runs;
+
+    load_case("small");
+    runs = last_fault_run();
+    if (fault_macro.size() == 0) fail("bench: no faults given");
+    for (int r = 1; r <= runs + 1; r++) begin
+      bist_start(c);
+      wait_cycle(c + 5000);
+      bist_expect_result();
+      bist_wait_done();
+      $display("self-test run %0d: BIST_FAIL %05h expected", bist_starts, fail_at(cycle));
+      bist_expect_result();
+    end
+    write_packet_registers(0);
+    load_matrix(0, 0);
+    play_packet(0);
+    check_counters();
+  endtask
+
+  // Cases that no case file can set up: a CTRL write in the cycle of a start word, SHORT_CNT in a
+  // packet with chains off, and a core reset in test mode during a packet
+  task automatic run_corners();
+    longint c, t0, target, last;
+    int p;
+    bit [31:0] data;
+    bit error, done;
+
+    load_case("small");
+    bist_start(c);
+    bist_wait_done();
+
+    // CTRL written in the cycle of the start word and one cycle to each side. The packet copies
+    // CTRL as it stood in the cycle of its start word, so the write counts only when performed
+    // in an earlier cycle.
+    for (int k = -1; k <= 1; k++) begin
+      apb_write(ADDR_CTRL, 32'h0);
+      p = add_timeline_packet((k > 0) ? 32'h0000_0100 : 32'h0, 0);
+      target = cycle + 60;
+      fork
+        apb_write_at(ADDR_CTRL, 32'h0000_0100, target);
+        begin
+          wait_cycle(target + k - 1);
+          start_packet(p, 1'b0, 1'b0, t0);
+          under_unknown = 1'b1;
+          if (t0 != target + k) fail($sformatf("bench: start word taken in cycle %0d, planned %0d", t0, target + k));
+        end
+      join
+      wait_packets_done();
+    end
+    check_counters();
+
+    // a short matrix set dropped during a packet with chains 0 and 2 off
+    apb_write(ADDR_CTRL, 32'h0000_0500);
+    start_empty_packet(32'h0000_0500, t0, p);
+    wait_cycle(t0 + 300);
+    matrix_of_packet(0, 0, 10);
+    mat_out[9][58] = 1'b1;
+    send_matrix(0, 0, last);
+    repeat (4) @(negedge clk);
+    if (sets_short != 1) fail("bench: the short set was not dropped");
+    apb_expect(ADDR_SHORT, 32'h1);
+    wait_packets_done();
+    check_counters();
+    apb_write(ADDR_CTRL, 32'h0);
+
+    // an access in the first pclk cycle after presetn
+    @(negedge pclk);
+    assert_apb_reset();
+    repeat (4) @(negedge pclk);
+    presetn = 1'b1;
+    apb_transfer(1'b0, ADDR_ID, 32'h0, data, error, done);
+    if (!done || data !== RESET_ID) fail($sformatf("ID reads %08h in the first access after presetn", data));
+
+    // rst_n in test mode during a packet: every chain stops at once
+    start_empty_packet(32'h0, t0, p);
+    wait_cycle(t0 + slot_start(32'h0, 2) + 40);
+    test_mode = 1'b1;
+    #(clk_period * 0.3);
+    assert_core_reset();
+    #(clk_period * 4.0);
+    rst_n = 1'b1;
+    wait_core_ready();
+    test_mode = 1'b0;
+    repeat (1200) @(negedge clk);
+    check_registers();
+    check_counters();
+
+    // and a packet after it
+    write_packet_registers(0);
+    load_matrix(0, 0);
+    play_packet(0);
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Main
 
-  initial begin : main
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    void'($value$plusargs("period_ns=%f", clk_period));
-    random_state = random_state ^ (32'(seed) * 32'h9E37_79B9);
-    if (random_state == 0) random_state = 32'h1;
-    pclk_phase = real'((seed * 7919) % 20000) / 1000.0;
-    for (int k = 0; k < 7; k++) rxf_history[k] = '0;
-    $display("run %s, seed %0d, clk %0.3f ns, pclk phase %0.3f ns", test_name, seed, clk_period, pclk_phase);
+  // Case data, counters and test mode back to their start, for the next test of a run
+  task automatic clear_bench();
+    pk_case.delete(); pk_number.delete(); pk_ctrl.delete(); pk_start.delete();
+    pk_reg_first.delete(); pk_reg_count.delete(); pk_mat_first.delete(); pk_mat_count.delete();
+    pk_pt_first.delete(); pk_pt_count.delete(); pk_smp_first.delete(); pk_smp_count.delete();
+    pk_field_first.delete(); pk_field_count.delete(); pk_timeline_only.delete(); pk_t0.delete();
+    reg_addr.delete(); reg_data.delete(); mat_word.delete(); pt_word.delete(); pt_open.delete();
+    pt_due.delete(); pt_taken.delete(); smp_off.delete(); smp_val.delete(); alt_val.delete();
+    field_pt_first.delete(); field_size.delete(); field_open.delete(); mat_out.delete();
+    late_points = 0;
+    test_mode = 1'b0;
+  endtask
 
-    run_clocks();
-    power_on();
-    case (test_name)
+  task automatic run_test(input string name);
+    watchdog_cycles = 60000;
+    test_start_cycle = cycle;
+    case (name)
       "workload": begin
-        watchdog_cycles = 60000;
         run_case("workload");
         if (errors == 0) print_figures(0);
       end
@@ -2113,8 +2854,58 @@ module smap_tb;
       "rst_apb":   run_rst_apb();
       "rst_min":   run_rst_min();
       "chain_off": run_chain_off();
-      default:     fail({"unknown test ", test_name});
+      "bist": begin
+        watchdog_cycles = 200000;
+        run_bist();
+      end
+      "bist_faults": begin
+        watchdog_cycles = 200000;
+        run_bist_faults();
+      end
+      "corners":   run_corners();
+      default:     fail({"unknown test ", name});
     endcase
+  endtask
+
+  // +test=NAME[+NAME...][/FAULTS]: the tests run one after the other, each from power-on, so
+  // that a run of sign-off can hold several. The SRAM models read FAULTS and the fault files too.
+  initial begin : main
+    string names[$], name;
+    int slash;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", clk_period));
+    random_state = random_state ^ (32'(seed) * 32'h9E37_79B9);
+    if (random_state == 0) random_state = 32'h1;
+    pclk_phase = real'((seed * 7919) % 20000) / 1000.0;
+    for (int k = 0; k < 7; k++) rxf_history[k] = '0;
+    $display("run %s, seed %0d, clk %0.3f ns, pclk phase %0.3f ns", test_name, seed, clk_period, pclk_phase);
+
+    slash = test_name.len();
+    for (int i = test_name.len() - 1; i >= 0; i--) if (test_name[i] == "/") slash = i;
+    if (slash < test_name.len()) read_faults(test_name.substr(slash + 1, test_name.len() - 1));
+    name = "";
+    for (int i = 0; i <= slash; i++)
+      if (i == slash || test_name[i] == "+") begin
+        if (name.len() > 0) begin
+          names.push_back(name);
+          read_fault_file(name);
+        end
+        name = "";
+      end else begin
+        name = {name, test_name.substr(i, i)};
+      end
+
+    run_clocks();
+    foreach (names[n]) begin
+      if (n > 0) begin
+        repeat (20) @(negedge clk);
+        clear_bench();
+        $display("next test %s at cycle %0d", names[n], cycle);
+      end
+      power_on();
+      run_test(names[n]);
+    end
     repeat (4) @(negedge clk);
     $display("%0d packets, %0d samples checked on four chains, %0d cycles", packets_done, samples_checked, cycle);
     finish_run();
