@@ -54,7 +54,6 @@
  "bench": {
   "top": "smap_tb",
   "files": [
-   "rtl/smap_bist.sv",
    "tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.v",
    "tb/models/RM_IHPSG13_1P_256x48_c2_bm_bist.v",
    "tb/smap_tb.sv"
