@@ -30,7 +30,8 @@ period_ns = 40.0
 uncertainty_ns = [0.05, 0.22]
 
 # outline at 53% starting utilization, about 1:1.3 tall
-# (912.5 x 1,190.7 um at the frozen RTL), with about 1% of room
+# (912.5 x 1,190.7 um up to release 2.0), with about 6% of room for the
+# memory self-test that release 2.1 adds
 [[goal]]
 figure = "die_area_um2"
-max = 1100000
+max = 1150000
