@@ -33,7 +33,12 @@ export POST_FLOORPLAN_TCL = flow/smap/floorplan.tcl
 export PDN_TCL = flow/smap/pdn.tcl
 
 # placement
-export PLACE_DENSITY = 0.55
+# The strip's logic is packed tighter than up to release 2.0 (0.55): at the
+# wider outline of 2.1 the broadcast's stages spread out, weak cells drove
+# 0.1 pF wires, and sign-off read -0.06 ns on s1_shift to s2_phase, which
+# the routed repair could not mend. At 0.65 the top met 6.25 ns with
+# +0.076 ns.
+export PLACE_DENSITY = 0.65
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 
@@ -67,11 +72,13 @@ export PARTITION_CLOCK_STEP = 0.02
 # stage bounds allow a neighbour's clock up to twice this less the step
 # earlier than its own (flow/smap_chain/stages.sdc).
 export PARTITION_CLOCK_TOLERANCE = 0.02
-# Stream-bank clock pins move up the tree to the net nearest this much ahead
-# of the registers that take their reads, and the flow stops unless the
-# advance then lies in the plan's range.
+# Stream-bank clock pins get a buffer of their own, of one of these sizes,
+# fed from the net up the tree nearest this much ahead of the registers that
+# take their reads, and the flow stops unless each port's advance then lies
+# in the plan's range.
+export MACRO_CLOCK_BUFFERS = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export MACRO_CLOCK_ADVANCE = 0.3
-export MACRO_CLOCK_ADVANCE_MIN = 0.15
+export MACRO_CLOCK_ADVANCE_MIN = 0.2
 export MACRO_CLOCK_ADVANCE_MAX = 0.45
 export MACRO_CLOCK_FANOUT = 8
 export TOP_MODE_SDC = $(SDC_FILE)

@@ -155,12 +155,14 @@ column_fence feedthrough_west {rxf_west*} $first_chain ft_in* [$::core xMin] [[$
 column_fence feedthrough_east {rxf_out*} $last_chain ft_out* [[$last_chain getBBox] xMax] [$::core xMax]
 
 # The self-test sequencer drives the stage of every stream bank, so it stands
-# below the middle of the bank row. Left to the placer it went to the east
-# end of the strip, beside the register that starts it, 1,565 um from the
-# middle of the banks.
+# under the middle of the bank row, but low in the strip, just above the
+# branch registers, which leaves the middle under the banks' pins to the
+# rotator, which takes every bank's reads. Left to the placer the sequencer
+# went to the east end of the strip, beside the register that starts it,
+# 1,565 um from the middle of the banks.
 set bank_middle [expr {([[[lindex $banks 0] getBBox] xMin] + [[[lindex $banks end] getBBox] xMax]) / 2}]
 set bist_half [expr {round(100.0 * $::dbu)}]
-set bist_bottom [snap [expr {$bank_y - round(60.0 * $::dbu)}] [$::core yMin] $::row_height]
+set bist_bottom [snap [expr {$chain_top + round(40.0 * $::dbu)}] [$::core yMin] $::row_height]
 fence bist [instances_matching {u_bist.* u_bist/*}] [snap [expr {$bank_middle - $bist_half}] [$::core xMin] $site_width] \
     $bist_bottom [snap [expr {$bank_middle + $bist_half}] [$::core xMin] $site_width]
 
@@ -239,3 +241,13 @@ set unplaced [lmap bterm [$block getBTerms] { expr {[$bterm getFirstPinPlacement
 if {[llength $unplaced]} {
     error "ports without a place: $unplaced"
 }
+
+# The matrix port stands by its pins at the east end, beside the last bank.
+# Left to the placer, its set counter went to the west end, 3,000 um from
+# mat_data, and at the outline of release 2.1 the path from mat_data[58]
+# through the set check missed 6.25 ns by 0.05 ns.
+lassign [lindex $spans end] east_xlo east_xhi
+fence matrix_port [instances_matching {u_matrix_port.* u_matrix_port/*}] \
+    [snap [expr {$east_xlo + $::fence_margin}] [$::core xMin] $site_width] \
+    [snap [expr {$bank_y - round(20.0 * $::dbu)}] [$::core yMin] $::row_height] \
+    [snap $east_xhi [$::core xMin] $site_width]

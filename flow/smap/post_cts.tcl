@@ -138,11 +138,11 @@ estimate_parasitics -placement
 
 # The stream banks' reads leave the macro about 5.3 ns after its clock, at
 # the slow corner, and at 6.25 ns the read registers beside the pins kept
-# only 0.08 ns. Each port's clock pins therefore move up the tree to the
-# net that the clock reaches nearest MACRO_CLOCK_ADVANCE sooner than the
-# registers that take its reads, among those with room for them under the
-# fanout limit. Their inputs, from registers with over 0.4 ns to spare, give
-# up as much.
+# only 0.08 ns. Each bank's clock pins therefore get a buffer of their own,
+# fed from the net up the tree that leaves its reads nearest
+# MACRO_CLOCK_ADVANCE ahead of the registers that take them, among the nets
+# with room under the fanout limit. Their inputs, from registers with over
+# 0.4 ns to spare, give up as much.
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { return $iterm }
@@ -207,58 +207,81 @@ proc read_register_arrival {inst port} {
     expr {[::tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
 }
 
+proc port_advance {inst port} {
+    expr {[read_register_arrival $inst $port] - [iterm_arrival [$inst findITerm ${port}_CLK]]}
+}
+
 foreach inst [$block getInsts] {
     if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
-    foreach port {A B} {
-        # The tree builder may give the two clock pins of a port leaves of
-        # their own; the BIST pin joins the functional one first.
-        set clock [$inst findITerm ${port}_CLK]
-        set bist [$inst findITerm ${port}_BIST_CLK]
-        if {$bist ne "NULL" && [$bist getNet] ne [$clock getNet]} {
-            puts "macro clock: [$inst getName]/${port}_BIST_CLK joins [[$clock getNet] getName]"
-            set net [$clock getNet]
-            $bist disconnect
-            $bist connect $net
-        }
-        set pins [port_clock_pins $inst $port]
-        set iterm [lindex $pins 0]
-        set leaf [iterm_arrival $iterm]
-        set reads [read_register_arrival $inst $port]
-        # every net up the tree with room for the pins, and the one whose
-        # advance over the read registers comes nearest the aim
-        set net [$iterm getNet]
-        set target NULL
-        set best ""
-        while {1} {
-            set driver [driver_of $net]
-            if {$driver eq "NULL"} break
-            set input [only_input [$driver getInst]]
-            if {$input eq "NULL"} break
-            set net [$input getNet]
-            set room [expr {$::env(MACRO_CLOCK_FANOUT) - [llength [$net getITerms]] + 1}]
-            if {$room < [llength $pins]} continue
-            set miss [expr {abs($reads - [iterm_arrival $input] - $::env(MACRO_CLOCK_ADVANCE))}]
-            if {$best eq "" || $miss < $best} {
-                set best $miss
-                set target $net
-            }
-        }
-        if {$target eq "NULL"} { error "macro clock: no net up the tree with room for the clock pins of [$inst getName]/$port" }
-        foreach pin $pins {
-            $pin disconnect
-            $pin connect $target
-        }
-        estimate_parasitics -placement
-        port_clock_pins $inst $port
+    set name [$inst getName]
 
-        # the advance that the reads get, against their own registers
-        set arrival [iterm_arrival $iterm]
-        set advance [expr {[read_register_arrival $inst $port] - $arrival}]
-        puts [format "macro clock: %s/%s on %s, arrival %.3f ns (leaf %.3f), %.3f ns ahead of its read registers" \
-            [$inst getName] $port [$target getName] $arrival $leaf $advance]
+    # The tree builder may give the clock pins of a bank leaves of their
+    # own. All four join port A's clock net, behind a buffer of the bank's
+    # own: moved onto a tree net directly, two banks shared one buf_4 leaf,
+    # whose slew slowed the reads by 0.1 ns.
+    set clock [$inst findITerm A_CLK]
+    set leaf [iterm_arrival $clock]
+    set pins {}
+    foreach port {A B} {
+        foreach pin [list ${port}_CLK ${port}_BIST_CLK] {
+            set iterm [$inst findITerm $pin]
+            if {$iterm eq "NULL"} continue
+            if {[$iterm getNet] ne [$clock getNet]} {
+                set net [$clock getNet]
+                $iterm disconnect
+                $iterm connect $net
+            }
+            lappend pins [get_pins "$name/$pin"]
+        }
+    }
+    set buffer [insert_buffer -buffer_cell [get_lib_cells */[lindex $::env(MACRO_CLOCK_BUFFERS) end]] -load_pins $pins \
+        -buffer_name [regsub -all {[^A-Za-z0-9_]} $name _]_clock -net_name [regsub -all {[^A-Za-z0-9_]} $name _]_clock]
+    set input [only_input [$block findInst [get_full_name $buffer]]]
+
+    # every net up the tree with room for the buffer, and the one that gives
+    # the two ports' reads the mean advance nearest the aim
+    set net [$input getNet]
+    set candidates [list $net]
+    while {1} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} break
+        set upper [only_input [$driver getInst]]
+        if {$upper eq "NULL"} break
+        set net [$upper getNet]
+        if {[llength [$net getITerms]] - 1 < $::env(MACRO_CLOCK_FANOUT)} { lappend candidates $net }
+    }
+    set buffer_inst [$block findInst [get_full_name $buffer]]
+    set best ""
+    foreach net $candidates {
+        foreach cell $::env(MACRO_CLOCK_BUFFERS) {
+            $buffer_inst swapMaster [[ord::get_db] findMaster $cell]
+            $input disconnect
+            $input connect $net
+            estimate_parasitics -placement
+            set advances [list [port_advance $inst A] [port_advance $inst B]]
+            set miss [expr {abs(([lindex $advances 0] + [lindex $advances 1]) / 2 - $::env(MACRO_CLOCK_ADVANCE))}]
+            # a choice that leaves a port outside the range only as a last resort
+            foreach advance $advances {
+                if {$advance < $::env(MACRO_CLOCK_ADVANCE_MIN) || $advance > $::env(MACRO_CLOCK_ADVANCE_MAX)} { set miss [expr {$miss + 10}] }
+            }
+            if {$best eq "" || $miss < [lindex $best 0]} { set best [list $miss $net $cell] }
+        }
+    }
+    lassign $best miss net cell
+    $buffer_inst swapMaster [[ord::get_db] findMaster $cell]
+    $input disconnect
+    $input connect $net
+    estimate_parasitics -placement
+
+    # the advance that each port's reads get, against their own registers
+    foreach port {A B} {
+        port_clock_pins $inst $port
+        set advance [port_advance $inst $port]
+        puts [format "macro clock: %s/%s behind %s on %s, arrival %.3f ns (leaf %.3f), %.3f ns ahead of its read registers" \
+            $name $port $cell [$net getName] [iterm_arrival [$inst findITerm ${port}_CLK]] $leaf $advance]
         if {$advance < $::env(MACRO_CLOCK_ADVANCE_MIN) || $advance > $::env(MACRO_CLOCK_ADVANCE_MAX)} {
             error [format "macro clock: %s/%s is %.3f ns ahead of its read registers, outside %.2f to %.2f ns" \
-                [$inst getName] $port $advance $::env(MACRO_CLOCK_ADVANCE_MIN) $::env(MACRO_CLOCK_ADVANCE_MAX)]
+                $name $port $advance $::env(MACRO_CLOCK_ADVANCE_MIN) $::env(MACRO_CLOCK_ADVANCE_MAX)]
         }
     }
 }
