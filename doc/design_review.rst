@@ -245,11 +245,10 @@ test or run that covers it.
        word 0 keeps its power-up value, and every good macro fails. Read the
        other way, the last M5 read falls in it.
      - high
-     - Four quiet edges around every change, and a 3 ns bound on the path to
-       the enable pins. The test takes one cycle more: 10,246 cycles a
-       chain.
-     - the four-edge assertion in the bench's SRAM models; the bound in the
-       functional mode's constraints, at sign-off
+     - Four quiet edges around every change, so that any delay under a cycle
+       is safe; the enable register stands at the macro's pins. The test
+       takes one cycle more: 10,246 cycles a chain.
+     - the four-edge assertion in the bench's SRAM models
    * - 22
      - The BIST clock pins now see every edge, and the Liberty charges each
        edge by the state of ``BIST_MEN``, ``BIST_WEN`` and ``BIST_REN``. With

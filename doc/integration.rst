@@ -335,6 +335,40 @@ count only the registers in use. A spare register that a later metal-only
 change puts to use is stitched into the chain of its neighbours, and that
 chain grows by one.
 
+Memory self-test
+----------------
+
+From release 2.1 the block tests its 20 SRAM macros itself, at the core
+clock. Software or the tester runs it over APB with no packet on air:
+
+1. Wait until STATUS (0x014) reads 0 in bits 0 and 2 (no packet open, no
+   swap pending) and no matrix set is being sent.
+2. Write 1 to BIST_CTRL (0x030).
+3. Poll BIST_STATUS (0x034) until DONE (bit 1) is 1, or wait at least
+   10,252 core cycles (64.1 us at 160 MHz). If REFUSED (bit 3) is 1 instead,
+   the block was not idle; nothing was tested and nothing changed.
+4. Read PASS (bit 2). If it is 0, BIST_FAIL (0x038) names each failing
+   macro: bits 3:0 the stream banks of streams 0 to 3, and from bit 4 four
+   bits a chain (matrix copy 0, matrix copy 1, working bank 0, working
+   bank 1).
+5. Load a complete matrix set before the next packet that maps fields: the
+   test overwrites both matrix copies and leaves the matrix invalid.
+
+During the test the point and matrix ports hold ``pt_ready`` and
+``mat_ready`` low, so a source that keeps offering words simply waits. The
+test draws about 23 mW more in each partition while it runs, since every
+macro is accessed in every cycle (an estimate from the kit's Liberty
+energies, not a measured figure). A core reset stops it and leaves every
+memory undefined, which the next matrix set and packet overwrite.
+
+The test reaches the memories through their BIST pin set. It does not test
+the functional address, data and enable pins of the macros, nor two ports of
+a bank working in the same cycle, and scan sees the macros as black boxes.
+A production flow should therefore also run one short packet with its
+samples compared against the reference model, for example a packet of the
+``workload`` case of the testbench (four streams on four chains), which
+drives the macros through their functional pins.
+
 Open items and limitations
 --------------------------
 

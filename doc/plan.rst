@@ -217,17 +217,40 @@ partition clock pins. The partitions' insertion delay, from their timing views,
 is balanced against the top's registers. Port budgets count from the mean clock
 arrival at the port registers, so the insertion delay does not enter them.
 
+The tree reaches the partition clock pins earlier than the top's registers,
+so after the tree is built each pin gets a delay of one to three buffers at
+its leaf driver. The targets are 0.2 ns after the latest pin, rising by
+0.02 ns from each partition to its east neighbour, so that the stages from
+one partition into the next gain the step. The flow stops when a pin ends
+more than 0.02 ns from its target. In release 2.0 a single buffer could not
+delay ``u_chain2`` enough, and it came 0.028 ns before ``u_chain1`` instead of
+0.02 ns after. A neighbour's clock can thus come up to 2 x 0.02 - 0.02 =
+0.02 ns earlier than an instance's own, and the stage bounds of the
+partition's last repair give up that much on each side (see "Partition port
+budgets").
+
 At 6.25 ns a macro read leaves too little of the cycle: the clock-to-output of
 both SRAMs is 5.26 to 5.57 ns at the slow corner. Every read is captured by a
 register at the macro's pins, with no logic between, and the top's stream
-banks are clocked early. After the tree is built, each bank's clock pins move
-to the first net up the tree that the clock reaches at least 0.35 ns sooner
-than their own leaf, measured at the slow corner on placement wires. In
-top-final-17 that advanced the banks by 0.27 to 0.48 ns over their leaves,
-and by about 0.23 ns with OCV over the read registers, which sit behind the
-broadcast's clock gate. The reads then keep 0.31 ns of setup and the banks'
-inputs 0.31 ns, and the early clock leaves the inputs more hold, not less. The partitions' own banks keep their clocks at the leaves, since
-their reads meet 6.25 ns with 0.8 ns to spare.
+banks are clocked early. After the tree is built, the four clock pins of
+each bank (``CLK`` and ``BIST_CLK`` of both ports, since the Liberty times
+the reads of both pin sets from ``CLK``) get a clock buffer of their own
+(buf_4, buf_8 or buf_16), fed from the net up the tree that leaves the mean
+advance of the two ports' reads nearest 0.3 ns before the registers that take
+them, among the nets with room under the fanout limit of 8. Moved onto a tree
+net directly, two banks once shared a buf_4 leaf, whose slew slowed their
+reads by 0.1 ns. The tree builder may give the pins of a bank leaves of their
+own, so they first join port A's clock net. The flow then measures each
+port's advance again, against the same registers, and stops if it lies
+outside 0.2 to 0.45 ns, or if the two clock pins of a port are on different
+nets. The partition's flow stops on the same fault in its own banks. The
+lower bound lies just under release 2.0's 0.23 ns, at which the reads kept
+0.31 ns of setup, and the upper bound keeps the bank inputs, which lose setup
+as the clock moves up, above about 0.1 ns. In
+release 2.0 the pins moved 0.35 ns ahead of their own leaf, which gave 0.27
+to 0.48 ns over the leaf but only about 0.23 ns over the read registers, which
+sit behind the broadcast's clock gate. The partitions' own banks keep their
+clocks at the leaves, since their reads meet 6.25 ns with 0.8 ns to spare.
 
 ``rst_n`` is synchronized once in the top (two registers) and reaches each of
 the five core reset trees (the top's and each chain's) through one branch
@@ -309,9 +332,9 @@ from the Liberty:
   takes the change, the enable is a register whose change is surrounded by
   four quiet edges: ``MEN`` and ``BIST_MEN`` are low at the edge before the
   one that launches it, at that edge, and at the two edges after. This covers
-  the macro taking the change at either edge next to it. A ``set_max_delay``
-  of 3 ns from the enable registers to the enable pins makes the change land
-  in the first half of its cycle (see the mode constraints). The functional
+  the macro taking the change at either edge next to it, so any delay of the
+  change under one cycle is safe. The enable register stands at the macro's
+  pins and drives the enable through one OR gate. The functional
   side is idle whenever a test starts (the top refuses the start otherwise)
   and stays idle, because neither port takes a word during the test. A bench
   assertion in the macro models checks the four edges of every change, except
@@ -405,15 +428,15 @@ starts in cycle ``c + 2``, the chains two cycles later through the command and
 branch registers, and the chains' results return through a register above
 each partition's north pins into the status register in ``c + 10,252``.
 
-Area, estimated from the register count: each two-port wrapper adds about
-86 registers (64 capture, 13 operation, 2 enables, 6 compare pipeline, 1
-flag) and each single-port one about 70, so a chain gains about 330
-registers. At 63.5 um2 a scan register, with about 160 XOR cells, the OR
-trees, the gates and the sequencer's logic, that is about 25,700 um2. At 53%
-the partition's core grows to about 924 x 1,201 um and its outline to about
-934 x 1,216 um, 1,135,500 um2, within the goal of 1,150,000 um2. The top
-follows at about 3,874 x 1,536 um, 5,950,000 um2, within 6,050,000 um2. The
-first synthesis replaces these figures (see "Floorplan").
+Area. Each two-port wrapper has 88 test registers (64 capture, 15 of the
+stage, 8 of the compare pipeline, 1 flag), each single-port one 68, and the
+sequencer 34, so a chain gains 346 registers.
+In the first synthesis of release 2.1 the chain's standard cells grew from
+201,375 to 222,916 um2 (2,170 registers against 1,824), and the outline
+sized from that netlist at 53% and 1:1.3 is a core of 924.48 x 1,202.04 um
+and a partition of 934.08 x 1,217.16 um, 1,136,900 um2, within the goal of
+1,150,000 um2. The top follows at 3,926 x 1,536 um, 6,030,300 um2, within
+6,050,000 um2.
 
 In the layout the sequencer is placed at the centre of the macros that it
 serves, and each wrapper's stage and capture registers at its macro's pin
@@ -425,13 +448,19 @@ Floorplan
 =============== ============================================================== ====================
 level           content                                                        outline (um)
 =============== ============================================================== ====================
-``smap_chain``  about 240,000 um2 of cells and 334,000 um2 of macros at 53%    about 915 x 1,190
-``smap``        four partitions in a row with 20 um channels, a strip of about  about 3,800 x 1,510
-                280 um above, a 40 um band below, 40 um columns at west and
+``smap_chain``  254,500 um2 of cells and 334,233 um2 of macros at 53%          934.08 x 1,217.16
+``smap``        four partitions in a row with 20 um channels, a strip of about  3,926 x 1,536
+                280 um above, a 40 um band below, 60 um columns at west and
                 east
 =============== ============================================================== ====================
 
-The cell areas assume 16 um2 a cell and are replaced by the first synthesis.
+Up to release 2.0 the partition was 912.5 x 1,190.7 um and the top 3,800 x
+1,510 um. Release 2.1 sized the partition again at 53% from its first
+netlist with the memory self-test (cell areas with every register as a scan
+register), and the top follows its width and height. The top's columns
+grew from 40 to 60 um: at 40 um the fence of a column's 104 feedthrough scan
+registers grew to 330 um, three times the feedthrough band, their input
+buffers were pushed below it, and global routing overflowed there.
 
 In each partition the data flows north to south. The broadcast and matrix
 registers sit under the north pins. The two matrix macros stack below them, the
@@ -522,8 +551,9 @@ group          direction budget reason
 ============== ========= ====== ===============================================
 
 The partition's side of each path then has 4.5 ns. ``bist_start`` goes to
-the sequencer's start register, and ``bist_fail`` comes from the wrappers'
-fail flags, the farthest about 1,400 um from the north pins.
+the sequencer's run registers and, as the clear, to the wrappers' fail
+flags, and ``bist_fail`` comes from those flags, the farthest about 1,400 um
+from the north pins.
 
 The command, matrix, configuration and reset groups arrive in under 0.85 ns,
 since the branch registers sit over the partitions' north pins, so version 3
@@ -558,12 +588,18 @@ the neighbour's budget, less a margin for the channel and the extraction
 ================================= ======= ================================================
 half inside the partition         limit   from
 ================================= ======= ================================================
-``ft_in`` to ``ft_q``             1.2 ns  ``ft_out``'s 1.7 ns, 0.5 ns kept
-``ft_q`` to ``ft_out``            1.55 ns ``ft_in``'s 2.05 ns, 0.5 ns kept
-``scan_in`` to first register     0.95 ns ``scan_out``'s 1.4 ns, 0.45 ns kept for 530 um
-                                          of top wire
-last register to ``scan_out``     4.7 ns  ``scan_in``'s 4.85 ns, 0.15 ns kept
+``ft_in`` to ``ft_q``             1.18 ns ``ft_out``'s 1.7 ns, 0.5 ns kept, 0.02 ns for
+                                          the neighbour's clock
+``ft_q`` to ``ft_out``            1.53 ns ``ft_in``'s 2.05 ns, 0.5 ns kept, 0.02 ns for
+                                          the neighbour's clock
+``scan_in`` to first register     0.93 ns ``scan_out``'s 1.4 ns, 0.45 ns kept for 530 um
+                                          of top wire, 0.02 ns for the neighbour's clock
 ================================= ======= ================================================
+
+The last register to ``scan_out`` has no stage bound. The next ``scan_in``
+allows an arrival of 4.85 ns, and the partition's own ``scan_out`` budget of
+1.4 ns in func already holds that half to 4.63 ns, so the bound of 4.7 ns
+that release 2.0 used did nothing.
 
 These limits are used only in the last repair on the routed wires, which sizes
 no cell down. Read earlier, they set the slack to which every path in the
