@@ -67,8 +67,15 @@ module RM_IHPSG13_1P_256x48_c2_bm_bist (
   integer fault_y [0:MOST_FAULTS-1];
   integer fault_run [0:MOST_FAULTS-1];
   integer bist_rises = 0;
+  localparam integer RUN_OPERATIONS = 5120;
+  integer operations = 0;
+  reg operated_before = 1'b0;
   realtime a_edge = -1.0;
   reg [1:0] a_quiet = 2'b11;
+  // The rule is checked once the enable has been low at two edges: a random
+  // start state before the reset may hold it high, and the reset clears it.
+  reg [1:0] a_low = 2'b00;
+  reg a_armed = 1'b0;
   reg [1:0] a_after = 2'd0;
   reg a_enable_last = 1'bx;
   reg a_test_enable = 1'b0;
@@ -87,6 +94,18 @@ module RM_IHPSG13_1P_256x48_c2_bm_bist (
     for (int i = 0; i + part.len() <= text.len(); i++)
       if (text.substr(i, i + part.len() - 1) == part) return 1'b1;
     return 1'b0;
+  endfunction
+
+  // A key that starts with a chain instance names the chain and a macro in
+  // it. The chain part and the macro part are looked for on their own, since
+  // a flat netlist may put a prefix on the macro's part (u_u_matrix).
+  function automatic bit names(input string path, input string key);
+    int dot;
+    dot = -1;
+    if (key.len() > 7 && key.substr(0, 6) == "u_chain")
+      for (int i = key.len() - 1; i > 0; i--) if (key[i] == ".") dot = i;
+    if (dot > 0) return holds(path, {key.substr(0, dot)}) && holds(path, key.substr(dot + 1, key.len() - 1));
+    return holds(path, key);
   endfunction
 
   function automatic integer class_code(input string name);
@@ -115,7 +134,7 @@ module RM_IHPSG13_1P_256x48_c2_bm_bist (
       $error("%m: fault %s does not have five fields", spec);
       return;
     end
-    if (!holds(own_path, plain_path(fields[0]))) return;
+    if (!names(own_path, plain_path(fields[0]))) return;
     code = class_code(fields[1]);
     if (code == 0) begin
       $error("%m: unknown fault class in %s", spec);
@@ -276,13 +295,15 @@ module RM_IHPSG13_1P_256x48_c2_bm_bist (
       $error("%m: A_BIST_WEN or A_BIST_REN high while A_BIST_MEN is low");
     a_edge = $realtime;
     a_quiet = {a_quiet[0], A_MEN === 1'b0 && A_BIST_MEN === 1'b0};
+    a_low = {a_low[0], A_BIST_EN === 1'b0};
+    if (a_low == 2'b11) a_armed = 1'b1;
   end
 
   always @(A_BIST_EN) begin
     if ($realtime == a_edge && a_enable_last === ~A_BIST_EN && (A_BIST_EN === 1'b0 || A_BIST_EN === 1'b1)) begin
-      if (a_quiet != 2'b11)
+      if (a_quiet != 2'b11 && a_armed)
         $error("%m: port A enabled at the edge that changed A_BIST_EN or at the edge before");
-      a_after = 2'd2;
+      a_after = a_armed ? 2'd2 : 2'd0;
       if (A_BIST_EN) begin
         bist_rises = bist_rises + 1;
         operations = 0;
@@ -305,9 +326,6 @@ module RM_IHPSG13_1P_256x48_c2_bm_bist (
   // 256 addresses, and the written data D or ~D of the background.
 
   localparam integer PASS_OPERATIONS = 2560;
-  localparam integer RUN_OPERATIONS = 5120;
-  integer operations = 0;
-  reg operated_before = 1'b0;
 
   function automatic [WIDTH-1:0] background_word(input integer address, input bit checkerboard, input bit inverted);
     background_word = {WIDTH{1'b0}};
