@@ -219,11 +219,14 @@ proc ports_matching {patterns} {
     foreach pattern $patterns { lappend found {*}[lsearch -all -inline -glob $::port_names $pattern] }
     return $found
 }
+# The core clock's scan chains end in u_chain3, at the east, so their
+# outputs stand in the channel nearest it: from the middle channel the top's
+# wire took u_chain3's scan_out 0.10 ns past its shift budget.
 set north_groups [list \
     [ports_matching {pclk presetn apb_* {scan_in\[4\]} {scan_out\[4\]}}] \
     [ports_matching {pt_*}] \
-    [ports_matching {clk rst_n scan_en test_mode {scan_in\[[0-3]\]} {scan_out\[[0-3]\]}}] \
-    {} \
+    [ports_matching {clk rst_n scan_en test_mode {scan_in\[[0-3]\]}}] \
+    [ports_matching {{scan_out\[[0-3]\]}}] \
     [ports_matching {mat_*}]]
 
 foreach span $spans group $north_groups {
