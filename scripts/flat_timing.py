@@ -213,20 +213,22 @@ def read_session(path):
 
 
 # Log lines of the timer that a clean run prints; anything else fails the run.
-LOG_KNOWN = [
-    r"generated-by: .*", r"read \S+ generated-by: .*", r"wrote \S+ sha256=\S+ generated-by: .*",
-    r"\[INFO ORD-0030\] Using \d+ thread\(s\)\.",
-    r"\[WARNING LPN-0068\] No LEF has been read\..*",
-    r"\[WARNING STA-3192\] \S+\.spef: \d+ loads of \d+ nets are not joined to their drivers by resistors\.",
-    r"\[WARNING STA-3366\] \d+ nets have no parasitics\. See report_parasitic_annotation -report_unannotated\.",
-    r"",
-]
+# Lines that the timer prints in a sound session, as regular expressions,
+# kept with the tool layer since they are the tool's own words
+LOG_KNOWN_FILE = Path(__file__).resolve().parent.parent / "tools" / "flat_session_lines.txt"
+
+
+def log_known():
+    if not LOG_KNOWN_FILE.is_file():
+        raise Failure(f"missing input: {LOG_KNOWN_FILE}")
+    lines = [line for line in LOG_KNOWN_FILE.read_text().splitlines() if line and not line.startswith("#")]
+    return lines + [r""]
 
 
 def check_log(path):
     if not path.is_file():
         raise Failure(f"{path}: missing, the session did not run")
-    unknown = [line for line in path.read_text().splitlines() if not any(re.fullmatch(known, line) for known in LOG_KNOWN)]
+    unknown = [line for line in path.read_text().splitlines() if not any(re.fullmatch(known, line) for known in log_known())]
     return [f"{path}: {len(unknown)} unexpected lines, the first: {unknown[0]}"] if unknown else []
 
 
