@@ -1,7 +1,9 @@
-# After global placement: branch registers to their pins, self-test registers
-# to their macros, clock gates to their registers, then scan chains by location
+# After global placement: branch registers to their pins, the core reset
+# register to the middle of its loads, self-test registers to their macros,
+# clock gates to their registers, then scan chains by location
 
 source flow/smap/branch_place.tcl
+source flow/smap/reset_place.tcl
 source flow/bist_place.tcl
 source flow/gate_place.tcl
 source flow/smap/scan_stitch.tcl
