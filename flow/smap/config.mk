@@ -30,6 +30,7 @@ export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 export DIE_AREA = 0 0 3926 1536
 export CORE_AREA = 4 4 3922 1532
 export POST_FLOORPLAN_TCL = flow/smap/floorplan.tcl
+export LAYER_PARASITICS_FILE = flow/smap/layer_rc.tcl
 export PDN_TCL = flow/smap/pdn.tcl
 
 # placement
