@@ -1,12 +1,14 @@
 # After global placement: branch registers to their pins, the core reset
 # register to the middle of its loads, self-test registers to their macros,
-# clock gates to their registers, then scan chains by location
+# clock gates to their registers, then scan chains by location and delay
+# cells on outputs with a hold budget
 
 source flow/smap/branch_place.tcl
 source flow/smap/reset_place.tcl
 source flow/bist_place.tcl
 source flow/gate_place.tcl
 source flow/smap/scan_stitch.tcl
+source flow/smap/budget_delays.tcl
 
 # Spares in the strip above the partitions, one cluster every 380 um, with
 # extra clusters at the registers, the sequencer, the branch registers and the

@@ -2,6 +2,7 @@
 
 set ::clock_tree_built 1
 read_sdc $::env(TOP_MODE_SDC)
+read_sdc flow/smap/flow_budgets.sdc
 estimate_parasitics -placement
 report_clock_skew
 

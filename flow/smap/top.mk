@@ -6,7 +6,8 @@ TOP_SDC = constraints/smap.func.sdc
 TOP_CONSTRAINTS = $(TOP_SDC) constraints/ports.sdc
 TOP_NETLIST = $(TOP)/synth/smap.v
 TOP_CONFIG = flow/smap/config.mk
-TOP_SCRIPTS = $(wildcard flow/smap/*.tcl) flow/gate_place.tcl flow/bist_place.tcl flow/spares.tcl $(TOP_CONFIG)
+TOP_SCRIPTS = $(wildcard flow/smap/*.tcl) flow/smap/flow_budgets.sdc flow/gate_place.tcl flow/bist_place.tcl flow/spares.tcl \
+    flow/via_resistance.tcl $(TOP_CONFIG)
 TOP_ORFS = $(TOP)/orfs
 TOP_RESULTS = $(TOP_ORFS)/results/ihp-sg13g2/smap/base
 TOP_FLOORPLAN = $(TOP_RESULTS)/2_floorplan.odb
