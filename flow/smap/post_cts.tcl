@@ -127,6 +127,20 @@ foreach bterm [$block getBTerms] {
         puts "post_cts: buffer put back behind port [$bterm getName]"
     }
 }
+# The core clock's scan outputs leave the last partition through port
+# buffers beside its pins, which drive the wire to the ports in the channel
+# west of the last bank. The repair left them at buf_1, whose 0.88 ns edge
+# took the partition's shift budget for scan_out 0.02 ns past in the flat
+# run, so they become buf_8 before they are kept.
+foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_out\[[0-3]\]$} [$bterm getName]]} continue
+    foreach iterm [[$bterm getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {![port_buffer? $inst]} { error "post_cts: [$bterm getName] has no port buffer" }
+        $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+        puts "post_cts: [$inst getName] behind [$bterm getName] to sg13g2_buf_8"
+    }
+}
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net isSpecial]} continue
