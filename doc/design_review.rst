@@ -173,15 +173,19 @@ test or run that covers it.
      - The plan now gives the measured margin and its causes. A missed
        partition clock target is not yet an error of the flow; that, and a
        bound that allows for the neighbours' clock offset, are left for the
-       next layout.
-     - flat-14
+       next layout. Closed in 2.1: a pin more than 0.02 ns off its target
+       stops the flow (seen to stop a trial at 0.021 and 0.105 ns), up to
+       three buffers go in front of a pin, and the partition's stage bounds
+       allow a neighbour's clock 0.02 ns early. ``ft_in`` keeps +0.522 ns.
+     - flat-14; flat-15 and the record of 2.1
    * - 15
      - The stage bound on ``scan_out`` (4.7 ns inside) is looser than the
        partition's own constraint on it (4.63 ns), so it does nothing.
      - low
      - None in 2.0; the row is redundant, not wrong. It is left for the next
-       change of the stage bounds.
-     - chain-final-19
+       change of the stage bounds. Closed in 2.1: the bound is removed, and the
+       partition's own output budget holds ``scan_out``.
+     - chain-final-19; chain-final-20
    * - 16
      - The stream banks are not clocked 0.35 ns ahead of their read registers,
        as the plan said: the script measures the 0.35 ns from each bank's own
@@ -193,7 +197,11 @@ test or run that covers it.
        0.31 ns and the bank inputs 0.31 ns of setup at sign-off, and hold at
        the bank inputs is +0.145 ns. Measuring the advance against the read
        registers and checking it after the move are left for the next layout.
-     - top-final-17, flat-14
+       Closed in 2.1: each bank's clock pins get a buffer of their own, the
+       flow measures each port's advance against its read registers and stops
+       outside 0.2 to 0.45 ns (seen to stop trials at 0.453, 0.714, 0.199 and
+       0.184 ns); top-final-19 has 0.26 to 0.38 ns.
+     - top-final-17, flat-14; top-final-19
    * - 17
      - A stream bank's ``B_BIST_CLK`` that stays on its leaf while
        ``B_CLK`` moves 0.27 to 0.48 ns up the tree, or that has a clock gate

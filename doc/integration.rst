@@ -1,13 +1,26 @@
 Integration notes
 =================
 
-``smap`` is a hard block of 3,800 x 1,510 um. Four instances of one
+``smap`` is a hard block of 3,926 x 1,536 um. Four instances of one
 partition layout, ``smap_chain``, stand in a row along the south edge
 (``u_chain0`` to ``u_chain3``, west to east), and a strip of about 280 um
 above them holds the four stream banks and the top's own logic. These notes
 are for placing the block in the baseband. The ports, registers and
 timeline are in :doc:`interface`, and the floorplan and its reasons in
 :doc:`plan`.
+
+Release 2.1
+-----------
+
+Release 2.1 adds a memory self-test of all 20 SRAM macros at the core clock,
+started and read back over APB ("Memory self-test" below), and keeps the
+function, the cycle figures and the port delays of release 2.0. ID reads
+0x534D0003. The partition grew to 934.08 x 1,217.16 um to hold the test at
+53% starting utilization, and the block to 3,926 x 1,536 um; every pin group
+keeps its edge and order, and the core-clock scan outputs moved to the
+channel west of the last stream bank. Flat timing of the layout meets setup
+and hold at 6.25 ns and at 7.27 ns (flat-15, see "Open items" for the one
+port budget that it misses). Every spare cell of both levels is unused.
 
 Release 2.0
 -----------
@@ -47,8 +60,8 @@ passes:
 The check then writes ``MANIFEST.sha256``, the SHA-256 hash of every file
 that it held together, with the file's path and role. ``make
 check-database`` runs the same check alone, with the project's SDC files in
-place of the resolved ones. The release run of 2.0 (chain-final-19,
-top-final-17 and flat-14, rebuilt from a clean checkout) wrote the package
+place of the resolved ones. The release run of 2.1 (chain-final-20,
+top-final-19 and flat-15, rebuilt from a clean checkout) wrote the package
 below with it.
 
 =============================================== ==========================================================
@@ -84,7 +97,7 @@ file                                            use
 To time the block flat, link ``smap.v`` with ``smap_chain.v`` and read the
 partition's SPEF of the corner once for each instance path, ``read_spef
 -path u_chain0`` and so on, with ``smap_slow.spef`` or ``smap_fast.spef`` for
-the top. These are the files of flat-14. The package has no abstract or timing
+the top. These are the files of flat-15. The package has no abstract or timing
 view of ``smap`` itself.
 
 Edges and pins
@@ -92,24 +105,26 @@ Edges and pins
 
 Every signal pin of the top sits on the die edge, on Metal2 along the north
 and south edges and on Metal3 along the west and east edges. The positions
-below are pin centres in the top-final-17 layout (release 2.0). The sample
-pins follow the partition's own sample pins, which moved with the
-partition's new layout; the other pins stand where they stood in 1.2.1.
+below are pin centres in the top-final-19 layout (release 2.1). The sample
+pins follow the partition's own sample pins, and the other groups keep the
+spans between the stream banks that they had in release 2.0, on the wider
+outline of 2.1; the core-clock scan outputs stand in the span west of the
+last bank, nearest the last partition, where the chains end.
 
 ========================================================================== ====== ====================
 ports                                                                      edge   x (um)
 ========================================================================== ====== ====================
-``pclk``, ``presetn``, ``apb_*``, ``scan_in[4]``, ``scan_out[4]``          north  49.1 to 399.8
-``pt_valid``, ``pt_data``, ``pt_ready``                                    north  1,108.8 to 1,165.1
-``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in[3:0]``,          north  1,874.5 to 1,924.9
-``scan_out[3:0]``
-``mat_valid``, ``mat_data``, ``mat_ready``                                 north  3,400.3 to 3,748.5
-``smp0_*``                                                                 south  224.7 to 676.6
-``smp1_*``                                                                 south  1,156.7 to 1,609.0
-``smp2_*``                                                                 south  2,089.1 to 2,541.0
-``smp3_*``                                                                 south  3,021.1 to 3,473.4
+``pclk``, ``presetn``, ``apb_*``, ``scan_in[4]``, ``scan_out[4]``          north  69.7 to 462.4
+``pt_valid``, ``pt_data``, ``pt_ready``                                    north  1,171.8 to 1,227.7
+``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in[3:0]``           north  1,939.1 to 1,985.8
+``scan_out[3:0]``                                                          north  2,710.3 to 2,740.5
+``mat_valid``, ``mat_data``, ``mat_ready``                                 north  3,464.2 to 3,853.9
+``smp0_*``                                                                 south  215.9 to 724.9
+``smp1_*``                                                                 south  1,169.7 to 1,678.7
+``smp2_*``                                                                 south  2,123.5 to 2,632.1
+``smp3_*``                                                                 south  3,077.3 to 3,586.0
 ``rxf_in``                                                                 west   0
-``rxf_out``                                                                east   3,800
+``rxf_out``                                                                east   3,926
 ========================================================================== ====== ====================
 
 The north pins stand in the gaps that the stream banks leave, and each
@@ -126,10 +141,10 @@ levels:
 =================================== ======= =============================== ==============
 level and layout                    layer   height of bit ``n`` (um)        bits 0 and 103
 =================================== ======= =============================== ==============
-``smap_chain``, chain-final-19      Metal5  602.88 + 0.96 n in the          602.88, 701.76
+``smap_chain``, chain-final-20      Metal5  618.24 + 0.96 n in the          618.24, 717.12
                                             partition's own coordinates
-``smap_chain`` placed in the top    Metal5  640.68 + 0.96 n                 640.68, 739.56
-``smap``, top-final-17              Metal3  the partition pin's height      640.32, 739.68
+``smap_chain`` placed in the top    Metal5  656.04 + 0.96 n                 656.04, 754.92
+``smap``, top-final-19              Metal3  the partition pin's height      656.16, 754.56
                                             -0.36 to +0.12, on a Metal3
                                             track
 =================================== ======= =============================== ==============
@@ -138,9 +153,9 @@ level and layout                    layer   height of bit ``n`` (um)        bits
 height on the west and east edges of the partition, and
 ``flow/smap/floorplan.tcl`` puts ``rxf_in[n]`` and ``rxf_out[n]`` on the
 nearest Metal3 track to the outer partitions' pins. The partitions sit at
-y = 37.8 um in the top. In top-final-17, ``rxf_in[n]`` and ``rxf_out[n]``
+y = 37.8 um in the top. In top-final-19, ``rxf_in[n]`` and ``rxf_out[n]``
 have equal heights for every bit, and so do ``ft_in[n]`` and ``ft_out[n]``
-in chain-final-19.
+in chain-final-20.
 
 Power
 -----
@@ -148,14 +163,14 @@ Power
 The block's supply pins are horizontal TopMetal2 straps, 8 um wide, 21 of
 ``VDD`` and 20 of ``VSS``. Forty of them alternate across the whole width,
 each net at a pitch of 75.6 um. The 21st ``VDD`` strap runs along the
-south edge and stops short of the east edge. The centres in top-final-17 are:
+south edge and stops short of both edges. The centres in top-final-19 are:
 
 ======= ====== ======================= ====================
 net     straps y (um)                  x (um)
 ======= ====== ======================= ====================
-``VSS`` 20     27.56 + 75.6 k          4.32 to 3,795.84
-``VDD`` 20     65.36 + 75.6 k          4.32 to 3,795.84
-``VDD`` 1      14.00                   4.32 to 3,761.22
+``VSS`` 20     27.56 + 75.6 k          4.32 to 3,921.60
+``VDD`` 20     65.36 + 75.6 k          4.32 to 3,921.60
+``VDD`` 1      14.00                   54.62 to 3,912.42
 ======= ====== ======================= ====================
 
 TopMetal2 is the kit's top metal and the block uses it for power alone, so
@@ -205,27 +220,28 @@ signal        requirement                       note
 Inside the block, ``clk`` drives one tree for the top's registers and the
 four partition clock pins. The tree is built of ``sg13g2_buf_4`` to
 ``sg13g2_buf_16``. After it is built, each partition pin gets a buffer of its
-own at its leaf driver, sized among ``sg13g2_buf_1`` to ``sg13g2_buf_16`` so
-that the pin's arrival lands 0.20 ns after that of the latest pin, plus
-0.02 ns for each partition to its west, and each stream bank's clock pins move
-up the tree to a net that the clock reaches 0.35 ns ahead of their leaf, so
-that their reads, which take about 5.3 ns at the slow corner, meet 6.25 ns.
-The feedthrough and scan paths run from each partition to its east
-neighbour, so they gain the partition step instead of losing the tree's
-spread. The mean insertion delays of ``clk`` at the registers in flat-14
-are:
+own at its leaf driver, one to three of ``sg13g2_buf_1`` to
+``sg13g2_buf_16`` in a row, so that the pin's arrival lands within 0.02 ns of
+0.20 ns after that of the latest pin, plus 0.02 ns for each partition to its
+west, and each stream bank's clock pins get a buffer of their own on the net
+up the tree that leaves their reads 0.2 to 0.45 ns ahead of the registers
+that take them, so that the reads, which take about 5.3 ns at the slow
+corner, meet 6.25 ns. The feedthrough and scan paths run from each partition
+to its east neighbour, so they gain the partition step instead of losing the
+tree's spread. The mean insertion delays of ``clk`` at the registers in
+flat-15 are:
 
-============ ================== ========== ==========
-registers    partition buffer   slow (ns)  fast (ns)
-============ ================== ========== ==========
-top          none               2.306      1.014
-``u_chain0`` ``sg13g2_buf_1``   2.365      1.009
-``u_chain1`` ``sg13g2_buf_1``   2.422      1.039
-``u_chain2`` ``sg13g2_buf_1``   2.385      0.993
-``u_chain3`` ``sg13g2_buf_1``   2.415      1.036
-============ ================== ========== ==========
+============ ====================================== ========== ==========
+registers    partition buffers                      slow (ns)  fast (ns)
+============ ====================================== ========== ==========
+top          none                                   2.511      1.082
+``u_chain0`` ``sg13g2_buf_2`` and ``sg13g2_buf_8``  2.529      1.059
+``u_chain1`` ``sg13g2_buf_2`` and ``sg13g2_buf_8``  2.532      1.059
+``u_chain2`` ``sg13g2_buf_1``                       2.648      1.068
+``u_chain3`` ``sg13g2_buf_1``                       2.657      1.083
+============ ====================================== ========== ==========
 
-No partition's registers sit more than 0.230 ns from the mean of the top's
+No partition's registers sit more than 0.239 ns from the mean of the top's
 (at the slow corner, against a target of 0.3 ns). Behind the clock gates
 each gated group has a tree of its own, which the tree builder balances
 against the free branches.
@@ -260,20 +276,21 @@ delay instead of a budget, 6.25 ns to its synchronizers in func and 20 ns
 through the reset trees in shift, and its hold is not timed.
 
 The flat run of the whole block and the margin of each partition port
-against versions 2 and 3 of the budgets are in the package. In flat-14 the
+against versions 2 and 3 of the budgets are in the package. In flat-15 the
 worst slacks are:
 
 ========================== ============= ============= ============= =============
 clock                      func setup    func hold     shift setup   shift hold
 ========================== ============= ============= ============= =============
-6.25 ns, the 160 MHz grade +0.022 ns     +0.053 ns     +2.470 ns     +0.053 ns
-7.27 ns, 137.5 MHz         +1.042 ns     +0.053 ns     +3.490 ns     +0.053 ns
+6.25 ns, the 160 MHz grade +0.027 ns     +0.087 ns     +1.451 ns     +0.079 ns
+7.27 ns, 137.5 MHz         +1.047 ns     +0.087 ns     +2.471 ns     +0.079 ns
 ========================== ============= ============= ============= =============
 
-Setup is taken at the slow corner and hold at the fast one. The flat Fmax at
-the slow corner is 160.6 MHz. Every partition port group meets version 3 at
-all four instances, the closest being ``rst_n`` of ``u_chain2`` by 0.159 ns
-in setup and ``bc_*`` of ``u_chain2`` by 0.025 ns in hold.
+Setup is taken at the slow corner and hold at the fast one. Every partition
+port group meets version 3 at all four instances but ``scan_out`` in mode
+func, which misses it by 0.673 ns at ``u_chain1/scan_out[0]`` ("Open items"
+below); the closest of the others are ``bist_done`` of ``u_chain0`` by
+0.184 ns in setup and ``ft_in`` of ``u_chain0`` by 0.043 ns in hold.
 
 Scan test
 ---------
@@ -281,21 +298,21 @@ Scan test
 Every register is a scan register, on one of five chains. None of them
 inverts, so a bit shifted in comes out unchanged after as many cycles as the
 chain has registers. The lengths below were traced by
-``scripts/scan_chains.py`` in the final netlists of top-final-17 and
-chain-final-19 (release 2.0).
+``scripts/scan_chains.py`` in the final netlists of top-final-19 and
+chain-final-20 (release 2.1).
 
 ===== ================= ======== ========= ============================================
 chain ports             clock    registers order from ``scan_in`` to ``scan_out``
 ===== ================= ======== ========= ============================================
-0     ``scan_in[0]``,   ``clk``  2,275     451 of the top's registers, then chain 0 of
+0     ``scan_in[0]``,   ``clk``  2,728     560 of the top's registers, then chain 0 of
       ``scan_out[0]``                      ``u_chain0``, ``u_chain1``, ``u_chain2`` and
-                                           ``u_chain3`` (456 each)
-1     ``scan_in[1]``,   ``clk``  2,274     450 of the top's, then chain 1 of the four
-      ``scan_out[1]``                      partitions in the same order (456 each)
-2     ``scan_in[2]``,   ``clk``  2,275     451 of the top's, then chain 2 of the four
-      ``scan_out[2]``                      partitions (456 each)
-3     ``scan_in[3]``,   ``clk``  2,275     451 of the top's, then chain 3 of the four
-      ``scan_out[3]``                      partitions (456 each)
+                                           ``u_chain3`` (542 each)
+1     ``scan_in[1]``,   ``clk``  2,732     560 of the top's, then chain 1 of the four
+      ``scan_out[1]``                      partitions in the same order (543 each)
+2     ``scan_in[2]``,   ``clk``  2,728     560 of the top's, then chain 2 of the four
+      ``scan_out[2]``                      partitions (542 each)
+3     ``scan_in[3]``,   ``clk``  2,732     560 of the top's, then chain 3 of the four
+      ``scan_out[3]``                      partitions (543 each)
 4     ``scan_in[4]``,   ``pclk`` 80        the top's APB-side registers
       ``scan_out[4]``
 ===== ================= ======== ========= ============================================
@@ -372,22 +389,25 @@ drives the macros through their functional pins.
 Open items and limitations
 --------------------------
 
-Both levels are signed off on release 2.0: ``smap_chain`` on chain-final-19
-(SIGNOFF PASS, 29 checks passed) and ``smap`` on top-final-17 (SIGNOFF PASS,
+Both levels are signed off on release 2.1: ``smap_chain`` on chain-final-20
+(SIGNOFF PASS, 29 checks passed) and ``smap`` on top-final-19 (SIGNOFF PASS,
 30 checks passed). Two items stay open in ``signoff/pending``, quoted here.
-Both come from ``make abstract-compare`` on these layouts and concern how
+The first is a miss of the partition's port budget; the second concerns how
 closely the top timed on the partition views follows flat timing, not the
 flat timing itself.
 
 =========================== ====================================================================
 row                         figure
 =========================== ====================================================================
-abstract_rst_n_shift        "in shift mode the top on the partition views reads rst_n 0.835 ns
-                            more setup slack than flat (u_chain2/rst_n)", and "The flat slack
-                            there is 14.1 ns."
-abstract_scan_in_hold       "at the fast corner the top on the partition views reads 0.140 ns
-                            more hold slack than flat at u_chain0/scan_in[3]", and "The flat
-                            hold slack at that pin is 1.076 ns".
+v3_scan_out_func            "in mode func the outside share at u_chain1/scan_out[0] is 2.073 ns
+                            against the 1.4 ns of budget version 3 (-0.673 ns)"; the hop from
+                            one instance's ``scan_out`` to the next one's ``scan_in`` carries
+                            data only in shift mode, where it meets version 3 with +0.664 ns.
+                            An integrator who places the block as delivered needs nothing
+                            more: the flat run meets 6.25 ns on these paths.
+abstract_rst_n_shift        "in shift mode the top on the partition views reads rst_n 1.251 ns
+                            more setup slack than flat (u_chain2/rst_n), all of it inside the
+                            partition", and "The flat slack there is 14.0 ns or more."
 =========================== ====================================================================
 
 Other limitations of the package:

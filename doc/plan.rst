@@ -555,6 +555,17 @@ the sequencer's run registers and, as the clear, to the wrappers' fail
 flags, and ``bist_fail`` comes from those flags, the farthest about 1,400 um
 from the north pins.
 
+In the flat run of the recorded layouts of 2.1 (flat-15, ``make
+margin-report``) the group keeps +0.184 ns (``bist_done``) to +0.495 ns of
+setup and +0.111 ns or more of hold at all four instances. The same run
+reads ``scan_out`` in mode func 0.673 ns past version 3: the partition of
+2.1 placed ``scan_out`` near the west end of its north edge and ``scan_in``
+at the east end, so the hop between neighbours is about 1,590 um, and the
+next instance takes 0.77 ns inside from its ``scan_in`` pin. The hop carries
+data only in shift mode, where it meets version 3 with +0.664 ns. The budget
+stays as it is; the miss is an open item until a partition layout places
+its scan pins for the hop.
+
 The command, matrix, configuration and reset groups arrive in under 0.85 ns,
 since the branch registers sit over the partitions' north pins, so version 3
 gives them well under version 2's allowance. The sample group's outside share

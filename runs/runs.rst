@@ -756,3 +756,58 @@ the clock tree use ideal clocks.
      - 0
      - 85 min 30 s
      - :doc:`release-2.0/README`
+   * - chain-final-20
+     - smap_chain
+     - fdb3b27, recorded again on 820950d
+     - whole sign-off, SIGNOFF PASS (29 checks), 27.08 mW, recorded; the first 2.1 partition with the self-test
+     - +0.028
+     - 0
+     - +0.123
+     - 0
+     - 0
+     - die 1,136,925
+     - :doc:`2026-12-24-self-test`
+   * - top-final-18
+     - smap
+     - fdb3b27
+     - whole sign-off, SIGNOFF PASS (30 checks), 126.91 mW, recorded; gatesim then failed on the SRAM models' key match (fixed in the bench); flat: samples, scan_out in func and in shift past version 3
+     - +0.076
+     - 0
+     - +0.074
+     - 32
+     - 0
+     - 6,030,336
+     - :doc:`2026-12-24-self-test`
+   * - top trials 9-22
+     - smap
+     - 1d5931f to 820950d, scratch checkouts
+     - routed, --only slack,electrical,corners and flat timing; 14 layouts, see the record
+     - -0.327 to +0.177
+     - n/a
+     - +0.067 to +0.085
+     - n/a
+     - n/a
+     - 6,030,336
+     - :doc:`2026-12-24-self-test`
+   * - top-final-19
+     - smap
+     - 820950d
+     - whole sign-off, SIGNOFF PASS (30 checks), 126.88 mW, recorded
+     - +0.141
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 6,030,336
+     - :doc:`2026-12-24-self-test`
+   * - flat-15
+     - smap_chain and smap
+     - 820950d
+     - flat timing at 6.25 ns, routed; every port group within version 3 but scan_out in func (-0.673); at 7.27 ns setup +1.047
+     - +0.027
+     - 0
+     - +0.079
+     - n/a
+     - n/a
+     - least other setup margin bist_done +0.184, hold ft_in +0.043
+     - :doc:`2026-12-24-self-test`
