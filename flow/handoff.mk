@@ -17,6 +17,7 @@ HANDOFF_RESOLVED = $(foreach level,smap smap_chain,$(foreach mode,func shift,$(H
 # $(1) manifest, $(2) command named in its first line, $(3) further options
 check_database = $(KLAYOUT_PYTHON) scripts/check_database.py \
     --top-gds $(TOP_FINAL) --top-def $(TOP)/final/smap.def --top-netlist $(TOP)/final/smap.v --top-spef $(TOP_SPEF) \
+    --top-timing-netlist $(TOP)/final/smap_timing.v --partition-timing-netlist $(CHAIN_FINAL)/smap_chain_timing.v \
     --partition-gds $(CHAIN_GDS) --partition-def $(CHAIN_FINAL)/smap_chain.def \
     --partition-netlist $(CHAIN_FINAL)/smap_chain.v --partition-spef $(CHAIN_FINAL)/smap_chain.spef \
     --views $(CHAIN_VIEWS) --parasitics $(CHAIN_PARASITICS) --flat $(FLAT) --flow-config $(TOP_CONFIG) \
@@ -39,7 +40,7 @@ handoff: $(TOP_FINAL) chain-views flat-timing handoff-sdc margin-report flat-exc
 	    | tee $(HANDOFF)/check_database.log
 
 # top, with the flow's nominal SPEF and the one that the flat run read at each corner
-	cp $(TOP_FINAL) $(TOP)/final/smap.v $(HANDOFF)/smap/
+	cp $(TOP_FINAL) $(TOP)/final/smap.v $(TOP)/final/smap_timing.v $(HANDOFF)/smap/
 	cp $(TOP_SPEF) $(HANDOFF)/smap/smap.spef
 	for corner in $(FLAT_CORNERS); do \
 	    spef=$$(awk -F '\t' '$$1 == "spef" && $$2 == "top" { print $$3 }' $(FLAT)/func/$$corner/data.tsv); \
@@ -48,7 +49,7 @@ handoff: $(TOP_FINAL) chain-views flat-timing handoff-sdc margin-report flat-exc
 	cp $(HANDOFF_SDC)/smap.func.sdc $(HANDOFF_SDC)/smap.shift.sdc $(HANDOFF)/smap/
 
 # partition
-	cp $(CHAIN_GDS) $(CHAIN_FINAL)/smap_chain.v $(CHAIN_VIEW_FILES) $(HANDOFF)/smap_chain/
+	cp $(CHAIN_GDS) $(CHAIN_FINAL)/smap_chain.v $(CHAIN_FINAL)/smap_chain_timing.v $(CHAIN_VIEW_FILES) $(HANDOFF)/smap_chain/
 	for pair in slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C; do \
 	    cp $(CHAIN_PARASITICS)/$${pair#*:}.spef $(HANDOFF)/smap_chain/smap_chain_$${pair%%:*}.spef; \
 	done
@@ -65,15 +66,18 @@ handoff: $(TOP_FINAL) chain-views flat-timing handoff-sdc margin-report flat-exc
 	done
 	@echo "$(HANDOFF): $$(find $(HANDOFF) -type f | wc -l) files"
 
-# Three broken inputs beside the real ones: a top GDS with u_chain3 moved
+# Four broken inputs beside the real ones: a top GDS with u_chain3 moved
 # 0.48 um and a stray Metal1 square in the partition cell, a partition DEF
-# with one pin on another layer, and a flat run whose u_chain2 read the flow's
-# SPEF. The check must fail on those four items alone, over whatever the run
+# with one pin on another layer, a flat run whose u_chain2 read the flow's
+# SPEF, and a partition netlist with physical-only cells in which one clock
+# buffer has another size, which also is not the netlist that the flat run
+# read. The check must fail on those six items alone, over whatever the run
 # on the unchanged inputs fails.
 DATABASE_CASE = build/handoff_case
 DATABASE_CASE_FILES = --sdc $(HANDOFF_CONSTRAINTS) --flat $(DATABASE_CASE)/flat
 
-check-database-case: tests/cases/database_top_edit.py tests/cases/database_pin_moved.sed tests/cases/database_spef_row.sed
+check-database-case: tests/cases/database_top_edit.py tests/cases/database_pin_moved.sed tests/cases/database_spef_row.sed \
+    tests/cases/database_timing_cell.sed
 	rm -rf $(DATABASE_CASE) && mkdir -p $(DATABASE_CASE)/base
 
 # flat inputs copied, so that both runs read the same ones
@@ -90,16 +94,21 @@ check-database-case: tests/cases/database_top_edit.py tests/cases/database_pin_m
 	test "$$(diff $(CHAIN_FINAL)/smap_chain.def $(DATABASE_CASE)/smap_chain.def | grep -c '^>')" = 1
 # The copy keeps the DEF's time, which the sign-off SPEF must not predate.
 	touch -r $(CHAIN_FINAL)/smap_chain.def $(DATABASE_CASE)/smap_chain.def
+	sed -f tests/cases/database_timing_cell.sed $(CHAIN_FINAL)/smap_chain_timing.v > $(DATABASE_CASE)/smap_chain_timing.v
+	test "$$(diff $(CHAIN_FINAL)/smap_chain_timing.v $(DATABASE_CASE)/smap_chain_timing.v | grep -c '^>')" = 1
 	sed -i -f tests/cases/database_spef_row.sed $(DATABASE_CASE)/flat/func/slow/data.tsv
 	test "$$(diff $(FLAT)/func/slow/data.tsv $(DATABASE_CASE)/flat/func/slow/data.tsv | grep -c '^>')" = 1
 
 	! $(call check_database,$(DATABASE_CASE)/MANIFEST.sha256,make check-database-case,$(DATABASE_CASE_FILES) \
-	    --top-gds $(DATABASE_CASE)/smap.gds --partition-def $(DATABASE_CASE)/smap_chain.def) > $(DATABASE_CASE)/case.log
+	    --top-gds $(DATABASE_CASE)/smap.gds --partition-def $(DATABASE_CASE)/smap_chain.def \
+	    --partition-timing-netlist $(DATABASE_CASE)/smap_chain_timing.v) > $(DATABASE_CASE)/case.log
 	cat $(DATABASE_CASE)/case.log
 	grep -q '^FAIL  instances: u_chain3 at .* has no instance there in the GDS' $(DATABASE_CASE)/case.log
 	grep -q '^FAIL  partition layout: cell smap_chain layer 8/0: 1.000 um2 differ$$' $(DATABASE_CASE)/case.log
 	grep -q '^FAIL  abstract pins: smp_valid: ' $(DATABASE_CASE)/case.log
 	grep -q '^FAIL  flat func/slow: .*u_chain2 read build/smap_chain/final/smap_chain.spef, not the sign-off' \
 	    $(DATABASE_CASE)/case.log
-	test "$$(grep -c '^FAIL' $(DATABASE_CASE)/case.log)" = "$$(( $$(grep -c '^FAIL' $(DATABASE_CASE)/base.log) + 4 ))"
+	grep -q '^FAIL  timing netlists: smap_chain: 1 instances of another cell' $(DATABASE_CASE)/case.log
+	grep -q '^FAIL  flat inputs: partition_netlist is .*smap_chain_timing.v, not $(DATABASE_CASE)/smap_chain_timing.v' $(DATABASE_CASE)/case.log
+	test "$$(grep -c '^FAIL' $(DATABASE_CASE)/case.log)" = "$$(( $$(grep -c '^FAIL' $(DATABASE_CASE)/base.log) + 6 ))"
 	test ! -e $(DATABASE_CASE)/MANIFEST.sha256

@@ -517,12 +517,44 @@ def flat_start(flat):
     return need(Path(flat) / "inputs.json", "flat run inputs").stat().st_mtime
 
 
+# The flat run reads netlists that also hold the physical-only cells, the
+# port antenna diodes among them, since the sign-off SPEF holds their nodes.
+# Such a netlist must hold every instance of the final netlist, of the same
+# cell, and besides them antenna diodes alone.
+PHYSICAL_ONLY = re.compile(r"^sg13g2_antenna")
+VERILOG_WORDS = {"module", "input", "output", "inout", "wire", "assign", "endmodule", "supply0", "supply1"}
+
+
+def netlist_instances(path):
+    text = need(Path(path), "netlist").read_text()
+    return {name.lstrip("\\"): cell for cell, name in re.findall(r"\n\s*(\w+)\s+(\\?\S+)\s*\(", text)
+            if cell not in VERILOG_WORDS}
+
+
+def check_timing_netlists(args):
+    problems, counts = [], []
+    for level, final, timing in (("smap_chain", args.partition_netlist, args.partition_timing_netlist),
+                                 ("smap", args.top_netlist, args.top_timing_netlist)):
+        final_cells, timing_cells = netlist_instances(final), netlist_instances(timing)
+        if not final_cells:
+            problems.append(f"{level}: no instance in {final}")
+            continue
+        missing = sorted(name for name in final_cells if name not in timing_cells)
+        changed = sorted(name for name in final_cells if name in timing_cells and timing_cells[name] != final_cells[name])
+        extra = sorted(name for name in timing_cells if name not in final_cells and not PHYSICAL_ONLY.match(timing_cells[name]))
+        for what, names in (("missing", missing), ("of another cell", changed), ("added, not antenna diodes", extra)):
+            if names:
+                problems.append(f"{level}: {len(names)} instances {what} in {timing}: {', '.join(names[:5])}")
+        counts.append(f"{level} {len(final_cells)} instances and {len(timing_cells) - len(final_cells)} diodes")
+    return problems, "; ".join(counts)
+
+
 def check_flat_inputs(args):
     flat = Path(args.flat)
     inputs = json.loads(need(flat / "inputs.json", "flat run inputs").read_text())
     start = flat_start(flat)
     problems = []
-    for key, path in (("partition_netlist", args.partition_netlist), ("top_netlist", args.top_netlist)):
+    for key, path in (("partition_netlist", args.partition_timing_netlist), ("top_netlist", args.top_timing_netlist)):
         if not same(inputs[key], path):
             problems.append(f"{key} is {inputs[key]}, not {path}")
         elif Path(path).stat().st_mtime > start:
@@ -533,11 +565,12 @@ def check_flat_inputs(args):
         variables = dict(re.findall(r"^export (\w+)='([^']*)'$", need(flat / f"{corner}.env", "flat run inputs")
                                     .read_text(), re.M))
         netlists = variables.get("FLAT_NETLISTS", "").split()
-        if len(netlists) != 2 or not same(netlists[0], args.partition_netlist) or not same(netlists[1], args.top_netlist):
+        if (len(netlists) != 2 or not same(netlists[0], args.partition_timing_netlist)
+                or not same(netlists[1], args.top_timing_netlist)):
             problems.append(f"{corner}.env reads {' '.join(netlists) or 'no netlist'}")
         if variables.get("FLAT_INSTANCES", "").split() != INSTANCES:
             problems.append(f"{corner}.env times instances {variables.get('FLAT_INSTANCES')}")
-    return problems, f"{args.partition_netlist} for {', '.join(INSTANCES)}, with {args.top_netlist}"
+    return problems, f"{args.partition_timing_netlist} for {', '.join(INSTANCES)}, with {args.top_timing_netlist}"
 
 
 def check_flat_session(args, mode, corner, compared):
@@ -597,6 +630,7 @@ def manifest_files(args, views):
         (args.partition_gds, "partition GDS"),
         (args.partition_def, "partition DEF"),
         (args.partition_netlist, "partition netlist"),
+        (args.partition_timing_netlist, "partition netlist with physical-only cells"),
         (args.partition_spef, "partition SPEF, flow"),
         *[(Path(args.parasitics) / f"{name}.spef", f"partition SPEF, sign-off, {corner}")
           for corner, name in SIGNOFF_CORNERS.items()],
@@ -605,6 +639,7 @@ def manifest_files(args, views):
         (args.top_gds, "top GDS"),
         (args.top_def, "top DEF"),
         (args.top_netlist, "top netlist"),
+        (args.top_timing_netlist, "top netlist with physical-only cells"),
         (args.top_spef, "top SPEF, flow"),
         *[(path, "SDC" if Path(path).parent.name == "constraints" else "SDC, resolved") for path in args.sdc],
         (flat / "inputs.json", "flat inputs"),
@@ -643,11 +678,15 @@ def main():
     parser.add_argument("--top-gds", default="build/smap/final/smap.gds")
     parser.add_argument("--top-def", default="build/smap/final/smap.def")
     parser.add_argument("--top-netlist", default="build/smap/final/smap.v")
+    parser.add_argument("--top-timing-netlist", default="build/smap/final/smap_timing.v",
+                        help="the top's netlist with its physical-only cells, which the flat run reads")
     parser.add_argument("--top-spef", default="build/smap/orfs/results/ihp-sg13g2/smap/base/6_final.spef")
     parser.add_argument("--top-parasitics", default="build/signoff/smap/parasitics", help="the top's sign-off SPEF folder")
     parser.add_argument("--partition-gds", default="build/smap_chain/final/smap_chain.gds")
     parser.add_argument("--partition-def", default="build/smap_chain/final/smap_chain.def")
     parser.add_argument("--partition-netlist", default="build/smap_chain/final/smap_chain.v")
+    parser.add_argument("--partition-timing-netlist", default="build/smap_chain/final/smap_chain_timing.v",
+                        help="the partition's netlist with its physical-only cells, which the flat run reads")
     parser.add_argument("--partition-spef", default="build/smap_chain/final/smap_chain.spef")
     parser.add_argument("--views", default="build/smap_chain/views", help="folder of the LEF and Liberty views")
     parser.add_argument("--parasitics", default="build/signoff/smap_chain/parasitics", help="sign-off SPEF folder")
@@ -685,6 +724,7 @@ def main():
 
     # parasitics and the flat run
     report.run("sign-off parasitics", check_parasitics, args)
+    report.run("timing netlists", check_timing_netlists, args)
     report.run("flat inputs", check_flat_inputs, args)
     compared = {}
     for mode in FLAT_MODES:
