@@ -9,7 +9,44 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # The Liberty times a macro's reads from its functional clock pin alone, so
-# each port's BIST clock pin must hang on the same net.
+# each port's BIST clock pin must hang on the same net. The tree builder
+# clusters sinks by place, and the two pins, side by side on the macro's
+# edge, can fall into two clusters of the same level (bank 1's port A did
+# once the scan pins moved). The pin whose leaf has more loads then joins the
+# other leaf, which stays within the fanout limit of 8 that the clusters
+# follow; the check below still stops the flow if that is not possible.
+proc leaf_loads {net} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} { incr loads }
+    }
+    return $loads
+}
+set joined 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+    foreach port {A B} {
+        set clock [$inst findITerm ${port}_CLK]
+        set bist [$inst findITerm ${port}_BIST_CLK]
+        if {$clock eq "NULL" || $bist eq "NULL"} continue
+        set clock_net [$clock getNet]
+        set bist_net [$bist getNet]
+        if {$clock_net eq "NULL" || $bist_net eq "NULL" || $clock_net eq $bist_net} continue
+        if {[leaf_loads $clock_net] <= [leaf_loads $bist_net]} {
+            set pin $bist
+            set target $clock_net
+        } else {
+            set pin $clock
+            set target $bist_net
+        }
+        if {[leaf_loads $target] >= 8} continue
+        $pin disconnect
+        $pin connect $target
+        puts "cts_repair: [$inst getName] [[$pin getMTerm] getName] joined [$target getName]"
+        incr joined
+    }
+}
+puts "cts_repair: $joined macro clock pins joined their port's other clock pin"
 foreach inst [[ord::get_db_block] getInsts] {
     if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
     foreach port {A B} {
