@@ -283,6 +283,58 @@ foreach inst [$block getInsts] {
         }
     }
     lassign $best miss net cell
+
+    # One branch can step past the range by a whole level of the tree: on one
+    # tree bank 1's own branch gave 0.18 ns and, one level up, 0.55 ns. Only
+    # then does the upper net feed the bank's buffer through one or two
+    # further buffers in series beside it, which take some of the advance
+    # back.
+    set stages {}
+    if {$miss >= 10} {
+        lassign [$buffer_inst getLocation] x y
+        for {set stage 0} {$stage < $::env(MACRO_CLOCK_STAGES)} {incr stage} {
+            set stage_name [regsub -all {[^A-Za-z0-9_]} $name _]_clock_stage$stage
+            set stage_inst [odb::dbInst_create $block [[ord::get_db] findMaster $::env(MACRO_CLOCK_STAGE_BUFFER)] $stage_name]
+            $stage_inst setLocation $x $y
+            $stage_inst setPlacementStatus PLACED
+            lappend stages [list $stage_inst [odb::dbNet_create $block ${stage_name}_net]]
+            [$stage_inst findITerm X] connect [lindex $stages end 1]
+        }
+        set best [list $miss $net $cell 0]
+        for {set count 1} {$count <= [llength $stages]} {incr count} {
+            foreach net $candidates {
+                foreach stage $stages { [[lindex $stage 0] findITerm A] disconnect }
+                set feed $net
+                foreach stage [lrange $stages 0 [expr {$count - 1}]] {
+                    [[lindex $stage 0] findITerm A] connect $feed
+                    set feed [lindex $stage 1]
+                }
+                $buffer_inst swapMaster [[ord::get_db] findMaster $cell]
+                $input disconnect
+                $input connect $feed
+                estimate_parasitics -placement
+                set advances [list [port_advance $inst A] [port_advance $inst B]]
+                set stage_miss [expr {abs(([lindex $advances 0] + [lindex $advances 1]) / 2 - $::env(MACRO_CLOCK_ADVANCE))}]
+                foreach advance $advances {
+                    if {$advance < $::env(MACRO_CLOCK_ADVANCE_MIN) || $advance > $::env(MACRO_CLOCK_ADVANCE_MAX)} { set stage_miss [expr {$stage_miss + 10}] }
+                }
+                if {$stage_miss < [lindex $best 0]} { set best [list $stage_miss $net $cell $count] }
+            }
+        }
+        lassign $best miss net cell count
+        foreach stage $stages { [[lindex $stage 0] findITerm A] disconnect }
+        set feed $net
+        foreach stage [lrange $stages 0 [expr {$count - 1}]] {
+            [[lindex $stage 0] findITerm A] connect $feed
+            set feed [lindex $stage 1]
+        }
+        foreach stage [lrange $stages $count end] {
+            odb::dbInst_destroy [lindex $stage 0]
+            odb::dbNet_destroy [lindex $stage 1]
+        }
+        puts "macro clock: $name fed through $count further buffers"
+        set net $feed
+    }
     $buffer_inst swapMaster [[ord::get_db] findMaster $cell]
     $input disconnect
     $input connect $net
