@@ -10,14 +10,16 @@
 #   which with no delay cell on the samples read -0.01 ns.
 # Each such net gets one delay cell of a fixed size beside its load, kept
 # from the repair, which leaves the hold of these paths to sign-off
-# (flow/smap/flow_budgets.sdc).
+# (flow/smap/flow_budgets.sdc). The self-test results take the longer cell:
+# with the short one, u_chain1/bist_fail[1] read -0.002 ns against the
+# budget on one tree, and these paths keep about 0.7 ns of setup.
 
 set block [ord::get_db_block]
 
 # pin pattern of the partition, delay cell
 set budget_delay_kinds {
-    {bist_done sg13g2_dlygate4sd1_1}
-    {bist_fail* sg13g2_dlygate4sd1_1}
+    {bist_done sg13g2_dlygate4sd2_1}
+    {bist_fail* sg13g2_dlygate4sd2_1}
     {smp_* sg13g2_dlygate4sd1_1}
 }
 
