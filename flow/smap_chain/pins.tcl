@@ -29,7 +29,9 @@ place_pins -hor_layers Metal3 -ver_layers Metal4
 # scan_in[0] at its east end, a hop of 1,590 um that, with the 0.77 ns from
 # scan_in to the first register, took 2.07 ns of the 1.4 ns that version 3
 # gives scan_out outside the partition in mode func. The heads and tails of
-# the chains are stitched to these pins after global placement.
+# the chains are stitched to these pins after global placement. The inputs
+# stand scan_in[3] to scan_in[0] from the west corner, the outputs
+# scan_out[0] to scan_out[3] from the east corner.
 set scan_track 0.96
 set scan_ports [get_ports {scan_in* scan_out*}]
 if {[llength $scan_ports] != 8} { error "pins: [llength $scan_ports] scan ports, not 8" }
@@ -38,7 +40,7 @@ proc pin_size {name} {
     list [ord::dbu_to_microns [$box getDX]] [ord::dbu_to_microns [$box getDY]]
 }
 for {set chain 0} {$chain < 4} {incr chain} {
-    set x_in [expr {$die_x0 + 2.4 + $chain * $scan_track}]
+    set x_in [expr {$die_x0 + 2.4 + (3 - $chain) * $scan_track}]
     set x_out [expr {$die_x1 - 3.36 - $chain * $scan_track}]
     place_pin -pin_name scan_in\[$chain\] -layer Metal4 -location [list $x_in $die_y1] \
         -pin_size [pin_size scan_in\[$chain\]] -force_to_die_boundary
