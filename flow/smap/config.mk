@@ -63,7 +63,11 @@ export TNS_END_PERCENT = 100
 export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15 -repair_clock_nets -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/smap/post_cts.tcl
-export PARTITION_CLOCK_CELLS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+# No buf_1 in front of a partition clock pin: a buf_1 at the leaf driver,
+# driving the routed wire to u_chain1's pin, put that partition's registers
+# 0.16 ns later at the slow corner than the placement estimate that met its
+# target within 0.02 ns, and 0.345 ns after the top's mean.
+export PARTITION_CLOCK_CELLS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 # 0.2 ns holds the partitions' registers close enough to the branch
 # registers that feed them (the command, matrix, configuration and reset
 # budgets), and no later than the sample ports allow.
