@@ -176,8 +176,9 @@ test or run that covers it.
        next layout. Closed in 2.1: a pin more than 0.02 ns off its target
        stops the flow (seen to stop a trial at 0.021 and 0.105 ns), up to
        three buffers go in front of a pin, and the partition's stage bounds
-       allow a neighbour's clock 0.02 ns early. ``ft_in`` keeps +0.522 ns.
-     - flat-14; flat-15 and the record of 2.1
+       allow a neighbour's clock 0.02 ns early. ``ft_in`` keeps +0.460 ns of
+       setup.
+     - flat-14; flat-16 and the record of 2.1
    * - 15
      - The stage bound on ``scan_out`` (4.7 ns inside) is looser than the
        partition's own constraint on it (4.63 ns), so it does nothing.
@@ -185,7 +186,7 @@ test or run that covers it.
      - None in 2.0; the row is redundant, not wrong. It is left for the next
        change of the stage bounds. Closed in 2.1: the bound is removed, and the
        partition's own output budget holds ``scan_out``.
-     - chain-final-19; chain-final-20
+     - chain-final-19; chain-final-21
    * - 16
      - The stream banks are not clocked 0.35 ns ahead of their read registers,
        as the plan said: the script measures the 0.35 ns from each bank's own
@@ -200,8 +201,11 @@ test or run that covers it.
        Closed in 2.1: each bank's clock pins get a buffer of their own, the
        flow measures each port's advance against its read registers and stops
        outside 0.2 to 0.45 ns (seen to stop trials at 0.453, 0.714, 0.199 and
-       0.184 ns); top-final-19 has 0.26 to 0.38 ns.
-     - top-final-17, flat-14; top-final-19
+       0.184 ns); top-final-20 has 0.22 to 0.37 ns. On one trial tree no net
+       of bank 1's branch lay in the range (0.18, then 0.55 ns); the buffer
+       may now hang from the upper net through one or two further buffers,
+       which gave 0.30 and 0.32 ns there.
+     - top-final-17, flat-14; top-final-20
    * - 17
      - A stream bank's ``B_BIST_CLK`` that stays on its leaf while
        ``B_CLK`` moves 0.27 to 0.48 ns up the tree, or that has a clock gate
@@ -212,7 +216,9 @@ test or run that covers it.
      - Each port's BIST clock pin is on the net of its functional clock pin
        before and after the move, and is never gated on its own. The top's
        flow moves both pins of a port together and stops when they end on
-       different nets.
+       different nets. The partition's tree builder once split the pins of
+       three ports over two leaves; its flow now joins them within the
+       fanout limit and stops if they stay apart.
      - the flow's check in ``flow/smap/post_cts.tcl``, seen to fail once;
        the top's sign-off timing
    * - 18

@@ -18,9 +18,11 @@ function, the cycle figures and the port delays of release 2.0. ID reads
 0x534D0003. The partition grew to 934.08 x 1,217.16 um to hold the test at
 53% starting utilization, and the block to 3,926 x 1,536 um; every pin group
 keeps its edge and order, and the core-clock scan outputs moved to the
-channel west of the last stream bank. Flat timing of the layout meets setup
-and hold at 6.25 ns and at 7.27 ns (flat-15, see "Open items" for the one
-port budget that it misses). Every spare cell of both levels is unused.
+channel west of the last stream bank. Inside, each partition takes its scan
+inputs at the west end of its north edge and gives its scan outputs at the
+east end. Flat timing of the layout meets setup and hold at 6.25 ns and at
+7.27 ns, and every partition port group meets version 3 of the budgets at
+all four instances (flat-16). Every spare cell of both levels is unused.
 
 Release 2.0
 -----------
@@ -60,8 +62,8 @@ passes:
 The check then writes ``MANIFEST.sha256``, the SHA-256 hash of every file
 that it held together, with the file's path and role. ``make
 check-database`` runs the same check alone, with the project's SDC files in
-place of the resolved ones. The release run of 2.1 (chain-final-20,
-top-final-19 and flat-15, rebuilt from a clean checkout) wrote the package
+place of the resolved ones. The release run of 2.1 (chain-final-21,
+top-final-20 and flat-16, rebuilt from a clean checkout) wrote the package
 below with it.
 
 =============================================== ==========================================================
@@ -97,7 +99,7 @@ file                                            use
 To time the block flat, link ``smap.v`` with ``smap_chain.v`` and read the
 partition's SPEF of the corner once for each instance path, ``read_spef
 -path u_chain0`` and so on, with ``smap_slow.spef`` or ``smap_fast.spef`` for
-the top. These are the files of flat-15. The package has no abstract or timing
+the top. These are the files of flat-16. The package has no abstract or timing
 view of ``smap`` itself.
 
 Edges and pins
@@ -105,7 +107,7 @@ Edges and pins
 
 Every signal pin of the top sits on the die edge, on Metal2 along the north
 and south edges and on Metal3 along the west and east edges. The positions
-below are pin centres in the top-final-19 layout (release 2.1). The sample
+below are pin centres in the top-final-20 layout (release 2.1). The sample
 pins follow the partition's own sample pins, and the other groups keep the
 spans between the stream banks that they had in release 2.0, on the wider
 outline of 2.1; the core-clock scan outputs stand in the span west of the
@@ -141,10 +143,10 @@ levels:
 =================================== ======= =============================== ==============
 level and layout                    layer   height of bit ``n`` (um)        bits 0 and 103
 =================================== ======= =============================== ==============
-``smap_chain``, chain-final-20      Metal5  618.24 + 0.96 n in the          618.24, 717.12
+``smap_chain``, chain-final-21      Metal5  618.24 + 0.96 n in the          618.24, 717.12
                                             partition's own coordinates
 ``smap_chain`` placed in the top    Metal5  656.04 + 0.96 n                 656.04, 754.92
-``smap``, top-final-19              Metal3  the partition pin's height      656.16, 754.56
+``smap``, top-final-20              Metal3  the partition pin's height      656.16, 754.56
                                             -0.36 to +0.12, on a Metal3
                                             track
 =================================== ======= =============================== ==============
@@ -153,9 +155,9 @@ level and layout                    layer   height of bit ``n`` (um)        bits
 height on the west and east edges of the partition, and
 ``flow/smap/floorplan.tcl`` puts ``rxf_in[n]`` and ``rxf_out[n]`` on the
 nearest Metal3 track to the outer partitions' pins. The partitions sit at
-y = 37.8 um in the top. In top-final-19, ``rxf_in[n]`` and ``rxf_out[n]``
+y = 37.8 um in the top. In top-final-20, ``rxf_in[n]`` and ``rxf_out[n]``
 have equal heights for every bit, and so do ``ft_in[n]`` and ``ft_out[n]``
-in chain-final-20.
+in chain-final-21.
 
 Power
 -----
@@ -163,7 +165,7 @@ Power
 The block's supply pins are horizontal TopMetal2 straps, 8 um wide, 21 of
 ``VDD`` and 20 of ``VSS``. Forty of them alternate across the whole width,
 each net at a pitch of 75.6 um. The 21st ``VDD`` strap runs along the
-south edge and stops short of both edges. The centres in top-final-19 are:
+south edge and stops short of both edges. The centres in top-final-20 are:
 
 ======= ====== ======================= ====================
 net     straps y (um)                  x (um)
@@ -185,14 +187,14 @@ ideal supplies at each level's own pins (each figure is the worse rail):
 ================ ========== ============= ==============
 level            limit      drop          run
 ================ ========== ============= ==============
-``smap_chain``   1.5%       0.17% (VDD)   chain-final-16
-``smap``         1.5%       0.21% (VDD)   top-final-14
-both             3%         0.38%
+``smap_chain``   1.5%       0.19% (VSS)   chain-final-21
+``smap``         1.5%       0.53% (VSS)   top-final-20
+both             3%         0.72%
 ================ ========== ============= ==============
 
 By budget the block takes the whole 3% below its TopMetal2 pins, so the
 drop of the chip's grid up to those pins must be budgeted outside it. As
-measured, the block uses 0.38%, which leaves 2.62% of the rail's 3% unused.
+measured, the block uses 0.72%, which leaves 2.28% of the rail's 3% unused.
 The chip can count on that room only if its grid and the block are held to
 the 3% together, and a later layout of either level may use up to its
 1.5%.
@@ -220,7 +222,7 @@ signal        requirement                       note
 Inside the block, ``clk`` drives one tree for the top's registers and the
 four partition clock pins. The tree is built of ``sg13g2_buf_4`` to
 ``sg13g2_buf_16``. After it is built, each partition pin gets a buffer of its
-own at its leaf driver, one to three of ``sg13g2_buf_1`` to
+own at its leaf driver, one to three of ``sg13g2_buf_2`` to
 ``sg13g2_buf_16`` in a row, so that the pin's arrival lands within 0.02 ns of
 0.20 ns after that of the latest pin, plus 0.02 ns for each partition to its
 west, and each stream bank's clock pins get a buffer of their own on the net
@@ -229,19 +231,19 @@ that take them, so that the reads, which take about 5.3 ns at the slow
 corner, meet 6.25 ns. The feedthrough and scan paths run from each partition
 to its east neighbour, so they gain the partition step instead of losing the
 tree's spread. The mean insertion delays of ``clk`` at the registers in
-flat-15 are:
+flat-16 are:
 
 ============ ====================================== ========== ==========
 registers    partition buffers                      slow (ns)  fast (ns)
 ============ ====================================== ========== ==========
-top          none                                   2.511      1.082
-``u_chain0`` ``sg13g2_buf_2`` and ``sg13g2_buf_8``  2.529      1.059
-``u_chain1`` ``sg13g2_buf_2`` and ``sg13g2_buf_8``  2.532      1.059
-``u_chain2`` ``sg13g2_buf_1``                       2.648      1.068
-``u_chain3`` ``sg13g2_buf_1``                       2.657      1.083
+top          none                                   2.297      0.958
+``u_chain0`` ``sg13g2_buf_16`` and ``sg13g2_buf_8`` 2.279      0.976
+``u_chain1`` two ``sg13g2_buf_4``                   2.336      0.970
+``u_chain2`` ``sg13g2_buf_4`` and ``sg13g2_buf_2``  2.381      0.965
+``u_chain3`` ``sg13g2_buf_16`` and ``sg13g2_buf_4`` 2.357      0.996
 ============ ====================================== ========== ==========
 
-No partition's registers sit more than 0.239 ns from the mean of the top's
+No partition's registers sit more than 0.241 ns from the mean of the top's
 (at the slow corner, against a target of 0.3 ns). Behind the clock gates
 each gated group has a tree of its own, which the tree builder balances
 against the free branches.
@@ -276,21 +278,20 @@ delay instead of a budget, 6.25 ns to its synchronizers in func and 20 ns
 through the reset trees in shift, and its hold is not timed.
 
 The flat run of the whole block and the margin of each partition port
-against versions 2 and 3 of the budgets are in the package. In flat-15 the
+against versions 2 and 3 of the budgets are in the package. In flat-16 the
 worst slacks are:
 
 ========================== ============= ============= ============= =============
 clock                      func setup    func hold     shift setup   shift hold
 ========================== ============= ============= ============= =============
-6.25 ns, the 160 MHz grade +0.027 ns     +0.087 ns     +1.451 ns     +0.079 ns
-7.27 ns, 137.5 MHz         +1.047 ns     +0.087 ns     +2.471 ns     +0.079 ns
+6.25 ns, the 160 MHz grade +0.039 ns     +0.110 ns     +1.064 ns     +0.061 ns
+7.27 ns, 137.5 MHz         +1.059 ns     +0.110 ns     +2.084 ns     +0.061 ns
 ========================== ============= ============= ============= =============
 
 Setup is taken at the slow corner and hold at the fast one. Every partition
-port group meets version 3 at all four instances but ``scan_out`` in mode
-func, which misses it by 0.673 ns at ``u_chain1/scan_out[0]`` ("Open items"
-below); the closest of the others are ``bist_done`` of ``u_chain0`` by
-0.184 ns in setup and ``ft_in`` of ``u_chain0`` by 0.043 ns in hold.
+port group meets version 3 at all four instances; the closest are ``rst_n``
+of ``u_chain3`` by 0.289 ns in setup and ``ft_in`` of ``u_chain0`` by
+0.032 ns in hold.
 
 Scan test
 ---------
@@ -298,8 +299,8 @@ Scan test
 Every register is a scan register, on one of five chains. None of them
 inverts, so a bit shifted in comes out unchanged after as many cycles as the
 chain has registers. The lengths below were traced by
-``scripts/scan_chains.py`` in the final netlists of top-final-19 and
-chain-final-20 (release 2.1).
+``scripts/scan_chains.py`` in the final netlists of top-final-20 and
+chain-final-21 (release 2.1).
 
 ===== ================= ======== ========= ============================================
 chain ports             clock    registers order from ``scan_in`` to ``scan_out``
@@ -389,25 +390,18 @@ drives the macros through their functional pins.
 Open items and limitations
 --------------------------
 
-Both levels are signed off on release 2.1: ``smap_chain`` on chain-final-20
-(SIGNOFF PASS, 29 checks passed) and ``smap`` on top-final-19 (SIGNOFF PASS,
-30 checks passed). Two items stay open in ``signoff/pending``, quoted here.
-The first is a miss of the partition's port budget; the second concerns how
-closely the top timed on the partition views follows flat timing, not the
-flat timing itself.
+Both levels are signed off on release 2.1: ``smap_chain`` on chain-final-21
+(SIGNOFF PASS, 29 checks passed) and ``smap`` on top-final-20 (SIGNOFF PASS,
+30 checks passed). One item stays open in ``signoff/pending``, quoted here.
+It concerns how closely the top timed on the partition views follows flat
+timing, not the flat timing itself.
 
 =========================== ====================================================================
 row                         figure
 =========================== ====================================================================
-v3_scan_out_func            "in mode func the outside share at u_chain1/scan_out[0] is 2.073 ns
-                            against the 1.4 ns of budget version 3 (-0.673 ns)"; the hop from
-                            one instance's ``scan_out`` to the next one's ``scan_in`` carries
-                            data only in shift mode, where it meets version 3 with +0.664 ns.
-                            An integrator who places the block as delivered needs nothing
-                            more: the flat run meets 6.25 ns on these paths.
-abstract_rst_n_shift        "in shift mode the top on the partition views reads rst_n 1.251 ns
+abstract_rst_n_shift        "in shift mode the top on the partition views reads rst_n 1.440 ns
                             more setup slack than flat (u_chain2/rst_n), all of it inside the
-                            partition", and "The flat slack there is 14.0 ns or more."
+                            partition", and "The flat slack there is 14.4 ns or more."
 =========================== ====================================================================
 
 Other limitations of the package:

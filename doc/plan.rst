@@ -218,8 +218,11 @@ is balanced against the top's registers. Port budgets count from the mean clock
 arrival at the port registers, so the insertion delay does not enter them.
 
 The tree reaches the partition clock pins earlier than the top's registers,
-so after the tree is built each pin gets a delay of one to three buffers at
-its leaf driver. The targets are 0.2 ns after the latest pin, rising by
+so after the tree is built each pin gets a delay of one to three buffers
+(``buf_2`` to ``buf_16``) at its leaf driver. A ``buf_1`` there, driving the
+routed wire to the pin, once came out 0.16 ns slower at the slow corner than
+the estimate at the tree, and put ``u_chain1``'s registers 0.345 ns after
+the top's mean, past the 0.3 ns target. The targets are 0.2 ns after the latest pin, rising by
 0.02 ns from each partition to its east neighbour, so that the stages from
 one partition into the next gain the step. The flow stops when a pin ends
 more than 0.02 ns from its target. In release 2.0 a single buffer could not
@@ -237,13 +240,20 @@ each bank (``CLK`` and ``BIST_CLK`` of both ports, since the Liberty times
 the reads of both pin sets from ``CLK``) get a clock buffer of their own
 (buf_4, buf_8 or buf_16), fed from the net up the tree that leaves the mean
 advance of the two ports' reads nearest 0.3 ns before the registers that take
-them, among the nets with room under the fanout limit of 8. Moved onto a tree
+them, among the nets with room under the fanout limit of 8. Where no net of the
+bank's own branch gives an advance inside the range below (on one tree a
+level stepped from 0.18 to 0.55 ns), the upper net feeds the buffer through
+one or two further buf_4 in series beside it, and the flow keeps the net and
+count nearest the aim. Moved onto a tree
 net directly, two banks once shared a buf_4 leaf, whose slew slowed their
 reads by 0.1 ns. The tree builder may give the pins of a bank leaves of their
 own, so they first join port A's clock net. The flow then measures each
 port's advance again, against the same registers, and stops if it lies
 outside 0.2 to 0.45 ns, or if the two clock pins of a port are on different
-nets. The partition's flow stops on the same fault in its own banks. The
+nets. In the partition the tree builder can put a port's two clock pins on
+two leaves of one level, since it clusters sinks by place: the pin on the
+fuller leaf then joins the other within the fanout limit, and the
+partition's flow stops if the pins still stand apart. The
 lower bound lies just under release 2.0's 0.23 ns, at which the reads kept
 0.31 ns of setup, and the upper bound keeps the bank inputs, which lose setup
 as the clock moves up, above about 0.1 ns. In
@@ -555,16 +565,15 @@ the sequencer's run registers and, as the clear, to the wrappers' fail
 flags, and ``bist_fail`` comes from those flags, the farthest about 1,400 um
 from the north pins.
 
-In the flat run of the recorded layouts of 2.1 (flat-15, ``make
-margin-report``) the group keeps +0.184 ns (``bist_done``) to +0.495 ns of
-setup and +0.111 ns or more of hold at all four instances. The same run
-reads ``scan_out`` in mode func 0.673 ns past version 3: the partition of
-2.1 placed ``scan_out`` near the west end of its north edge and ``scan_in``
-at the east end, so the hop between neighbours is about 1,590 um, and the
-next instance takes 0.77 ns inside from its ``scan_in`` pin. The hop carries
-data only in shift mode, where it meets version 3 with +0.664 ns. The budget
-stays as it is; the miss is an open item until a partition layout places
-its scan pins for the hop.
+In the flat run of the recorded layouts of 2.1 (flat-16, ``make
+margin-report``) the group keeps +0.443 ns (``bist_fail``) to +0.946 ns of
+setup and +0.069 ns or more of hold at all four instances. The partition
+puts its four ``scan_in`` pins at the west end of its north edge and its
+four ``scan_out`` pins at the east end, since the top's chains run from
+``u_chain0`` east to ``u_chain3``: the hop between neighbours is then the
+channel, and ``scan_out`` keeps +0.581 ns against version 3 in mode func.
+Left to the pin placer, which sees the scan ports tied off, an earlier
+layout of 2.1 had a hop of 1,590 um and missed that budget by 0.673 ns.
 
 The command, matrix, configuration and reset groups arrive in under 0.85 ns,
 since the branch registers sit over the partitions' north pins, so version 3
@@ -627,7 +636,11 @@ partitions in order, and one on ``pclk``. The scan ports stand in the RTL with
 outputs tied low and are stitched after the first placement. No chain ends on a
 synchronizer's first stage. Each partition chain starts at the scan flop
 nearest its ``scan_in`` pin, since that stage counts against the previous
-instance's ``scan_out`` budget.
+instance's ``scan_out`` budget. The partition's ``scan_in`` pins stand at the
+west end of its north edge and its ``scan_out`` pins at the east end, so
+that the top's wire from one instance to the next crosses only the channel;
+left to the pin placer, which sees the ports tied off, they once stood
+1,590 um apart between neighbours.
 
 Spare cells
 -----------

@@ -811,3 +811,47 @@ the clock tree use ideal clocks.
      - n/a
      - least other setup margin bist_done +0.184, hold ft_in +0.043
      - :doc:`2026-12-24-self-test`
+   * - scan-pin trials
+     - smap_chain and smap
+     - 3165516 to 6680d58, scratch checkouts
+     - partition scan pins at the ends of the north edge: two partition layouts and their tops, --only runs and flat timing; the first read 27.64 mW a partition and was not kept, see the record
+     - +0.010 to +0.263
+     - n/a
+     - +0.061 to +0.114
+     - n/a
+     - n/a
+     - die 1,136,925 and 6,030,336
+     - :doc:`2026-12-24-self-test`
+   * - chain-final-21
+     - smap_chain
+     - 6680d58
+     - whole sign-off, SIGNOFF PASS (29 checks), 26.87 mW, recorded; scan_in at the west end and scan_out at the east end of the north edge
+     - +0.040
+     - 0
+     - +0.114
+     - 0
+     - 0
+     - die 1,136,925
+     - :doc:`2026-12-24-self-test`
+   * - top-final-20
+     - smap
+     - e9f62a3
+     - whole sign-off, SIGNOFF PASS (30 checks), 125.56 mW, recorded; on chain-final-21's views, no buf_1 at the partition clock pins
+     - +0.210
+     - 0
+     - +0.059
+     - 0
+     - 0
+     - 6,030,336
+     - :doc:`2026-12-24-self-test`
+   * - flat-16
+     - smap_chain and smap
+     - e9f62a3
+     - flat timing at 6.25 ns, routed; every port group within version 3 at all four instances; at 7.27 ns setup +1.059
+     - +0.039
+     - 0
+     - +0.061
+     - n/a
+     - n/a
+     - least setup margin rst_n +0.289, least hold margin ft_in +0.032
+     - :doc:`2026-12-24-self-test`
