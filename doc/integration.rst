@@ -392,9 +392,12 @@ Open items and limitations
 
 Both levels are signed off on release 2.1: ``smap_chain`` on chain-final-21
 (SIGNOFF PASS, 29 checks passed) and ``smap`` on top-final-20 (SIGNOFF PASS,
-30 checks passed). One item stays open in ``signoff/pending``, quoted here.
-It concerns how closely the top timed on the partition views follows flat
-timing, not the flat timing itself.
+30 checks passed). Two items stay open in ``signoff/pending``, quoted here.
+The first concerns how closely the top timed on the partition views follows
+flat timing, not the flat timing itself; the second, markers of the kit's
+extra DRC rules that the project's listing finds inside partition outlines
+and that neither sign-off's run of the top nor the partition's own run
+reports.
 
 =========================== ====================================================================
 row                         figure
@@ -402,6 +405,11 @@ row                         figure
 abstract_rst_n_shift        "in shift mode the top on the partition views reads rst_n 1.440 ns
                             more setup slack than flat (u_chain2/rst_n), all of it inside the
                             partition", and "The flat slack there is 14.4 ns or more."
+drc_extra_min_area          "scripts/drc_markers.py lists 4 markers of the kit's extra deck
+                            inside partition outlines (M2.d at u_chain3 east edge, M4.d at the
+                            west edges of u_chain1, u_chain2 and u_chain3), each a 0.2 um wide
+                            shape 0.38 to 0.58 um inside the edge at a feedthrough pin", and
+                            "Not resolved in release 2.1."
 =========================== ====================================================================
 
 Other limitations of the package:

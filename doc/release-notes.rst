@@ -1,6 +1,128 @@
 Release notes
 =============
 
+Release 2.1
+-----------
+
+Release 2.1 is commit dd8dd18; the commits after it change documents and
+records only. It adds an at-speed memory self-test of all 20 SRAM macros to
+release 2.0, closed at 6.25 ns. Everything else that software and the chip
+see keeps its form: the ports of the block, the register map of 2.0 with
+three registers added, the cycle figures (495 a symbol, latency 980 cycles,
+996 for greenfield HT-SIG at 40 MHz with four streams) and the port delays.
+
+For integration
+~~~~~~~~~~~~~~~
+
+* ID reads 0x534D0003. BIST_CTRL (0x030) starts the test, BIST_STATUS
+  (0x034) gives BUSY, DONE, PASS and REFUSED, and BIST_FAIL (0x038) names
+  each failing macro (:doc:`interface`, "Memory self-test").
+* The test runs on ``clk`` in mode func, March C- with a solid and a
+  checkerboard background in rising and falling order on every port of the
+  4 stream banks and, in each partition, the 2 matrix copies and the 2
+  working banks. It takes 10,252 core cycles from the APB start (64.1 us at
+  160 MHz), and holds ``pt_ready`` and ``mat_ready`` low meanwhile. It
+  overwrites the memories: a complete matrix set goes before the next packet
+  (:doc:`integration`, "Memory self-test").
+* The block is 3,926 x 1,536 um (3,800 x 1,510 um in 2.0), the partition
+  934.08 x 1,217.16 um. Pin groups keep their edges and order; the
+  core-clock scan outputs stand in the span west of the last stream bank.
+  The partition's scan inputs stand at the west end of its north edge and
+  its scan outputs at the east end.
+* The partition has six new ports, ``bist_start``, ``bist_done`` and
+  ``bist_fail[3:0]``, on its north edge, budgeted in version 3 as a new group
+  (:doc:`plan`, "Partition port budgets").
+
+What changed
+~~~~~~~~~~~~
+
+* RTL: ``smap_bist`` (one sequencer at each level), a self-test stage in
+  each SRAM wrapper that drives the macro's own BIST pin set from registers
+  beside it, capture registers on ``DOUT`` and a sticky fail flag, the
+  registers above, and the start decided on registered state. Every test
+  register is a scan register behind a clock gate that opens only while a
+  test runs.
+* Testbench: SRAM models with the BIST pin set, a rule check of the enable
+  changes and nine fault classes (stuck-at 0 and 1, address, rising and
+  falling transition, inversion and idempotent coupling, port A or B alone);
+  the ``bist`` and ``bist_faults`` runs; the 2.0 gaps (a CTRL write in a
+  start word's cycle, SHORT_CNT during a packet with chains off) closed.
+* Flow: the outlines of 2.1; fences for the self-test sequencer and the
+  matrix port; self-test capture and stage registers at their macros; each
+  bank's clock pins behind a buffer of their own, with the advance measured
+  against the read registers; the partition clock pins to their targets
+  within 0.02 ns with up to three buffers; the core reset register at the
+  middle of its loads; the LEF's via resistances in the top's estimates and
+  routed repair; the hold of the partition outputs left to sign-off, with one
+  fixed delay cell on each sample and self-test result; edges of at most
+  0.6 ns from global routing on; ``buf_8`` port buffers on ``scan_out[3:0]``;
+  the partition's scan pins at the ends of its north edge, so that each hop
+  between instances is the channel; no ``buf_1`` in front of a partition
+  clock pin; a bank's clock buffer fed through one or two further buffers
+  where no net of its branch gives an advance in range; a macro port's two
+  clock pins joined on one leaf of the partition's tree when the tree
+  builder splits them.
+* Checks that stop the flow: a partition clock pin off its target by more
+  than 0.02 ns, a bank port's clock advance outside 0.2 to 0.45 ns, and the
+  two clock pins of a bank port on different nets. Flat timing reads routed
+  netlists with the antenna diodes and fails on a SPEF node that the
+  netlists lack.
+
+What is signed off
+~~~~~~~~~~~~~~~~~~
+
+=========== ============================ ========================================
+level       sign-off                     run
+=========== ============================ ========================================
+smap_chain  SIGNOFF PASS, 29 checks;     chain-final-21, recorded
+            ``--release`` passes
+smap        SIGNOFF PASS, 30 checks;     top-final-20, recorded
+            ``--release`` passes
+=========== ============================ ========================================
+
+Flat timing (flat-16) at 6.25 ns meets setup (+0.039 ns) and hold
+(+0.061 ns) in both modes at both corners; at 7.27 ns setup has +1.059 ns and
+hold +0.061 ns. Every partition port group meets version 3 at all four
+instances, the self-test group included; the least margins are ``rst_n``
++0.289 ns in setup and ``ft_in`` +0.032 ns in hold. Workload power with the
+test idle is 26.87 mW a partition and 125.56 mW in all, within the bars of
+27.4 and 128.0 mW. The self-test ran on the netlists in sign-off's bench
+group (gatesim, 24 of 24 at each level): a clean run passes, and each of
+seven runs with faults armed reads exactly the expected BIST_FAIL bits.
+
+``make drc-extra`` on the top (top-final-20) passed in 76 min 48 s, and the
+project's marker listing shows four minimum-area markers (M2.d 1, M4.d 3)
+inside partition outlines at feedthrough pins, which the partition's own
+run with the same rules does not report; the cause was not resolved and the
+item stands in ``signoff/pending``.
+
+Open
+~~~~
+
+* The views read 1.440 ns more slack than flat on ``rst_n`` in shift
+  (``signoff/pending``). The scan_in hold difference of 2.0 is gone: it came
+  from the flat session, whose netlists lacked the antenna diodes, and views
+  and flat now agree within 1 ps on every input group.
+* Four minimum-area markers of the kit's extra DRC rules inside partition
+  outlines at feedthrough pins, from the project's marker listing of
+  ``make drc-extra`` (``signoff/pending``).
+* An earlier layout of 2.1 missed ``scan_out`` in mode func against
+  version 3 by 0.673 ns, since the pin placer had put the partition's scan
+  pins 1,590 um apart between neighbours; three attempts at the top could
+  not close it, and the partition's scan pins at the ends of its north edge
+  did. A trial partition that differed from the recorded one by a few
+  microns of scan pin place read 27.64 mW, over the bar: the power figure
+  moves with the layout.
+* Mutant survivors: at the partition ``a_read_d1[0]`` stuck at 1,
+  ``u_xform.busy`` stuck at 0 in the launch logic, a constant in the
+  transform's read enable and ``mw_swap || map_start`` inverted in the
+  matrix store's ``held_valid``. At the top seven: the test enable
+  inverted at one port A clock gate of a partition (caught by a bound
+  checker), ``valid_d1`` and ``wr_en`` of the mapper, ``wr_en`` of the
+  transform and ``inc_under`` of the broadcast never reset, a matrix copy's
+  read enable held high during a write, and the enable of ``u_gate_held``
+  stuck at 1. Each is explained in ``tests/cases/README.rst``.
+
 Release 2.0
 -----------
 

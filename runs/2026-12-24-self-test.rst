@@ -375,6 +375,12 @@ What stays open
 
 * ``rst_n`` in shift, views against flat: +1.440 ns inside the partition
   (``signoff/pending``), the recovery arc of the view, as in 2.0.
+* ``make drc-extra`` on top-final-20 passed in 76 min 48 s, but the marker
+  listing shows four minimum-area markers (M2.d 1, M4.d 3) inside partition
+  outlines at feedthrough pins (``runs/release-2.1/drc_extra.txt``); the
+  one at ``u_chain1`` equals the union of ``ft_in[71]``'s own Metal4 wiring
+  (0.133 um2 against 0.144 um2), which the partition's own run with the same
+  rules does not flag. Not resolved (``signoff/pending``).
 * Mutant survivors, listed in ``tests/cases/README.rst`` with the reason
   that no port shows them, or the bound checker that catches them.
 * Thin hold margins against version 3 (``ft_in`` +0.032 ns in flat-16) and
