@@ -94,7 +94,7 @@ the copy that the release was signed off with.
 | coverage | 90% lines and branches | 100% of 491 lines and 224 branches (partition), 1,150 and 520 (top) | 100% of 611 lines and 263 branches (partition), 1,319 and 579 (top) |
 | mutants | 26 of 30, 14 of 20 | partition 28/30 and 16/20, top 27/30 and 16/20 | partition 29/30 and 17/20, top 28/30 and 15/20 |
 | kit's extra DRC rules on the top | run (`make drc-extra`) | PASS, no marker, 85 min 30 s | PASS in 76 min 48 s (top-final-20); the marker listing shows 4 minimum-area markers inside partition outlines at feedthrough pins, not resolved (see [Open items](#open-items)) |
-| CI | well within 180 minutes | 5 min 50 s for `.ci/run` on a clean clone of 6d37663 | 17 min 2 s for `.ci/run` on a clean clone of 1bf910f with an empty home, beside the release runs of both levels and the extra DRC run on the same machine |
+| CI | well within 180 minutes | 5 min 50 s for `.ci/run` on a clean clone of 6d37663 | 14 min 36 s for `.ci/run` on a clean clone of 1310f9a with an empty home; 17 min 2 s on 1bf910f beside the release runs of both levels and the extra DRC run |
 
 The figures come from the whole sign-off runs recorded in `runs/signoff.csv`
 and from the flat runs of the same layouts. The record of release 2.1 is
