@@ -81,10 +81,11 @@ figure = "bench_latency_cycles"
 max = 1000
 
 # outline of the assembly: four partitions in a row with channels of at most
-# 20 um, under the stream-bank strip, about 2.5:1 (3,800 x 1,510 um up to
-# release 2.0). Partitions at their goal of 1,150,000 um2 and 1:1.3 give
-# about 3,905 x 1,545 um, so the top keeps about 5.4% of room for the memory
-# self-test that release 2.1 adds.
+# 20 um, under the stream-bank strip, about 2.5:1 (3,800 x 1,510 um in
+# release 2.0, 3,926 x 1,536 um in release 2.1). Partitions at their goal of
+# 1,115,000 um2 and 1:1.3 (about 925 x 1,205 um) give about 3,890 x 1,524 um
+# with release 2.1's channels, strip, columns and sample band; the top's own
+# floorplan gives up the rest.
 [[goal]]
 figure = "die_area_um2"
-max = 6050000
+max = 5870000

@@ -29,9 +29,9 @@ modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.22]
 
-# outline at 53% starting utilization, about 1:1.3 tall
-# (912.5 x 1,190.7 um up to release 2.0), with about 6% of room for the
-# memory self-test that release 2.1 adds
+# outline at 53% starting utilization, about 1:1.3 tall (912.5 x 1,190.7 um
+# in release 2.0, 934.08 x 1,217.16 um in release 2.1 with the memory
+# self-test); about 925 x 1,205 um holds 243,500 um2 of cells at 53%
 [[goal]]
 figure = "die_area_um2"
-max = 1150000
+max = 1115000
