@@ -1,7 +1,8 @@
 # Synthesis of one level at the slow corner
 #
 # Words: top, netlist, stages folder, thread count, then KEY=VALUE pairs:
-# LIBS (standard cells first, macros last), LEF, SDC, SDC_DIRS, FILES, DONT_USE, FREE, RESET.
+# LIBS (standard cells first, macros last), LEF, SDC, SDC_DIRS, FILES, DONT_USE, FREE, RESET,
+# and GROUPED=1 for a run grouped by module.
 
 lassign $argv top netlist stages threads
 set settings [dict create]
@@ -28,6 +29,15 @@ set_design_rules -same_polarity
 set_reset_inputs [dict get $settings RESET]
 
 read_rtl -top $top {*}[dict get $settings FILES]
+
+# The grouped run is for area by unit only. Every module keeps its cells as a
+# group while logic is still optimised across the borders, and the flat
+# netlist starts each made-up name with its module path.
+set grouped [expr {[dict exists $settings GROUPED] && [dict get $settings GROUPED]}]
+if {$grouped} {
+    set_keep_hierarchy -all -across
+}
+
 link_design $top
 
 foreach dir [dict get $settings SDC_DIRS] { set read_dirs([file normalize $dir]) 1 }
@@ -44,4 +54,8 @@ report_wns
 report_tns
 report_checks -path_count 5
 
-write_netlist $netlist
+if {$grouped} {
+    write_netlist -flat -paths $netlist
+} else {
+    write_netlist $netlist
+}

@@ -10,7 +10,7 @@ define synthesize
 mkdir -p $(dir $(2))
 gatesyn --run-record $(2).run.json tools/synth.tcl $(1) $(2) $(dir $(2))stages $(SYNTH_THREADS) \
     "LIBS=$(SYNTH_LIBS)" "LEF=$(SYNTH_LEFS)" "SDC=$(4)" "SDC_DIRS=/opt/signoff constraints" \
-    "FILES=$(3)" "DONT_USE=$(DONT_USE)" "FREE=$(CLOCK_GATE)" "RESET=rst_n" > $(2).log 2>&1 || { tail -40 $(2).log; exit 1; }
+    "FILES=$(3)" "DONT_USE=$(DONT_USE)" "FREE=$(CLOCK_GATE)" "RESET=rst_n" $(SYNTH_SETTINGS) > $(2).log 2>&1 || { tail -40 $(2).log; exit 1; }
 grep -E "^(Note|Warning|Error): \[(FLOW|SDC)-" $(2).log || true
 endef
 
