@@ -53,10 +53,11 @@ chain-synth: $(CHAIN_NETLIST)
 $(CHAIN_NETLIST): $(CHAIN_FILES) $(CHAIN_CONSTRAINTS) tools/synth.tcl
 	$(call synthesize,smap_chain,$@,$(CHAIN_FILES),$(CHAIN_SDC))
 
-# The outline is sized at 53% from the netlist of release 2.1, the first
-# with the memory self-test, at 1:1.3, and then held, so that later
-# netlists move neither the partition's pins nor the top.
-CHAIN_CORE = 924.48 1202.04
+# The outline is sized at 53% from the first netlist of release 2.2, in
+# which the self-test compares from the partition's read registers, at
+# 1:1.3, and then held, so that later netlists move neither the
+# partition's pins nor the top.
+CHAIN_CORE = 913.44 1186.92
 
 $(CHAIN)/floorplan.mk $(CHAIN)/floorplan.tcl &: $(CHAIN_NETLIST) flow/floorplan.py
 	python3 flow/floorplan.py --netlist $< --lef $(SYNTH_LEFS) --make $(CHAIN)/floorplan.mk --tcl $(CHAIN)/floorplan.tcl \
@@ -197,6 +198,7 @@ check-floorplan-case: $(CHAIN_PLACED)
 	grep -q '^FAIL  spares: .*wired into the design: spare_00_buf_4_0, spare_00_dlygate4sd3_1_0' $(CHAIN)/floorplan_spare.log
 
 include flow/smap/top.mk
+include flow/area.mk
 include flow/checks.mk
 include flow/power.mk
 include flow/flat.mk

@@ -1,5 +1,9 @@
 # Self-test stages and capture registers at the pins of their macro
 #
+# Every DOUT pin must load a register, the wrapper's own capture register or
+# the user's read register that the test compares from. Only capture
+# registers are moved.
+#
 # A test read leaves the macro 5.3 ns after its clock at the slow corner, so
 # a register that captures A_DOUT or B_DOUT and lies more than 40 um from its
 # pin goes in front of the pin, in the first rows outside the macro's halo.
@@ -60,15 +64,16 @@ foreach macro [$block getInsts] {
         set side [expr {$pin_y < $macro_y ? "south" : "north"}]
         foreach load [$net getITerms] {
             set inst [$load getInst]
-            if {![[$inst getMaster] isSequential] || ![string match *capture_* [$inst getName]]} continue
+            if {![[$inst getMaster] isSequential]} continue
             incr count
+            if {![string match *capture_* [$inst getName]]} continue
             lassign [$inst getLocation] x y
             if {abs($x - $pin_x) + abs($y - $pin_y) <= [ord::microns_to_dbu 40]} continue
             place_outside $inst $pin_x $macro_box $side [expr {$count % 2}]
             incr captured
         }
     }
-    if {$count == 0} { error "bist_place: no capture register at [$macro getName]" }
+    if {$count == 0} { error "bist_place: no read register at [$macro getName]" }
 
     # operation registers, at the middle of the BIST pins that each drives
     set drivers {}

@@ -116,6 +116,12 @@ module smap (
   logic [7:0]  bist_address;
   logic        bist_even;
   logic        bist_odd;
+  logic        bist_read_a;
+  logic        bist_read_b;
+  logic        bist_check_a;
+  logic        bist_check_b;
+  logic        bist_expected_even;
+  logic        bist_expected_odd;
   logic        ch_bist_start [4];
   logic        ch_bist_done [4];
   logic [3:0]  ch_bist_fail [4];
@@ -337,11 +343,13 @@ module smap (
     /* verilator lint_off PINCONNECTEMPTY */
     .a_rdata      (),
     /* verilator lint_on PINCONNECTEMPTY */
+    .a_rdata_q    (32'd0),
     .b_en         (bank_read[0]),
     .b_write      (1'b0),
     .b_addr       (bank_read_addr),
     .b_wdata      (32'd0),
     .b_rdata      (bank_rdata[0]),
+    .b_rdata_q    (32'd0),
     .bist_clear   (bist_clear),
     .bist_enable  (bist_enable),
     .bist_op_a    (bist_op_a),
@@ -350,6 +358,12 @@ module smap (
     .bist_address (bist_address),
     .bist_even    (bist_even),
     .bist_odd     (bist_odd),
+    .bist_read_a  (bist_read_a),
+    .bist_read_b  (bist_read_b),
+    .bist_check_a (bist_check_a),
+    .bist_check_b (bist_check_b),
+    .bist_expected_even (bist_expected_even),
+    .bist_expected_odd  (bist_expected_odd),
     .bist_fail    (bist_top_fail[0])
   );
 
@@ -365,11 +379,13 @@ module smap (
     /* verilator lint_off PINCONNECTEMPTY */
     .a_rdata      (),
     /* verilator lint_on PINCONNECTEMPTY */
+    .a_rdata_q    (32'd0),
     .b_en         (bank_read[1]),
     .b_write      (1'b0),
     .b_addr       (bank_read_addr),
     .b_wdata      (32'd0),
     .b_rdata      (bank_rdata[1]),
+    .b_rdata_q    (32'd0),
     .bist_clear   (bist_clear),
     .bist_enable  (bist_enable),
     .bist_op_a    (bist_op_a),
@@ -378,6 +394,12 @@ module smap (
     .bist_address (bist_address),
     .bist_even    (bist_even),
     .bist_odd     (bist_odd),
+    .bist_read_a  (bist_read_a),
+    .bist_read_b  (bist_read_b),
+    .bist_check_a (bist_check_a),
+    .bist_check_b (bist_check_b),
+    .bist_expected_even (bist_expected_even),
+    .bist_expected_odd  (bist_expected_odd),
     .bist_fail    (bist_top_fail[1])
   );
 
@@ -393,11 +415,13 @@ module smap (
     /* verilator lint_off PINCONNECTEMPTY */
     .a_rdata      (),
     /* verilator lint_on PINCONNECTEMPTY */
+    .a_rdata_q    (32'd0),
     .b_en         (bank_read[2]),
     .b_write      (1'b0),
     .b_addr       (bank_read_addr),
     .b_wdata      (32'd0),
     .b_rdata      (bank_rdata[2]),
+    .b_rdata_q    (32'd0),
     .bist_clear   (bist_clear),
     .bist_enable  (bist_enable),
     .bist_op_a    (bist_op_a),
@@ -406,6 +430,12 @@ module smap (
     .bist_address (bist_address),
     .bist_even    (bist_even),
     .bist_odd     (bist_odd),
+    .bist_read_a  (bist_read_a),
+    .bist_read_b  (bist_read_b),
+    .bist_check_a (bist_check_a),
+    .bist_check_b (bist_check_b),
+    .bist_expected_even (bist_expected_even),
+    .bist_expected_odd  (bist_expected_odd),
     .bist_fail    (bist_top_fail[2])
   );
 
@@ -421,11 +451,13 @@ module smap (
     /* verilator lint_off PINCONNECTEMPTY */
     .a_rdata      (),
     /* verilator lint_on PINCONNECTEMPTY */
+    .a_rdata_q    (32'd0),
     .b_en         (bank_read[3]),
     .b_write      (1'b0),
     .b_addr       (bank_read_addr),
     .b_wdata      (32'd0),
     .b_rdata      (bank_rdata[3]),
+    .b_rdata_q    (32'd0),
     .bist_clear   (bist_clear),
     .bist_enable  (bist_enable),
     .bist_op_a    (bist_op_a),
@@ -434,6 +466,12 @@ module smap (
     .bist_address (bist_address),
     .bist_even    (bist_even),
     .bist_odd     (bist_odd),
+    .bist_read_a  (bist_read_a),
+    .bist_read_b  (bist_read_b),
+    .bist_check_a (bist_check_a),
+    .bist_check_b (bist_check_b),
+    .bist_expected_even (bist_expected_even),
+    .bist_expected_odd  (bist_expected_odd),
     .bist_fail    (bist_top_fail[3])
   );
 
@@ -453,8 +491,14 @@ module smap (
     .bist_op_b    (bist_op_b),
     .bist_write   (bist_write),
     .bist_address (bist_address),
-    .bist_even    (bist_even),
-    .bist_odd     (bist_odd)
+    .bist_even          (bist_even),
+    .bist_odd           (bist_odd),
+    .bist_read_a        (bist_read_a),
+    .bist_read_b        (bist_read_b),
+    .bist_check_a       (bist_check_a),
+    .bist_check_b       (bist_check_b),
+    .bist_expected_even (bist_expected_even),
+    .bist_expected_odd  (bist_expected_odd)
   );
 
   // slot grid

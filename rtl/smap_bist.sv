@@ -2,9 +2,12 @@
 // every macro at once, waits out the quiet edges that the macros ask for, and
 // then issues March C- one operation a cycle: port A with a solid and a
 // checkerboard background, then port B the same way. Each wrapper registers
-// the operation beside its macro, compares its own reads and keeps a sticky
-// fail flag, which the start clears. The enables fall after the last compare,
-// and done rises one cycle later.
+// the operation beside its macro, compares its reads and keeps a sticky fail
+// flag, which the start clears. The compare pipeline is kept here once for
+// every wrapper: a read issued in cycle t leaves its macro in t + 2, when
+// bist_read_a or bist_read_b opens the read registers, and is compared in
+// t + 3 under bist_check_a or bist_check_b against the expected background.
+// The enables fall after the last compare, and done rises one cycle later.
 module smap_bist (
   input  logic       clk,
   input  logic       rst_n,
@@ -21,7 +24,14 @@ module smap_bist (
   output logic       bist_write,
   output logic [7:0] bist_address,
   output logic       bist_even,
-  output logic       bist_odd
+  output logic       bist_odd,
+
+  output logic       bist_read_a,
+  output logic       bist_read_b,
+  output logic       bist_check_a,
+  output logic       bist_check_b,
+  output logic       bist_expected_even,
+  output logic       bist_expected_odd
 );
 
   logic       launch;
@@ -44,6 +54,14 @@ module smap_bist (
   logic       write;
   logic       background_even;
   logic       background_odd;
+
+  // compare pipeline, one stage behind the operation
+  logic       read_a_staged;
+  logic       read_b_staged;
+  logic       even_staged;
+  logic       odd_staged;
+  logic       even_read;
+  logic       odd_read;
 
   // A start while a test runs is ignored.
   assign launch = start && !busy;
@@ -147,6 +165,34 @@ module smap_bist (
     bist_address <= address;
     bist_even <= background_even ^ invert;
     bist_odd <= background_odd ^ invert;
+  end
+
+  // compare pipeline, in step with the wrappers' operation stage
+  always_ff @(posedge sequencer_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_a_staged <= 1'b0;
+      read_b_staged <= 1'b0;
+      bist_read_a <= 1'b0;
+      bist_read_b <= 1'b0;
+      bist_check_a <= 1'b0;
+      bist_check_b <= 1'b0;
+    end else begin
+      read_a_staged <= bist_op_a && !bist_write;
+      read_b_staged <= bist_op_b && !bist_write;
+      bist_read_a <= read_a_staged;
+      bist_read_b <= read_b_staged;
+      bist_check_a <= bist_read_a;
+      bist_check_b <= bist_read_b;
+    end
+  end
+
+  always_ff @(posedge sequencer_clk) begin
+    even_staged <= bist_even;
+    odd_staged <= bist_odd;
+    even_read <= even_staged;
+    odd_read <= odd_staged;
+    bist_expected_even <= even_read;
+    bist_expected_odd <= odd_read;
   end
 
 endmodule

@@ -105,6 +105,12 @@ module smap_chain #(
   logic [7:0]   bist_address;
   logic         bist_even;
   logic         bist_odd;
+  logic         bist_read_a;
+  logic         bist_read_b;
+  logic         bist_check_a;
+  logic         bist_check_b;
+  logic         bist_expected_even;
+  logic         bist_expected_odd;
 
   assign scan_out = 4'd0;
 
@@ -217,8 +223,14 @@ module smap_chain #(
     .bist_op_b    (bist_op_b),
     .bist_write   (bist_write),
     .bist_address (bist_address),
-    .bist_even    (bist_even),
-    .bist_odd     (bist_odd)
+    .bist_even          (bist_even),
+    .bist_odd           (bist_odd),
+    .bist_read_a        (bist_read_a),
+    .bist_read_b        (bist_read_b),
+    .bist_check_a       (bist_check_a),
+    .bist_check_b       (bist_check_b),
+    .bist_expected_even (bist_expected_even),
+    .bist_expected_odd  (bist_expected_odd)
   );
 
   smap_matrix_store u_matrix (
@@ -241,6 +253,10 @@ module smap_chain #(
     .bist_address (bist_address),
     .bist_even    (bist_even),
     .bist_odd     (bist_odd),
+    .bist_read    (bist_read_a),
+    .bist_check   (bist_check_a),
+    .bist_expected_even (bist_expected_even),
+    .bist_expected_odd  (bist_expected_odd),
     .bist_fail    (bist_fail[1:0])
   );
 
@@ -328,7 +344,9 @@ module smap_chain #(
     assign b_en = out_use || xf_write_use;
     assign b_write = xf_write_use;
 
-    smap_sram_2p u_sram (
+    smap_sram_2p #(
+      .OWN_CAPTURE (1'b0)
+    ) u_sram (
       .clk          (clk),
       .rst_n        (rst_n),
       .scan_en      (scan_en),
@@ -338,11 +356,13 @@ module smap_chain #(
       .a_addr       (xf_read_use ? xf_rd_addr : map_wr_addr),
       .a_wdata      (map_wr_data),
       .a_rdata      (a_rdata[b]),
+      .a_rdata_q    (port_a_q[b]),
       .b_en         (b_en),
       .b_write      (b_write),
       .b_addr       (xf_write_use ? xf_wr_addr : out_rd_addr),
       .b_wdata      (xf_wr_data),
       .b_rdata      (b_rdata[b]),
+      .b_rdata_q    (port_b_q[b]),
       .bist_clear   (bist_clear),
       .bist_enable  (bist_enable),
       .bist_op_a    (bist_op_a),
@@ -351,6 +371,12 @@ module smap_chain #(
       .bist_address (bist_address),
       .bist_even    (bist_even),
       .bist_odd     (bist_odd),
+      .bist_read_a  (bist_read_a),
+      .bist_read_b  (bist_read_b),
+      .bist_check_a (bist_check_a),
+      .bist_check_b (bist_check_b),
+      .bist_expected_even (bist_expected_even),
+      .bist_expected_odd  (bist_expected_odd),
       .bist_fail    (bist_fail[2 + b])
     );
 
@@ -375,17 +401,18 @@ module smap_chain #(
   end
 
   // Port output registers, one gate a port for both banks. A bank that was
-  // not read reloads the word that its macro output still holds.
+  // not read reloads the word that its macro output still holds. The
+  // self-test compares its reads from these registers too.
   smap_clock_gate u_gate_port_a (
     .clk         (clk),
-    .enable      (|a_read_d1),
+    .enable      (|a_read_d1 || bist_read_a),
     .test_enable (scan_en),
     .gated_clk   (port_a_clk)
   );
 
   smap_clock_gate u_gate_port_b (
     .clk         (clk),
-    .enable      (|b_read_d1),
+    .enable      (|b_read_d1 || bist_read_b),
     .test_enable (scan_en),
     .gated_clk   (port_b_clk)
   );

@@ -23,6 +23,10 @@ module smap_matrix_store (
   input  logic [7:0]  bist_address,
   input  logic        bist_even,
   input  logic        bist_odd,
+  input  logic        bist_read,
+  input  logic        bist_check,
+  input  logic        bist_expected_even,
+  input  logic        bist_expected_odd,
   output logic [1:0]  bist_fail
 );
 
@@ -87,6 +91,7 @@ module smap_matrix_store (
     .addr         (active ? mw_addr : rd_addr),
     .wdata        (mw_data),
     .rdata        (copy0_rdata),
+    .rdata_q      (copy0_q),
     .bist_clear   (bist_clear),
     .bist_enable  (bist_enable),
     .bist_op_a    (bist_op_a),
@@ -94,6 +99,9 @@ module smap_matrix_store (
     .bist_address (bist_address),
     .bist_even    (bist_even),
     .bist_odd     (bist_odd),
+    .bist_check   (bist_check),
+    .bist_expected_even (bist_expected_even),
+    .bist_expected_odd  (bist_expected_odd),
     .bist_fail    (bist_fail[0])
   );
 
@@ -107,6 +115,7 @@ module smap_matrix_store (
     .addr         (active ? rd_addr : mw_addr),
     .wdata        (mw_data),
     .rdata        (copy1_rdata),
+    .rdata_q      (copy1_q),
     .bist_clear   (bist_clear),
     .bist_enable  (bist_enable),
     .bist_op_a    (bist_op_a),
@@ -114,10 +123,14 @@ module smap_matrix_store (
     .bist_address (bist_address),
     .bist_even    (bist_even),
     .bist_odd     (bist_odd),
+    .bist_check   (bist_check),
+    .bist_expected_even (bist_expected_even),
+    .bist_expected_odd  (bist_expected_odd),
     .bist_fail    (bist_fail[1])
   );
 
-  // macro output registers, loaded after a read
+  // Macro output registers, loaded after a read. The self-test compares its
+  // reads from them too.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       copy0_read_d1 <= 1'b0;
@@ -130,14 +143,14 @@ module smap_matrix_store (
 
   smap_clock_gate u_gate_copy0 (
     .clk         (clk),
-    .enable      (copy0_read_d1),
+    .enable      (copy0_read_d1 || bist_read),
     .test_enable (scan_en),
     .gated_clk   (copy0_clk)
   );
 
   smap_clock_gate u_gate_copy1 (
     .clk         (clk),
-    .enable      (copy1_read_d1),
+    .enable      (copy1_read_d1 || bist_read),
     .test_enable (scan_en),
     .gated_clk   (copy1_clk)
   );

@@ -1,8 +1,9 @@
 // Single-port 256 x 48 SRAM macro with its self-test stage, whole-word writes.
 // The stage drives the macro's BIST pin set from registers beside the macro,
-// so the functional pins keep their paths. Test reads are taken by a capture
-// register straight off DOUT, compared with the expected word in the next
-// cycle, and any difference sets the sticky fail flag.
+// so the functional pins keep their paths. A test read is taken by the user's
+// own read register at DOUT and compared with the expected word in the next
+// cycle, under bist_check from the sequencer. Any difference sets the sticky
+// fail flag.
 module smap_sram_1p (
   input  logic        clk,
   input  logic        rst_n,
@@ -13,6 +14,7 @@ module smap_sram_1p (
   input  logic [7:0]  addr,
   input  logic [47:0] wdata,
   output logic [47:0] rdata,
+  input  logic [47:0] rdata_q,
   input  logic        bist_clear,
   input  logic        bist_enable,
   input  logic        bist_op_a,
@@ -20,6 +22,9 @@ module smap_sram_1p (
   input  logic [7:0]  bist_address,
   input  logic        bist_even,
   input  logic        bist_odd,
+  input  logic        bist_check,
+  input  logic        bist_expected_even,
+  input  logic        bist_expected_odd,
   output logic        bist_fail
 );
 
@@ -34,16 +39,13 @@ module smap_sram_1p (
   logic        stage_clk;
 
   // compare
-  logic        read_a_d1;
-  logic        read_a_d2;
-  logic        expected_even_d1;
-  logic        expected_odd_d1;
-  logic        expected_even_d2;
-  logic        expected_odd_d2;
   logic [47:0] expected_word;
-  logic [47:0] capture_a_q;
-  logic        capture_a_clk;
   logic        mismatch;
+
+  // Kept as a net of its own, so that synthesis does not fold the gating into
+  // the comparator and the comparator stays still while the read register
+  // serves the function.
+  (* keep *) logic [47:0] compared_word;
 
   // The stage gate opens for the whole run and for the start's clear. A reset
   // that is low from power-up shows no falling edge in simulation, so it also
@@ -60,15 +62,11 @@ module smap_sram_1p (
       bist_en_a_q <= 1'b0;
       bist_men_a_q <= 1'b0;
       bist_write_q <= 1'b0;
-      read_a_d1 <= 1'b0;
-      read_a_d2 <= 1'b0;
       bist_fail <= 1'b0;
     end else begin
       bist_en_a_q <= bist_enable;
       bist_men_a_q <= bist_op_a;
       bist_write_q <= bist_write;
-      read_a_d1 <= bist_men_a_q && !bist_write_q;
-      read_a_d2 <= read_a_d1;
       bist_fail <= !bist_clear && (bist_fail || mismatch);
     end
   end
@@ -77,15 +75,11 @@ module smap_sram_1p (
     bist_address_q <= bist_address;
     bist_even_q <= bist_even;
     bist_odd_q <= bist_odd;
-    expected_even_d1 <= bist_even_q;
-    expected_odd_d1 <= bist_odd_q;
-    expected_even_d2 <= expected_even_d1;
-    expected_odd_d2 <= expected_odd_d1;
   end
 
   for (genvar i = 0; i < 48; i++) begin : g_bit
     assign bist_word[i] = i[0] ? bist_odd_q : bist_even_q;
-    assign expected_word[i] = i[0] ? expected_odd_d2 : expected_even_d2;
+    assign expected_word[i] = i[0] ? bist_expected_odd : bist_expected_even;
   end
 
   // In test mode the BIST enable is held high, which shuts out the
@@ -111,18 +105,8 @@ module smap_sram_1p (
     .A_BIST_BM   ({48{1'b1}})
   );
 
-  // capture, open in the cycle after a test read
-  smap_clock_gate u_gate_capture_a (
-    .clk         (clk),
-    .enable      (read_a_d1),
-    .test_enable (scan_en),
-    .gated_clk   (capture_a_clk)
-  );
-
-  always_ff @(posedge capture_a_clk) begin
-    capture_a_q <= rdata;
-  end
-
-  assign mismatch = read_a_d2 && (capture_a_q != expected_word);
+  // compare from the read register, which loads in the cycle after a test read
+  assign compared_word = rdata_q & {48{bist_check}};
+  assign mismatch = bist_check && (compared_word != expected_word);
 
 endmodule

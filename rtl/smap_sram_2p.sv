@@ -1,9 +1,13 @@
 // Two-port 256 x 32 SRAM macro with its self-test stage, whole-word writes.
 // The stage drives the macro's BIST pin set from registers beside the macro,
 // so the functional pins keep their paths. Each port's test reads are taken
-// by capture registers straight off DOUT, compared with the expected word in
-// the next cycle, and any difference sets the sticky fail flag.
-module smap_sram_2p (
+// at DOUT, by capture registers of the wrapper (OWN_CAPTURE) or by the user's
+// own read registers, and compared with the expected word in the next cycle,
+// under bist_check_a or bist_check_b from the sequencer. Any difference sets
+// the sticky fail flag.
+module smap_sram_2p #(
+  parameter bit OWN_CAPTURE = 1'b1
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -13,11 +17,13 @@ module smap_sram_2p (
   input  logic [7:0]  a_addr,
   input  logic [31:0] a_wdata,
   output logic [31:0] a_rdata,
+  input  logic [31:0] a_rdata_q,
   input  logic        b_en,
   input  logic        b_write,
   input  logic [7:0]  b_addr,
   input  logic [31:0] b_wdata,
   output logic [31:0] b_rdata,
+  input  logic [31:0] b_rdata_q,
   input  logic        bist_clear,
   input  logic        bist_enable,
   input  logic        bist_op_a,
@@ -26,6 +32,12 @@ module smap_sram_2p (
   input  logic [7:0]  bist_address,
   input  logic        bist_even,
   input  logic        bist_odd,
+  input  logic        bist_read_a,
+  input  logic        bist_read_b,
+  input  logic        bist_check_a,
+  input  logic        bist_check_b,
+  input  logic        bist_expected_even,
+  input  logic        bist_expected_odd,
   output logic        bist_fail
 );
 
@@ -42,19 +54,7 @@ module smap_sram_2p (
   logic        stage_clk;
 
   // compare
-  logic        read_a_d1;
-  logic        read_b_d1;
-  logic        read_a_d2;
-  logic        read_b_d2;
-  logic        expected_even_d1;
-  logic        expected_odd_d1;
-  logic        expected_even_d2;
-  logic        expected_odd_d2;
   logic [31:0] expected_word;
-  logic [31:0] capture_a_q;
-  logic [31:0] capture_b_q;
-  logic        capture_a_clk;
-  logic        capture_b_clk;
   logic        mismatch;
 
   // The stage gate opens for the whole run and for the start's clear. A reset
@@ -74,10 +74,6 @@ module smap_sram_2p (
       bist_men_a_q <= 1'b0;
       bist_men_b_q <= 1'b0;
       bist_write_q <= 1'b0;
-      read_a_d1 <= 1'b0;
-      read_b_d1 <= 1'b0;
-      read_a_d2 <= 1'b0;
-      read_b_d2 <= 1'b0;
       bist_fail <= 1'b0;
     end else begin
       bist_en_a_q <= bist_enable;
@@ -85,10 +81,6 @@ module smap_sram_2p (
       bist_men_a_q <= bist_op_a;
       bist_men_b_q <= bist_op_b;
       bist_write_q <= bist_write;
-      read_a_d1 <= bist_men_a_q && !bist_write_q;
-      read_b_d1 <= bist_men_b_q && !bist_write_q;
-      read_a_d2 <= read_a_d1;
-      read_b_d2 <= read_b_d1;
       bist_fail <= !bist_clear && (bist_fail || mismatch);
     end
   end
@@ -97,15 +89,11 @@ module smap_sram_2p (
     bist_address_q <= bist_address;
     bist_even_q <= bist_even;
     bist_odd_q <= bist_odd;
-    expected_even_d1 <= bist_even_q;
-    expected_odd_d1 <= bist_odd_q;
-    expected_even_d2 <= expected_even_d1;
-    expected_odd_d2 <= expected_odd_d1;
   end
 
   for (genvar i = 0; i < 32; i++) begin : g_bit
     assign bist_word[i] = i[0] ? bist_odd_q : bist_even_q;
-    assign expected_word[i] = i[0] ? expected_odd_d2 : expected_even_d2;
+    assign expected_word[i] = i[0] ? bist_expected_odd : bist_expected_even;
   end
 
   // In test mode the BIST enable is held high, which shuts out the
@@ -148,30 +136,46 @@ module smap_sram_2p (
     .B_BIST_BM   ({32{1'b1}})
   );
 
-  // capture, one gate a port, open in the cycle after a test read
-  smap_clock_gate u_gate_capture_a (
-    .clk         (clk),
-    .enable      (read_a_d1),
-    .test_enable (scan_en),
-    .gated_clk   (capture_a_clk)
-  );
+  if (OWN_CAPTURE) begin : g_capture
+    logic [31:0] capture_a_q;
+    logic [31:0] capture_b_q;
+    logic        capture_a_clk;
+    logic        capture_b_clk;
 
-  smap_clock_gate u_gate_capture_b (
-    .clk         (clk),
-    .enable      (read_b_d1),
-    .test_enable (scan_en),
-    .gated_clk   (capture_b_clk)
-  );
+    // capture, one gate a port, open in the cycle after a test read
+    smap_clock_gate u_gate_capture_a (
+      .clk         (clk),
+      .enable      (bist_read_a),
+      .test_enable (scan_en),
+      .gated_clk   (capture_a_clk)
+    );
 
-  always_ff @(posedge capture_a_clk) begin
-    capture_a_q <= a_rdata;
+    smap_clock_gate u_gate_capture_b (
+      .clk         (clk),
+      .enable      (bist_read_b),
+      .test_enable (scan_en),
+      .gated_clk   (capture_b_clk)
+    );
+
+    always_ff @(posedge capture_a_clk) begin
+      capture_a_q <= a_rdata;
+    end
+
+    always_ff @(posedge capture_b_clk) begin
+      capture_b_q <= b_rdata;
+    end
+
+    assign mismatch = (bist_check_a && (capture_a_q != expected_word)) ||
+                      (bist_check_b && (capture_b_q != expected_word));
+  end else begin : g_shared
+    // The two ports are never tested in one cycle, so they share one
+    // comparator. Its input is kept as a net of its own, so that synthesis
+    // does not fold the gating into the comparator, which then stays still
+    // while the read registers serve the function.
+    (* keep *) logic [31:0] compared_word;
+
+    assign compared_word = (a_rdata_q & {32{bist_check_a}}) | (b_rdata_q & {32{bist_check_b}});
+    assign mismatch = (bist_check_a || bist_check_b) && (compared_word != expected_word);
   end
-
-  always_ff @(posedge capture_b_clk) begin
-    capture_b_q <= b_rdata;
-  end
-
-  assign mismatch = (read_a_d2 && (capture_a_q != expected_word)) ||
-                    (read_b_d2 && (capture_b_q != expected_word));
 
 endmodule
