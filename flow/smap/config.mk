@@ -21,14 +21,21 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                        $(SRAM_DIR)/lib/$(BANK)_typ_1p20V_25C.lib $(CHAIN_VIEWS)/smap_chain_typ.lib
 
-# Floorplan. Four partitions of 934.08 x 1,217.16 um with 20 um channels and
-# 65 um of column and margin on each side make the width, and the
-# partitions, the 40 um sample band below them and the 279 um strip above
-# make the height. At 40 um, as up to release 2.0, a column's fence of 104
-# scan registers grew to 330 um, three times the feedthrough band, its
-# input buffers were pushed below it, and global routing overflowed there.
-export DIE_AREA = 0 0 3926 1536
-export CORE_AREA = 4 4 3922 1532
+# Floorplan. Four partitions with 20 um channels and 65 um of column and
+# margin on each side make the width, and the partitions, the sample band
+# below them and the 279 um strip above make the height. flow/top_outline.py
+# writes the outline from the partition's abstract and these sizes. At 40 um,
+# as up to release 2.0, a column's fence of 104 scan registers grew to
+# 330 um, three times the feedthrough band, its input buffers were pushed
+# below it, and global routing overflowed there. The sample band holds one
+# short row of port buffers under each partition, and at 40 um it was nearly
+# empty in release 2.1's congestion map.
+export PARTITION_CHANNEL = 20
+export SIDE_COLUMN = 65
+export SAMPLE_BAND = 20
+export STRIP_HEIGHT = 279
+TOP_OUTLINE_MK ?= build/flow/smap/outline.mk
+include $(TOP_OUTLINE_MK)
 export POST_FLOORPLAN_TCL = flow/smap/floorplan.tcl
 export LAYER_PARASITICS_FILE = flow/smap/layer_rc.tcl
 export PDN_TCL = flow/smap/pdn.tcl

@@ -11,8 +11,8 @@ set row [lindex [$block getRows] 0]
 set site_width [[$row getSite] getWidth]
 set ::row_height [[$row getSite] getHeight]
 
-set partition_channel [expr {round(20.0 * $::dbu)}]
-set sample_row [expr {round(40.0 * $::dbu)}]
+set partition_channel [expr {round($::env(PARTITION_CHANNEL) * $::dbu)}]
+set sample_row [expr {round($::env(SAMPLE_BAND) * $::dbu)}]
 set bank_channel [expr {round(60.0 * $::dbu)}]
 set ::fence_margin [expr {round(20.0 * $::dbu)}]
 set ::fence_density 0.5

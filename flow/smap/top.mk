@@ -28,10 +28,18 @@ $(TOP_NETLIST): SYNTH_LIBS += $(CHAIN_VIEWS)/smap_chain_slow.lib
 $(TOP_NETLIST): $(TOP_FILES) $(TOP_CONSTRAINTS) $(CHAIN_VIEWS)/smap_chain_slow.lib tools/synth.tcl
 	$(call synthesize,smap,$@,$(TOP_FILES),$(TOP_SDC))
 
+# The outline follows the partition's abstract and the band sizes that the
+# top's settings give.
+TOP_OUTLINE_MK = build/flow/smap/outline.mk
+
+$(TOP_OUTLINE_MK): $(CHAIN_VIEWS)/smap_chain.lef $(TOP_CONFIG) flow/top_outline.py
+	mkdir -p $(dir $@)
+	python3 flow/top_outline.py --lef $< --config $(TOP_CONFIG) --make $@
+
 # The stock flow starts from the netlist as synthesized.
 top-floorplan: $(TOP_FLOORPLAN)
 
-$(TOP_FLOORPLAN): $(TOP_NETLIST) $(TOP_CONSTRAINTS) $(TOP_SCRIPTS) $(CHAIN_VIEWS)/smap_chain.lef tools/top.mk
+$(TOP_FLOORPLAN): $(TOP_NETLIST) $(TOP_CONSTRAINTS) $(TOP_SCRIPTS) $(CHAIN_VIEWS)/smap_chain.lef $(TOP_OUTLINE_MK) tools/top.mk
 	rm -rf $(TOP_ORFS)
 	mkdir -p $(TOP_RESULTS)
 	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
