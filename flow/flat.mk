@@ -7,7 +7,7 @@ FLAT_MODES = func shift
 FLAT_CORNERS = slow fast
 FLAT_INPUTS = --kit $(KIT) --sram $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram --macros $(SRAMS)
 
-.PHONY: flat-timing flat-timing-7.27 flat-timing-case check-targets check-targets-case
+.PHONY: flat-timing flat-timing-7.27 flat-timing-case check-targets check-targets-case check-targets-utilization-case
 
 # $(1) folder with the corners' .env files, $(2) mode, $(3) corner, $(4) folder of the top's SDC
 define flat_session
@@ -80,3 +80,13 @@ check-targets-case: tests/cases/targets_pin_side.sed build/smap_chain/final/smap
 	cat $(TARGETS_CASE)/targets.log
 	test "$$(grep -c '^FAIL' $(TARGETS_CASE)/targets.log)" = 1
 	grep -q '^FAIL  partition pin sides: .*smp_valid north (not south)' $(TARGETS_CASE)/targets.log
+	$(MAKE) check-targets-utilization-case
+
+# A partition core filled to 54% must fail the utilization item alone, since
+# the outline is sized at 53% and held to 0.2 points.
+check-targets-utilization-case: tests/cases/targets_utilization_54.tcl
+	mkdir -p $(TARGETS_CASE)
+	! python3 scripts/check_targets.py --items layout --floorplan $< > $(TARGETS_CASE)/utilization.log
+	cat $(TARGETS_CASE)/utilization.log
+	test "$$(grep -c '^FAIL' $(TARGETS_CASE)/utilization.log)" = 1
+	grep -q '^FAIL  partition utilization at the floorplan: 54.00% of the core (target 53% +- 0.2)' $(TARGETS_CASE)/utilization.log

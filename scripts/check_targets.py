@@ -8,7 +8,7 @@ import re
 import sys
 from pathlib import Path
 
-UTILIZATION = (0.53, 0.01)
+UTILIZATION = (0.53, 0.002)
 PARTITION_ASPECT = (1.3, 0.1)
 TOP_ASPECT = (2.5, 0.1)
 CHANNEL_UM = 20.0
@@ -129,7 +129,7 @@ def check_layout(checks, args):
         utilization = (float(values["cell_area"]) + float(values["macro_area"])) / area
         target, tolerance = UTILIZATION
         checks.add("partition utilization at the floorplan", abs(utilization - target) <= tolerance,
-                   f"{100 * utilization:.1f}% of the core (target {100 * target:.0f}% +- {100 * tolerance:.0f})")
+                   f"{100 * utilization:.2f}% of the core (target {100 * target:.0f}% +- {100 * tolerance:.1f})")
     else:
         checks.missing("partition utilization at the floorplan", f"{floorplan} not found")
 
