@@ -100,7 +100,10 @@ $(CHAIN_ROUTED): $(CHAIN_GRT) flow/smap_chain/route_repair.tcl flow/via_resistan
 	$(call layout_script,$(CHAIN_CONFIG),$(CHAIN_ORFS),flow/export.tcl,export_route,$(CHAIN_LAYOUT_VARS) \
 	    EXPORT_STAGE=5_2_route EXPORT_SDC=5_1_grt EXPORT_DIR=$(dir $@)) > /dev/null
 
-# fill, extraction, final reports and GDS with the memories merged in
+# Fill, extraction, final reports and GDS with the memories merged in. The
+# GDS merge writes the time of its run into the library and every structure,
+# so the copy gets fixed dates, and a rebuild of the same layout has the same
+# hash.
 CHAIN_FINAL = build/smap_chain/final
 CHAIN_GDS = $(CHAIN_FINAL)/smap_chain.gds
 
@@ -118,7 +121,7 @@ $(CHAIN_GDS): $(CHAIN_ROUTED) flow/timing_netlist.tcl
 	    CLOCK_REPORT=6_clock_tree.rpt) > /dev/null
 	PICTURE_DEF=$(CHAIN_FINAL)/smap_chain.def PICTURE_PNG=$(CHAIN)/smap_chain_routed.png PICTURE_LEFS="$(SYNTH_LEFS)" \
 	    QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init flow/picture.tcl > $(CHAIN)/picture.log
-	cp $(CHAIN_RESULTS)/6_final.gds $@
+	python3 scripts/gds_stamp.py $(CHAIN_RESULTS)/6_final.gds $@
 
 # Abstract and timing views, one session a corner, so that each view gets
 # its own corner's clock-to-output.

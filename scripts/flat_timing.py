@@ -114,10 +114,10 @@ def command_inputs(args):
         chosen["spef"][corner] = {"top": str(top_source), "partition": str(part_source)}
         sessions[corner] = {
             "FLAT_LIBS": " ".join(str(lib) for lib in libs),
-            "FLAT_NETLISTS": f"{part_netlist.resolve()} {top_netlist.resolve()}",
-            "FLAT_TOP_SPEF": str(top_spef.resolve()),
+            "FLAT_NETLISTS": f"{part_netlist} {top_netlist}",
+            "FLAT_TOP_SPEF": str(top_spef),
             "FLAT_INSTANCES": " ".join(instances),
-            "FLAT_INSTANCE_SPEFS": " ".join(f"{instance} {part_spef.resolve()}" for instance in instances),
+            "FLAT_INSTANCE_SPEFS": " ".join(f"{instance} {part_spef}" for instance in instances),
         }
 
     # one shell file per corner, sourced by the make recipe

@@ -98,7 +98,7 @@ $(TOP_FINAL): $(TOP_ROUTED) $(CHAIN_GDS) flow/timing_netlist.tcl
 	cp $(TOP_RESULTS)/6_final.v $(TOP)/final/smap.v
 	$(call layout_script,$(TOP_CONFIG),$(TOP_ORFS),flow/timing_netlist.tcl,6_timing_netlist,$(TOP_LAYOUT_VARS) \
 	    TIMING_NETLIST=$(abspath $(TOP))/final/smap_timing.v) > /dev/null
-	cp $(TOP_RESULTS)/6_final.gds $@
+	python3 scripts/gds_stamp.py $(TOP_RESULTS)/6_final.gds $@
 
 # Early sign-off of the synthesized top: constraints against the limits in
 # every mode, on the partitions' timing views
