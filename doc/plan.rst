@@ -397,23 +397,40 @@ The sequencer issues one operation a cycle (address, read or write, data or
 expected data of the even and odd bits, port) to every macro of its level.
 Each wrapper registers it beside the macro and drives the BIST pins from that
 register. The written data and the expected data need only two signals, one
-for the even and one for the odd bits. The read data are captured by the
-test's own registers on ``A_DOUT`` and ``B_DOUT`` at the macro's pins, with no
-logic in that cycle, since the clock-to-output is 5.26 to 5.57 ns at the slow
-corner. In the next cycle each captured word is compared with the expected
-data and any difference sets the macro's sticky fail flag. The functional read
-registers (``bank_q`` at the top) are left as they were: a comparator on them
-would add about 0.04 ns to ``bank_q`` to the rotator, the top's worst path of
-release 2.0 at +0.022 ns. The capture registers add one register input to each
-``DOUT`` net instead, which the read paths' sign-off timing includes.
+for the even and one for the odd bits. A test read leaves the macro 5.26 to
+5.57 ns after its clock at the slow corner, so it is taken straight off
+``A_DOUT`` or ``B_DOUT`` by a register at the macro's pins, with no logic in
+that cycle, and compared with the expected data in the next cycle. Any
+difference sets the macro's sticky fail flag.
+
+In a chain the test reads are taken by the functional read registers, which
+every partition macro port already has at its pins (``port_a_q`` and
+``port_b_q`` of the working banks, ``copy0_q`` and ``copy1_q`` of the matrix
+copies). Their clock gates also open in the cycle after a test read. Each
+comparator reads its register through an AND gate held by the compare strobe,
+so that it does not switch while the register serves the function. The two
+ports of a working bank are never tested in the same cycle, so they share one
+comparator. At the top the stream banks keep the test's own capture
+registers on ``A_DOUT`` and ``B_DOUT``: port A has no functional read
+register there, and a comparator on ``bank_q`` would add about 0.04 ns to
+``bank_q`` to the rotator, the top's worst path of release 2.0 at +0.022 ns.
+
+The compare pipeline is the same for every wrapper of a level, so it is kept
+once, in the sequencer, in step with the wrappers' stage registers. For an
+operation sent by the sequencer at edge ``E(n)``, the stage takes it at
+``E(n + 1)``, the macro at ``E(n + 2)``, the read register at ``E(n + 3)``
+(``bist_read_a`` or ``bist_read_b`` high in the cycle before), and the fail
+flag at ``E(n + 4)`` (``bist_check_a`` or ``bist_check_b`` and the expected
+bits high in the cycle before). These are the edges of release 2.1, so no
+cycle count changes.
 
 The sequencer's registers and each wrapper's stage sit behind
-``smap_clock_gate`` cells that open only while a test runs, and the capture
-registers behind a gate that opens only in the cycle after a test read. With
-the test idle, no test register is clocked, and the comparators see inputs
-that do not change, so they do not switch with functional reads. The top's
-registers that take the chains' results are gated the same way. Every test
-register is a scan register.
+``smap_clock_gate`` cells that open only while a test runs, and the top's
+capture registers behind a gate that opens only in the cycle after a test
+read. With the test idle, no test register is clocked, and every comparator
+sees inputs that do not change, so none switches with functional reads. The
+top's registers that take the chains' results are gated the same way. Every
+test register is a scan register.
 
 The BIST clock pins now see every clock edge, and the Liberty charges each
 edge by the state of ``BIST_MEN``, ``BIST_WEN`` and ``BIST_REN``: about 0.30 pJ
@@ -438,19 +455,85 @@ starts in cycle ``c + 2``, the chains two cycles later through the command and
 branch registers, and the chains' results return through a register above
 each partition's north pins into the status register in ``c + 10,252``.
 
-Area. Each two-port wrapper has 88 test registers (64 capture, 15 of the
-stage, 8 of the compare pipeline, 1 flag), each single-port one 68, and the
-sequencer 34, so a chain gains 346 registers.
-In the first synthesis of release 2.1 the chain's standard cells grew from
-201,375 to 222,916 um2 (2,170 registers against 1,824), and the outline
-sized from that netlist at 53% and 1:1.3 is a core of 924.48 x 1,202.04 um
-and a partition of 934.08 x 1,217.16 um, 1,136,900 um2, within the goal of
-1,150,000 um2. The top follows at 3,926 x 1,536 um, 6,030,300 um2, within
-6,050,000 um2.
+Area. In release 2.1 each two-port wrapper had 88 test registers (64
+capture, 15 of the stage, 8 of the compare pipeline, 1 flag), each
+single-port one 68, and the sequencer 34, so a chain gained 346 registers,
+and its sized cells grew from 201,375 to 254,500 um2 (every register counted
+as a scan register). Release 2.2 recovers part of that, as counted in "Area
+recovery" below.
 
 In the layout the sequencer is placed at the centre of the macros that it
-serves, and each wrapper's stage and capture registers at its macro's pin
-edge, found by query in the placement scripts (see "Floorplan").
+serves, and each wrapper's stage and the top's capture registers at their
+macro's pin edge, found by query in the placement scripts (see
+"Floorplan").
+
+Area recovery
+~~~~~~~~~~~~~
+
+Release 2.2 holds the function, ports, registers and cycles of release 2.1
+in a partition of at most 1,115,000 um2 and a top of at most 5,870,000 um2.
+At 53% and 1:1.3, with release 2.1's core margins, a partition of
+1,115,000 um2 holds about 243,150 um2 of sized cells, 11,350 um2 less than
+the 254,500 um2 of release 2.1. The table gives the partition's units in
+the first synthesis of 2.1, from ``make area-table`` (a synthesis run that
+keeps each module's cells together, 0.23% over the netlist that the layout
+starts from). The full tables of both levels and releases are in the run
+record of release 2.2.
+
+=================== ======= =================================
+unit                cells   cell area (um2), release 2.1
+=================== ======= =================================
+``u_xform``         8,959   137,698 (lane 59,338)
+``u_mapper``        3,464   51,415
+``u_matrix``        475     18,304 (copies 5,509 and 5,472)
+``g_bank[0]``, [1]  477     14,448
+``u_readout``       324     6,394
+``u_bist``          163     3,362
+own logic           431     23,475
+total               14,293  255,096
+=================== ======= =================================
+
+The self-test's share was 28,791 um2, of which the capture registers and
+their gates were 14,410 um2 (4,126 in each two-port wrapper, 3,079 in each
+single-port one) and the compare pipelines 1,778 um2 (28 registers). The
+changes, with the saving counted from that table before any layout:
+
+================================================= ===============
+change                                            saving (um2)
+================================================= ===============
+capture registers and their gates out of the      14,410
+four wrappers, reads compared from the read
+registers
+AND gates that hold the comparators still in      -1,600
+function (160 compared bits)
+one comparator for both ports of a working        1,380
+bank (32 XOR and 31 OR inputs each)
+compare pipelines into the sequencer (28          1,016
+registers out, 12 in)
+sum                                               15,206
+================================================= ===============
+
+The sum leaves about 3,850 um2 of room under the goal. The first netlist of
+release 2.2 has 240,771 um2 of sized cells, 13,730 um2 less than 2.1, so
+about 1,500 um2 short of the count: the compare strobes and read registers
+now fan out to 160 gates each and got buffers. At 53% and 1:1.3 it gives a
+core of 913.44 x 1,186.92 um and a partition of 923.04 x 1,202.04 um,
+1,109,539 um2. The choices left out were the operand copies and one-hot pick
+registers of release 2.0, which still carry the worst paths of the
+butterfly and the transform's write-back, and synthesis settings by unit,
+which move the area by about 0.2%. The hold delay cells at the macro inputs
+are added after the clock tree, so they are not in the sized area, and they
+carry the macros' hold.
+
+The top's outline follows the partition's abstract and the band sizes in
+``flow/smap/config.mk`` (``flow/top_outline.py``): four partitions, three
+20 um channels and two 65 um columns wide, and the partition, the sample
+band and the 279 um strip tall. With 2.2's partition and 2.1's 40 um band it
+would be 3,882 x 1,521 um, 5,904,522 um2. The sample band holds one short
+row of port buffers under each partition and was nearly empty in release
+2.1's congestion map, so it goes from 40 to 20 um, which gives 3,882 x
+1,501 um, 5,826,882 um2 (2.59:1). The columns stay at 65 um, since they hold
+the feedthrough fences, which overflowed at 40 um.
 
 Floorplan
 ---------
@@ -458,16 +541,17 @@ Floorplan
 =============== ============================================================== ====================
 level           content                                                        outline (um)
 =============== ============================================================== ====================
-``smap_chain``  254,500 um2 of cells and 334,233 um2 of macros at 53%          934.08 x 1,217.16
-``smap``        four partitions in a row with 20 um channels, a strip of about  3,926 x 1,536
-                280 um above, a 40 um band below, 60 um columns at west and
+``smap_chain``  240,771 um2 of cells and 334,233 um2 of macros at 53%          923.04 x 1,202.04
+``smap``        four partitions in a row with 20 um channels, a strip of about  3,882 x 1,501
+                280 um above, a 20 um band below, 65 um columns at west and
                 east
 =============== ============================================================== ====================
 
 Up to release 2.0 the partition was 912.5 x 1,190.7 um and the top 3,800 x
-1,510 um. Release 2.1 sized the partition again at 53% from its first
-netlist with the memory self-test (cell areas with every register as a scan
-register), and the top follows its width and height. The top's columns
+1,510 um, and in release 2.1 934.08 x 1,217.16 um and 3,926 x 1,536 um.
+Release 2.2 sizes the partition again at 53% from its first netlist (cell
+areas with every register as a scan register), and the top follows its
+width and height (see "Area recovery"). The top's columns
 grew from 40 to 60 um: at 40 um the fence of a column's 104 feedthrough scan
 registers grew to 330 um, three times the feedthrough band, their input
 buffers were pushed below it, and global routing overflowed there.
