@@ -65,7 +65,15 @@ set_output_delay {*}$apb_outside -min 0.0 [get_ports {scan_out[4]}]
 # In test mode both reset pins drive every reset tree past the synchronizers.
 # The tester holds them still during shift, so half a shift cycle is bound
 # enough for the trees that span the die.
-set_max_delay 20.0 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_max_delay 20.0 -ignore_clock_latency -from [get_ports presetn]
+# rst_n also reaches the partitions, whose timing views fold the
+# partition's own clock insertion into the reset check, where
+# -ignore_clock_latency cannot take it out. Its bound therefore ends at each
+# register's capture clock, which flat timing and the views count alike, and
+# is cut to 17.5 ns to stay as strict as before: with the latest early
+# insertion of 2.29 ns (release 2.1, slow) and 0.22 ns of uncertainty the
+# path from the pin is held to 19.57 ns or less.
+set_max_delay 17.5 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # APB handshake between pclk and clk
