@@ -84,6 +84,10 @@ export PARTITION_CLOCK_STEP = 0.02
 # stage bounds allow a neighbour's clock up to twice this less the step
 # earlier than its own (flow/smap_chain/stages.sdc).
 export PARTITION_CLOCK_TOLERANCE = 0.02
+# At the fast corner a pin may come at most this much after its west
+# neighbour's. The feedthrough from the west partition loses hold by that
+# difference.
+export PARTITION_CLOCK_FAST_STEP = 0.0
 # Stream-bank clock pins get a buffer of their own, of one of these sizes,
 # fed from the net up the tree nearest this much ahead of the registers that
 # take their reads, and the flow stops unless each port's advance then lies

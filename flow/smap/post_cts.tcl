@@ -13,8 +13,15 @@ report_clock_skew
 # and then by PARTITION_CLOCK_STEP from each partition to its east neighbour.
 # The feedthrough and scan paths from one partition to the next then gain the
 # step instead of losing the tree's spread.
-proc pin_arrival {pin} {
-    with_output_to_variable text { report_arrival -scene slow -digits 4 $pin }
+#
+# At the fast corner the same buffers can put a partition's pin after its
+# west neighbour's, which the feedthrough's hold then pays (release 2.1:
+# u_chain3 0.030 ns after u_chain2 at the fast corner, 0.024 ns before it at
+# the slow one). Among the sizes that meet the slow target, the aim takes
+# those that keep each pin at most PARTITION_CLOCK_FAST_STEP after its west
+# neighbour at the fast corner.
+proc pin_arrival {pin {scene slow}} {
+    with_output_to_variable text { report_arrival -scene $scene -digits 4 $pin }
     if {![regexp {\(clk \^\) r (\S+):(\S+)} $text -> early late]} { error "no clock arrival at [get_full_name $pin]" }
     expr {($early + $late) / 2}
 }
@@ -35,6 +42,15 @@ proc insert_delay {name stage} {
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name ${name}_clock_delay$stage \
         -net_name ${name}_clock$stage]
     $block findInst [get_full_name $buffer]
+}
+
+# scores compare item by item
+proc score_less {left right} {
+    foreach a $left b $right {
+        if {$a < $b - 1e-6} { return 1 }
+        if {$a > $b + 1e-6} { return 0 }
+    }
+    return 0
 }
 
 set block [ord::get_db_block]
@@ -62,10 +78,15 @@ foreach name $chains {
 }
 puts [format "partition clock: targets from %.3f ns, %.3f ns after the latest pin" $base [expr {$base - $latest}]]
 
-# Then each pin to its target, with up to three buffers in a row: where no
-# size comes within the tolerance, one more goes in front of the pin. The
-# sizes' delays are far apart, so two buffers often land nearer than one.
+# Then each pin to its target, west to east, with up to three buffers in a
+# row: where no size comes within the tolerance at the slow corner and within
+# the fast step of the west neighbour, one more goes in front of the pin. The
+# sizes' delays are far apart, so two buffers often land nearer than one. A
+# choice is scored by its slow miss over the tolerance first, then by its
+# fast step over the bound, then by its slow miss.
+set fast_step $::env(PARTITION_CLOCK_FAST_STEP)
 set index 0
+set west_fast ""
 foreach name $chains {
     set target [expr {$base + $index * $step}]
     incr index
@@ -84,19 +105,32 @@ foreach name $chains {
         set best ""
         foreach choice $choices {
             size_buffers $pair $choice
-            set error [expr {abs([pin_arrival $clock_pin] - $target)}]
-            if {$best eq "" || $error < [lindex $best 0]} { set best [list $error $choice] }
+            set slow_miss [expr {abs([pin_arrival $clock_pin] - $target)}]
+            set fast_over 0.0
+            if {$west_fast ne ""} { set fast_over [expr {max(0.0, [pin_arrival $clock_pin fast] - $west_fast - $fast_step)}] }
+            set score [list [expr {max(0.0, $slow_miss - $tolerance)}] $fast_over $slow_miss]
+            if {$best eq "" || [score_less $score [lindex $best 0]]} {
+                set best [list $score $choice]
+            }
         }
         size_buffers $pair [lindex $best 1]
         set arrival [pin_arrival $clock_pin]
-        if {abs($arrival - $target) <= $tolerance} break
+        set fast [pin_arrival $clock_pin fast]
+        set fast_over [expr {$west_fast eq "" ? 0.0 : max(0.0, $fast - $west_fast - $fast_step)}]
+        if {abs($arrival - $target) <= $tolerance && $fast_over == 0.0} break
     }
-    puts [format "partition clock: %s %s, arrival %.3f ns (target %.3f)" $name \
-        [join [lmap instance $delays($name) { [$instance getMaster] getName }] " + "] $arrival $target]
+    puts [format "partition clock: %s %s, arrival %.3f ns (target %.3f), fast %.3f ns (%s)" $name \
+        [join [lmap instance $delays($name) { [$instance getMaster] getName }] " + "] $arrival $target $fast \
+        [expr {$west_fast eq "" ? "westmost" : [format "%+.3f ns from the west neighbour, at most %+.3f" [expr {$fast - $west_fast}] $fast_step]}]]
     if {abs($arrival - $target) > $tolerance} {
         error [format "partition clock: %s arrives at %.3f ns, %.3f ns off its target %.3f, over the tolerance of %.3f ns" \
             $name $arrival [expr {$arrival - $target}] $target $tolerance]
     }
+    if {$fast_over > $tolerance} {
+        error [format "partition clock: %s arrives %.3f ns after its west neighbour at the fast corner, over the bound of %.3f ns by more than %.3f ns" \
+            $name [expr {$fast - $west_fast}] $fast_step $tolerance]
+    }
+    set west_fast $fast
 }
 detailed_placement
 estimate_parasitics -placement
