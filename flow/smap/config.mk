@@ -27,12 +27,14 @@ export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 # writes the outline from the partition's abstract and these sizes. At 40 um,
 # as up to release 2.0, a column's fence of 104 scan registers grew to
 # 330 um, three times the feedthrough band, its input buffers were pushed
-# below it, and global routing overflowed there. The sample band holds one
-# short row of port buffers under each partition, and at 40 um it was nearly
-# empty in release 2.1's congestion map.
+# below it, and global routing overflowed there. The sample band holds the
+# sample port buffers and their delay cells under each partition. At 20 um,
+# as up to release 1.0, the placer pushed some of them up the channels into
+# the strip; at 40 um it was nearly empty in release 2.1's congestion map,
+# and 28 um keeps the top within its area goal.
 export PARTITION_CHANNEL = 20
 export SIDE_COLUMN = 65
-export SAMPLE_BAND = 20
+export SAMPLE_BAND = 28
 export STRIP_HEIGHT = 279
 TOP_OUTLINE_MK ?= build/flow/smap/outline.mk
 include $(TOP_OUTLINE_MK)
