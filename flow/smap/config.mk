@@ -87,9 +87,13 @@ export PARTITION_CLOCK_STEP = 0.02
 # earlier than its own (flow/smap_chain/stages.sdc).
 export PARTITION_CLOCK_TOLERANCE = 0.02
 # At the fast corner a pin may come at most this much after its west
-# neighbour's. The feedthrough from the west partition loses hold by that
-# difference.
-export PARTITION_CLOCK_FAST_STEP = 0.0
+# neighbour's, since the feedthrough from the west partition loses hold by
+# that difference. In release 2.1 those inputs kept at least 0.181 ns of
+# hold against version 3 with a difference of 0.030 ns (u_chain3), and the
+# slow step alone gives about 0.01 ns at the fast corner. The least margin
+# was the top's west column into u_chain0 (+0.032 ns), which the delay cells
+# of flow/smap/budget_delays.tcl hold.
+export PARTITION_CLOCK_FAST_STEP = 0.02
 # Stream-bank clock pins get a buffer of their own, of one of these sizes,
 # fed from the net up the tree nearest this much ahead of the registers that
 # take their reads, and the flow stops unless each port's advance then lies
