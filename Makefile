@@ -222,6 +222,7 @@ ci-signoff:
 ci-early: $(CHAIN_PLACED)
 	signoff run signoff/smap_chain.toml --early $(CHAIN_PLACED) --out $(CI)/smap_chain.early
 
+include flow/launch.mk
 include flow/handoff.mk
 include flow/drc.mk
 
