@@ -79,11 +79,13 @@ foreach name $chains {
 puts [format "partition clock: targets from %.3f ns, %.3f ns after the latest pin" $base [expr {$base - $latest}]]
 
 # Then each pin to its target, west to east, with up to three buffers in a
-# row: where no size comes within the tolerance at the slow corner and within
-# the fast step of the west neighbour, one more goes in front of the pin. The
-# sizes' delays are far apart, so two buffers often land nearer than one. A
-# choice is scored by its slow miss over the tolerance first, then by its
-# fast step over the bound, then by its slow miss.
+# row: where no size comes within the tolerance at the slow corner, one more
+# goes in front of the pin. The sizes' delays are far apart, so two buffers
+# often land nearer than one. A choice is scored by its slow miss over the
+# tolerance first, then by its fast step over the bound, then by its slow
+# miss, so the fast bound picks among the sizes that meet the slow target
+# and adds no buffer of its own. A pin left over the fast bound is reported;
+# the flat run's hold margins judge it.
 set fast_step $::env(PARTITION_CLOCK_FAST_STEP)
 set index 0
 set west_fast ""
@@ -116,8 +118,7 @@ foreach name $chains {
         size_buffers $pair [lindex $best 1]
         set arrival [pin_arrival $clock_pin]
         set fast [pin_arrival $clock_pin fast]
-        set fast_over [expr {$west_fast eq "" ? 0.0 : max(0.0, $fast - $west_fast - $fast_step)}]
-        if {abs($arrival - $target) <= $tolerance && $fast_over == 0.0} break
+        if {abs($arrival - $target) <= $tolerance} break
     }
     puts [format "partition clock: %s %s, arrival %.3f ns (target %.3f), fast %.3f ns (%s)" $name \
         [join [lmap instance $delays($name) { [$instance getMaster] getName }] " + "] $arrival $target $fast \
@@ -126,9 +127,9 @@ foreach name $chains {
         error [format "partition clock: %s arrives at %.3f ns, %.3f ns off its target %.3f, over the tolerance of %.3f ns" \
             $name $arrival [expr {$arrival - $target}] $target $tolerance]
     }
-    if {$fast_over > $tolerance} {
-        error [format "partition clock: %s arrives %.3f ns after its west neighbour at the fast corner, over the bound of %.3f ns by more than %.3f ns" \
-            $name [expr {$fast - $west_fast}] $fast_step $tolerance]
+    if {$west_fast ne "" && $fast - $west_fast > $fast_step} {
+        puts [format "partition clock: %s is %.3f ns over the fast bound, the least that the slow target allowed" \
+            $name [expr {$fast - $west_fast - $fast_step}]]
     }
     set west_fast $fast
 }
