@@ -11,8 +11,11 @@ of those parts of the plan by a reviewer who had no part in them gave cases
 13 to 16. Release 2.1 adds the memory self-test: cases 17 to 20 were found
 before the work was set, and a reading of the self-test's plan and
 specification by a reviewer outside the work, before the RTL, gave cases 21
-to 29. The table gives each case, the fix now in the specification, and the
-test or run that covers it.
+to 29. Release 2.2 recovers area with the function of 2.1: cases 30 to 34
+were found before the work was set, and a reading of the changed plan with
+the requirements, by a reviewer outside the work, before any layout, gave
+cases 35 to 38. The table gives each case, the fix now in the specification,
+and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -329,3 +332,100 @@ test or run that covers it.
      - Kept in version 3, as its own group; every other line is unchanged,
        and the plan says so.
      - ``make margin-report``
+   * - 30
+     - A partition goal of 1,100,000 um2 needs about 19,100 um2 less sized
+       cell area. Keeping the self-test's sequencer, flags, stage and one
+       compare pipeline leaves at most about 18,200 um2 to remove, and gating
+       the 224 compared bits costs about 1,600 um2 back.
+     - high
+     - The goals are 1,115,000 um2 for the partition and 5,870,000 um2 for
+       the top, and the plan counts each change's saving from the first
+       synthesis of 2.1 before any layout ("Area recovery").
+     - sign-off's goals item at both levels; ``make area-table``
+   * - 31
+     - The hold delay cells at the macro inputs are added after the clock
+       tree, so they are not in the sized area, and they carry the macros'
+       0.85 to 1.0 ns of hold. Removing them saves nothing and breaks hold.
+     - medium
+     - Left out of the changes; the plan says why.
+     - none needed
+   * - 32
+     - ``make check-targets`` accepted 53% plus or minus one point, so a
+       partition core at 54.0% would pass with about 8,500 um2 saved in place
+       of the planned saving.
+     - medium
+     - The tolerance is 0.2 points; the outline is sized at 53% from the
+       first netlist of 2.2.
+     - ``make check-targets``, and ``check-targets-utilization-case``, which
+       fails a core at 54.00%
+   * - 33
+     - A rule that the views never read more slack than flat fails on pins
+       that gain 1 to 16 ps today, from the reference of the top's port
+       delays, so a correct ``rst_n`` fix would still miss it.
+     - medium
+     - The comparison keeps its own rule: no pin gains over 20 ps in any
+       group or mode, apart from the explained outside share at the top's
+       ports. ``rst_n`` in shift, 1.440 ns in 2.1, is timed up to each
+       register's capture clock (17.5 ns), which gives +0.001 ns.
+     - ``make abstract-compare``
+   * - 34
+     - The slow-corner spread of mean clock arrival is not what sets hold:
+       at the fast corner ``u_chain3`` was 0.030 ns after ``u_chain2``, and
+       equalizing the slow means alone widens that gap. The flat run of 2.1
+       (flat-16) put the least hold margin against version 3 elsewhere,
+       though: ``u_chain0/ft_in[67]`` at +0.032 ns, launched by the top's
+       west column, with ``bc_*`` (+0.043) and ``mw_*`` (+0.049) also at
+       ``u_chain0``; the feedthrough between partitions kept 0.181 ns or
+       more.
+     - medium
+     - The clock aim picks, among the sizes that meet the slow target, those
+       that keep each partition pin at most 0.02 ns after its west
+       neighbour at the fast corner, and reports a pin over it. One buf_1
+       stands in front of each ``bc_*`` and ``mw_*`` pin and each of the
+       westmost partition's feedthrough inputs.
+     - flat run and ``make margin-report``, both corners, every group at
+       least +0.05 ns of hold
+   * - 35
+     - The sample band cut from 40 to 20 um brings back the fault of
+       release 1.0, when the placer pushed sample port buffers from a 20 um
+       band up the channels into the strip, 1,200 um from their pins, and
+       the samples missed their budget. A congestion map that shows the band
+       nearly empty does not show where the buffers can be placed. The top's
+       goal is met with any band up to 31 um.
+     - high
+     - The band is 28 um (3,882 x 1,509 um, 5,857,938 um2).
+     - top placement and routing: every sample port buffer and delay cell in
+       the band; flat run, ``smp_*`` margins at all four instances
+   * - 36
+     - The plan said that the compare strobes fan out to 160 gates each and
+       did not say which strobe holds the matrix copies' gates. Read as one
+       strobe for all, port B's first read would compare the copies' last
+       checkerboard word and fail good macros.
+     - low
+     - The plan states the gating: the copies are held by ``bist_check_a``
+       alone, and each working-bank bit reads ``port_a_q`` with
+       ``bist_check_a`` or ``port_b_q`` with ``bist_check_b``.
+     - the locked bench's self-test runs, fault-free and with a fault in each
+       macro type, on RTL and netlists
+   * - 37
+     - Figures that disagree: the floorplan text kept a 40 um sample band and
+       60 um columns (the outline has 65 um), and the partition's area was
+       given as 1,109,539 um2 (923.04 x 1,202.04 um is 1,109,531).
+     - low
+     - Corrected in the plan.
+     - none needed
+   * - 38
+     - Not decided from the plan: the slack of the paths that the read
+       registers launch now that each drives a compare gate; whether test
+       data in those registers can reach a port; and, outside the change,
+       that 495 cycles at the 160 MHz grade of release 2.0 are 3.09 us
+       rather than the 3.6 us symbol.
+     - low
+     - The launched paths are measured (``make chain-launch-slack``): the
+       worst, ``port_b_q`` into the readout, went from +1.408 to +1.172 ns,
+       all others changed by 0.05 ns or less or gained. The functional side
+       is idle during a test and every functional user reloads the register
+       with its own read before it uses it. The cycle counts are those of
+       the specification and hold at either grade; the 160 MHz grade is
+       release 2.0's and unchanged here.
+     - ``make chain-launch-slack``; the locked bench

@@ -407,10 +407,12 @@ In a chain the test reads are taken by the functional read registers, which
 every partition macro port already has at its pins (``port_a_q`` and
 ``port_b_q`` of the working banks, ``copy0_q`` and ``copy1_q`` of the matrix
 copies). Their clock gates also open in the cycle after a test read. Each
-comparator reads its register through an AND gate held by the compare strobe,
-so that it does not switch while the register serves the function. The two
-ports of a working bank are never tested in the same cycle, so they share one
-comparator. At the top the stream banks keep the test's own capture
+comparator reads its registers through AND gates held by the compare
+strobes, so that it does not switch while the registers serve the function.
+The two ports of a working bank are never tested in the same cycle, so they
+share one comparator, whose bit ``i`` reads ``port_a_q[i]`` and
+``bist_check_a`` or ``port_b_q[i]`` and ``bist_check_b``. The matrix copies
+are tested on port A only, so they are held by ``bist_check_a`` alone. At the top the stream banks keep the test's own capture
 registers on ``A_DOUT`` and ``B_DOUT``: port A has no functional read
 register there, and a comparator on ``bank_q`` would add about 0.04 ns to
 ``bank_q`` to the rotator, the top's worst path of release 2.0 at +0.022 ns.
@@ -515,10 +517,11 @@ sum                                               15,206
 
 The sum leaves about 3,850 um2 of room under the goal. The first netlist of
 release 2.2 has 240,771 um2 of sized cells, 13,730 um2 less than 2.1, so
-about 1,500 um2 short of the count: the compare strobes and read registers
-now fan out to 160 gates each and got buffers. At 53% and 1:1.3 it gives a
-core of 913.44 x 1,186.92 um and a partition of 923.04 x 1,202.04 um,
-1,109,539 um2. The choices left out were the operand copies and one-hot pick
+about 1,500 um2 short of the count: the compare strobes got buffers, since
+``bist_check_a`` holds 160 gates (both matrix copies and port A of both
+banks) and ``bist_check_b`` 64 (port B). At 53% and 1:1.3 it gives a core
+of 913.44 x 1,186.92 um and a partition of 923.04 x 1,202.04 um,
+1,109,531 um2. The choices left out were the operand copies and one-hot pick
 registers of release 2.0, which still carry the worst paths of the
 butterfly and the transform's write-back, and synthesis settings by unit,
 which move the area by about 0.2%. The hold delay cells at the macro inputs
@@ -529,11 +532,14 @@ The top's outline follows the partition's abstract and the band sizes in
 ``flow/smap/config.mk`` (``flow/top_outline.py``): four partitions, three
 20 um channels and two 65 um columns wide, and the partition, the sample
 band and the 279 um strip tall. With 2.2's partition and 2.1's 40 um band it
-would be 3,882 x 1,521 um, 5,904,522 um2. The sample band holds one short
-row of port buffers under each partition and was nearly empty in release
-2.1's congestion map, so it goes from 40 to 20 um, which gives 3,882 x
-1,501 um, 5,826,882 um2 (2.59:1). The columns stay at 65 um, since they hold
-the feedthrough fences, which overflowed at 40 um.
+would be 3,882 x 1,521 um, 5,904,522 um2, over the goal. The sample band
+holds the sample port buffers and their delay cells under each partition,
+and was nearly empty in release 2.1's congestion map. At 20 um, as up to
+release 1.0, the placer pushed some of those buffers up the channels into
+the strip (see "Floorplan"), so the band goes from 40 to 28 um, which gives
+3,882 x 1,509 um, 5,857,938 um2 (2.57:1); up to 31 um would meet the goal.
+The columns stay at 65 um, since they hold the feedthrough fences, which
+overflowed at 40 um.
 
 Floorplan
 ---------
@@ -542,8 +548,8 @@ Floorplan
 level           content                                                        outline (um)
 =============== ============================================================== ====================
 ``smap_chain``  240,771 um2 of cells and 334,233 um2 of macros at 53%          923.04 x 1,202.04
-``smap``        four partitions in a row with 20 um channels, a strip of about  3,882 x 1,501
-                280 um above, a 20 um band below, 65 um columns at west and
+``smap``        four partitions in a row with 20 um channels, a strip of about  3,882 x 1,509
+                280 um above, a 28 um band below, 65 um columns at west and
                 east
 =============== ============================================================== ====================
 
@@ -552,7 +558,7 @@ Up to release 2.0 the partition was 912.5 x 1,190.7 um and the top 3,800 x
 Release 2.2 sizes the partition again at 53% from its first netlist (cell
 areas with every register as a scan register), and the top follows its
 width and height (see "Area recovery"). The top's columns
-grew from 40 to 60 um: at 40 um the fence of a column's 104 feedthrough scan
+grew from 40 to 65 um in release 2.1: at 40 um the fence of a column's 104 feedthrough scan
 registers grew to 330 um, three times the feedthrough band, their input
 buffers were pushed below it, and global routing overflowed there.
 
@@ -571,10 +577,11 @@ Control, the preamble generator, the rotator and the matrix router sit in the
 band below the banks. One branch register set for ``bc_*``, ``mw_*``, ``cfg_*``
 and ``rst_n`` is placed directly above each partition's north pins. The outer
 feedthrough registers stand in the west and east columns at the height of the
-partitions' feedthrough pins, and the sample port buffers in a 40 um band under
+partitions' feedthrough pins, and the sample port buffers in a 28 um band under
 each partition. With a 20 um band (three rows) the placer pushed some of those
-buffers up the channels into the strip, so the band was widened (run record
-"Partition closed to budgets version 2").
+buffers up the channels into the strip, so the band was widened to 40 um (run
+record "Partition closed to budgets version 2"), and release 2.2 takes it
+back to 28 um for area.
 
 Partitions route on Metal1 to TopMetal1 and carry their grid on Metal5
 (horizontal straps, also over the macros' Metal4 supply pins) and TopMetal1
