@@ -10,11 +10,15 @@ global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# TopMetal2 carries power alone and forms the block's supply pins.
+# TopMetal2 carries power alone and forms the block's supply pins. The grid
+# fills the sample band under the partitions with a pair of 2 um TopMetal2
+# straps, whose upper one lay 4.56 um from the first 8 um strap at an offset
+# of 20 um once the band was 28 um tall, under the 5.0 um that the kit asks
+# beside a wide line (TM2.bR). At 24 um the gap is 8.56 um.
 define_pdn_grid -name top -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid top -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6
-add_pdn_stripe -grid top -layer TopMetal2 -width 8.0 -pitch 75.6 -offset 20.0
+add_pdn_stripe -grid top -layer TopMetal2 -width 8.0 -pitch 75.6 -offset 24.0
 add_pdn_connect -grid top -layers {Metal1 TopMetal1}
 add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
 
