@@ -235,5 +235,5 @@ signoff: chain-final
 	signoff run signoff/smap_chain.toml
 	$(MAKE) chain-views top-final
 	signoff run signoff/smap.toml
-	$(MAKE) chain-scan top-scan xcheck xcheck-netlist bench-checkers flat-timing check-targets check-database
+	$(MAKE) chain-scan top-scan xcheck xcheck-netlist bench-checkers flat-timing check-targets check-database compare-activity
 include flow/handoff_timing.mk

@@ -26,7 +26,7 @@ POWER_TOP_UNITS = --unit 'feedthrough=^rxf_(west|out)$$' --unit 'branch register
     --unit 'stream banks=^u_bank[0-9]\.' --unit 'partitions=^u_chain[0-9]$$' \
     --unit 'resets=^(u_core_sync|u_core_reset|u_chain_reset[0-9]|u_apb_sync)\.'
 
-.PHONY: power-estimate power-estimate-case power-report
+.PHONY: power-estimate power-estimate-case power-report compare-activity compare-activity-case
 
 $(POWER_COUNTS): scripts/power_probe.sv tb/smap_tb.sv $(POWER_MODELS)
 	rm -rf $(POWER_PROBE) && mkdir -p $(POWER_PROBE)/release
@@ -75,3 +75,18 @@ power-estimate-case:
 	! $(POWER_ESTIMATE) $(POWER_CASE)/rows --liberty $(POWER_LIBERTY) --out $(POWER_CASE)/rows/out 2> $(POWER_CASE)/rows.log
 	cat $(POWER_CASE)/rows.log
 	grep -q 'in report.json (more than 1%)' $(POWER_CASE)/rows.log
+
+# The self-test's compare gates must not switch in the workload, so that the
+# comparators stay still while the read registers serve the function.
+COMPARE_ACTIVITY = python3 scripts/compare_activity.py --netlist $(CHAIN_FINAL)/smap_chain.v \
+    --activity $(POWER_CHAIN_SIGNOFF)/activity/activity.tcl
+
+compare-activity:
+	$(COMPARE_ACTIVITY)
+
+# The sample outputs' buffers, taken as if they were compare gates, switch.
+compare-activity-case:
+	mkdir -p $(POWER)
+	! $(COMPARE_ACTIVITY) --net smp_data --expect 24 > $(POWER)/compare_case.log
+	cat $(POWER)/compare_case.log
+	grep -q '^FAIL  24 of 24 compare gates switch in the workload' $(POWER)/compare_case.log
