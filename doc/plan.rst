@@ -232,6 +232,19 @@ delay ``u_chain2`` enough, and it came 0.028 ns before ``u_chain1`` instead of
 partition's last repair give up that much on each side (see "Partition port
 budgets").
 
+The same buffers do not keep the partitions in the same order at the fast
+corner: in release 2.1 ``u_chain3`` came 0.030 ns after ``u_chain2`` there
+and 0.024 ns before it at the slow corner. From release 2.2, among the sizes
+that meet the slow target, the flow takes those that keep each pin at most
+0.02 ns after its west neighbour at the fast corner, and reports a pin that
+no such size holds. The feedthrough from the west partition loses hold by
+that difference, and in release 2.1 it kept 0.181 ns or more. The least
+hold margins of release 2.1 were into ``u_chain0`` from the top's own
+registers (``ft_in`` +0.032 ns from the west column, ``bc_*`` +0.043 ns and
+``mw_*`` +0.049 ns from the branch registers), so each ``bc_*`` and ``mw_*``
+pin and each of the westmost partition's feedthrough inputs gets one
+``buf_1`` in front of it, about 0.04 ns at the fast corner.
+
 At 6.25 ns a macro read leaves too little of the cycle: the clock-to-output of
 both SRAMs is 5.26 to 5.57 ns at the slow corner. Every read is captured by a
 register at the macro's pins, with no logic between, and the top's stream
