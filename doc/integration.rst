@@ -1,13 +1,53 @@
 Integration notes
 =================
 
-``smap`` is a hard block of 3,926 x 1,536 um. Four instances of one
+``smap`` is a hard block of 3,882 x 1,509 um. Four instances of one
 partition layout, ``smap_chain``, stand in a row along the south edge
 (``u_chain0`` to ``u_chain3``, west to east), and a strip of about 280 um
 above them holds the four stream banks and the top's own logic. These notes
 are for placing the block in the baseband. The ports, registers and
 timeline are in :doc:`interface`, and the floorplan and its reasons in
 :doc:`plan`.
+
+Release 2.2
+-----------
+
+Release 2.2 recovers area and keeps the function, ports, APB registers and
+cycle figures of release 2.1. ID still reads 0x534D0003. Each partition now
+compares the self-test's reads from its functional read registers at the
+macro pins instead of from capture registers of the test's own, so the test
+is started, timed and read back as before ("Memory self-test" below). The
+partition shrinks from 934.08 x 1,217.16 um to 923.04 x 1,202.04 um, and the
+block from 3,926 x 1,536 um to 3,882 x 1,509 um. The sample band under the
+partitions goes from 40 to 28 um, and the channels (20 um) and the west and
+east columns (65 um) keep their widths.
+
+The pins moved with the smaller outline, so their places must be taken
+anew from "Edges and pins". Every group keeps its edge and layer, and the
+groups keep their order along each edge. The north, west and east pins also
+keep their order bit by bit, and each receive feedthrough bit still leaves
+at the height where it enters. The sample pins stand under the partition's
+own sample pins, which the pin placer sets with each layout, so the order of
+the bits inside each ``smp*`` group is not that of release 2.1 (it is the
+same in all four groups). The supply straps moved as well, and a pair of
+2 um straps in the sample band takes the place of the single 8 um ``VDD``
+strap along the south edge ("Power").
+
+The port delays are unchanged. In shift mode ``rst_n`` is now bounded by a
+maximum delay of 17.5 ns up to each register's capture clock, so that flat
+timing and the partition's timing views count the partition's clock
+insertion alike, and ``presetn`` keeps its 20 ns with clock latency
+ignored ("Port timing"). The tester holds both resets still in shift, as
+before. Inside the block, the top puts an ``sg13g2_buf_1`` in front of every
+``bc_*`` and ``mw_*`` partition pin and of every feedthrough input of
+``u_chain0``, 592 in all, for hold margin against version 3 of the budgets.
+The buffers that delay each partition's clock pin are also chosen so that
+at the fast corner no pin arrives more than 0.02 ns after that of its west
+neighbour. Both levels end at SIGNOFF PASS on chain-final-22 and
+top-final-22. Flat timing of the layouts meets setup and hold at 6.25 ns
+(+0.014 and +0.048 ns) and at 7.27 ns (+1.034 and +0.048 ns), and every
+partition port group meets version 3 at all four instances with at least
++0.05 ns of hold (flat-17).
 
 Release 2.1
 -----------
@@ -64,7 +104,8 @@ that it held together, with the file's path and role. ``make
 check-database`` runs the same check alone, with the project's SDC files in
 place of the resolved ones. The release run of 2.1 (chain-final-21,
 top-final-20 and flat-16, rebuilt from a clean checkout) wrote the package
-below with it.
+below with it. The package of release 2.2 is written from chain-final-22,
+top-final-22 and flat-17, and its database check passed 16 of 16 items.
 
 =============================================== ==========================================================
 file                                            use
@@ -99,39 +140,45 @@ file                                            use
 To time the block flat, link ``smap.v`` with ``smap_chain.v`` and read the
 partition's SPEF of the corner once for each instance path, ``read_spef
 -path u_chain0`` and so on, with ``smap_slow.spef`` or ``smap_fast.spef`` for
-the top. These are the files of flat-16. The package has no abstract or timing
-view of ``smap`` itself.
+the top. These are the files of flat-16 in release 2.1 and of flat-17 in
+release 2.2. The package has no abstract or timing view of ``smap`` itself.
 
 Edges and pins
 --------------
 
 Every signal pin of the top sits on the die edge, on Metal2 along the north
 and south edges and on Metal3 along the west and east edges. The positions
-below are pin centres in the top-final-20 layout (release 2.1). The sample
-pins follow the partition's own sample pins, and the other groups keep the
-spans between the stream banks that they had in release 2.0, on the wider
-outline of 2.1; the core-clock scan outputs stand in the span west of the
-last bank, nearest the last partition, where the chains end.
+below are pin centres in the top-final-22 layout (release 2.2). The sample
+pins follow the partition's own sample pins, and the other groups stand in
+the spans between the stream banks, as in release 2.1. The core-clock scan
+outputs stand in the span west of the last bank, nearest the last partition,
+where the chains end.
 
 ========================================================================== ====== ====================
 ports                                                                      edge   x (um)
 ========================================================================== ====== ====================
-``pclk``, ``presetn``, ``apb_*``, ``scan_in[4]``, ``scan_out[4]``          north  69.7 to 462.4
-``pt_valid``, ``pt_data``, ``pt_ready``                                    north  1,171.8 to 1,227.7
-``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in[3:0]``           north  1,939.1 to 1,985.8
-``scan_out[3:0]``                                                          north  2,710.3 to 2,740.5
-``mat_valid``, ``mat_data``, ``mat_ready``                                 north  3,464.2 to 3,853.9
-``smp0_*``                                                                 south  215.9 to 724.9
-``smp1_*``                                                                 south  1,169.7 to 1,678.7
-``smp2_*``                                                                 south  2,123.5 to 2,632.1
-``smp3_*``                                                                 south  3,077.3 to 3,586.0
+``pclk``, ``presetn``, ``apb_*``, ``scan_in[4]``, ``scan_out[4]``          north  69.3 to 440.6
+``pt_valid``, ``pt_data``, ``pt_ready``                                    north  1,149.5 to 1,205.8
+``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in[3:0]``           north  1,917.3 to 1,963.5
+``scan_out[3:0]``                                                          north  2,688.0 to 2,718.2
+``mat_valid``, ``mat_data``, ``mat_ready``                                 north  3,441.5 to 3,810.2
+``smp0_*``                                                                 south  300.3 to 622.0
+``smp1_*``                                                                 south  1,243.2 to 1,564.9
+``smp2_*``                                                                 south  2,186.1 to 2,507.4
+``smp3_*``                                                                 south  3,128.6 to 3,450.3
 ``rxf_in``                                                                 west   0
-``rxf_out``                                                                east   3,926
+``rxf_out``                                                                east   3,882
 ========================================================================== ====== ====================
 
 The north pins stand in the gaps that the stream banks leave, and each
 chain's sample outputs leave the south edge directly under that chain's own
-sample pins.
+sample pins. The order of the sample bits therefore follows the partition's
+pin placement and can change with each layout. In top-final-22 every group
+runs, west to east, ``data[1]``, ``data[0]``, ``data[2]``, ``data[6]``,
+``data[7]``, ``data[9]``, ``data[3]``, ``data[5]``, ``data[4]``, ``data[8]``,
+``data[10]``, ``data[11]``, ``valid``, ``data[23]``, ``data[12]``,
+``data[13]``, ``data[14]``, ``data[19]``, ``data[15]``, ``data[22]``,
+``data[18]``, ``data[17]``, ``data[16]``, ``data[21]`` and ``data[20]``.
 
 The receive feedthrough crosses the block at one height per bit, so the bus
 from the receive ADC interface runs straight through on its way to the
@@ -143,11 +190,11 @@ levels:
 =================================== ======= =============================== ==============
 level and layout                    layer   height of bit ``n`` (um)        bits 0 and 103
 =================================== ======= =============================== ==============
-``smap_chain``, chain-final-21      Metal5  618.24 + 0.96 n in the          618.24, 717.12
+``smap_chain``, chain-final-22      Metal5  608.64 + 0.96 n in the          608.64, 707.52
                                             partition's own coordinates
-``smap_chain`` placed in the top    Metal5  656.04 + 0.96 n                 656.04, 754.92
-``smap``, top-final-20              Metal3  the partition pin's height      656.16, 754.56
-                                            -0.36 to +0.12, on a Metal3
+``smap_chain`` placed in the top    Metal5  635.10 + 0.96 n                 635.10, 733.98
+``smap``, top-final-22              Metal3  the partition pin's height      635.04, 734.40
+                                            -0.06 to +0.42, on a Metal3
                                             track
 =================================== ======= =============================== ==============
 
@@ -155,25 +202,27 @@ level and layout                    layer   height of bit ``n`` (um)        bits
 height on the west and east edges of the partition, and
 ``flow/smap/floorplan.tcl`` puts ``rxf_in[n]`` and ``rxf_out[n]`` on the
 nearest Metal3 track to the outer partitions' pins. The partitions sit at
-y = 37.8 um in the top. In top-final-20, ``rxf_in[n]`` and ``rxf_out[n]``
+y = 26.46 um in the top. In top-final-22, ``rxf_in[n]`` and ``rxf_out[n]``
 have equal heights for every bit, and so do ``ft_in[n]`` and ``ft_out[n]``
-in chain-final-21.
+in chain-final-22.
 
 Power
 -----
 
-The block's supply pins are horizontal TopMetal2 straps, 8 um wide, 21 of
-``VDD`` and 20 of ``VSS``. Forty of them alternate across the whole width,
-each net at a pitch of 75.6 um. The 21st ``VDD`` strap runs along the
-south edge and stops short of both edges. The centres in top-final-20 are:
+The block's supply pins are horizontal TopMetal2 straps, 20 of ``VDD`` and
+21 of ``VSS``. Thirty-nine of them are 8 um wide and alternate across the
+whole width, each net at a pitch of 75.6 um. A pair of 2 um straps, ``VDD``
+below ``VSS``, runs through the sample band under the partitions and stops
+short of both edges. The centres in top-final-22 are:
 
-======= ====== ======================= ====================
-net     straps y (um)                  x (um)
-======= ====== ======================= ====================
-``VSS`` 20     27.56 + 75.6 k          4.32 to 3,921.60
-``VDD`` 20     65.36 + 75.6 k          4.32 to 3,921.60
-``VDD`` 1      14.00                   54.62 to 3,912.42
-======= ====== ======================= ====================
+======= ====== ========== ======================= ====================
+net     straps width (um) y (um)                  x (um)
+======= ====== ========== ======================= ====================
+``VSS`` 20     8          31.56 + 75.6 k          4.32 to 3,877.92
+``VDD`` 19     8          69.36 + 75.6 k          4.32 to 3,877.92
+``VDD`` 1      2          14.00                   16.82 to 3,874.62
+``VSS`` 1      2          18.00                   16.82 to 3,874.62
+======= ====== ========== ======================= ====================
 
 TopMetal2 is the kit's top metal and the block uses it for power alone, so
 the chip's supply joins these straps on TopMetal2 itself. Below them the
@@ -187,14 +236,14 @@ ideal supplies at each level's own pins (each figure is the worse rail):
 ================ ========== ============= ==============
 level            limit      drop          run
 ================ ========== ============= ==============
-``smap_chain``   1.5%       0.19% (VSS)   chain-final-21
-``smap``         1.5%       0.53% (VSS)   top-final-20
-both             3%         0.72%
+``smap_chain``   1.5%       0.20% (VDD)   chain-final-22
+``smap``         1.5%       0.32% (VSS)   top-final-22
+both             3%         0.53%
 ================ ========== ============= ==============
 
 By budget the block takes the whole 3% below its TopMetal2 pins, so the
 drop of the chip's grid up to those pins must be budgeted outside it. As
-measured, the block uses 0.72%, which leaves 2.28% of the rail's 3% unused.
+measured, the block uses 0.53%, which leaves 2.47% of the rail's 3% unused.
 The chip can count on that room only if its grid and the block are held to
 the 3% together, and a later layout of either level may use up to its
 1.5%.
@@ -230,21 +279,25 @@ up the tree that leaves their reads 0.2 to 0.45 ns ahead of the registers
 that take them, so that the reads, which take about 5.3 ns at the slow
 corner, meet 6.25 ns. The feedthrough and scan paths run from each partition
 to its east neighbour, so they gain the partition step instead of losing the
-tree's spread. The mean insertion delays of ``clk`` at the registers in
-flat-16 are:
+tree's spread. From release 2.2 the buffer sizes are chosen, among those
+that meet the slow target, so that at the fast corner each partition pin
+arrives at most 0.02 ns after that of its west neighbour, because a later
+pin there costs the feedthrough hold. The partition buffers in top-final-22
+and the mean insertion delays of ``clk`` at the registers in flat-17 are:
 
 ============ ====================================== ========== ==========
 registers    partition buffers                      slow (ns)  fast (ns)
 ============ ====================================== ========== ==========
-top          none                                   2.297      0.958
-``u_chain0`` ``sg13g2_buf_16`` and ``sg13g2_buf_8`` 2.279      0.976
-``u_chain1`` two ``sg13g2_buf_4``                   2.336      0.970
-``u_chain2`` ``sg13g2_buf_4`` and ``sg13g2_buf_2``  2.381      0.965
-``u_chain3`` ``sg13g2_buf_16`` and ``sg13g2_buf_4`` 2.357      0.996
+top          none                                   2.506      1.084
+``u_chain0`` ``sg13g2_buf_2``                       2.555      1.030
+``u_chain1`` ``sg13g2_buf_2`` and ``sg13g2_buf_8``  2.536      1.035
+``u_chain2`` ``sg13g2_buf_16`` and ``sg13g2_buf_2`` 2.577      1.044
+``u_chain3`` ``sg13g2_buf_8`` and ``sg13g2_buf_4``  2.550      1.056
 ============ ====================================== ========== ==========
 
-No partition's registers sit more than 0.241 ns from the mean of the top's
-(at the slow corner, against a target of 0.3 ns). Behind the clock gates
+No partition's registers sit more than 0.204 ns from the mean of the
+top's (at the slow corner, against a target of 0.3 ns). In release 2.1
+(flat-16) that figure was 0.241 ns. Behind the clock gates
 each gated group has a tree of its own, which the tree builder balances
 against the free branches.
 
@@ -274,24 +327,45 @@ ports                               direction budget (ns)  clock and modes
 
 The functional ports keep their functional budgets in shift, so that one set
 of board and tester timings serves both modes. Each reset pin has a maximum
-delay instead of a budget, 6.25 ns to its synchronizers in func and 20 ns
-through the reset trees in shift, and its hold is not timed.
+delay instead of a budget, and its hold is not timed:
+
+======================== ===== ==================================================
+pins                     mode  maximum delay
+======================== ===== ==================================================
+``rst_n``, ``presetn``   func  6.25 ns to their synchronizers, clock latency
+                               ignored
+``rst_n``                shift 17.5 ns through the reset trees, up to each
+                               register's capture clock
+``presetn``              shift 20 ns through the reset trees, clock latency
+                               ignored
+======================== ===== ==================================================
+
+``rst_n`` also reaches the partitions, and their timing views fold each
+partition's own clock insertion into the reset check, which ignoring clock
+latency cannot undo. Its shift bound therefore ends at the capture clock,
+which flat timing and the views count alike. With the latest early
+insertion of release 2.1 (2.29 ns at the slow corner) and the 0.22 ns setup
+uncertainty, it holds the path from the pin to 19.57 ns or less, as strict
+as the 20 ns of release 2.1.
 
 The flat run of the whole block and the margin of each partition port
-against versions 2 and 3 of the budgets are in the package. In flat-16 the
+against versions 2 and 3 of the budgets are in the package. In flat-17 the
 worst slacks are:
 
 ========================== ============= ============= ============= =============
 clock                      func setup    func hold     shift setup   shift hold
 ========================== ============= ============= ============= =============
-6.25 ns, the 160 MHz grade +0.039 ns     +0.110 ns     +1.064 ns     +0.061 ns
-7.27 ns, 137.5 MHz         +1.059 ns     +0.110 ns     +2.084 ns     +0.061 ns
+6.25 ns, the 160 MHz grade +0.014        +0.058        +2.011        +0.048
+7.27 ns, 137.5 MHz         +1.034        +0.058        +3.031        +0.048
 ========================== ============= ============= ============= =============
 
-Setup is taken at the slow corner and hold at the fast one. Every partition
-port group meets version 3 at all four instances; the closest are ``rst_n``
-of ``u_chain3`` by 0.289 ns in setup and ``ft_in`` of ``u_chain0`` by
-0.032 ns in hold.
+Setup is taken at the slow corner and hold at the fast one. In flat-16
+(release 2.1) every partition port group met version 3 at all four
+instances, the closest being ``rst_n`` of ``u_chain3`` by 0.289 ns in setup
+and ``ft_in`` of ``u_chain0`` by 0.032 ns in hold. In flat-17 the closest
+are ``bist_done`` of ``u_chain0`` by 0.046 ns in setup and ``smp_*`` of
+``u_chain0`` by 0.056 ns in hold; every group keeps at least 0.05 ns of
+hold.
 
 Scan test
 ---------
@@ -299,21 +373,22 @@ Scan test
 Every register is a scan register, on one of five chains. None of them
 inverts, so a bit shifted in comes out unchanged after as many cycles as the
 chain has registers. The lengths below were traced by
-``scripts/scan_chains.py`` in the final netlists of top-final-20 and
-chain-final-21 (release 2.1).
+``scripts/scan_chains.py`` in the netlists of top-final-22 and
+chain-final-22 (release 2.2). Release 2.1 had partition chains of 542 and
+543 registers and top chains of 2,728 and 2,732.
 
 ===== ================= ======== ========= ============================================
 chain ports             clock    registers order from ``scan_in`` to ``scan_out``
 ===== ================= ======== ========= ============================================
-0     ``scan_in[0]``,   ``clk``  2,728     560 of the top's registers, then chain 0 of
+0     ``scan_in[0]``,   ``clk``  2,487     555 of the top's registers, then chain 0 of
       ``scan_out[0]``                      ``u_chain0``, ``u_chain1``, ``u_chain2`` and
-                                           ``u_chain3`` (542 each)
-1     ``scan_in[1]``,   ``clk``  2,732     560 of the top's, then chain 1 of the four
-      ``scan_out[1]``                      partitions in the same order (543 each)
-2     ``scan_in[2]``,   ``clk``  2,728     560 of the top's, then chain 2 of the four
-      ``scan_out[2]``                      partitions (542 each)
-3     ``scan_in[3]``,   ``clk``  2,732     560 of the top's, then chain 3 of the four
-      ``scan_out[3]``                      partitions (543 each)
+                                           ``u_chain3`` (483 each)
+1     ``scan_in[1]``,   ``clk``  2,491     555 of the top's, then chain 1 of the four
+      ``scan_out[1]``                      partitions in the same order (484 each)
+2     ``scan_in[2]``,   ``clk``  2,487     555 of the top's, then chain 2 of the four
+      ``scan_out[2]``                      partitions (483 each)
+3     ``scan_in[3]``,   ``clk``  2,491     555 of the top's, then chain 3 of the four
+      ``scan_out[3]``                      partitions (484 each)
 4     ``scan_in[4]``,   ``pclk`` 80        the top's APB-side registers
       ``scan_out[4]``
 ===== ================= ======== ========= ============================================
@@ -338,13 +413,13 @@ To shift, hold ``test_mode`` high, hold ``rst_n`` and ``presetn`` high
 clock ``clk`` and ``pclk`` at up to 25 MHz. As budgeted above, the tester
 may change ``scan_in`` up to 10 ns after a clock edge and samples
 ``scan_out`` 10 ns before the next one.
-A whole load of chain 1 takes 2,172 cycles, 86.9 us at 40 ns. Capture
-runs with ``scan_en`` low at the functional clocks, which the functional
-mode times. ``make top-scan`` shifted a walking one through all five chains
-of the final top-final-14 netlist with the final chain-final-16 partition
-netlist, and every chain passed at the lengths above. ``make chain-scan``
-passed the partition's four chains alone in the placed chain-final-16
-netlist.
+A whole load of the longest chains (1 and 3) takes 2,491 cycles, 99.6 us
+at 40 ns. Capture runs with ``scan_en`` low at the functional clocks, which
+the functional mode times. ``make top-scan`` shifted a walking one through
+all five chains of the top-final-22 netlist with the final chain-final-22
+partition netlist, and every chain passed at the lengths above. ``make
+chain-scan`` passed the partition's four chains alone in the placed
+chain-final-22 netlist.
 
 From release 1.2 on, both levels carry spare cells (:doc:`plan`, "Spare
 cells"). Unused spare registers are on no chain, with their clock, reset and
@@ -390,27 +465,37 @@ drives the macros through their functional pins.
 Open items and limitations
 --------------------------
 
-Both levels are signed off on release 2.1: ``smap_chain`` on chain-final-21
-(SIGNOFF PASS, 29 checks passed) and ``smap`` on top-final-20 (SIGNOFF PASS,
-30 checks passed). Two items stay open in ``signoff/pending``, quoted here.
-The first concerns how closely the top timed on the partition views follows
-flat timing, not the flat timing itself; the second, markers of the kit's
-extra DRC rules that the project's listing finds inside partition outlines
-and that neither sign-off's run of the top nor the partition's own run
-reports.
+Both levels are signed off on release 2.2: ``smap_chain`` on chain-final-22
+(SIGNOFF PASS, 29 checks passed) and ``smap`` on top-final-22 (SIGNOFF PASS,
+30 checks passed). Release 2.1 left two items open, and both are closed in
+2.2, so ``tb/pending`` is empty.
 
-=========================== ====================================================================
-row                         figure
-=========================== ====================================================================
-abstract_rst_n_shift        "in shift mode the top on the partition views reads rst_n 1.440 ns
-                            more setup slack than flat (u_chain2/rst_n), all of it inside the
-                            partition", and "The flat slack there is 14.4 ns or more."
-drc_extra_min_area          "scripts/drc_markers.py lists 4 markers of the kit's extra deck
-                            inside partition outlines (M2.d at u_chain3 east edge, M4.d at the
-                            west edges of u_chain1, u_chain2 and u_chain3), each a 0.2 um wide
-                            shape 0.38 to 0.58 um inside the edge at a feedthrough pin", and
-                            "Not resolved in release 2.1."
-=========================== ====================================================================
+=========================== ============================== ======================================
+row                         release 2.1                    release 2.2
+=========================== ============================== ======================================
+abstract_rst_n_shift        In shift mode the top on the   Closed by the new ``rst_n`` bound in
+                            partition views read ``rst_n`` shift ("Port timing"). On the
+                            1.440 ns more setup slack than layouts of 2.1 the views then read
+                            flat (``u_chain2/rst_n``), all 0.001 ns more than flat, and on
+                            of it inside the partition.    those of 2.2 0.002 ns more (flat
+                            The flat slack there was       12.728 ns); no group gains more
+                            14.4 ns or more.               than 20 ps.
+drc_extra_min_area          The project's listing of the   Closed. ``make drc-extra-probe``
+                            kit's extra DRC rules found 4  measured the four markers of 2.1 at
+                            minimum-area markers inside    0.1449 um2 in the assembled GDS, over
+                            partition outlines (M2.d at    the minimum of 0.144 um2. They read
+                            the east edge of ``u_chain3``, 0.133 um2 only in the copy that the
+                            M4.d at the west edges of      check judged, whose handling of the
+                            ``u_chain1``, ``u_chain2`` and partitions as black boxes keeps a
+                            ``u_chain3``), each a 0.2 um   partition shape only within about
+                            wide shape 0.38 to 0.58 um     3 um of the top's own shapes.
+                            inside the edge at a
+                            feedthrough pin.
+=========================== ============================== ======================================
+
+The first item concerns how closely the top timed on the partition views
+follows flat timing, not the flat timing itself. Neither sign-off's run of
+the top nor the partition's own run reported the markers of the second item.
 
 Other limitations of the package:
 

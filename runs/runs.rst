@@ -855,3 +855,69 @@ the clock tree use ideal clocks.
      - n/a
      - least setup margin rst_n +0.289, least hold margin ft_in +0.032
      - :doc:`2026-12-24-self-test`
+   * - chain-final-22
+     - smap_chain
+     - d822e11
+     - whole sign-off, SIGNOFF PASS (29 checks), 26.97 mW, recorded; self-test compares from the read registers, core sized at 53.04% from the first 2.2 netlist
+     - +0.064
+     - 0
+     - +0.107
+     - 0
+     - 0
+     - die 1,109,531
+     - :doc:`2026-12-25-area-recovery`
+   * - top-cts-1
+     - smap
+     - f3bdd84
+     - stopped after the clock tree: fast-corner bound 0 ns not met (u_chain2 +0.025 ns after u_chain1)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 5,857,938
+     - :doc:`2026-12-25-area-recovery`
+   * - top-cts-2
+     - smap
+     - c3a6fd6
+     - stopped after the clock tree: a third buffer for the fast bound left u_chain3 0.047 ns off its slow target
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 5,857,938
+     - :doc:`2026-12-25-area-recovery`
+   * - top-final-21
+     - smap
+     - 3ba9b80
+     - whole sign-off, FAIL on drc alone (TM2.bR, one marker in the sample band), 126.48 mW
+     - +0.144
+     - 0
+     - +0.051
+     - 0
+     - 1 (sign-off)
+     - 5,857,938
+     - :doc:`2026-12-25-area-recovery`
+   * - top-final-22
+     - smap
+     - e94323b
+     - whole sign-off, SIGNOFF PASS (30 checks), 126.48 mW, recorded; TopMetal2 straps from 24 um, 28 um sample band
+     - +0.052
+     - 0
+     - +0.048
+     - 0
+     - 0
+     - 5,857,938
+     - :doc:`2026-12-25-area-recovery`
+   * - flat-17
+     - smap_chain and smap
+     - e94323b
+     - flat timing at 6.25 ns, routed; every port group within version 3 at all four instances, least hold margin +0.056 (smp_*); at 7.27 ns setup +1.034
+     - +0.014
+     - 0
+     - +0.048
+     - n/a
+     - n/a
+     - least setup margin bist_done +0.046
+     - :doc:`2026-12-25-area-recovery`
