@@ -1,6 +1,90 @@
 Release notes
 =============
 
+Release 2.2
+-----------
+
+Release 2.2 is commit 402edb5; the commits after it change documents and
+records only. It recovers part of the area that the memory self-test of
+release 2.1 took, and keeps everything that software and the chip see: the
+ports, the register map, ID 0x534D0003, the cycle figures (495 a symbol,
+latency 980 cycles, 10,252 for the self-test), the BIST_FAIL map and the
+port delays. The testbench of 2.1 is unchanged and passes on the RTL and the
+netlists.
+
+For integration
+~~~~~~~~~~~~~~~
+
+* The block is 3,882 x 1,509 um (3,926 x 1,536 um in 2.1), the partition
+  923.04 x 1,202.04 um (934.08 x 1,217.16 um). Pin groups keep their edges
+  and order; their places moved with the outline, and the bit order inside
+  each sample group follows the partition's new sample pins
+  (:doc:`integration`, "Edges and pins").
+* The sample band under the partitions is 28 um (40 um), and the top's
+  TopMetal2 straps start 4 um higher, with a pair of 2 um straps in the band.
+* In shift mode ``rst_n`` is bounded by 17.5 ns up to each register's
+  capture clock, in place of 20 ns with clock latency ignored; ``presetn``
+  keeps its 20 ns.
+
+What changed
+~~~~~~~~~~~~
+
+* RTL: the partition's SRAM wrappers lose their 224 capture registers and
+  their six clock gates. The functional read registers (``port_a_q``,
+  ``port_b_q``, ``copy0_q``, ``copy1_q``) also load in the cycle after a test
+  read, and each comparator reads them through AND gates held by the compare
+  strobes, one comparator for both ports of a working bank. The read and
+  compare strobes and the expected bits are registered once in the
+  sequencer, in step with the wrappers' stages, at both levels. The top's
+  stream banks keep their capture registers.
+* Sized cells of the partition: 254,500 to 240,771 um2 in the first
+  synthesis, counted by unit in ``make area-table``.
+* Flow: the partition sized at 53% from the first netlist of 2.2 and held;
+  the top's outline written from the partition's abstract and the band sizes
+  (``flow/top_outline.py``); the sample band at 28 um; the TopMetal2 straps
+  from 24 um; one ``buf_1`` in front of each ``bc_*`` and ``mw_*`` partition
+  pin and each of the westmost partition's feedthrough inputs; the partition
+  clock aim chooses, among the sizes that meet the slow target, those that
+  keep each pin at most 0.02 ns after its west neighbour at the fast corner;
+  GDS copies with fixed dates, so that a rebuild repeats their hashes.
+* Checks: ``make check-targets`` holds the starting utilization to 53% +- 0.2
+  points; ``make compare-activity`` finds no switching compare gate in the
+  workload; ``make chain-launch-slack`` times the paths that the read
+  registers launch; ``make drc-extra-probe`` measures minimum-area markers
+  inside partition outlines.
+
+What is signed off
+~~~~~~~~~~~~~~~~~~
+
+=========== ============================ ========================================
+level       sign-off                     run
+=========== ============================ ========================================
+smap_chain  SIGNOFF PASS, 29 checks;     chain-final-22, recorded
+            ``--release`` passes
+smap        SIGNOFF PASS, 30 checks;     top-final-22, recorded
+            ``--release`` passes
+=========== ============================ ========================================
+
+Flat timing (flat-17) at 6.25 ns meets setup (+0.014 ns) and hold
+(+0.048 ns) in both modes at both corners; at 7.27 ns setup has +1.034 ns and
+hold +0.048 ns. Every partition port group meets version 3 at all four
+instances, and every group keeps at least +0.05 ns of hold; the least
+margins are ``bist_done`` +0.046 ns in setup and ``smp_*`` +0.056 ns in hold.
+Workload power with the test idle is 26.97 mW a partition and 126.48 mW in
+all (2.1: 26.87 and 125.56 mW), within the bars of 27.4 and 128.0 mW. IR
+drop is 0.20% in the partition and 0.32% at the top.
+
+Open
+~~~~
+
+Nothing is open. Both items of 2.1 are closed: the views now read ``rst_n``
+in shift within 0.002 ns of flat, and the four extra-DRC markers of 2.1
+measure 0.1449 um2 in the assembled GDS, over the 0.144 um2 minimum, and
+fall under it only in the copy that the check judged, which keeps a
+partition shape inside a black box only near the top's own shapes. The
+thin margins (flat setup +0.014 ns, ``bist_done`` +0.046 ns) stay listed in
+the README.
+
 Release 2.1
 -----------
 
