@@ -272,4 +272,8 @@ Not run or left open
 * The partition's power rose 0.10 mW with its clock tree, not with the
   self-test; the top's rose 0.92 mW in all with the hold cells and its tree.
   Both stay under their bars.
-* The extra DRC run on top-final-22 is listed in the release run's folder.
+* ``make drc-extra`` on top-final-22 passed in 45 min 41 s. Its listing
+  shows 10 minimum-area markers inside partition outlines (M3.d 3, M4.d 7)
+  and none in the top's own layout; ``make drc-extra-probe`` measures each at
+  0.1449 um2 in the assembled GDS, over the minimum, and under it only in the
+  judged copy (``release-2.2/drc_extra.txt``).
