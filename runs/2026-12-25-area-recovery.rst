@@ -264,6 +264,11 @@ not carry the build folder's real path.
 Not run or left open
 --------------------
 
+* The spare clusters follow the plan's rule at both levels. The partition
+  keeps its 21 clusters (483 cells); the top has 20 (460 cells) against 22
+  in 2.1, since on the narrower outline two sites of its 380 by 140 um grid
+  fall on the stream banks or too near a cluster at a register group.
+
 * The flat setup slack at 6.25 ns is +0.014 ns, on ``pt_data[11]`` into
   ``u_point_port.bank_wdata[11]`` through three hold delay cells that the
   top's repair put on that input; sign-off of the top alone reads +0.052 ns.
