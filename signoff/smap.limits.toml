@@ -14,8 +14,9 @@ ir_drop_pct = 1.5
 top_layer = "TopMetal1"
 top_supply_layer = "TopMetal2"
 
-# core clock, functional mode: the 160 MHz speed grade (the 137.5 MHz grade,
-# 7.27 ns, is met by the same layout with more room)
+# core clock, functional mode: closed at 6.25 ns as margin over the 137.5 MHz
+# (7.27 ns) at which the block must run, since its slot timeline in cycles
+# gives the 802.11n symbol and sample timing at that clock alone
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
