@@ -5,10 +5,10 @@ Before design work the plan was read against the requirements, and concrete
 cases were worked through it to find the faults that a case could show. That
 reading gave cases 1 to 7. A second reading of the plan and the requirements
 added cases 9 to 12, and case 8 was found while the admission window was
-derived for the specification. Release 2.0 changed the clock to 6.25 ns, the
-port budgets to version 3 and the clocking of the stream banks, and a reading
-of those parts of the plan by a reviewer who had no part in them gave cases
-13 to 16. Release 2.1 adds the memory self-test: cases 17 to 20 were found
+derived for the specification. Release 2.0 closed the layouts at 6.25 ns, with
+version 3 of the port budgets and a new clocking of the stream banks, and a
+reading of those parts of the plan by a reviewer who had no part in them gave
+cases 13 to 16. Release 2.1 adds the memory self-test: cases 17 to 20 were found
 before the work was set, and a reading of the self-test's plan and
 specification by a reviewer outside the work, before the RTL, gave cases 21
 to 29. Release 2.2 recovers area with the function of 2.1: cases 30 to 34
@@ -418,14 +418,14 @@ and the test or run that covers it.
      - Not decided from the plan: the slack of the paths that the read
        registers launch now that each drives a compare gate; whether test
        data in those registers can reach a port; and, outside the change,
-       that 495 cycles at the 160 MHz grade of release 2.0 are 3.09 us
-       rather than the 3.6 us symbol.
+       that 495 cycles at 6.25 ns, to which release 2.0 is closed, are
+       3.09 us rather than the 3.6 us symbol.
      - low
      - The launched paths are measured (``make chain-launch-slack``): the
        worst, ``port_b_q`` into the readout, went from +1.408 to +1.172 ns,
        all others changed by 0.05 ns or less or gained. The functional side
        is idle during a test and every functional user reloads the register
-       with its own read before it uses it. The cycle counts are those of
-       the specification and hold at either grade; the 160 MHz grade is
-       release 2.0's and unchanged here.
+       with its own read before it uses it. Corrected in the documents:
+       the core clock is 137.5 MHz, at which 495 cycles are 3.6 us, and the
+       layouts are closed at 6.25 ns for timing margin.
      - ``make chain-launch-slack``; the locked bench

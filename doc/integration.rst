@@ -67,15 +67,14 @@ all four instances (flat-16). Every spare cell of both levels is unused.
 Release 2.0
 -----------
 
-Release 2.0 is the 160 MHz grade: ``clk`` runs at up to 160 MHz (6.25 ns),
-four times the 40 MHz sample rate, with the function of release 1.2.1
+Release 2.0 closes both levels at 6.25 ns with the function of release 1.2.1
 (CTRL bits 11:8, CHAIN_OFF, disable transmit chains packet by packet; ID
-reads 0x534D0002). The same layout serves the 137.5 MHz grade: timed flat
-at 7.27 ns it meets setup with +1.042 ns and hold with +0.053 ns (flat-14,
-``make flat-timing-7.27``). The block's outline, pins and their places and
-its port delays are those of release 1.2.1; the partition is laid out anew
-and its port budgets are version 3. Every spare cell of both levels (437 in
-the partition, 460 at the top) is unused.
+reads 0x534D0002). Timed flat at 7.27 ns, the period of the 137.5 MHz core
+clock, the layout meets setup with +1.042 ns and hold with +0.053 ns
+(flat-14, ``make flat-timing-7.27``). The block's outline, pins and their
+places and its port delays are those of release 1.2.1; the partition is laid
+out anew and its port budgets are version 3. Every spare cell of both levels
+(437 in the partition, 460 at the top) is unused.
 
 Hand-off package
 ----------------
@@ -251,10 +250,10 @@ the 3% together, and a later layout of either level may use up to its
 Clocks and resets
 -----------------
 
-``clk`` runs at up to 160 MHz and ``pclk`` at 50 MHz, with no phase relation.
-In scan shift both run at 25 MHz. Both resets are asserted asynchronously
-and released inside the block through two-register synchronizers, so they
-may come from any source.
+``clk`` runs at 137.5 MHz and ``pclk`` at 50 MHz, with no phase relation, and
+both levels are closed at 6.25 ns for timing margin. In scan shift both run
+at 25 MHz. Both resets are asserted asynchronously and released inside the
+block through two-register synchronizers, so they may come from any source.
 
 ============= ================================= =========================================
 signal        requirement                       note
@@ -355,7 +354,7 @@ worst slacks are:
 ========================== ============= ============= ============= =============
 clock                      func setup    func hold     shift setup   shift hold
 ========================== ============= ============= ============= =============
-6.25 ns, the 160 MHz grade +0.014        +0.058        +2.011        +0.048
+6.25 ns, as signed off     +0.014        +0.058        +2.011        +0.048
 7.27 ns, 137.5 MHz         +1.034        +0.058        +3.031        +0.048
 ========================== ============= ============= ============= =============
 
@@ -438,7 +437,7 @@ clock. Software or the tester runs it over APB with no packet on air:
    swap pending) and no matrix set is being sent.
 2. Write 1 to BIST_CTRL (0x030).
 3. Poll BIST_STATUS (0x034) until DONE (bit 1) is 1, or wait at least
-   10,252 core cycles (64.1 us at 160 MHz). If REFUSED (bit 3) is 1 instead,
+   10,252 core cycles (74.6 us at 137.5 MHz). If REFUSED (bit 3) is 1 instead,
    the block was not idle; nothing was tested and nothing changed.
 4. Read PASS (bit 2). If it is 0, BIST_FAIL (0x038) names each failing
    macro: bits 3:0 the stream banks of streams 0 to 3, and from bit 4 four

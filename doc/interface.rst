@@ -18,7 +18,7 @@ Ports
 ================================ ====== ===== ===============================================
 port                             dir    width meaning
 ================================ ====== ===== ===============================================
-``clk``                          in     1     core clock, up to 160 MHz
+``clk``                          in     1     core clock, 137.5 MHz
 ``rst_n``                        in     1     core reset, active low, asserted asynchronously
 ``pclk``                         in     1     APB clock, 50 MHz, asynchronous to ``clk``
 ``presetn``                      in     1     APB reset, active low, asserted asynchronously
@@ -351,7 +351,7 @@ dropped and counted in DROP_CNT, and a matrix word starts a set.
 In cycle ``c + 10,252`` BUSY falls and DONE rises, with PASS and BIST_FAIL
 showing the result, and ``pt_ready`` and ``mat_ready`` rise in the cycle
 after. The ports are therefore low for exactly 10,252 cycles, ``c + 1`` to
-``c + 10,252`` (64.1 us at 160 MHz). While BUSY is 1, PASS and BIST_FAIL
+``c + 10,252`` (74.6 us at 137.5 MHz). While BUSY is 1, PASS and BIST_FAIL
 read 0. The results and REFUSED hold until the next accepted start or
 ``rst_n``. PASS is 1 when DONE is 1 and every BIST_FAIL bit is 0. A start
 performed in the cycle in which DONE rises is a new request like any other;

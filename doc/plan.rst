@@ -2,14 +2,14 @@ Mudminnow-SMAP plan
 ===================
 
 Mudminnow-SMAP is the transmit spatial mapper of a four-stream 802.11n access
-point baseband, built on IHP SG13G2 at 160 MHz. It takes constellation
-points one stream at a time, holds them in four stream banks, and broadcasts
-them tone by tone to four identical chain partitions. Each chain multiplies the
-points by its row of the steering matrix, runs a 64- or 128-point IFFT and
-reads out the cyclic prefix and samples at the transmit sample rate. The top
-level also generates the legacy and HT preambles, applies the per-stream HT
-cyclic shifts, takes new matrices from the beamforming unit, and carries the
-receive front end's 104-bit bus through all four partitions.
+point baseband, built on IHP SG13G2 with a core clock of 137.5 MHz. It takes
+constellation points one stream at a time, holds them in four stream banks, and
+broadcasts them tone by tone to four identical chain partitions. Each chain
+multiplies the points by its row of the steering matrix, runs a 64- or
+128-point IFFT and reads out the cyclic prefix and samples at the transmit
+sample rate. The top level also generates the legacy and HT preambles, applies
+the per-stream HT cyclic shifts, takes new matrices from the beamforming unit,
+and carries the receive front end's 104-bit bus through all four partitions.
 
 The ports, registers and timeline are in :doc:`interface`. This page gives the
 structure, the arithmetic, the floorplan, the clocks and the test plan.
@@ -32,7 +32,8 @@ item           value
 top level      ``smap``
 partition      ``smap_chain``, instances ``u_chain0`` to ``u_chain3`` west to east,
                one netlist and one layout database
-core clock     ``clk``, 6.25 ns in mode ``func``, 40 ns in mode ``shift``
+core clock     ``clk``, 137.5 MHz, closed at 6.25 ns in mode ``func`` for timing
+               margin; 40 ns in mode ``shift``
 APB clock      ``pclk``, 20 ns in ``func``, asynchronous; 40 ns in ``shift``
 modes          ``func`` and ``shift``; scan capture is timed as ``func``
 resets         ``rst_n`` (core), ``presetn`` (APB)
@@ -450,12 +451,12 @@ test register is a scan register.
 The BIST clock pins now see every clock edge, and the Liberty charges each
 edge by the state of ``BIST_MEN``, ``BIST_WEN`` and ``BIST_REN``: about 0.30 pJ
 with only the read enable high, 0.50 pJ with only the write enable and 1.1 to
-1.5 pJ with both, and nothing with all three low. At 160 MHz a partition's six
-pins with the read enable high would take 0.29 mW of the 0.43 mW that release
-2.0 left under the partition's bar, and with the write enable high they would
-break it. The stage therefore resets all three to 0, drives ``BIST_WEN`` and
-``BIST_REN`` only together with ``BIST_MEN``, and returns them to 0 after the
-last operation, so that the idle pins cost nothing.
+1.5 pJ with both, and nothing with all three low. Computed with the clock at
+6.25 ns, a partition's six pins with the read enable high would take 0.29 mW of
+the 0.43 mW that release 2.0 left under the partition's bar, and with the
+write enable high they would break it. The stage therefore resets all three to
+0, drives ``BIST_WEN`` and ``BIST_REN`` only together with ``BIST_MEN``, and
+returns them to 0 after the last operation, so that the idle pins cost nothing.
 
 Timeline of a chain, with ``bist_start`` high in cycle ``t`` and ``E(n)``
 the edge that ends cycle ``n``: the enables are launched at ``E(t + 1)``,

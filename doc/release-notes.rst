@@ -104,8 +104,8 @@ For integration
 * The test runs on ``clk`` in mode func, March C- with a solid and a
   checkerboard background in rising and falling order on every port of the
   4 stream banks and, in each partition, the 2 matrix copies and the 2
-  working banks. It takes 10,252 core cycles from the APB start (64.1 us at
-  160 MHz), and holds ``pt_ready`` and ``mat_ready`` low meanwhile. It
+  working banks. It takes 10,252 core cycles from the APB start (74.6 us at
+  137.5 MHz), and holds ``pt_ready`` and ``mat_ready`` low meanwhile. It
   overwrites the memories: a complete matrix set goes before the next packet
   (:doc:`integration`, "Memory self-test").
 * The block is 3,926 x 1,536 um (3,800 x 1,510 um in 2.0), the partition
@@ -210,10 +210,10 @@ Open
 Release 2.0
 -----------
 
-Release 2.0 is commit c756d66. It is the 160 MHz grade: the core clock is
-6.25 ns, four times the 40 MHz sample rate, and the function is that of
-release 1.2.1. The same layouts meet the 137.5 MHz grade (7.27 ns) in flat
-timing. Port names, the register map, ID 0x534D0002, cycle figures,
+Release 2.0 is commit c756d66. It closes both levels at 6.25 ns, for timing
+margin over the 137.5 MHz core clock, and its function is that of release
+1.2.1. Flat timing of the same layouts also meets 7.27 ns, the period of that
+clock. Port names, the register map, ID 0x534D0002, cycle figures,
 outlines, pins and hand-off views keep their form.
 
 For integration

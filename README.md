@@ -1,15 +1,16 @@
 # Mudminnow-SMAP
 
 Mudminnow-SMAP is the transmit spatial mapper of a four-stream 802.11n access
-point baseband, on IHP SG13G2 at 160 MHz (core clock 6.25 ns), and the same
-layout serves the 137.5 MHz grade. It takes constellation points one stream
-at a time, broadcasts them tone by tone to four identical chain partitions
-(`smap_chain`, one hardened layout used four times), and each chain maps them
-by its row of the steering matrix, runs a 64- or 128-point IFFT and reads out
-cyclic prefix and samples. The top (`smap`) also generates the legacy and HT
-preambles, applies the HT cyclic shifts, loads new matrices from the
-beamforming unit, and carries the receive front end's 104-bit bus through all
-four partitions. CTRL bits 11:8 (CHAIN_OFF) turn single transmit chains off.
+point baseband, on IHP SG13G2. Its core clock runs at 137.5 MHz, and both
+levels are closed at 6.25 ns for timing margin. It takes constellation points
+one stream at a time, broadcasts them tone by tone to four identical chain
+partitions (`smap_chain`, one hardened layout used four times), and each
+chain maps them by its row of the steering matrix, runs a 64- or 128-point
+IFFT and reads out cyclic prefix and samples. The top (`smap`) also generates
+the legacy and HT preambles, applies the HT cyclic shifts, loads new matrices
+from the beamforming unit, and carries the receive front end's 104-bit bus
+through all four partitions. CTRL bits 11:8 (CHAIN_OFF) turn single transmit
+chains off.
 
 <img src="runs/img/top-final-22.png" width="480" alt="routed top level with its four partitions">
 
@@ -36,22 +37,23 @@ after, in [runs/2026-12-25-area-recovery.rst](runs/2026-12-25-area-recovery.rst)
 
 ## Releases
 
-| release | commit | core clock | what it holds | sign-off |
+| release | commit | closed at | what it holds | sign-off |
 |---|---|---|---|---|
 | 1.0 | e265bbd | 7.27 ns | the full block, budgets version 1 and 2 | SIGNOFF PASS at both levels, every port group within version 2 |
 | 1.1 | 8cc1b37 | 7.27 ns | clock gates (37 in the partition, 40 at the top) and memory enables, for workload power | SIGNOFF PASS at both levels, every port group within version 2 |
 | 1.2 | 3221f7d | 7.27 ns | spare cell clusters at both levels, the function of 1.1 | SIGNOFF PASS at both levels, every port group within version 2 |
 | 1.2.1 | 3771a68 | 7.27 ns | transmit chain disable and ID 0x534D0002, in metal only on the base of 1.2 | SIGNOFF PASS at both levels with the top's base layers frozen, every port group within version 2 |
-| 2.0 | c756d66 | 6.25 ns | the function of 1.2.1 in the RTL, closed at 160 MHz; budgets version 3 | SIGNOFF PASS at both levels, every port group within version 3; flat met at 6.25 and 7.27 ns |
+| 2.0 | c756d66 | 6.25 ns | the function of 1.2.1 in the RTL; budgets version 3 | SIGNOFF PASS at both levels, every port group within version 3; flat met at 6.25 and 7.27 ns |
 | 2.1 | dd8dd18 | 6.25 ns | memory self-test of all 20 SRAMs over APB, ID 0x534D0003; outlines of 2.1; version 3 with the self-test group | SIGNOFF PASS at both levels; flat met at 6.25 and 7.27 ns; every port group within version 3 |
 | 2.2 | 402edb5 | 6.25 ns | the function of 2.1 in the outlines of 2.2; the self-test compares from the read registers | SIGNOFF PASS at both levels; flat met at 6.25 and 7.27 ns; every port group within version 3, hold at least +0.05 ns |
 
-Which release serves which clock:
+Every release runs `clk` at 137.5 MHz, and each is timed at that clock's
+period of 7.27 ns:
 
-| core clock | grade | releases |
+| closed at | releases | timed at 7.27 ns |
 |---|---|---|
-| 6.25 ns | 160 MHz, four times the 40 MHz sample rate | 2.2, 2.1, 2.0 |
-| 7.27 ns | 137.5 MHz | 2.2, 2.1 and 2.0 (flat timing of their layouts, runs flat-17, flat-16 and flat-14), and 1.0 to 1.2.1 as signed off |
+| 6.25 ns | 2.2, 2.1, 2.0 | in flat timing of their layouts (runs flat-17, flat-16 and flat-14) |
+| 7.27 ns | 1.2.1, 1.2, 1.1, 1.0 | in their sign-off |
 
 Each release stays buildable from its commit: `git checkout COMMIT`, then
 `make signoff` with an empty `build/`; no earlier build folder is needed.
@@ -65,8 +67,9 @@ Release 2.2 lowered the outline goals to 1,115,000 um2 for the partition and
 5,870,000 um2 for the top, and its lock holds the testbench of 2.1 with its
 open-item list, which the project keeps in `tb/pending` (empty in 2.2).
 Release 2.1 raised the outline goals to 1,150,000 um2 for the partition and
-6,050,000 um2 for the top, for the self-test; release 2.0 raised the core clock to 6.25 ns; releases 1.0 to 1.2.1 were
-signed off at 7.27 ns. Rebuilt with the limits of 2.2 in place of their own,
+6,050,000 um2 for the top, for the self-test; release 2.0 moved the core
+clock's sign-off period to 6.25 ns; releases 1.0 to 1.2.1 were signed off at
+7.27 ns. Rebuilt with the limits of 2.2 in place of their own,
 an earlier commit fails the sign-off's lock group alone, since its copy
 gives other outline goals or 7.27 ns. An earlier release is judged against the limits of its own commit: check
 it out whole and run `make signoff` there, so that the lock group compares
@@ -206,8 +209,8 @@ is 0.5 ns over what the stage took, and the partition's last repair holds
 
 ### Power
 
-Sign-off's power check on the workload run, typical corner, at 6.25 ns, with
-the self-test idle: 26.97 mW a partition and 126.48 mW in all
+Sign-off's power check on the workload run, typical corner, with the clock at
+6.25 ns and the self-test idle: 26.97 mW a partition and 126.48 mW in all
 (chain-final-22, top-final-22), under the bars of 27.4 and 128.0 mW that
 release 2.0 set (energy per symbol at most 5% above release 1.2.1). Release
 2.1 read 26.87 and 125.56 mW. In the partition the logic and registers take
@@ -235,7 +238,7 @@ matrix set being sent:
 
 1. write 1 to BIST_CTRL (0x030);
 2. poll BIST_STATUS (0x034) until DONE (bit 1) is 1, or wait 10,252 core
-   cycles (64.1 us at 160 MHz); REFUSED (bit 3) means the block was busy and
+   cycles (74.6 us at 137.5 MHz); REFUSED (bit 3) means the block was busy and
    nothing ran;
 3. PASS (bit 2) is 1 if every macro passed; otherwise BIST_FAIL (0x038) has
    one bit for each failing macro, bits 3:0 the stream banks and four bits a
