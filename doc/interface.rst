@@ -149,13 +149,24 @@ APB transfers
 ~~~~~~~~~~~~~
 
 The slave follows the APB protocol with wait states. In the access phase
-``apb_pready`` stays low until the core has performed the access, which takes
-five to six ``pclk`` cycles from the setup phase (up to eight when accesses
-follow each other without a gap) and three ``clk`` cycles. The access starts
-in the setup phase; ``apb_penable`` is not needed by the slave. A write ends
-with ``apb_prdata`` 0. Address bits 11:2 are decoded in full. ``apb_prdata`` and
-``apb_pslverr`` are valid in the cycle in which ``apb_pready`` is high.
-``apb_prdata`` is 0 outside that cycle.
+``apb_pready`` stays low until the core has performed the access. With ``clk``
+at 137.5 MHz and ``pclk`` at 50 MHz, an access takes the ``pclk`` cycles below,
+from its setup phase to the cycle with ``apb_pready`` high, both included.
+After a single idle cycle an access can take one cycle more, because the
+previous handshake may still be returning to zero.
+
+====================================== ===============
+idle ``pclk`` cycles before the access ``pclk`` cycles
+====================================== ===============
+two or more                            5 to 6
+one                                    5 to 7
+none                                   6 to 8
+====================================== ===============
+
+The access starts in the setup phase, and ``apb_penable`` is not needed by the
+slave. A write ends with ``apb_prdata`` 0. Address bits 11:2 are decoded in
+full. ``apb_prdata`` and ``apb_pslverr`` are valid in the cycle in which
+``apb_pready`` is high. ``apb_prdata`` is 0 outside that cycle.
 
 Packet timeline
 ~~~~~~~~~~~~~~~
