@@ -251,9 +251,10 @@ Clocks and resets
 -----------------
 
 ``clk`` runs at 137.5 MHz and ``pclk`` at 50 MHz, with no phase relation, and
-both levels are closed at 6.25 ns for timing margin. In scan shift both run
-at 25 MHz. Both resets are asserted asynchronously and released inside the
-block through two-register synchronizers, so they may come from any source.
+both levels are closed at 6.25 ns for timing margin. ``pclk`` may stop while
+no APB access is under way. In scan shift both run at 25 MHz. Both resets
+are asserted asynchronously and released inside the block through
+two-register synchronizers, so they may come from any source.
 
 ============= ================================= =========================================
 signal        requirement                       note

@@ -92,8 +92,10 @@ Registers
 
 The registers sit in the core clock domain and are reset by ``rst_n``. Every
 APB access is carried to the core domain by a four-phase handshake and is
-performed there in one core cycle. Accesses to bits 1:0 of the address are
-taken as word accesses.
+performed there in one core cycle. That is the cycle after the second ``clk``
+edge that follows the ``pclk`` edge ending the access's setup phase, or one
+cycle later, as the synchronizer resolves. Accesses to bits 1:0 of the
+address are taken as word accesses.
 
 ======= ============ ==== ============ =================================================
 address name         type reset        fields
@@ -122,14 +124,16 @@ address name         type reset        fields
 
 Unused bits read 0 and ignore writes. A read of an unmapped address returns 0
 with ``apb_pslverr`` high. A write to a read-only or unmapped address changes
-nothing and ends with ``apb_pslverr`` high. A write to CNT_CLEAR ends without
-error, and so does a write to BIST_CTRL. The counters saturate at 0xFFFF. A clear and an increment of one counter
-in the same cycle leave it at 0.
+nothing and ends with ``apb_pslverr`` high. CNT_CLEAR and BIST_CTRL take both
+writes and reads without error, and a read of either returns 0. The counters
+saturate at 0xFFFF. A clear and an increment of one counter in the same cycle
+leave it at 0.
 
 CTRL, HT_CSD and LEG_CSD are copied into the packet's parameters when its start
 word is taken, and are not read again during the packet, so software may set up
-the next packet while one is on air. MAT_SIZE is copied when the first word of
-a matrix set is taken.
+the next packet while one is on air. A write to one of them that is performed
+in the cycle in which a start word is taken applies to the next packet.
+MAT_SIZE is copied when the first word of a matrix set is taken.
 
 ID counts revisions in its low byte: it read 0x534D0001 up to release 1.2,
 0x534D0002 in releases 1.2.1 to 2.0, which added CHAIN_OFF, and reads
@@ -236,11 +240,11 @@ first cycle after. After that:
   exactly for the field's first point. Any other word is dropped and counted.
   A point beyond the field's count is therefore dropped.
 
-The window of a point field whose first slot is ``s`` opens at cycle
-``W = T(s) - A - (K - 1)`` and stays open until the field has ``K`` points or
-until its broadcast ends (``E`` below), whichever comes first. If the field is
-still short at ``E``, the port moves to the next point field, whose window
-usually is already open.
+The window of a point field whose first slot is ``s`` is open in cycles
+``W = T(s) - A - (K - 1)`` to ``E - 1``, where ``E`` is the end of its
+broadcast (below), and closes earlier once the field has ``K`` points. If the
+field is still short at ``E``, the port moves to the next point field, whose
+window usually is already open.
 
 ``A`` is the admission lead, ``A = max(980, P(s-1) + 42 + B - K)``, where
 ``B`` is the field's broadcast length below. A source that is always ready
@@ -254,8 +258,11 @@ The broadcast of a field reads it from the stream banks at cycles ``R + j`` for
 number of broadcast streams of the field (1 or N). Index ``j`` is tone-major:
 tone ``j / n`` in ascending order, stream ``j mod n``, for ``n`` broadcast
 streams. A point that was taken at cycle ``r - 3`` or earlier is used by a read
-at cycle ``r``. A read whose point was not there reads zero and is counted in
-UNDER_CNT, once for each read.
+at cycle ``r``, and a point taken after cycle ``r - 3`` is not. A read whose
+point was not there reads zero and is counted in UNDER_CNT, once for each
+read. A read of a tone that uses no point (tones 27 and 28 of a signal field,
+and in each 40 MHz copy its tone 0 and the tones beyond 26) reads zero and is
+not counted.
 
 Which point a read uses:
 
@@ -271,9 +278,10 @@ Which point a read uses:
 Packet close
 ~~~~~~~~~~~~
 
-A packet is open from the cycle after its start word is taken until the cycle
-after its last sample. In the cycle after the last sample PKT_CNT counts up and
-``pt_ready`` rises again.
+A packet is open from the cycle after its start word is taken up to and
+including the cycle of its last sample, and it is closed from the cycle after.
+In that cycle STATUS bit 0 reads 0, PKT_CNT counts up and ``pt_ready`` rises
+again.
 
 Matrix port
 ~~~~~~~~~~~
@@ -293,7 +301,8 @@ until the swap, and STATUS shows the swap as pending. The swap exchanges active
 and shadow copies on all four chains at once:
 
 * while no packet is open, 8 cycles after the last word, or 8 cycles after the
-  packet closes if the set completed during a packet;
+  packet closes (9 cycles after its last sample) if the set completed during a
+  packet;
 * during a packet, at the broadcast start ``R`` of the packet's first mapped
   field (HT-STF in mixed mode, HT-GF-STF in greenfield), if the last word was
   taken at ``R - 8`` or earlier;
@@ -419,11 +428,14 @@ counters, the open packet, the point and matrix ports, the matrix (invalid,
 active copy 0) and every chain. The core leaves reset on the third or fourth
 ``clk`` edge after ``rst_n`` rises; all five reset trees (the top's and each
 chain's) leave it on the same edge. ``pt_ready`` and ``mat_ready`` rise one
-cycle later. Samples already on their way are lost. An APB access that meets a
-core reset waits with ``apb_pready`` low and is performed after the reset ends;
-a write that the core performed just before the reset is undone by it.
-Because every register access is idempotent, the slave may perform an access
-that meets a core reset twice, with the same outcome.
+cycle later. In test mode the core leaves reset when ``rst_n`` rises, and
+``pt_ready`` and ``mat_ready`` rise at the next ``clk`` edge. Samples already
+on their way are lost. Words of the matrix copies that no set has written
+since a core reset are undefined.
+
+An APB access that the core performed before ``rst_n`` fell may end during the
+reset, with the read data from before it. One that the core had not performed
+waits with ``apb_pready`` low and is performed after the reset ends.
 
 A core reset during the self-test stops it at once. The self-test status
 reads 0 afterwards, and every word of every macro holds undefined data: the
