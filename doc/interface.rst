@@ -434,8 +434,11 @@ on their way are lost. Words of the matrix copies that no set has written
 since a core reset are undefined.
 
 An APB access that the core performed before ``rst_n`` fell may end during the
-reset, with the read data from before it. One that the core had not performed
-waits with ``apb_pready`` low and is performed after the reset ends.
+reset, with the read data from before it. If the reset clears the core's
+acknowledge before the ``pclk`` side has taken it, the access is performed
+again after the reset ends, and a read then returns data from after the reset.
+One that the core had not performed waits with ``apb_pready`` low and is
+performed after the reset ends.
 
 A core reset during the self-test stops it at once. The self-test status
 reads 0 afterwards, and every word of every macro holds undefined data: the
