@@ -108,23 +108,18 @@ COS_TABLE = tuple(round_away(2048 * math.cos(2 * math.pi * p / 128)) for p in ra
 SIN_TABLE = tuple(round_away(2048 * math.sin(2 * math.pi * p / 128)) for p in range(128))
 
 
-# Signs, copies and the HT cyclic shift
+# Signs and the rotation
 
 def neg(point):
     return (sat(-point[0], 12, "sign"), sat(-point[1], 12, "sign"))
-
-
-def mul_j(point):
-    return (sat(-point[1], 12, "sign"), point[0])
 
 
 def apply_sign(point, sign):
     return neg(point) if sign < 0 else point
 
 
-def rotate(point, tone, shift):
-    p = (tone * shift) % 128
-    c, s = COS_TABLE[p], SIN_TABLE[p]
+def rotate(point, phase):
+    c, s = COS_TABLE[phase], SIN_TABLE[phase]
     i, q = point
     return (sat((i * c - q * s + 1024) >> 11, 12, "rotator"),
             sat((i * s + q * c + 1024) >> 11, 12, "rotator"))
@@ -459,12 +454,9 @@ def _signal_index_20(tone):
     return None
 
 
-def duplicate_40(value_20, tone, upper_j=True):
+def duplicate_40(value_20, tone):
     """Lower copy of a 20 MHz field at k - 32, upper at k + 32."""
-    if tone < 0:
-        return value_20(tone + 32)
-    upper = value_20(tone - 32)
-    return mul_j(upper) if upper_j else upper
+    return value_20(tone + 32 if tone < 0 else tone - 32)
 
 
 def signal_point_index(config, tone):
@@ -474,12 +466,10 @@ def signal_point_index(config, tone):
     return _signal_index_20(tone)
 
 
-def stf_value(config, amplitude, legacy, tone):
+def stf_value(config, amplitude, tone):
     def base(k):
         return _legacy_20(L_STF, amplitude, k, True)
-    if config.wide:
-        return duplicate_40(base, tone, upper_j=legacy)
-    return base(tone)
+    return duplicate_40(base, tone) if config.wide else base(tone)
 
 
 def ltf_value(config, amplitude, legacy, tone):
@@ -499,36 +489,36 @@ def signal_value(config, points, tone):
 
 # Broadcast: values seen by the chains, per stream and tone
 
+def tone_phase(config, legacy, stream, tone):
+    """Rotator phase of a point. The j of the 40 MHz tones above 0 is a
+    quarter turn on top of the HT cyclic shift, for every field."""
+    shift = 0 if legacy else config.ht_shift[stream]
+    upper = config.wide and tone > 0
+    return (tone * shift + 32 * upper) % 128
+
+
+def tone_value(config, fld, points, stream, t, k):
+    """Value of tone k (index t) of one stream after copy and sign."""
+    n = config.streams
+    if fld.kind == "stf":
+        amplitude = LEGACY_STF_AMPLITUDE if fld.legacy else HT_STF_AMPLITUDE[n]
+        return stf_value(config, amplitude, k)
+    if fld.kind == "ltf" and fld.legacy:
+        return ltf_value(config, LEGACY_LTF_AMPLITUDE, True, k)
+    if fld.kind == "ltf":
+        value = ltf_value(config, HT_LTF_AMPLITUDE[n], False, k)
+        return apply_sign(value, P_MATRIX[stream][fld.index - 1])
+    if fld.kind == "sig":
+        value = signal_value(config, points, k)
+        return value if fld.legacy else apply_sign(value, P_MATRIX[stream][0])
+    return points[stream][t]
+
+
 def broadcast(config, fld, points=None):
     """Returns one list of tone values per broadcast stream, in tone order."""
-    tones = config.tones
-    n = config.streams
-    if fld.legacy:
-        if fld.kind == "stf":
-            values = [stf_value(config, LEGACY_STF_AMPLITUDE, True, k) for k in tones]
-        elif fld.kind == "ltf":
-            values = [ltf_value(config, LEGACY_LTF_AMPLITUDE, True, k) for k in tones]
-        else:
-            values = [signal_value(config, points, k) for k in tones]
-        return [values]
-
-    result = []
-    for s in range(n):
-        shift = config.ht_shift[s]
-        row = []
-        for t, k in enumerate(tones):
-            if fld.kind == "stf":
-                value = stf_value(config, HT_STF_AMPLITUDE[n], False, k)
-            elif fld.kind == "ltf":
-                value = ltf_value(config, HT_LTF_AMPLITUDE[n], False, k)
-                value = apply_sign(value, P_MATRIX[s][fld.index - 1])
-            elif fld.kind == "sig":
-                value = apply_sign(signal_value(config, points, k), P_MATRIX[s][0])
-            else:
-                value = points[s][t]
-            row.append(rotate(value, k, shift))
-        result.append(row)
-    return result
+    return [[rotate(tone_value(config, fld, points, s, t, k), tone_phase(config, fld.legacy, s, k))
+             for t, k in enumerate(config.tones)]
+            for s in range(fld.broadcast_streams)]
 
 
 # Spatial mapping matrix
@@ -756,6 +746,81 @@ def _complex_samples(words):
     return np.array([complex(i, q) for i, q in values])
 
 
+# The standard's figures for the self-test, typed apart from the tables above
+STD_STF_SIGNS = {-24: 1, -20: -1, -16: 1, -12: -1, -8: -1, -4: 1,
+                 4: -1, 8: -1, 12: 1, 16: 1, 20: 1, 24: 1}
+STD_LTF_LEFT = "++--++-+-++++++--++-+-++++"
+STD_LTF_RIGHT = "+--++-+-+-----++--+-+-++++"
+STD_HT_LTF_CENTRE_40 = (-1, -1, -1, 1, 0, 0, 0, -1, 1, 1, -1)
+STD_P = ((1, -1, 1, 1), (1, 1, -1, 1), (1, 1, 1, -1), (-1, 1, 1, 1))
+STD_STF_AMPLITUDE = {0: 754, 1: 1507, 2: 1066, 3: 870, 4: 754}   # 0 for legacy fields
+STD_LTF_AMPLITUDE = {0: 512, 1: 1024, 2: 724, 3: 591, 4: 512}
+
+
+def _signs(text):
+    return [1 if c == "+" else -1 for c in text]
+
+
+def _standard_tones(config, fld, points, stream):
+    """One stream's tone values of a field in floating point: the 20 MHz
+    sequence (sent at k - 32 and k + 32 at 40 MHz), the P matrix, gamma_k and
+    the HT cyclic shift as a phase ramp."""
+    import numpy as np
+    n = config.streams
+    left, right = _signs(STD_LTF_LEFT), _signs(STD_LTF_RIGHT)
+    l_ltf = dict(zip(range(-26, 27), left + [0] + right))
+    if config.wide:
+        ht_ltf = left + [1] + right + list(STD_HT_LTF_CENTRE_40) + left + [1] + right
+        ht_ltf = dict(zip(range(-58, 59), ht_ltf))
+    else:
+        ht_ltf = dict(zip(range(-28, 29), [1, 1] + left + [0] + right + [-1, -1]))
+    amplitude_key = 0 if fld.legacy else n
+    shift = 0 if fld.legacy else config.ht_shift[stream]
+
+    values = []
+    for t, k in enumerate(config.tones):
+        base = k
+        if config.wide:
+            base = k + 32 if k < 0 else k - 32
+        if fld.kind == "stf":
+            x = STD_STF_AMPLITUDE[amplitude_key] * (1 + 1j) * STD_STF_SIGNS.get(base, 0)
+        elif fld.kind == "ltf" and fld.legacy:
+            x = STD_LTF_AMPLITUDE[0] * l_ltf.get(base, 0)
+        elif fld.kind == "ltf":
+            x = STD_LTF_AMPLITUDE[n] * STD_P[stream][fld.index - 1] * ht_ltf[k]
+        elif fld.kind == "sig":
+            x = 0
+            if 1 <= abs(base) <= 26:
+                x = complex(*points[base + 26 if base < 0 else base + 25])
+            if fld.mapped:
+                x *= STD_P[stream][0]
+        else:
+            x = complex(*points[stream][t])
+        gamma = 1j if config.wide and k > 0 else 1
+        values.append(x * gamma * np.exp(2j * np.pi * k * shift / 128))
+    return np.array(values)
+
+
+def _standard_samples(config, fld, points, matrix, chain):
+    """The field's samples on one chain in floating point, scaled as the block
+    scales them: 16 in the mapper, 1/N in the IFFT and 1/4 at the readout.
+    LEG_CSD enters as a phase ramp on legacy fields."""
+    import numpy as np
+    tones = np.array(config.tones)
+    size = config.size
+    if fld.legacy:
+        spectrum = _standard_tones(config, fld, points, 0)
+        spectrum = spectrum * np.exp(2j * np.pi * tones * config.legacy_shift[chain] / 64)
+    else:
+        spectrum = np.zeros(len(tones), complex)
+        for s in range(config.streams):
+            weight = np.array([complex(*matrix.coef[chain][s][k % size]) for k in tones]) / 1024
+            spectrum += weight * _standard_tones(config, fld, points, s)
+    times = np.arange(sum(fld.samples)) - fld.prefix
+    ramp = np.exp(2j * np.pi * np.outer(times, tones) / size)
+    return ramp @ spectrum * 16 / size / 4
+
+
 def selftest():
     import random
     import numpy as np
@@ -799,7 +864,7 @@ def selftest():
     for _ in range(2000):
         point = (rng.randint(-1400, 1400), rng.randint(-1400, 1400))
         tone, shift = rng.randint(-58, 58), rng.randint(0, 127)
-        got = complex(*rotate(point, tone, shift))
+        got = complex(*rotate(point, (tone * shift) % 128))
         expected = complex(*point) * np.exp(2j * np.pi * tone * shift / 128)
         worst = max(worst, abs(got.real - expected.real), abs(got.imag - expected.imag))
     _check(results, "HT cyclic shift against numpy", worst < 1.5, f"max part error {worst:.2f} LSB")
@@ -867,8 +932,10 @@ def selftest():
     pts = [[(rng.randint(-1500, 1500), rng.randint(-1500, 1500)) for _ in config.tones]]
     streams = broadcast(config, data, pts)
     mapped = map_tones(config, data, streams, Matrix.identity(), 0)
-    _check(results, "identity matrix is 16 x point",
-           all(mapped[k % 128] == (16 * p[0], 16 * p[1]) for k, p in zip(config.tones, pts[0])))
+    expected = [(16 * p[0], 16 * p[1]) if k < 0 else (-16 * p[1], 16 * p[0])
+                for k, p in zip(config.tones, pts[0])]
+    _check(results, "identity matrix is 16 x point, j x 16 x point above tone 0",
+           all(mapped[k % 128] == e for k, e in zip(config.tones, expected)))
 
     # data symbol end to end against floating point
     for ctrl in (0x27, 0x14):
@@ -894,12 +961,61 @@ def selftest():
             for t, k in enumerate(config.tones):
                 for s in range(config.streams):
                     x = complex(*pts[-1][s][t]) * np.exp(2j * np.pi * k * config.ht_shift[s] / 128)
+                    if config.wide and k > 0:
+                        x *= 1j
                     spectrum[k % size] += x * complex(*matrix.coef[c][s][k % size]) / 1024 * 16
             y = np.fft.ifft(spectrum) / 4
             expected = np.concatenate([y[-data.prefix:], y])
             worst = max(worst, float(np.max(np.abs(got[c] - expected))))
         _check(results, f"data symbol, CTRL {ctrl:#04x}, against numpy", worst < 3.0,
                f"max error {worst:.2f} LSB, {count} samples x 4 chains")
+
+    # 40 MHz fields against the standard, tone by tone and sample by sample
+    for ctrl, ht_csd, leg_csd in ((0x32, 0x5A0B2713, 0x0000B2E4), (0x27, 0x30456C08, 0x00003210)):
+        config = Config.from_registers(ctrl, ht_csd, leg_csd, 0x40000001)
+        label = (f"40 MHz {'greenfield' if config.greenfield else 'mixed mode'}, "
+                 f"{config.streams} streams{', short GI' if config.short_gi else ''}")
+        matrix = Matrix()
+        gain = 0.95 * 1024 / config.streams
+        for c in range(CHAINS):
+            for s in range(4):
+                matrix.coef[c][s] = [(round(gain * math.cos(a)), round(gain * math.sin(a)))
+                                     for a in (rng.uniform(0, 2 * math.pi) for _ in range(128))]
+        fields = field_list(config)
+        pts = [[[(rng.randint(-1000, 1000), rng.randint(-1000, 1000)) for _ in config.tones]
+                for _ in range(config.streams)] if f.kind == "data" else
+               [(rng.randint(-1024, 1024), rng.randint(-1024, 1024)) for _ in range(SIGNAL_POINTS)]
+               for f in point_fields(fields)]
+        by_name = dict(zip((f.name for f in point_fields(fields)), pts))
+
+        errors = {}
+        for fld in fields:
+            points = by_name.get(fld.name)
+            for s, row in enumerate(broadcast(config, fld, points)):
+                error = np.array([complex(*v) for v in row]) - _standard_tones(config, fld, points, s)
+                part = float(max(np.max(np.abs(error.real)), np.max(np.abs(error.imag))))
+                errors[fld.name] = max(errors.get(fld.name, 0.0), part)
+        off = [name for name, error in errors.items() if error >= 1.5]
+        _check(results, f"{label}, tone values against the standard", not off,
+               f"max part error {max(errors.values()):.2f} LSB"
+               + (f", off in {' '.join(off)}" if off else ""))
+
+        result = simulate_packet(config, pts, matrix)
+        got = np.array([[complex(*unpack(chains[c])) for _, chains in result.samples]
+                        for c in range(CHAINS)])
+        errors, peak, first = {}, 0.0, 0
+        for fld in fields:
+            count = sum(fld.samples)
+            for c in range(CHAINS):
+                expected = _standard_samples(config, fld, by_name.get(fld.name), matrix, c)
+                error = float(np.max(np.abs(got[c][first:first + count] - expected)))
+                errors[fld.name] = max(errors.get(fld.name, 0.0), error)
+                peak = max(peak, float(np.max(np.abs(expected))))
+            first += count
+        off = [name for name, error in errors.items() if error >= 3.0]
+        _check(results, f"{label}, samples against the standard", not off and peak < 2000,
+               f"max error {max(errors.values()):.2f} LSB, peak {peak:.0f}, {first} samples x 4 chains"
+               + (f", off in {' '.join(off)}" if off else ""))
 
     # registers, CHAIN_OFF and the copy at the start word
     regs = Registers()

@@ -118,7 +118,7 @@ def coherent_symbol(config, matrix, chain, imaginary, sign):
         wi, wq = matrix.coef[chain][stream][tone % config.size]
 
         def score(point):
-            ri, rq = sm.rotate(point, tone, config.ht_shift[stream])
+            ri, rq = sm.rotate(point, sm.tone_phase(config, False, stream, tone))
             return sign * (ri * wq + rq * wi if imaginary else ri * wi - rq * wq)
         return max(corners, key=score)
 
