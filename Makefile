@@ -207,13 +207,20 @@ include flow/power.mk
 include flow/flat.mk
 include flow/pictures.mk
 
-# Continuous integration: front-end sign-off of both levels, the partition
-# through global placement with its checks, scan shift and equivalence, the
-# reset check on the RTL, and early sign-off of both levels.
+# reference model against numpy and the standard's field definitions
+.PHONY: model-check
+
+model-check:
+	python3 model/smap_model.py --selftest
+
+# Continuous integration: the model's self-test, front-end sign-off of both
+# levels, the partition through global placement with its checks, scan shift
+# and equivalence, the reset check on the RTL, and early sign-off of both
+# levels.
 CI = build/ci
 .PHONY: ci ci-signoff ci-early
 
-ci: ci-signoff ci-flow chain-equiv chain-scan xcheck bench-checkers ci-early top-early
+ci: model-check ci-signoff ci-flow chain-equiv chain-scan xcheck bench-checkers ci-early top-early
 
 ci-signoff:
 	signoff run signoff/smap_chain.toml --only lock,design,bench,coverage,mutants --out $(CI)/smap_chain

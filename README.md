@@ -328,7 +328,8 @@ Earlier results are in the records of 1.0 to 1.2.1.
 
 ## Building and testing
 
-The test command is `make ci` (what `.ci/run` calls). It runs the front-end
+The test command is `make ci` (what `.ci/run` calls). It runs the reference
+model's self-test (`make model-check`), the front-end
 sign-off (lock, design, bench, coverage, mutants) of both levels, the partition through
 global placement with its floorplan and constraint checks, the equivalence of
 the placed partition against the RTL, the scan shift through the placed
@@ -367,6 +368,6 @@ whose SIGNOFF PASS alone counts as signed off), the synthesis, layout,
 simulation and equivalence tools named in [tools/README.rst](tools/README.rst),
 OpenROAD-flow-scripts in `$FLOW_HOME`, the IHP SG13G2 kit in `$PDK_ROOT`,
 Verilator, `patch` and Python 3.11. The reference model needs only the Python standard
-library; its self-test (`python3 model/smap_model.py --selftest`) uses numpy.
+library; its self-test (`make model-check`) uses numpy.
 
 `build/` holds every result and is not committed.
