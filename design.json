@@ -68,7 +68,7 @@
   "plusargs": [
    "+test=workload",
    "+test=gf20",
-   "+test=mixed40+fullscale",
+   "+test=mixed40+fullscale+ht40",
    "+test=swap",
    "+test=nomatrix",
    "+test=jit",

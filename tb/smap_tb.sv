@@ -2841,6 +2841,7 @@ module smap_tb;
         run_long_packet();
       end
       "fullscale": run_case("fullscale");
+      "ht40":      run_case("ht40");
       "swap": begin
         watchdog_cycles = 500000;
         run_swap();

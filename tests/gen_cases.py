@@ -336,6 +336,23 @@ def case_chain_off():
     return comments, packets
 
 
+def case_ht40():
+    rng = random.Random(110)
+    first = make_config(False, True, False, 4, 2, ht_csd=0x5A0B2713, leg_csd=0x0000A5C3)
+    second = make_config(False, True, True, 2, 1, ht_csd=0x47193D05, leg_csd=0x0000A5C3)
+    third = make_config(True, True, False, 3, 2, ht_csd=0x30456C08)
+    four = smooth_matrix(rng, 4, 128)
+    two = smooth_matrix(rng, 2, 128)
+    three = smooth_matrix(rng, 3, 128)
+    return ["packet 0: " + describe(first) + ", random matrix",
+            "packet 1: " + describe(second) + ", random matrix loaded between the packets",
+            "packet 2: " + describe(third) + ", random matrix loaded between the packets",
+            "every stream has its own non-zero HT cyclic shift"], [
+        Packet(first, packet_points(rng, first, 16, 400), four, load=four),
+        Packet(second, packet_points(rng, second, 64, 192), two, load=two),
+        Packet(third, packet_points(rng, third, 16, 400), three, load=three)]
+
+
 CASES = {
     "workload": case_workload,
     "gf20": case_gf20,
@@ -346,6 +363,7 @@ CASES = {
     "fullscale": case_fullscale,
     "streams20": case_streams20,
     "chain_off": case_chain_off,
+    "ht40": case_ht40,
 }
 
 
