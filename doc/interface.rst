@@ -270,8 +270,7 @@ Which point a read uses:
 * signal field at 20 MHz: tone k is point index ``k + 26`` for ``k < 0`` and
   ``k + 25`` for ``k > 0``; tones 27 and 28 on either side are zero.
 * signal field at 40 MHz: the 20 MHz field is sent twice, with tone ``k`` of the
-  lower copy at ``k - 32`` and of the upper copy at ``k + 32``; the upper copy
-  is multiplied by j.
+  lower copy at ``k - 32`` and of the upper copy at ``k + 32``.
 * greenfield HT-SIG: the same point for every stream s, multiplied by the first
   column of the HT-LTF sign matrix, ``P[s][0]``.
 

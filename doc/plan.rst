@@ -127,32 +127,37 @@ Sine table. For phase ``p = 0 .. 127``, ``C(p) = round(2048 cos(2 pi p / 128))``
 and ``S(p) = round(2048 sin(2 pi p / 128))``, rounded half away from zero, as
 13-bit values. The same table serves the HT cyclic shift and the twiddles.
 
-HT cyclic shift. A point ``(i, q)`` of stream ``s`` on tone ``k`` (signed tone
-index) is rotated by phase ``p = (k * c_s) mod 128``, where ``c_s`` is the
-stream's HT_CSD field:
+Rotation. Every point ``(i, q)`` of stream ``s`` on tone ``k`` (signed tone
+index), in every field, is rotated by phase ``p = (k * c_s + 32 * u_k) mod 128``:
 ``i' = sat_12((i*C(p) - q*S(p) + 1024) >> 11)``,
 ``q' = sat_12((i*S(p) + q*C(p) + 1024) >> 11)``.
-This is the phase ``exp(j 2 pi k 312.5 kHz * 25 ns * c_s)`` of a cyclic shift of
-``-25 c_s`` ns. It applies to every stream of every mapped field, including the
-generated ones. Legacy-format fields are not rotated.
+The first term is the HT cyclic shift, the phase ``exp(j 2 pi k 312.5 kHz * 25 ns * c_s)``
+of a cyclic shift of ``-25 c_s`` ns, where ``c_s`` is the stream's HT_CSD field
+in a mapped field and 0 in a legacy-format field. The second term is the tone
+rotation of IEEE Std 802.11-2012, clause 20, which multiplies every tone above
+0 of a 40 MHz transmission by j: ``u_k`` is 1 for ``k > 0`` at 40 MHz and 0
+otherwise. It applies to every field, legacy and HT, generated, signal and
+data, exactly once. Since ``C(32) = 0`` and ``S(32) = 2048``, a legacy-format
+field's upper tones come out as exactly ``(neg(q), i)``. For example, tone 10
+of stream 1 in a 40 MHz HT-LTF, with ``c_1 = 16`` (a shift of -400 ns), is
+turned by ``(160 + 32) mod 128 = 64``, half a turn.
 
-Signs and copies. ``neg(x) = sat_12(-x)`` per part. Multiplication by j gives
-``(neg(q), i)``. The HT-LTF sign matrix is, row per stream,
-``P = [[1,-1,1,1], [1,1,-1,1], [1,1,1,-1], [-1,1,1,1]]``. HT-LTF ``n`` (1 to L)
-of stream s is multiplied by ``P[s][n-1]``. Greenfield HT-SIG of stream s is the
-signal point multiplied by ``P[s][0]``. The order is: copy (with j for the
-upper 40 MHz copy), sign, then HT cyclic shift.
+Signs and copies. ``neg(x) = sat_12(-x)`` per part. The HT-LTF sign matrix is,
+row per stream, ``P = [[1,-1,1,1], [1,1,-1,1], [1,1,1,-1], [-1,1,1,1]]``.
+HT-LTF ``n`` (1 to L) of stream s is multiplied by ``P[s][n-1]``. Greenfield
+HT-SIG of stream s is the signal point multiplied by ``P[s][0]``. The order is:
+copy, sign, then rotation.
 
-Generated fields. The tone values, before sign and shift, are:
+Generated fields. The tone values, before sign and rotation, are:
 
 * L-STF, 20 MHz, tones -26 to 26: ``a (1+j)`` times
   ``0,0,1,0,0,0,-1,0,0,0,1,0,0,0,-1,0,0,0,-1,0,0,0,1,0,0,0,0,0,0,0,-1,0,0,0,-1,0,0,0,1,0,0,0,1,0,0,0,1,0,0,0,1,0,0``.
 * L-LTF, 20 MHz, tones -26 to 26: ``b`` times
   ``1,1,-1,-1,1,1,-1,1,-1,1,1,1,1,1,1,-1,-1,1,1,-1,1,-1,1,1,1,1,0,1,-1,-1,1,1,-1,1,-1,1,-1,-1,-1,-1,-1,1,1,-1,-1,1,-1,1,-1,1,1,1,1``.
 * At 40 MHz, L-STF and L-LTF are the 20 MHz field sent twice, at ``k - 32`` and
-  ``k + 32``, the upper copy multiplied by j.
+  ``k + 32``.
 * HT-STF and HT-GF-STF: the L-STF values on tones -28 to 28 (zero at 27 and
-  28) at 20 MHz; at 40 MHz the L-STF at ``k - 32`` and ``k + 32`` without the j.
+  28) at 20 MHz; at 40 MHz the L-STF at ``k - 32`` and ``k + 32``.
 * HT-LTF, 20 MHz, tones -28 to 28: ``1, 1``, the L-LTF values, then ``-1, -1``.
 * HT-LTF, 40 MHz, tones -58 to 58: the L-LTF values of tones -26 to -1, then 1,
   then those of tones 1 to 26 (tones -58 to -6); then ``-1,-1,-1,1`` (-5 to -2),
@@ -164,11 +169,10 @@ stream count: legacy fields use ``a = 754`` and ``b = 512`` on every chain; HT
 fields use ``a = 1507, 1066, 870, 754`` and ``b = 1024, 724, 591, 512`` for 1,
 2, 3 and 4 streams. The 40 MHz field is the 20 MHz one with the same values. Note that the
 one-stream HT-STF, ``1507 (1+j)``, has a magnitude of 2131 and is clipped by
-the HT cyclic shift whenever stream 0 has a non-zero shift; the standard
-shift of stream 0 is 0.
+the rotation whenever stream 0 has a non-zero shift; the standard shift of
+stream 0 is 0.
 
-Signal fields at 40 MHz are sent twice in the same way, the upper copy
-multiplied by j, in both modes.
+Signal fields at 40 MHz are sent twice in the same way, in both modes.
 
 Mapper. Per tone, over the streams ``s`` of the field, with point ``x_s`` and
 coefficient ``w_s``: ``acc = sum_s x_s * w_s`` (complex, exact), and the word is

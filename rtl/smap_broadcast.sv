@@ -1,8 +1,9 @@
 // Broadcast of one field to the four chains, one point per cycle, tone-major
 // over the field's streams. Point fields are read from the stream banks, the
 // training fields come from the preamble generator. A read whose point had
-// not been taken three cycles earlier gives zero and is counted. Mapped fields
-// are rotated by the stream's HT cyclic shift before they leave.
+// not been taken three cycles earlier gives zero and is counted. Every point
+// leaves through the rotator, whose phase carries the stream's HT cyclic shift
+// on mapped fields and the j of the upper 40 MHz tones on every field.
 module smap_broadcast (
   input  logic        clk,
   input  logic        rst_n,
@@ -99,7 +100,6 @@ module smap_broadcast (
   logic              s2_generated;
   logic              s2_take;
   logic [1:0]        s2_bank;
-  logic              s2_times_j;
   logic              s2_negate;
   logic [6:0]        s2_phase;
   logic [11:0]       s2_gen_i;
@@ -107,8 +107,6 @@ module smap_broadcast (
   logic [23:0]       bank_q [4];
 
   logic [23:0]       point_raw;
-  logic [11:0]       copy_i;
-  logic [11:0]       copy_q;
   logic [11:0]       signed_i;
   logic [11:0]       signed_q;
   logic [11:0]       rotate_i;
@@ -301,6 +299,8 @@ module smap_broadcast (
     .gated_clk   (stage2_clk)
   );
 
+  // The j of a 40 MHz field's tones above 0 is a quarter turn (phase 32) added
+  // to the HT cyclic shift, so it is applied once, for every field.
   always_ff @(posedge stage2_clk) begin
     s2_stream <= s1_stream;
     s2_last <= s1_last;
@@ -308,9 +308,8 @@ module smap_broadcast (
     s2_generated <= !point_field;
     s2_take <= s1_take;
     s2_bank <= s1_bank;
-    s2_times_j <= (field_kind == KIND_SIGNAL) && s1_upper;
     s2_negate <= (field_kind == KIND_SIGNAL) && !field_legacy && (s1_stream == 2'd3);
-    s2_phase <= 7'(s1_tone * s1_shift);
+    s2_phase <= 7'(s1_tone * s1_shift) + {1'b0, s1_upper, 5'd0};
     s2_gen_i <= gen_i;
     s2_gen_q <= gen_q;
   end
@@ -319,12 +318,10 @@ module smap_broadcast (
     return (value == 12'h800) ? 12'h7ff : -value;
   endfunction
 
-  // copy with j, then sign
+  // sign, then rotation
   assign point_raw = s2_take ? bank_q[s2_bank] : 24'd0;
-  assign copy_i = s2_times_j ? negate_sat(point_raw[23:12]) : point_raw[11:0];
-  assign copy_q = s2_times_j ? point_raw[11:0] : point_raw[23:12];
-  assign signed_i = s2_negate ? negate_sat(copy_i) : copy_i;
-  assign signed_q = s2_negate ? negate_sat(copy_q) : copy_q;
+  assign signed_i = s2_negate ? negate_sat(point_raw[11:0]) : point_raw[11:0];
+  assign signed_q = s2_negate ? negate_sat(point_raw[23:12]) : point_raw[23:12];
   assign rotate_i = s2_generated ? s2_gen_i : signed_i;
   assign rotate_q = s2_generated ? s2_gen_q : signed_q;
 

@@ -18,7 +18,6 @@ module smap_preamble (
   logic signed [6:0] base_tone;
   logic              in_table;
   logic [5:0]        index;
-  logic              upper;
   logic              on;
   logic              negative;
   logic [10:0]       amplitude;
@@ -37,7 +36,6 @@ module smap_preamble (
 
   assign in_table = (base_tone >= -7'sd26) && (base_tone <= 7'sd26);
   assign index = 6'(base_tone + 7'sd26);
-  assign upper = bw40 && !tone[6];
 
   // tone sign and presence
   always_comb begin
@@ -87,18 +85,8 @@ module smap_preamble (
     end
   end
 
-  // The legacy 40 MHz upper copy is multiplied by j.
-  always_comb begin
-    if (short_field) begin
-      value_i = (legacy && upper) ? -value : value;
-      value_q = value;
-    end else if (legacy && upper) begin
-      value_i = 12'd0;
-      value_q = value;
-    end else begin
-      value_i = value;
-      value_q = 12'd0;
-    end
-  end
+  // The short fields are a (1+j) times the sign, the long ones real.
+  assign value_i = value;
+  assign value_q = short_field ? value : 12'd0;
 
 endmodule
