@@ -74,7 +74,7 @@
    "+test=jit",
    "+test=errors",
    "+test=rst_core+rst_apb",
-   "+test=rst_min",
+   "+test=rst_min+test_mode_edges",
    "+test=chain_off",
    "+test=bist+corners",
    "+test=bist_faults"

@@ -63,7 +63,7 @@
    "+test=errors",
    "+test=rst_core",
    "+test=rst_apb",
-   "+test=rst_min",
+   "+test=rst_min+test_mode_edges",
    "+test=bist+corners",
    "+test=bist_faults"
   ],

@@ -2806,6 +2806,48 @@ module smap_tb;
     check_counters();
   endtask
 
+  // test_mode raised and lowered in the time step of a rising clk edge, with the macros idle, then
+  // a self-test run and a packet
+  task automatic run_test_mode_edges();
+    longint c;
+
+    load_case("small");
+
+    // both resets at their shortest
+    @(negedge clk);
+    #(clk_period * 0.3);
+    assert_core_reset();
+    assert_apb_reset();
+    fork
+      begin
+        #(clk_period * 4.0);
+        rst_n = 1'b1;
+      end
+      begin
+        #(80.0);
+        presetn = 1'b1;
+      end
+    join
+    wait_core_ready();
+    repeat (10) @(posedge clk);
+
+    // A nonblocking assignment lands after every register of the edge, so the enable changes in
+    // the same time step as a change launched by the wrapper's enable register.
+    test_mode <= 1'b1;
+    repeat (50) @(posedge clk);
+    test_mode <= 1'b0;
+
+    // a whole self-test run and a packet after it
+    bist_start(c);
+    bist_wait_done();
+    check_low_length(BIST_LOW_CYCLES, "run after test mode");
+    bist_expect_result();
+    write_packet_registers(0);
+    load_matrix(0, 0);
+    play_packet(0);
+    check_counters();
+  endtask
+
   // ---------------------------------------------------------------------------
   // Main
 
@@ -2864,6 +2906,7 @@ module smap_tb;
         run_bist_faults();
       end
       "corners":   run_corners();
+      "test_mode_edges": run_test_mode_edges();
       default:     fail({"unknown test ", name});
     endcase
   endtask
