@@ -365,8 +365,9 @@ from the Liberty:
   pins and drives the enable through one OR gate. The functional
   side is idle whenever a test starts (the top refuses the start otherwise)
   and stays idle, because neither port takes a word during the test. A bench
-  assertion in the macro models checks the four edges of every change, except
-  at the assertion of ``rst_n``, which clears the enable at once. A reset
+  assertion in the macro models checks the four edges of every change in a
+  self-test run. It leaves out the assertion of ``rst_n``, which clears the
+  enable at once, and the changes that ``test_mode`` makes. A reset
   inside a 5.3 ns access leaves the macro's content undefined; the
   specification says so.
 

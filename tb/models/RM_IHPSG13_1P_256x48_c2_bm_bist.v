@@ -47,9 +47,9 @@ module RM_IHPSG13_1P_256x48_c2_bm_bist (
   // +sram_fault=SPEC[,SPEC...] with SPEC = MACRO:CLASS:X:Y:RUN. MACRO is a
   // substring of the instance path, compared with backslashes and spaces
   // removed and / read as ., so that it finds the macro in the RTL and in
-  // flattened netlists alike. RUN n arms the fault from the n-th rise of
-  // A_BIST_EN at a clock edge for as long as the enable stays high, so a
-  // fault can be given to one self-test run. RUN 0 arms it always.
+  // flattened netlists alike. RUN n arms the fault in the n-th self-test
+  // run, from its first operation until its enable falls, so a fault can be
+  // given to one run. Test-mode periods are not counted. RUN 0 arms it always.
   //
   //   sa0, sa1      bit Y of word X stuck at 0 or 1
   //   tfrise        bit Y of word X cannot rise
@@ -66,7 +66,7 @@ module RM_IHPSG13_1P_256x48_c2_bm_bist (
   integer fault_x [0:MOST_FAULTS-1];
   integer fault_y [0:MOST_FAULTS-1];
   integer fault_run [0:MOST_FAULTS-1];
-  integer bist_rises = 0;
+  integer run_count = 0;
   localparam integer RUN_OPERATIONS = 5120;
   integer operations = 0;
   reg operated_before = 1'b0;
@@ -78,7 +78,9 @@ module RM_IHPSG13_1P_256x48_c2_bm_bist (
   reg a_armed = 1'b0;
   reg [1:0] a_after = 2'd0;
   reg a_enable_last = 1'bx;
-  reg a_test_enable = 1'b0;
+  reg a_period = 1'b0;
+  reg a_ran = 1'b0;
+  string a_held [$];
 
   function automatic string plain_path(input string path);
     string result;
@@ -194,8 +196,22 @@ module RM_IHPSG13_1P_256x48_c2_bm_bist (
     end
   end
 
+  function automatic bit operating();
+    return a_period && A_BIST_MEN === 1'b1;
+  endfunction
+
+  // run_count moves at a run's first operation, and that may be taken before
+  // or after the access of the same edge, so an operation due at this edge
+  // is counted here as well.
+  function automatic integer run_number();
+    if (!a_period) return 0;
+    if (operations > 0) return run_count;
+    if (operating()) return run_count + 1;
+    return 0;
+  endfunction
+
   function automatic bit armed(input integer f);
-    return fault_run[f] == 0 || (fault_run[f] == bist_rises && A_BIST_EN === 1'b1);
+    return fault_run[f] == 0 || fault_run[f] == run_number();
   endfunction
 
   function automatic [7:0] decoded(input [7:0] address);
@@ -274,25 +290,35 @@ module RM_IHPSG13_1P_256x48_c2_bm_bist (
   // either edge next to it, MEN and BIST_MEN must both be low at four edges:
   // the one before the edge that changes the enable, that edge, and the two
   // after it. Only a change at a rising clock edge is checked. The enable also
-  // changes with no edge, when the core reset clears it asynchronously and
-  // when test_mode forces it high, and those changes are left out.
+  // changes with no edge when the core reset clears it asynchronously, and
+  // those changes are left out.
+  //
+  // test_mode drives the enable too, and a tester may move it in the time step
+  // of a clock edge, where it looks like a change from the enable register.
+  // test_mode also holds BIST_MEN low, so an enable period that rises at an
+  // edge is taken for a self-test run once BIST_MEN is high at an edge, and for
+  // test mode if it ends before that. The period's errors are held until then
+  // and dropped with test mode. A run that performs no operation at all looks
+  // exactly like test mode and is not flagged.
   //
   // BIST_WEN and BIST_REN must be low whenever BIST_MEN is, since the Liberty
-  // charges every BIST clock edge by their state. The check is skipped while
-  // an enable that no edge raised is high, which is test mode, where the
-  // stage's registers may hold scan data.
+  // charges every BIST clock edge by their state. The check is skipped in test
+  // mode, where the stage's registers may hold scan data.
   //
   // While the port is used, its BIST clock and its functional clock must be
   // one net, so every rise and fall of one comes at the time of the other's.
 
   always @(posedge A_CLK) begin
+    if (operating()) a_ran = 1'b1;
     if (a_after != 0) begin
       if (!(A_MEN === 1'b0 && A_BIST_MEN === 1'b0))
-        $error("%m: port A enabled at one of the two edges after A_BIST_EN changed");
+        a_held.push_back($sformatf("port A enabled at one of the two edges after A_BIST_EN changed (%0t)", $realtime));
       a_after = a_after - 1;
     end
-    if ((A_BIST_EN === 1'b0 || a_test_enable) && A_BIST_MEN === 1'b0 && (A_BIST_WEN !== 1'b0 || A_BIST_REN !== 1'b0))
-      $error("%m: A_BIST_WEN or A_BIST_REN high while A_BIST_MEN is low");
+    if ((A_BIST_EN === 1'b0 || a_period) && A_BIST_MEN === 1'b0 && (A_BIST_WEN !== 1'b0 || A_BIST_REN !== 1'b0))
+      a_held.push_back($sformatf("A_BIST_WEN or A_BIST_REN high while A_BIST_MEN is low (%0t)", $realtime));
+    if (a_ran || !a_period)
+      while (a_held.size() > 0) $error("%m: %s", a_held.pop_front());
     a_edge = $realtime;
     a_quiet = {a_quiet[0], A_MEN === 1'b0 && A_BIST_MEN === 1'b0};
     a_low = {a_low[0], A_BIST_EN === 1'b0};
@@ -301,20 +327,33 @@ module RM_IHPSG13_1P_256x48_c2_bm_bist (
 
   always @(A_BIST_EN) begin
     if ($realtime == a_edge && a_enable_last === ~A_BIST_EN && (A_BIST_EN === 1'b0 || A_BIST_EN === 1'b1)) begin
-      if (a_quiet != 2'b11 && a_armed)
-        $error("%m: port A enabled at the edge that changed A_BIST_EN or at the edge before");
-      a_after = a_armed ? 2'd2 : 2'd0;
       if (A_BIST_EN) begin
-        bist_rises = bist_rises + 1;
+        a_period = 1'b1;
+        a_ran = 1'b0;
+        a_held.delete();
+        if (a_quiet != 2'b11 && a_armed)
+          a_held.push_back($sformatf("port A enabled at the edge that changed A_BIST_EN or at the edge before (%0t)", $realtime));
+        a_after = a_armed ? 2'd2 : 2'd0;
         operations = 0;
         operated_before = 1'b0;
-      end else if (a_test_enable && operations != RUN_OPERATIONS) begin
-        $error("%m: self-test run ended after %0d operations, expected %0d", operations, RUN_OPERATIONS);
+      end else if (a_ran) begin
+        if (a_quiet != 2'b11 && a_armed)
+          $error("%m: port A enabled at the edge that changed A_BIST_EN or at the edge before");
+        a_after = a_armed ? 2'd2 : 2'd0;
+        if (operations != RUN_OPERATIONS)
+          $error("%m: self-test run ended after %0d operations, expected %0d", operations, RUN_OPERATIONS);
+        a_period = 1'b0;
+      end else begin
+        a_after = 2'd0;
+        a_period = 1'b0;
+        a_held.delete();
       end
-      a_test_enable = A_BIST_EN;
     end else begin
-      a_test_enable = 1'b0;
+      if (a_period && !a_ran) a_after = 2'd0;
+      a_period = 1'b0;
+      a_held.delete();
     end
+    a_ran = a_ran && a_period;
     a_enable_last = A_BIST_EN;
   end
 
@@ -370,7 +409,7 @@ module RM_IHPSG13_1P_256x48_c2_bm_bist (
 
   always @(posedge A_CLK) begin : march_sequence
     reg a_operation;
-    if (a_test_enable) begin
+    if (a_period) begin
       a_operation = A_BIST_MEN === 1'b1;
       if (a_operation) begin
         if (operations > 0 && !operated_before)
@@ -379,6 +418,7 @@ module RM_IHPSG13_1P_256x48_c2_bm_bist (
           $error("%m: more than %0d self-test operations", RUN_OPERATIONS);
         else
           check_operation("A", A_BIST_ADDR, A_BIST_WEN, A_BIST_REN, A_BIST_DIN, A_BIST_BM, operations);
+        if (operations == 0) run_count = run_count + 1;
         operations = operations + 1;
       end
       operated_before = a_operation;
