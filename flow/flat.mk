@@ -7,7 +7,7 @@ FLAT_MODES = func shift
 FLAT_CORNERS = slow fast
 FLAT_INPUTS = --kit $(KIT) --sram $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram --macros $(SRAMS)
 
-.PHONY: flat-timing flat-timing-7.27 flat-timing-case check-targets check-targets-case check-targets-utilization-case
+.PHONY: flat-timing flat-timing-7.27 flat-timing-case flat-timing-slack-case check-targets check-targets-case check-targets-utilization-case
 
 # $(1) folder with the corners' .env files, $(2) mode, $(3) corner, $(4) folder of the top's SDC
 define flat_session
@@ -26,8 +26,9 @@ flat-timing:
 	done; done
 	python3 scripts/flat_timing.py report --out $(FLAT)
 
-# The same layouts at the 137.5 MHz grade: the top's SDCs with the core clock
-# and its one-cycle bounds at 7.27 ns, all else as signed off at 6.25 ns
+# The same layouts at 7.27 ns, the period of the 137.5 MHz core clock: the
+# top's SDCs with the core clock and its one-cycle bounds at 7.27 ns, all else
+# as signed off at 6.25 ns
 FLAT_727 = build/flat-7.27
 
 flat-timing-7.27:
@@ -45,8 +46,9 @@ flat-timing-7.27:
 	python3 scripts/flat_timing.py report --out $(FLAT_727)
 
 # Reading the partition's SPEF for u_chain1 twice, in place of u_chain2,
-# leaves u_chain2 without parasitics, which must fail both corners on that
-# instance alone.
+# leaves u_chain2 without parasitics, which must fail the annotation item at
+# both corners on that instance alone. The slacks and margins that the bare
+# instance moves may fail as well.
 FLAT_CASE = $(FLAT)/case
 
 flat-timing-case: tests/cases/flat_spef_path.sed
@@ -58,8 +60,29 @@ flat-timing-case: tests/cases/flat_spef_path.sed
 	$(call flat_session,$(FLAT_CASE),func,fast)
 	! python3 scripts/flat_timing.py report --out $(FLAT_CASE) --modes func > $(FLAT_CASE)/report.log
 	grep '^FAIL' $(FLAT_CASE)/report.log
-	test "$$(grep -c '^FAIL  func/[a-z]*: ' $(FLAT_CASE)/report.log)" = 2
-	test "$$(grep '^FAIL  func/' $(FLAT_CASE)/report.log | grep -vc ': u_chain2 has parasitics on')" = 0
+	test "$$(grep -c '^FAIL  func/[a-z]*: .* has parasitics on' $(FLAT_CASE)/report.log)" = 2
+	test "$$(grep -c '^FAIL  func/[a-z]*: u_chain2 has parasitics on 0.0% ' $(FLAT_CASE)/report.log)" = 2
+
+# Worst slacks below zero in every session, and bc_valid late at every
+# instance, must fail the report on those items alone: the eight slacks and
+# the setup margin of bc_* at the slow corner of both modes.
+FLAT_SLACK_CASE = $(FLAT)/slack_case
+
+flat-timing-slack-case: tests/cases/flat_negative.sed
+	rm -rf $(FLAT_SLACK_CASE) && mkdir -p $(FLAT_SLACK_CASE)
+	cp $(FLAT)/inputs.json $(FLAT_SLACK_CASE)/
+	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	    mkdir -p $(FLAT_SLACK_CASE)/$$mode/$$corner; \
+	    cp $(FLAT)/$$mode/$$corner/session.log $(FLAT_SLACK_CASE)/$$mode/$$corner/; \
+	    sed -f $< $(FLAT)/$$mode/$$corner/data.tsv > $(FLAT_SLACK_CASE)/$$mode/$$corner/data.tsv; \
+	    test "$$(diff $(FLAT)/$$mode/$$corner/data.tsv $(FLAT_SLACK_CASE)/$$mode/$$corner/data.tsv | grep -c '^>')" = 6; \
+	done; done
+	! python3 scripts/flat_timing.py report --out $(FLAT_SLACK_CASE) > $(FLAT_SLACK_CASE)/report.log
+	grep '^FAIL' $(FLAT_SLACK_CASE)/report.log
+	test "$$(grep -c '^FAIL  ' $(FLAT_SLACK_CASE)/report.log)" = 10
+	test "$$(grep -c '^FAIL  [a-z]*/[a-z]*: worst setup slack -1.500 ns$$' $(FLAT_SLACK_CASE)/report.log)" = 4
+	test "$$(grep -c '^FAIL  [a-z]*/[a-z]*: worst hold slack -0.400 ns$$' $(FLAT_SLACK_CASE)/report.log)" = 4
+	test "$$(grep -c '^FAIL  [a-z]*/slow: bc_\* setup margin -[0-9.]* ns against .* at u_chain[0-3]/bc_valid$$' $(FLAT_SLACK_CASE)/report.log)" = 2
 
 # targets of the specification that sign-off does not measure
 TARGETS = $(FLAT)/targets

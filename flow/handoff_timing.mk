@@ -137,7 +137,7 @@ flat-excerpts:
 	done; done
 
 # Port margins of the flat run against budget versions 2 and 3
-.PHONY: margin-report margin-report-case
+.PHONY: margin-report margin-report-case margin-report-miss-case
 
 margin-report:
 	python3 scripts/margin_report.py --flat $(FLAT) --out $(FLAT)/margin_report.rst
@@ -163,6 +163,25 @@ margin-report-case: tests/cases/margin_budget_line.sed tests/cases/margin_group_
 	grep -q '^FAIL  func/slow: no pin of group cfg_\*' $(MARGIN_CASE)/report.log
 	grep -q '^FAIL  shift/fast: .*missing' $(MARGIN_CASE)/report.log
 	test ! -e $(MARGIN_CASE)/margin_report.rst
+
+# bc_valid late at every instance must fail the report on the setup rows of
+# bc_* in both modes, and the report is still written with its misses.
+MARGIN_MISS_CASE = $(HO_TIMING)/margin_miss_case
+
+margin-report-miss-case: tests/cases/flat_negative.sed
+	rm -rf $(MARGIN_MISS_CASE) && mkdir -p $(MARGIN_MISS_CASE)
+	cp $(FLAT)/inputs.json $(MARGIN_MISS_CASE)/
+	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	    mkdir -p $(MARGIN_MISS_CASE)/$$mode/$$corner; \
+	    sed -f $< $(FLAT)/$$mode/$$corner/data.tsv > $(MARGIN_MISS_CASE)/$$mode/$$corner/data.tsv; \
+	done; done
+	! python3 scripts/margin_report.py --flat $(MARGIN_MISS_CASE) --out $(MARGIN_MISS_CASE)/margin_report.rst \
+	    > $(MARGIN_MISS_CASE)/report.log
+	cat $(MARGIN_MISS_CASE)/report.log
+	test "$$(grep -c '^FAIL' $(MARGIN_MISS_CASE)/report.log)" = 2
+	test "$$(grep -c '^FAIL  miss: ``bc_\*`` in [a-z]*, setup: -[0-9.]* ns against version 3 at u_chain[0-3]/bc_valid$$' $(MARGIN_MISS_CASE)/report.log)" = 2
+	grep -q ' 2 misses$$' $(MARGIN_MISS_CASE)/report.log
+	test -s $(MARGIN_MISS_CASE)/margin_report.rst
 
 # Slack at the partition pins of the top timed on the partitions' timing
 # views, against the flat run, one session a mode and corner

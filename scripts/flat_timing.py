@@ -294,6 +294,37 @@ def group_figures(session, instances, clocks, budgets, margins):
     return found
 
 
+def slack_misses(key, session):
+    found = []
+    for check in ("setup", "hold"):
+        if check not in session["slack"]:
+            found.append(f"{key}: no worst {check} slack in the session's data")
+        elif session["slack"][check] < 0:
+            found.append(f"{key}: worst {check} slack {session['slack'][check]:+.3f} ns")
+    return found
+
+
+# Setup margins are judged at the slow corner and hold margins at the fast
+# one, as the partition's budgets were written.
+MARGIN_SIDES = {"slow": ("max", "setup"), "fast": ("min", "hold")}
+
+
+def margin_misses(key, corner, groups, budget_names):
+    side, check = MARGIN_SIDES[corner]
+    found = []
+    for group, item in groups.items():
+        if f"delay_{side}" not in item:
+            continue
+        where = f"{item['instance']}/{item['pin']}" if side == "max" else f"{item['instance_min']}/{item['pin_min']}"
+        if item[f"budget_{side}"] is None:
+            found.append(f"{key}: {group} has no -{side} budget in {budget_names}, so its {check} margin at {where} "
+                         "is not judged")
+        elif item[f"margin_{side}"] < 0:
+            found.append(f"{key}: {group} {check} margin {item[f'margin_{side}']:+.3f} ns against {budget_names} "
+                         f"at {where}")
+    return found
+
+
 def fmt(value, width=7, digits=3):
     return f"{value:{width}.{digits}f}" if isinstance(value, (int, float)) else f"{'-':>{width}}"
 
@@ -304,7 +335,9 @@ def command_report(args):
     instances = inputs["instances"]
     results, failures, lines = {}, [], []
     for mode in args.modes:
-        budgets = parse_budgets(args.budgets + [args.partition_sdc.replace("MODE", mode)])
+        budget_files = args.budgets + [args.partition_sdc.replace("MODE", mode)]
+        budget_names = " and ".join(Path(path).name for path in budget_files)
+        budgets = parse_budgets(budget_files)
         margins = uncertainty(args.partition_sdc.replace("MODE", mode))
         for corner in CORNERS:
             key = f"{mode}/{corner}"
@@ -323,9 +356,11 @@ def command_report(args):
                                     f"(at least {100 * MIN_ANNOTATED:.0f}%)")
             clocks = clock_figures(session, instances)
             groups = group_figures(session, instances, clocks, budgets, margins)
+            failures += slack_misses(key, session)
+            failures += margin_misses(key, corner, groups, budget_names)
             results[key] = {"mode": mode, "corner": CORNERS[corner]["name"], "rc": CORNERS[corner]["rc"],
-                            "period_ns": session["period"], "setup_slack_ns": session["slack"]["setup"],
-                            "hold_slack_ns": session["slack"]["hold"], "annotation": annotation,
+                            "period_ns": session["period"], "setup_slack_ns": session["slack"].get("setup"),
+                            "hold_slack_ns": session["slack"].get("hold"), "annotation": annotation,
                             "clock": clocks, "groups": groups}
 
     # text report

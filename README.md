@@ -345,7 +345,13 @@ sign-off, and then the project's own checks (scan shift through every chain
 of both levels, the four-state reset check on RTL and netlist, the bench
 with the bound checkers, flat timing,
 the targets that sign-off does not measure, the one-database check, and
-the stillness of the self-test's compare gates in the workload). In the
+the stillness of the self-test's compare gates in the workload). Flat
+timing fails on a negative worst setup or hold slack in any mode and corner,
+on parasitics on fewer than 99% of a scope's drivers, and on a negative
+margin of a partition port group against budget version 3 (setup at the slow
+corner, hold at the fast one), and `make margin-report` fails on any such
+miss. `make flat-timing-case`, `flat-timing-slack-case`, `margin-report-case`
+and `margin-report-miss-case` show each of these failing on a bad input. In the
 release run of 2.2 it took 18 min 37 s from an empty folder in a fresh
 clone with an empty home, beside the extra DRC run on the same machine, and
 gave the figures above, SIGNOFF PASS at both levels with the record check,
