@@ -83,4 +83,31 @@ foreach chain [$block getInsts] {
         }
     }
 }
+# The registers that take a partition's self-test results go over their pins
+# as well, in the rows above the input registers. Left to the placer, they
+# sit by their loads in the middle of the fence, and the partition's weak
+# output buffer then drives up to 600 um of wire, which the outside's share
+# of the bist_done setup budget cannot hold.
+foreach chain [$block getInsts] {
+    if {[[$chain getMaster] getName] ne "smap_chain"} continue
+    regexp {(\d+)$} [$chain getName] -> index
+    set span [fence_span branch$index]
+    set count 0
+    foreach iterm [$chain getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        if {![string match bist_* [[$iterm getMTerm] getName]]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        set pin_box [$iterm getBBox]
+        set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        foreach load [$net getITerms] {
+            set inst [$load getInst]
+            if {$load eq $iterm || ![[$inst getMaster] isSequential]} continue
+            move_over $inst $x [expr {3 + $count % 3}] $span
+            incr count
+            incr moved
+        }
+    }
+    if {$count != 5} { error "branch_place: [$chain getName] has $count self-test result registers, not 5" }
+}
 puts "branch_place: $moved cells moved over their partition pins"
