@@ -14,7 +14,8 @@ specification by a reviewer outside the work, before the RTL, gave cases 21
 to 29. Release 2.2 recovers area with the function of 2.1: cases 30 to 34
 were found before the work was set, and a reading of the changed plan with
 the requirements, by a reviewer outside the work, before any layout, gave
-cases 35 to 38. The table gives each case, the fix now in the specification,
+cases 35 to 38. Case 39 was found in the 40 MHz output of release 2.2,
+against the standard's field definitions. The table gives each case, the fix now in the specification,
 and the test or run that covers it.
 
 .. list-table::
@@ -429,3 +430,15 @@ and the test or run that covers it.
        the core clock is 137.5 MHz, at which 495 cycles are 3.6 us, and the
        layouts are closed at 6.25 ns for timing margin.
      - ``make chain-launch-slack``; the locked bench
+   * - 39
+     - A 40 MHz mixed-mode packet with four streams: the HT-STF, HT-LTF and
+       data samples differ from the standard's fields computed in floating
+       point by up to 329 LSB, while the legacy and signal fields agree to
+       an LSB (the model's self-test before the fix).
+       The plan gave the j of the tones above 0 to the legacy and signal
+       fields alone, and the model and RTL followed it.
+     - high
+     - Every point is rotated by ``(k * c_s + 32 * u_k) mod 128``, so every
+       field's tones above 0 at 40 MHz take j exactly once ("Arithmetic").
+     - ``make model-check`` (the model against the standard's equations);
+       bench case ``ht40``; every 40 MHz case regenerated

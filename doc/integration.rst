@@ -9,6 +9,24 @@ are for placing the block in the baseband. The ports, registers and
 timeline are in :doc:`interface`, and the floorplan and its reasons in
 :doc:`plan`.
 
+Release 2.3
+-----------
+
+Release 2.3 changes what the block sends in 40 MHz packets: every tone above
+0 of every field is multiplied by j, as IEEE Std 802.11-2012, clause 20,
+defines, where release 2.2 and earlier did so in the legacy and signal
+fields alone and sent the HT-STF, HT-GF-STF, HT-LTFs and data without it. A
+receiver of earlier releases' 40 MHz packets saw half of each HT field
+turned by 90 degrees. 20 MHz packets and the legacy fields are unchanged.
+Ports, registers, ID 0x534D0003, cycle figures, outlines, pins and port
+delays are those of release 2.2, and so is the partition's layout. The top
+is laid out anew from its new RTL; inside it the registers that take the
+self-test results stand over their partition pins. Both levels end at
+SIGNOFF PASS on chain-final-23 and top-final-24. Flat timing meets setup and
+hold at 6.25 ns (+0.063 and +0.071 ns) and at 7.27 ns (+1.083 and
++0.071 ns), and every partition port group meets version 3 at all four
+instances (flat-19); two groups keep less than +0.05 ns of hold (below).
+
 Release 2.2
 -----------
 
@@ -465,10 +483,17 @@ drives the macros through their functional pins.
 Open items and limitations
 --------------------------
 
-Both levels are signed off on release 2.2: ``smap_chain`` on chain-final-22
-(SIGNOFF PASS, 29 checks passed) and ``smap`` on top-final-22 (SIGNOFF PASS,
-30 checks passed). Release 2.1 left two items open, and both are closed in
-2.2, so ``tb/pending`` is empty.
+Both levels are signed off on release 2.3: ``smap_chain`` on chain-final-23
+(SIGNOFF PASS, 30 checks passed with the record) and ``smap`` on
+top-final-24 (SIGNOFF PASS, 30 checks passed). One row stands in
+``signoff/pending``: every partition port group meets version 3, but
+``smp_*`` keeps +0.035 ns of hold (``u_chain0/smp_data[10]``) and ``ft_out``
++0.041 ns (``u_chain3/ft_out[57]``) at the fast corner, under the +0.05 ns
+that release 2.2 set as its goal. Both are partition outputs into the top,
+whose own sign-off and the flat run meet hold on those paths; the figures
+are margins against the partition's budget.
+
+Release 2.1 left two items open, and both were closed in 2.2:
 
 =========================== ============================== ======================================
 row                         release 2.1                    release 2.2

@@ -1,6 +1,80 @@
 Release notes
 =============
 
+Release 2.3
+-----------
+
+Release 2.3 is commit 76ad90f; the commits after it change documents and
+records only. It corrects the 40 MHz HT fields and keeps the ports, the
+register map, ID 0x534D0003, the cycle figures (495 a symbol, latency 980
+and 996 cycles, 10,252 for the self-test), the outlines, the pins and the
+port delays of release 2.2. The partition's layout is that of 2.2.
+
+For integration
+~~~~~~~~~~~~~~~
+
+* At 40 MHz every tone above 0 of every field is now multiplied by j, as
+  IEEE Std 802.11-2012, clause 20, defines it: the HT-STF, HT-GF-STF, each
+  HT-LTF, greenfield HT-SIG and the data symbols, as well as the legacy and
+  signal fields that already had it. Earlier releases sent the HT fields
+  without it, so half of each went on air turned by 90 degrees, and a
+  greenfield HT-SIG carried a j that its HT-LTF1 did not. 20 MHz packets and
+  the legacy fields of 40 MHz packets are unchanged, sample for sample.
+* The documents give the core clock as 137.5 MHz, at which the slot
+  timeline gives the 802.11n symbol and sample timing; the layouts are
+  closed at 6.25 ns for timing margin. The interface also gives the APB
+  access time at that clock and states behaviour it had left unsaid (the
+  point window, the packet close, the read of CNT_CLEAR and BIST_CTRL, the
+  reset of an access).
+
+What changed
+~~~~~~~~~~~~
+
+* RTL: the rotator's phase is ``(k * c_s + 32 * u_k) mod 128`` for every
+  point, ``u_k`` being 1 on the tones above 0 at 40 MHz and ``c_s`` 0 on
+  legacy fields; the broadcast's copy with j and the preamble generator's j
+  are gone. The plan's "Arithmetic" and the reference model state the rule
+  once.
+* Tests: the model's self-test checks its 40 MHz fields against a
+  floating-point form of the standard (``make model-check``, in CI); the
+  case ``ht40`` (40 MHz mixed mode with 4 and 2 streams, greenfield with 3,
+  a non-zero HT shift on every stream) runs in the bench; the SRAM models
+  leave out test-mode changes of the BIST enable at any timing, and the
+  bench's ``test_mode_edges`` raises and lowers ``test_mode`` at clk edges.
+* Checks: flat timing fails on a negative worst slack and on a negative
+  margin against version 3, and the margin report fails on a miss, each
+  with a case that is seen to fail.
+* Flow: the registers that take each partition's self-test results are
+  placed over their pins.
+
+What is signed off
+~~~~~~~~~~~~~~~~~~
+
+=========== ============================ ========================================
+level       sign-off                     run
+=========== ============================ ========================================
+smap_chain  SIGNOFF PASS, 30 checks      chain-final-23 (the layout of
+            with the record              chain-final-22), recorded
+smap        SIGNOFF PASS, 30 checks      top-final-24, recorded
+=========== ============================ ========================================
+
+Flat timing (flat-19) at 6.25 ns meets setup (+0.063 ns) and hold
+(+0.071 ns) in both modes at both corners; at 7.27 ns setup has +1.083 ns and
+hold +0.071 ns. Every partition port group meets version 3 at all four
+instances; the least margins are ``bc_*`` +0.071 ns in setup and ``smp_*``
++0.035 ns in hold. Workload power with the test idle is 26.97 mW a partition
+and 126.46 mW in all, within the bars of 27.4 and 128.0 mW. IR drop is 0.20%
+in the partition and 0.49% at the top. ``signoff run --release`` was not run
+on this release.
+
+Open
+~~~~
+
+One row stands in ``signoff/pending``: ``smp_*`` (+0.035 ns) and ``ft_out``
+(+0.041 ns) keep less hold against version 3 than the +0.05 ns that release
+2.2 set as its goal. Two changes of the top's flow were tried and taken
+back, since each moved another group out of budget (the record of 2.3).
+
 Release 2.2
 -----------
 

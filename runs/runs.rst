@@ -921,3 +921,80 @@ the clock tree use ideal clocks.
      - n/a
      - least setup margin bist_done +0.046
      - :doc:`2026-12-25-area-recovery`
+   * - chain-final-23
+     - smap_chain
+     - ccab392
+     - whole sign-off, SIGNOFF PASS (30 checks with the record), the layout of chain-final-22 with the testbench of 2.3 (ht40, test_mode_edges)
+     - +0.064
+     - 0
+     - +0.107
+     - 0
+     - 0
+     - die 1,109,531
+     - :doc:`2026-12-25-tone-rotation`
+   * - top-final-23
+     - smap
+     - ccab392
+     - whole sign-off, FAIL on the record alone (8,705 synthesis cells against 9,060), 126.33 mW; RTL with the 40 MHz tone rotation
+     - +0.090
+     - 0
+     - +0.071
+     - 0
+     - 0
+     - 5,857,938
+     - :doc:`2026-12-25-tone-rotation`
+   * - flat-18
+     - smap_chain and smap
+     - ccab392
+     - flat timing at 6.25 ns on top-final-23; FAIL: bist_done -0.023 ns against its version-3 setup budget at u_chain0 in both modes
+     - +0.063
+     - 0
+     - +0.056
+     - n/a
+     - n/a
+     - bist_done -0.023
+     - :doc:`2026-12-25-tone-rotation`
+   * - top-final-24
+     - smap
+     - df0283a
+     - whole sign-off, SIGNOFF PASS (30 checks), 126.46 mW, recorded; self-test result registers over their partition pins
+     - +0.161
+     - 0
+     - +0.071
+     - 0
+     - 0
+     - 5,857,938
+     - :doc:`2026-12-25-tone-rotation`
+   * - top-trial-25
+     - smap
+     - df0283a
+     - routed and extracted, flat only, taken back: partition clock aim 0.04 ns later; smp_* hold +0.039, flat setup -0.038 on the self-test compare
+     - -0.038 (flat)
+     - n/a
+     - +0.074 (flat)
+     - 0
+     - n/a
+     - 5,857,938
+     - :doc:`2026-12-25-tone-rotation`
+   * - top-trial-26
+     - smap
+     - df0283a
+     - routed and extracted, flat only, taken back: one buf_1 more on every sample and eastmost feedthrough output; bc_* -0.025 against version 3
+     - +0.063 (flat)
+     - n/a
+     - +0.056 (flat)
+     - 0
+     - n/a
+     - 5,857,938
+     - :doc:`2026-12-25-tone-rotation`
+   * - flat-19
+     - smap_chain and smap
+     - df0283a
+     - flat timing at 6.25 ns on top-final-24, both modes; every port group within version 3 at all four instances; smp_* and ft_out under the +0.05 ns hold goal; at 7.27 ns setup +1.083
+     - +0.063
+     - 0
+     - +0.071
+     - n/a
+     - n/a
+     - least setup margin bc_* +0.071, least hold margin smp_* +0.035
+     - :doc:`2026-12-25-tone-rotation`

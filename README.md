@@ -12,28 +12,30 @@ from the beamforming unit, and carries the receive front end's 104-bit bus
 through all four partitions. CTRL bits 11:8 (CHAIN_OFF) turn single transmit
 chains off.
 
-<img src="runs/img/top-final-22.png" width="480" alt="routed top level with its four partitions">
+<img src="runs/img/top-final-24.png" width="480" alt="routed top level with its four partitions">
 
-*The routed top of release 2.2: the stream-bank strip on the north, the four
+*The routed top of release 2.3: the stream-bank strip on the north, the four
 partition instances of one layout below it, the sample band and ports on the
-south edge (run top-final-22).*
+south edge (run top-final-24).*
 
-**Status: release 2.2, both levels at SIGNOFF PASS at 6.25 ns within the
-outline goals of 1,115,000 um2 (partition) and 5,870,000 um2 (top), flat
-timing met at 6.25 and 7.27 ns, and every partition port group within budget
-version 3 at all four instances with at least +0.05 ns of hold.** Release
-2.2 recovers area with the function, ports, APB registers and cycles of
-release 2.1: in each partition the memory self-test compares its reads from
-the functional read registers at the macro pins in place of its own capture
-registers, the partition was sized again at 53% from its first netlist
-(923.04 x 1,202.04 um, 1,109,531 um2), and the top's outline follows from the
-partition's abstract and a 28 um sample band (3,882 x 1,509 um,
-5,857,938 um2). Both levels end at SIGNOFF PASS from whole runs (29 checks
-for `smap_chain`, 30 for `smap`) on one partition database, and the release
-bars pass at both levels. No item is open. The release notes are in
-[doc/release-notes.rst](doc/release-notes.rst), and the record of release
-2.2, with the area table by unit, the trials and the figures before and
-after, in [runs/2026-12-25-area-recovery.rst](runs/2026-12-25-area-recovery.rst).
+**Status: release 2.3, both levels at SIGNOFF PASS at 6.25 ns, flat timing
+met at 6.25 and 7.27 ns in both modes, and every partition port group within
+budget version 3 at all four instances; one item is open: two port groups
+keep less than the +0.05 ns of hold that release 2.2 set as its goal.**
+Release 2.3 applies the j of IEEE Std 802.11-2012, clause 20, to the tones
+above 0 of every 40 MHz field, the HT-STF, HT-GF-STF, HT-LTFs and data
+included, where earlier releases applied it to the legacy and signal fields
+alone; the rotator carries it as a quarter turn added to the HT cyclic
+shift. The partition is unchanged (the layout of release 2.2, signed off
+again with the new testbench as chain-final-23, 30 checks); the top is laid
+out anew (top-final-24, 30 checks), with the registers that take the
+self-test results over their partition pins. Flat timing and the margin
+report now fail on a negative slack or margin. The open item, in
+`signoff/pending`: `smp_*` keeps +0.035 ns and `ft_out` +0.041 ns of hold
+against version 3 (flat-19), see [Open items](#open-items). The release
+notes are in [doc/release-notes.rst](doc/release-notes.rst), and the record
+of release 2.3, with the runs and attempts, in
+[runs/2026-12-25-tone-rotation.rst](runs/2026-12-25-tone-rotation.rst).
 
 ## Releases
 
@@ -46,13 +48,14 @@ after, in [runs/2026-12-25-area-recovery.rst](runs/2026-12-25-area-recovery.rst)
 | 2.0 | c756d66 | 6.25 ns | the function of 1.2.1 in the RTL; budgets version 3 | SIGNOFF PASS at both levels, every port group within version 3; flat met at 6.25 and 7.27 ns |
 | 2.1 | dd8dd18 | 6.25 ns | memory self-test of all 20 SRAMs over APB, ID 0x534D0003; outlines of 2.1; version 3 with the self-test group | SIGNOFF PASS at both levels; flat met at 6.25 and 7.27 ns; every port group within version 3 |
 | 2.2 | 402edb5 | 6.25 ns | the function of 2.1 in the outlines of 2.2; the self-test compares from the read registers | SIGNOFF PASS at both levels; flat met at 6.25 and 7.27 ns; every port group within version 3, hold at least +0.05 ns |
+| 2.3 | 76ad90f | 6.25 ns | the j of the 40 MHz tones above 0 in every field; the partition of 2.2, the top laid out anew | SIGNOFF PASS at both levels; flat met at 6.25 and 7.27 ns; every port group within version 3, `smp_*` and `ft_out` under +0.05 ns of hold (open) |
 
 Every release runs `clk` at 137.5 MHz, and each is timed at that clock's
 period of 7.27 ns:
 
 | closed at | releases | timed at 7.27 ns |
 |---|---|---|
-| 6.25 ns | 2.2, 2.1, 2.0 | in flat timing of their layouts (runs flat-17, flat-16 and flat-14) |
+| 6.25 ns | 2.3, 2.2, 2.1, 2.0 | in flat timing of their layouts (runs flat-19, flat-17, flat-16 and flat-14) |
 | 7.27 ns | 1.2.1, 1.2, 1.1, 1.0 | in their sign-off |
 
 Each release stays buildable from its commit: `git checkout COMMIT`, then
@@ -63,13 +66,16 @@ From release 2.0 on, the RTL of record holds 1.2.1's function, and the
 build makes the top straight from it.
 
 The limits of each release are its own copy in `signoff/*.limits.toml`.
-Release 2.2 lowered the outline goals to 1,115,000 um2 for the partition and
+Release 2.3 keeps the goals of 2.2; its copy's clock comment gives
+137.5 MHz with the layouts closed at 6.25 ns, and its lock no longer holds
+the testbench, so the open-item list is `signoff/pending` again. Release 2.2
+lowered the outline goals to 1,115,000 um2 for the partition and
 5,870,000 um2 for the top, and its lock holds the testbench of 2.1 with its
-open-item list, which the project keeps in `tb/pending` (empty in 2.2).
+open-item list, which the project kept in `tb/pending` (empty in 2.2).
 Release 2.1 raised the outline goals to 1,150,000 um2 for the partition and
 6,050,000 um2 for the top, for the self-test; release 2.0 moved the core
 clock's sign-off period to 6.25 ns; releases 1.0 to 1.2.1 were signed off at
-7.27 ns. Rebuilt with the limits of 2.2 in place of their own,
+7.27 ns. Rebuilt with the limits of 2.3 in place of their own,
 an earlier commit fails the sign-off's lock group alone, since its copy
 gives other outline goals or 7.27 ns. An earlier release is judged against the limits of its own commit: check
 it out whole and run `make signoff` there, so that the lock group compares
@@ -77,52 +83,54 @@ the copy that the release was signed off with.
 
 ## Targets and results
 
-| target | limit | release 2.1 (6.25 ns) | release 2.2 (6.25 ns) |
+| target | limit | release 2.2 (6.25 ns) | release 2.3 (6.25 ns) |
 |---|---|---|---|
-| sign-off, partition and top | SIGNOFF PASS | SIGNOFF PASS, 29 and 30 checks (chain-final-21, top-final-20); `--release` passes at both levels (30 and 31 checks with the record) | SIGNOFF PASS, 29 and 30 checks (chain-final-22, top-final-22); `--release` passes at both levels (30 and 31 checks with the record) |
-| core clock, slow corner, 5% OCV | 6.25 ns, setup met | flat +0.039 ns; partition +0.040, top +0.210 (flat-16) | flat +0.014 ns; partition +0.064, top +0.052 (flat-17) |
-| the same layout at 7.27 ns | setup and hold met | flat setup +1.059 ns, hold +0.061 ns (flat-16, `make flat-timing-7.27`) | flat setup +1.034 ns, hold +0.048 ns (flat-17, `make flat-timing-7.27`) |
-| hold, fast corner (50 ps uncertainty) | met | flat +0.061 ns; partition +0.114, top +0.059 (flat-16) | flat +0.048 ns; partition +0.107, top +0.048 (flat-17) |
-| scan shift clock | 25 MHz | flat setup +1.064 ns, hold +0.061 ns (flat-16) | flat setup +2.011 ns, hold +0.048 ns (flat-17) |
-| APB clock | 50 MHz, asynchronous | the same (top-final-20) | the same (top-final-22) |
-| partition port budgets, worst instance | version 3 (6.25 ns), from 2.1 with the self-test group; from 2.2 at least +0.05 ns of hold | 12 of 12 groups met in both modes at all four instances; least setup margin `rst_n` +0.289, then `cfg_*` +0.320; least hold margin `ft_in` +0.032 (flat-16, `make margin-report`) | 12 of 12 groups met in both modes at all four instances; least setup margin `bist_done` +0.046, then `bc_*` +0.101; least hold margin `smp_*` +0.056, every group at least +0.05 (flat-17, `make margin-report`) |
-| memory self-test | every macro, March C- or stronger, solid and checkerboard, both orders; each fault class caught in each macro type | 20 of 20 macros, every port; 10,252 cycles from the APB start; 9 fault classes caught in each macro type, each reported against the right macro and chain, a clean run passes, on the RTL and on the synthesized and final netlists (gatesim 24 of 24 at each level) | the same, with the partitions' reads compared from their read registers; 10,252 cycles; 9 fault classes caught in each macro type on the RTL and on the synthesized and final netlists (gatesim 24 of 24 at each level) |
-| workload power, typical corner, self-test idle | 27.4 mW a partition, 128.0 mW in all at 6.25 ns | 26.87 mW, 125.56 mW (chain-final-21, top-final-20) | 26.97 mW, 126.48 mW (chain-final-22, top-final-22); the 160 compare gates do not switch (`make compare-activity`) |
-| four instances of one unchanged partition database | one database | `make check-database`: 16 of 16, the netlists with antenna diodes that the flat run reads included (clean run of 2.1) | `make check-database`: 16 of 16 (clean run of 2.2) |
+| sign-off, partition and top | SIGNOFF PASS | SIGNOFF PASS, 29 and 30 checks (chain-final-22, top-final-22); `--release` passes at both levels (30 and 31 checks with the record) | SIGNOFF PASS, 30 checks at each level with the record (chain-final-23, top-final-24); `--release` not run in this round |
+| core clock, slow corner, 5% OCV | 6.25 ns, setup met | flat +0.014 ns; partition +0.064, top +0.052 (flat-17) | flat +0.063 ns, inside the partition; partition +0.064, top +0.161 (flat-19) |
+| the same layout at 7.27 ns | setup and hold met | flat setup +1.034 ns, hold +0.048 ns (flat-17, `make flat-timing-7.27`) | flat setup +1.083 ns, hold +0.071 ns (flat-19, `make flat-timing-7.27`) |
+| hold, fast corner (50 ps uncertainty) | met | flat +0.048 ns; partition +0.107, top +0.048 (flat-17) | flat +0.071 ns; partition +0.107, top +0.071 (flat-19) |
+| scan shift clock | 25 MHz | flat setup +2.011 ns, hold +0.048 ns (flat-17) | flat setup +0.866 ns, hold +0.071 ns (flat-19) |
+| APB clock | 50 MHz, asynchronous | the same (top-final-22) | the same (top-final-24) |
+| partition port budgets, worst instance | version 3 (6.25 ns), from 2.1 with the self-test group; from 2.2 at least +0.05 ns of hold | 12 of 12 groups met in both modes at all four instances; least setup margin `bist_done` +0.046, then `bc_*` +0.101; least hold margin `smp_*` +0.056, every group at least +0.05 (flat-17, `make margin-report`) | 12 of 12 groups met in both modes at all four instances; least setup margin `bc_*` +0.071, then `mw_*` +0.108; least hold margin `smp_*` +0.035 and `ft_out` +0.041, under the +0.05 ns goal (open), every other group at least +0.085 (flat-19, `make margin-report`) |
+| memory self-test | every macro, March C- or stronger, solid and checkerboard, both orders; each fault class caught in each macro type | the same, with the partitions' reads compared from their read registers; 10,252 cycles; 9 fault classes caught in each macro type on the RTL and on the synthesized and final netlists (gatesim 24 of 24 at each level) | the same; 10,252 cycles; 9 fault classes caught in each macro type on the RTL and on the synthesized and final netlists (gatesim 24 of 24 at each level); a `test_mode` change at a clk edge starts and ends no run in the SRAM models |
+| workload power, typical corner, self-test idle | 27.4 mW a partition, 128.0 mW in all at 6.25 ns | 26.97 mW, 126.48 mW (chain-final-22, top-final-22); the 160 compare gates do not switch (`make compare-activity`) | 26.97 mW, 126.46 mW (chain-final-23, top-final-24) |
+| four instances of one unchanged partition database | one database | `make check-database`: 16 of 16 (clean run of 2.2) | `make check-database`: 16 of 16 (top-final-24) |
 | sustained symbol period, 40 MHz, short GI, 4 streams | 495 cycles | 495 cycles (bench workload, gatesim) | 495 cycles (bench workload, gatesim) |
-| latency, last point in to first sample out | 1,000 cycles | the same: no register stage added to the data path | the same, 980 cycles |
+| latency, last point in to first sample out | 1,000 cycles | the same, 980 cycles | the same, 980 cycles |
 | same first-sample cycle on all enabled chains | every field | every field of 12 runs | every field of 12 runs |
-| cells per partition (estimate 15,000) | planned 30,000 | 14,211 in synthesis (13,491 without buffers and ties), 483 spare cells, all unused (chain-final-21) | 14,183 in synthesis (13,490 without buffers and ties), 483 spare cells, all unused (chain-final-22) |
-| top's own cells (estimate 11,000) | planned 22,000 | 8,891 in synthesis (8,726 without buffers and ties), 506 spare cells, all unused (top-final-20) | 9,060 in synthesis (8,897 without buffers and ties), 460 spare cells, all unused (top-final-22) |
-| partition utilization at start | 53% | 53.0% (`make check-targets`) | 53.04% (`make check-targets`, 53% +- 0.2 points) |
-| partition outline | about 1:1.3 tall; at most 1,150,000 um2 (2.1), 1,115,000 um2 (2.2) | 934.08 x 1,217.16 um (1:1.30), 1,136,925 um2 | 923.04 x 1,202.04 um (1:1.30), 1,109,531 um2 |
-| top outline, channels | about 2.5:1; at most 6,050,000 um2 (2.1), 5,870,000 um2 (2.2); channels at most 20 um | 3,926 x 1,536 um (2.56:1), 6,030,336 um2, 19.68 um | 3,882 x 1,509 um (2.57:1), 5,857,938 um2, 19.68 um |
+| cells per partition (estimate 15,000) | planned 30,000 | 14,183 in synthesis (13,490 without buffers and ties), 483 spare cells, all unused (chain-final-22) | the layout of 2.2: 14,183 in synthesis (13,490 without buffers and ties), 483 spare cells, all unused (chain-final-23) |
+| top's own cells (estimate 11,000) | planned 22,000 | 9,060 in synthesis (8,897 without buffers and ties), 460 spare cells, all unused (top-final-22) | 8,705 in synthesis (8,488 without buffers and ties), 460 spare cells, all unused (top-final-24) |
+| partition utilization at start | 53% | 53.04% (`make check-targets`, 53% +- 0.2 points) | 53.04% (`make check-targets`, 53% +- 0.2 points) |
+| partition outline | about 1:1.3 tall; at most 1,150,000 um2 (2.1), 1,115,000 um2 (2.2) | 923.04 x 1,202.04 um (1:1.30), 1,109,531 um2 | 923.04 x 1,202.04 um (1:1.30), 1,109,531 um2 |
+| top outline, channels | about 2.5:1; at most 6,050,000 um2 (2.1), 5,870,000 um2 (2.2); channels at most 20 um | 3,882 x 1,509 um (2.57:1), 5,857,938 um2, 19.68 um | 3,882 x 1,509 um (2.57:1), 5,857,938 um2, 19.68 um |
 | pins | partition edges by group, west and east feedthrough pins aligned | 377 of 377 partition pins and 505 of 505 top pins on their side; 104 of 104 feedthrough bits at equal heights | 377 of 377 partition pins and 505 of 505 top pins on their side; 104 of 104 feedthrough bits at equal heights |
 | six-stage feedthrough | one stage in each partition, one at each outer edge | met, unchanged | met, unchanged |
-| static IR drop | 1.5% per level, 3% per rail | partition 0.19%, top 0.53%, 0.72% together (worse rail of each) | partition 0.20%, top 0.32%, 0.53% together (worse rail of each) |
-| partition registers against the top's mean arrival | own target 0.3 ns | 0.241 ns (flat-16) | 0.204 ns (flat-17) |
-| scan chains | every register shifts | partition chains of 542, 543, 542 and 543 (2,170 registers), top chains of 2,728 to 2,732 (560 of the top's registers and one chain of each instance) and 80 on pclk; the self-test registers on them, spare registers on none | partition chains of 483, 484, 483 and 484 (1,934 registers), top chains of 2,487 to 2,491 and 80 on pclk; the self-test registers on them, spare registers on none |
-| clock gates | kept; self-test registers gated when idle | 48 in the partition, 58 at the top; every self-test register behind a gate that opens only while a test runs | 42 in the partition (the six capture gates gone), 58 at the top |
-| coverage | 90% lines and branches | 100% of 611 lines and 263 branches (partition), 1,319 and 579 (top) | 100% of 611 lines and 265 branches (partition), 1,319 and 581 (top) |
+| static IR drop | 1.5% per level, 3% per rail | partition 0.20%, top 0.32%, 0.53% together (worse rail of each) | partition 0.20%, top 0.49%, 0.70% together (worse rail of each) |
+| partition registers against the top's mean arrival | own target 0.3 ns | 0.204 ns (flat-17) | 0.147 ns (flat-19) |
+| scan chains | every register shifts | partition chains of 483, 484, 483 and 484 (1,934 registers), top chains of 2,487 to 2,491 and 80 on pclk; the self-test registers on them, spare registers on none | partition chains of 483, 484, 483 and 484 (1,934 registers), top chains of 2,487 to 2,491 and 80 on pclk; the self-test registers on them, spare registers on none |
+| clock gates | kept; self-test registers gated when idle | 42 in the partition (the six capture gates gone), 58 at the top | 42 in the partition, 58 at the top |
+| coverage | 90% lines and branches | 100% of 611 lines and 265 branches (partition), 1,319 and 581 (top) | 100% of 611 lines and 265 branches (partition), 1,307 and 574 (top) |
 | mutants | 26 of 30, 14 of 20 | partition 29/30 and 17/20, top 28/30 and 15/20 | partition 29/30 and 17/20, top 28/30 and 15/20 |
-| kit's extra DRC rules on the top | run (`make drc-extra`) | PASS in 76 min 48 s (top-final-20); the marker listing shows 4 minimum-area markers inside partition outlines at feedthrough pins, which in 2.2 measured over the minimum in the assembled GDS (see [Open items](#open-items)) | PASS in 45 min 41 s (top-final-22); the listing shows 10 minimum-area markers inside partition outlines (M3.d 3, M4.d 7), none in the top's own layout or at an SRAM; each measures 0.1449 um2 in the assembled GDS, over the 0.144 um2 minimum (`make drc-extra-probe`) |
-| CI | well within 180 minutes | 14 min 36 s for `.ci/run` on a clean clone of 1310f9a with an empty home; 17 min 2 s on 1bf910f beside the release runs of both levels and the extra DRC run | 10 min 2 s for `.ci/run` on a clean clone of eacd7e3 with an empty home, beside the extra DRC run |
+| kit's extra DRC rules on the top | run (`make drc-extra`) | PASS in 45 min 41 s (top-final-22); the listing shows 10 minimum-area markers inside partition outlines (M3.d 3, M4.d 7), none in the top's own layout or at an SRAM; each measures 0.1449 um2 in the assembled GDS, over the 0.144 um2 minimum (`make drc-extra-probe`) | not run on top-final-24 (about 45 minutes); last run on top-final-22 |
+| CI | well within 180 minutes | 10 min 2 s for `.ci/run` on a clean clone of eacd7e3 with an empty home, beside the extra DRC run | CI_FIGURE |
 
 The figures come from the whole sign-off runs recorded in `runs/signoff.csv`
-and from the flat runs of the same layouts. The record of release 2.2 is
+and from the flat runs of the same layouts. The record of release 2.3 is
+[runs/2026-12-25-tone-rotation.rst](runs/2026-12-25-tone-rotation.rst), that
+of release 2.2
 [runs/2026-12-25-area-recovery.rst](runs/2026-12-25-area-recovery.rst), that of release 2.1
 [runs/2026-12-24-self-test.rst](runs/2026-12-24-self-test.rst), that of
 release 2.0 [runs/2026-12-24-160mhz.rst](runs/2026-12-24-160mhz.rst); those of the 1.x
 releases are listed in [runs/runs.rst](runs/runs.rst) and summarized in the
 release notes.
 
-<img src="runs/img/top-final-22-congestion.png" width="480" alt="routing congestion of the top">
+<img src="runs/img/top-final-24-congestion.png" width="480" alt="routing congestion of the top">
 
-*Routing congestion of the top of release 2.2 after detailed routing (red is
+*Routing congestion of the top of release 2.3 after detailed routing (red is
 full): the strip under the stream banks carries the broadcast, the
 self-test's operations to the banks and the branch wiring, and the 28 um
 sample band under the partitions stays light; the partitions are shown as
-blocks (run top-final-22).*
+blocks (run top-final-24).*
 
 ### Area
 
@@ -169,24 +177,31 @@ of 2.1.
 
 ### Partition port margins
 
-Worst of the four instances against version 3, flat-17 (setup at the slow
+Worst of the four instances against version 3, flat-19 (setup at the slow
 corner, hold at the fast one, worst of both modes), from `make
-margin-report`, with the hold margins of flat-16 (release 2.1) beside them:
+margin-report`, with the hold margins of flat-17 (release 2.2) beside them:
 
-| group | worst pin, setup | setup margin (ns) | hold margin (ns) | hold margin in 2.1 (ns) |
+| group | worst pin, setup | setup margin (ns) | hold margin (ns) | hold margin in 2.2 (ns) |
 |---|---|---|---|---|
-| `bc_*` | u_chain2/bc_map_start | +0.101 | +0.085 | +0.043 |
-| `mw_*` | u_chain2/mw_swap | +0.175 | +0.108 | +0.049 |
-| `cfg_*` | u_chain1/cfg_lcs[1] | +0.280 | +0.075 | +0.081 |
-| `rst_n` | u_chain2/rst_n (func) | +0.139 | +0.137 | +0.109 |
-| `smp_*` | u_chain2/smp_data[2] | +0.523 | +0.056 | +0.075 |
-| `ft_in*` | u_chain3/ft_in[84] | +0.471 | +0.221 | +0.032 |
-| `ft_out*` | u_chain2/ft_out[6] | +0.584 | +0.070 | +0.091 |
-| `scan_in*` | u_chain3/scan_in[0] | +1.314 | +0.320 | +0.247 |
-| `scan_out*` | u_chain3/scan_out[2] (shift) | +0.568 (func +0.592) | +0.072 | +0.093 |
-| `bist_start` | u_chain2/bist_start | +0.740 | +0.085 | +0.069 |
-| `bist_done` | u_chain0/bist_done | +0.046 | +0.104 | +0.216 |
-| `bist_fail*` | u_chain0/bist_fail[2] | +0.534 | +0.091 | +0.206 |
+| `bc_*` | u_chain0/bc_point[23] | +0.071 | +0.192 | +0.085 |
+| `mw_*` | u_chain2/mw_swap | +0.108 | +0.195 | +0.108 |
+| `cfg_*` | u_chain1/cfg_lcs[0] | +0.241 | +0.170 | +0.075 |
+| `rst_n` | u_chain2/rst_n (func) | +0.127 | +0.227 | +0.137 |
+| `smp_*` | u_chain3/smp_data[22] (shift) | +0.555 | +0.035 | +0.056 |
+| `ft_in*` | u_chain2/ft_in[84] | +0.474 | +0.197 | +0.221 |
+| `ft_out*` | u_chain1/ft_out[6] | +0.568 | +0.041 | +0.070 |
+| `scan_in*` | u_chain0/scan_in[3] | +1.187 | +0.312 | +0.320 |
+| `scan_out*` | u_chain1/scan_out[0] | +0.574 | +0.098 | +0.072 |
+| `bist_start` | u_chain2/bist_start | +0.735 | +0.171 | +0.085 |
+| `bist_done` | u_chain0/bist_done | +0.725 | +0.087 | +0.104 |
+| `bist_fail*` | u_chain0/bist_fail[3] | +0.706 | +0.085 | +0.091 |
+
+In release 2.3 the top's own registers came about 0.06 ns later against the
+partitions at the fast corner than in 2.2, which the inputs gain and the
+outputs lose; `smp_*` and `ft_out` are below the +0.05 ns goal (see [Open
+items](#open-items)). The registers that take the self-test results now
+stand over their partition pins, which took `bist_done` from +0.046 ns (and
+-0.023 ns on the first layout of 2.3) to +0.725 ns of setup.
 
 Release 2.1 left its least hold margins on the top's own paths into
 `u_chain0` (`ft_in` from the west column, `bc_*` and `mw_*` from the branch
@@ -194,8 +209,8 @@ registers). The top now puts one `sg13g2_buf_1` in front of every `bc_*` and
 `mw_*` pin and each of the westmost partition's feedthrough inputs, which
 costs those inputs about 0.11 ns of setup at the slow corner, and the clock
 aim also bounds each partition pin to 0.02 ns after its west neighbour's at
-the fast corner (after routing the largest step is 0.011 ns; it was 0.030
-in 2.1).
+the fast corner (after routing the largest step is 0.019 ns in flat-19; it
+was 0.011 ns in 2.2 and 0.030 in 2.1).
 
 The partition's scan inputs stand at the west end of its north edge and its
 scan outputs at the east end, since the top's chains run from `u_chain0`
@@ -210,8 +225,8 @@ is 0.5 ns over what the stage took, and the partition's last repair holds
 ### Power
 
 Sign-off's power check on the workload run, typical corner, with the clock at
-6.25 ns and the self-test idle: 26.97 mW a partition and 126.48 mW in all
-(chain-final-22, top-final-22), under the bars of 27.4 and 128.0 mW that
+6.25 ns and the self-test idle: 26.97 mW a partition and 126.46 mW in all
+(chain-final-23, top-final-24; 2.2 read 126.48 mW), under the bars of 27.4 and 128.0 mW that
 release 2.0 set (energy per symbol at most 5% above release 1.2.1). Release
 2.1 read 26.87 and 125.56 mW. In the partition the logic and registers take
 0.08 mW less than in 2.1 and the clock tree 0.19 mW more, from the tree
@@ -258,9 +273,14 @@ the faults of `tests/cases/bist_faults.faults` armed in the SRAM models.
 
 ## Open items
 
-No item is open in release 2.2, and `tb/pending`, which the lock of the
-testbench now holds, is empty. Release 2.1 left two items open, and both
-are closed:
+One item is open in release 2.3, in `signoff/pending`:
+
+| item | figure | cause and attempts |
+|---|---|---|
+| hold margin goal of release 2.2 (at least +0.05 ns against version 3 at every group) | `smp_*` +0.035 ns (u_chain0/smp_data[10]) and `ft_out` +0.041 ns (u_chain3/ft_out[57]); every group is within version 3 (flat-19, `make margin-report`) | the top's own registers come about 0.06 ns later against the partitions at the fast corner than in 2.2, and the partitions' outputs pay it. The partition clock aim 0.04 ns later (top-trial-25) left `smp_*` at +0.039 ns and put a top path at -0.038 ns flat; a `buf_1` more on every sample and eastmost feedthrough output (top-trial-26) met both groups but put `bc_*` 0.025 ns over its setup budget. The same buffers as an ECO on the routed top were not tried. |
+
+No item of release 2.2 was open. Two items of release 2.1 were closed in
+2.2:
 
 | item | figure in 2.1 | in 2.2 |
 |---|---|---|
@@ -269,19 +289,30 @@ are closed:
 
 Weaknesses that stay listed (the record and `tests/cases/README.rst`):
 
-* Thin setup margins: flat timing at 6.25 ns keeps +0.014 ns, on `pt_data[11]`
-  into the point port through three hold delay cells that the top's repair
-  put on that input (sign-off of the top alone reads +0.052 ns), and
-  `bist_done` keeps +0.046 ns against version 3. The top's hold slack is
-  +0.048 ns in shift at the fast corner.
+* Thin margins: flat timing at 6.25 ns keeps +0.063 ns of setup, inside the
+  partition's transform (its own sign-off reads +0.064 ns), and `bc_*`
+  keeps +0.071 ns of setup against version 3. The top's hold slack is
+  +0.071 ns in shift at the fast corner.
 * The layouts proved sensitive: in the trials of 2.1 a change of 20 delay
   cells moved the top's worst path by 0.18 ns, and two partitions that
   differ by a few microns of scan pin place read 26.87 and 27.64 mW. In 2.2
-  the partition's clock tree alone took 0.19 mW more on the new outline. The
-  figures above are those of the recorded layouts.
-* At the placement estimate `u_chain3`'s clock pin came 0.012 ns over the
-  fast-corner bound, which the flow reports rather than stops on; after
-  routing every step is within it.
+  the partition's clock tree alone took 0.19 mW more on the new outline. In
+  2.3 each of two small changes to the top's flow moved its tree and repairs
+  by a few tens of picoseconds, as much as the hold margins in question (the
+  record of 2.3). The figures above are those of the recorded layouts.
+* At the placement estimate `u_chain2`'s clock pin came 0.009 ns and
+  `u_chain3`'s 0.018 ns over the fast-corner bound, which the flow reports
+  rather than stops on; after routing every step is within it (largest
+  0.019 ns).
+* The SRAM models count a self-test run from its first operation, so an
+  enable period without any operation, which is what test mode looks like
+  at the pins, is never flagged; the testbench checks the length and result
+  of every self-test that it starts.
+* `make abstract-compare` lists its misses but exits 0. On top-final-24 it
+  lists three gains of the views over flat above 20 ps (`smp_*` +0.033 ns in
+  both modes, `scan_out` +0.034 ns in shift), all in the outside share at the
+  top's ports, which holds the difference between the two references of the
+  port delays; inside the partition the views read less than flat.
 * Mutant survivors of the sign-off's draw: at the partition `a_read_d1[0]`
   stuck at 1, `u_xform.busy` stuck at 0 in the launch logic, a constant in
   the transform's read enable and `held_valid`'s update inverted; at the top
