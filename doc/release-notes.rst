@@ -54,8 +54,10 @@ What is signed off
 level       sign-off                     run
 =========== ============================ ========================================
 smap_chain  SIGNOFF PASS, 30 checks      chain-final-23 (the layout of
-            with the record              chain-final-22), recorded
-smap        SIGNOFF PASS, 30 checks      top-final-24, recorded
+            with the record;             chain-final-22), recorded
+            ``--release`` passes
+smap        SIGNOFF PASS, 30 checks;     top-final-24, recorded
+            ``--release`` passes
 =========== ============================ ========================================
 
 Flat timing (flat-19) at 6.25 ns meets setup (+0.063 ns) and hold
@@ -64,8 +66,8 @@ hold +0.071 ns. Every partition port group meets version 3 at all four
 instances; the least margins are ``bc_*`` +0.071 ns in setup and ``smp_*``
 +0.035 ns in hold. Workload power with the test idle is 26.97 mW a partition
 and 126.46 mW in all, within the bars of 27.4 and 128.0 mW. IR drop is 0.20%
-in the partition and 0.49% at the top. ``signoff run --release`` was not run
-on this release.
+in the partition and 0.49% at the top. ``make signoff`` on a clean clone of
+the release commit repeats the layouts' hashes (``runs/release-2.3``).
 
 Open
 ~~~~

@@ -176,9 +176,17 @@ checks the length and result of every self-test that it starts. The new
 test ``test_mode_edges`` runs in ``+test=rst_min+test_mode_edges`` and failed
 before the change with the models' message.
 
-Not run
--------
+Release runs
+------------
 
-The kit's extra DRC rules were not run on top-final-24 (``make drc-extra``,
-about 45 minutes); the last run was on top-final-22. ``signoff run
---release`` was not run in this round.
+``make drc-extra`` on top-final-24 passed in 61 min 12 s and listed 12
+minimum-area markers inside partition outlines (M2.d 1, M3.d 4, M4.d 7),
+none in the top's own layout; ``make drc-extra-probe`` measured each at
+0.1449 um2 in the assembled GDS and in the partition's own, over the
+0.144 um2 minimum (``release-2.3/drc_extra.txt``).
+
+``signoff run --release`` passed at both levels on a clean clone of 76ad90f
+(30 checks for ``smap_chain``, 31 for ``smap``, ``release-2.3/release.txt``);
+the open row's key is the project's own, which sign-off does not judge.
+``make signoff`` on that clone took 23 min 45 s and repeated the DEF,
+netlist, GDS and view hashes (``release-2.3/README.rst``).

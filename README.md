@@ -85,7 +85,7 @@ the copy that the release was signed off with.
 
 | target | limit | release 2.2 (6.25 ns) | release 2.3 (6.25 ns) |
 |---|---|---|---|
-| sign-off, partition and top | SIGNOFF PASS | SIGNOFF PASS, 29 and 30 checks (chain-final-22, top-final-22); `--release` passes at both levels (30 and 31 checks with the record) | SIGNOFF PASS, 30 checks at each level with the record (chain-final-23, top-final-24); `--release` not run in this round |
+| sign-off, partition and top | SIGNOFF PASS | SIGNOFF PASS, 29 and 30 checks (chain-final-22, top-final-22); `--release` passes at both levels (30 and 31 checks with the record) | SIGNOFF PASS, 29 and 30 checks (chain-final-23, top-final-24), 30 and 31 with the record in `make signoff` on a clean clone of 76ad90f; `--release` passes at both levels (30 and 31 checks with the record; the open row's key is the project's own, which sign-off does not judge) |
 | core clock, slow corner, 5% OCV | 6.25 ns, setup met | flat +0.014 ns; partition +0.064, top +0.052 (flat-17) | flat +0.063 ns, inside the partition; partition +0.064, top +0.161 (flat-19) |
 | the same layout at 7.27 ns | setup and hold met | flat setup +1.034 ns, hold +0.048 ns (flat-17, `make flat-timing-7.27`) | flat setup +1.083 ns, hold +0.071 ns (flat-19, `make flat-timing-7.27`) |
 | hold, fast corner (50 ps uncertainty) | met | flat +0.048 ns; partition +0.107, top +0.048 (flat-17) | flat +0.071 ns; partition +0.107, top +0.071 (flat-19) |
@@ -111,8 +111,8 @@ the copy that the release was signed off with.
 | clock gates | kept; self-test registers gated when idle | 42 in the partition (the six capture gates gone), 58 at the top | 42 in the partition, 58 at the top |
 | coverage | 90% lines and branches | 100% of 611 lines and 265 branches (partition), 1,319 and 581 (top) | 100% of 611 lines and 265 branches (partition), 1,307 and 574 (top) |
 | mutants | 26 of 30, 14 of 20 | partition 29/30 and 17/20, top 28/30 and 15/20 | partition 29/30 and 17/20, top 28/30 and 15/20 |
-| kit's extra DRC rules on the top | run (`make drc-extra`) | PASS in 45 min 41 s (top-final-22); the listing shows 10 minimum-area markers inside partition outlines (M3.d 3, M4.d 7), none in the top's own layout or at an SRAM; each measures 0.1449 um2 in the assembled GDS, over the 0.144 um2 minimum (`make drc-extra-probe`) | not run on top-final-24 (about 45 minutes); last run on top-final-22 |
-| CI | well within 180 minutes | 10 min 2 s for `.ci/run` on a clean clone of eacd7e3 with an empty home, beside the extra DRC run | CI_FIGURE |
+| kit's extra DRC rules on the top | run (`make drc-extra`) | PASS in 45 min 41 s (top-final-22); the listing shows 10 minimum-area markers inside partition outlines (M3.d 3, M4.d 7), none in the top's own layout or at an SRAM; each measures 0.1449 um2 in the assembled GDS, over the 0.144 um2 minimum (`make drc-extra-probe`) | PASS in 61 min 12 s (top-final-24, beside other runs); the listing shows 12 minimum-area markers inside partition outlines (M2.d 1, M3.d 4, M4.d 7), none in the top's own layout or at an SRAM; each measures 0.1449 um2 in the assembled GDS, over the 0.144 um2 minimum (`make drc-extra-probe`) |
+| CI | well within 180 minutes | 10 min 2 s for `.ci/run` on a clean clone of eacd7e3 with an empty home, beside the extra DRC run | 15 min 6 s for `.ci/run` on a clean clone of 2da6d89 with an empty home, beside the extra DRC run; 12 min 11 s on ccab392 |
 
 The figures come from the whole sign-off runs recorded in `runs/signoff.csv`
 and from the flat runs of the same layouts. The record of release 2.3 is
@@ -328,7 +328,12 @@ top they are off in `signoff/smap.toml`, because they take over an hour on
 this die. `make drc-extra` runs the top with them on its own, with the
 partitions read as black boxes, and `make drc-extra-probe` measures any
 minimum-area marker that it lists inside a partition outline. On the top of
-release 2.2 (top-final-22) it passed in 45 min 41 s
+release 2.3 (top-final-24) it passed in 61 min 12 s, beside other runs, and
+listed 12 minimum-area markers inside partition outlines (one M2.d and four
+M3.d at the east edge of `u_chain3`, seven M4.d at feedthrough pins), each
+0.1449 um2 in the assembled GDS and in the partition's own
+([runs/release-2.3/drc_extra.txt](runs/release-2.3/drc_extra.txt)). On the
+top of release 2.2 (top-final-22) it passed in 45 min 41 s
 ([runs/release-2.2/drc_extra.txt](runs/release-2.2/drc_extra.txt)). The
 listing shows 10 minimum-area markers inside partition outlines (three
 M3.d, seven M4.d) and none in the top's own layout or at an SRAM. Each of
@@ -383,12 +388,12 @@ margin of a partition port group against budget version 3 (setup at the slow
 corner, hold at the fast one), and `make margin-report` fails on any such
 miss. `make flat-timing-case`, `flat-timing-slack-case`, `margin-report-case`
 and `margin-report-miss-case` show each of these failing on a bad input. In the
-release run of 2.2 it took 18 min 37 s from an empty folder in a fresh
+release run of 2.3 it took 23 min 45 s from an empty folder in a fresh
 clone with an empty home, beside the extra DRC run on the same machine, and
 gave the figures above, SIGNOFF PASS at both levels with the record check,
 and the DEF, netlist, GDS and view hashes of the recorded runs
-([runs/release-2.2](runs/release-2.2/README.rst)); `make handoff` then took
-31 s. Release 2.1's run took 22 min 10 s, release 2.0's 17 min 9 s, the 1.x
+([runs/release-2.3](runs/release-2.3/README.rst)). Release 2.2's run took
+18 min 37 s, and `make handoff` then 31 s. Release 2.1's run took 22 min 10 s, release 2.0's 17 min 9 s, the 1.x
 release runs 13 min 44 s to 20 min 16 s. `make handoff`
 then writes the hand-off package into `build/handoff` (see [doc/integration.rst](doc/integration.rst)).
 Single steps are `make chain-final`, `chain-views`, `top-final`,
