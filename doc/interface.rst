@@ -93,9 +93,12 @@ Registers
 The registers sit in the core clock domain and are reset by ``rst_n``. Every
 APB access is carried to the core domain by a four-phase handshake and is
 performed there in one core cycle. That is the cycle after the second ``clk``
-edge that follows the ``pclk`` edge ending the access's setup phase, or one
-cycle later, as the synchronizer resolves. Accesses to bits 1:0 of the
-address are taken as word accesses.
+edge that follows the ``pclk`` edge at which the request is raised, or one
+cycle later, as the synchronizer resolves. The request is raised at the edge
+that ends the setup phase. While the previous access's handshake is still
+returning to zero it is raised up to two edges later, and at most one edge
+later after a single idle cycle. Accesses to bits 1:0 of the address are taken
+as word accesses.
 
 ======= ============ ==== ============ =================================================
 address name         type reset        fields
